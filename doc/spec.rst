@@ -336,8 +336,8 @@ The die is square. Its size is the larger of the pad-limited size and the size t
 utilization in the core left by SRAMs and halos. The south edge holds 24 pads, the most of any
 edge, so the pad-limited side is 24 pads of 80 um, two corners of 180 um and twice the 140 um
 of bond pad and seal-ring offset, about 2,560 um before pad fillers. The ten SRAMs take about
-1.41 mm2, so a 1.9 mm core leaves about 2.2 mm2 for about 31,000 cells, well under 53%: the die
-is pad-limited.
+1.41 mm2, so a 1.9 mm core leaves about 2.2 mm2 for the corrected planned size of about 45,000
+logic cells (see Sizes), under 53%: the die is pad-limited.
 
 The banks form two facing pairs of two columns, pushed into the south-east corner, with bands
 of about 50 um along the east and south edges for the flash PHY registers. All of a bank's pins
@@ -383,7 +383,8 @@ is held to 1.6%, and a project script measures both loads at 1.25.
 Sizes
 -----
 
-The plan estimated about 31,000 cells. The first synthesis of the whole chip, at a scoreboard
+The plan first estimated about 31,000 cells; the corrected planned size is about 45,000 logic
+cells at a scoreboard depth of 8, for the per-unit reasons below. The first synthesis of the whole chip, at a scoreboard
 depth of 16, gave 54,943 logic cells (buffers and ties aside) and 10,538 flops (run r01).
 ``SCOREBOARD_DEPTH`` is therefore 8, the allowed value nearest 31,000, which gives 45,010 logic
 cells and 9,424 flops (run r05). A scoreboard entry costs about 400 cells in the scoreboard and

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the planned 31,000 cells
+# twice the plan's 31,000 cells; trial synthesis at a scoreboard depth of 8 gave about 45,000
 cells = 62000
 
 [limits]
@@ -111,3 +111,14 @@ max = 6
 [[goal]]
 figure = "bench_replay_start_cycles"
 max = 9
+
+# outline at RTL freeze: the south edge's 24 pads set a square die of 2,600 um, above the
+# die that 53% of the core left by SRAMs and halos would need
+[[goal]]
+figure = "die_area_um2"
+max = 6760000
+
+[[goal]]
+figure = "die_side_difference_um"
+value = "abs(die_width_um - die_height_um)"
+max = 0

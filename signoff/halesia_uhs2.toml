@@ -1,7 +1,7 @@
 include = "signoff/halesia_uhs2.limits.toml"
 design = "design.json"
 
-# flat chip of about 31,000 cells and ten SRAMs
+# flat chip of about 45,000 logic cells (planned size corrected after run r01) and ten SRAMs
 patience = 4
 
 [files]

@@ -57,7 +57,7 @@ Bench, coverage and mutant figures are from the sign-off run on the current RTL.
 | read cycles per block | 256 | 256 (261 with framing) | bench, read |
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
-| logic cells | about 31,000 | 45,010 at a scoreboard depth of 8 (54,943 at 16) | r01, r05 |
+| logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,010 at a scoreboard depth of 8 (54,943 at 16) | r01, r05 |
 | setup, func, slow corner | met | -4.313 ns (r09); -2.571 ns, 308 endpoints (r10) | sign-off |
 | recovery, func, slow corner | met | -1.508 ns (r09); -2.522 ns (r10) | sign-off |
 | hold, func | met at every corner | -0.072 ns fast (r09); met, output hold -0.060 ns at `tx_data[12]` (r10) | sign-off |
