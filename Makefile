@@ -31,6 +31,9 @@ export SLOW_LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export REPORTS_DIR = $(CURDIR)/$(REPORTS)
 
+# wire RC and repair rules that every stage reads
+RULES = flow/rc.tcl flow/repair_rules.tcl
+
 # one openroad session a stage: script, input, output, log name, extra environment
 define stage
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -73,30 +76,30 @@ $(SETTINGS): FORCE
 
 FORCE:
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl flow/load.tcl $(SETTINGS)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl flow/load.tcl $(RULES) $(SETTINGS)
 	$(call stage,floorplan,$<,$@)
 
-$(BUILD)/3_macros.odb: $(BUILD)/2_floorplan.odb flow/macros.tcl flow/load.tcl
+$(BUILD)/3_macros.odb: $(BUILD)/2_floorplan.odb flow/macros.tcl flow/load.tcl $(RULES)
 	$(call stage,macros,$<,$@)
 
 # scan flops go in before the grid: scan_replace crashes on IHP once the grid exists
-$(BUILD)/4_scan.odb: $(BUILD)/3_macros.odb flow/scan_swap.tcl flow/scan_common.tcl flow/load.tcl
+$(BUILD)/4_scan.odb: $(BUILD)/3_macros.odb flow/scan_swap.tcl flow/scan_common.tcl flow/load.tcl $(RULES)
 	$(call stage,scan_swap,$<,$@)
 
-$(BUILD)/5_pdn.odb: $(BUILD)/4_scan.odb flow/pdn.tcl flow/load.tcl
+$(BUILD)/5_pdn.odb: $(BUILD)/4_scan.odb flow/pdn.tcl flow/load.tcl $(RULES)
 	$(call stage,pdn,$<,$@)
 
-$(BUILD)/6_global_place.odb: $(BUILD)/5_pdn.odb flow/place.tcl flow/load.tcl
+$(BUILD)/6_global_place.odb: $(BUILD)/5_pdn.odb flow/place.tcl flow/load.tcl $(RULES)
 	$(call stage,place,$<,$@)
 
 # shift groups are balanced flop by flop once placement shows where each flop lies
-$(BUILD)/7_groups.odb: $(BUILD)/6_global_place.odb flow/groups.tcl flow/scan_common.tcl flow/load.tcl
+$(BUILD)/7_groups.odb: $(BUILD)/6_global_place.odb flow/groups.tcl flow/scan_common.tcl flow/load.tcl $(RULES)
 	$(call stage,groups,$<,$@)
 
-$(BUILD)/8_stitch.odb: $(BUILD)/7_groups.odb flow/stitch.tcl flow/scan_common.tcl flow/scan_ports.tcl flow/load.tcl
+$(BUILD)/8_stitch.odb: $(BUILD)/7_groups.odb flow/stitch.tcl flow/scan_common.tcl flow/scan_ports.tcl flow/load.tcl $(RULES)
 	$(call stage,stitch,$<,$@)
 
-$(BUILD)/placed.odb: $(BUILD)/8_stitch.odb flow/repair.tcl flow/load.tcl $(SETTINGS)
+$(BUILD)/placed.odb: $(BUILD)/8_stitch.odb flow/repair.tcl flow/load.tcl $(RULES) $(SETTINGS)
 	$(call stage,repair,$<,$@)
 
 # a constraint that matches nothing is only a warning to OpenSTA, so the log is searched for one
@@ -215,32 +218,38 @@ ci:
 	[ $$failed -eq 0 ]
 
 # stages after placement; they run outside CI
-$(BUILD)/cts_func.odb: $(BUILD)/placed.odb flow/cts.tcl flow/scan_common.tcl $(SDC_FUNC)
+$(BUILD)/cts_func.odb: $(BUILD)/placed.odb flow/cts.tcl $(RULES) flow/scan_common.tcl $(SDC_FUNC)
 	$(call stage,cts,$<,$@)
 
 $(BUILD)/cts.odb: $(BUILD)/cts_func.odb flow/cts.tcl $(SDC_SHIFT)
 	$(call stage,cts,$<,$@,cts_shift,CTS_STEP=shift_hold)
 
 # interface hold, the slow corner and then the fast one, each alone in its session
-$(BUILD)/io_hold.odb: $(BUILD)/cts.odb flow/io_hold.tcl $(SDC_FUNC)
+$(BUILD)/io_hold.odb: $(BUILD)/cts.odb flow/io_hold.tcl $(RULES) $(SDC_FUNC)
 	$(call stage,io_hold,$<,$(BUILD)/io_hold_slow.odb,io_hold_slow,CORNER=slow)
 	$(call stage,io_hold,$(BUILD)/io_hold_slow.odb,$@,io_hold_fast,CORNER=fast)
 
 # route.tcl stops after writing route_grt.odb when global route overflows or setup is below ROUTE_SETUP_FLOOR
-$(BUILD)/route.odb: $(BUILD)/io_hold.odb flow/route.tcl flow/load.tcl
+$(BUILD)/route.odb: $(BUILD)/io_hold.odb flow/route.tcl flow/load.tcl $(RULES)
 	$(call stage,route,$<,$@)
 
-# the last violations with extracted wires, one mode and corner a session; the last session
-# routes the whole design again. then diodes where the new wires break the antenna rules
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	$(call stage,eco,$<,$(BUILD)/eco_func_slow.odb,eco_func_slow,MODE=func CORNER=slow ROUTE=0 RCX_RULES=$(RCX_RULES))
-	$(call stage,eco,$(BUILD)/eco_func_slow.odb,$(BUILD)/eco_func_fast.odb,eco_func_fast,MODE=func CORNER=fast ROUTE=0 RCX_RULES=$(RCX_RULES))
-	$(call stage,eco,$(BUILD)/eco_func_fast.odb,$@,eco_shift_fast,MODE=shift CORNER=fast ROUTE=1 RCX_RULES=$(RCX_RULES))
+# the last violations with extracted wires: func and then shift with the slow and fast corners
+# together, then the flash interface with the fast corner alone. each session reads the SPEF of a
+# separate extraction session and routes only the nets it changed
+EXTRACT = $(call stage,extract,$(1),$(2).spefs,extract_$(notdir $(basename $(1))),EXTRACT_CORNERS="$(3)" RCX_RULES=$(RCX_RULES))
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(RULES) $(SDC_FUNC) $(SDC_SHIFT)
+	$(call EXTRACT,$<,$(BUILD)/eco_in_func,slow fast)
+	$(call stage,eco,$<,$(BUILD)/eco_func.odb,eco_func,MODE=func ECO_CORNERS="slow fast" SPEF_STEM=$(BUILD)/eco_in_func)
+	$(call EXTRACT,$(BUILD)/eco_func.odb,$(BUILD)/eco_in_shift,slow fast)
+	$(call stage,eco,$(BUILD)/eco_func.odb,$(BUILD)/eco_shift.odb,eco_shift,MODE=shift ECO_CORNERS="slow fast" SPEF_STEM=$(BUILD)/eco_in_shift)
+	$(call EXTRACT,$(BUILD)/eco_shift.odb,$(BUILD)/eco_in_io,fast)
+	$(call stage,eco,$(BUILD)/eco_shift.odb,$@,eco_io,MODE=func ECO_CORNERS=fast SPEF_STEM=$(BUILD)/eco_in_io)
+	rm -f $(BUILD)/eco_in_*.spef
 
-$(BUILD)/antenna.odb: $(BUILD)/eco.odb flow/antenna.tcl flow/load.tcl
+$(BUILD)/antenna.odb: $(BUILD)/eco.odb flow/antenna.tcl flow/load.tcl $(RULES)
 	$(call stage,antenna,$<,$@)
 
-$(BUILD)/final.odb: $(BUILD)/antenna.odb flow/finish.tcl flow/load.tcl
+$(BUILD)/final.odb: $(BUILD)/antenna.odb flow/finish.tcl flow/load.tcl $(RULES)
 	$(call stage,finish,$<,$@,,PYTHON_EXE=$(PYTHON_EXE))
 
 cts: $(BUILD)/cts.odb
@@ -251,7 +260,7 @@ antenna: $(BUILD)/antenna.odb
 finish: $(BUILD)/final.odb
 
 CLOCK_DB ?= $(BUILD)/cts.odb
-CLOCK_REPORT = $(PIN) tclsh flow/clock_report.tcl --odb $(CLOCK_DB)
+CLOCK_REPORT = RCX_RULES=$(RCX_RULES) $(PIN) tclsh flow/clock_report.tcl --odb $(CLOCK_DB)
 
 clock-report: $(CLOCK_DB)
 	$(CLOCK_REPORT) --report $(REPORTS)/clock_report.txt
@@ -264,7 +273,7 @@ clock-report-bad: $(CLOCK_DB)
 	  echo "clock_report failed tests/cases/clock_tight_limit.args, as it must"; \
 	else echo "clock_report did not fail tests/cases/clock_tight_limit.args (exit $$status)"; exit 1; fi
 
-include flow/views.mk flow/pictures.mk flow/project_checks.mk
+include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk
 
 # the whole sign-off, outside CI: the layout from the committed sources, the command, then the
 # project's own checks on the final database, each beside the bad input that it must fail on

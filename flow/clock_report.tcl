@@ -13,7 +13,7 @@ if {[info commands read_db] != ""} {
     read_liberty -corner $corner $lib
   }
   read_db $::env(CLOCK_REPORT_ODB)
-  source $::env(PLATFORM_VIEWS)/setRC.tcl
+  source [file dirname [info script]]/rc.tcl
   set ::clock_tree_built 1
   if {$mode == "func"} {
     read_sdc $::env(SDC_FUNC)
@@ -21,8 +21,28 @@ if {[info commands read_db] != ""} {
     read_sdc $::env(SDC_SHIFT)
   }
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
   set block [ord::get_db_block]
+
+  # a routed database is timed on extracted wires, scaled per corner as the sign-off's are
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    set spef [file rootname $::env(CLOCK_REPORT_OUT)].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+  } else {
+    estimate_parasitics -placement
+  }
 
   # the group gate a clock pin hangs from, through buffers, inverters and delay cells
   proc group_of {iterm} {
@@ -154,7 +174,7 @@ if {$odb == {} || ![file exists $odb]} {
 if {![string is double -strict $insertion_limit] || ![string is double -strict $skew_limit]} {
   fail "limits must be numbers"
 }
-foreach name {SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC SDC_SHIFT PLATFORM_VIEWS} {
+foreach name {SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES SDC_FUNC SDC_SHIFT PLATFORM_VIEWS RCX_RULES} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -167,7 +187,7 @@ if {![info exists ::env(NUM_CORES)]} {
 set lines {}
 set misses 0
 set script [file normalize [info script]]
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   foreach mode {func shift} {
     set out [file join [file dirname $odb] clock_report_${mode}_$corner.txt]
     file delete $out

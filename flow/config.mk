@@ -27,6 +27,8 @@ export CORNERS = slow fast
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_HIER_SEPARATOR = /
 export ABC_AREA = 1
+# state machines keep their RTL encoding, so the final netlist can be compared with the RTL register by register
+export SYNTH_ARGS = -nofsm
 export REMOVE_ABC_BUFFERS = 1
 export DONT_BUFFER_PORTS = 1
 

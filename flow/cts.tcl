@@ -10,10 +10,10 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-source $::env(PLATFORM_VIEWS)/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 source [file dirname [info script]]/scan_common.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+source [file dirname [info script]]/repair_rules.tcl
 set db [ord::get_db]
 
 proc report_slack {mode {note {}}} {
@@ -566,8 +566,7 @@ write_db [file rootname $::env(STAGE_OUTPUT)]_tree.odb
 
 # timing repair with the tree in place
 estimate_parasitics -placement
-repair_design
-
+repair_design {*}$::repair_design_args
 # scan data is inert in func, but the scan flop's SCD check has no condition on SCE: the shift
 # step repairs those paths instead
 set_false_path -to [get_pins */SCD]

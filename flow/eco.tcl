@@ -1,42 +1,45 @@
-# post-route repair with extracted wires, one corner and one mode a session: design rules,
-# setup and hold at the slow corner in func, hold at the fast corner in func and in shift.
-# only new and resized cells move.
-set corner $::env(CORNER)
+# post-route repair on extracted wires, one mode a session with the slow and fast corners loaded,
+# so that no hold fix costs setup unseen. only new and resized cells move, and only their nets
+# are routed again
 set mode $::env(MODE)
+set corners $::env(ECO_CORNERS)
 set_thread_count $::env(NUM_CORES)
-define_corners $corner
-set libs [expr {$corner == "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
-foreach lib $libs {
-  read_liberty -corner $corner $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
-source $::env(PLATFORM_VIEWS)/setRC.tcl
+source [file dirname [info script]]/rc.tcl
+source [file dirname [info script]]/repair_rules.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $mode])
 set_propagated_clock [all_clocks]
-
-# the kit's extraction rules are nominal: the slow corner takes 12% more capacitance and the
-# fast corner 12% less. the timer sees extracted wires only through a SPEF read back.
-define_process_corner -ext_model_index 0 X
-set spef [file rootname $::env(STAGE_OUTPUT)].spef
-proc extract_wires {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set scale [expr {$::corner == "slow" ? 1.12 : 0.88}]
-  adjust_rc -cc_factor $scale -gndc_factor $scale
-  write_spef $::spef
-  read_spef $::spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF_STEM)_$corner.spef
 }
-extract_wires
 
-set report [open $::env(REPORTS_DIR)/eco_${mode}_$corner.txt w]
-puts $report "# $mode, $corner corner alone, extracted wires"
-puts $report "before_setup_wns_ns [format %.3f [sta::worst_slack -max]]"
-puts $report "before_setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
-puts $report "before_hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+# with both corners loaded a forwarded clock's latency mixes them, so paths to and from the
+# forwarded clocks are left to a session with the fast corner alone
+if {[llength $corners] > 1 && $mode == "func"} {
+  set_false_path -from [get_ports {fa_dq[*] fb_dq[*]}]
+  set_false_path -to [get_ports {fa_dq[*] fb_dq[*] fa_ce_n fa_cle fa_ale fa_we_n fa_re_n fa_wp_n fb_ce_n fb_cle fb_ale fb_we_n fb_re_n fb_wp_n}]
+  set_false_path -from [get_clocks {fa_strobe_in fb_strobe_in}]
+  set_false_path -to [get_clocks {fa_strobe_in fb_strobe_in}]
+  set_false_path -to [get_ports {tx_data[*] tx_ctl}]
+}
+
+set report [open $::env(REPORTS_DIR)/eco_$mode[join $corners _].txt w]
+puts $report "# $mode, corners $corners, extracted wires"
+foreach corner $corners {
+  puts $report "before_setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
+  puts $report "before_setup_tns_${corner}_ns [format %.3f [sta::total_negative_slack -max -corner $corner]]"
+  puts $report "before_hold_wns_${corner}_ns [format %.3f [sta::worst_slack -min -corner $corner]]"
+}
 
 proc net_pins {net} {
   set pins {}
@@ -52,57 +55,26 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
 }
-
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-if {$mode == "func" && $corner == "slow"} {
-  # the read capture muxes drive the sixteen capture flops of their port, twice the fanout
-  # limit, and repair_design leaves clock nets alone: each half gets a buffer at its centre
-  foreach port {a b} {
-    set mux [$block findInst "u_core\\/u_flash_phy_$port\\/u_capture_mux\\/u_cell"]
-    if {$mux == "NULL"} {
-      utl::error FLW 110 "no read capture mux in flash_phy_$port"
-    }
-    set net [[$mux findITerm X] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-      }
-    }
-    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
-    set half [expr {[llength $loads] / 2}]
-    set index 0
-    foreach group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
-      set x 0
-      set y 0
-      foreach item $group {
-        incr x [lindex $item 0]
-        incr y [lindex $item 1]
-      }
-      set name capture_split_${port}_[incr index]
-      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
-      set out [odb::dbNet_create $block ${name}_net]
-      $out setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $out
-      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      foreach item $group {
-        [lindex $item 2] disconnect
-        [lindex $item 2] connect $out
-      }
-    }
-  }
-  global_connect
-  repair_design
+# global route of the design as it stands, for the incremental route of the changed nets
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# repairs
+if {[lsearch $corners slow] >= 0} {
+  repair_design {*}$::repair_design_args
   repair_timing -setup -skip_pin_swap -verbose
 }
-repair_timing -hold -hold_margin 0.05 -verbose
+if {[lsearch $corners fast] >= 0} {
+  repair_timing -hold -hold_margin 0.05 -verbose
+}
 
 # unchanged cells stay where they are; new and resized cells are legalised around them
 set fixed {}
@@ -120,49 +92,29 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# nets whose pins, cells or places changed lose their wires. a router started afresh on this
-# database rejects some of the old wires at the SRAM pins (DRT-1010), so the last session
-# routes every net again, and the sessions before it leave the changed nets unrouted.
+# nets whose pins, cells or places changed lose their wires and are routed again
 set touched 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] == "NULL"} {
+  if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] != [net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr touched
   }
 }
-puts $report "unrouted_nets $touched"
-
-if {$::env(ROUTE)} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.4
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
-  pin_access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -congestion_iterations 50
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  check_placement -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-
-  # extraction drops the router's patches, so the database is written first
-  write_db $::env(STAGE_OUTPUT)
-  extract_wires
-  file delete $spef
-  puts $report "after_setup_wns_ns [format %.3f [sta::worst_slack -max]]"
-  puts $report "after_setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
-  puts $report "after_hold_wns_ns [format %.3f [sta::worst_slack -min]]"
-  report_checks -path_delay max -group_path_count 3 -format end -digits 3 > $::env(REPORTS_DIR)/eco_paths_${mode}_$corner.txt
-  report_checks -path_delay min -group_path_count 3 -format end -digits 3 >> $::env(REPORTS_DIR)/eco_paths_${mode}_$corner.txt
-} else {
-  file delete $spef
-  write_db $::env(STAGE_OUTPUT)
+puts $report "rerouted_nets $touched"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$mode.rpt
+if {$touched > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$mode.rpt -verbose 1
+}
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts $report "after_estimate_setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
+  puts $report "after_estimate_hold_wns_${corner}_ns [format %.3f [sta::worst_slack -min -corner $corner]]"
 }
 close $report
+write_db $::env(STAGE_OUTPUT)

@@ -44,6 +44,10 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 2.0 [all_outputs]
 
+# design rules
+# the kit's Liberty gives every pin a fanout limit of 8, which the repairs read only from here
+set_max_fanout 8 [current_design]
+
 # link lanes
 set_input_delay -clock link_clk -max 5.5 [get_ports {rx_data[*] rx_ctl}]
 set_input_delay -clock link_clk -min 0.0 [get_ports {rx_data[*] rx_ctl}]

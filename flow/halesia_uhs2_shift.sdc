@@ -42,6 +42,10 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 2.0 [all_outputs]
 
+# design rules
+# the kit's Liberty gives every pin a fanout limit of 8, which the repairs read only from here
+set_max_fanout 8 [current_design]
+
 # group clocks at registers
 # the group of a register is the group gate that its clock comes through, in test mode
 proc group_clock {register} {

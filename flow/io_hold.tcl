@@ -8,9 +8,9 @@ foreach lib $libs {
   read_liberty -corner $corner $lib
 }
 read_db $::env(STAGE_INPUT)
-source $::env(PLATFORM_VIEWS)/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+source [file dirname [info script]]/repair_rules.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

@@ -14,4 +14,4 @@ read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-source $::env(PLATFORM_VIEWS)/setRC.tcl
+source [file dirname [info script]]/rc.tcl

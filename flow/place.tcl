@@ -1,8 +1,8 @@
 source [file dirname [info script]]/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# wirelength and routability only (GPL_TIMING_DRIVEN=0 in the stock flow's terms),
-# because timing-driven placement with the scan flops in was not usable on IHP
-global_placement -routability_driven -density $::env(PLACE_DENSITY)
+# timing-driven placement sizes and buffers nets virtually; none of that is kept, so the scan
+# flops and their tied scan pins reach stitching as synthesis left them
+global_placement -routability_driven -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
 write_db $::env(STAGE_OUTPUT)

@@ -8,7 +8,7 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(STAGE_INPUT)
-source $::env(PLATFORM_VIEWS)/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 
 set mode $::env(MODE)
 if {$mode == "func"} {

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+source [file dirname [info script]]/repair_rules.tcl
 set report_dir $::env(REPORTS_DIR)
 set stem [file rootname $::env(STAGE_OUTPUT)]
 
@@ -100,7 +100,7 @@ set_false_path -to [get_clocks {fa_strobe_in fb_strobe_in}]
 set_false_path -to [get_ports {tx_data[*] tx_ctl}]
 
 # repair with global-route parasitics; the nets of moved and new cells are routed again
-repair_design
+repair_design {*}$::repair_design_args
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

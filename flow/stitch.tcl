@@ -209,7 +209,7 @@ close $report
 
 # the synthesis buffers went at the floorplan, so resets, scan enable and the chains are
 # still unbuffered: repair slew, capacitance and fanout before legalising.
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+source [file dirname [info script]]/repair_rules.tcl
 
 # repair leaves nets driven by a pad alone, and nets held by case analysis, and scan_enable
 # reaches every flop: a buffer behind each non-clock input pad with many loads, with its case
@@ -228,8 +228,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 estimate_parasitics -placement
-repair_design
-
+repair_design {*}$::repair_design_args
 detailed_placement
 check_placement -verbose
 write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,24 @@
+# wire resistance and capacitance fitted to the extracted r10 layout (runs/r11_rc_calibration.rst).
+# the kit's correlated values read Metal5 at half its extracted capacitance and the wires at up to
+# six times their resistance, so long nets were judged 2 to 4 ns fast before detailed routing.
+# capacitance follows the sign-off's extraction: 12% above nominal at the slow corner, 12% below at the fast.
+set grt_detour [expr {[info exists ::env(GRT_DETOUR)] ? $::env(GRT_DETOUR) : 1.05}]
+foreach corner [sta::scenes] {
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+
+  # global route segments, per um of guide, stretched for the detailed router's detours: unstretched,
+  # the worst endpoints read 0.7 ns optimistic, and at 1.15 0.4 ns pessimistic
+  foreach {layer capacitance} {Metal1 1.50e-4 Metal2 1.44e-4 Metal3 1.56e-4 Metal4 1.52e-4 Metal5 1.91e-4} {
+    set_layer_rc -corner $corner -layer $layer -resistance [expr {0.44e-3 * $grt_detour}] \
+      -capacitance [expr {$capacitance * $scale * $grt_detour}]
+  }
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -corner $corner -via $via -resistance 20.0e-3
+  }
+  set_layer_rc -corner $corner -via TopVia1 -resistance 4.0e-3
+  set_layer_rc -corner $corner -via TopVia2 -resistance 2.2e-3
+
+  # placement, per um of Steiner tree, vias and detours included
+  set_wire_rc -corner $corner -signal -resistance 1.2e-3 -capacitance [expr {2.35e-4 * $scale}]
+  set_wire_rc -corner $corner -clock -resistance 1.2e-3 -capacitance [expr {2.35e-4 * $scale}]
+}
