@@ -26,20 +26,347 @@ whenever their source clock runs and ``test_mode`` is low.
 Test
 ----
 
-Tie ``test_mode`` and ``scan_enable`` low in the card. On the tester:
+The die is tested by full scan. Every flop except the four that sequence the test clocks is a
+scan flop (``sg13g2_sdfrbp``) on one of eight chains, which enter on ``fa_dq[3:0]`` and
+``fb_dq[3:0]`` and leave on ``fa_dq[7:4]`` and ``fb_dq[7:4]``. An 80 MHz test clock on
+``core_clk`` drives all three clock trees. In shift each tree is opened one group at a time, so
+every flop shifts at 20 MHz and only a quarter of them switch on any edge. Capture then pulses
+one whole tree at a time. In the card ``test_mode`` and ``scan_enable`` are tied low.
 
-1. Hold ``rst_n`` high, raise ``test_mode`` and run the 80 MHz test clock on ``core_clk``.
-2. Raise ``scan_enable`` and give whole shift cycles of four test clocks; the chains enter on
-   ``fa_dq[3:0]`` and ``fb_dq[3:0]`` and leave on ``fa_dq[7:4]`` and ``fb_dq[7:4]``, each chain
-   moving one place a shift cycle.
-3. Lower ``scan_enable`` and give three test clocks for capture: core, link and flash trees in
-   that order.
-4. Raise ``scan_enable`` again to unload while loading the next pattern.
+Figures marked r09 come from the r09 layout (``make chain-report`` on its final database, the
+sign-off run and the IR-drop script). The release run will renew them.
 
-The chain lengths come from the stitched netlist (``build/flow/reports/chains.txt``): with
-9,420 scan flops, four chains hold 1,178 flops and four hold 1,177. The flash and transmit
-outputs hold their idle levels throughout test mode, so the other dies see nothing of the
-shifting. ATPG must model capture as three single-tree pulses in the order above.
+Pins and levels
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - shift
+     - capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_enable``
+     - 1
+     - 0
+   * - ``core_clk``
+     - test clock, 12.5 ns, high for 6.25 ns
+     - three capture clocks (see Capture)
+   * - ``rst_n``
+     - 1
+     - 1
+   * - ``rx_clk``, ``flash_clk``
+     - held low, not used
+     - held low, not used
+   * - ``fa_dq[3:0]``, ``fb_dq[3:0]``
+     - scan inputs of chains 0 to 3 and 4 to 7, driven by the tester
+     - driven by the tester and held, because the flash read capture registers sample them
+   * - ``fa_dq[7:4]``, ``fb_dq[7:4]``
+     - scan outputs of chains 0 to 3 and 4 to 7, driven by the die
+     - driven by the die
+   * - ``rx_data``, ``rx_ctl``, ``fa_rb_n``, ``fb_rb_n``
+     - any level
+     - driven by the tester as the pattern gives, held through the capture clocks
+   * - ``fa_dqs``, ``fb_dqs``
+     - driven low by the die
+     - driven low by the die
+
+``test_mode`` switches the link and flash trees from their own clock pads to ``core_clk``, so it
+is changed only while every clock pad is low. The tester never drives ``fa_dq[7:4]``,
+``fb_dq[7:4]`` or the strobes while ``test_mode`` is high.
+
+Outputs and resets in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every functional output is held at its idle level on the pad side of its register for as long
+as ``test_mode`` is high, whatever the chains hold and whether ``scan_enable`` or ``rst_n`` is
+high or low. The chain report reads these levels from the final database (r09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - level in test mode
+   * - ``fa_ce_n``, ``fb_ce_n``
+     - 1
+   * - ``fa_cle``, ``fb_cle``, ``fa_ale``, ``fb_ale``
+     - 0
+   * - ``fa_we_n``, ``fb_we_n``, ``fa_re_n``, ``fb_re_n``
+     - 1
+   * - ``fa_wp_n``, ``fb_wp_n``
+     - 0
+   * - ``fa_dqs``, ``fb_dqs``
+     - 0, driven
+   * - ``fa_dq[3:0]``, ``fb_dq[3:0]``
+     - not driven (input)
+   * - ``fa_dq[7:4]``, ``fb_dq[7:4]``
+     - driven with the last flop of each chain
+   * - ``tx_data[15:0]``
+     - 0
+   * - ``tx_ctl``
+     - 1
+   * - ``tx_clk``
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset or enable
+     - in test mode
+   * - domain and chip resets of the core, link and flash domains
+     - follow ``rst_n`` directly, without the release synchronizers
+   * - soft resets from the register block
+     - masked
+   * - scan flops with a reset (7,460, r09)
+     - cleared while ``rst_n`` is low
+   * - scan flops without a reset (1,960, r09)
+     - not affected by ``rst_n``
+   * - ``shift_phase`` and ``capture_step`` (four non-scan flops on the ungated test clock)
+     - cleared while ``rst_n`` is low
+   * - memory enables of the ten SRAMs
+     - held off while ``scan_enable`` is high, functional in capture
+
+Because ``rst_n`` reaches every reset pin directly in test mode, it stays high whenever the
+test clock runs. The shift constraints bound its path to 12.5 ns and check no removal, so it is
+released only with the test clock stopped.
+
+Shift
+~~~~~
+
+A shift cycle is four test clocks, numbered 0 to 3. Test clock g opens the gates of group g on
+all three trees, so group g shifts on test clock g and nowhere else. The ring that selects the
+group (``shift_phase``) is held in state 0 while ``scan_enable`` is low, so the first test
+clock after ``scan_enable`` rises is always test clock 0. The tester gives whole shift
+cycles only, and every load and unload starts on test clock 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - shifts on test clock
+     - scan flops (r09)
+     - falling-edge flops (r09)
+   * - g0
+     - 0
+     - 2,351
+     - 31 (flash port A)
+   * - g1
+     - 1
+     - 2,355
+     - 31 (flash port B)
+   * - g2
+     - 2
+     - 2,359
+     - 0
+   * - g3
+     - 3
+     - 2,355
+     - 0
+
+Every chain holds its flops in the order g3, g2, g1, g0 from scan input to scan output, so the
+downstream group always shifts first. The falling-edge flops of the flash ports shift on the
+falling edge of their group's test clock, half a period after the rising-edge flops of the same
+group, and lead their group's part of the chain.
+
+The chain lengths follow the chain-length arithmetic of Scan insertion, compression and ATPG,
+section 4.2, equation 1. With 9,420 scan flops (r09) in 8 chains the longest chain holds
+ceil(9,420 / 8) = 1,178 flops. 9,420 mod 8 = 4 chains hold 1,178 and the other four hold 1,177,
+so a load takes 1,178 shift cycles (4,712 test clocks, 58.9 us). Equation 3 of the same
+section, with the 50 ns shift cycle as its period, then gives (patterns + 1) x 58.9 us of shift
+for a pattern set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+     - flops (r09)
+     - groups (r09)
+     - input sampled on test clock
+     - output changes on test clock
+   * - 0
+     - ``fa_dq[0]``
+     - ``fa_dq[4]``
+     - 1,178
+     - g3
+     - 3
+     - 3
+   * - 1
+     - ``fa_dq[1]``
+     - ``fa_dq[5]``
+     - 1,178
+     - g3, g2
+     - 3
+     - 2
+   * - 2
+     - ``fa_dq[2]``
+     - ``fa_dq[6]``
+     - 1,178
+     - g2
+     - 2
+     - 2
+   * - 3
+     - ``fa_dq[3]``
+     - ``fa_dq[7]``
+     - 1,178
+     - g2
+     - 2
+     - 2
+   * - 4
+     - ``fb_dq[0]``
+     - ``fb_dq[4]``
+     - 1,177
+     - g2, g1
+     - 2
+     - 1
+   * - 5
+     - ``fb_dq[1]``
+     - ``fb_dq[5]``
+     - 1,177
+     - g1
+     - 1
+     - 1
+   * - 6
+     - ``fb_dq[2]``
+     - ``fb_dq[6]``
+     - 1,177
+     - g1, g0
+     - 1
+     - 0
+   * - 7
+     - ``fb_dq[3]``
+     - ``fb_dq[7]``
+     - 1,177
+     - g0
+     - 0
+     - 0
+
+Positions are counted from the scan input, from 0. The bit applied in shift cycle k of a load
+(k from 0 to 1,177) ends at position 1,177 - k. A chain of 1,177 flops drops the bit of shift
+cycle 0, so that bit is padding. In the unload, the bit seen in shift cycle k is the one
+captured at position L - 1 - k of a chain of L flops. On the 1,177-flop chains the last
+unload bit is the padding bit of the next load and is masked. The order of the flops in each
+chain, with the group, clock edge and tree of each, is in the chain report.
+
+Capture
+~~~~~~~
+
+With ``scan_enable`` low the test clock pulses one tree at a time. ``capture_step`` is cleared
+by every shift clock and counts the capture clocks, so after a load the sequence is always the
+same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture clock
+     - clocks
+   * - 1
+     - every flop of the core tree (7,318, r09), all four groups
+   * - 2
+     - every flop of the link tree (1,196, r09), all four groups
+   * - 3
+     - every flop of the flash tree (906, r09), all four groups, the falling-edge flops on the
+       falling edge
+   * - 4 and later
+     - nothing, until ``scan_enable`` has been high again
+
+Pattern generation models capture as these three pulses in this order, so a value captured on
+one tree is seen by the trees pulsed after it. The design gives no launch and capture pair
+within one tree, so the protocol gives static (stuck-at) patterns only. The SRAMs are enabled by
+their functional logic in capture and are modeled as black boxes whose read data is unknown.
+On capture clock 3 the flash read capture registers sample all eight ``dq`` pads of each port,
+which include the scan outputs driven by the die.
+
+The r09 sign-off timed capture only through the functional constraints, where the flash tree
+runs at 50 MHz and has half-period paths from rising-edge to falling-edge registers. On r09 the
+capture clocks are therefore given at a period of at least 20 ns, high for at least 10 ns. The
+paths between trees, which capture clocks 2 and 3 take from the trees pulsed before them, were
+timed in no mode on r09, and a slower capture clock only adds to their margin.
+
+Pattern sequence
+~~~~~~~~~~~~~~~~
+
+``scan_enable`` reaches every scan flop and the twelve group gates through paths that no
+mode's constraints time, because each mode holds it constant. It is changed only at the start
+of a dead period (a 12.5 ns test period in which ``core_clk`` stays low), which leaves 12.5 ns
+after the last rising edge and 12.5 ns before the next.
+
+1. With every clock pad low, ``rst_n`` low and ``scan_enable`` low, raise ``test_mode``.
+2. Release ``rst_n`` with the test clock stopped. The reset leaves the ring in state 0.
+3. In a dead period raise ``scan_enable``, then give 1,178 shift cycles (r09) of four test
+   clocks, applying and strobing the chains as given under Timing.
+4. In a dead period lower ``scan_enable``, then give the three capture clocks.
+5. In a dead period raise ``scan_enable`` and repeat from the shift, which unloads the capture
+   while it loads the next pattern. The last pattern is unloaded with any load data.
+
+Timing
+~~~~~~
+
+The shift constraints (``flow/halesia_uhs2_shift.sdc``) time each scan pin against the group
+that samples or drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - test clock on ``core_clk``
+     - 12.5 ns, rising edge at the start of each test period, high for 6.25 ns
+   * - test clock uncertainty
+     - 0.375 ns setup, 0.05 ns hold
+   * - scan input
+     - stable from 40 ns before the rising edge of the test clock that samples the chain until
+       that edge, which in a continuous shift means a change 0 to 10 ns after the edge
+   * - scan output strobe
+     - within the 10 ns before the rising edge of the test clock that drives the chain's output
+   * - load on each output
+     - 2 pF, as in operation
+   * - drive on each input
+     - that of an ``sg13g2_buf_8``
+
+The bit of shift cycle k is sampled on the chain's input test clock of shift cycle k, and the
+bit seen on a scan output in shift cycle k is strobed before the chain's output test clock of
+the same shift cycle (see the chain table). For chains whose output changes on test clock 0 that
+strobe falls in the test period before the shift cycle, which for shift cycle 0 is the dead
+period.
+
+The r09 sign-off misses shift setup by 0.447 ns at a group gate enable and shift hold by
+0.148 ns at a scan input. On r09 the tester must therefore hold each scan input for at least
+1 ns after its sampling edge (the miss with margin), and 80 MHz shift is not yet signed off.
+
+Supply
+~~~~~~
+
+The tester supplies 1.2 V to the five VDD pads and 3.3 V to the IOVDD pads, as in operation. The
+IR-drop script puts the average core power in shift at 66.6 mW (about 55 mA, r09), an estimate
+at the typical corner with every scan flop toggling on half the edges of its 20 MHz group clock.
+Each test clock edge in shift switches one group, about 2,355 flops and the part of each tree
+behind its group gate, so the current step per edge is about a quarter of what one clock on
+every flop would draw. Capture clock 1 switches the whole core tree (7,318 flops, r09), about
+three times the flops of a shift edge, and is the largest single step of the pattern. No
+transient analysis has been made, so no peak current is given. On r09 the script's static drop
+at 1.25 times the shift load is 16.3% on VDD and 18.3% on VSS against the specification's 2%, an
+estimate that the release run will renew.
+
+Checks
+~~~~~~
+
+``make chain-report`` traces the chains through the final database (``flow/chain_report.py``)
+and writes ``chain_report.txt``, the chain description for pattern generation. It takes each
+flop's group from the group gate that clocks it, and the slot of each gate and the capture
+order from a simulation of the ring in the database. It checks the chain lengths against
+equation 1 and against the list that the stitch stage wrote, that every scan flop is on exactly
+one chain, the group order and edges along each chain, the levels of the outputs and resets
+above, and that the memory enables are off in shift. ``make chain-report-bad`` moves one flop
+from chain 2 to chain 5 in memory (``tests/cases/chain_move_flop.py``) and passes only if the
+report fails with a length miss on chain 2. ``make shift-sim`` shifts three patterns through
+all eight chains of the netlist with a capture between them, in a simulation without delays.
+It passed on the r09 netlist. It changes ``scan_enable`` between test clocks without dead
+periods and strobes every output before test clock 0, so the timing above is checked only by
+the shift constraints.
 
 Hand-off views
 --------------
