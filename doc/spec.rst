@@ -371,14 +371,158 @@ the west mouths of both channels, balanced below. The east end of channel A and 
 are fed along the north edge of the array. The centre of the array is a halo gap between
 back-to-back banks with no rows, so no branch starts there.
 
+Wire estimates and repair
+-------------------------
+
+Every stage before detailed routing repairs on estimated wires, so the estimates are fitted to
+extraction on a routed layout (run r11). Global-route estimates use the fitted capacitance of
+each routing layer (0.144 to 0.191 fF/um nominal), 0.44 ohm/um and 20 ohm a via, with guide
+lengths stretched by 5% for the detailed router's detours. Placement estimates use 0.235 fF/um
+and 1.2 ohm/um of Steiner length, which include vias and detours. Capacitance is raised by 12%
+at the slow corner and lowered by 12% at the fast corner, as in the sign-off extraction.
+
+Design rule repair works to Liberty's limits less a fifth (a slew of 2.0 ns and 80% of each
+pin's capacitance limit at the slow corner), to the fanout limit of 8 that the constraints
+carry, and to a wire length of 400 um. At the slow corner such a wire adds about 105 fF and
+0.03 ns of its own delay. Repairs never use ``sg13g2_buf_1``, whose drive was the cause of most
+slew misses on long nets, nor resize scan flops. Placement is timing-driven, and none of its
+virtual repairs is kept, so the scan flops reach stitching as synthesis left them.
+
+After detailed routing the remaining misses are repaired on extracted wires, with func and
+then shift timed at the slow and fast corners together, and the flash interface at the fast
+corner alone. With both corners loaded, a forwarded clock's latency mixes them, so the paths
+to and from the strobes are left to that last session. Only the nets that a repair changed are
+routed again.
+
 Power
 -----
 
-The core ring on TopMetal1 and TopMetal2 is fed by the five VDD and five VSS pads. Straps run
-on TopMetal2, TopMetal1 and Metal5, with Metal1 rails, and Metal5 straps cross every SRAM's
-Metal4 supply pins. Signals route on Metal1 to Metal5. The static drop limit of 2% applies at
-1.25 times the heavier load, so the sign-off measurement at the functional workload's own power
-is held to 1.6%, and a project script measures both loads at 1.25.
+The core is fed by five VDD and five VSS pads whose places are set by the pad ring. A ring
+8 um wide on TopMetal1 (east and west sides) and TopMetal2 (north and south sides) runs 4 um
+outside the core, with 3 um between the two nets, and ``-connect_to_pads`` joins it to the core-side
+supply pins of the east and west pad cells with TopMetal2 stubs. Inside the ring the grid is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch a net
+     - direction
+   * - TopMetal2
+     - strap
+     - 4.0 um
+     - 75.6 um
+     - horizontal
+   * - TopMetal1
+     - strap
+     - 4.0 um
+     - 75.6 um
+     - vertical
+   * - Metal5
+     - strap, in the middle of a row
+     - 1.6 um
+     - 75.6 um
+     - horizontal
+   * - Metal5
+     - strap over an SRAM
+     - 2.0 um
+     - 12.0 um
+     - horizontal
+   * - Metal1
+     - rail
+     - 0.44 um
+     - 7.56 um (two rows)
+     - horizontal
+
+Every rail is stacked up to each TopMetal1 strap of its net that crosses it, with ten cuts on
+each of Via1 to Via4 and four on TopVia1 (4.0 by 0.44 um, about 9 ohm). Metal5 straps meet
+TopMetal1 at each crossing and the two top metals meet at theirs. Over an SRAM, Metal5 straps
+cross the macro's Metal4 supply pins and join TopMetal1. Signals do not use TopMetal1 or
+TopMetal2, so the top metal straps cost no signal tracks. The stacks do cost tracks. Each
+blocks Metal2 to Metal4 over 4.0 by 0.44 um on its rail, and there are about 8,100 on both nets.
+
+Metal5 straps must not lie over a rail. pdngen does not stack a rail through a strap that
+covers it, so such a rail is fed only where it meets the strap, and a single two-cut via
+then carries the whole rail. Each Metal5 strap is therefore centred between a VDD and a VSS
+rail (offset 9.45 um, a half row from a rail).
+
+Drop budget
+~~~~~~~~~~~
+
+The specification's limit is 2% per rail at 1.25 times the heavier load, which is 1.6%
+(19.2 mV at 1.2 V) at the load itself. The functional workload draws 100.3 mW in the core at
+the typical corner, or 83.6 mA on each rail. The pads' 52.3 mW is left out, as in sign-off. Shift at 50% toggle is estimated at 66.6 mW, so the
+functional workload is the heavier load. The grid is sized for 1.0% (12 mV) at the functional
+load, which leaves 0.6% of the limit for the difference between placements.
+
+The hand figures take the current as spread evenly over the core (23.2 nA per square um, or
+88 nA per um of rail). A strap grid then acts as a sheet of 0.26 ohm a square east to west
+(TopMetal2 and Metal5) and 0.40 ohm a square north to south (TopMetal1). A square sheet of
+side a held at its edges drops 0.074 J R a^2 at its centre, which is 2.0 mV for the 1,900 um
+core. A rail fed by stacks every 75.6 um drops i r s^2 / 8 between them, with 0.31 ohm per um
+of rail. The simulated figures come from the drop at the worst cell pin of the new grid on the
+r09 placement. Because the drop of a resistive grid scales with its resistances, the share of
+a layer is the change that pin sees when that layer's resistance is raised by 20%, divided by
+0.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - hand estimate
+     - allowance
+     - simulated (VDD, worst pin)
+   * - pad stubs (TopMetal2, 39 a net, 0.05 ohm each)
+     - 0.1 mV
+     - 1.0 mV
+     - with TopMetal2
+   * - ring and TopMetal2 straps, with TopVia2
+     - 2.0 mV for ring and mesh together
+     - 3.0 mV
+     - 2.1 mV
+   * - ring and TopMetal1 straps
+     -
+     - 3.0 mV
+     - 1.9 mV
+   * - Metal5 straps and TopVia1
+     - 0.1 mV
+     - 1.0 mV
+     - 0.6 mV
+   * - stacks, Via1 to Via4 and their Metal2 to Metal4 landings
+     - 0.06 mV
+     - 2.0 mV
+     - 1.3 mV
+   * - Metal1 rails
+     - 0.02 mV
+     - 2.0 mV
+     - 0.9 mV
+   * - not assigned to a layer (pin ties, second-order terms)
+     -
+     -
+     - 0.5 mV
+   * - total
+     - 2.2 mV (0.19%)
+     - 12.0 mV (1.0%)
+     - 7.3 mV (0.61%)
+
+The simulated parts are larger than the hand figures because the current is not spread
+evenly and the ring is fed from the east and west sides only. The worst pin lies 10 um east
+of the replay SRAM, at (1096, 1830) um. The estimate on VSS is 5.7 mV (0.48%). At 1.25 times the load these
+become 0.76% and 0.60%, against the specification's 2%. Shift at 50% toggle reads 0.37% on
+VDD and 0.30% on VSS.
+
+Every figure here is an estimate (run r11, supply grid record). It is static, at the typical corner, and comes from
+r09's placement with the new grid laid over it, not from a layout placed on this grid. The
+analysis treats each pad cell as one node, so the pad ring's own supply bus is not resisted.
+The north and south supply pads reach the core ring only along that bus, through the east
+and west stubs. If the bus runs on its four layers through the pad fillers (about 0.74 mohm per um),
+the 530 um from the south VSS pad to the nearest stub is 0.39 ohm, or 6.5 mV for a fifth of the
+core current, and none of it is in the figures above.
+
+A project script (``make ir-drop``) measures both loads at 1.25 times their power on the final
+layout, with the kit's sheet resistances, as the sign-off does at the functional load.
 
 Sizes
 -----

@@ -63,11 +63,44 @@ if {[info commands read_db] != "" && $::env(IR_STEP) == "power"} {
 }
 
 # drop of one load on one supply net, inside openroad. without Liberty the grid carries only the
-# table's current, and the layers keep the technology LEF's resistance, as sign-off takes them
+# table's current
 if {[info commands read_db] != "" && $::env(IR_STEP) == "grid"} {
   set_thread_count $::env(NUM_CORES)
   read_db $::env(IR_ODB)
   set block [ord::get_db_block]
+
+  # The flow's databases hold setRC.tcl's signal wire resistance, folded into a sheet resistance
+  # at minimum width (Metal1 1.37 ohm a square, ten times the kit's), so every layer and cut is
+  # reset to the kit's technology LEF, as sign-off does.
+  set file [open $::env(IR_TECH_LEF)]
+  set layer {}
+  set kit [dict create]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {[regexp {^LAYER\s+([^\s;]+)$} $line -> name]} {
+      set layer $name
+    } elseif {$layer != {} && [regexp "^END\\s+$layer\\M" $line]} {
+      set layer {}
+    } elseif {$layer != {} && [regexp {^RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> - value]} {
+      dict set kit $layer $value
+    }
+  }
+  close $file
+  set tech [ord::get_db_tech]
+  set used {}
+  foreach layer [$tech getLayers] {
+    if {[lsearch {ROUTING CUT} [$layer getType]] < 0} {
+      continue
+    }
+    set name [$layer getName]
+    if {![dict exists $kit $name]} {
+      fail "no resistance for $name in $::env(IR_TECH_LEF)"
+    }
+    $layer setResistance [dict get $kit $name]
+    lappend used "$name [dict get $kit $name]"
+  }
+  puts "layer resistance: [join $used {, }]"
+
   set net [$block findNet $::env(IR_NET)]
   if {$net == "NULL" || ![$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] < 0} {
     fail "no supply net $::env(IR_NET)"
@@ -197,6 +230,14 @@ set ::env(IR_ODB) $odb
 
 # the typical corner's supply, as sign-off takes it
 set ::env(IR_VOLTAGE) 1.2
+
+if {![info exists ::env(PDK_ROOT)]} {
+  fail "PDK_ROOT is not set"
+}
+set ::env(IR_TECH_LEF) [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_stdcell lef sg13g2_tech.lef]
+if {![file readable $::env(IR_TECH_LEF)]} {
+  fail "no technology LEF $::env(IR_TECH_LEF)"
+}
 
 proc session {step log} {
   set ::env(IR_STEP) $step

@@ -20,13 +20,12 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {8.0 8.0} -sp
   -core_offsets {4.0 4.0} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
-# Metal5 runs parallel to the rails, so each strap lies centred on a rail of its own net (VSS rails
-# at even multiples of the row height). A via along the whole overlap would wall off Metal2 to Metal4,
-# so the rails take one two-cut stack a strap segment and still reach TopMetal1 directly.
-add_pdn_stripe -grid core_grid -layer Metal5 -width 1.6 -spacing 2.18 -pitch 75.6 -offset 7.56 -extend_to_core_ring
+# Metal5 straps lie in the middle of a row, clear of both rails. pdngen does not stack a rail up
+# to TopMetal1 through a strap that covers it, so a rail under a strap was fed by one via for its
+# whole length and its cells saw 56 mV.
+add_pdn_stripe -grid core_grid -layer Metal5 -width 1.6 -spacing 2.18 -pitch 75.6 -offset 9.45 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 2
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}

@@ -7,9 +7,11 @@ VIEW_STEM = $(VIEWS)/$(DESIGN_NAME)
 
 export TYP_LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
-# the platform has one OpenRCX rules file, so every corner's SPEF carries the same nominal wire RC
-# and the corners differ only in their cell libraries
+# the platform has one OpenRCX rules file: the slow and fast corners' SPEF take 12% more and less
+# capacitance than nominal, as the sign-off's extraction does
 RCX_RULES = $(PLATFORM_VIEWS)/rcx_patterns.rules
+
+VIEW_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/reports/timing_$(mode)_$(corner).txt))
 
 VIEW_FILES = $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM).v $(VIEW_STEM)_power.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).spef $(VIEW_STEM)_$(corner).lib) \
@@ -17,7 +19,12 @@ VIEW_FILES = $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM).v $(VIEW_STEM)_power
 
 .PHONY: views views-check views-check-bad
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_REPORTS)
+
+# timing reports of each mode at each corner, one corner a session, on the views' own SPEF
+$(VIEWS)/reports/timing_%.txt: $(VIEWS_DB) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_FILES)
+	@mkdir -p $(VIEWS)/reports
+	$(call stage,views,$<,$@,views_reports_$*,VIEW=reports MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SPEF=$(VIEW_STEM)_$(word 2,$(subst _, ,$*)).spef)
 
 # the finish stage writes the GDS beside the database
 $(VIEW_STEM).gds: $(VIEWS_DB)

@@ -43,6 +43,8 @@ switch $view {
     }
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
     write_spef $output
     if {![file exists $output] || [file size $output] == 0} {
       utl::error FLW 102 "no parasitics written for $routed routed nets"
@@ -66,6 +68,37 @@ switch $view {
     read_spef -corner $corner $::env(SPEF)
     report_parasitic_annotation
     write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $output
+  }
+
+  reports {
+    read_sdc $::env(SDC_[string toupper $::env(MODE)])
+    set_propagated_clock [all_clocks]
+    read_spef -corner $corner $::env(SPEF)
+    set digits 3
+    set stem [file rootname $output]
+
+    # worst paths of each check, with clock latency shown
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits $digits > $stem.setup.txt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits $digits > $stem.hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits $digits > $stem.electrical.txt
+
+    # port budgets: the worst path from every input and to every output
+    report_checks -path_delay min_max -from [all_inputs] -group_path_count 200 -endpoint_path_count 1 \
+      -format end -digits $digits > $stem.inputs.txt
+    report_checks -path_delay min_max -to [all_outputs] -group_path_count 200 -endpoint_path_count 1 \
+      -format end -digits $digits > $stem.outputs.txt
+
+    # clock insertion and skew
+    report_clock_latency -digits $digits > $stem.clocks.txt
+    report_clock_skew -digits $digits >> $stem.clocks.txt
+
+    set summary [open $output w]
+    puts $summary "mode $::env(MODE) corner $corner"
+    puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+    puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+    puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+    puts $summary "hold_tns_ns [format %.3f [sta::total_negative_slack -min]]"
+    close $summary
   }
 
   constraints {
