@@ -348,6 +348,11 @@ Reads and writes each sustain one block per 256 link cycles at the pins, not cou
 five framing words of each data packet (``SOP``, two header words, CRC, ``EOP``), as long as
 the die answers within 1 us of each program or read command.
 
+Register accesses are answered in the order in which they arrive. Apart from that and the
+rules above, answers to different requests have no fixed order. An ``ACCEPTED``, a
+``WRITE_READY``, a ``COMPLETE`` or ``ERROR`` and a register answer that are ready at the same
+time may leave in any order, and a host must not depend on it.
+
 Registers
 ---------
 
@@ -447,7 +452,10 @@ must send ``FCR`` before its first data packet.
 
 While a domain is in reset, its outputs hold their idle levels: the transmit lane carries
 ``IDL`` with ``tx_clk`` running, and each flash port holds ``ce_n`` high, ``cle`` and ``ale``
-low, ``we_n`` and ``re_n`` high and ``dq`` undriven, with the strobe running.
+low, ``we_n`` and ``re_n`` high, ``wp_n`` low and ``dq`` undriven, with the strobe running.
+``wp_n`` is low from the moment the flash domain enters reset, by ``rst_n`` or by a flash reset,
+so the die ignores programs while the ports restart. After a flash reset it follows ``CONTROL``
+bit 0 again by the time the ports are back.
 
 Flash ports
 -----------
@@ -539,6 +547,12 @@ With ``test_mode`` high, ``core_clk`` clocks the whole chip. The pins are then:
      - held low
    * - ``tx_data``, ``tx_ctl``
      - held at ``IDL`` (flag 1, data 0)
+
+The RTL ties the chain ends low, and the flow connects them when it stitches the chains. Before
+stitching (in the RTL and the synthesized netlist) ``fa_dq[7:4]`` and ``fb_dq[7:4]`` are
+therefore driven low whenever ``test_mode`` is high. After stitching they carry the last flop of
+each chain, and they are low once zeros have entered on ``fa_dq[3:0]`` and ``fb_dq[3:0]`` for at
+least as many shift cycles as the longest chain holds flops.
 
 With ``scan_enable`` high the chains shift. The flops fire in four groups, g0 to g3, one group
 on each test clock, in the order g0, g1, g2, g3, so each flop shifts once in every four test

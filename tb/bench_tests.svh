@@ -23,6 +23,8 @@ task automatic check_idle_outputs(input string when);
   if ({fa_ce_n, fa_cle, fa_ale, fa_we_n, fa_re_n} != 5'b10011 || {fb_ce_n, fb_cle, fb_ale, fb_we_n, fb_re_n} != 5'b10011)
     bench_fail($sformatf("%s: flash controls A %b B %b, not idle", when, {fa_ce_n, fa_cle, fa_ale, fa_we_n, fa_re_n},
                          {fb_ce_n, fb_cle, fb_ale, fb_we_n, fb_re_n}));
+  if (fa_wp_n !== 0 || fb_wp_n !== 0)
+    bench_fail($sformatf("%s: wp_n A %b B %b, not low", when, fa_wp_n, fb_wp_n));
   #(2.0);
   if (!die[0].drive && fa_dq !== die[0].probe || !die[1].drive && fb_dq !== die[1].probe)
     bench_fail($sformatf("%s: the card drives dq", when));
@@ -1132,6 +1134,9 @@ task automatic run_reset_flash();
     end
   join
   abort_until = eop + 64;
+  fork
+    watch_write_protect(eop);
+  join_none
   $display("flash reset written, EOP in link cycle %0d", eop);
   wait_finished(after, 30000);
   wait_finished(write_entry, 30000);
@@ -1145,6 +1150,25 @@ task automatic run_reset_flash();
   wait_finished(entry, 20000);
   command(1, 5, 32'h0000_8000, 16, entry);
   wait_finished(entry, 40000);
+endtask
+
+// wp_n low while the flash domain is in reset, and back at CONTROL bit 0 with the ports
+task automatic watch_write_protect(input int eop);
+  int low_edges [2] = '{0, 0};
+  while (link_cycle < eop + 64) begin
+    @(posedge dqs_pin[0]);
+    if (fa_wp_n === 0)
+      low_edges[0]++;
+    if (fb_wp_n === 0)
+      low_edges[1]++;
+  end
+  $display("wp_n low at %0d strobe edges on port A and %0d on port B during the flash reset", low_edges[0], low_edges[1]);
+  if (low_edges[0] == 0 || low_edges[1] == 0)
+    bench_fail($sformatf("wp_n stayed high through the flash reset (low at %0d and %0d strobe edges)", low_edges[0],
+                         low_edges[1]));
+  if (fa_wp_n !== model.control[0] || fb_wp_n !== model.control[0])
+    bench_fail($sformatf("wp_n A %b B %b 64 link cycles after the EOP of the flash reset, CONTROL bit 0 is %0d",
+                         fa_wp_n, fb_wp_n, model.control[0]));
 endtask
 
 // rst_n, register reset values, write protect and test mode levels
@@ -1276,6 +1300,18 @@ task automatic run_power();
     check_test_levels("capture");
   end
   check_scan_pins("capture");
+
+  // zeros shifted through every chain leave the scan outputs low
+  // 1250 shift cycles cover the longest chain (1,178 flops), so this holds on the stitched netlist as on the tied-off ends
+  scan_enable = 1;
+  repeat (1250 * 4) begin
+    @(negedge core_clk);
+    check_test_levels("zero shift");
+  end
+  if (fa_dq[7:4] !== 4'h0 || fb_dq[7:4] !== 4'h0)
+    bench_fail($sformatf("scan outputs fa_dq[7:4] 0x%h and fb_dq[7:4] 0x%h after zeros were shifted in, expected 0",
+                         fa_dq[7:4], fb_dq[7:4]));
+  scan_enable = 0;
 endtask
 
 // scan inputs are left to the tester, scan outputs are driven by the card
