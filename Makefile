@@ -14,6 +14,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN_NICKNAME)/base
 
 SDC_FUNC ?= $(CURDIR)/flow/halesia_uhs2_func.sdc
 SDC_SHIFT ?= $(CURDIR)/flow/halesia_uhs2_shift.sdc
+SDC_CAPTURE ?= $(CURDIR)/flow/halesia_uhs2_capture.sdc
 
 # floorplan: a side in um, or the plan's rule worked out from the netlist (reports/floorplan.txt)
 DIE_SIZE ?= rule
@@ -25,7 +26,7 @@ IO_SEALRING_OFFSET = 70
 PLACE_DENSITY ?= 0.60
 REPAIR_TNS_PERCENT ?= 100
 
-export NUM_CORES DIE_SIZE MACRO_HALO PLACE_DENSITY REPAIR_TNS_PERCENT IO_BONDPAD_SIZE IO_SEALRING_OFFSET SDC_FUNC SDC_SHIFT
+export NUM_CORES DIE_SIZE MACRO_HALO PLACE_DENSITY REPAIR_TNS_PERCENT IO_BONDPAD_SIZE IO_SEALRING_OFFSET SDC_FUNC SDC_SHIFT SDC_CAPTURE
 export PLATFORM_VIEWS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SLOW_LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
@@ -108,12 +109,14 @@ define unmatched_check
 	@if $(UNMATCHED) $(LOGS)/$(1).log; then echo "$(1): constraints that match nothing"; exit 1; fi
 endef
 
-$(REPORTS)/placed_timing.txt: $(BUILD)/placed.odb flow/report_placed.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(REPORTS)/placed_timing.txt: $(BUILD)/placed.odb flow/report_placed.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 	$(call stage,report_placed,$<,$(REPORTS)/placed_timing_func.txt,report_placed_func,MODE=func)
 	$(call unmatched_check,report_placed_func)
 	$(call stage,report_placed,$<,$(REPORTS)/placed_timing_shift.txt,report_placed_shift,MODE=shift)
 	$(call unmatched_check,report_placed_shift)
-	cat $(REPORTS)/placed_timing_func.txt $(REPORTS)/placed_timing_shift.txt > $@
+	$(call stage,report_placed,$<,$(REPORTS)/placed_timing_capture.txt,report_placed_capture,MODE=capture)
+	$(call unmatched_check,report_placed_capture)
+	cat $(REPORTS)/placed_timing_func.txt $(REPORTS)/placed_timing_shift.txt $(REPORTS)/placed_timing_capture.txt > $@
 
 CHECK_TARGETS = openroad -python -exit -no_init flow/check_targets.py --odb $(BUILD)/placed.odb --halo $(MACRO_HALO)
 
@@ -145,6 +148,11 @@ flow-checks-bad: $(BUILD)/placed.odb
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/report_placed.tcl > $(LOGS)/bad_unconstrained.log 2>&1; \
 	if grep -q "FLW-0070.*tx_data" $(LOGS)/bad_unconstrained.log; then echo "tests/cases/flow_unconstrained.sed: tx_data unconstrained, as it must"; \
 	else echo "tests/cases/flow_unconstrained.sed was not caught"; exit 1; fi
+	@sed -f tests/cases/capture_misspelt_port.sed $(SDC_CAPTURE) > $(LOGS)/bad_capture.sdc
+	@STAGE_INPUT=$< STAGE_OUTPUT=$(LOGS)/bad_capture.txt MODE=capture SDC_CAPTURE=$(LOGS)/bad_capture.sdc $(PIN) openroad -exit -no_init \
+	  -threads $(NUM_CORES) flow/report_placed.tcl > $(LOGS)/bad_capture.log 2>&1; \
+	if $(UNMATCHED) -q $(LOGS)/bad_capture.log; then echo "tests/cases/capture_misspelt_port.sed: unmatched port found, as it must"; \
+	else echo "tests/cases/capture_misspelt_port.sed was not caught"; exit 1; fi
 	@STAGE_INPUT=$< $(PIN) openroad -exit -no_init -threads $(NUM_CORES) tests/cases/flow_macro_overlap.tcl \
 	  > $(LOGS)/bad_macro.log 2>&1 && { echo "tests/cases/flow_macro_overlap.tcl was not caught"; exit 1; }; \
 	if grep -q "FLW-0063.*overlaps" $(LOGS)/bad_macro.log; then echo "tests/cases/flow_macro_overlap.tcl failed the macro check, as it must"; \
@@ -197,28 +205,54 @@ comma = ,
 signoff-ci:
 	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff-ci)
 
-CI_STEPS = x-check-rtl flow-ci early
+CI_STEPS = x-check-rtl place flow-ci
 
-# the sign-off checks of the sources run beside the flow, on the cores that the flow leaves free
+# the sign-off checks of the sources run beside the flow, on the cores that the flow leaves free,
+# and the early sign-off of the placement beside the flow's own checks of it
 ci:
 	@mkdir -p build; start=$$(date +%s); passed=0; failed=0; missed=""; \
 	( $(MAKE) --no-print-directory signoff-ci SIGNOFF_CPUS=8-14 NUM_CORES=7 > build/ci-signoff.out 2>&1; \
 	  echo $$? > build/ci-signoff.status ) & \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
+	  if [ $$step = flow-ci ]; then \
+	    ( $(MAKE) --no-print-directory early > build/ci-early.out 2>&1; echo $$? > build/ci-early.status ) & \
+	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	wait; \
-	echo "ci: signoff-ci"; cat build/ci-signoff.out; \
-	if [ "$$(cat build/ci-signoff.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); missed="$$missed signoff-ci"; fi; \
+	for step in early signoff; do \
+	  echo "ci: $$step"; cat build/ci-$$step.out; \
+	  if [ "$$(cat build/ci-$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
 	echo "ci: $$(( ($$(date +%s) - start) / 60 )) min, failed:$${missed:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # stages after placement; they run outside CI
-$(BUILD)/cts_func.odb: $(BUILD)/placed.odb flow/cts.tcl $(RULES) flow/scan_common.tcl $(SDC_FUNC)
+# read capture and flash output structures at their pads, built before the trees
+$(BUILD)/pad_side.odb: $(BUILD)/placed.odb flow/pad_side.tcl flow/scan_common.tcl flow/load.tcl $(RULES)
+	$(call stage,pad_side,$<,$@)
+
+# each bad case edits the placed database; the stage must stop with its message
+define pad_side_bad
+	@STAGE_INPUT=$(BUILD)/placed.odb STAGE_OUTPUT=$(LOGS)/pad_side_$(1).odb $(PIN) openroad -exit -no_init \
+	  tests/cases/pad_side_$(1).tcl > $(LOGS)/pad_side_$(1)_edit.log 2>&1 || { tail -5 $(LOGS)/pad_side_$(1)_edit.log; exit 1; }
+	@STAGE_INPUT=$(LOGS)/pad_side_$(1).odb STAGE_OUTPUT=$(LOGS)/pad_side_$(1)_out.odb REPORTS_DIR=$(LOGS) $(PIN) openroad -exit \
+	  -no_init -threads $(NUM_CORES) flow/pad_side.tcl > $(LOGS)/pad_side_$(1).log 2>&1 && \
+	  { echo "tests/cases/pad_side_$(1).tcl was not caught"; exit 1; }; \
+	if grep -q "$(2)" $(LOGS)/pad_side_$(1).log; then echo "tests/cases/pad_side_$(1).tcl stopped the stage with $(2), as it must"; \
+	else echo "tests/cases/pad_side_$(1).tcl stopped the stage without $(2)"; exit 1; fi
+	@rm -f $(LOGS)/pad_side_$(1)*.odb
+endef
+
+pad-side-bad: $(BUILD)/placed.odb
+	$(call pad_side_bad,blocked_pad,FLW-0128)
+	$(call pad_side_bad,loose_register,FLW-0123)
+
+$(BUILD)/cts_func.odb: $(BUILD)/pad_side.odb flow/cts.tcl $(RULES) flow/scan_common.tcl $(SDC_FUNC)
 	$(call stage,cts,$<,$@)
 
 $(BUILD)/cts.odb: $(BUILD)/cts_func.odb flow/cts.tcl $(SDC_SHIFT)
@@ -234,16 +268,18 @@ $(BUILD)/route.odb: $(BUILD)/io_hold.odb flow/route.tcl flow/load.tcl $(RULES)
 	$(call stage,route,$<,$@)
 
 # the last violations with extracted wires: func and then shift with the slow and fast corners
-# together, then the flash interface with the fast corner alone. each session reads the SPEF of a
+# together, then capture hold and the flash interface with the fast corner alone. each session reads the SPEF of a
 # separate extraction session and routes only the nets it changed
 EXTRACT = $(call stage,extract,$(1),$(2).spefs,extract_$(notdir $(basename $(1))),EXTRACT_CORNERS="$(3)" RCX_RULES=$(RCX_RULES))
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(RULES) $(SDC_FUNC) $(SDC_SHIFT)
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(RULES) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 	$(call EXTRACT,$<,$(BUILD)/eco_in_func,slow fast)
 	$(call stage,eco,$<,$(BUILD)/eco_func.odb,eco_func,MODE=func ECO_CORNERS="slow fast" SPEF_STEM=$(BUILD)/eco_in_func)
 	$(call EXTRACT,$(BUILD)/eco_func.odb,$(BUILD)/eco_in_shift,slow fast)
 	$(call stage,eco,$(BUILD)/eco_func.odb,$(BUILD)/eco_shift.odb,eco_shift,MODE=shift ECO_CORNERS="slow fast" SPEF_STEM=$(BUILD)/eco_in_shift)
-	$(call EXTRACT,$(BUILD)/eco_shift.odb,$(BUILD)/eco_in_io,fast)
-	$(call stage,eco,$(BUILD)/eco_shift.odb,$@,eco_io,MODE=func ECO_CORNERS=fast SPEF_STEM=$(BUILD)/eco_in_io)
+	$(call EXTRACT,$(BUILD)/eco_shift.odb,$(BUILD)/eco_in_capture,fast)
+	$(call stage,eco,$(BUILD)/eco_shift.odb,$(BUILD)/eco_capture.odb,eco_capture,MODE=capture ECO_CORNERS=fast SPEF_STEM=$(BUILD)/eco_in_capture)
+	$(call EXTRACT,$(BUILD)/eco_capture.odb,$(BUILD)/eco_in_io,fast)
+	$(call stage,eco,$(BUILD)/eco_capture.odb,$@,eco_io,MODE=func ECO_CORNERS=fast SPEF_STEM=$(BUILD)/eco_in_io)
 	rm -f $(BUILD)/eco_in_*.spef
 
 $(BUILD)/antenna.odb: $(BUILD)/eco.odb flow/antenna.tcl flow/load.tcl $(RULES)
@@ -277,7 +313,7 @@ include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.m
 
 # the whole sign-off, outside CI: the layout from the committed sources, the command, then the
 # project's own checks on the final database, each beside the bad input that it must fail on
-SIGNOFF_STEPS = clock-report clock-report-bad shift-sim x-check hold-share hold-share-bad ir-drop ir-drop-bad chain-report chain-report-bad \
+SIGNOFF_STEPS = clock-report clock-report-bad shift-sim x-check hold-share hold-share-bad ir-drop ir-drop-bad chain-report chain-report-bad pad-side-bad \
   final-targets views-check views-check-bad
 FINAL = CLOCK_DB=$(BUILD)/final.odb SHIFT_DB=$(BUILD)/final.odb X_DB=$(BUILD)/final.odb
 

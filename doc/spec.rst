@@ -219,6 +219,249 @@ any round trip between 0 and 10 ns. The capture registers take ``flash_clk`` thr
 mux in test mode, so they shift like the rest. ``rb_n`` and ``writes_enabled`` pass through
 synchronizers, and a wait looks at ready only 9 flash cycles after the command.
 
+Read capture window
+-------------------
+
+Each flash port captures its read bytes with the strobe as it returns through its own
+bidirectional pad (``fa_strobe_in``, ``fb_strobe_in``). The capture mux of the port sits at
+the ``dqs`` pad and feeds two branches, one buffer each. The rising branch clocks the eight
+``capture_second`` registers and the falling branch clocks the eight ``capture_first``
+registers through one inverter per register. Every ``dq`` bit reaches its two capture registers
+through the same delay cells, and the registers and delay cells are placed at the ``dq`` pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - cells
+     - placed
+   * - ``dq`` bit, each of 16
+     - pad input, four ``sg13g2_dlygate4sd3_1``, the D pins of both capture registers
+     - at the ``dq`` pad
+   * - capture mux
+     - ``sg13g2_mux2_2``
+     - at the ``dqs`` pad
+   * - rising branch
+     - three ``sg13g2_dlygate4sd3_1``, one ``sg13g2_buf_8``, eight ``capture_second``
+     - at the ``dqs`` pad
+   * - falling branch
+     - one ``sg13g2_buf_8``, eight ``sg13g2_inv_1``, eight ``capture_first``
+     - buffer at the ``dqs`` pad, each inverter beside its register
+   * - scan input (``dq[3:0]``)
+     - one ``sg13g2_buf_2`` on the pad input net, ahead of the chain
+     - at the ``dq`` pad
+
+Timing conditions
+~~~~~~~~~~~~~~~~~
+
+The die drives each byte within 4.0 ns of a strobe edge at its pins and holds it until the next
+edge, and the card captures it on that next edge, half a period (10 ns) later. The data path
+t\ :sub:`D` runs from the ``dq`` pin to the D pin of a capture register and the strobe path
+t\ :sub:`S` from the ``dqs`` pin to its clock pin. Both include the pad's input buffer. A
+register meets setup and hold when
+
+* t\ :sub:`D` - t\ :sub:`S` <= 10 - 4.0 - 0.6 - t\ :sub:`su` - L\ :sub:`s`
+* t\ :sub:`D` - t\ :sub:`S` >= 0.05 + t\ :sub:`h` + L\ :sub:`h`
+
+where 0.6 ns and 0.05 ns are the setup and hold uncertainties of the strobe clocks and
+t\ :sub:`su` and t\ :sub:`h` the register's setup and hold times. The latency terms
+L\ :sub:`s` and L\ :sub:`h` arise because the input delays refer to the strobe at the
+``dqs`` pin, which lies about 3 ns (fast) to 7 ns (slow) behind the ``flash_clk`` pin. Timing
+takes that latency late on one side of a check and early on the other, with the 5% derates and
+no reconvergence credit, and the falling strobe leaves the pin later than the rising one
+because the ``flash_clk`` input pad passes a falling edge later. L\ :sub:`s` is the launch
+edge's late latency less the capture edge's early latency, and L\ :sub:`h` the capture edge's
+late latency less the launch edge's early latency on the same edge.
+
+The pad input buffer of ``sg13g2_IOPadInOut16mA`` passes a rising edge in 0.05 ns to 0.13 ns
+whatever its input slew, while a falling edge grows with the slew, from 0.68 ns at 0.12 ns to
+2.42 ns at 3.5 ns of slew at the slow corner (0.30 ns to 2.06 ns at the fast corner). The
+``dq`` pins are driven through 2 pF by the modelled ``sg13g2_buf_8`` and the ``dqs`` pin by
+the card's own 16 mA output, so setup is set by a falling byte and hold by a rising one, and
+the ``capture_first`` registers see the slow falling strobe.
+
+.. list-table:: Pad terms, ns, with derates
+   :header-rows: 1
+
+   * - corner
+     - ``dq`` falling (board edge and pad)
+     - ``dq`` rising (board edge and pad)
+     - ``dqs`` rising pad
+     - ``dqs`` falling pad
+   * - slow
+     - 1.14 + 1.64
+     - 1.17 + 0.11
+     - 0.11 to 0.12
+     - 1.46 to 1.63
+   * - typical
+     - 0.69 + 1.02
+     - 0.75 + 0.07
+     - 0.07 to 0.08
+     - 0.91 to 1.01
+   * - fast
+     - 0.46 + 0.68
+     - 0.48 + 0.05
+     - 0.05
+     - 0.60 to 0.67
+
+Window at each corner
+~~~~~~~~~~~~~~~~~~~~~
+
+The tables give, for each register, the allowed range of t\ :sub:`D` - t\ :sub:`S`, and the
+range left for the cells and wires after the pads (data delay after the ``dq`` pad less
+strobe delay after the ``dqs`` pad). The setup bound of the second range takes the falling byte
+and the early strobe, and the hold bound the rising byte and the late strobe. All values are
+in ns.
+
+.. list-table:: Slow corner (1.08 V, 125 C)
+   :header-rows: 1
+
+   * - register
+     - L\ :sub:`s`
+     - L\ :sub:`h`
+     - t\ :sub:`su`
+     - t\ :sub:`h`
+     - t\ :sub:`D` - t\ :sub:`S`
+     - after the pads
+   * - ``capture_second`` (rising)
+     - 1.32
+     - 0.68
+     - 0.34
+     - -0.23
+     - 0.50 to 3.75
+     - -0.66 to 1.08
+   * - ``capture_first`` (falling)
+     - 0.11
+     - 0.74
+     - 0.36
+     - -0.24
+     - 0.55 to 4.93
+     - 0.90 to 3.61
+
+.. list-table:: Typical corner (1.2 V, 25 C)
+   :header-rows: 1
+
+   * - register
+     - L\ :sub:`s`
+     - L\ :sub:`h`
+     - t\ :sub:`su`
+     - t\ :sub:`h`
+     - t\ :sub:`D` - t\ :sub:`S`
+     - after the pads
+   * - ``capture_second`` (rising)
+     - 0.68
+     - 0.45
+     - 0.21
+     - -0.14
+     - 0.36 to 4.51
+     - -0.38 to 2.88
+   * - ``capture_first`` (falling)
+     - 0.24
+     - 0.47
+     - 0.23
+     - -0.14
+     - 0.38 to 4.93
+     - 0.57 to 4.13
+
+.. list-table:: Fast corner (1.32 V, -40 C)
+   :header-rows: 1
+
+   * - register
+     - L\ :sub:`s`
+     - L\ :sub:`h`
+     - t\ :sub:`su`
+     - t\ :sub:`h`
+     - t\ :sub:`D` - t\ :sub:`S`
+     - after the pads
+   * - ``capture_second`` (rising)
+     - 0.34
+     - 0.33
+     - 0.13
+     - -0.10
+     - 0.28 to 4.93
+     - -0.19 to 3.84
+   * - ``capture_first`` (falling)
+     - 0.32
+     - 0.33
+     - 0.14
+     - -0.10
+     - 0.28 to 4.94
+     - 0.43 to 4.40
+
+The binding limits are setup at the slow corner, where a falling byte meets a rising strobe and
+L\ :sub:`s` carries the strobe's duty-cycle loss, and hold at the fast corner, where the
+delay cells are shortest.
+
+How the structure keeps it
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ranges after the pads of the two registers are offset by the ``dqs`` pad's falling delay,
+about 1.35 ns at the slow corner and 0.56 ns at the fast corner. The rising branch is held back
+by three delay cells, so one data delay serves both registers and the 16 clock pins of a port
+stay within 0.6 ns (3% of the 20 ns period) of their mean. The four delay cells
+on every ``dq`` bit then put the data delay inside both ranges. Because the data delay and the
+branch delays are built of the same cell, they move together from corner to corner, and every
+bit carries the same cells and a wire of a few microns. A hold buffer inserted by repair would
+be sized for one bit at one corner and would cost about 2.4 times its delay at the slow corner,
+so no repair may add cells on the ``dq`` input nets or on the capture branches.
+
+.. list-table:: Delays of the structure after the pads, ns (setup side, hold side)
+   :header-rows: 1
+
+   * - corner
+     - ``dq`` bit
+     - rising branch
+     - falling branch
+   * - slow
+     - 2.69, 2.22
+     - 2.09, 2.35
+     - 0.51, 0.63
+   * - typical
+     - 1.68, 1.40
+     - 1.32, 1.48
+     - 0.32, 0.41
+   * - fast
+     - 1.13, 0.96
+     - 0.89, 1.00
+     - 0.21, 0.27
+
+The margins below are estimates from placement parasitics after the clock tree and the
+interface hold repair, worst bit of either port. They have not been checked with extracted
+wires.
+
+.. list-table:: Margins, ns
+   :header-rows: 1
+
+   * - corner
+     - rising setup
+     - rising hold
+     - falling setup
+     - falling hold
+     - clock pin spread about the mean (limit 0.6)
+   * - slow
+     - 0.48
+     - 0.53
+     - 1.43
+     - 0.69
+     - 0.23
+   * - typical
+     - 2.51
+     - 0.30
+     - 2.77
+     - 0.42
+     - 0.06
+   * - fast
+     - 3.60
+     - 0.14
+     - 3.48
+     - 0.25
+     - 0.08
+
+The rules that the layout must keep are these. Every ``dq`` bit carries the same cells from its
+pad to its capture registers, and each capture register lies within 100 um of its pad. Each
+capture branch drives at most 8 pins. No cell is added to the ``dq`` input nets or the capture
+branches after they are built.
+
 Resets
 ------
 
@@ -316,6 +559,20 @@ the second and the flash tree on the third. The trees are not balanced to each o
 opening all three at once would race on the paths between them (a link Gray pointer feeding a
 core synchronizer, for example). One tree at a time gives those paths a whole test period in a
 fixed order that pattern generation can model.
+
+Capture is timed as a mode of its own. The test clock reaches the core tree's group gates as
+one pulse at 12.5 ns, the link tree's at 25 ns and the flash tree's at 37.5 ns, in a frame of
+eight test clocks, and a load pulse at 0 ns on every gate stands for the last shift clock. Data
+set up by the load is timed to each tree's pulse, so paths within the core tree, and back to it
+from the link and flash trees, have one test period. Paths within the link tree and from the
+flash tree to it have two, and paths within the flash tree three. A core pulse reaches the link
+tree one test period later and the flash tree two, and the link pulse reaches the flash tree one
+later. Hold between trees has at least a whole test period, and hold within a tree is the usual
+check on one edge. Nothing is captured on the load pulse, because every scan flop then takes its
+scan input and the memories are held off. The tester forces the inputs within 10 ns of the last
+shift clock and holds them through capture. It strobes each scan output 10 ns before the unload
+first clocks the group of that chain's last flop, and the unload starts with g0 on the test clock
+after the flash pulse.
 
 There are eight chains, 0 to 3 from ``fa_dq[3:0]`` to ``fa_dq[7:4]`` and 4 to 7 from
 ``fb_dq[3:0]`` to ``fb_dq[7:4]``. With F scan flops, F mod 8 chains hold ceil(F/8) flops and

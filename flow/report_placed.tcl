@@ -11,11 +11,7 @@ read_db $::env(STAGE_INPUT)
 source [file dirname [info script]]/rc.tcl
 
 set mode $::env(MODE)
-if {$mode == "func"} {
-  read_sdc $::env(SDC_FUNC)
-} else {
-  read_sdc $::env(SDC_SHIFT)
-}
+read_sdc $::env(SDC_[string toupper $mode])
 
 # ideal clocks, placement parasitics, 5% on-chip variation
 estimate_parasitics -placement

@@ -2,7 +2,7 @@ VIEWS_DB ?= $(BUILD)/final.odb
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow fast typ
-VIEW_MODES = func shift
+VIEW_MODES = func shift capture
 VIEW_STEM = $(VIEWS)/$(DESIGN_NAME)
 
 export TYP_LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
@@ -22,7 +22,7 @@ VIEW_FILES = $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM).v $(VIEW_STEM)_power
 views: $(VIEW_FILES) $(VIEW_REPORTS)
 
 # timing reports of each mode at each corner, one corner a session, on the views' own SPEF
-$(VIEWS)/reports/timing_%.txt: $(VIEWS_DB) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_FILES)
+$(VIEWS)/reports/timing_%.txt: $(VIEWS_DB) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(VIEW_FILES)
 	@mkdir -p $(VIEWS)/reports
 	$(call stage,views,$<,$@,views_reports_$*,VIEW=reports MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SPEF=$(VIEW_STEM)_$(word 2,$(subst _, ,$*)).spef)
 
@@ -46,7 +46,7 @@ $(VIEW_STEM)_%.spef: $(VIEWS_DB) flow/views.tcl
 $(VIEW_STEM)_%.lib: $(VIEW_STEM)_%.spef $(VIEWS_DB) flow/views.tcl $(SDC_FUNC)
 	$(call stage,views,$(VIEWS_DB),$@,views_lib_$*,VIEW=timing CORNER=$* SPEF=$<)
 
-$(VIEW_STEM)_%.sdc: $(VIEWS_DB) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(VIEW_STEM)_%.sdc: $(VIEWS_DB) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 	@mkdir -p $(VIEWS)
 	$(call stage,views,$<,$@,views_sdc_$*,VIEW=constraints MODE=$*)
 

@@ -17,6 +17,32 @@ sdc = ["flow/halesia_uhs2_func.sdc"]
 name = "shift"
 sdc = ["flow/halesia_uhs2_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["flow/halesia_uhs2_capture.sdc"]
+
+# the capture mode is the project's own, so its bars are set here, as the specification sets the
+# shift mode's: the 80 MHz test clock with 3% of its period, and the tester's 10 ns at the pins.
+# the capture and load pulses repeat once a frame of eight test clocks, but every path between
+# them spans whole test periods, so their uncertainty is that of the test clock
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["capture"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.clock]]
+name = ["capture_*", "load_*", "tester", "unload_g*"]
+modes = ["capture"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # the pad cells' timing views sit beside the platform's, outside the kit's standard cell library
 [[corner]]
 name = "slow_1p08V_125C"
@@ -100,7 +126,7 @@ reason = "chip reset asserts every domain reset asynchronously and is released t
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, so rst_n reaches every register reset directly and the tester holds it high while the test clock runs"
 
 # outside pins

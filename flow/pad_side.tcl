@@ -1,0 +1,312 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/scan_common.tcl
+set db [ord::get_db]
+set core [$block getCoreArea]
+
+# a new cell on in_net at x y, whose output net takes the loads listed
+proc insert_cell {name master in_net x y loads {type SIGNAL}} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set out [odb::dbNet_create $::block ${name}_net]
+  $out setSigType $type
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] connect $out
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  return $out
+}
+
+# core point nearest a pad
+proc pad_point {pad} {
+  set box [$pad getBBox]
+  set margin 5000
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$::core xMin] + $margin), [$::core xMax] - 4 * $margin)}]
+  set y [expr {min(max($y, [$::core yMin] + $margin), [$::core yMax] - 4 * $margin)}]
+  return [list $x $y]
+}
+
+proc move_to {inst point} {
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+}
+
+proc is_flop {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# loads through plain buffers, and the buffers
+proc buffered_loads {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lassign [buffered_loads [[$inst findITerm X] getNet]] more more_buffers
+      set loads [concat $loads $more]
+      set buffers [concat $buffers [list $inst] $more_buffers]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+# logic that serves one pad alone, back to its registers
+proc output_cone {net} {
+  set cells {}
+  set registers {}
+  set queue [list $net]
+  while {$queue != {}} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [driver_of $net]
+    if {$driver == "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[lsearch $cells $inst] >= 0 || [lsearch $registers $inst] >= 0} {
+      continue
+    }
+    if {[is_flop $inst]} {
+      lappend registers $inst
+      continue
+    }
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] || [llength [loads_of $net]] > 1} {
+      continue
+    }
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return [list $cells $registers]
+}
+
+set report [open $::env(REPORTS_DIR)/pad_side.txt w]
+set kept {}
+set capture_flops [dict create]
+foreach port {a b} {
+  set mux [$block findInst "u_core\\/u_flash_phy_$port\\/u_capture_mux\\/u_cell"]
+  if {$mux == "NULL"} {
+    utl::error FLW 120 "no read capture mux in flash_phy_$port"
+  }
+  set strobe_pad [[driver_of [[$mux findITerm A0] getNet]] getInst]
+  if {![string match sg13g2_IOPad* [[$strobe_pad getMaster] getName]]} {
+    utl::error FLW 121 "the capture mux of port $port is not fed by a pad"
+  }
+  set capture_net [[$mux findITerm X] getNet]
+  lassign [buffered_loads $capture_net] clock_pins clock_buffers
+  set rising {}
+  set falling {}
+  set inverters {}
+  foreach iterm $clock_pins {
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend rising $iterm
+    } elseif {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+      lappend inverters $inst
+      foreach load [loads_of [[$inst findITerm Y] getNet]] {
+        lappend falling $load
+      }
+    } else {
+      utl::error FLW 122 "[$inst getName] on the capture clock of port $port"
+    }
+  }
+  if {[llength $rising] != 8 || [llength $falling] != 8} {
+    utl::error FLW 123 "port $port capture clock reaches [llength $rising] rising and [llength $falling] falling registers, not 8 and 8"
+  }
+
+  # capture registers by pad
+  set capture_of [dict create]
+  foreach iterm [concat $rising $falling] {
+    set flop [$iterm getInst]
+    set data [[$flop findITerm D] getNet]
+    set driver [driver_of $data]
+    while {$driver != "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver == "NULL" || ![string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 124 "[$flop getName] does not capture a pad"
+    }
+    dict lappend capture_of [[$driver getInst] getName] [$flop findITerm D]
+  }
+
+  # dq inputs: the old repair buffers go, and a scan input reaches its chain through a tap.
+  # every bit then takes the same four delay cells at its pad, which centre the window between
+  # setup at the slow corner and hold at the fast one (halesia-uhs2 specification, Read
+  # capture window). the delay sits on the data and not in a hold repair, so it is the same
+  # on every bit and tracks the strobe branches over corners.
+  set dq_delay_count 4
+  foreach pad_name [lsort [dict keys $capture_of]] {
+    set pad [$block findInst $pad_name]
+    set d_pins [dict get $capture_of $pad_name]
+    if {[llength $d_pins] != 2} {
+      utl::error FLW 125 "$pad_name feeds [llength $d_pins] capture registers, not 2"
+    }
+    regexp {f[ab]_dq\\?\[([0-7])\\?\]} $pad_name -> bit
+    set point [pad_point $pad]
+    set pad_net [[$pad findITerm p2c] getNet]
+    lassign [buffered_loads $pad_net] loads buffers
+    set others {}
+    foreach iterm $loads {
+      if {[lsearch $d_pins $iterm] < 0} {
+        lappend others $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    foreach inst $buffers {
+      odb::dbNet_destroy [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+    }
+    if {$others != {}} {
+      insert_cell f${port}_dq${bit}_scan_tap sg13g2_buf_2 $pad_net {*}$point $others
+    }
+    set net $pad_net
+    lappend kept $net
+    for {set i 1} {$i <= $dq_delay_count} {incr i} {
+      set net [insert_cell f${port}_dq${bit}_delay_$i sg13g2_dlygate4sd3_1 $net {*}$point {}]
+      lappend kept $net [$block findInst f${port}_dq${bit}_delay_$i]
+    }
+    foreach iterm $d_pins {
+      $iterm connect $net
+      move_to [$iterm getInst] $point
+      dict lappend capture_flops [list $port $bit] [$iterm getInst]
+    }
+    puts $report "f${port}_dq\[$bit\] capture registers at its pad, [llength $others] scan loads behind a tap"
+  }
+
+  # strobe branches, one buffer for each edge
+  set point [pad_point $strobe_pad]
+  move_to $mux $point
+  foreach iterm $clock_pins {
+    $iterm disconnect
+  }
+  foreach inst [concat $clock_buffers $inverters] {
+    odb::dbNet_destroy [[$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+    odb::dbInst_destroy $inst
+  }
+  # the pad input passes a falling strobe about 1.3 ns after a rising one at the slow corner
+  # and 0.6 ns at the fast one, so three delay cells hold back the rising branch and both
+  # edges' registers stay within the port skew limit
+  set rise_delay_count 3
+  set net $capture_net
+  for {set i 1} {$i <= $rise_delay_count} {incr i} {
+    set net [insert_cell f${port}_capture_rise_delay_$i sg13g2_dlygate4sd3_1 $net {*}$point {} CLOCK]
+    lappend kept $net [$block findInst f${port}_capture_rise_delay_$i]
+  }
+  set rise_net [insert_cell f${port}_capture_rise sg13g2_buf_8 $net {*}$point $rising CLOCK]
+  set fall_net [insert_cell f${port}_capture_fall sg13g2_buf_8 $capture_net {*}$point {} CLOCK]
+  lappend kept [[$mux findITerm A0] getNet] $capture_net $rise_net $fall_net [$block findInst f${port}_capture_rise] [$block findInst f${port}_capture_fall]
+  foreach iterm $falling {
+    set flop [$iterm getInst]
+    set name [string map {\\ {} / _ [ _ ] {} $ _} [$flop getName]]
+    set clock_net [insert_cell ${name}_clock sg13g2_inv_1 $fall_net {*}[$flop getLocation] [list $iterm] CLOCK]
+    lappend kept $clock_net [$block findInst ${name}_clock]
+  }
+  puts $report "f${port}_dqs capture mux at its pad, [llength $rising] rising and [llength $falling] falling registers on their own branches"
+
+  # output registers at the pads
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set pad [port_pad "f${port}_dq\[$bit\]"]
+    set head [driver_of [[$pad findITerm c2p] getNet]]
+    set head_inst [$head getInst]
+    if {[string match scan_out_mux* [$head_inst getName]]} {
+      set start [[$head_inst findITerm A0] getNet]
+      set cells [list $head_inst]
+    } else {
+      set start [[$pad findITerm c2p] getNet]
+      set cells {}
+    }
+    lassign [output_cone $start] cone registers
+    set cells [concat $cells $cone]
+    set launch {}
+    foreach inst $registers {
+      if {[regexp {dq_(falling|rising)\\?\[} [$inst getName]]} {
+        lappend launch $inst
+      }
+    }
+    if {[llength $launch] != 2} {
+      utl::error FLW 126 "f${port}_dq\[$bit\] is launched from [llength $launch] DDR registers, not 2"
+    }
+    set point [pad_point $pad]
+    foreach inst [concat $cells $launch] {
+      move_to $inst $point
+    }
+
+    # the launch registers' other loads (chain and next byte) go behind a tap, since at the slow
+    # corner their wire alone gave fb_dq[7] 1.5 ns from clock to output
+    foreach inst $launch {
+      set others {}
+      foreach iterm [loads_of [[$inst findITerm Q] getNet]] {
+        if {[lsearch $cells [$iterm getInst]] < 0} {
+          lappend others $iterm
+        }
+      }
+      if {$others != {}} {
+        set edge [expr {[string match *dq_falling* [$inst getName]] ? "falling" : "rising"}]
+        insert_cell f${port}_dq${bit}_${edge}_tap sg13g2_buf_2 [[$inst findITerm Q] getNet] {*}$point $others
+      }
+    }
+    puts $report "f${port}_dq\[$bit\] output: [llength $cells] cells and [llength $launch] launch registers at its pad"
+  }
+}
+
+# a cell marked dont_touch takes no new connection, so the supplies go on first. later repair
+# must then leave the read capture nets and the cells built here as they are. the capture mux
+# and registers stay open, because the clock tree and the scan nets still connect to them.
+global_connect
+foreach object $kept {
+  $object setDoNotTouch 1
+}
+detailed_placement
+
+# capture registers at their pads
+set limit [expr {100.0 * $dbu}]
+foreach port {a b} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set pad [port_pad "f${port}_dq\[$bit\]"]
+    lassign [pad_point $pad] x y
+    if {![dict exists $capture_flops [list $port $bit]]} {
+      utl::error FLW 127 "f${port}_dq\[$bit\] has no capture registers"
+    }
+    foreach inst [dict get $capture_flops [list $port $bit]] {
+      lassign [$inst getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      puts $report "[$inst getName] [format %.1f [expr {$distance / double($dbu)}]] um from its pad"
+      if {$distance > $limit} {
+        utl::error FLW 128 "[$inst getName] is [format %.1f [expr {$distance / double($dbu)}]] um from its pad"
+      }
+    }
+  }
+}
+
+# capture branches within the fanout limit
+foreach net [$block getNets] {
+  if {[$net getSigType] == "CLOCK" && [string match f?_capture_* [$net getName]] && [llength [loads_of $net]] > 8} {
+    utl::error FLW 129 "[$net getName] drives [llength [loads_of $net]] pins"
+  }
+}
+close $report
+
+source [file dirname [info script]]/check_layout.tcl
+write_db $::env(STAGE_OUTPUT)
