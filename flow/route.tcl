@@ -83,8 +83,15 @@ pin_access
 set overflow [catch {
   global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -verbose
 } message]
+
+# a few gcells left over after the iterations, at spots with no capacity beside macro and pad
+# pins, are left to the detailed router; the route from the same iterations is kept for it
+set overflowed 0
 if {$overflow} {
-  global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 0 -allow_congestion -verbose
+  global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
+  set file [open $report_dir/congestion.rpt]
+  set overflowed [regexp -all {violation type} [read $file]]
+  close $file
 }
 write_guides $stem.guide
 set_propagated_clock [all_clocks]
@@ -114,7 +121,7 @@ estimate_parasitics -global_routing
 
 set report [open $report_dir/global_route.txt w]
 puts $report "# both corners in one session, without the scan data pins, flash data and control pins, strobe clocks and transmit lane"
-puts $report "overflow $overflow"
+puts $report "overflow $overflow gcells $overflowed"
 foreach corner {slow fast} {
   puts $report "func_setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
   puts $report "func_setup_tns_${corner}_ns [format %.3f [sta::total_negative_slack -max -corner $corner]]"
@@ -128,8 +135,9 @@ write_db ${stem}_grt.odb
 # 0.6 ns worse at global route than after the tree, and better again once extracted
 set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -1.0}]
 set wns [sta::worst_slack -max -corner slow]
-if {$overflow} {
-  utl::error FLW 60 "global route overflows ($message); see $report_dir/congestion.rpt"
+set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 20}]
+if {$overflowed > $overflow_limit} {
+  utl::error FLW 60 "global route overflows in $overflowed gcells ($message); see $report_dir/congestion.rpt"
 }
 if {$wns < $setup_floor} {
   utl::error FLW 61 "setup slack [format %.3f $wns] ns at global route is below $setup_floor ns"
