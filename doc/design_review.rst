@@ -3,7 +3,7 @@ Design review
 
 The table holds the findings of the review of the plan against the requirements, made before
 design work by working concrete cases through ordinary operation, limits and mode changes, and
-budgets, and of a second review of the plan, which added rows 15 to 19. Each row gives the failing case, its severity, the fix
+budgets, and of a second review of the plan, which added rows 15 to 23. Each row gives the failing case, its severity, the fix
 that the design carries and the test or run that covers it. Bench runs are named as in
 ``design.json``.
 
@@ -111,3 +111,23 @@ that the design carries and the test or run that covers it. Bench runs are named
      - serious
      - The sequencer stops both sides synchronously, waits for the stops to come back, then resets, and keeps itself outside the reset it generates.
      - bench runs ``reset_link``, ``reset_core`` and ``reset_flash``; zero-delay simulation cannot show metastability, so the structure is the fix
+   * - 20
+     - The hand column of the drop budget (2.2 mV) treats the core as a sheet held on all four edges, although only the east and west pad cells are joined to the ring, and leaves out the ring and the pad cells' supply bus along those edges. Fed from two edges, the straps drop J R a\ :sup:`2`/8 = 2.7 mV (0.26 ohm a square), and the ring with the bus (0.57 mohm per um together) drops 2.6 to 4.8 mV between supply pads, so the hand sum is 6 to 8 mV against the 7.3 mV of the r11 estimate. The rail current of 88 nA per um is half that of a rail serving two rows, and about 3,600 ten-cut stacks on VDD carry about 23 uA each (0.21 mV, not 0.06 mV). A stub with its two TopVia2 arrays is about 0.18 ohm, not 0.05 ohm. The 12 mV allowance still holds the estimate.
+     - minor
+     - Not yet fixed. The budget needs a row for the ring and pad bus between supply pads and the hand figures above. The layer split must be read with the bus in mind, because most of the 0.54 mV Metal2 to Metal4 share at the worst pin lies in the bus's Metal3 and Metal4, not in stack landings.
+     - the sign-off's IR check and ``make ir-drop`` on the release layout, which model the whole grid with the pad bus; nothing checks the hand budget
+   * - 21
+     - The Power section says the analysis does not resist the pad ring's supply bus, and that 6.5 mV for the south VSS pad carrying a fifth of the core current is outside the figures. The grid of the r11 estimate carries the bus as resistors (Metal3 at x = 309 um, 0.2575 ohm per 45 um) and its voltage file shows the bus drop. Between the two east VDD pads the bus and ring reach 3.6 mV (at ``fa_dq[1]``), half the worst-pin figure, and the south VSS pad supplies about 5 mA, with 1.8 mV at the south-west corner. The north and south pads together supply about a fifth of the current instead of two fifths, because their pad cells have no stubs.
+     - minor
+     - Not yet fixed. The text must say that the bus is in the figures and that only each pad cell's own path from bond pad to bus is one node in the analysis. Stubs on the north and south pad cells would spread the current over all ten supply pads.
+     - the sign-off's IR check and ``make ir-drop`` on the release layout
+   * - 22
+     - Read capture hold rests on the delay of the modelled ``sg13g2_buf_8`` into 2 pF, which the func constraints add after the 0.0 ns minimum input delay of every ``dq`` bit (1.17 ns slow, 0.75 ns typical, 0.48 ns fast for a rising byte). Every hold margin is smaller than that term (rising 0.53, 0.30 and 0.14 ns, falling 0.69, 0.42 and 0.25 ns). If the die may change a byte at its pins at the strobe edge, as the specification's Timing conditions state it, ``capture_second`` misses hold by 0.64, 0.45 and 0.34 ns and ``capture_first`` by 0.48, 0.33 and 0.23 ns, at every corner.
+     - serious
+     - Not yet fixed. Either the integration notes require the die to hold each byte at its pins for at least 0.65 ns after the strobe edge, or the constraints give the ``dq`` pins an input slew instead of a driving cell and the delay cells are re-centred on the window that moves up by the same term (about two more cells on every bit, an estimate).
+     - none yet; the sign-off's slack check reads the same constraints and credits the same delay
+   * - 23
+     - The half-period budget takes ``flash_clk`` at exactly 50% duty, with the modelled driver's edge of about 0.23 ns at its pad. ``capture_second`` setup at the slow corner (0.48 ns, an estimate) is spent by a low phase 0.48 ns short, or by a 1.2 ns edge at the pad, since the pad input passes a falling edge about 0.5 ns later for each further ns of input slew. A source that is high for 55% of the period misses by 0.52 ns. No document bounds the duty cycle or edge rate of ``flash_clk``, and none says that the 0.6 ns setup uncertainty is meant to cover them.
+     - serious
+     - Not yet fixed. The integration notes must bound the duty cycle and edge rate of ``flash_clk`` at its pin, and the func constraints must carry that bound (the clock waveform at the duty limit and the pin's input slew).
+     - none yet
