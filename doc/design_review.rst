@@ -3,7 +3,7 @@ Design review
 
 The table holds the findings of the review of the plan against the requirements, made before
 design work by working concrete cases through ordinary operation, limits and mode changes, and
-budgets, and of a second review of the plan, which added rows 15 to 23. Each row gives the failing case, its severity, the fix
+budgets, and of a second review of the plan, which added rows 15 to 19, and of a recomputation of the supply budget and the read capture window, which added rows 20 to 23. Each row gives the failing case, its severity, the fix
 that the design carries and the test or run that covers it. Bench runs are named as in
 ``design.json``.
 
