@@ -65,7 +65,7 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # repairs
 if {[lsearch $corners slow] >= 0} {
@@ -107,7 +107,7 @@ foreach net [$block getNets] {
   }
 }
 puts $report "rerouted_nets $touched"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$mode.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$mode.rpt
 if {$touched > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$mode.rpt -verbose 1
 }
