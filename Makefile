@@ -268,7 +268,8 @@ $(BUILD)/route.odb: $(BUILD)/io_hold.odb flow/route.tcl flow/load.tcl $(RULES)
 	$(call stage,route,$<,$@)
 
 # the last violations with extracted wires: func and then shift with the slow and fast corners
-# together, then capture hold and the flash interface with the fast corner alone. each session reads the SPEF of a
+# together, then the flash interface with the fast corner alone. capture hold is left to the func
+# session, whose hold checks cover the same paths within each tree. each session reads the SPEF of a
 # separate extraction session and routes only the nets it changed
 EXTRACT = $(call stage,extract,$(1),$(2).spefs,extract_$(notdir $(basename $(1))),EXTRACT_CORNERS="$(3)" RCX_RULES=$(RCX_RULES))
 $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(RULES) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
@@ -276,10 +277,8 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(RULES) $(SD
 	$(call stage,eco,$<,$(BUILD)/eco_func.odb,eco_func,MODE=func ECO_CORNERS="slow fast" SPEF_STEM=$(BUILD)/eco_in_func)
 	$(call EXTRACT,$(BUILD)/eco_func.odb,$(BUILD)/eco_in_shift,slow fast)
 	$(call stage,eco,$(BUILD)/eco_func.odb,$(BUILD)/eco_shift.odb,eco_shift,MODE=shift ECO_CORNERS="slow fast" SPEF_STEM=$(BUILD)/eco_in_shift)
-	$(call EXTRACT,$(BUILD)/eco_shift.odb,$(BUILD)/eco_in_capture,fast)
-	$(call stage,eco,$(BUILD)/eco_shift.odb,$(BUILD)/eco_capture.odb,eco_capture,MODE=capture ECO_CORNERS=fast SPEF_STEM=$(BUILD)/eco_in_capture)
-	$(call EXTRACT,$(BUILD)/eco_capture.odb,$(BUILD)/eco_in_io,fast)
-	$(call stage,eco,$(BUILD)/eco_capture.odb,$@,eco_io,MODE=func ECO_CORNERS=fast SPEF_STEM=$(BUILD)/eco_in_io)
+	$(call EXTRACT,$(BUILD)/eco_shift.odb,$(BUILD)/eco_in_io,fast)
+	$(call stage,eco,$(BUILD)/eco_shift.odb,$@,eco_io,MODE=func ECO_CORNERS=fast SPEF_STEM=$(BUILD)/eco_in_io)
 	rm -f $(BUILD)/eco_in_*.spef
 
 $(BUILD)/antenna.odb: $(BUILD)/eco.odb flow/antenna.tcl flow/load.tcl $(RULES)

@@ -60,12 +60,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# global route of the design as it stands, for the incremental route of the changed nets
+# global route of the design as it stands, for the incremental route of the changed nets. its
+# guides serve only the nets that a repair changes, so it runs a few congestion iterations
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations 5
 
 # repairs
 if {[lsearch $corners slow] >= 0} {
