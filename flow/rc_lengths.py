@@ -5,7 +5,8 @@ import odb
 from openroad import Design, Tech
 
 database, names_file, output = sys.argv[1:4]
-design = Design(Tech())
+tech = Tech()
+design = Design(tech)
 design.readDb(database)
 block = design.getBlock()
 dbu = block.getDefUnits()

@@ -117,6 +117,13 @@ Ratios of estimated to extracted totals over the 100 nets with the largest extra
      - 1.16
      - -2.67
      - +0.72 mean, -0.35 to +1.12
+   * - fitted, global route, guides stretched 1.05 (as committed)
+     - 1.02
+     - 1.05
+     - 1.06
+     - 1.17
+     - -3.12
+     - +0.36 mean, -0.80 to +0.72
    * - fitted, global route, guides stretched 1.15
      - 1.12
      - 1.10
@@ -128,8 +135,9 @@ Ratios of estimated to extracted totals over the 100 nets with the largest extra
 Extracted: WNS -2.59 ns. With the fitted values the global-route estimate agrees with extraction
 within 3% in capacitance and resistance on the worst nets, and its worst slack within 0.08 ns.
 Endpoint slacks still read 0.7 ns optimistic on average, about 7% of the 10 ns paths. The guide
-lengths are stretched by 1.05 in ``flow/rc.tcl``, between the two measured points, and that
-value has not been measured on its own. The placement estimate stays pessimistic on the worst
+lengths are stretched by 1.05 in ``flow/rc.tcl``, between the two points measured first; measured
+afterwards with ``make rc-calibration`` as committed, it reads the worst endpoints 0.36 ns
+optimistic on average (about 4% of the paths) and the worst slack 0.53 ns pessimistic. The placement estimate stays pessimistic on the worst
 path and spreads widely by endpoint, so placement results are judged at global route.
 
 Not done: the fit has not been repeated on a layout built with these values (r11 onwards), and
