@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 source [file dirname [info script]]/rc.tcl
 source [file dirname [info script]]/repair_rules.tcl
+source [file dirname [info script]]/pad_hold.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $mode])
@@ -73,8 +74,11 @@ if {[lsearch $corners slow] >= 0} {
   repair_design {*}$::repair_design_args
   repair_timing -setup -skip_pin_swap -verbose
 }
-if {[lsearch $corners fast] >= 0} {
+if {[lsearch $corners fast] >= 0 || [llength $corners] == 1} {
   repair_timing -hold -hold_margin 0.05 -verbose
+}
+if {[llength $corners] == 1} {
+  puts $report "pad_hold_delays [pad_hold_delays 0.05 4]"
 }
 
 # unchanged cells stay where they are; new and resized cells are legalised around them
