@@ -287,7 +287,7 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/pad_hold
 $(BUILD)/antenna.odb: $(BUILD)/eco.odb flow/antenna.tcl flow/load.tcl $(RULES)
 	$(call stage,antenna,$<,$@)
 
-$(BUILD)/final.odb: $(BUILD)/antenna.odb flow/finish.tcl flow/load.tcl $(RULES)
+$(BUILD)/final.odb: $(BUILD)/antenna.odb flow/finish.tcl flow/fill_front.py flow/load.tcl $(RULES)
 	$(call stage,finish,$<,$@,,PYTHON_EXE=$(PYTHON_EXE))
 
 cts: $(BUILD)/cts.odb
@@ -311,11 +311,11 @@ clock-report-bad: $(CLOCK_DB)
 	  echo "clock_report failed tests/cases/clock_tight_limit.args, as it must"; \
 	else echo "clock_report did not fail tests/cases/clock_tight_limit.args (exit $$status)"; exit 1; fi
 
-include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk
+include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk
 
 # the whole sign-off, outside CI: the layout from the committed sources, the command, then the
 # project's own checks on the final database, each beside the bad input that it must fail on
-SIGNOFF_STEPS = clock-report clock-report-bad shift-sim x-check hold-share hold-share-bad ir-drop ir-drop-bad chain-report chain-report-bad pad-side-bad \
+SIGNOFF_STEPS = clock-report clock-report-bad shift-sim x-check hold-share hold-share-bad ir-drop ir-drop-bad chain-report chain-report-bad pad-side-bad fill-bad \
   final-targets views-check views-check-bad
 FINAL = CLOCK_DB=$(BUILD)/final.odb SHIFT_DB=$(BUILD)/final.odb X_DB=$(BUILD)/final.odb
 

@@ -46,14 +46,17 @@ exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$stem.def -rd in
   -rd seal_file= -rd out_file=${stem}_merged.gds -rd tech_file=$folder/klayout.lyt -rd layer_map=$platform/sg13g2.map \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# seal ring round the whole die, then the kit's metal fill. its Activ and poly step ran for over
-# half an hour on a die of this size, so it is left out (no_activ)
+# seal ring round the whole die, then the kit's metal fill. its Activ and poly step had not ended
+# after 40 minutes and 24 GB on this die, so the project's tiled fill adds Activ and GatPoly, and
+# tops up Metal2 in the narrow gaps between wires that the kit's fill grid misses
 set die [$block getDieArea]
 set ::env(PDK) ihp-sg13g2
 set ::env(KLAYOUT_PATH) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 set scripts $::env(KLAYOUT_PATH)/tech/scripts
 exec klayout -n sg13g2 -zz -r $scripts/sealring.py -rd input=${stem}_merged.gds -rd output=${stem}_sealed.gds \
   -rd width=[expr {[$die dx] / double($dbu)}] -rd height=[expr {[$die dy] / double($dbu)}] >@ stdout 2>@ stderr
-exec klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file=$stem.gds -rd no_activ ${stem}_sealed.gds \
+exec klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file=${stem}_metal.gds -rd no_activ ${stem}_sealed.gds \
   >@ stdout 2>@ stderr
-file delete ${stem}_merged.gds ${stem}_sealed.gds
+exec klayout -n sg13g2 -zz -r [file dirname [info script]]/fill_front.py -rd input=${stem}_metal.gds \
+  -rd output=$stem.gds >@ stdout 2>@ stderr
+file delete ${stem}_merged.gds ${stem}_sealed.gds ${stem}_metal.gds
