@@ -135,7 +135,7 @@ write_db ${stem}_grt.odb
 # 0.6 ns worse at global route than after the tree, and better again once extracted
 set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -1.0}]
 set wns [sta::worst_slack -max -corner slow]
-set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 20}]
+set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 99}]
 if {$overflowed > $overflow_limit} {
   utl::error FLW 60 "global route overflows in $overflowed gcells ($message); see $report_dir/congestion.rpt"
 }

@@ -11,12 +11,15 @@ staggered shift groups.
 
 The design is not signed off. The whole sign-off run has been made once on a routed, filled
 and sealed GDS of the full design (r09, layout from commit 9d0bb83). It ended SIGNOFF FAIL
-with nine checks failing; each failing item now has a row in `signoff/pending`, with its
-figure and cause, and a second run of the timing and layout groups with the equivalence,
-structure, crossings and size checks on the same layout recorded `runs/signoff.csv`. The
-flow has since gained its own clock trees, a post-route ECO stage and an antenna stage
-(r10), whose layout has been judged by part of the sign-off only. The RTL is frozen at
-commit 6e6176a.
+with nine checks failing; each failing item has a row in `signoff/pending`, with its figure
+and cause, and `runs/signoff.csv` holds the figures of that layout. Since then the flow has
+been rebuilt from synthesis at every cause found on r09 and r10: wire estimates fitted to
+extraction (r11), no state-machine recoding, repair rules at the sign-off's limits, timing-driven
+placement, a supply grid with every rail stacked to the top metal, read capture and flash
+output structures at their pads, a capture timing mode, separate extraction for the ECO, and
+the project's own Activ, GatPoly and Metal2 fill. The layout built with all of them (r12) is
+in progress; until its sign-off run is recorded, the figures below are those of r09 and r10,
+and the r11 figures are estimates. The RTL is frozen at commit 6e6176a.
 
 ## Test command
 
@@ -67,12 +70,12 @@ Bench, coverage and mutant figures are from the sign-off run on the current RTL.
 | clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss) | sign-off |
 | utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
 | hold buffers | under 8% of cell area | 2.67% (1,985 cells) | r09 |
-| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD at the workload (miss); project script: 28.4% at 1.25 times the functional load (miss, see open list) | r09 |
+| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD at the workload (miss, r09); the project script now reads the same on r09; rebuilt grid on r09's placement: 0.61% VDD, 0.48% VSS (estimate) | r09, r11 |
 | antenna | none | 81 nets (r09, no antenna stage); 43 nets (r10) | sign-off |
 | shift groups | a quarter each, within 2% | 2,351 to 2,359 of 9,420 | r05 |
 | chains | F mod 8 at ceil(F/8) | 1,178 x 4 and 1,177 x 4 | r05 |
 | RTL coverage | 90% lines and branches | 97.5% lines, 96.6% branches | sign-off coverage, r09 |
-| mutants | 85% all, 70% control | 26 of 30, 18 of 20 | sign-off mutants, r09 |
+| mutants | 85% all, 70% control | 28 of 30, 18 of 20 | sign-off mutants, r11 bench record |
 
 ## Layout
 
@@ -94,36 +97,41 @@ protocol models, the twelve-run bench with every FIGURE line, coverage and mutan
 floorplan with pads and macros, scan swap, shift-group balance and chain stitching, the clock
 trees, interface hold, route, ECO, antenna and finish stages, a routed, filled and sealed GDS
 of the full design (r09), the whole sign-off run on it in both modes at every corner with each
-miss in `signoff/pending`, the hand-off view scripts, and the project's checks. On r09 these
-pass: LVS, gate-level simulation, equivalence of the synthesised and final netlists,
-crossings, structure, routing, grid, power, constraints, the shift simulation through all
-eight chains and the four-state reset check on the final netlist.
+miss in `signoff/pending`, the hand-off view scripts with timing reports of each mode and corner,
+the scan chain description (`make chain-report`) and the test protocol in the integration notes,
+and the project's checks. On r09 these pass: LVS, gate-level simulation, equivalence of the
+synthesised and final netlists, crossings, structure, routing, grid, power, constraints, the
+shift simulation through all eight chains and the four-state reset check on the final netlist.
+
+Fixed at their cause since r10, each with its record under `runs/` (r11), and not yet judged on
+a finished layout:
+
+- wire estimates: every stage now reads RC fitted to extraction (`flow/rc.tcl`); the global-route
+  estimate agrees with extraction within 3% in capacitance and 5% in resistance on the worst
+  nets of r10, and its worst endpoints read 0.36 ns optimistic on average (`make rc-calibration`);
+- buffering and reset distribution: repairs keep 20% of Liberty's slew and capacitance limits,
+  the fanout limit of 8 and a 400 um wire limit, and never use `sg13g2_buf_1`; on the r11
+  placement repair took setup at slow from -2.19 to -0.02 ns with the fitted estimates;
+- static IR drop: the grid now stacks every rail to TopMetal1 (estimate 0.61% on r09's
+  placement), and the project's IR script agrees with the sign-off on r09;
+- read capture and flash outputs: built at their pads before the trees (`flow/pad_side.tcl`),
+  with the capture window derived per corner in the specification;
+- capture between the trees: a third timing mode, `capture`;
+- DRC density: the project's Activ, GatPoly and Metal2 fill passes the kit's density deck on r09;
+- equivalence with the RTL: synthesis keeps the state encoding (`-nofsm`);
+- the test-mode level of `dq[7:4]` and `wp_n` in a flash reset are specified and tested; two
+  more r06 mutants are caught.
 
 Open (each with its sign-off row in `signoff/pending` where the sign-off judges it):
 
-- timing at sign-off: setup and recovery at the slow corner in func (-2.57 and -2.52 ns on
-  r10), small hold misses in shift and at the transmit pins; the route stage repaired with
-  global-route estimates, which read 2 to 4 ns better than extracted wires. The ECO stage now
-  repairs with extracted wires; one more round of design rules and recovery after its reroute
-  is needed;
-- static IR drop, 4.7% against 1.6%: the supply grid must be rebuilt before placement. The
-  project's IR script reads 22.1 to 22.8% at the functional load (100.3 mW without pads) and
-  13.0 to 14.7% in shift (66.6 mW) on the same layout, with its worst points on fill cells;
-  why it reads five times the sign-off's drop is not analysed, so its figure is not trusted;
-- equivalence of the final netlist with the RTL: synthesis re-encodes the state machines;
-  the fix (synthesis without FSM recoding) has not been run;
-- clock port skew of the flash clocks and strobes (r09), and the slew behind the read capture
-  muxes, which the ECO stage now splits;
-- antenna: the antenna stage ran only as a development run (81 nets to 5 in one round);
-- r10 has no GDS: its antenna stage stopped on the ECO database (fixed, not rerun);
-- `make signoff` has not run in one piece from a clean checkout; its parts ran on r09 (views
-  and their check, shift simulation, four-state check, hold share, targets, clock report, IR
-  script);
-- the timing of capture between the three trees (capture clocks them one at a time, but no
-  mode times those paths);
-- DRC: global Activ and GatPoly density (the kit's filler runs without its Activ and poly
-  step) and Metal2 coverage in seven 800 um windows;
-- the surviving mutants of runs/r06 (26 of 30 and 18 of 20 caught), among them the
-  test-mode level of `dq[7:4]` before stitching and `wp_n` during a flash reset, which the
-  interface does not specify; a read's `COMPLETE` follows its last data packet, not the
-  host's acknowledge (the interface chapter says a later retry still replays).
+- r12, the layout with all of the above, is being built; none of the sign-off misses of r09
+  is shown fixed until its sign-off run;
+- the read capture window rests on the modelled driver's delay after the 0 ns minimum input
+  delay, and on a 50% flash clock (design review rows 22 and 23); no check covers either;
+- the capture mode's port budgets count from a virtual tester clock and read 8.8 ns against
+  the pin edge where its own bar is 10 ns;
+- the global route of r11/r12 ends with a few overflowed gcells at the west mouth of bank
+  channel A, which the route stage hands to the detailed router;
+- `make signoff` has not run in one piece from a clean checkout;
+- four mutants survive (28 of 30, 18 of 20), with the arguments in `runs/r11_bench_mutants.rst`;
+- `make ci` took 23 minutes on a loaded machine, against 20 wanted.
