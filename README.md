@@ -33,15 +33,17 @@ constraint that matches nothing, an illegal macro or an unconnected supply), `si
 `make model` runs the Murphi models, `make x-check` and `make shift-sim` the project's own
 netlist checks.
 
-`make signoff` runs outside CI. It builds the layout from the committed files to GDS (tree,
-interface hold, route, ECO, antenna and finish stages), the hand-off views (`make views`),
-then `signoff run signoff/halesia_uhs2.toml` (`SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`), then the project's own checks on the final database, each beside the bad
-input it must fail on: the clock insertion and skew report, the shift simulation through all
-eight chains, the four-state reset check, the hold-buffer share, static IR drop at 1.25 times
-the heavier load, the floorplan targets with utilization, and the views check. It prints
-"N passed, M failed". It has not yet been run from a clean checkout in one piece; its parts
-were run stage by stage for r09 and r10.
+`make signoff` runs outside CI. It builds the layout from the committed files to GDS (pad-side
+structures, tree, interface hold, route, ECO, antenna and finish stages), the hand-off views and
+their timing reports (`make views`), then `signoff run signoff/halesia_uhs2.toml`
+(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the project's own checks on the final
+database, each beside the bad input it must fail on: the clock insertion and skew report on
+extracted wires at three corners, the shift simulation through all eight chains, the four-state
+reset check, the hold-buffer share, static IR drop at 1.25 times the heavier load, the scan chain
+description, the pad-side structures, the front-end fill against the kit's density deck, the
+floorplan targets with utilization, and the views check. It prints "N passed, M failed". It has
+not yet been run from a clean checkout in one piece. `make rc-calibration RC_DB=...` compares
+estimated with extracted wires on a routed database.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
