@@ -2,8 +2,7 @@ Integration notes
 =================
 
 halesia-uhs2 is a whole die with its own pad ring, placed beside the PHY die and the
-flash-management die in the card. This chapter collects what the card's designers and the
-tester need beyond the interface chapter.
+flash-management die in the card.
 
 Package and board
 -----------------

@@ -3,9 +3,7 @@ halesia-uhs2 interface
 
 halesia-uhs2 sits between a UHS-II PHY die and the card's flash-management die. The host
 reaches it over a link of 16-bit decoded words, and it moves 512-byte blocks to and from the
-flash-management die over two byte-wide DDR ports. This document gives everything that is
-seen at the pins, fully enough to verify the chip from. Sizes and clock rates are in the
-specification.
+flash-management die over two byte-wide DDR ports.
 
 Pins
 ----
@@ -20,7 +18,7 @@ Pins
    * - ``core_clk``
      - in
      - 
-     - core clock, 115 MHz; in test mode the 80 MHz test clock
+     - core clock, 115 MHz (the 80 MHz test clock in test mode)
    * - ``rx_clk``
      - in
      - 
@@ -44,7 +42,7 @@ Pins
    * - ``fa_dqs``, ``fb_dqs``
      - inout
      - 
-     - strobe, ``flash_clk`` forwarded; always driven by the card
+     - strobe, ``flash_clk`` forwarded and always driven by the card
    * - ``fa_dq[7:0]``, ``fb_dq[7:0]``
      - inout
      - both strobe edges
@@ -68,11 +66,11 @@ Pins
    * - ``test_mode``
      - in
      - static
-     - scan test mode; 0 in operation
+     - scan test mode, 0 in operation
    * - ``scan_enable``
      - in
      - test clock
-     - scan shift enable; 0 in operation
+     - scan shift enable, 0 in operation
 
 Link words
 ----------
@@ -117,13 +115,12 @@ A word with the flag clear is a packet word. An idle lane carries ``IDL``.
      - both
      - sequence number in bits 2:0
 
-Codes 7 to 15 are reserved. A packet is ``SOP``, its packet words, a CRC word and ``EOP``.
+Codes 7 to 15 are reserved. Argument bits that are not listed are sent as 0 and ignored on
+receipt. A packet is ``SOP``, its packet words, a CRC word and ``EOP``.
 Control symbols are sent only between packets. The CRC word is CRC-16 with the polynomial
 x^16 + x^12 + x^5 + 1 (0x1021), initial value 0xFFFF, no reflection and no final inversion,
 computed over the packet words in order, each word taken from bit 15 to bit 0. The check value
 of the single word 0x0000 is 0x1D0F.
-
-Argument bits that are not listed are sent as 0 and ignored on receipt.
 
 Packets
 -------
@@ -198,7 +195,7 @@ Data packet, ``DATA``:
      - block index within the task, from 0
    * - 2 to 257
      - 15:0
-     - payload; byte 2k in bits 7:0 and byte 2k+1 in bits 15:8 of word k+2
+     - payload, byte 2k in bits 7:0 and byte 2k+1 in bits 15:8 of word k+2
 
 Register access, ``REG``:
 
@@ -216,7 +213,7 @@ Register access, ``REG``:
      - register address
    * - 1
      - 15:0
-     - write data; ignored by a read
+     - write data, ignored by a read
 
 Response, ``RSP``:
 
@@ -243,37 +240,37 @@ Response, ``RSP``:
      - response
      - value
    * - 1
-     - ``ACCEPTED``: the command is queued
+     - ``ACCEPTED``, the command is queued
      - 0
    * - 2
-     - ``REJECTED``: the command is dropped
+     - ``REJECTED``, the command is dropped
      - reason: 1 tag in use, 2 bad opcode, 3 count 0 or range past address 0xFFFFFFFF, 4 write protected
    * - 3
-     - ``WRITE_READY``: the write task is dispatched and its data may be sent
+     - ``WRITE_READY``, the write task is dispatched and its data may be sent
      - block count
    * - 4
-     - ``COMPLETE``: every block of the task is done
+     - ``COMPLETE``, every block of the task is done
      - 0
    * - 5
-     - ``REG_DATA``: register read
+     - ``REG_DATA``, register read
      - register value
    * - 6
-     - ``REG_WRITTEN``: register write
+     - ``REG_WRITTEN``, register write
      - value written
    * - 7
      - ``ERROR``
      - 1 bad packet, 2 data for a tag that is not ready, 3 block index out of order, 4 task ended by a reset, 5 die failure
 
 A packet that fails its CRC, has the wrong number of words or holds an unknown type is
-dropped. A dropped data packet gets a ``NAK`` (see sequence numbers), and any other dropped
-packet gets ``ERROR`` with value 1 and tag 0. So does a ``REG`` with an unknown opcode. A ``CMD`` or ``REG`` that
+dropped. A dropped data packet gets a ``NAK`` (see Sequence numbers and retry), and any other
+dropped packet gets ``ERROR`` with value 1 and tag 0. So does a ``REG`` with an unknown opcode.
+A good ``CMD`` with an unknown opcode gets ``REJECTED`` with value 2. A ``CMD`` or ``REG`` that
 arrives while at least four earlier ones are still waiting for their answers may be dropped the
-same way, so a host that keeps four or fewer outstanding never sees this. A good
-``CMD`` with an unknown opcode gets ``REJECTED`` with value 2. A ``SOP`` inside a packet ends
-the packet in progress as malformed and starts a new one. A reserved control symbol is ignored,
-and one inside a packet makes it malformed. ``IDL`` inside a packet is skipped, and ``FCR``,
-``ACK`` and ``NAK`` inside a packet are acted on without harm to the packet. Error responses to
-bad packets that arrive close together may be merged into one.
+same way, so a host that keeps four or fewer outstanding never sees this. A ``SOP`` inside a
+packet ends the packet in progress as malformed and starts a new one. A reserved control
+symbol is ignored, and one inside a packet makes it malformed. ``IDL`` inside a packet is
+skipped, and ``FCR``, ``ACK`` and ``NAK`` inside a packet are acted on without harm to the
+packet. Error responses to bad packets that arrive close together may be merged into one.
 
 Sequence numbers and retry
 --------------------------
@@ -332,7 +329,7 @@ in any order, and the host must not rely on the order of their responses.
 Write task. On dispatch the card sends ``WRITE_READY(tag)``. The host then sends the task's
 data packets with that tag, block index 0 to count minus 1 in order, and the last flag on the
 last one. A data packet whose tag has not had ``WRITE_READY``, or whose task has received all
-its blocks, is dropped with ``ERROR`` value 2; one with the wrong block index is dropped with
+its blocks, is dropped with ``ERROR`` value 2, and one with the wrong block index is dropped with
 ``ERROR`` value 3. Both still get their ``ACK``, and neither uses a slot. ``COMPLETE(tag)`` is
 sent only when the die has finished programming every block of the task (ready returned after
 the program), so a read of those blocks that is dispatched later returns the new data on
@@ -377,7 +374,7 @@ response. Unlisted addresses read 0 and ignore writes.
      - ``CONTROL``
      - read, write
      - 0x0001
-     - bit 0: writes enabled; drives ``fa_wp_n`` and ``fb_wp_n``
+     - bit 0 writes enabled, which drives ``fa_wp_n`` and ``fb_wp_n``
    * - 0x02
      - ``STATUS``
      - read, write 1 to clear
@@ -387,7 +384,7 @@ response. Unlisted addresses read 0 and ignore writes.
      - ``RESET``
      - write
      - 
-     - bit 0 link domain, bit 1 core domain, bit 2 flash domain; each bit written as 1 resets that domain once
+     - bit 0 link domain, bit 1 core domain, bit 2 flash domain. Each bit written as 1 resets that domain once.
    * - 0x04
      - ``CRC_ERRORS``
      - read
@@ -438,19 +435,19 @@ in flight on it. No port accepts a transfer while the logic behind it is in rese
      - seen by the host
    * - link
      - sequence numbers, replay window, credit count, lane state
-     - the link is back within 64 link cycles after the ``EOP`` of the write; sequence numbers and the accepted-packet count start again from 0, and the credit limit is rebuilt from the reserved slots and announced by ``FCG``; every dispatched task is ended with ``ERROR(tag, 4)``; queued tasks stay queued; ``STATUS`` bit 0
+     - The link is back within 64 link cycles after the ``EOP`` of the write. Sequence numbers and the accepted-packet count start again from 0, and the credit limit is rebuilt from the reserved slots and announced by ``FCG``. Every dispatched task is ended with ``ERROR(tag, 4)``, and queued tasks stay queued. ``STATUS`` bit 0 is set.
    * - core
      - task queue, scoreboard, slots, registers
-     - every task is lost with no response; the card grants no credit until the core is back, within 64 link cycles after the ``EOP`` of the write; the link keeps its sequence numbers
+     - Every task is lost with no response. The card grants no credit until the core is back, within 64 link cycles after the ``EOP`` of the write. The link keeps its sequence numbers.
    * - flash
      - both flash ports
-     - every task with a block on a flash port at the time ends with ``ERROR(tag, 4)``; other tasks go on; ``STATUS`` bit 1; the ports are back within 64 link cycles after the ``EOP`` of the write
+     - Every task with a block on a flash port at the time ends with ``ERROR(tag, 4)``, and other tasks go on. ``STATUS`` bit 1 is set. The ports are back within 64 link cycles after the ``EOP`` of the write.
 
 After ``rst_n`` rises, the card ignores the lanes for the first 3 link cycles and handles every
 word from the 8th link cycle on. Between the two, a word may be ignored or handled. The host
 must send ``FCR`` before its first data packet.
 
-While a domain is in reset, its outputs hold their idle levels: the transmit lane carries
+While a domain is in reset, its outputs hold their idle levels. The transmit lane carries
 ``IDL`` with ``tx_clk`` running, and each flash port holds ``ce_n`` high, ``cle`` and ``ale``
 low, ``we_n`` and ``re_n`` high, ``wp_n`` low and ``dq`` undriven, with the strobe running.
 ``wp_n`` is low from the moment the flash domain enters reset, by ``rst_n`` or by a flash reset,
@@ -520,7 +517,7 @@ next strobe edge. The card captures them with the strobe as it returns through i
 Program: command 0x80, four address cycles (block address bits 7:0 first), 256 write data
 cycles (bytes 0 to 511), command 0x10. Read: command 0x00, four address cycles, command 0x30,
 then, once ready, 256 read data cycles. After the 0x10 or 0x30 command the die pulls ``rb_n``
-low within 4 strobe cycles and releases it when done; the card waits at least 6 strobe cycles
+low within 4 strobe cycles and releases it when done. The card waits at least 6 strobe cycles
 before it looks at ``rb_n``. A program is committed to the store when ``rb_n`` rises. While
 ``wp_n`` is low the die ignores programs. The card keeps ``ce_n`` high for at least one cycle
 between operations, and never starts an operation on a port whose ``rb_n`` is low.
@@ -528,7 +525,8 @@ between operations, and never starts an operation on a port whose ``rb_n`` is lo
 Test mode
 ---------
 
-With ``test_mode`` high, ``core_clk`` clocks the whole chip. The pins are then:
+With ``test_mode`` high, ``core_clk`` carries the test clock for the whole chip, and
+``scan_enable`` selects shift (high) or capture (low). The other pins are then:
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +552,5 @@ therefore driven low whenever ``test_mode`` is high. After stitching they carry 
 each chain, and they are low once zeros have entered on ``fa_dq[3:0]`` and ``fb_dq[3:0]`` for at
 least as many shift cycles as the longest chain holds flops.
 
-With ``scan_enable`` high the chains shift. The flops fire in four groups, g0 to g3, one group
-on each test clock, in the order g0, g1, g2, g3, so each flop shifts once in every four test
-clocks. The first test clock after ``scan_enable`` rises always fires g0. The tester gives
-whole shift cycles of four test clocks. Each chain holds its flops in the order g3, g2, g1, g0
-from input to output, so the bit that enters a chain's input in shift cycle j leaves its
-output L shift cycles later, where L is the chain length.
-
-With ``scan_enable`` low, capture follows three test clocks: the first clocks the core
-domain's flops, the second the link domain's and the third the flash domain's. Further test
-clocks with ``scan_enable`` low clock nothing until ``scan_enable`` rises and falls again.
+The shift groups, the capture sequence, the chain lengths and the timing of each scan pin are
+given in the Test section of the Integration notes.

@@ -1,12 +1,12 @@
 Protocol models
 ===============
 
-The link's sequence, retry and credit rules and the task dispatch pipeline are model-checked
-in Murphi. ``model/link.m`` holds the link messages between a host
-and the card, and ``model/dispatch.m`` the dispatch pipeline clock by clock. Both are run by
-``make -C model``, which translates them with rumur, compiles the verifier with
-``cc -O2 -mcx16``, runs it on four threads and fails on any error or on a run longer than five
-minutes. Build output goes to ``build/model``. The runs are not part of CI.
+The link's sequence, retry and credit rules and the task dispatch pipeline are model-checked in
+Murphi. ``model/link.m`` holds the link messages between a host and the card, and
+``model/dispatch.m`` the dispatch pipeline clock by clock. Both are run by ``make -C model``,
+which translates them with rumur, compiles the verifier with ``cc -O2 -mcx16``, runs it on four
+threads and fails on any error or on a run longer than five minutes. Build output goes to
+``build/model``. The runs are not part of CI.
 
 Link model
 ----------
@@ -14,7 +14,7 @@ Link model
 The model holds a host and the card joined by two lanes, each a queue of two words that keeps
 its order. Data packets are numbered in both directions with 3-bit sequence numbers and a
 replay window of four. The receiving side acknowledges with ``ACK`` and asks for a resend with
-``NAK`` exactly as the interface chapter gives it, and the sending side goes back to the
+``NAK`` as the interface chapter gives them, and the sending side goes back to the
 ``NAK``'s number and resends the rest of its window unchanged. Every data packet may arrive
 with a bad CRC. The host sends ``FCR`` before its first data packet, takes every ``FCG`` as
 its limit and sends a new packet only while ``(limit - k)`` is between 1 and half the modulus.
@@ -96,6 +96,52 @@ apart, because the dispatch rule treats every overlap alike.
    * - no state without a way on
      - deadlock check
 
+Decisions
+---------
+
+These points are not fixed by the interface chapter and were settled in the models.
+
+The check and the writes of the scoreboard and skipped list take one clock, so the next check
+already sees them and no bypass is needed. A slot that a retire frees is used from the next
+clock, and the retiring task still blocks overlapping tasks in its last clock. A command
+takes its tag before the same clock's retire frees one.
+
+When the check finds an overlap and the skipped list is full, the scan starts again from the
+oldest queued task with the list cleared. Holding at that task instead deadlocks, because the
+task waits on an older skipped task that is never checked again. The scan also starts again from
+the oldest task, with the list cleared, once it has passed the youngest task. A new command
+joins the running scan if the read stage has not yet passed the youngest task. A dispatchable
+task that meets a full scoreboard or a refusing burst engine holds the check stage and keeps its
+place.
+
+The card keeps one pending acknowledge or retry. A later accept replaces it with the newer
+``ACK``, and a ``NAK`` replaces a pending ``ACK``. Because ``ACK(n)`` acknowledges everything
+before n, the host still sees every accepted packet acknowledged.
+
+An expected data packet with a good CRC that finds no reserved slot is dropped with
+``NAK(e)``, every time it arrives and not only once. This happens only after a core reset,
+which sets the link's reserve count to zero, so the limit falls to the accepted count. The
+host can still hold older credit and packets in flight, and resends after a ``NAK`` are
+outside the credit check, so these packets are asked for again until the core has reserved
+slots. The host must take every ``FCG`` as its limit, including one that is lower after a core
+reset.
+
+After a link reset the core sends its reserved and unfilled slots again as reserve steps from
+a count of zero. Slots that hold blocks are not counted, and packets dropped from the payload
+FIFO leave their slots reserved, so they are granted again.
+
+Left out
+--------
+
+The models leave out the loss of control symbols and any timer on either side, packet
+framing, lengths and the CRC itself, command, register and response packets on the lanes,
+tags, block indices and ``WRITE_READY``, the latencies, and the flash reset. Resets are single
+steps, so the stop handshake and the words the host sends while the link is down are not
+modelled. The reserve count crosses as whole steps, with no Gray code. The dispatch model has
+no port conflict on the context SRAM, no rejected commands and no resets. Liveness is checked
+as "can still be reached" and not under fairness, so a schedule that keeps overtaking a task
+is not ruled out.
+
 Sizes and results
 -----------------
 
@@ -165,49 +211,3 @@ requires the check to fail with a trace:
    * - ``model_link_core_reset_keeps_reserve``
      - a core reset leaves the link's reserve count
      - reserve accounting
-
-Decisions
----------
-
-These points are not fixed by the interface chapter and were settled in the models.
-
-The check and the writes of the scoreboard and skipped list take one clock, so the next check
-already sees them and no bypass is needed. A slot that a retire frees is used from the next
-clock, and the retiring task still blocks overlapping tasks in its last clock. A command
-takes its tag before the same clock's retire frees one.
-
-When the check finds an overlap and the skipped list is full, the scan starts again from the
-oldest queued task with the list cleared. Holding at that task instead deadlocks: the task
-waits on an older skipped task that is never checked again. The scan also starts again from
-the oldest task, with the list cleared, once it has passed the youngest task. A new command
-joins the running scan if the read stage has not yet passed the youngest task. A dispatchable
-task that meets a full scoreboard or a refusing burst engine holds the check stage and keeps
-its place.
-
-The card keeps one pending acknowledge or retry. A later accept replaces it with the newer
-``ACK``, and a ``NAK`` replaces a pending ``ACK``. Because ``ACK(n)`` acknowledges everything
-before n, the host still sees every accepted packet acknowledged.
-
-An expected data packet with a good CRC that finds no reserved slot is dropped with
-``NAK(e)``, every time it arrives and not only once. This happens only after a core reset,
-which sets the link's reserve count to zero, so the limit falls to the accepted count. The
-host can still hold older credit and packets in flight, and resends after a ``NAK`` are
-outside the credit check, so these packets are asked for again until the core has reserved
-slots. The host must take every ``FCG`` as its limit, including one that is lower after a core
-reset.
-
-After a link reset the core sends its reserved and unfilled slots again as reserve steps from
-a count of zero. Slots that hold blocks are not counted, and packets dropped from the payload
-FIFO leave their slots reserved, so they are granted again.
-
-Left out
---------
-
-The models leave out the loss of control symbols and any timer on either side, packet
-framing, lengths and the CRC itself, command, register and response packets on the lanes,
-tags, block indices and ``WRITE_READY``, the latencies, and the flash reset. Resets are single
-steps, so the stop handshake and the words the host sends while the link is down are not
-modelled. The reserve count crosses as whole steps, with no Gray code. The dispatch model has
-no port conflict on the context SRAM, no rejected commands and no resets. Liveness is checked
-as "can still be reached" and not under fairness, so a schedule that keeps overtaking a task
-is not ruled out.

@@ -9,10 +9,6 @@ and two byte-wide DDR ports to the card's flash-management die, through eight tw
 banks. It is one flat chip on IHP SG13G2 with an 89-pad ring, a 115 MHz core, full scan in
 eight chains and four staggered shift groups.
 
-What is seen at the pins is in the interface chapter, the unit boundaries in the units
-chapter, and the protocol models in the model chapter. This chapter gives the structure and
-derives the sizes and margins.
-
 Targets
 -------
 
@@ -32,7 +28,7 @@ Targets
    * - uncertainty
      - setup 3% of the period, hold 50 ps
    * - I/O budgets
-     - link 5.5 ns in and out; flash 4.0 ns per edge against the strobe
+     - link 5.5 ns in and out, flash 4.0 ns per edge against the strobe
    * - modes
      - ``func`` and ``shift``, setup and hold in both
    * - core and shift-group clocks
@@ -75,7 +71,7 @@ Each tree has four group gates at its root, all open in operation. Read bytes fr
 are captured on the strobe as it returns through its own pad (``fa_strobe_in``), which is
 ``flash_clk`` delayed by the pad round trip, and are retimed into ``flash_clk`` on timed paths.
 
-Capturing read bytes on ``flash_clk`` directly does not close: the strobe leaves through a
+Capturing read bytes on ``flash_clk`` directly does not close. The strobe leaves through a
 16 mA pad into 2 pF (about 2.8 ns at the slow corner), the die answers within 4.0 ns and the
 byte returns through an input pad, so it arrives about 9.8 ns after the ``flash_clk`` edge
 against 8.95 ns of budget in a 10 ns half period. With the returned strobe as the capture
@@ -154,16 +150,15 @@ entry, and its header words in flops, and commits the packet at its last payload
 that arrives while a packet goes out covers that packet as well. A replayed packet is read
 back word for word, so its CRC comes out the same.
 
-The credit limit is the accepted count plus the reserve count, both modulo 256. A grant is
-requested by every ``FCR`` and by every step of the reserve count, and carries the limit at the
-time it is sent.
+A grant is requested by every ``FCR`` and by every step of the reserve count, and carries the
+credit limit at the time it is sent.
 
 Task ordering
 -------------
 
 A queued task is dispatched only if its block range overlaps no active task in the scoreboard
 and no older task that is still queued. Without the second condition a younger task could pass
-an older one on the same blocks: with T1 writing blocks 100 to 107 and active, T2 writing 104
+an older one on the same blocks. With T1 writing blocks 100 to 107 and active, T2 writing 104
 to 111 is held, and T3 writing 108 to 115 overlaps no active task but must still wait behind
 T2. The dispatcher reads contexts in age order and keeps the ranges of the older tasks it has
 skipped in a short list. Where that list is full, dispatch stays in order.
@@ -211,7 +206,7 @@ used as data. ``dq`` is driven from the falling edge that starts a command, addr
 cycle and released on the falling edge that starts an idle cycle, so the die never samples it
 driven in an idle cycle.
 
-Read bytes are captured on ``strobe_in``: the first byte of a read cycle on the falling edge
+Read bytes are captured on ``strobe_in``, the first byte of a read cycle on the falling edge
 after rising edge k+1 and the second on rising edge k+2. Each is retimed half a period after
 its capture, the first on the rising edge of ``flash_clk`` and the second on the falling edge,
 which leaves 10 ns less the round trip for setup and 10 ns plus the round trip for hold, for
@@ -222,12 +217,12 @@ synchronizers, and a wait looks at ready only 9 flash cycles after the command.
 Read capture window
 -------------------
 
-Each flash port captures its read bytes with the strobe as it returns through its own
-bidirectional pad (``fa_strobe_in``, ``fb_strobe_in``). The capture mux of the port sits at
-the ``dqs`` pad and feeds two branches, one buffer each. The rising branch clocks the eight
-``capture_second`` registers and the falling branch clocks the eight ``capture_first``
-registers through one inverter per register. Every ``dq`` bit reaches its two capture registers
-through the same delay cells, and the registers and delay cells are placed at the ``dq`` pad.
+The returned strobe of each port (``fa_strobe_in``, ``fb_strobe_in``) is the input of its
+bidirectional ``dqs`` pad. The capture mux of the port sits at the ``dqs`` pad and feeds two
+branches, one buffer each. The rising branch clocks the eight ``capture_second`` registers and
+the falling branch clocks the eight ``capture_first`` registers through one inverter per
+register. Every ``dq`` bit reaches its two capture registers through the same delay cells, and
+the registers and delay cells are placed at the ``dq`` pad.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +387,8 @@ The binding limits are setup at the slow corner, where a falling byte meets a ri
 L\ :sub:`s` carries the strobe's duty-cycle loss, and hold at the fast corner, where the
 delay cells are shortest.
 
-How the structure keeps it
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Delay structure
+~~~~~~~~~~~~~~~
 
 The ranges after the pads of the two registers are offset by the ``dqs`` pad's falling delay,
 about 1.35 ns at the slow corner and 0.56 ns at the fast corner. The rising branch is held back
@@ -457,7 +452,7 @@ wires.
      - 0.25
      - 0.08
 
-The rules that the layout must keep are these. Every ``dq`` bit carries the same cells from its
+The layout must keep these rules. Every ``dq`` bit carries the same cells from its
 pad to its capture registers, and each capture register lies within 100 um of its pad. Each
 capture branch drives at most 8 pins. No cell is added to the ``dq`` input nets or the capture
 branches after they are built.
@@ -467,13 +462,13 @@ Resets
 
 Each domain has its own reset, asserted by ``rst_n`` or by its own soft reset from
 ``reg_access``, with asynchronous assertion and synchronous release. A soft reset is run by a
-sequencer in ``clock_reset`` on the core tree that only ``rst_n`` resets. It first stops both
-sides of every crossing that touches the domain and waits until each stop has come back
-through a synchronizer, then resets the domain for 16 core clocks, waits for its release and
-drops the stops. A side that is stopped holds its FIFO pointers and synchronizer copies at zero
-and drops the packet or block in flight, so both sides of every crossing are empty and at zero
-when the stops drop, in whatever order they arrive. Clearing a live side asynchronously, or
-through a synchronizer that races the other side's pointer, would corrupt the running domain.
+sequencer in ``clock_reset`` on the core tree that only ``rst_n`` resets. It stops both sides of
+every crossing that touches the domain before the reset and drops the stops after the release,
+in the order given under ``clock_reset`` in the units chapter. A side that is stopped holds its
+FIFO pointers and synchronizer copies at zero and drops the packet or block in flight, so both
+sides of every crossing are empty and at zero when the stops drop, in whatever order they
+arrive. Clearing a live side asynchronously, or through a synchronizer that races the other
+side's pointer, would corrupt the running domain.
 
 Each domain has two release synchronizers, one for ``rst_n`` alone and one for ``rst_n`` or its
 soft reset. The stop synchronizers and the sequencer use the first, so stops stay up through a
@@ -533,10 +528,10 @@ Scan
 ----
 
 Scan is full, on ``sg13g2_sdfrbp_1``, with clock gating. Only the two ``shift_phase`` flops and
-the two ``capture_step`` flops that sequence capture are not on a chain. ``test_mode`` selects ``core_clk`` as the source of all three trees, fixes the
-``dq`` pad directions, bypasses the reset synchronizers, and holds every functional output at
-its idle level on the pad side of its register, so shift data never commands the flash die or
-the PHY.
+the two ``capture_step`` flops that sequence capture are not on a chain. ``test_mode`` selects
+``core_clk`` as the source of all three trees, fixes the ``dq`` pad directions, bypasses the
+reset synchronizers, and holds every functional output at its idle level on the pad side of its
+register, so shift data never commands the flash die or the PHY.
 
 In shift an 80 MHz test clock (12.5 ns) enters on ``core_clk``. The ``shift_phase`` ring,
 clocked by the ungated test clock, opens group gate g of every tree in state g. Each group so
@@ -593,8 +588,8 @@ The die is square. Its size is the larger of the pad-limited size and the size t
 utilization in the core left by SRAMs and halos. The south edge holds 24 pads, the most of any
 edge, so the pad-limited side is 24 pads of 80 um, two corners of 180 um and twice the 140 um
 of bond pad and seal-ring offset, about 2,560 um before pad fillers. The ten SRAMs take about
-1.41 mm2, so a 1.9 mm core leaves about 2.2 mm2 for the corrected planned size of about 45,000
-logic cells (see Sizes), under 53%: the die is pad-limited.
+1.41 mm2, so a 1.9 mm core leaves about 2.2 mm2 for the corrected estimate of about 45,000
+logic cells (see Sizes), under 53%. The die is therefore pad-limited.
 
 The banks form two facing pairs of two columns, pushed into the south-east corner, with bands
 of about 50 um along the east and south edges for the flash PHY registers. All of a bank's pins
@@ -654,9 +649,9 @@ routed again.
 Power
 -----
 
-The core is fed by five VDD and five VSS pads whose places are set by the pad ring. A ring
-8 um wide on TopMetal1 (east and west sides) and TopMetal2 (north and south sides) runs 4 um
-outside the core, with 3 um between the two nets, and ``-connect_to_pads`` joins it to the core-side
+The core is fed by five VDD and five VSS pads whose places are set by the pad ring. A ring 8 um
+wide on TopMetal1 (east and west sides) and TopMetal2 (north and south sides) runs 4 um outside
+the core, with 3 um between the two nets, and ``-connect_to_pads`` joins it to the core-side
 supply pins of the east and west pad cells with TopMetal2 stubs. Inside the ring the grid is:
 
 .. list-table::
@@ -710,8 +705,9 @@ Drop budget
 
 The specification's limit is 2% per rail at 1.25 times the heavier load, which is 1.6%
 (19.2 mV at 1.2 V) at the load itself. The functional workload draws 100.3 mW in the core at
-the typical corner, or 83.6 mA on each rail. The pads' 52.3 mW is left out, as in sign-off. Shift at 50% toggle is estimated at 66.6 mW, so the
-functional workload is the heavier load. The grid is sized for 1.0% (12 mV) at the functional
+the typical corner in run r09, or 83.6 mA on each rail. The pads' 52.3 mW is left out, as in
+sign-off. Shift at 50% toggle is estimated at 66.6 mW in the same run, so the functional
+workload is the heavier load. The grid is sized for 1.0% (12 mV) at the functional
 load, which leaves 0.6% of the limit for the difference between placements.
 
 The hand figures take the current as spread evenly over the core (23.2 nA per square um, or
@@ -730,7 +726,7 @@ a layer is the change that pin sees when that layer's resistance is raised by 20
    * - part
      - hand estimate
      - allowance
-     - simulated (VDD, worst pin)
+     - simulated, run r11 (VDD, worst pin)
    * - pad stubs (TopMetal2, 39 a net, 0.05 ohm each)
      - 0.1 mV
      - 1.0 mV
@@ -764,19 +760,19 @@ a layer is the change that pin sees when that layer's resistance is raised by 20
      - 12.0 mV (1.0%)
      - 7.3 mV (0.61%)
 
-The simulated parts are larger than the hand figures because the current is not spread
-evenly and the ring is fed from the east and west sides only. The worst pin lies 10 um east
-of the replay SRAM, at (1096, 1830) um. The estimate on VSS is 5.7 mV (0.48%). At 1.25 times the load these
-become 0.76% and 0.60%, against the specification's 2%. Shift at 50% toggle reads 0.37% on
+The simulated parts are larger than the hand figures because the current is not spread evenly
+and the ring is fed from the east and west sides only. The worst pin lies 10 um east of the
+replay SRAM, at (1096, 1830) um. The estimate on VSS is 5.7 mV (0.48%). At 1.25 times the load
+these become 0.76% and 0.60%, against the specification's 2%. Shift at 50% toggle reads 0.37% on
 VDD and 0.30% on VSS.
 
-Every figure here is an estimate (run r11, supply grid record). It is static, at the typical corner, and comes from
-r09's placement with the new grid laid over it, not from a layout placed on this grid. The
-analysis treats each pad cell as one node, so the pad ring's own supply bus is not resisted.
-The north and south supply pads reach the core ring only along that bus, through the east
-and west stubs. If the bus runs on its four layers through the pad fillers (about 0.74 mohm per um),
-the 530 um from the south VSS pad to the nearest stub is 0.39 ohm, or 6.5 mV for a fifth of the
-core current, and none of it is in the figures above.
+The simulated figures are estimates from run r11 (supply grid record). The analysis is static,
+at the typical corner, and uses r09's placement with the new grid laid over it, not a layout
+placed on this grid. The analysis treats each pad cell as one node, so the pad ring's own supply
+bus is not resisted. The north and south supply pads reach the core ring only along that bus,
+through the east and west stubs. If the bus runs on its four layers through the pad fillers
+(about 0.74 mohm per um), the 530 um from the south VSS pad to the nearest stub is 0.39 ohm, or
+6.5 mV for a fifth of the core current, and none of it is in the figures above.
 
 A project script (``make ir-drop``) measures both loads at 1.25 times their power on the final
 layout, with the kit's sheet resistances, as the sign-off does at the functional load.
@@ -784,20 +780,20 @@ layout, with the kit's sheet resistances, as the sign-off does at the functional
 Sizes
 -----
 
-The plan first estimated about 31,000 cells; the corrected planned size is about 45,000 logic
-cells at a scoreboard depth of 8, for the per-unit reasons below. The first synthesis of the whole chip, at a scoreboard
-depth of 16, gave 54,943 logic cells (buffers and ties aside) and 10,538 flops (run r01).
-``SCOREBOARD_DEPTH`` is therefore 8, the allowed value nearest 31,000, which gives 45,010 logic
-cells and 9,424 flops (run r05). A scoreboard entry costs about 400 cells in the scoreboard and
-about 500 more in the burst engine's task table, not the 250 that the plan assumed. The second
-column below is the plan's estimate; the third comes from synthesis of each unit on its own
-with the slow library, before buffering, so it is an estimate too.
+The first estimate was about 31,000 cells. The corrected estimate is about 45,000 logic cells at
+a scoreboard depth of 8, for the per-unit reasons below. The first synthesis of the whole chip,
+at a scoreboard depth of 16, gave 54,943 logic cells (buffers and ties aside) and 10,538 flops
+(run r01). ``SCOREBOARD_DEPTH`` is therefore 8, the allowed value nearest 31,000, which gives
+45,010 logic cells and 9,424 flops (run r05). A scoreboard entry costs about 400 cells in the
+scoreboard and about 500 more in the burst engine's task table, not the 250 of the first
+estimate. The second column below is the first estimate. The third comes from synthesis of each
+unit on its own with the slow library, before buffering, so it is an estimate too.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells (plan estimate)
+     - cells (first estimate)
      - cells (unit synthesis)
    * - ``link_rx``, ``link_tx``
      - 2,500 each

@@ -1,11 +1,10 @@
 Units and their ports
 =====================
 
-This chapter fixes the boundaries between the units of ``uhs2_core``: every port of every
-unit, and the format of every word that crosses between clock domains. Inside a unit the
-implementation is free. Names follow the plan. Each port table lists the clock that times the
-port; ``clk`` and ``rst_n`` of a unit are its domain's (group) clock and reset. Every reset is
-asynchronous and active low.
+``uhs2_core`` is built of the units below. Their ports and the format of every word that
+crosses between clock domains are fixed, and the implementation inside a unit is free. Each
+port table lists the clock that times the port. The ``clk`` and ``rst_n`` of a unit are its
+domain's group clock and reset, and every reset is asynchronous and active low.
 
 Hierarchy
 ---------
@@ -60,16 +59,16 @@ Kit cells and macros appear only inside these modules.
      - contents
    * - ``synchronizer #(WIDTH)``
      - ``clk``, ``rst_n``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``
-     - two flops a bit, ``stage1`` and ``stage2``; reset to 0
+     - two flops a bit, ``stage1`` and ``stage2``, reset to 0
    * - ``clock_gate``
      - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
-     - ``sg13g2_slgcp_1``; passes the clock while ``enable`` or ``test_enable`` is high
+     - ``sg13g2_slgcp_1``, passes the clock while ``enable`` or ``test_enable`` is high
    * - ``clock_mux``
      - ``clk0``, ``clk1``, ``select``, ``clk``
-     - ``sg13g2_mux2_2``; ``clk1`` when ``select`` is high
+     - ``sg13g2_mux2_2``, ``clk1`` when ``select`` is high
    * - ``sram_2p_512x32``
      - ``a_clk``, ``a_enable``, ``a_write``, ``a_address[8:0]``, ``a_write_data[31:0]``, ``a_read_data[31:0]``, the same six for ``b_``, ``scan_enable``
-     - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` as ``u_macro``; enables forced off while ``scan_enable`` is high; BIST inputs tied off, ``A_DLY`` and ``B_DLY`` tied to 1, bit masks all ones
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` as ``u_macro``. Enables forced off while ``scan_enable`` is high, BIST inputs tied off, ``A_DLY`` and ``B_DLY`` tied to 1, bit masks all ones
    * - ``sram_1p_64x64``
      - ``clk``, ``enable``, ``write``, ``address[5:0]``, ``write_data[63:0]``, ``read_data[63:0]``, ``scan_enable``
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist`` as ``u_macro``, tied off alike
@@ -96,7 +95,7 @@ clock_reset
    :header-rows: 1
 
    * - port
-     - dir
+     - direction
      - clock
      - meaning
    * - ``core_clk_pad``, ``rx_clk_pad``, ``flash_clk_pad``
@@ -110,11 +109,11 @@ clock_reset
    * - ``core_clk_group[3:0]``, ``link_clk_group[3:0]``, ``flash_clk_group[3:0]``
      - out
      - 
-     - the twelve group clocks, four at the root of each tree; all run in operation
+     - the twelve group clocks, four at the root of each tree, all running in operation
    * - ``core_rst_n``, ``link_rst_n``, ``flash_rst_n``
      - out
      - own
-     - domain resets; asynchronous assertion, release synchronized to the domain; in test mode ``rst_n_pad`` directly
+     - domain resets with asynchronous assertion and release synchronized to the domain, ``rst_n_pad`` directly in test mode
    * - ``link_stop``
      - out
      - link
@@ -148,13 +147,18 @@ clock_reset
      - 
      - test pins buffered for the units
 
-A soft reset of domain X runs in this order, from a sequencer on the core tree that only
-``rst_n`` resets: stop both sides of every crossing that touches X (link: ``link_stop`` and
-``core_link_stop``; core: all four; flash: ``core_flash_stop`` and ``flash_stop``), wait until
-each stop has been seen back through a synchronizer, assert X's reset for 16 core clocks,
-release it, wait until X is out of reset, then drop the stops. While its stop is high a unit
-clears its side of every crossing of that stop synchronously and drops the packet or block in
-flight. Both sides of a crossing are then at zero when the stops drop, in whatever order.
+A soft reset of domain X is run by a sequencer on the core tree that only ``rst_n`` resets, in
+this order:
+
+1. Stop both sides of every crossing that touches X (``link_stop`` and ``core_link_stop`` for
+   the link, all four for the core, ``core_flash_stop`` and ``flash_stop`` for the flash domain).
+2. Wait until each stop has been seen back through a synchronizer.
+3. Assert X's reset for 16 core clocks and release it.
+4. Wait until X is out of reset, then drop the stops.
+
+While its stop is high a unit clears its side of every crossing of that stop synchronously and
+drops the packet or block in flight. Both sides of a crossing are then at zero when the stops
+drop, in whatever order.
 
 Cross-domain FIFOs
 ------------------
@@ -166,7 +170,7 @@ storage written on the write clock and read through a multiplexer on the read cl
    :header-rows: 1
 
    * - port
-     - dir
+     - direction
      - clock
      - meaning
    * - ``write_clk``, ``write_rst_n``, ``write_clear``
@@ -208,29 +212,29 @@ storage written on the write clock and read through a multiplexer on the read cl
    * - ``u_fifo_request``
      - ``link_rx`` to ``reg_access``
      - 66, 4
-     - ``{kind[1:0], word0, word1, word2, word3}``; kind 1 a good ``CMD`` (four words), 2 a good ``REG`` (two words, the rest 0), 0 an event with bits of word0: 0 CRC error, 1 malformed packet or reserved symbol, 2 packet dropped by a stop, 3 a bad packet other than a data packet, or a request that found the FIFO full, to be answered with ``ERROR`` value 1
+     - ``{kind[1:0], word0, word1, word2, word3}``. Kind 1 is a good ``CMD`` (four words), 2 a good ``REG`` (two words, the rest 0), and 0 an event with these bits of word0: 0 CRC error, 1 malformed packet or reserved symbol, 2 packet dropped by a stop, 3 a bad packet other than a data packet, or a request that found the FIFO full, to be answered with ``ERROR`` value 1
    * - ``u_fifo_payload``
      - ``link_rx`` to ``burst_engine``
      - 18, 16
-     - ``{kind[1:0], data[15:0]}``; kind 0 header word 0, 1 header word 1, 2 payload word, 3 end with data bit 0 set for a good packet; only data packets in sequence are written
+     - ``{kind[1:0], data[15:0]}``. Kind 0 is header word 0, 1 header word 1, 2 a payload word and 3 the end, with data bit 0 set for a good packet. Only data packets in sequence are written.
    * - ``u_fifo_transmit``
      - ``burst_engine`` to ``link_tx``
      - 19, 16
-     - ``{first, last, is_data, data[15:0]}``; a response is two words, a data packet its header word 0 (sequence bits 0, filled by the link), header word 1 and 256 payload words
+     - ``{first, last, is_data, data[15:0]}``. A response is two words, a data packet its header word 0 (sequence bits 0, filled by the link), header word 1 and 256 payload words
    * - ``u_fifo_flash_a_out``, ``u_fifo_flash_b_out``
      - ``flash_engine`` to ``flash_phy``
      - 18, 16
-     - ``{op[1:0], data[15:0]}``; op 0 command byte, 1 address byte, 2 two write bytes (bits 7:0 first), 3 control: data 0 end of operation (``ce_n`` high one cycle), 1 read 256 cycles, 2 wait for ready
+     - ``{op[1:0], data[15:0]}``. Op 0 is a command byte, 1 an address byte, 2 two write bytes (bits 7:0 first) and 3 a control word with data 0 end of operation (``ce_n`` high one cycle), 1 read 256 cycles, 2 wait for ready
    * - ``u_fifo_flash_a_in``, ``u_fifo_flash_b_in``
      - ``flash_phy`` to ``flash_engine``
      - 17, 16
-     - ``{status, data[15:0]}``; status 0 two read bytes (first in bits 7:0), 1 ready seen after a wait
+     - ``{status, data[15:0]}``. Status 0 is two read bytes (first in bits 7:0), 1 ready seen after a wait
 
 ``link_tx`` starts a data packet only once ``read_count`` shows 12 entries or the packet's last
 word, and ``burst_engine`` writes a data packet's words with no gap, so the packet never runs dry
-on the lane. A bench assertion checks that no ``IDL`` appears inside a packet.
+on the lane. A testbench assertion checks that no ``IDL`` appears inside a packet.
 
-The reserve count crosses separately: ``burst_engine`` keeps a 6-bit running count of slots that
+The reserve count crosses separately. ``burst_engine`` keeps a 6-bit running count of slots that
 it has reserved for writes, sends it Gray coded from a register (``reserve_gray[5:0]``), and
 ``link_flow`` synchronizes it and adds each step to its credit. Both sides return the count to
 zero while their stop is high.
@@ -244,17 +248,17 @@ The four link units are one cluster. Its outside ports are:
    :header-rows: 1
 
    * - port
-     - dir
+     - direction
      - unit
      - meaning
    * - ``rx_data_pad[15:0]``, ``rx_ctl_pad``
      - in
      - ``link_rx``
-     - lane from the pads, registered first thing
+     - lane from the pads, registered on entry
    * - ``tx_data_pad[15:0]``, ``tx_ctl_pad``
      - out
      - ``link_tx``
-     - from the output register; ``IDL`` while ``test_mode`` is high, selected after the register
+     - from the output register, ``IDL`` while ``test_mode`` is high, selected after the register
    * - request and payload FIFO write ports
      - 
      - ``link_rx``
@@ -296,10 +300,10 @@ with ``code[3:0]``, ``tag[7:0]`` (tag or register address) and ``value[15:0]``, 
      - ``CONTROL`` bit 0
    * - ``dispatch_valid``, ``dispatch_ready``, ``dispatch_tag[4:0]``, ``dispatch_write``, ``dispatch_address[31:0]``, ``dispatch_count[15:0]``
      - ``task_dispatch`` to ``burst_engine``
-     - a task starts; ``burst_engine`` takes at most ``SCOREBOARD_DEPTH`` tasks
+     - a task starts, and ``burst_engine`` takes at most ``SCOREBOARD_DEPTH`` tasks
    * - ``retire_valid``, ``retire_tag[4:0]``
      - ``burst_engine`` to ``task_dispatch`` and ``task_queue``
-     - a task has ended; its response request is made at the same time
+     - a task has ended, and its response request is made at the same time
    * - ``response_valid``, ``response_ready``, ``response_word0[15:0]``, ``response_word1[15:0]``
      - ``reg_access`` to ``burst_engine``
      - one ``RSP`` packet for the transmit FIFO
@@ -325,14 +329,15 @@ are reached by flash port A and banks 4 to 7 by port B. ``buffer_banks`` gives
 ``job_write``, ``job_slot[1:0]`` and ``job_bank[1:0]`` within the port, ``job_block[31:0]``
 the die block address. The engine answers each job, in order, with ``done_valid``,
 ``done_status[1:0]`` (0 done, 1 ended by a stop, 2 die failure). A write job is done when the
-die's ready has returned after the program; a read job when the block is in its slot.
+die's ready has returned after the program, and a read job when the block is in its slot.
 
 Flash units
 -----------
 
-``flash_phy`` runs one port: it takes operations from its out FIFO, drives the pins, captures
-read bytes on the returned strobe (``strobe_in``, from the strobe pad's input) and retimes them
-into ``flash_clk``, writes them to its in FIFO, and synchronizes ``rb_n``. In test mode it
+``flash_phy`` runs one port. It takes operations from its out FIFO and drives the pins. It
+captures read bytes on the returned strobe (``strobe_in``, from the strobe pad's input),
+retimes them into ``flash_clk`` and writes them to its in FIFO, and it synchronizes ``rb_n``.
+In test mode it
 holds the controls at their idle levels after the output registers, sets ``dq[3:0]`` as inputs
 and ``dq[7:4]`` as outputs, and carries the scan chains: ``scan_in[3:0]`` (from ``dq[3:0]``
 to the chains) and ``scan_out[3:0]`` (from the chain ends to ``dq[7:4]``). In the RTL
@@ -342,7 +347,7 @@ to the chains) and ``scan_out[3:0]`` (from the chain ends to ``dq[7:4]``). In th
    :header-rows: 1
 
    * - port
-     - dir
+     - direction
      - meaning
    * - ``dq_out[7:0]``, ``dq_output_enable[7:0]``, ``dq_in[7:0]``
      - out, out, in
