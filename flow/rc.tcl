@@ -1,7 +1,5 @@
-# wire resistance and capacitance fitted to the extracted r10 layout (runs/r11_rc_calibration.rst).
-# the kit's correlated values read Metal5 at half its extracted capacitance and the wires at up to
-# six times their resistance, so long nets were judged 2 to 4 ns fast before detailed routing.
-# capacitance follows the sign-off's extraction: 12% above nominal at the slow corner, 12% below at the fast.
+# wire rc fitted to extraction of a routed layout; the kit's values read long nets 2 to 4 ns fast.
+# capacitance moves 12% up at the slow corner and down at the fast one, as in the sign-off's extraction
 set grt_detour [expr {[info exists ::env(GRT_DETOUR)] ? $::env(GRT_DETOUR) : 1.05}]
 foreach corner [sta::scenes] {
   set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
