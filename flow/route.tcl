@@ -80,19 +80,12 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 pin_access
-set overflow [catch {
-  global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -verbose
-} message]
-
-# a few gcells left over after the iterations, at spots with no capacity beside macro and pad
-# pins, are left to the detailed router; the route from the same iterations is kept for it
-set overflowed 0
-if {$overflow} {
-  global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
-  set file [open $report_dir/congestion.rpt]
-  set overflowed [regexp -all {violation type} [read $file]]
-  close $file
-}
+# the route of the iterations is kept even where a few gcells stay over, at spots with no
+# capacity beside macro and pad pins, and the detailed router is given them
+global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
+set file [open $report_dir/congestion.rpt]
+set overflowed [regexp -all {violation type} [read $file]]
+close $file
 write_guides $stem.guide
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -106,12 +99,9 @@ set_false_path -from [get_clocks {fa_strobe_in fb_strobe_in}]
 set_false_path -to [get_clocks {fa_strobe_in fb_strobe_in}]
 set_false_path -to [get_ports {tx_data[*] tx_ctl}]
 
-# repair with global-route parasitics; the nets of moved and new cells are routed again
-repair_design {*}$::repair_design_args
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# timing repair with global-route parasitics; the nets of moved and new cells are routed again.
+# design rules were repaired at placement on the same fitted wire model, and are repaired again
+# on extracted wires after routing
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
@@ -121,7 +111,7 @@ estimate_parasitics -global_routing
 
 set report [open $report_dir/global_route.txt w]
 puts $report "# both corners in one session, without the scan data pins, flash data and control pins, strobe clocks and transmit lane"
-puts $report "overflow $overflow gcells $overflowed"
+puts $report "overflowed_gcells $overflowed"
 foreach corner {slow fast} {
   puts $report "func_setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
   puts $report "func_setup_tns_${corner}_ns [format %.3f [sta::total_negative_slack -max -corner $corner]]"
@@ -135,9 +125,9 @@ write_db ${stem}_grt.odb
 # 0.6 ns worse at global route than after the tree, and better again once extracted
 set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -1.0}]
 set wns [sta::worst_slack -max -corner slow]
-set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 99}]
+set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 60}]
 if {$overflowed > $overflow_limit} {
-  utl::error FLW 60 "global route overflows in $overflowed gcells ($message); see $report_dir/congestion.rpt"
+  utl::error FLW 60 "global route overflows in $overflowed gcells; see $report_dir/congestion.rpt"
 }
 if {$wns < $setup_floor} {
   utl::error FLW 61 "setup slack [format %.3f $wns] ns at global route is below $setup_floor ns"
