@@ -768,11 +768,12 @@ VDD and 0.30% on VSS.
 
 The simulated figures are estimates from run r11 (supply grid record). The analysis is static,
 at the typical corner, and uses r09's placement with the new grid laid over it, not a layout
-placed on this grid. The analysis treats each pad cell as one node, so the pad ring's own supply
-bus is not resisted. The north and south supply pads reach the core ring only along that bus,
-through the east and west stubs. If the bus runs on its four layers through the pad fillers
-(about 0.74 mohm per um), the 530 um from the south VSS pad to the nearest stub is 0.39 ohm, or
-6.5 mV for a fifth of the core current, and none of it is in the figures above.
+placed on this grid. It includes the pad ring's supply bus as resistors, and leaves out only each
+pad cell's own path from its bond pad to the bus. The north and south supply pads have no stubs
+to the ring and reach it along the bus, so they supply about a fifth of the current. The hand
+column undercounts, as design review row 20 shows: with the sheet fed from two edges, the ring
+and bus between supply pads and 23 uA a stack it comes to 6 to 8 mV, close to the simulated
+figure.
 
 A project script (``make ir-drop``) measures both loads at 1.25 times their power on the final
 layout, with the kit's sheet resistances, as the sign-off does at the functional load.

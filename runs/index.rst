@@ -98,4 +98,23 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - met in func, -0.018 (shift)
      - 0
      - 0 router markers, 43 antenna nets
+     -
+   * - r11
+     - 5f2fb61
+     - repaired stitched placement (fitted wire RC, rebuilt grid, timing-driven placement), global route
+     - -0.021 (placement estimate, fitted)
+     - -0.0
      - 
+     - 6 gcells
+     - 
+     - 49.1% of the free core, 55.9% with repair buffers
+   * - r12
+     - 7fdc801 to the run's record
+     - r11's placement with the pad-side structures, tree, interface hold, route
+     - -0.004 after the tree (placement estimate, fitted)
+     - -0.004 after the tree
+     - +0.154 / +0.045 after the tree
+     - 19 to 56 gcells at the west mouth of bank channel A
+     - 
+     - 
+
