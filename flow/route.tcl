@@ -80,63 +80,71 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 pin_access
-# the route of the iterations is kept even where a few gcells stay over, at spots with no
-# capacity beside macro and pad pins, and the detailed router is given them
-global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
-set file [open $report_dir/congestion.rpt]
-set overflowed [regexp -all {violation type} [read $file]]
-close $file
-write_guides $stem.guide
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+# a rerun of an interrupted stage takes the guides that it wrote, and leaves its repairs at global
+# route to the ECO stage
+if {[info exists ::env(ROUTE_GUIDES)]} {
+  read_guides $::env(ROUTE_GUIDES)
+} else {
+  # the route of the iterations is kept even where a few gcells stay over, at spots with no
+  # capacity beside macro and pad pins, and the detailed router is given them
+  global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
+  set file [open $report_dir/congestion.rpt]
+  set overflowed [regexp -all {violation type} [read $file]]
+  close $file
+  write_guides $stem.guide
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
 
-# the same scope as the repair after the tree: scan data pins are timed in shift, and paths to
-# and from the forwarded clocks at one corner at a time
-set_false_path -to [get_pins */SCD]
-set_false_path -from [get_ports {fa_dq[*] fb_dq[*]}]
-set_false_path -to [get_ports {fa_dq[*] fb_dq[*] fa_ce_n fa_cle fa_ale fa_we_n fa_re_n fa_wp_n fb_ce_n fb_cle fb_ale fb_we_n fb_re_n fb_wp_n}]
-set_false_path -from [get_clocks {fa_strobe_in fb_strobe_in}]
-set_false_path -to [get_clocks {fa_strobe_in fb_strobe_in}]
-set_false_path -to [get_ports {tx_data[*] tx_ctl}]
+  # the same scope as the repair after the tree: scan data pins are timed in shift, and paths to
+  # and from the forwarded clocks at one corner at a time
+  set_false_path -to [get_pins */SCD]
+  set_false_path -from [get_ports {fa_dq[*] fb_dq[*]}]
+  set_false_path -to [get_ports {fa_dq[*] fb_dq[*] fa_ce_n fa_cle fa_ale fa_we_n fa_re_n fa_wp_n fb_ce_n fb_cle fb_ale fb_we_n fb_re_n fb_wp_n}]
+  set_false_path -from [get_clocks {fa_strobe_in fb_strobe_in}]
+  set_false_path -to [get_clocks {fa_strobe_in fb_strobe_in}]
+  set_false_path -to [get_ports {tx_data[*] tx_ctl}]
 
-# timing repair with global-route parasitics; the nets of moved and new cells are routed again.
-# design rules were repaired at placement on the same fitted wire model, and are repaired again
-# on extracted wires after routing
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+  # timing repair with global-route parasitics; the nets of moved and new cells are routed again.
+  # design rules were repaired at placement on the same fitted wire model, and are repaired again
+  # on extracted wires after routing
+  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 
-set report [open $report_dir/global_route.txt w]
-puts $report "# both corners in one session, without the scan data pins, flash data and control pins, strobe clocks and transmit lane"
-puts $report "overflowed_gcells $overflowed"
-foreach corner {slow fast} {
-  puts $report "func_setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
-  puts $report "func_setup_tns_${corner}_ns [format %.3f [sta::total_negative_slack -max -corner $corner]]"
-  puts $report "func_hold_wns_${corner}_ns [format %.3f [sta::worst_slack -min -corner $corner]]"
-}
-close $report
-report_checks -path_delay max -format full_clock_expanded -digits 3 > $report_dir/global_route_paths.txt
-write_db ${stem}_grt.odb
+  set report [open $report_dir/global_route.txt w]
+  puts $report "# both corners in one session, without the scan data pins, flash data and control pins, strobe clocks and transmit lane"
+  puts $report "overflowed_gcells $overflowed"
+  foreach corner {slow fast} {
+    puts $report "func_setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
+    puts $report "func_setup_tns_${corner}_ns [format %.3f [sta::total_negative_slack -max -corner $corner]]"
+    puts $report "func_hold_wns_${corner}_ns [format %.3f [sta::worst_slack -min -corner $corner]]"
+  }
+  close $report
+  report_checks -path_delay max -format full_clock_expanded -digits 3 > $report_dir/global_route_paths.txt
+  write_db ${stem}_grt.odb
 
-# detailed routing only from a clean global route with setup in reach; setup reads about
-# 0.6 ns worse at global route than after the tree, and better again once extracted
-set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -1.0}]
-set wns [sta::worst_slack -max -corner slow]
-set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 60}]
-if {$overflowed > $overflow_limit} {
-  utl::error FLW 60 "global route overflows in $overflowed gcells; see $report_dir/congestion.rpt"
-}
-if {$wns < $setup_floor} {
-  utl::error FLW 61 "setup slack [format %.3f $wns] ns at global route is below $setup_floor ns"
+  # detailed routing only from a clean global route with setup in reach; setup reads about
+  # 0.6 ns worse at global route than after the tree, and better again once extracted
+  set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -1.0}]
+  set wns [sta::worst_slack -max -corner slow]
+  set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 60}]
+  if {$overflowed > $overflow_limit} {
+    utl::error FLW 60 "global route overflows in $overflowed gcells; see $report_dir/congestion.rpt"
+  }
+  if {$wns < $setup_floor} {
+    utl::error FLW 61 "setup slack [format %.3f $wns] ns at global route is below $setup_floor ns"
+  }
 }
 
 # antennas, then the wires
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+if {![info exists ::env(ROUTE_GUIDES)]} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_antennas -report_file $report_dir/antennas_grt.txt
+}
 check_placement -verbose
-check_antennas -report_file $report_dir/antennas_grt.txt
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/antennas.txt
 write_db $::env(STAGE_OUTPUT)
