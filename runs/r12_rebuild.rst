@@ -40,4 +40,69 @@ from the guides that the first run had written (``ROUTE_GUIDES``), which leaves 
 global route; the ECO stage repairs on extracted wires instead. ``make`` alone runs the stage with
 those repairs, so it does not reproduce r12 exactly.
 
-Not done at the time of this record: the ECO stage on r12, and the sign-off of r12.
+Routed database, before the ECO
+-------------------------------
+
+Detailed routing from those guides ended with no router markers, and with 90 nets over the
+antenna ratio, as no diodes went in at global route. The sign-off's timing group on the routed
+database (``signoff run`` with the configuration's files pointed at ``route.odb``, ``--only
+timing``; extracted wires, three modes, three corners) gave SIGNOFF FAIL on slack, clocks,
+electrical and sdc, with constrained, exceptions, corners and parasitics passing. The worst paths
+of each mode and corner are in ``r12_route_worst_paths.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r09 (final)
+     - r10 (ECO)
+     - r12 (routed, no ECO)
+   * - setup, func, slow
+     - -4.313 ns
+     - -2.571 ns
+     - -4.638 ns, 783 endpoints
+   * - setup, func, typical and fast
+     - met
+     - met
+     - +0.568, +3.471 ns
+   * - recovery and removal, func
+     - -1.508 ns
+     - -2.522 ns
+     - met at every corner (+0.938 ns recovery at slow)
+   * - output setup, flash pins
+     - -0.63 ns at ``fb_dq[7]``
+     - 
+     - met, +1.547 ns at slow
+   * - hold, func
+     - -0.072 ns
+     - met
+     - -0.384 ns slow, -0.376 ns fast (SRAM address), output hold -0.239 ns at ``tx_data``
+   * - setup, shift and capture
+     - -0.447 ns (shift)
+     - met
+     - shift met; capture -0.947 ns (3 endpoints, the func path)
+   * - hold, shift
+     - -0.148 ns
+     - -0.018 ns
+     - -0.130 ns fast (16 endpoints, scan inputs)
+   * - port skew, strobes
+     - 1.07 ns
+     - 1.07 ns
+     - within 0.6 ns; ``flash_clk`` 0.622 ns (2 of 46 registers)
+   * - slew and capacitance pins over, slow
+     - 573 and 147
+     - 312
+     - 221 and 51
+
+The reset distribution, the read capture structures and the flash output placement meet their
+checks here before any post-route repair. The setup miss at slow comes from two causes. Long nets
+were cut by repair into 400 um pieces, each with a ``buf_8``, so a net that crosses the die
+carries ten buffers and about 2 ns (the resizer had warned that below 1,567 um the cuts add
+delay); and a few drivers left at minimum size, such as the ``nor2_1`` on ``flash_crossing_stop``'s
+cone that drives 409 fF with a 5.2 ns slew, were not repaired because the route stage's repairs
+were left out (above). The next run should cut wires at about 1,500 um, and the ECO stage's
+design rule repair on extracted wires is the step that was not reached here.
+
+The clock report on the routed database stopped with a segmentation fault inside the timer's
+``get_property`` on a pin arrival after the SPEF was read, so insertion and skew were not measured
+on extracted wires.
