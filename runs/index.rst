@@ -109,12 +109,11 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 
      - 49.1% of the free core, 55.9% with repair buffers
    * - r12
-     - 7fdc801 to the run's record
-     - r11's placement with the pad-side structures, tree, interface hold, route
-     - -0.004 after the tree (placement estimate, fitted)
-     - -0.004 after the tree
-     - +0.154 / +0.045 after the tree
-     - 19 to 56 gcells at the west mouth of bank channel A
+     - dd7200c
+     - r11's placement with the pad-side structures, tree, interface hold, route from the route stage's guides, sign-off timing (extracted wires, before the ECO)
+     - -4.638
+     - -696.2 (783 endpoints)
+     - -0.384 / -0.376 (SRAM address); shift -0.130 fast
+     - 19 gcells at the west mouth of bank channel A
+     - 0 router markers, 90 antenna nets before the antenna stage
      - 
-     - 
-

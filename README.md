@@ -53,7 +53,8 @@ Python 3, and rumur for `make model`.
 
 Sign-off figures are from `signoff run` on the r09 layout (commit 9d0bb83, recorded in
 `runs/signoff.csv`) and, where a row says so, from the partial sign-off of r10 (commit
-9058f1c). Clock insertion is measured by `flow/clock_report.tcl` with placement parasitics.
+9058f1c) and from the sign-off's timing group on the routed r12 database before its ECO
+(commit dd7200c, `runs/r12_rebuild.rst`; not recorded in `runs/signoff.csv`). Clock insertion is measured by `flow/clock_report.tcl` with placement parasitics.
 Bench, coverage and mutant figures are from the sign-off run on the current RTL.
 
 | target | specification | measured | run |
@@ -63,13 +64,13 @@ Bench, coverage and mutant figures are from the sign-off run on the current RTL.
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
 | logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,010 at a scoreboard depth of 8 (54,943 at 16) | r01, r05 |
-| setup, func, slow corner | met | -4.313 ns (r09); -2.571 ns, 308 endpoints (r10) | sign-off |
-| recovery, func, slow corner | met | -1.508 ns (r09); -2.522 ns (r10) | sign-off |
-| hold, func | met at every corner | -0.072 ns fast (r09); met, output hold -0.060 ns at `tx_data[12]` (r10) | sign-off |
-| setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met (r10) | sign-off |
-| hold, shift | met at every corner | -0.148 ns (r09); -0.018 ns (r10) | sign-off |
+| setup, func, slow corner | met | -4.313 ns (r09); -2.571 ns, 308 endpoints (r10); -4.638 ns, 783 endpoints (r12 routed, before the ECO) | sign-off |
+| recovery, func, slow corner | met | -1.508 ns (r09); -2.522 ns (r10); met, +0.938 ns (r12 routed) | sign-off |
+| hold, func | met at every corner | -0.072 ns fast (r09); met, output hold -0.060 ns at `tx_data[12]` (r10); -0.384 ns (SRAM address), output hold -0.239 ns (r12 routed) | sign-off |
+| setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met (r10, r12 routed) | sign-off |
+| hold, shift | met at every corner | -0.148 ns (r09); -0.018 ns (r10); -0.130 ns (r12 routed) | sign-off |
 | clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r10 tree 2.88 ns, 0.47 ns slow, 0.56 ns fast | clock report, r09, r10 |
-| clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss) | sign-off |
+| clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.622 ns on 2 of 46 registers (r12 routed) | sign-off |
 | utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
 | hold buffers | under 8% of cell area | 2.67% (1,985 cells) | r09 |
 | static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD at the workload (miss, r09); the project script now reads the same on r09; rebuilt grid on r09's placement: 0.61% VDD, 0.48% VSS (estimate) | r09, r11 |
