@@ -127,8 +127,17 @@ a finished layout:
 
 Open (each with its sign-off row in `signoff/pending` where the sign-off judges it):
 
-- r12, the layout with all of the above, is being built; none of the sign-off misses of r09
-  is shown fixed until its sign-off run;
+- r12, the layout with all of the above, is routed; the sign-off's timing group on it before
+  the ECO shows recovery, removal, flash output setup and the strobes' port skew met, and setup
+  at slow missing by 4.64 ns: long nets were cut every 400 um (the resizer's own optimum is
+  about 1,500 um) and the route stage's repairs were left out when it was rerun from its guides.
+  The ECO, antenna and finish stages and the rest of the sign-off of r12 had not ended when this
+  was written; the other r09 misses are not shown fixed until they do;
+- hold at the SRAM address pins (-0.38 ns) and at the transmit pins, and shift hold at the scan
+  inputs, on r12 before its ECO;
+- the clock report stops with a segmentation fault in the timer on a routed database with
+  extracted wires, so insertion and skew are measured at placement estimates only (r12 tree:
+  2.95 ns and 0.53 ns at slow, one shift group of 23 falling-edge flops at 3.59 ns);
 - the read capture window rests on the modelled driver's delay after the 0 ns minimum input
   delay, and on a 50% flash clock (design review rows 22 and 23); no check covers either;
 - the capture mode's port budgets count from a virtual tester clock and read 8.8 ns against
