@@ -106,3 +106,11 @@ design rule repair on extracted wires is the step that was not reached here.
 The clock report on the routed database stopped with a segmentation fault inside the timer's
 ``get_property`` on a pin arrival after the SPEF was read, so insertion and skew were not measured
 on extracted wires.
+
+Antenna stage
+-------------
+
+The committed antenna stage on the routed database (``flow/antenna.tcl``, 8 threads) found the 90
+nets over the ratio, placed diodes and routed again: 1 net was left after the first round and
+none after the second (``antenna.txt``: ``rounds 2``, ``antenna_violations 0``). This is the
+first run of the stage as committed on a layout that goes on to the finish stage.
