@@ -136,6 +136,13 @@ from = ["fa_rb_n", "fb_rb_n"]
 modes = ["func"]
 reason = "ready from the flash-management die, asynchronous to the strobe"
 
+# capture inputs
+[[crossing]]
+scheme = "other"
+from = ["fa_dq*", "fb_dq*", "fa_rb_n", "fb_rb_n", "rx_data*", "rx_ctl"]
+modes = ["capture"]
+reason = "in capture the tester forces the inputs on its own clock, in step with the test clock and 10 ns after the last load pulse, and holds them through the three capture pulses; the capture constraints time them from that clock"
+
 # scan
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
