@@ -114,3 +114,33 @@ The committed antenna stage on the routed database (``flow/antenna.tcl``, 8 thre
 nets over the ratio, placed diodes and routed again: 1 net was left after the first round and
 none after the second (``antenna.txt``: ``rounds 2``, ``antenna_violations 0``). This is the
 first run of the stage as committed on a layout that goes on to the finish stage.
+
+Finish and sign-off of the layout without the ECO
+-------------------------------------------------
+
+The finish stage ran on the antenna stage's database (``build/r12``): fill cells, the kit's metal
+fill, the project's Activ, GatPoly and Metal2 fill, and the seal ring. Sign-off groups were then
+run side by side, each with ``--only`` and its own ``--out``, on a copy of the configuration with
+its files pointed at that database (``build/r12.toml``, not committed). At the time of this
+record these had ended::
+
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    17 of 17 items passed   (with the capture inputs listed; 15 of 16 before)
+
+The project's own checks on the same database: ``make chain-report`` passes (eight chains, 0
+misses), and the hold-buffer share is 2.56%. DRC, LVS, the grid, routing, power and IR checks,
+the comparison with the RTL and gate-level simulation were still running.
+
+ECO on extracted wires
+----------------------
+
+The first ECO session (func, slow and fast corners, SPEF of a separate extraction) ran on the
+routed database. Design rule repair found 81 slew, 56 capacitance and 263 long-wire violations
+and inserted 269 buffers; setup repair at slow took the worst slack from -3.57 to -1.44 ns (565 to
+53 endpoints) and stopped where the resizer could not rebuffer a driver (RSZ-0075 on two nets);
+hold repair met both corners with 173 cells. Its incremental route had not ended at the time of
+this record, and the shift and interface sessions did not run.
