@@ -7,19 +7,19 @@ between the link and two byte-wide 50 MHz DDR ports to the card's flash-manageme
 through eight two-port SRAM banks, with a 115 MHz core and full scan in eight chains and four
 staggered shift groups.
 
-![routed layout, r09](runs/r09_layout.png)
+![routed layout, r12 before its ECO](runs/r12_layout.png)
 
-The design is not signed off. The whole sign-off run has been made once on a routed, filled
-and sealed GDS of the full design (r09, layout from commit 9d0bb83). It ended SIGNOFF FAIL
-with nine checks failing; each failing item has a row in `signoff/pending`, with its figure
-and cause, and `runs/signoff.csv` holds the figures of that layout. Since then the flow has
-been rebuilt from synthesis at every cause found on r09 and r10: wire estimates fitted to
-extraction (r11), no state-machine recoding, repair rules at the sign-off's limits, timing-driven
-placement, a supply grid with every rail stacked to the top metal, read capture and flash
-output structures at their pads, a capture timing mode, separate extraction for the ECO, and
-the project's own Activ, GatPoly and Metal2 fill. The layout built with all of them (r12) is
-in progress; until its sign-off run is recorded, the figures below are those of r09 and r10,
-and the r11 figures are estimates. The RTL is frozen at commit 6e6176a.
+The design is not signed off. The whole sign-off run has been made once, on a routed, filled
+and sealed GDS of the full design (r09, layout from commit 9d0bb83): SIGNOFF FAIL with nine
+checks failing, each with a row in `signoff/pending`, and `runs/signoff.csv` holds that
+layout's figures. Since then the flow has been rebuilt from synthesis at every cause found on
+r09 and r10: wire estimates fitted to extraction (r11), no state-machine recoding, repair rules
+at the sign-off's limits, timing-driven placement, a supply grid with every rail stacked to the
+top metal, read capture and flash output structures at their pads, a capture timing mode,
+separate extraction for the ECO, and the project's own Activ, GatPoly and Metal2 fill. The
+layout built with them, r12 (flow at commit dd7200c), is routed, antenna-clean, filled and
+sealed; its post-route ECO had not ended, and the sign-off of it has so far run in part
+(`runs/r12_rebuild.rst`). The RTL is frozen at commit 6e6176a.
 
 ## Test command
 
@@ -72,11 +72,11 @@ Bench, coverage and mutant figures are from the sign-off run on the current RTL.
 | clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r10 tree 2.88 ns, 0.47 ns slow, 0.56 ns fast | clock report, r09, r10 |
 | clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.622 ns on 2 of 46 registers (r12 routed) | sign-off |
 | utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
-| hold buffers | under 8% of cell area | 2.67% (1,985 cells) | r09 |
+| hold buffers | under 8% of cell area | 2.67% (1,985 cells, r09); 2.56% (r12) | `make hold-share` |
 | static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD at the workload (miss, r09); the project script now reads the same on r09; rebuilt grid on r09's placement: 0.61% VDD, 0.48% VSS (estimate) | r09, r11 |
-| antenna | none | 81 nets (r09, no antenna stage); 43 nets (r10) | sign-off |
-| shift groups | a quarter each, within 2% | 2,351 to 2,359 of 9,420 | r05 |
-| chains | F mod 8 at ceil(F/8) | 1,178 x 4 and 1,177 x 4 | r05 |
+| antenna | none | 81 nets (r09, no antenna stage); 43 nets (r10); none (r12, antenna stage in two rounds) | sign-off |
+| shift groups | a quarter each, within 2% | 2,351 to 2,359 of 9,420 (r05); 2,341 to 2,349 of 9,380 (r11) | r05, r11 |
+| chains | F mod 8 at ceil(F/8) | 1,178 x 4 and 1,177 x 4 (r05); 1,173 x 4 and 1,172 x 4 of 9,380, traced on the final database (r12) | r05, `make chain-report` |
 | RTL coverage | 90% lines and branches | 97.5% lines, 96.6% branches | sign-off coverage, r09 |
 | mutants | 85% all, 70% control | 28 of 30, 18 of 20 | sign-off mutants, r11 bench record |
 
@@ -127,12 +127,17 @@ a finished layout:
 
 Open (each with its sign-off row in `signoff/pending` where the sign-off judges it):
 
-- r12, the layout with all of the above, is routed; the sign-off's timing group on it before
-  the ECO shows recovery, removal, flash output setup and the strobes' port skew met, and setup
-  at slow missing by 4.64 ns: long nets were cut every 400 um (the resizer's own optimum is
-  about 1,500 um) and the route stage's repairs were left out when it was rerun from its guides.
-  The ECO, antenna and finish stages and the rest of the sign-off of r12 had not ended when this
-  was written; the other r09 misses are not shown fixed until they do;
+- r12, the layout with all of the above, is routed, antenna-clean (sign-off antenna check
+  passes), filled and sealed. The sign-off's timing group on it before the ECO shows recovery,
+  removal, flash output setup and the strobes' port skew met, and setup at slow missing by
+  4.64 ns: long nets were cut every 400 um (the resizer's own optimum is about 1,500 um) and the
+  route stage's repairs were left out when it was rerun from its guides after an interruption.
+  The first ECO session on extracted wires brought the estimate to -1.44 ns and met hold; its
+  reroute, the shift and interface sessions, and antenna and finish on the ECO database had not
+  ended. On r12's final database placement, antenna, size, structure, equivalence and crossings
+  pass; DRC, LVS, grid, routing, power, IR, the comparison with the RTL and gate-level
+  simulation had not ended when this was written, so the IR, DRC density and RTL-equivalence
+  fixes are not yet shown on a layout;
 - hold at the SRAM address pins (-0.38 ns) and at the transmit pins, and shift hold at the scan
   inputs, on r12 before its ECO;
 - the clock report stops with a segmentation fault in the timer on a routed database with
