@@ -130,9 +130,12 @@ record these had ended::
     PASS  structure    6 of 6 items passed
     PASS  equiv        6 of 6 items passed
     PASS  crossings    17 of 17 items passed   (with the capture inputs listed; 15 of 16 before)
+    PASS  grid         11 of 11 items passed
 
 The project's own checks on the same database: ``make chain-report`` passes (eight chains, 0
-misses), and the hold-buffer share is 2.56%. DRC, LVS, the grid, routing, power and IR checks,
+misses), the shift simulation passes through all eight chains (``shift_sim PASS``, 0 errors in
+load, capture, unload, flush and hold) and fails on each of its three bad inputs, and the
+hold-buffer share is 2.56%. DRC, LVS, the routing, power and IR checks,
 the comparison with the RTL and gate-level simulation were still running.
 
 ECO on extracted wires

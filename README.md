@@ -134,8 +134,9 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
   route stage's repairs were left out when it was rerun from its guides after an interruption.
   The first ECO session on extracted wires brought the estimate to -1.44 ns and met hold; its
   reroute, the shift and interface sessions, and antenna and finish on the ECO database had not
-  ended. On r12's final database placement, antenna, size, structure, equivalence and crossings
-  pass; DRC, LVS, grid, routing, power, IR, the comparison with the RTL and gate-level
+  ended. On r12's final database placement, antenna, grid, size, structure, equivalence and crossings
+  pass, and so do the chain report and the shift simulation through all eight chains; DRC,
+  LVS, routing, power, IR, the comparison with the RTL and gate-level
   simulation had not ended when this was written, so the IR, DRC density and RTL-equivalence
   fixes are not yet shown on a layout;
 - hold at the SRAM address pins (-0.38 ns) and at the transmit pins, and shift hold at the scan
