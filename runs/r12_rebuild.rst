@@ -131,12 +131,21 @@ record these had ended::
     PASS  equiv        6 of 6 items passed
     PASS  crossings    17 of 17 items passed   (with the capture inputs listed; 15 of 16 before)
     PASS  grid         11 of 11 items passed
+    PASS  power        5 of 5 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  rtl          5 of 6 items passed      (5 of 9,470 registers differ; r09: 3,150 of 9,341)
 
 The project's own checks on the same database: ``make chain-report`` passes (eight chains, 0
 misses), the shift simulation passes through all eight chains (``shift_sim PASS``, 0 errors in
 load, capture, unload, flush and hold) and fails on each of its three bad inputs, and the
-hold-buffer share is 2.56%. DRC, LVS, the routing, power and IR checks,
-the comparison with the RTL and gate-level simulation were still running.
+hold-buffer share is 2.56%. The rtl check ended with a verdict in 15 minutes (98 on r09). Without state-machine recoding the
+registers that differ from the RTL fell from 3,150 to 5: four flash FIFO stop flags that synthesis
+merges into one equal register (the same merge that a crossing entry already names) and one
+burst engine status bit, with the registers that read them. The goals check was run in a group
+without the bench and placement figures that it needs, and so judged nothing. DRC, LVS and IR
+were still running.
 
 ECO on extracted wires
 ----------------------

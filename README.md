@@ -134,11 +134,12 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
   route stage's repairs were left out when it was rerun from its guides after an interruption.
   The first ECO session on extracted wires brought the estimate to -1.44 ns and met hold; its
   reroute, the shift and interface sessions, and antenna and finish on the ECO database had not
-  ended. On r12's final database placement, antenna, grid, size, structure, equivalence and crossings
-  pass, and so do the chain report and the shift simulation through all eight chains; DRC,
-  LVS, routing, power, IR, the comparison with the RTL and gate-level
-  simulation had not ended when this was written, so the IR, DRC density and RTL-equivalence
-  fixes are not yet shown on a layout;
+  ended. On r12's final database placement, antenna, grid, routing, macros, power, size,
+  structure, equivalence, crossings and gate-level simulation (24 of 24) pass, and so do the
+  chain report and the shift simulation through all eight chains; DRC, LVS and IR had not ended
+  when this was written, so the IR and DRC density fixes are not yet shown on a layout;
+- the final netlist against the RTL: 5 of 9,470 registers differ on r12 (3,150 on r09), where
+  synthesis merges four equal flash FIFO stop flags and one status bit;
 - hold at the SRAM address pins (-0.38 ns) and at the transmit pins, and shift hold at the scan
   inputs, on r12 before its ECO;
 - the clock report stops with a segmentation fault in the timer on a routed database with
