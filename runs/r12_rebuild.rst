@@ -136,6 +136,9 @@ record these had ended::
     PASS  macros       11 of 11 items passed
     PASS  gatesim      24 of 24 items passed
     FAIL  rtl          5 of 6 items passed      (5 of 9,470 registers differ; r09: 3,150 of 9,341)
+    PASS  ir           2 of 2 items passed
+        drop/VSS 0.37525 % (at most 1.6), 4.5 mV at core_trunk_g1_north_west_4 (931.897, 1803.49)
+        drop/VDD 0.41958 % (at most 1.6), 5.03 mV at wire38151 (1099.16, 2018.97)
 
 The project's own checks on the same database: ``make chain-report`` passes (eight chains, 0
 misses), the shift simulation passes through all eight chains (``shift_sim PASS``, 0 errors in
@@ -144,8 +147,11 @@ hold-buffer share is 2.56%. The rtl check ended with a verdict in 15 minutes (98
 registers that differ from the RTL fell from 3,150 to 5: four flash FIFO stop flags that synthesis
 merges into one equal register (the same merge that a crossing entry already names) and one
 burst engine status bit, with the registers that read them. The goals check was run in a group
-without the bench and placement figures that it needs, and so judged nothing. DRC, LVS and IR
-were still running.
+without the bench and placement figures that it needs, and so judged nothing. The static drop at the functional workload (128.3 mW in all,
+76.2 mW in the core cells and macros) is 0.42% on VDD and 0.38% on VSS, against 4.19% and 4.68% on
+r09: the rebuilt grid holds on a layout placed on it, close to the 0.61% and 0.48% estimated in r11.
+The drop maps are ``r12_ir_vdd.png`` and ``r12_ir_vss.png`` (``make ir-picture`` on the sign-off's
+voltage files). DRC and LVS were still running.
 
 ECO on extracted wires
 ----------------------

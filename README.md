@@ -73,7 +73,7 @@ Bench, coverage and mutant figures are from the sign-off run on the current RTL.
 | clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.622 ns on 2 of 46 registers (r12 routed) | sign-off |
 | utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
 | hold buffers | under 8% of cell area | 2.67% (1,985 cells, r09); 2.56% (r12) | `make hold-share` |
-| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD at the workload (miss, r09); the project script now reads the same on r09; rebuilt grid on r09's placement: 0.61% VDD, 0.48% VSS (estimate) | r09, r11 |
+| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD (miss, r09); 0.42% VDD, 0.38% VSS on the rebuilt grid (r12); the project script reads the sign-off's figures on r09, not run on r12 | sign-off ir |
 | antenna | none | 81 nets (r09, no antenna stage); 43 nets (r10); none (r12, antenna stage in two rounds) | sign-off |
 | shift groups | a quarter each, within 2% | 2,351 to 2,359 of 9,420 (r05); 2,341 to 2,349 of 9,380 (r11) | r05, r11 |
 | chains | F mod 8 at ceil(F/8) | 1,178 x 4 and 1,177 x 4 (r05); 1,173 x 4 and 1,172 x 4 of 9,380, traced on the final database (r12) | r05, `make chain-report` |
@@ -115,8 +115,8 @@ a finished layout:
 - buffering and reset distribution: repairs keep 20% of Liberty's slew and capacitance limits,
   the fanout limit of 8 and a 400 um wire limit, and never use `sg13g2_buf_1`; on the r11
   placement repair took setup at slow from -2.19 to -0.02 ns with the fitted estimates;
-- static IR drop: the grid now stacks every rail to TopMetal1 (estimate 0.61% on r09's
-  placement), and the project's IR script agrees with the sign-off on r09;
+- static IR drop: the grid now stacks every rail to TopMetal1; the sign-off reads 0.42% on r12
+  (4.68% on r09), and the project's IR script agrees with the sign-off on r09;
 - read capture and flash outputs: built at their pads before the trees (`flow/pad_side.tcl`),
   with the capture window derived per corner in the specification;
 - capture between the trees: a third timing mode, `capture`;
@@ -135,9 +135,10 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
   The first ECO session on extracted wires brought the estimate to -1.44 ns and met hold; its
   reroute, the shift and interface sessions, and antenna and finish on the ECO database had not
   ended. On r12's final database placement, antenna, grid, routing, macros, power, size,
-  structure, equivalence, crossings and gate-level simulation (24 of 24) pass, and so do the
-  chain report and the shift simulation through all eight chains; DRC, LVS and IR had not ended
-  when this was written, so the IR and DRC density fixes are not yet shown on a layout;
+  structure, equivalence, crossings, gate-level simulation (24 of 24) and IR (0.42% against
+  1.6%) pass, and so do the chain report and the shift simulation through all eight chains;
+  DRC and LVS had not ended when this was written, so the DRC density fix is not yet shown on
+  a layout;
 - the final netlist against the RTL: 5 of 9,470 registers differ on r12 (3,150 on r09), where
   synthesis merges four equal flash FIFO stop flags and one status bit;
 - hold at the SRAM address pins (-0.38 ns) and at the transmit pins, and shift hold at the scan
