@@ -136,6 +136,7 @@ record these had ended::
     PASS  macros       11 of 11 items passed
     PASS  gatesim      24 of 24 items passed
     FAIL  rtl          5 of 6 items passed      (5 of 9,470 registers differ; r09: 3,150 of 9,341)
+    PASS  lvs          25 of 25 items passed
     PASS  ir           2 of 2 items passed
         drop/VSS 0.37525 % (at most 1.6), 4.5 mV at core_trunk_g1_north_west_4 (931.897, 1803.49)
         drop/VDD 0.41958 % (at most 1.6), 5.03 mV at wire38151 (1099.16, 2018.97)
@@ -151,7 +152,7 @@ without the bench and placement figures that it needs, and so judged nothing. Th
 76.2 mW in the core cells and macros) is 0.42% on VDD and 0.38% on VSS, against 4.19% and 4.68% on
 r09: the rebuilt grid holds on a layout placed on it, close to the 0.61% and 0.48% estimated in r11.
 The drop maps are ``r12_ir_vdd.png`` and ``r12_ir_vss.png`` (``make ir-picture`` on the sign-off's
-voltage files). DRC and LVS were still running.
+voltage files). DRC was still running.
 
 ECO on extracted wires
 ----------------------

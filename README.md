@@ -135,10 +135,10 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
   The first ECO session on extracted wires brought the estimate to -1.44 ns and met hold; its
   reroute, the shift and interface sessions, and antenna and finish on the ECO database had not
   ended. On r12's final database placement, antenna, grid, routing, macros, power, size,
-  structure, equivalence, crossings, gate-level simulation (24 of 24) and IR (0.42% against
-  1.6%) pass, and so do the chain report and the shift simulation through all eight chains;
-  DRC and LVS had not ended when this was written, so the DRC density fix is not yet shown on
-  a layout;
+  structure, equivalence, crossings, gate-level simulation (24 of 24), LVS (25 of 25) and IR
+  (0.42% against 1.6%) pass, and so do the chain report and the shift simulation through all
+  eight chains; DRC had not ended when this was written, so the DRC density fix is not yet
+  shown on a layout;
 - the final netlist against the RTL: 5 of 9,470 registers differ on r12 (3,150 on r09), where
   synthesis merges four equal flash FIFO stop flags and one status bit;
 - hold at the SRAM address pins (-0.38 ns) and at the transmit pins, and shift hold at the scan
