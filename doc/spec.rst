@@ -635,14 +635,17 @@ at the slow corner and lowered by 12% at the fast corner, as in the sign-off ext
 
 Design rule repair works to Liberty's limits less a fifth (a slew of 2.0 ns and 80% of each
 pin's capacitance limit at the slow corner), to the fanout limit of 8 that the constraints
-carry, and to a wire length of 400 um. At the slow corner such a wire adds about 105 fF and
-0.03 ns of its own delay. Repairs never use ``sg13g2_buf_1``, whose drive was the cause of most
+carry, and to a wire length of 1,500 um, near the resizer's own optimum for these buffers. At
+the slow corner such a wire adds about 390 fF and 0.13 ns of its own delay, so the slew and
+capacitance limits cut most nets shorter. Run r12 cut wires at 400 um and lost about 2 ns at the
+slow corner to chains of buffers on die-crossing nets. Repairs never use ``sg13g2_buf_1``, whose drive was the cause of most
 slew misses on long nets, nor resize scan flops. Placement is timing-driven, and none of its
 virtual repairs is kept, so the scan flops reach stitching as synthesis left them.
 
 After detailed routing the remaining misses are repaired on extracted wires, with func and
-then shift timed at the slow and fast corners together, and the flash interface at the fast
-corner alone. With both corners loaded, a forwarded clock's latency mixes them, so the paths
+then shift timed at the slow and fast corners together, and the interface pins at the slow
+corner alone, which also sees the setup cost of each hold fix there; interface hold at the fast
+corner rests on the interface hold stage before routing. With both corners loaded, a forwarded clock's latency mixes them, so the paths
 to and from the strobes are left to that last session. Only the nets that a repair changed are
 routed again.
 
