@@ -66,9 +66,7 @@ module cdc_fifo #(
         if (!write_rst_n) begin
             write_pointer <= {(DEPTH_LOG2 + 1){1'b0}};
             write_gray <= {(DEPTH_LOG2 + 1){1'b0}};
-            write_stopped <= 1'b0;
         end else begin
-            write_stopped <= write_clear;
             if (write_clear & read_stopped_seen) begin
                 write_pointer <= {(DEPTH_LOG2 + 1){1'b0}};
                 write_gray <= {(DEPTH_LOG2 + 1){1'b0}};
@@ -77,6 +75,16 @@ module cdc_fifo #(
                 write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
             end
         end
+    end
+
+    // each stop flag launches into the far side's synchronizer. keep holds it as a flop of its
+    // own, which synthesis would otherwise merge with the equal flags of other FIFOs
+    (* keep *)
+    always @(posedge write_clk or negedge write_rst_n) begin
+        if (!write_rst_n)
+            write_stopped <= 1'b0;
+        else
+            write_stopped <= write_clear;
     end
 
     always @(posedge write_clk) begin
@@ -115,9 +123,7 @@ module cdc_fifo #(
         if (!read_rst_n) begin
             read_pointer <= {(DEPTH_LOG2 + 1){1'b0}};
             read_gray <= {(DEPTH_LOG2 + 1){1'b0}};
-            read_stopped <= 1'b0;
         end else begin
-            read_stopped <= read_clear;
             if (read_clear & write_stopped_seen) begin
                 read_pointer <= {(DEPTH_LOG2 + 1){1'b0}};
                 read_gray <= {(DEPTH_LOG2 + 1){1'b0}};
@@ -126,6 +132,14 @@ module cdc_fifo #(
                 read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
             end
         end
+    end
+
+    (* keep *)
+    always @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n)
+            read_stopped <= 1'b0;
+        else
+            read_stopped <= read_clear;
     end
 
 endmodule

@@ -277,6 +277,9 @@ module flash_engine (
         end
     end
 
+    // bit 0 of done_status is the registered stop, equal to the FIFOs' stop flags. keep holds it
+    // apart, so that no crossing flop also drives the burst engine
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done_valid <= 1'b0;

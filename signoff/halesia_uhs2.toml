@@ -32,7 +32,7 @@ period_ns = 12.5
 uncertainty_ns = [0.05, 0.375]
 
 [[timing.clock]]
-name = ["capture_*", "load_*", "tester", "unload_g*"]
+name = ["capture_*", "load_*", "unload_g*"]
 modes = ["capture"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 0.375]
@@ -75,8 +75,8 @@ reason = "Gray pointers of the seven cdc_fifo instances, two flops a bit on the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_fifo_*/write_stopped", "u_core/u_fifo_*/read_stopped", "u_core/u_flash_engine_a/done_status[0]"]
-reason = "each side of a FIFO tells the other that it has cleared for a stop. Synthesis merges the core-side flags of the four flash FIFOs into an equal register of flash_engine_a"
+from = ["u_core/u_fifo_*/write_stopped", "u_core/u_fifo_*/read_stopped"]
+reason = "each side of a FIFO tells the other that it has cleared for a stop. The flags are kept flops, so each launches into its own synchronizer only"
 
 [[crossing]]
 scheme = "qualified"
@@ -141,7 +141,7 @@ reason = "ready from the flash-management die, asynchronous to the strobe"
 scheme = "other"
 from = ["fa_dq*", "fb_dq*", "fa_rb_n", "fb_rb_n", "rx_data*", "rx_ctl"]
 modes = ["capture"]
-reason = "in capture the tester forces the inputs on its own clock, in step with the test clock and 10 ns after the last load pulse, and holds them through the three capture pulses; the capture constraints time them from that clock"
+reason = "in capture the tester forces the inputs within 10 ns of the last load pulse and holds them through the three capture pulses; the capture constraints time them from the load pulse of the tree that samples them"
 
 # scan
 [[inserted]]
