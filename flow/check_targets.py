@@ -20,7 +20,7 @@ GROUP_GATE = re.compile(r"(core|link|flash)_gate_g([0-3])\\?/u_cell$")
 SYNC_FIRST = re.compile(r"stage1(\\?\[\d+\\?\])?")
 SYNC_SECOND = re.compile(r"stage2(\\?\[\d+\\?\])?")
 
-# the plan's pad table: side of each port, supply pads by instance name
+# side of each port, and supply pads per side (Integration notes, Package and board)
 SIDES = {
     "west": [r"rx_data\[\d+\]", "rx_ctl", "rx_clk"],
     "north": ["core_clk", r"tx_data\[\d+\]", "tx_ctl", "tx_clk"],
@@ -95,7 +95,7 @@ def check_pads(block, result):
         expected = [side for side, patterns in SIDES.items()
                     if any(re.fullmatch(pattern, port) for pattern in patterns)]
         if len(expected) != 1:
-            raise RuntimeError(f"port {port} has no side in the plan")
+            raise RuntimeError(f"port {port} has no side in the pad table")
         pad = port_pad(block, port)
         side = side_of(block, pad)
         sides_seen[side].append((along(block, pad, side), port, pad))
@@ -228,7 +228,8 @@ def check_utilization(block, result, zones, pads_per_side):
         width = min(x1, core.xMax()) - max(x0, core.xMin())
         height = min(y1, core.yMax()) - max(y0, core.yMin())
         free -= max(width, 0) * max(height, 0)
-    # the plan's starting figure counts the netlist with its scan flops; repair buffers come on top
+    # the specification's 53% (Floorplan) counts the netlist with its scan flops, and repair
+    # buffers come on top
     cells = 0
     buffers = 0
     for inst in block.getInsts():
@@ -399,7 +400,7 @@ def check_chains(block, result):
                  "; ".join(order_misses) or "g3 before g2 before g1 before g0")
     result.check("falling-edge flops first in each group segment", not edge_misses,
                  "; ".join(edge_misses) or "held")
-    result.check("no chain ends on a synchroniser first stage, stages adjacent", not sync_misses,
+    result.check("no chain ends on a synchronizer first stage, stages adjacent", not sync_misses,
                  "; ".join(sync_misses) or "held")
 
 

@@ -69,9 +69,9 @@ if {[info commands read_db] != "" && $::env(IR_STEP) == "grid"} {
   read_db $::env(IR_ODB)
   set block [ord::get_db_block]
 
-  # The flow's databases hold setRC.tcl's signal wire resistance, folded into a sheet resistance
+  # the flow's databases hold setRC.tcl's signal wire resistance, folded into a sheet resistance
   # at minimum width (Metal1 1.37 ohm a square, ten times the kit's), so every layer and cut is
-  # reset to the kit's technology LEF, as sign-off does.
+  # reset to the kit's technology LEF, as sign-off does
   set file [open $::env(IR_TECH_LEF)]
   set layer {}
   set kit [dict create]
@@ -134,7 +134,8 @@ if {[info commands read_db] != "" && $::env(IR_STEP) == "grid"} {
     fail "no power in $::env(IR_TABLE)"
   }
 
-  # analyze_power_grid feeds the net at its pins: each must sit on the bond pad of one of the net's supply pads
+  # analyze_power_grid feeds the net at its pins, so each must sit on the bond pad of one of the
+  # net's supply pads
   set pads {}
   foreach inst [$block getInsts] {
     if {[string equal -nocase [[$inst getMaster] getName] sg13g2_IOPad$::env(IR_NET)]} {
@@ -169,7 +170,7 @@ if {[info commands read_db] != "" && $::env(IR_STEP) == "grid"} {
   exit 0
 }
 
-# driver, in tclsh: one openroad session for each load's power and for each load and net's drop
+# driver in tclsh, with one openroad session for each load's power and for each load and net's drop
 set odb {}
 set report {}
 set limit 2.0
@@ -336,7 +337,7 @@ if {$signoff != {} && [file exists $table]} {
   }
 }
 
-# every line is checked: the heavier load of a rail is the one that decides
+# every line is checked, though the heavier load of a rail is the one that decides
 set nets {VDD VSS}
 set ::env(IR_POWER_NET) VDD
 set lines {}

@@ -12,7 +12,7 @@ hold-share:
 	$(call stage,hold_share,$(CHECK_ODB),$(REPORTS)/hold_share.txt,,HOLD_SHARE_LOGS="$(HOLD_LOGS)")
 	@cat $(REPORTS)/hold_share.txt
 
-# hold buffers added to the database in memory: the check must stop with its share message
+# with hold buffers added to the database in memory the check must stop with its share message
 hold-share-bad:
 	@mkdir -p $(LOGS) $(REPORTS)
 	@STAGE_INPUT=$(CHECK_ODB) STAGE_OUTPUT=$(REPORTS)/hold_share_bad.txt $(PIN) openroad -exit -no_init \
@@ -30,7 +30,7 @@ ir-drop:
 	@mkdir -p $(REPORTS)
 	$(IR_DROP) --report $(REPORTS)/ir_drop.txt
 
-# a limit far below any drop on this grid: the script must exit 1 and mark the shift load a miss
+# with a limit far below any drop on this grid the script must exit 1 and mark the shift load a miss
 ir-drop-bad:
 	@mkdir -p $(REPORTS)
 	@$(IR_DROP) $$(grep -v '^#' tests/cases/ir_drop_tight_limit.args) --report $(REPORTS)/ir_drop_bad.txt \

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Compare the wire resistance and capacitance of nets in two or more SPEF files."""
 import argparse
 import re
 import sys
@@ -47,7 +46,7 @@ def read_spef(path):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="wire resistance and capacitance of nets in two or more SPEF files")
     parser.add_argument("reference", help="extracted SPEF")
     parser.add_argument("estimates", nargs="+", help="label=SPEF of an estimate")
     parser.add_argument("--nets", type=int, default=100)
@@ -62,7 +61,7 @@ def main():
 
     ranked = sorted(reference, key=lambda n: reference[n][0] * max(reference[n][1], 1.0), reverse=True)
     print(f"# {args.nets} nets with the largest extracted R*C; C in fF, R in ohm")
-    header = "net extracted_C extracted_R " + " ".join(f"{l}_C {l}_R" for l, _ in estimates)
+    header = "net extracted_C extracted_R " + " ".join(f"{label}_C {label}_R" for label, _ in estimates)
     print(header)
     for net in ranked[:args.nets]:
         row = [net, f"{reference[net][0]:.1f}", f"{reference[net][1]:.0f}"]

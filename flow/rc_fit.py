@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Least-squares fit of per-layer wire resistance and capacitance to extracted nets."""
 import argparse
 import random
 import sys
@@ -47,14 +46,14 @@ def fit(args):
     print(f"median capacitance error of the fit {numpy.median(c_error):.3f}")
 
 
-parser = argparse.ArgumentParser()
-sub = parser.add_subparsers(dest="step", required=True)
-names = sub.add_parser("pick")
+parser = argparse.ArgumentParser(description="least-squares fit of per-layer wire resistance and capacitance to extracted nets")
+steps = parser.add_subparsers(dest="step", required=True)
+names = steps.add_parser("pick")
 names.add_argument("spef")
 names.add_argument("names")
 names.add_argument("--largest", type=int, default=1500)
 names.add_argument("--sample", type=int, default=1500)
-fitting = sub.add_parser("fit")
+fitting = steps.add_parser("fit")
 fitting.add_argument("spef")
 fitting.add_argument("lengths")
 fitting.add_argument("--cap-scale", type=float, default=1.12)

@@ -1,4 +1,3 @@
-"""Routed length per layer and via count of the nets named in a file, from a routed database."""
 import sys
 
 import odb
@@ -14,6 +13,8 @@ dbu = block.getDefUnits()
 segments = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT)
 points = (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT)
 vias = (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA)
+
+# routed length per layer and via count of each named net
 with open(output, "w") as report:
     for name in (line.split()[0] for line in open(names_file) if line.strip()):
         net = block.findNet(name)

@@ -34,7 +34,7 @@ check_setup -verbose > $check_file
 
 # unconstrained endpoints stop the flow. check_setup also lists endpoints that no path reaches (a pad
 # held as an input), endpoints whose check the SDC disables, and endpoints whose only constraint is a
-# set_max_delay from an unclocked port, so each is looked up again. Clock outputs are no data endpoints.
+# set_max_delay from an unclocked port, so each is looked up again. clock outputs are not data endpoints
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {

@@ -10,7 +10,8 @@ chain-report:
 	@mkdir -p $(REPORTS)
 	$(CHAIN_REPORT) --report $(REPORTS)/chain_report.txt
 
-# one flop moved from chain 2 to chain 5 in memory: the script must exit 1 and give chain 2 a length miss
+# with one flop moved from chain 2 to chain 5 in memory the script must exit 1 and give chain 2 a
+# length miss
 chain-report-bad:
 	@mkdir -p $(REPORTS)
 	@$(CHAIN_REPORT) --edit tests/cases/chain_move_flop.py --report $(REPORTS)/chain_report_bad.txt \

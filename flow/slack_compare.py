@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Compare endpoint slacks of report_checks -format end reports against a reference report."""
 import argparse
 import sys
 
@@ -21,7 +20,7 @@ def read_end(path):
     return slacks
 
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description="endpoint slacks of report_checks -format end reports against a reference report")
 parser.add_argument("reference")
 parser.add_argument("estimates", nargs="+", help="label=report")
 parser.add_argument("--endpoints", type=int, default=100)

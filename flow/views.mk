@@ -57,8 +57,9 @@ views-check: views
 	@mkdir -p $(REPORTS)
 	$(CHECK_VIEWS) --views $(VIEWS) --report $(REPORTS)/views.txt
 
-# a copy of the views with one made from another by a sed script of tests/cases: the check must
-# exit 1 and name the miss. arguments: script, view it edits, view it replaces, miss
+# a copy of the views in which one view is made from another by a sed script of tests/cases, on
+# which the check must exit 1 and name the miss. the arguments are the script, the view it edits,
+# the view it replaces and the miss
 define views_bad
 	@rm -rf $(VIEWS)_bad; mkdir -p $(VIEWS)_bad $(REPORTS)
 	@for file in $(filter-out $(3),$(notdir $(VIEW_FILES))); do ln -s ../views/$$file $(VIEWS)_bad/; done

@@ -3,8 +3,8 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set output $::env(STAGE_OUTPUT)
 set_thread_count $::env(NUM_CORES)
 
-# exactly one corner a session: with several loaded, write_timing_model gives every
-# corner's model the clock-to-output of the slow one
+# one corner a session, because with several loaded write_timing_model gives every corner's
+# model the clock-to-output of the slow one
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib

@@ -13,7 +13,7 @@ fail() {
     exit 1
 }
 
-# bad input: the rtl with the transmit output register left without reset
+# bad input, the RTL with the transmit output register left without reset
 if [ "${1:-}" = "--bad" ]; then
     name=bad
     rm -rf "$build/bad_source"
