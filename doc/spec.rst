@@ -635,11 +635,17 @@ at the slow corner and lowered by 12% at the fast corner, as in the sign-off ext
 
 Design rule repair works to Liberty's limits less a fifth (a slew of 2.0 ns and 80% of each
 pin's capacitance limit at the slow corner), to the fanout limit of 8 that the constraints
-carry, and to a wire length of 1,500 um, near the resizer's own optimum for these buffers. At
-the slow corner such a wire adds about 390 fF and 0.13 ns of its own delay, so the slew and
-capacitance limits cut most nets shorter. Run r12 cut wires at 400 um and lost about 2 ns at the
-slow corner to chains of buffers on die-crossing nets. Repairs never use ``sg13g2_buf_1``, whose drive was the cause of most
-slew misses on long nets, nor resize scan flops. Placement is timing-driven, and none of its
+carry, and to a wire length of 400 um. With the fitted slow-corner wire and ``sg13g2_buf_8``
+(about 0.61 kohm of drive and 0.13 ns of its own delay), a buffered wire is fastest in pieces of
+400 to 600 um, at about 0.55 ns a mm, against about 0.75 ns a mm in pieces of 1,500 um, whose
+far-end slew of about 1.3 ns also slows the next cell (an estimate from the slow Liberty tables
+and the fitted wire, not a simulation). Run r13 cut wires at 1,500 um and read worse than r12 at
+every estimated stage: -0.28 ns against -0.02 ns after placement repair, -0.32 ns against
+-0.00 ns after the tree, and -7.69 ns against -1.10 ns at global route. Repairs never use
+``sg13g2_buf_1``, whose drive was the cause of most slew misses on long nets, nor resize scan
+flops. Design rules are repaired again at global route, before its setup and hold repair, as a
+net can grow there past what its driver was sized for at placement (r12 routed a ``nor2_1`` into
+409 fF on its worst path). Placement is timing-driven, and none of its
 virtual repairs is kept, so the scan flops reach stitching as synthesis left them.
 
 After detailed routing the remaining misses are repaired on extracted wires, with func and

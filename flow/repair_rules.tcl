@@ -4,8 +4,11 @@
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_buf_1}]
 
 # design rule repair keeps a fifth of Liberty's slew and capacitance limits in hand, and cuts
-# wires at 1,500 um, near the resizer's own optimum for these buffers (its warning RSZ-0065 puts
-# that at about 1,570 um). run r12 cut them at 400 um: die-crossing nets then carried chains of
-# buffers that cost about 2 ns at the slow corner. slew and capacitance still cut shorter where
-# the driver needs it
-set ::repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 1500}
+# wires at 400 um. with the fitted slow-corner wire (1.2 ohm and 0.263 fF a um) and sg13g2_buf_8
+# (about 0.61 kohm of drive, 0.13 ns of its own delay at a realistic input slew), the delay per
+# mm of a buffered wire is least for pieces of 400 to 600 um, about 0.55 ns a mm, and about
+# 0.75 ns a mm at 1,500 um, where the far-end slew of 1.3 ns also slows the next cell. run r13
+# cut wires at 1,500 um and read worse than r12's 400 um at every estimated stage: -0.28 against
+# -0.02 ns after placement repair, -0.32 against -0.00 ns after the tree, -7.69 against -1.10 ns
+# at global route. slew and capacitance still cut shorter where the driver needs it
+set ::repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 400}

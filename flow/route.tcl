@@ -104,14 +104,17 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   set_false_path -to [get_clocks {fa_strobe_in fb_strobe_in}]
   set_false_path -to [get_ports {tx_data[*] tx_ctl}]
 
-  # timing repair with global-route parasitics; the nets of moved and new cells are routed again.
-  # design rules were repaired at placement on the same fitted wire model, and are repaired again
-  # on extracted wires after routing
+  # design rules and timing repaired with global-route parasitics; the nets of moved and new cells
+  # are routed again. a net can grow at global route past what its driver was sized for at
+  # placement: run r12 routed a nor2_1 into 409 fF and a 5.2 ns slew on its worst path. the
+  # incremental route runs a few congestion iterations and keeps what is left over, as the ECO
+  # stage does: r12's incremental route without those limits was stopped after 55 minutes
+  repair_design {*}$::repair_design_args
   repair_timing -setup -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion -congestion_iterations 5
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 
   set report [open $report_dir/global_route.txt w]

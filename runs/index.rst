@@ -117,3 +117,12 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 19 gcells at the west mouth of bank channel A
      - 0 router markers, 90 antenna nets before the antenna stage
      - 
+   * - r13
+     - cecc7e1
+     - global route (1,500 um wire cuts; stopped, machine replaced)
+     - -0.281 after placement repair, -0.322 after the tree, -2.23 after the global-route repair
+     - 
+     - 
+     - 13 gcells
+     - 
+     - 
