@@ -1346,6 +1346,82 @@ task automatic check_test_levels(input string when);
                          {tx_ctl, tx_data}));
 endtask
 
+// shift at the test clock with random scan data, the shift power load
+localparam realtime TEST_CLOCK_NS = 12.5;
+localparam int SHIFT_FILL_CYCLES = 1250;
+localparam int SHIFT_WINDOW_CYCLES = 100;
+
+task automatic run_shift_load();
+  realtime window_from = 0;
+  realtime window_to = 0;
+  realtime test_clock_ns;
+  logic [7:0] scan_in;
+  logic [7:0] last_scan_in = 0;
+  logic [7:0] scan_out;
+  logic [7:0] last_scan_out = 0;
+  int scan_in_changes = 0;
+  int scan_out_changes = 0;
+  int total;
+
+  // test mode and reset with every clock pad low
+  core_clock_held = 1;
+  functional_clocks_held = 1;
+  test_mode = 1;
+  #(100.0);
+  rst_n = 1;
+  #(25.0);
+  check_test_levels("shift load, test clock stopped");
+  check_scan_pins("shift load, test clock stopped");
+  scan_enable = 1;
+  #(25.0);
+  core_clock_held = 0;
+
+  // whole shift cycles from test clock 0
+  // the first 1250 shift cycles fill the longest chain (1,178 flops, r09) with random bits, so that every scan flop
+  // toggles on about half of the shift cycles in the window that follows
+  for (int cycle = 0; cycle < SHIFT_FILL_CYCLES + SHIFT_WINDOW_CYCLES; cycle++) begin
+    if (cycle == SHIFT_FILL_CYCLES)
+      window_from = $realtime;
+    @(posedge core_clk);
+    #(3.0);
+    scan_in = $urandom;
+    die[0].probe[3:0] = scan_in[3:0];
+    die[1].probe[3:0] = scan_in[7:4];
+    repeat (3) @(posedge core_clk);
+    @(negedge core_clk);
+    check_test_levels("shift load");
+    scan_out = {fb_dq[7:4], fa_dq[7:4]};
+    if (cycle >= SHIFT_FILL_CYCLES) begin
+      scan_in_changes += $countones(scan_in ^ last_scan_in);
+      scan_out_changes += $countones(scan_out ^ last_scan_out);
+    end
+    last_scan_in = scan_in;
+    last_scan_out = scan_out;
+  end
+  window_to = $realtime;
+  check_scan_pins("shift load");
+
+  test_clock_ns = (window_to - window_from) / (4 * SHIFT_WINDOW_CYCLES);
+  if (test_clock_ns < TEST_CLOCK_NS * 0.99 || test_clock_ns > TEST_CLOCK_NS * 1.01)
+    bench_fail($sformatf("test clock of %0.3f ns, the test protocol's is %0.1f ns", test_clock_ns, TEST_CLOCK_NS));
+  if (scan_in_changes < SHIFT_WINDOW_CYCLES * 8 * 4 / 10 || scan_in_changes > SHIFT_WINDOW_CYCLES * 8 * 6 / 10)
+    bench_fail($sformatf("scan inputs changed %0d times in %0d shift cycles on 8 chains", scan_in_changes,
+                         SHIFT_WINDOW_CYCLES));
+  $display("FIGURE shift_load_from_ns %0d", $rtoi(window_from));
+  $display("FIGURE shift_load_to_ns %0d", $rtoi(window_to));
+  $display("%s: %0d shift cycles at %0.3f ns a test clock, %0d in the window, %0d scan input and %0d scan output changes in it",
+           test_name, SHIFT_FILL_CYCLES + SHIFT_WINDOW_CYCLES, test_clock_ns, SHIFT_WINDOW_CYCLES, scan_in_changes,
+           scan_out_changes);
+
+  // the functional end of a run waits on the link clock, which stays held here
+  total = failures + model.failures;
+  if (total == 0)
+    $display("BENCH PASS");
+  else
+    $display("BENCH FAIL: %0d checks failed in %s", total, test_name);
+  $finish;
+endtask
+
 task automatic finish_run();
   int total;
   wait_tx_quiet(30);
@@ -1393,7 +1469,7 @@ initial begin : main
   void'($value$plusargs("test=%s", test_name));
   verbose = $test$plusargs("verbose");
   check_crc_function();
-  if (test_name != "power")
+  if (test_name != "power" && test_name != "shift_load")
     power_up(WORD_IDL);
   case (test_name)
     "workload": run_workload();
@@ -1408,6 +1484,7 @@ initial begin : main
     "reset_core": run_reset_core();
     "reset_flash": run_reset_flash();
     "power": run_power();
+    "shift_load": run_shift_load();
     default: bench_fail($sformatf("unknown test %s", test_name));
   endcase
   finish_run();

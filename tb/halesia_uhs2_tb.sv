@@ -74,21 +74,25 @@ module halesia_uhs2_tb;
   realtime rx_period = 12.82;
   realtime flash_period = 20.0;
 
+  // held clocks stay low, on the same edge grid
+  bit core_clock_held = 0;
+  bit functional_clocks_held = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.695;
     #(0.37);
-    forever #(core_period / 2) core_clk = ~core_clk;
+    forever #(core_period / 2) core_clk = ~core_clk & ~core_clock_held;
   end
 
   initial begin
     #(1.91);
-    forever #(rx_period / 2) rx_clk = ~rx_clk;
+    forever #(rx_period / 2) rx_clk = ~rx_clk & ~functional_clocks_held;
   end
 
   initial begin
     #(4.63);
-    forever #(flash_period / 2) flash_clk = ~flash_clk;
+    forever #(flash_period / 2) flash_clk = ~flash_clk & ~functional_clocks_held;
   end
 
   `include "link_host.svh"
