@@ -44,9 +44,19 @@ if {[info commands read_db] != ""} {
     estimate_parasitics -placement
   }
 
-  # the group gate a clock pin hangs from, through buffers, inverters and delay cells
+  # get_property reads arrivals off the timing graph but never builds it. read_spef leaves the graph
+  # unbuilt, unlike estimate_parasitics, so without this openroad crashes on a routed database
+  sta::find_timing -full_update
+
+  proc pin_name {inst pin} {
+    return "[string map {\\/ / \\[ \\[ \\] \\]} [$inst getName]]/$pin"
+  }
+
+  # the group gate a clock pin hangs from, through buffers, inverters, delay cells and the muxes
+  # that the mode's case analysis sets
   proc group_of {iterm} {
     set inverted 0
+    set muxed 0
     for {set depth 0} {$depth < 100} {incr depth} {
       set driver {}
       foreach other [[$iterm getNet] getITerms] {
@@ -59,9 +69,18 @@ if {[info commands read_db] != ""} {
       }
       set inst [$driver getInst]
       if {[regexp {(core|link|flash)_gate_g([0-3])\\?/u_cell$} [$inst getName] -> tree group]} {
-        return [list $tree $group $inverted]
+        return [list $tree $group $inverted $muxed]
       }
       set master [[$inst getMaster] getName]
+      if {[string match sg13g2_mux2_* $master]} {
+        set select [sta::pin_sim_logic_value [get_pins [pin_name $inst S]]]
+        if {$select != 0 && $select != 1} {
+          return {}
+        }
+        set iterm [$inst findITerm A$select]
+        set muxed 1
+        continue
+      }
       if {[string match sg13g2_inv_* $master]} {
         set inverted [expr {!$inverted}]
       } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
@@ -100,16 +119,22 @@ if {[info commands read_db] != ""} {
       if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
         continue
       }
+      set name [pin_name $inst [[$iterm getMTerm] getName]]
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      set clocked [expr {$arrival != "" && abs($arrival) < 1e9}]
+
+      # clocked pins outside every group, such as those on the clock's root, are listed on their own
       set group [group_of $iterm]
       if {$group == {}} {
+        if {$clocked} {
+          lappend latencies(other) $arrival
+        }
         continue
       }
-      lassign $group tree g inverted
-      set name "[string map {\\/ / \\[ \\[ \\] \\]} [$inst getName]]/[[$iterm getMTerm] getName]"
-      set arrival [get_property [get_pins $name] arrival_max_rise]
-      if {$arrival == "" || abs($arrival) > 1e9} {
+      if {!$clocked} {
         fail "no arrival at $name"
       }
+      lassign $group tree g inverted muxed
       if {$mode == "func"} {
         set latency [expr {$arrival - $inverted * $half($tree)}]
         set key $tree
@@ -117,12 +142,15 @@ if {[info commands read_db] != ""} {
         set latency [expr {$arrival - 2 * $g * $test_half - $inverted * $test_half}]
         set key g$g
       }
-      # SRAM clock pins may be early, to help the read path, and falling-edge registers take the
-      # pad's slower falling edge: both count for insertion only
+      # SRAM clock pins may be early, to help the read path, falling-edge registers take the pad's
+      # slower falling edge, and registers behind a mux keep the delay cells that set their func
+      # timing: all three count for insertion only
       if {[$master isBlock]} {
         lappend latencies($key,sram) $latency
       } elseif {$inverted} {
         lappend latencies($key,fall) $latency
+      } elseif {$muxed} {
+        lappend latencies($key,mux) $latency
       } else {
         lappend latencies($key) $latency
         lappend latencies($key,$tree) $latency
@@ -187,15 +215,22 @@ if {![info exists ::env(NUM_CORES)]} {
 set lines {}
 set misses 0
 set script [file normalize [info script]]
+if {$report != {}} {
+  set stem [file rootname [file normalize $report]]
+} else {
+  set stem [file join [file dirname $odb] clock_report]
+}
 foreach corner {slow typ fast} {
   foreach mode {func shift} {
-    set out [file join [file dirname $odb] clock_report_${mode}_$corner.txt]
+    set out ${stem}_${mode}_$corner.txt
     file delete $out
     set ::env(CLOCK_REPORT_MODE) $mode
     set ::env(CLOCK_REPORT_CORNER) $corner
     set ::env(CLOCK_REPORT_ODB) $odb
     set ::env(CLOCK_REPORT_OUT) $out
-    if {[catch {exec openroad -exit -no_init -threads $::env(NUM_CORES) $script 2>@1} log]} {
+    set failed [catch {exec openroad -exit -no_init -threads $::env(NUM_CORES) $script 2>@1} log]
+    file delete [file rootname $out].spef
+    if {$failed} {
       puts $log
       fail "the $mode session at $corner failed"
     }
@@ -210,7 +245,7 @@ foreach corner {slow typ fast} {
       if {![regexp {^(\S+) (\S+) (\S+) pins (\d+) min (\S+) mean (\S+) max (\S+) skew (\S+)$} $line -> - - key pins low mean high skew]} {
         fail "unparsed line: $line"
       }
-      if {[regexp {^(core|g[0-3]),(sram|fall)$} $key -> owner] && ($mode == "shift" || $owner == "core")} {
+      if {[regexp {^(core|g[0-3]),(sram|fall|mux)$} $key -> owner] && ($mode == "shift" || $owner == "core")} {
         set verdict ok
         if {$high >= $insertion_limit} {
           set verdict MISS
