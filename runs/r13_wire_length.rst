@@ -43,6 +43,11 @@ Results
 With -2.23 ns left after its repair, the route stage would have stopped with FLW-61 (its floor is
 -1.0 ns) before detailed routing.
 
+r14 went back to 400 um but placed at 8 threads, where r13 placed at 4, so its placement
+differs. It reads +0.01 ns after placement repair but -0.33 ns after the tree, as r13 did, so the
+figure after the tree does not separate the wire limit from the placement. The placement-repair
+and global-route figures, and the delay estimate below, are the grounds for the change.
+
 Cause
 -----
 
@@ -58,9 +63,8 @@ driving 409 fF, which the rerun route stage had not repaired.
 Fix
 ---
 
-The repair rules cut wires at 400 um again, and the route stage repairs design rules with
-global-route parasitics before its setup and hold repair, so that a driver whose net grew at
-global route is sized or buffered before detailed routing. Its incremental route after the
-repairs runs five congestion iterations and keeps what is left over, as the ECO stage does,
-because r12's incremental route without those limits was stopped after 55 minutes. Both go into
-r14.
+The repair rules cut wires at 400 um again for r14. r14 also tried design rule repair with
+global-route parasitics ahead of the route stage's timing repair, to size such drivers before
+detailed routing. It had not ended its first pass over 74,591 nets after 17 minutes, so the route
+stage now repairs nothing at global route and leaves design rules and timing to the ECO stage on
+extracted wires.
