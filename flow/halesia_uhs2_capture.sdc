@@ -27,21 +27,6 @@ foreach {launch capture} {core link core flash link core link flash flash core f
     set_false_path -hold -from [get_clocks load_$launch] -to [get_clocks load_$capture]
 }
 
-# tester
-# the tester forces the inputs against its own edge on the pins, in step with the load pulse
-create_clock -name tester -period 100.0 -waveform {0 6.25}
-set_clock_uncertainty -setup 0.375 [get_clocks tester]
-set_clock_uncertainty -hold 0.05 [get_clocks tester]
-
-# it strobes a scan output 10 ns before the unload moves the chain's last flop, in the group of that flop, as in shift.
-# the unload starts with g0 on the test clock after the flash pulse.
-foreach group {0 1 2 3} {
-    set edge [expr {50.0 + 12.5 * $group}]
-    create_clock -name unload_g$group -period 100.0 -waveform [list $edge [expr {$edge + 6.25}]]
-}
-set_clock_uncertainty -setup 0.375 [get_clocks unload_g*]
-set_clock_uncertainty -hold 0.05 [get_clocks unload_g*]
-
 # test pins
 # test_mode high puts the test clock on every tree and holds the functional outputs at their idle levels
 set_case_analysis 1 [get_ports test_mode]
@@ -69,16 +54,9 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 2.0 [all_outputs]
 
-# inputs
-# the tester forces the inputs within 10 ns of the last load clock and holds them until after the flash pulse, unlike the link and flash dies in operation
-set_input_delay -clock tester -max 10.0 [get_ports {rx_data[*] rx_ctl fa_dq[*] fb_dq[*] fa_rb_n fb_rb_n}]
-set_input_delay -clock tester -min 0.0 [get_ports {rx_data[*] rx_ctl fa_dq[*] fb_dq[*] fa_rb_n fb_rb_n}]
-# inputs reach the load pulse only at D pins, which it does not sample, as above
-set_false_path -from [get_clocks tester] -to [get_clocks {load_core load_link load_flash}]
-
-# scan outputs
-# the group of a register is the group gate that its clock comes through
-proc register_group {register} {
+# register gates
+# a register belongs to the tree and group of the group gate that its clock comes through
+proc register_gate {register} {
     set pin [get_pins -of_objects $register -filter "name == CLK"]
     while {1} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -86,8 +64,8 @@ proc register_group {register} {
             return {}
         }
         set cell [get_cells -of_objects $driver]
-        if {[regexp {_gate_g([0-3])/u_cell$} [get_full_name $cell] -> group]} {
-            return $group
+        if {[regexp {(core|link|flash)_gate_g([0-3])/u_cell$} [get_full_name $cell] -> tree group]} {
+            return [list $tree $group]
         }
         set master [get_property $cell ref_name]
         if {[string match sg13g2_mux2_* $master]} {
@@ -102,8 +80,39 @@ proc register_group {register} {
     }
 }
 
-# a pad output takes the group of the register that drives it through buffers, inverters or the scan multiplexer
-proc output_group {port} {
+# a pad input is read by the trees of the registers it reaches through buffers and inverters, at D pins first
+proc input_trees {port} {
+    set pad [get_cells -of_objects [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction != output"]]
+    set data {}
+    set scan {}
+    set nets [get_nets -of_objects [get_pins -of_objects $pad -filter "name == p2c"]]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[llength [get_pins -quiet -of_objects $cell -filter "name == CLK"]] > 0} {
+                set gate [register_gate $cell]
+                if {[llength $gate] == 0} {
+                    continue
+                } elseif {[get_full_name $load] eq "[get_full_name $cell]/SCD"} {
+                    lappend scan [lindex $gate 0]
+                } else {
+                    lappend data [lindex $gate 0]
+                }
+            } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer] || [get_property [get_lib_cells -of_objects $cell] is_inverter]} {
+                lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+        set nets $next
+    }
+    if {[llength $data] > 0} {
+        return [lsort -unique $data]
+    }
+    return [lsort -unique $scan]
+}
+
+# a pad output is driven by the register that reaches it through buffers, inverters or the scan multiplexer
+proc output_register {port} {
     set pad [get_cells -of_objects [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction != input"]]
     set pin [get_pins -of_objects $pad -filter "name == c2p"]
     while {1} {
@@ -113,7 +122,7 @@ proc output_group {port} {
         }
         set cell [get_cells -of_objects $driver]
         if {[llength [get_pins -quiet -of_objects $cell -filter "name == CLK"]] > 0} {
-            return [register_group $cell]
+            return $cell
         }
         if {[get_property [get_lib_cells -of_objects $cell] is_buffer] || [get_property [get_lib_cells -of_objects $cell] is_inverter]} {
             set pin [get_pins -of_objects $cell -filter "direction == input"]
@@ -125,14 +134,65 @@ proc output_group {port} {
     }
 }
 
-# the data pads that test mode leaves undriven count against g0, the earliest strobe
-foreach port [get_ports {fa_dq[*] fb_dq[*]}] {
-    set group [output_group $port]
-    if {$group eq ""} {
-        set group 0
+# inputs
+# the tester forces the inputs within 10 ns of the last load pulse and holds them until after the flash pulse, unlike the link and flash dies in operation.
+# each input counts from the load pulse of the trees that read it, and a pad that reaches no register counts from the test clock.
+set tester_inputs [get_ports {rx_data[*] rx_ctl fa_dq[*] fb_dq[*] fa_rb_n fb_rb_n}]
+foreach port $tester_inputs {
+    set clocks [lmap tree [input_trees $port] {string cat load_ $tree}]
+    if {[llength $clocks] == 0} {
+        set clocks test_clk
     }
-    set_output_delay -clock unload_g$group -max 10.0 $port
-    set_output_delay -clock unload_g$group -min 0.0 $port
+    set add {}
+    foreach clock $clocks {
+        set_input_delay -clock $clock -max 10.0 {*}$add $port
+        set_input_delay -clock $clock -min 0.0 -add_delay $port
+        set add -add_delay
+    }
+}
+# inputs reach the load pulse only at D pins, which it does not sample, as above
+set_false_path -from $tester_inputs -to [get_clocks {load_core load_link load_flash}]
+
+# scan outputs
+# the tester strobes a scan output 10 ns before the unload first clocks the group of the register that drives it, as in shift.
+# pads that test mode leaves undriven count against the test clock.
+set strobed {}
+foreach port [get_ports {fa_dq[*] fb_dq[*]}] {
+    set register [output_register $port]
+    if {[llength $register] == 0} {
+        dict lappend strobed test_clk $port
+        continue
+    }
+    lassign [register_gate $register] tree group
+    dict lappend strobed unload_g${group}_$tree $port
+}
+
+# unload pulses
+# the unload starts with g0 on the test clock after the flash pulse, so group g is clocked at 50 ns plus g test periods.
+# only the group gates that drive a scan output get an unload clock.
+set unload_clocks [lsearch -all -inline -regexp [dict keys $strobed] {^unload_g}]
+foreach clock $unload_clocks {
+    regexp {^unload_g([0-3])_(core|link|flash)$} $clock -> group tree
+    set edge [expr {9 + 2 * $group}]
+    # the unload clock stands for the tester's strobe at the scan outputs, and its register paths are cut below except those that the scan outputs share
+    create_generated_clock -name $clock -add -source [get_ports core_clk] -master_clock test_clk -edges [list $edge [expr {$edge + 1}] [expr {$edge + 16}]] [get_pins u_core/u_clock_reset/${tree}_gate_g$group/u_cell/GCLK]
+}
+set_clock_uncertainty -setup 0.375 [get_clocks unload_g*]
+set_clock_uncertainty -hold 0.05 [get_clocks unload_g*]
+
+dict for {clock ports} $strobed {
+    set_output_delay -clock $clock -max 10.0 $ports
+    set_output_delay -clock $clock -min 0.0 $ports
+}
+
+# unload paths
+# the unload is the next pattern's shift, so what it launches is not captured in this frame
+set_false_path -from [get_clocks unload_g*] -to [get_clocks {capture_* load_*}]
+foreach clock $unload_clocks {
+    regexp {_(core|link|flash)$} $clock -> tree
+    set others [lsearch -all -inline -not -regexp [lmap other [all_clocks] {get_name $other}] "^($clock|capture_$tree|load_$tree)\$"]
+    # scan_enable is high again on the unload, so no D pin samples on it. paths from its own tree's capture and load pulses stay timed because they launch the scan output, and they also bound the registers of that gate
+    set_false_path -from [get_clocks $others] -to [get_clocks $clock]
 }
 
 # chip reset
