@@ -126,3 +126,12 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 13 gcells
      - 
      - 
+   * - r14
+     - ee4773c
+     - routed from the route stage's guides; sign-off timing (extracted wires, before the ECO)
+     - -5.701 (routed); +0.010 after placement repair, -0.330 after the tree, -5.94 at global route
+     - -1,103 (958 endpoints, routed)
+     - -0.503 / -0.453 (SRAM address); shift -0.198 slow, -0.162 fast
+     - 74 gcells at the west mouth of bank channel A
+     - 0 router markers, 86 antenna nets before the antenna stage
+     - 
