@@ -60,7 +60,7 @@ proc to_dbu {value} {
 proc clock_cell {name} {
   set inst [$::block findInst "u_core\\/u_clock_reset\\/$name\\/u_cell"]
   if {$inst == "NULL"} {
-    utl::error FLW 50 "no clock cell $name"
+    utl::error FLW 130 "no clock cell $name"
   }
   return $inst
 }
@@ -141,7 +141,7 @@ proc bank_box {name} {
       return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     }
   }
-  utl::error FLW 51 "no bank $name"
+  utl::error FLW 131 "no bank $name"
 }
 set halo $::env(MACRO_HALO)
 set core [$block getCoreArea]

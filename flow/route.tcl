@@ -99,7 +99,7 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 100}]
   if {$overflowed > $overflow_limit} {
     write_db ${stem}_grt.odb
-    utl::error FLW 60 "global route overflows in $overflowed gcells; see $report_dir/congestion.rpt"
+    utl::error FLW 140 "global route overflows in $overflowed gcells; see $report_dir/congestion.rpt"
   }
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
@@ -134,7 +134,7 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -2.0}]
   set wns [sta::worst_slack -max -corner slow]
   if {$wns < $setup_floor} {
-    utl::error FLW 61 "setup slack [format %.3f $wns] ns at global route is below $setup_floor ns"
+    utl::error FLW 141 "setup slack [format %.3f $wns] ns at global route is below $setup_floor ns"
   }
 }
 
