@@ -46,7 +46,7 @@ define stage
 endef
 
 .PHONY: signoff final-targets cts io-hold route eco antenna finish clock-report clock-report-bad synth floorplan place check-targets check-targets-bad report-placed flow-checks-bad flow-ci clean-flow FORCE \
-  model x-check x-check-rtl shift-sim early signoff-ci ci
+  model x-check x-check-rtl shift-sim shift-sim-sdf early signoff-ci ci
 
 PYTHON_EXE ?= python3
 
@@ -187,6 +187,19 @@ shift-sim: $(SHIFT_DB)
 	$(SHIFT_SIM) --bad swapped-groups
 	$(SHIFT_SIM) --bad unheld-cle
 
+# the same run with the fast corner's delays from an SDF of the database. icarus performs no
+# timing check, so a hold miss shows only where data passes a clock edge
+SHIFT_SPEF ?=
+SHIFT_SDF = build/shift_sim/$(notdir $(basename $(SHIFT_DB)))_fast.sdf
+
+shift-sim-sdf: $(SHIFT_DB)
+	@mkdir -p build/shift_sim
+	CORNER=fast STAGE_INPUT=$(SHIFT_DB) SPEF=$(SHIFT_SPEF) SDF=$(SHIFT_SDF) $(PIN) openroad -exit -no_init \
+	  -threads $(NUM_CORES) tests/shift_sim/write_sdf.tcl > build/shift_sim/write_sdf.log 2>&1 \
+	  || { tail -20 build/shift_sim/write_sdf.log; exit 1; }
+	$(SHIFT_SIM) --sdf $(SHIFT_SDF) --timeout 3600
+	$(SHIFT_SIM) --sdf $(SHIFT_SDF) --bad late-clock --timeout 3600
+
 # signoff's --only and --early runs give SIGNOFF PARTIAL at best, and that is their pass
 SIGNOFF_CPUS ?= $(CPUS)
 SIGNOFF = taskset -c $(SIGNOFF_CPUS) signoff run signoff/halesia_uhs2.toml -j $(NUM_CORES)
@@ -313,9 +326,9 @@ include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.m
 
 # the whole sign-off, outside CI: the layout from the committed sources, the command, then the
 # project's own checks on the final database, each beside the bad input that it must fail on
-SIGNOFF_STEPS = clock-report clock-report-bad shift-sim x-check hold-share hold-share-bad ir-drop ir-drop-bad chain-report chain-report-bad pad-side-bad fill-bad \
+SIGNOFF_STEPS = clock-report clock-report-bad shift-sim shift-sim-sdf x-check hold-share hold-share-bad ir-drop ir-drop-bad chain-report chain-report-bad pad-side-bad fill-bad \
   final-targets views-check views-check-bad
-FINAL = CLOCK_DB=$(BUILD)/final.odb SHIFT_DB=$(BUILD)/final.odb X_DB=$(BUILD)/final.odb
+FINAL = CLOCK_DB=$(BUILD)/final.odb SHIFT_DB=$(BUILD)/final.odb SHIFT_SPEF=$(VIEW_STEM)_fast.spef X_DB=$(BUILD)/final.odb
 
 final-targets: $(BUILD)/final.odb
 	openroad -python -exit -no_init flow/check_targets.py --odb $< --halo $(MACRO_HALO) \

@@ -7,7 +7,10 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
 parser.add_argument("--q-delay", default="0.1")
+parser.add_argument("--timed", action="store_true", help="keep one plain path per pin pair for SDF annotation")
 arguments = parser.parse_args()
+if arguments.timed and float(arguments.q_delay) != 0:
+    sys.exit("cell models: --timed takes the delays from the SDF, so --q-delay must be 0")
 
 kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
 cells_path = os.path.join(kit, "sg13g2_stdcell.v")
@@ -19,7 +22,22 @@ for path in (cells_path, primitives_path):
 # icarus rejects the specify blocks and leaves the timing-check delayed signals undriven,
 # so the blocks go and each delayed signal becomes its pin
 text = open(cells_path).read()
-text, blocks = re.subn(r"\n\s*specify\b.*?\bendspecify", "\n", text, flags=re.S)
+module_path = re.compile(r"\(\s*(?:posedge|negedge)?\s*(\w+)\s*[=*]>\s*\(?\s*(\w+)")
+
+
+# icarus takes no ifnone on an edge path, so a timed cell keeps one plain path for each pin pair,
+# which is how OpenSTA names its IOPATHs. the timing checks go as in the untimed cells
+def plain_paths(block):
+    pairs = []
+    for pair in module_path.findall(block.group(0)):
+        if pair not in pairs:
+            pairs.append(pair)
+    if len(pairs) == 0:
+        return "\n"
+    return "\n\tspecify\n" + "".join(f"\t\t({source} => {target}) = 0;\n" for source, target in pairs) + "\tendspecify"
+
+
+text, blocks = re.subn(r"\n\s*specify\b.*?\bendspecify", plain_paths if arguments.timed else "\n", text, flags=re.S)
 text = re.sub(r"^\s*wire\s+delayed_\w+(\s*,\s*delayed_\w+)*\s*;\s*$", "", text, flags=re.M)
 text = re.sub(r"\bdelayed_(\w+)", r"\1", text)
 

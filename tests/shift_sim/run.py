@@ -16,15 +16,20 @@ parser.add_argument("--odb", default="build/flow/placed.odb")
 parser.add_argument("--netlist", help="a netlist written from the stitched database, in place of --odb")
 parser.add_argument("--chains", default="build/flow/reports/chains.txt")
 parser.add_argument("--name", default=None)
-parser.add_argument("--bad", choices=["moved-flop", "swapped-groups", "unheld-cle"],
+parser.add_argument("--sdf", help="annotate the delays of this SDF, written from the same database")
+parser.add_argument("--delays", choices=["min", "max"], default="min", help="SDF value taken in a --sdf run")
+parser.add_argument("--bad", choices=["moved-flop", "swapped-groups", "unheld-cle", "late-clock"],
                     help="run on a broken variant from tests/cases, which must fail")
 parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--build", default="build/shift_sim", help="folder for the runs and the generated cell models")
 arguments = parser.parse_args()
 
-name = arguments.name or ("bad_" + arguments.bad.replace("-", "_") if arguments.bad else "placed")
+name = arguments.name or ("bad_" + arguments.bad.replace("-", "_") if arguments.bad else "timed" if arguments.sdf else "placed")
+if arguments.bad == "late-clock" and not arguments.sdf:
+    sys.exit("shift_sim FAIL: --bad late-clock edits the SDF, so it needs --sdf")
 if not re.fullmatch(r"[A-Za-z0-9_]+", name):
     sys.exit(f"shift_sim FAIL: --name {name} is not a plain word")
-work = os.path.join("build/shift_sim/runs", name)
+work = os.path.join(arguments.build, "runs", name)
 started = time.time()
 
 
@@ -94,6 +99,11 @@ chains_file = arguments.chains
 # the stitch writes the chain list before the database, so a newer list belongs to another run
 if not arguments.netlist and os.path.getmtime(chains_file) > os.path.getmtime(arguments.odb):
     finish(False, f"{chains_file} is newer than {arguments.odb}, so they come from different runs")
+if arguments.sdf:
+    if not os.path.isfile(arguments.sdf):
+        finish(False, f"{arguments.sdf} not found")
+    if not arguments.netlist and os.path.getmtime(arguments.sdf) < os.path.getmtime(arguments.odb):
+        finish(False, f"{arguments.sdf} is older than {arguments.odb}, so it was written from another database")
 
 # bad inputs
 if arguments.bad == "moved-flop":
@@ -113,6 +123,11 @@ elif arguments.bad == "unheld-cle":
     status = run([sys.executable, "tests/cases/shift_unheld_cle.py", netlist, bad_netlist],
                  os.path.join(work, "bad_input.log"), 300)
     netlist = bad_netlist
+elif arguments.bad == "late-clock":
+    bad_sdf = os.path.join(work, "late_clock.sdf")
+    status = run([sys.executable, "tests/cases/sdf_late_clock.py", arguments.sdf, chains_file, bad_sdf],
+                 os.path.join(work, "bad_input.log"), 600)
+    arguments.sdf = bad_sdf
 if arguments.bad and status != 0:
     finish(False, f"the bad input could not be made (see {work}/bad_input.log)")
 
@@ -179,13 +194,30 @@ with open(os.path.join(work, "flops.hex"), "w") as handle:
         handle.write(f"{(c << 20) | (tree << 18) | (group << 16) | position:06x}\n")
 
 # cell models, compile and run
-status = run([sys.executable, os.path.join(here, "cell_models.py"), "--out", "build/shift_sim/cells"],
+cells = os.path.join(arguments.build, "cells")
+cell_options = []
+compile_options = ["-DFUNCTIONAL"]
+if arguments.sdf:
+    timed_sdf = os.path.join(work, "cells.sdf")
+    timed_netlist = os.path.join(work, "netlist_wires.v")
+    status = run([sys.executable, os.path.join(here, "sdf_for_icarus.py"), arguments.sdf, netlist, timed_sdf, timed_netlist],
+                 os.path.join(work, "sdf.log"), 600)
+    if status != 0:
+        finish(False, open(os.path.join(work, "sdf.log")).read().strip())
+    print(open(os.path.join(work, "sdf.log")).read().strip())
+    netlist = timed_netlist
+    arguments.sdf = timed_sdf
+    cells = os.path.join(arguments.build, "cells_timed")
+    cell_options = ["--timed", "--q-delay", "0"]
+    # without -T the annotator takes the empty typical field of the SDF and silently leaves every delay at zero
+    compile_options += ["-gspecify", f"-T{arguments.delays}", f'-DSDF_FILE="{os.path.abspath(arguments.sdf)}"']
+status = run([sys.executable, os.path.join(here, "cell_models.py"), "--out", cells] + cell_options,
              os.path.join(work, "cells.log"), 120)
 if status != 0:
     finish(False, open(os.path.join(work, "cells.log")).read().strip())
-sources = [os.path.join(here, "shift_sim_tb.v"), netlist, "build/shift_sim/cells/sg13g2_stdcell.v",
-           "build/shift_sim/cells/sg13g2_udp.v", "build/shift_sim/cells/physical.v"] + models
-status = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "shift_sim_tb", "-I", work, "-o", os.path.join(work, "sim.vvp")]
+sources = [os.path.join(here, "shift_sim_tb.v"), netlist, f"{cells}/sg13g2_stdcell.v",
+           f"{cells}/sg13g2_udp.v", f"{cells}/physical.v"] + models
+status = run(["iverilog", "-g2012"] + compile_options + ["-s", "shift_sim_tb", "-I", work, "-o", os.path.join(work, "sim.vvp")]
              + sources, os.path.join(work, "compile.log"), 1200)
 if status != 0:
     finish(False, f"iverilog exit {status} (see {work}/compile.log)")
@@ -198,6 +230,20 @@ if status != 0:
 
 # result, with chain positions named
 log = open(log_path).read()
+if arguments.sdf:
+    # the timed models keep only their paths and icarus skips the SDF's TIMINGCHECK entries, so no setup
+    # or hold check runs and a violation shows only through the bits it corrupts. icarus annotates nothing
+    # from a file with a syntax error, so one warning is needed for every entry, and any other SDF message fails
+    entries = open(arguments.sdf).read().count("(TIMINGCHECK")
+    skipped = len(re.findall(r"^SDF WARNING: .*: TIMINGCHECK not supported\.$", log, flags=re.M))
+    problems = [line for line in log.splitlines()
+                if re.match(r"SDF (ERROR|WARNING)|Error:", line) and "TIMINGCHECK not supported" not in line]
+    print(f"shift_sim: {skipped} of {entries} SDF TIMINGCHECK entries skipped by icarus")
+    for line in problems[:10]:
+        print(line)
+    if problems or skipped != entries:
+        finish(False, f"{len(problems)} SDF errors or warnings, {skipped} of {entries} TIMINGCHECK entries reached "
+                      f"(see {work}/sim.log)")
 for line in log.splitlines():
     if line.startswith("shift_sim: "):
         found = re.search(r"chain (\d+) position (\d+)", line)
@@ -210,6 +256,6 @@ if summary is None:
     finish(False, f"no result line in {work}/sim.log")
 passed = "\nSHIFT_SIM PASS" in log and "SHIFT_SIM FAIL" not in log
 counts = dict(re.findall(r"(\w+) (\d+)", summary.group(1)))
-expected = "hold" if arguments.bad == "unheld-cle" else "load"
+expected = {"unheld-cle": "hold", "late-clock": "load"}.get(arguments.bad, "load")
 caught = not passed and int(counts.get(expected, 0)) > 0
 finish(passed, f"errors {summary.group(1)}, simulation {time.time() - compiled:.0f} s", caught)

@@ -103,6 +103,29 @@ module shift_sim_tb;
     assign fb_dq[3:0] = scan_in[7:4];
     assign scan_out = {fb_dq[7:4], fa_dq[7:4]};
 
+`ifdef SDF_FILE
+    // layout delays
+    // a zero clock-to-output time means the annotation did not take, which icarus does not report
+    localparam real LEAST_OUTPUT_DELAY = 0.5;
+    real        last_rise;
+    real        output_delay;
+    integer     delay_errors;
+
+    initial begin
+        $sdf_annotate(`SDF_FILE, dut);
+        last_rise = 0.0;
+        output_delay = 1.0e9;
+        delay_errors = 0;
+    end
+
+    always @(posedge core_clk)
+        last_rise = $realtime;
+
+    always @(scan_out)
+        if (scan_enable && rst_n && $realtime - last_rise < output_delay)
+            output_delay = $realtime - last_rise;
+`endif
+
     // the functional clocks keep running, so a tree left on its own source shows up as extra shifts
     initial begin
         rx_clk = 1'b0;
@@ -117,19 +140,42 @@ module shift_sim_tb;
     end
 
     // test-mode levels of the flash controls and the transmit lane
-    always @(tx_data or tx_ctl or tx_clk or fa_ce_n or fa_cle or fa_ale or fa_we_n or fa_re_n or fa_wp_n or fa_dqs
-             or fb_ce_n or fb_cle or fb_ale or fb_we_n or fb_re_n or fb_wp_n or fb_dqs) begin
-        if (hold_watch && ({tx_data, tx_ctl, tx_clk} !== {16'd0, 1'b1, 1'b0}
-                           || {fa_ce_n, fa_cle, fa_ale, fa_we_n, fa_re_n, fa_wp_n, fa_dqs} !== 7'b1001100
-                           || {fb_ce_n, fb_cle, fb_ale, fb_we_n, fb_re_n, fb_wp_n, fb_dqs} !== 7'b1001100)) begin
-            hold_errors = hold_errors + 1;
-            if (hold_errors <= 10)
-                $display("shift_sim: hold broken at %0.2f ns: tx_data %h tx_ctl %b tx_clk %b fa %b fb %b (ce_n cle ale we_n re_n wp_n dqs)",
-                         $realtime,
-                         tx_data, tx_ctl, tx_clk, {fa_ce_n, fa_cle, fa_ale, fa_we_n, fa_re_n, fa_wp_n, fa_dqs},
-                         {fb_ce_n, fb_cle, fb_ale, fb_we_n, fb_re_n, fb_wp_n, fb_dqs});
+    task check_held;
+        begin
+            if (hold_watch && ({tx_data, tx_ctl, tx_clk} !== {16'd0, 1'b1, 1'b0}
+                               || {fa_ce_n, fa_cle, fa_ale, fa_we_n, fa_re_n, fa_wp_n, fa_dqs} !== 7'b1001100
+                               || {fb_ce_n, fb_cle, fb_ale, fb_we_n, fb_re_n, fb_wp_n, fb_dqs} !== 7'b1001100)) begin
+                hold_errors = hold_errors + 1;
+                if (hold_errors <= 10)
+                    $display("shift_sim: hold broken at %0.2f ns: tx_data %h tx_ctl %b tx_clk %b fa %b fb %b (ce_n cle ale we_n re_n wp_n dqs)",
+                             $realtime,
+                             tx_data, tx_ctl, tx_clk, {fa_ce_n, fa_cle, fa_ale, fa_we_n, fa_re_n, fa_wp_n, fa_dqs},
+                             {fb_ce_n, fb_cle, fb_ale, fb_we_n, fb_re_n, fb_wp_n, fb_dqs});
+            end
         end
-    end
+    endtask
+
+    always @(tx_data or tx_ctl or tx_clk or fa_ce_n or fa_cle or fa_ale or fa_we_n or fa_re_n or fa_wp_n or fa_dqs
+             or fb_ce_n or fb_cle or fb_ale or fb_we_n or fb_re_n or fb_wp_n or fb_dqs)
+        check_held;
+
+    // in a timed run scan_enable and rst_n change at the start of a dead period, 12.5 ns after the
+    // last rising edge and 12.5 ns before the next, because no mode times their paths to the group gates
+    task set_test_pins;
+        input enable;
+        input reset_n;
+        begin
+`ifdef SDF_FILE
+            #(TO_RISE);
+            scan_enable = enable;
+            rst_n = reset_n;
+            #(HIGH + AFTER_FALL);
+`else
+            scan_enable = enable;
+            rst_n = reset_n;
+`endif
+        end
+    endtask
 
     // one test clock from the middle of the low phase to the middle of the next
     task test_clock;
@@ -148,8 +194,10 @@ module shift_sim_tb;
         input integer number;
         input integer cycle;
         begin
-            if (cycle % 256 == 0)
+            if (cycle % 256 == 0) begin
                 $display("progress: pattern %0d cycle %0d at %0.0f ns", number, cycle, $realtime);
+                $fflush;
+            end
             scan_in = pattern[number * LONGEST + cycle];
             strobe = scan_out;
             repeat (4)
@@ -256,17 +304,25 @@ module shift_sim_tb;
         scan_in = 8'd0;
         rst_n = 1'b0;
         #1;
+`ifdef SDF_FILE
+        // the held levels settle through the pad and gate delays during the first reset clock,
+        // so in a timed run the watch starts after it with one check of the levels
+        test_clock;
         hold_watch = 1'b1;
+        check_held;
+`else
+        hold_watch = 1'b1;
+`endif
 
         // reset, then an odd number of idle clocks before the first shift
         repeat (4)
             test_clock;
-        rst_n = 1'b1;
+        set_test_pins(1'b0, 1'b1);
         repeat (IDLE_CLOCKS)
             test_clock;
 
         // load
-        scan_enable = 1'b1;
+        set_test_pins(1'b1, 1'b1);
         for (k = 0; k < LONGEST; k = k + 1)
             shift_cycle(0, k);
         check_load(0);
@@ -276,7 +332,7 @@ module shift_sim_tb;
         end
 
         // capture one tree a clock, then clocks that must move nothing
-        scan_enable = 1'b0;
+        set_test_pins(1'b0, 1'b1);
         sample_flops;
         capture_clock(TREE_CORE, "core");
         capture_clock(TREE_LINK, "link");
@@ -293,7 +349,7 @@ module shift_sim_tb;
             capture_clock(TREE_NONE, "extra");
 
         // unload the capture while the second pattern goes in
-        scan_enable = 1'b1;
+        set_test_pins(1'b1, 1'b1);
         for (k = 0; k < LONGEST; k = k + 1) begin
             shift_cycle(1, k);
             for (c = 0; c < 8; c = c + 1) begin
@@ -340,12 +396,24 @@ module shift_sim_tb;
     task report;
         begin
             hold_watch = 1'b0;
+`ifdef SDF_FILE
+            if (output_delay < LEAST_OUTPUT_DELAY) begin
+                delay_errors = 1;
+                $display("shift_sim: shortest clock to scan output time %0.3f ns, under %0.3f ns, so the SDF delays are missing",
+                         output_delay, LEAST_OUTPUT_DELAY);
+            end else
+                $display("shift_sim: shortest clock to scan output time %0.3f ns", output_delay);
+`endif
             $display("shift_sim: %0d flops in chains of %0d %0d %0d %0d %0d %0d %0d %0d, %0d test clocks, %0d captured unknown",
                      FLOP_COUNT, chain_length[0], chain_length[1], chain_length[2], chain_length[3], chain_length[4],
                      chain_length[5], chain_length[6], chain_length[7], test_clocks, unknown_captures);
             $display("shift_sim: errors load %0d capture %0d unload %0d flush %0d hold %0d", load_errors, capture_errors,
                      unload_errors, flush_errors, hold_errors);
+`ifdef SDF_FILE
+            if (load_errors + capture_errors + unload_errors + flush_errors + hold_errors + delay_errors == 0)
+`else
             if (load_errors + capture_errors + unload_errors + flush_errors + hold_errors == 0)
+`endif
                 $display("SHIFT_SIM PASS");
             else
                 $display("SHIFT_SIM FAIL");
