@@ -68,11 +68,38 @@ guides that it had written (``ROUTE_GUIDES``), which skips global routing and go
 routing, and the ECO stage repairs design rules and timing on extracted wires. As for r12,
 ``make`` alone does not reproduce this step.
 
-A first attempt at the channel's cause, a soft placement blockage over bank channel A, stopped
-in the pad-side stage with FLW-0126 (``fb_dq[6] is launched from 1 DDR registers, not 2``):
-placement repair had put a ``buf_16`` between ``dq_rising[6]`` and its four loads, and the
-stage's trace of the output cone stops at a net with more than one load. The pad-side stage
-depends on the placement in that way, and the blockage was not judged at global route.
+A soft placement blockage over bank channel A was tried as the fix, on a copy of the scripts,
+and judged at global route. Its first run stopped in the pad-side stage with FLW-0126
+(``fb_dq[6] is launched from 1 DDR registers, not 2``): placement repair had put a ``buf_16``
+between ``dq_rising[6]`` and its four loads, and the stage's trace of the output cone stops at a
+net with more than one load. With the trace taught to take such repair buffers out, the stage
+passed, and placement repair met setup (+0.014 ns), but global route was far worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, slow corner, no repair
+     - r14
+     - channel A blocked
+   * - overflowed gcells
+     - 74
+     - 7,885
+   * - total demand (tracks)
+     - 662,803
+     - 787,955
+   * - setup WNS
+     - -5.94 ns
+     - -7.72 ns
+   * - run time
+     - 9 minutes
+     - 28 minutes
+
+The logic that placement puts in the channel serves the banks' pins there, and pushed out of
+the channel it pulls every bank net out through the mouths. The blockage is not the fix. A
+passage for vertical routing between the two bank columns, or channels wide enough for the
+traffic, is the next thing to judge at global route. The trace fix is not committed, since the
+committed placement does not need it, and the stage's dependence on the placement is listed as a
+weakness.
 
 An earlier run of the stage repaired design rules with global-route parasitics before the timing
 repair. It had not ended its first pass over 74,591 nets after 17 minutes and was stopped, so the
@@ -143,3 +170,21 @@ with extraction at each corner, 4 minutes). Core insertion is 3.23 ns at slow, w
 skew is 0.81 ns at slow and 0.60 ns at typical against 0.6 ns (0.50 ns at fast); every shift
 group is 0.63 to 0.77 ns at slow. On placement estimates the same tree read 0.40 ns. The report
 lists ten misses.
+
+ECO on extracted wires
+----------------------
+
+The ECO stage's func session (slow and fast corners, SPEF of its own extraction) ran on the
+routed database. Design rule repair found 118 slew, 90 capacitance, 1 fanout and 276 long-wire
+violations, resized 50 cells and inserted 293 buffers. Setup repair took the slow corner from
+-4.43 to -2.39 ns and from 820 to 117 endpoints, by sizing 421 cells up, and inserted no buffer:
+the resizer could not rebuffer the output of ``u_burst_engine/buffer_head[0]`` or ``fanout42919``
+(RSZ-0075, many times), and the nets that repair had made carried no parasitics (EST-0027), so
+its last figures are estimates. Hold repair met both corners with 148 buffers (+0.052 ns).
+
+Detailed routing of the changed nets started from 19,484 violations and stood at 2,214 after 16
+iterations and about 50 minutes, falling by 30 to 90 an iteration. The session was stopped
+there, without writing its database, and the shift and interface sessions, the antenna stage
+and the finish stage did not run on r14. Where its violations lay was not read, as
+the router writes its report only at the end.
+
