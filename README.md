@@ -18,7 +18,7 @@ placement, a supply grid with every rail stacked to the top metal, read capture 
 output structures at their pads, a capture timing mode, and the project's own Activ, GatPoly
 and Metal2 fill. The latest layout, r14 (flow at commit ee4773c, RTL at af9739d), is routed;
 its figures below come from the sign-off's timing group on the routed database before the
-ECO, and its run record in `runs/` gives the rest. The RTL is frozen at commit 6e6176a except
+ECO, whose detailed routing did not converge, and its run record in `runs/` gives the rest. The RTL is frozen at commit 6e6176a except
 for synthesis attributes at af9739d that keep six equal registers apart, with no change of
 behaviour.
 
@@ -130,9 +130,17 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
 - setup at slow on r14 routed, -5.70 ns before the ECO: nets between logic inside the bank
   channels and logic outside them detour round the bank array at global route (one net's guide
   is 5.6 mm for cells 330 um apart), and select nets cross the die on chains of `buf_2` fanout
-  buffers. The ECO on extracted wires was running when this was written. A soft blockage over
-  bank channel A, the next fix, stopped the pad-side stage (FLW-0126), whose output-cone trace
-  stops at a repair buffer with several loads;
+  buffers. The ECO's func session on extracted wires took the estimate to -2.39 ns by sizing
+  alone and met hold, but its detailed routing had 2,214 violations left after 16 iterations and
+  was stopped. A soft blockage over bank channel A made global route far worse (7,885
+  overflowed gcells), since the channel logic serves the banks' pins; a routing passage between
+  the bank columns is the next idea to judge;
+- the pad-side stage's trace of a flash output cone stops at a repair buffer with several loads
+  (FLW-0126 on the blocked placement), so it depends on how placement repair buffered the
+  launch registers;
+- `scan_enable` and `rst_n` reach the group gates 3.5 to 3.9 ns after the pins at the fast
+  corner, and no mode times those paths; the test protocol changes them only in a dead period,
+  which the timed shift simulation follows;
 - global route leaves 74 overflowed gcells at the west mouth of bank channel A on r14 (19 on
   r12); the detailed router ended with no violations;
 - hold at the SRAM address pins (-0.50 ns), output hold at `fb_dq[3]`, shift hold at scan
@@ -142,7 +150,9 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
   capture registers behind the strobe muxes keep the muxes' delay cells in shift (5.0 to
   5.2 ns of insertion);
 - r14 has not reached antenna repair, finish, DRC, LVS or the rest of the sign-off; the ECO,
-  DRC and finish figures of r12 are in its run record;
+  DRC and finish figures of r12 are in its run record. The timed shift simulation
+  (`make shift-sim-sdf`) passes on r14's interface-hold database with estimates and fails on
+  r14 routed before the ECO, where the sign-off reads 17 shift hold misses;
 - the read capture window rests on the modelled driver's delay after the 0 ns minimum input
   delay, and on a 50% flash clock (design review rows 22 and 23); no check covers either;
 - `make signoff` has not run in one piece from a clean checkout;
