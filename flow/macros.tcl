@@ -39,7 +39,11 @@ set channel 140.0
 set back_gap [expr {2 * $halo}]
 
 set column_x(1) [snap [expr {$core_x1 - $edge_band - $bank_width}] $site_width $core_x0]
-set column_x(0) [snap [expr {$column_x(1) - $back_gap - $bank_width}] $site_width $core_x0]
+# the gap between the bank columns is kept for routing, as no vertical layer crosses a bank.
+# with 20 um there, nets from the channels to the logic north of the array went round its ends,
+# one of them 5.6 mm (r14). 100 um leaves about 200 tracks on Metal2 and Metal4 there
+set column_gap 100.0
+set column_x(0) [snap [expr {$column_x(1) - $column_gap - $bank_width}] $site_width $core_x0]
 
 # each pair faces its channel: the lower bank mirrored (pins up), the upper one as drawn (pins down)
 set pair_y(B) [snap [expr {$core_y0 + $edge_band}] $row_height $core_y0]
@@ -99,6 +103,18 @@ placement_blockage [expr {$column_x(0) - $halo}] [expr {$pair_y(B) + 2 * $bank_h
 foreach pair {A B} {
   foreach y [list $pair_y($pair) [expr {$pair_y($pair) + $bank_height + $channel}]] {
     placement_blockage [expr {$column_x(0) + $bank_width}] $y $column_x(1) [expr {$y + $bank_height}]
+  }
+}
+
+# rows left between the columns go, so the gap carries no rails that the grid would have to feed
+# and no cell
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      odb::dbRow_destroy $row
+    }
   }
 }
 

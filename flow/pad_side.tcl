@@ -67,6 +67,39 @@ proc buffered_loads {net} {
   return [list $loads $buffers]
 }
 
+# repair buffers between a DDR launch register and a net with several loads are taken out, so
+# that the register's other loads go behind a tap as they do for an unbuffered register. returns
+# the register's output net, or NULL where the net is not fed that way
+proc unbuffer_launch {net} {
+  set chain {}
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver == "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[is_flop $inst] && [regexp {dq_(falling|rising)\\?\[} [$inst getName]]} {
+      break
+    }
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  foreach buffer $chain {
+    set out [[$buffer findITerm X] getNet]
+    set in [[$buffer findITerm A] getNet]
+    foreach iterm [loads_of $out] {
+      $iterm disconnect
+      $iterm connect $in
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+  return $net
+}
+
 # logic that serves one pad alone, back to its registers
 proc output_cone {net} {
   set cells {}
@@ -87,7 +120,14 @@ proc output_cone {net} {
       lappend registers $inst
       continue
     }
-    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] || [llength [loads_of $net]] > 1} {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[llength [loads_of $net]] > 1} {
+      set launch_net [unbuffer_launch $net]
+      if {$launch_net != "NULL" && $launch_net != $net} {
+        lappend queue $launch_net
+      }
       continue
     }
     lappend cells $inst

@@ -87,10 +87,15 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
 } else {
   # the route of the iterations is kept even where a few gcells stay over, at spots with no
   # capacity beside macro and pad pins, and the detailed router is given them
+  file delete $report_dir/congestion.rpt
   global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
-  set file [open $report_dir/congestion.rpt]
-  set overflowed [regexp -all {violation type} [read $file]]
-  close $file
+  # global route writes the report only where some gcell is over
+  set overflowed 0
+  if {[file exists $report_dir/congestion.rpt]} {
+    set file [open $report_dir/congestion.rpt]
+    set overflowed [regexp -all {violation type} [read $file]]
+    close $file
+  }
   write_guides $stem.guide
 
   # the west mouth of bank channel A overflows in every run, by one to three tracks a gcell on
