@@ -98,9 +98,8 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   }
   write_guides $stem.guide
 
-  # the west mouth of bank channel A overflows in every run, by one to three tracks a gcell on
-  # Metal3 and Metal5: r12 handed 19 such gcells to the detailed router, which ended with no
-  # markers, and r14 had 74. a route past the limit stops here
+  # a few gcells over, by one to three tracks, are left to the detailed router: r12 handed it 19
+  # at the west mouth of bank channel A and ended with no markers. a route past the limit stops
   set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 100}]
   if {$overflowed > $overflow_limit} {
     write_db ${stem}_grt.odb
@@ -118,13 +117,23 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   set_false_path -to [get_clocks {fa_strobe_in fb_strobe_in}]
   set_false_path -to [get_ports {tx_data[*] tx_ctl}]
 
-  # no repair at global route: with global-route parasitics repair_design had not ended its first
-  # pass over 74,591 nets after 17 minutes on r14, and r12's timing repair here was followed by an
-  # incremental route that was stopped after 55 minutes. the ECO stage repairs design rules and
-  # timing on extracted wires, and took r12 from -3.57 to -1.44 ns in one session
+  # design rules and timing repaired with global-route parasitics, where a net can have grown past
+  # what its driver was sized for at placement; the nets of moved and new cells are routed again.
+  # on a clean global route design rule repair took 6 minutes and setup repair half of one. on
+  # r14's, with 74 gcells over, design rule repair had not ended a pass after 17 minutes
+  set before_setup [sta::worst_slack -max -corner slow]
+  repair_design {*}$::repair_design_args
+  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  global_route -start_incremental -allow_congestion -congestion_iterations 5
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+
   set report [open $report_dir/global_route.txt w]
   puts $report "# both corners in one session, without the scan data pins, flash data and control pins, strobe clocks and transmit lane"
   puts $report "overflowed_gcells $overflowed"
+  puts $report "before_repair_setup_wns_slow_ns [format %.3f $before_setup]"
   foreach corner {slow fast} {
     puts $report "func_setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
     puts $report "func_setup_tns_${corner}_ns [format %.3f [sta::total_negative_slack -max -corner $corner]]"
@@ -134,9 +143,9 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   report_checks -path_delay max -format full_clock_expanded -digits 3 > $report_dir/global_route_paths.txt
   write_db ${stem}_grt.odb
 
-  # detailed routing only with setup in reach of the ECO stage; setup reads about 0.6 ns worse at
-  # global route than after the tree, and the ECO recovered about 2 ns on r12
-  set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -2.0}]
+  # detailed routing only with setup in reach of the ECO stage, which recovered about 2 ns on r12
+  # and r14
+  set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -1.0}]
   set wns [sta::worst_slack -max -corner slow]
   if {$wns < $setup_floor} {
     utl::error FLW 141 "setup slack [format %.3f $wns] ns at global route is below $setup_floor ns"
