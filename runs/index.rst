@@ -135,3 +135,13 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 74 gcells at the west mouth of bank channel A
      - 0 router markers, 86 antenna nets before the antenna stage
      - 
+   * - r15
+     - 7d8c4ff
+     - routed from the route stage's first guides; sign-off timing (extracted wires, before the ECO)
+     - -1.792 (routed); -0.037 after placement repair, -0.030 after the tree, -2.78 at global route before repair
+     - -114.8 (187 endpoints, routed)
+     - met / -0.135 (task SRAM data); output hold -1.132 slow; shift -0.114 fast
+     - 0 gcells
+     - 0 router markers, 97 antenna nets before the antenna stage
+     - 49.1% of the free core, 56.0% with repair buffers
+

@@ -16,11 +16,12 @@ since been rebuilt from synthesis at every cause found on r09 and r10: wire esti
 extraction, no state-machine recoding, repair rules at the sign-off's limits, timing-driven
 placement, a supply grid with every rail stacked to the top metal, read capture and flash
 output structures at their pads, a capture timing mode, and the project's own Activ, GatPoly
-and Metal2 fill. The latest layout, r14 (flow at commit ee4773c, RTL at af9739d), is routed;
-its figures below come from the sign-off's timing group on the routed database before the
-ECO, whose detailed routing did not converge, and its run record in `runs/` gives the rest. The RTL is frozen at commit 6e6176a except
-for synthesis attributes at af9739d that keep six equal registers apart, with no change of
-behaviour.
+and Metal2 fill. The latest layout, r15 (flow at commit 7d8c4ff, RTL at af9739d), adds a
+100 um routing passage between the bank columns, which took global route from 74 overflowed
+gcells to none. It is routed with no router violations; its figures below come from the
+sign-off's timing group on the routed database before the ECO, and its run record in `runs/`
+gives the rest. The RTL is frozen at commit 6e6176a except for synthesis attributes at af9739d
+that keep six equal registers apart, with no change of behaviour.
 
 ## Test command
 
@@ -53,12 +54,11 @@ Python 3, and rumur for `make model`.
 ## Targets
 
 Sign-off figures are from `signoff run` on the r09 layout (commit 9d0bb83, recorded in
-`runs/signoff.csv`) and, where a row says so, from the partial sign-off of r10 (commit 9058f1c),
-from the sign-off's timing group on the routed r12 database before its ECO (commit dd7200c), and
-from the same group on the routed r14 database before its ECO (flow at ee4773c, constraints at
-fed6f2a). Neither r12 nor r14 is recorded in `runs/signoff.csv`. Clock insertion and skew on r14
-are measured by `flow/clock_report.tcl` on extracted wires. Bench, coverage and mutant figures
-are from the sign-off run on the current RTL.
+`runs/signoff.csv`) and, where a row says so, from the sign-off's timing group on the routed
+databases of r14 (flow at ee4773c) and r15 (flow at 7d8c4ff), both before their ECO and with the
+constraints of fed6f2a. Neither is recorded in `runs/signoff.csv`. Clock insertion and skew on
+r14 are measured by `flow/clock_report.tcl` on extracted wires. Bench, coverage and mutant
+figures are from the sign-off run on the current RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -67,11 +67,11 @@ are from the sign-off run on the current RTL.
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
 | logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,108 and 9,390 flops at a scoreboard depth of 8 (54,943 at 16) | r01, r14 synthesis |
-| setup, func, slow corner | met | -4.313 ns (r09); -2.571 ns (r10); -4.638 ns, 783 endpoints (r12 routed); -5.701 ns, 958 endpoints (r14 routed, before the ECO) | sign-off |
-| recovery, func, slow corner | met | -1.508 ns (r09); -2.522 ns (r10); met (r12 and r14 routed) | sign-off |
-| hold, func | met at every corner | -0.072 ns fast (r09); met, output hold -0.060 ns at `tx_data[12]` (r10); -0.384 ns (r12 routed); -0.503 ns slow and -0.453 ns fast at SRAM address pins, output hold -0.215 ns at `fb_dq[3]` (r14 routed) | sign-off |
-| setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met (r10, r12 and r14 routed) | sign-off |
-| hold, shift | met at every corner | -0.148 ns (r09); -0.018 ns (r10); -0.130 ns (r12 routed); -0.198 ns slow, -0.162 ns fast (r14 routed) | sign-off |
+| setup, func, slow corner | met | -4.313 ns (r09); -5.701 ns, 958 endpoints (r14 routed); -1.792 ns, 187 endpoints (r15 routed, before the ECO) | sign-off |
+| recovery and removal, func | met | recovery -1.508 ns (r09); met on r14 and r15 routed; removal -0.530 ns at slow on 7 flash capture registers (r15 routed) | sign-off |
+| hold, func | met at every corner | -0.072 ns fast (r09); -0.503 ns (r14 routed, SRAM address); met at slow, -0.135 ns fast at task SRAM data, output hold -1.132 ns at `fb_dq` (r15 routed) | sign-off |
+| setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met (r14 and r15 routed) | sign-off |
+| hold, shift | met at every corner | -0.148 ns (r09); -0.162 ns fast (r14 routed); -0.114 ns fast, 3 endpoints (r15 routed) | sign-off |
 | clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r14 routed, extracted: core 3.23 ns and 0.81 ns at slow (skew miss), 0.60 ns at typical, 0.50 ns at fast; shift groups 0.63 to 0.77 ns at slow; capture registers behind the strobe muxes 5.0 to 5.2 ns in shift | clock report, r09, r14 |
 | clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.622 ns (r12 routed) and 0.816 ns, 15 of 46 registers (r14 routed) | sign-off |
 | utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
@@ -127,35 +127,39 @@ Fixed at their cause since r10, each with its run record:
 
 Open (each with its sign-off row in `signoff/pending` where the sign-off judges it):
 
-- setup at slow on r14 routed, -5.70 ns before the ECO: nets between logic inside the bank
-  channels and logic outside them detour round the bank array at global route (one net's guide
-  is 5.6 mm for cells 330 um apart), and select nets cross the die on chains of `buf_2` fanout
-  buffers. The ECO's func session on extracted wires took the estimate to -2.39 ns by sizing
-  alone and met hold, but its detailed routing had 2,214 violations left after 16 iterations and
-  was stopped. A soft blockage over bank channel A made global route far worse (7,885
-  overflowed gcells), since the channel logic serves the banks' pins; a routing passage between
-  the bank columns is the next idea to judge;
-- the pad-side stage's trace of a flash output cone stops at a repair buffer with several loads
-  (FLW-0126 on the blocked placement), so it depends on how placement repair buffered the
-  launch registers;
+- setup at slow, -1.79 ns on r15 routed before the ECO (r14: -5.70 ns). r14's global route sent
+  nets between the bank channels and the logic north of the array round its ends; r15's 100 um
+  passage between the bank columns removed that (no overflowed gcell, against 74). The worst
+  path is now drivers that placement sized for shorter nets. The ECO's func session on r15 took
+  the resizer's estimate to -0.32 ns at one endpoint and met hold; its detailed routing and the
+  shift and interface sessions had not ended at this writing. On r14 the same session's
+  detailed routing did not converge (2,214 violations after 16 iterations);
+- the route stage's repairs at global route reach +0.008 ns on r15, but legalizing 1,536 new
+  buffers (one moved 259 um) and the incremental route bring it back to -5.59 ns, so the stage
+  stops (FLW-0141) and r15 was routed from its first guides without those repairs, as r12 and
+  r14 were; `make` alone therefore stops at the route stage;
+- hold: task SRAM data -0.135 ns at fast, output hold at `fb_dq` -1.13 ns at slow, removal at
+  seven flash capture registers -0.53 ns at slow, shift hold -0.114 ns at three scan inputs, all
+  on r15 routed before the ECO, whose interface session repairs the pins;
+- clock skew on extracted wires (r14): 0.81 ns at slow on the core tree and 0.63 to 0.77 ns on
+  the shift groups, where placement estimates read 0.40 ns; `flash_clk` port skew 0.82 ns; the
+  capture registers behind the strobe muxes keep the muxes' delay cells in shift (5.0 to 5.2 ns
+  of insertion);
+- the pad-side stage's output-cone trace now takes repair buffers out between a launch register
+  and a net with several loads, which a trial placement needed (FLW-0126 before);
 - `scan_enable` and `rst_n` reach the group gates 3.5 to 3.9 ns after the pins at the fast
   corner, and no mode times those paths; the test protocol changes them only in a dead period,
   which the timed shift simulation follows;
-- global route leaves 74 overflowed gcells at the west mouth of bank channel A on r14 (19 on
-  r12); the detailed router ended with no violations;
-- hold at the SRAM address pins (-0.50 ns), output hold at `fb_dq[3]`, shift hold at scan
-  inputs, all before the ECO on r14;
-- clock skew on extracted wires, 0.81 ns at slow on the core tree and 0.63 to 0.77 ns on the
-  shift groups, where placement estimates read 0.40 ns; `flash_clk` port skew 0.82 ns; the
-  capture registers behind the strobe muxes keep the muxes' delay cells in shift (5.0 to
-  5.2 ns of insertion);
-- r14 has not reached antenna repair, finish, DRC, LVS or the rest of the sign-off; the ECO,
-  DRC and finish figures of r12 are in its run record. The timed shift simulation
-  (`make shift-sim-sdf`) passes on r14's interface-hold database with estimates and fails on
-  r14 routed before the ECO, where the sign-off reads 17 shift hold misses;
+- r15 has not reached antenna repair (97 nets after routing), finish, DRC, LVS or the rest of the
+  sign-off; DRC has not run on any rebuilt layout. The timed shift simulation
+  (`make shift-sim-sdf`) passes on r14's interface-hold database with estimates and fails on r14
+  routed before the ECO, where the sign-off reads 17 shift hold misses;
+- the shift load's power and drop (`signoff/halesia_uhs2_shift_load.toml`, the bench's
+  `shift_load` run) have not run, as they need a final database;
 - the read capture window rests on the modelled driver's delay after the 0 ns minimum input
   delay, and on a 50% flash clock (design review rows 22 and 23); no check covers either;
 - `make signoff` has not run in one piece from a clean checkout;
-- four mutants survive (28 of 30, 18 of 20), with the arguments in the r11 bench record; three
-  are argued equivalent by hand only;
-- `make ci` took 21 to 23 minutes on a loaded machine, against 20 wanted.
+- four mutants survive (28 of 30, 18 of 20), with the arguments in the r11 bench record.
+
+`make ci` passed in 12 minutes on 8 otherwise idle cores at d914c65 (21 to 23 minutes on a loaded
+machine before).
