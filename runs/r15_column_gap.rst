@@ -102,7 +102,8 @@ Sign-off timing of the routed database
 --------------------------------------
 
 The sign-off's timing group ran on a copy of the routed database, as for r14 (extracted wires,
-three modes, three corners)::
+three modes, three corners). It passes parasitics, corners, constrained, sdc and exceptions, and
+fails slack, clocks and electrical::
 
     fail setup/func/slow_1p08V_125C: -1.7923 ns (at least 0), u_core/u_burst_engine/payload_state[2]$_DFFE_PN0P_/Q
          to u_core/u_burst_engine/slot_state[39]$_DFFE_PN0P_/D; 187 of 10217 endpoints miss, by 114.8 ns in all
@@ -137,6 +138,12 @@ three modes, three corners)::
    * - slew and capacitance pins over, slow
      - 267 and 75
      - 97 and 9
+   * - port skew, ``flash_clk``
+     - 0.816 ns slow
+     - 0.991 ns slow, 0.724 ns typical (8 falling-edge registers)
+   * - clock slew, typical
+     - 275 ps on 13 pins
+     - 288 ps on 11 pins
 
 The passage removed the detours: setup at slow improved by 3.9 ns and its total by a factor of
 ten, and the pins over the slew and capacitance limits fell to a third and an eighth. The worst
@@ -151,9 +158,64 @@ carries traffic, and channel A's crossing of it is the busiest spot.
 ECO on extracted wires
 ----------------------
 
-The ECO stage's func session found 50 slew, 29 capacitance and 270 long-wire violations,
-inserted 277 buffers and resized 25 cells. Setup repair took the slow corner from 144 endpoints
-to one, at -0.322 ns (``u_burst_engine/end_good``), and hold repair met both corners with 83
-buffers (+0.050 ns). These are the resizer's own figures, with new nets unextracted. Its
-detailed routing had not ended when this record was written.
+The ECO stage ran all three sessions on r15 in 23 minutes, each with its own extraction, and
+each detailed route converged to no violations (the func session's in a few iterations, where
+r14's did not converge). From the stage's reports (``eco_*.txt``; the last lines of each are
+global-route estimates after its reroute)::
+
+    func, slow and fast:  before_setup_wns_slow_ns -1.792  before_hold_wns_fast_ns -0.135
+                          rerouted_nets 919  after_estimate_setup_wns_slow_ns 0.147
+    shift, slow and fast: before_hold_wns_fast_ns -0.112  rerouted_nets 605
+                          after_estimate_hold_wns_fast_ns -0.022
+    interface, slow:      before_setup_wns_slow_ns -0.356  before_hold_wns_slow_ns -0.900
+                          pad_hold_delays 24  rerouted_nets 471
+                          after_estimate_setup_wns_slow_ns -0.041  after_estimate_hold_wns_slow_ns -0.623
+
+In the func session design rule repair found 50 slew, 29 capacitance and 270 long-wire
+violations, inserted 277 buffers and resized 25 cells, setup repair took 144 endpoints to one
+and hold repair met both corners with 83 buffers.
+
+Sign-off timing after the ECO
+-----------------------------
+
+The sign-off's timing group on a copy of the ECO database (extracted wires, three modes, three
+corners) passes 54 of 57 slack items. Every hold, recovery and removal item passes in func,
+shift and capture at every corner, and so does setup in shift and capture::
+
+    fail setup/func/slow_1p08V_125C: -0.23148 ns (at least 0), u_core/u_flash_phy_b/capture_first[7]$_DFF_NN0_/Q
+         to u_core/u_flash_phy_b/retimed_first[7]$_DFF_PN0_/D; 11 of 10217 endpoints miss, by 1.559 ns in all
+    fail output_hold/func/slow_1p08V_125C: -0.003755 ns ... dq_falling[4]$_DFF_NN0_/Q to fb_dq[4]; 1 of 45
+    fail output_hold/func/fast_1p32V_m40C: -0.011113 ns ... dq_rising[5]$_DFF_PN0_/Q to fb_dq[5]; 1 of 45
+    fail slew/func/slow_1p08V_125C: 14 pins over; worst _89057_/A2 3.577 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 5 pins over; worst a_read_data[73]$_DFF_PN0_/Q 323.7 fF (at most 300)
+    fail slew/func/typ_1p20V_25C: 1 pins over; worst u_core/u_buffer_banks/bank3/u_macro/B_CLK 0.5134 ns (at most 0.476)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (extracted wires)
+     - r15 routed
+     - r15 after the ECO
+   * - setup, func, slow
+     - -1.792 ns, 187 endpoints
+     - -0.231 ns, 11 endpoints (flash B read retiming, half a flash cycle)
+   * - hold, func, shift and capture
+     - -0.135 ns fast
+     - met at every corner
+   * - removal, func
+     - -0.530 ns slow
+     - met
+   * - output hold, func
+     - -1.132 ns slow
+     - -0.004 ns slow, -0.011 ns fast (one pin each)
+   * - slew and capacitance pins over, slow
+     - 97 and 9
+     - 14 and 5
+
+The setup misses left are on the flash B read path from a falling-edge capture register,
+clocked by the returned strobe, to its retiming register. Only the interface session times
+paths from the strobes, with the slow corner alone, and it estimated -0.041 ns after its
+reroute where extraction gives -0.231 ns. A further interface session on extracted wires is the
+next step; it was not run. The worst paths of each mode and
+corner are in ``r15_eco_worst_paths.txt``.
 

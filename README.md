@@ -18,9 +18,10 @@ placement, a supply grid with every rail stacked to the top metal, read capture 
 output structures at their pads, a capture timing mode, and the project's own Activ, GatPoly
 and Metal2 fill. The latest layout, r15 (flow at commit 7d8c4ff, RTL at af9739d), adds a
 100 um routing passage between the bank columns, which took global route from 74 overflowed
-gcells to none. It is routed with no router violations; its figures below come from the
-sign-off's timing group on the routed database before the ECO, and its run record in `runs/`
-gives the rest. The RTL is frozen at commit 6e6176a except for synthesis attributes at af9739d
+gcells to none. It is routed and through the ECO stage with no router violations; its figures
+below come from the sign-off's timing group on the ECO database, where every hold, recovery and
+removal check passes in all three modes and setup misses by 0.23 ns on 11 flash read endpoints.
+Its run record in `runs/` gives the rest. The RTL is frozen at commit 6e6176a except for synthesis attributes at af9739d
 that keep six equal registers apart, with no change of behaviour.
 
 ## Test command
@@ -55,8 +56,8 @@ Python 3, and rumur for `make model`.
 
 Sign-off figures are from `signoff run` on the r09 layout (commit 9d0bb83, recorded in
 `runs/signoff.csv`) and, where a row says so, from the sign-off's timing group on the routed
-databases of r14 (flow at ee4773c) and r15 (flow at 7d8c4ff), both before their ECO and with the
-constraints of fed6f2a. Neither is recorded in `runs/signoff.csv`. Clock insertion and skew on
+databases of r14 (flow at ee4773c, before its ECO) and r15 (flow at 7d8c4ff, before and after
+its ECO), with the constraints of fed6f2a. Neither is recorded in `runs/signoff.csv`. Clock insertion and skew on
 r14 are measured by `flow/clock_report.tcl` on extracted wires. Bench, coverage and mutant
 figures are from the sign-off run on the current RTL.
 
@@ -67,11 +68,11 @@ figures are from the sign-off run on the current RTL.
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
 | logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,108 and 9,390 flops at a scoreboard depth of 8 (54,943 at 16) | r01, r14 synthesis |
-| setup, func, slow corner | met | -4.313 ns (r09); -5.701 ns, 958 endpoints (r14 routed); -1.792 ns, 187 endpoints (r15 routed, before the ECO) | sign-off |
-| recovery and removal, func | met | recovery -1.508 ns (r09); met on r14 and r15 routed; removal -0.530 ns at slow on 7 flash capture registers (r15 routed) | sign-off |
-| hold, func | met at every corner | -0.072 ns fast (r09); -0.503 ns (r14 routed, SRAM address); met at slow, -0.135 ns fast at task SRAM data, output hold -1.132 ns at `fb_dq` (r15 routed) | sign-off |
-| setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met (r14 and r15 routed) | sign-off |
-| hold, shift | met at every corner | -0.148 ns (r09); -0.162 ns fast (r14 routed); -0.114 ns fast, 3 endpoints (r15 routed) | sign-off |
+| setup, func, slow corner | met | -4.313 ns (r09); -5.701 ns, 958 endpoints (r14 routed); -1.792 ns (r15 routed); -0.231 ns, 11 endpoints (r15 after the ECO) | sign-off |
+| recovery and removal, func | met | recovery -1.508 ns (r09); met on r14 routed; removal -0.530 ns (r15 routed); met (r15 after the ECO) | sign-off |
+| hold, func | met at every corner | -0.072 ns fast (r09); -0.503 ns (r14 routed); met at every corner (r15 after the ECO), output hold -0.004 ns slow and -0.011 ns fast on one `fb_dq` pin each | sign-off |
+| setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met (r14, r15 routed and after the ECO); capture mode met (r15 after the ECO) | sign-off |
+| hold, shift | met at every corner | -0.148 ns (r09); -0.162 ns fast (r14 routed); met at every corner, capture mode too (r15 after the ECO) | sign-off |
 | clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r14 routed, extracted: core 3.23 ns and 0.81 ns at slow (skew miss), 0.60 ns at typical, 0.50 ns at fast; shift groups 0.63 to 0.77 ns at slow; capture registers behind the strobe muxes 5.0 to 5.2 ns in shift | clock report, r09, r14 |
 | clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.622 ns (r12 routed) and 0.816 ns, 15 of 46 registers (r14 routed) | sign-off |
 | utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
@@ -123,30 +124,30 @@ Fixed at their cause since r10, each with its run record:
   synthesis without recoding and with the stop flags kept apart;
 - antenna: the antenna stage took r12 from 90 nets to none;
 - DRC density: the project's Activ, GatPoly and Metal2 fill passes the kit's density deck on r09;
-- the clock report runs on a routed database with extracted wires (it crashed on r12).
+- the clock report runs on a routed database with extracted wires (it crashed on r12);
+- the pad-side stage takes repair buffers out between a flash output's launch register and a net
+  with several loads, which a trial placement needed (FLW-0126 before); r15 ran with it;
+- the routing passage between the bank columns (r15).
 
 Open (each with its sign-off row in `signoff/pending` where the sign-off judges it):
 
-- setup at slow, -1.79 ns on r15 routed before the ECO (r14: -5.70 ns). r14's global route sent
-  nets between the bank channels and the logic north of the array round its ends; r15's 100 um
-  passage between the bank columns removed that (no overflowed gcell, against 74). The worst
-  path is now drivers that placement sized for shorter nets. The ECO's func session on r15 took
-  the resizer's estimate to -0.32 ns at one endpoint and met hold; its detailed routing and the
-  shift and interface sessions had not ended at this writing. On r14 the same session's
-  detailed routing did not converge (2,214 violations after 16 iterations);
+- setup at slow, -0.23 ns on 11 endpoints of the flash B read retiming after r15's ECO (-1.79 ns
+  routed, r14 -5.70 ns). r14's global route sent nets between the bank channels and the logic
+  north of the array round its ends; r15's 100 um passage between the bank columns removed that
+  (no overflowed gcell, against 74). Only the interface session of the ECO times paths from the
+  strobes, at the slow corner alone, and it estimated -0.04 ns where extraction gives -0.23 ns;
+  another interface session on extracted wires was not run;
+- output hold on one `fb_dq` pin at slow and one at fast (-0.004 and -0.011 ns), 14 slew and 5
+  capacitance pins over at slow, and an SRAM clock pin's slew at typical and fast, after r15's
+  ECO;
 - the route stage's repairs at global route reach +0.008 ns on r15, but legalizing 1,536 new
   buffers (one moved 259 um) and the incremental route bring it back to -5.59 ns, so the stage
   stops (FLW-0141) and r15 was routed from its first guides without those repairs, as r12 and
   r14 were; `make` alone therefore stops at the route stage;
-- hold: task SRAM data -0.135 ns at fast, output hold at `fb_dq` -1.13 ns at slow, removal at
-  seven flash capture registers -0.53 ns at slow, shift hold -0.114 ns at three scan inputs, all
-  on r15 routed before the ECO, whose interface session repairs the pins;
 - clock skew on extracted wires (r14): 0.81 ns at slow on the core tree and 0.63 to 0.77 ns on
   the shift groups, where placement estimates read 0.40 ns; `flash_clk` port skew 0.82 ns; the
   capture registers behind the strobe muxes keep the muxes' delay cells in shift (5.0 to 5.2 ns
   of insertion);
-- the pad-side stage's output-cone trace now takes repair buffers out between a launch register
-  and a net with several loads, which a trial placement needed (FLW-0126 before);
 - `scan_enable` and `rst_n` reach the group gates 3.5 to 3.9 ns after the pins at the fast
   corner, and no mode times those paths; the test protocol changes them only in a dead period,
   which the timed shift simulation follows;
