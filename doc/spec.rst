@@ -651,10 +651,12 @@ and the fitted wire, not a simulation). Run r13 cut wires at 1,500 um and read w
 every estimated stage: -0.28 ns against -0.02 ns after placement repair, -0.32 ns against
 -0.00 ns after the tree, and -7.69 ns against -1.10 ns at global route. Repairs never use
 ``sg13g2_buf_1``, whose drive was the cause of most slew misses on long nets, nor resize scan
-flops. Nothing is repaired at global route, where each repair reroutes its nets and took most
-of an hour on r12 and r14. A net can still grow there past what its driver was sized for at
-placement (r12 routed a ``nor2_1`` into 409 fF on its worst path), so the ECO stage repairs design
-rules on extracted wires before it repairs timing. Placement is timing-driven, and none of its
+flops. A net can grow at global route past what its driver was sized for at placement (r12
+routed a ``nor2_1`` into 409 fF on its worst path), so the route stage repairs design rules,
+setup and hold with global-route parasitics before detailed routing, and the ECO stage repairs
+design rules on extracted wires before it repairs timing. On a congested global route the
+repair does not end in reasonable time (r14); on r15's clean one it took 7 minutes, but the
+legalization and incremental route after it undid most of its gain (r15 record). Placement is timing-driven, and none of its
 virtual repairs is kept, so the scan flops reach stitching as synthesis left them.
 
 After detailed routing the remaining misses are repaired on extracted wires, with func and
