@@ -144,4 +144,13 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells
      - 0 router markers, 97 antenna nets before the antenna stage
      - 49.1% of the free core, 56.0% with repair buffers
+   * - r15 ECO
+     - 7d8c4ff
+     - ECO (three sessions) and antenna stage on r15; sign-off timing (extracted wires)
+     - -0.231 (11 endpoints, flash B read retiming)
+     - -1.559
+     - met at every corner in func, shift and capture; output hold -0.004 / -0.011 on one pin each
+     - 
+     - 0 router markers; antenna 103 nets to none in two rounds
+     - 
 

@@ -211,6 +211,12 @@ shift and capture at every corner, and so does setup in shift and capture::
    * - slew and capacitance pins over, slow
      - 97 and 9
      - 14 and 5
+   * - port skew, ``flash_clk``, slow
+     - 0.991 ns
+     - 0.984 ns (8 of 46 registers, the falling-edge flops)
+   * - clock slew, typical
+     - 288 ps, 11 pins
+     - 289 ps, 11 pins
 
 The setup misses left are on the flash B read path from a falling-edge capture register,
 clocked by the returned strobe, to its retiming register. Only the interface session times
@@ -218,4 +224,18 @@ paths from the strobes, with the slow corner alone, and it estimated -0.041 ns a
 reroute where extraction gives -0.231 ns. A further interface session on extracted wires is the
 next step; it was not run. The worst paths of each mode and
 corner are in ``r15_eco_worst_paths.txt``.
+
+The clocks group fails on ``flash_clk``'s port skew (0.98 ns at slow, 0.72 ns at typical, the
+eight falling-edge registers of each port) and on 11 clock pins at 289 ps of slew at the typical
+corner, as before the ECO. Parasitics, corners, constrained, sdc and exceptions pass.
+
+Antenna stage
+-------------
+
+The committed antenna stage on the ECO database (12 minutes) found 103 nets over the ratio,
+placed diodes and routed again: one net was left after the first round and none after the
+second (``antenna.txt``: ``rounds 2``, ``antenna_violations 0``). The sign-off's antenna and
+placement checks pass on that database (``PASS antenna 1 of 1``, ``PASS placement 3 of 3``). The
+finish stage,
+DRC, LVS, power, IR and the rest of the sign-off did not run on r15 in this session.
 

@@ -74,11 +74,11 @@ figures are from the sign-off run on the current RTL.
 | setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met (r14, r15 routed and after the ECO); capture mode met (r15 after the ECO) | sign-off |
 | hold, shift | met at every corner | -0.148 ns (r09); -0.162 ns fast (r14 routed); met at every corner, capture mode too (r15 after the ECO) | sign-off |
 | clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r14 routed, extracted: core 3.23 ns and 0.81 ns at slow (skew miss), 0.60 ns at typical, 0.50 ns at fast; shift groups 0.63 to 0.77 ns at slow; capture registers behind the strobe muxes 5.0 to 5.2 ns in shift | clock report, r09, r14 |
-| clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.622 ns (r12 routed) and 0.816 ns, 15 of 46 registers (r14 routed) | sign-off |
+| clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.816 ns (r14 routed) and 0.984 ns, 8 of 46 registers (r15 after the ECO) | sign-off |
 | utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
 | hold buffers | under 8% of cell area | 2.67% (1,985 cells, r09); 2.56% (r12) | `make hold-share` |
 | static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD (miss, r09); 0.42% VDD, 0.38% VSS on the rebuilt grid (r12); the project script reads the sign-off's figures on r09, not run on r12 | sign-off ir |
-| antenna | none | 81 nets (r09, no antenna stage); 43 nets (r10); none (r12, antenna stage in two rounds) | sign-off |
+| antenna | none | 81 nets (r09, no antenna stage); none after the antenna stage's two rounds (r12; r15, 103 nets before) | sign-off, antenna stage |
 | shift groups | a quarter each, within 2% | 2,351 to 2,359 of 9,420 (r05); 2,343 to 2,350 of 9,386 (r14) | r05, r14 |
 | chains | F mod 8 at ceil(F/8) | 1,178 x 4 and 1,177 x 4 (r05); 1,174 x 2 and 1,173 x 6 of 9,386 (r14 stitching) | r05, r14 |
 | RTL coverage | 90% lines and branches | 97.5% lines, 96.6% branches | sign-off coverage, r09 |
@@ -145,14 +145,16 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
   stops (FLW-0141) and r15 was routed from its first guides without those repairs, as r12 and
   r14 were; `make` alone therefore stops at the route stage;
 - clock skew on extracted wires (r14): 0.81 ns at slow on the core tree and 0.63 to 0.77 ns on
-  the shift groups, where placement estimates read 0.40 ns; `flash_clk` port skew 0.82 ns; the
+  the shift groups, where placement estimates read 0.40 ns; `flash_clk` port skew 0.98 ns at slow
+  on the falling-edge registers and 289 ps of clock slew at typical on 11 pins (r15 after the
+  ECO); the
   capture registers behind the strobe muxes keep the muxes' delay cells in shift (5.0 to 5.2 ns
   of insertion);
 - `scan_enable` and `rst_n` reach the group gates 3.5 to 3.9 ns after the pins at the fast
   corner, and no mode times those paths; the test protocol changes them only in a dead period,
   which the timed shift simulation follows;
-- r15 has not reached antenna repair (97 nets after routing), finish, DRC, LVS or the rest of the
-  sign-off; DRC has not run on any rebuilt layout. The timed shift simulation
+- r15 went through the antenna stage (103 nets to none in two rounds) but not the finish stage,
+  DRC, LVS or the rest of the sign-off; DRC has not run on any rebuilt layout. The timed shift simulation
   (`make shift-sim-sdf`) passes on r14's interface-hold database with estimates and fails on r14
   routed before the ECO, where the sign-off reads 17 shift hold misses;
 - the shift load's power and drop (`signoff/halesia_uhs2_shift_load.toml`, the bench's
