@@ -7,7 +7,7 @@ between the link and two byte-wide 50 MHz DDR ports to the card's flash-manageme
 through eight two-port SRAM banks, with a 115 MHz core and full scan in eight chains and four
 staggered shift groups.
 
-![routed layout, r12 before its ECO](runs/r12_layout.png)
+![routed layout of r12, the last layout taken to GDS; r15 has not been finished](runs/r12_layout.png)
 
 The design is not signed off. The whole sign-off run has been made once, on a routed, filled
 and sealed GDS of the full design (r09, layout from commit 9d0bb83): SIGNOFF FAIL, with each
@@ -41,11 +41,13 @@ structures, tree, interface hold, route, ECO, antenna and finish stages), the ha
 their timing reports (`make views`), then `signoff run signoff/halesia_uhs2.toml`
 (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the project's own checks on the final
 database, each beside the bad input it must fail on: the clock insertion and skew report on
-extracted wires at three corners, the shift simulation through all eight chains, the four-state
+extracted wires at three corners, the shift simulation through all eight chains with zero delay
+and with the fast corner's SDF (`make shift-sim-sdf`, about 35 minutes), the four-state
 reset check, the hold-buffer share, static IR drop at 1.25 times the heavier load, the scan chain
 description, the pad-side structures, the front-end fill against the kit's density deck, the
 floorplan targets with utilization, and the views check. It prints "N passed, M failed". It has
-not yet been run from a clean checkout in one piece. `make rc-calibration RC_DB=...` compares
+not yet been run from a clean checkout in one piece, and it stops at the route stage on r15's
+placement (FLW-0141, see Open). `make rc-calibration RC_DB=...` compares
 estimated with extracted wires on a routed database.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
