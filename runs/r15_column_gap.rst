@@ -235,7 +235,9 @@ Antenna stage
 The committed antenna stage on the ECO database (12 minutes) found 103 nets over the ratio,
 placed diodes and routed again: one net was left after the first round and none after the
 second (``antenna.txt``: ``rounds 2``, ``antenna_violations 0``). The sign-off's antenna and
-placement checks pass on that database (``PASS antenna 1 of 1``, ``PASS placement 3 of 3``). The
-finish stage,
+placement checks pass on that database (``PASS antenna 1 of 1``, ``PASS placement 3 of 3``). Its
+routing check fails there on ``top_layer``: 73 nets above Metal5, the signal ports' pins on
+TopMetal2 at the bond pads (``core_clk on TopMetal2 at 369.000 2495.000 um``), where r12's
+finished database passed 6 of 6; this was not looked into further. The finish stage,
 DRC, LVS, power, IR and the rest of the sign-off did not run on r15 in this session.
 
