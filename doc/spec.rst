@@ -599,13 +599,17 @@ channels from the west. Flash engine A sits at the east end of channel A and fla
 the west end of channel B. The link logic fills the north-west quadrant between its two pad
 edges, and the task logic the north-east under the task SRAM.
 
-The two columns stand 100 um apart, with no rows between them, because no vertical routing
-layer crosses a bank. That gap is the only way for a net between a channel and the logic north
-or south of the array other than round its ends. With the columns 20 um apart (run r14), global
-route sent such nets round the array, one of them 5.6 mm for cells 330 um apart, and overflowed
-74 gcells at the west mouth of channel A. The 100 um gap leaves about 200 tracks on Metal2 and
-Metal4. A trial of this floorplan ended global route with no overflow, 6% less wire and -2.14 ns
-of setup at slow with global-route estimates before any repair, against -5.94 ns (r14 record).
+The two columns stand 100 um apart, because no vertical routing layer crosses a bank. That gap
+is the only way for a net between a channel and the logic north or south of the array other than
+round its ends. With the columns 20 um apart (run r14), global route sent such nets round the
+array, one of them 5.6 mm for cells 330 um apart, and overflowed 74 gcells at the west mouth of
+channel A. The 100 um gap leaves about 200 tracks on Metal2 and Metal4. A trial of this
+floorplan ended global route with no overflow, 6% less wire and -2.14 ns of setup at slow with
+global-route estimates before any repair, against -5.94 ns (r14 record).
+
+The rows beside the banks in the gap lie under soft placement blockages, so global placement
+leaves the gap to the wires and a repair buffer on a wire through it is legalized in place.
+Without rows there (run r15), legalization moved such buffers up to 259 um into the channels.
 
 .. code-block:: text
 

@@ -97,18 +97,24 @@ proc placement_blockage {x0 y0 x1 y1} {
   return $blockage
 }
 
-# halo gaps between back-to-back banks, so no clock branch starts there, and between the columns
+# halo gap between back-to-back banks, so no clock branch starts there
 placement_blockage [expr {$column_x(0) - $halo}] [expr {$pair_y(B) + 2 * $bank_height + $channel}] \
   [expr {$column_x(1) + $bank_width + $halo}] $pair_y(A)
+
+# the passage between the columns keeps its rows under soft blockages. global placement leaves it
+# to the wires, and buffers that a repair puts on a wire through it are legalized in place. with
+# no rows there, legalization moved such buffers up to 259 um into the channels (r15)
 foreach pair {A B} {
   foreach y [list $pair_y($pair) [expr {$pair_y($pair) + $bank_height + $channel}]] {
-    placement_blockage [expr {$column_x(0) + $bank_width}] $y $column_x(1) [expr {$y + $bank_height}]
+    [placement_blockage [expr {$column_x(0) + $bank_width}] $y $column_x(1) [expr {$y + $bank_height}]] setSoft
   }
 }
 
-# rows left between the columns go, so the gap carries no rails that the grid would have to feed
-# and no cell
+# rows under the hard blockage go
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set area [$blockage getBBox]
   foreach row [$block getRows] {
     set box [$row getBBox]
