@@ -659,15 +659,21 @@ flops. A net can grow at global route past what its driver was sized for at plac
 routed a ``nor2_1`` into 409 fF on its worst path), so the route stage repairs design rules,
 setup and hold with global-route parasitics before detailed routing, and the ECO stage repairs
 design rules on extracted wires before it repairs timing. On a congested global route the
-repair does not end in reasonable time (r14); on r15's clean one it took 7 minutes, but the
-legalization and incremental route after it undid most of its gain (r15 record). Placement is timing-driven, and none of its
-virtual repairs is kept, so the scan flops reach stitching as synthesis left them.
+repair does not end in reasonable time (r14). On a clean one it takes about 7 minutes, and the
+route stage repairs once, then legalizes and routes the changed nets again. A second round after
+that made r16 worse, because its own legalization moved a cell 246 um (r16 record). Placement is
+timing-driven, and none of its virtual repairs is kept, so the scan flops reach stitching as
+synthesis left them.
 
-After detailed routing the remaining misses are repaired on extracted wires, with func and
-then shift timed at the slow and fast corners together, and the interface pins at the slow
-corner alone, which also sees the setup cost of each hold fix there; interface hold at the fast
-corner rests on the interface hold stage before routing. With both corners loaded, a forwarded clock's latency mixes them, so the paths
-to and from the strobes are left to that last session. Only the nets that a repair changed are
+After detailed routing the remaining misses are repaired on extracted wires. Func and then shift
+are timed at the slow and fast corners together. With both corners loaded, a forwarded clock's
+latency mixes them, so the paths to and from the strobes are left to two interface sessions, the
+fast corner alone and then the slow corner alone, which also sees the setup cost of each hold fix
+there. The slow session repairs setup to a margin of 0.2 ns, because on r15 the reroute after its
+repair took the flash B read paths from -0.04 ns estimated to -0.23 ns extracted. The interface
+sessions also put a ``sg13g2_buf_16`` beside each strobe's clock gate. The tree stage starts the
+gate's wire to its pad with a repeater up to 600 um away, so on r16 the size 1 gate drove 318 fF
+at a 1.6 ns slew and took 1.2 ns of the strobe's latency. Only the nets that a repair changed are
 routed again.
 
 Power

@@ -216,8 +216,20 @@ def check_macros(block, result, halo):
             box = row.getBBox()
             if box.xMin() < area.xMax() and box.xMax() > area.xMin() and box.yMin() < area.yMax() and box.yMax() > area.yMin():
                 rows_in_blockage += 1
-    result.check("placement blockages over the centre halo gaps", len(hard) >= 2 and rows_in_blockage == 0,
+    result.check("hard blockage over the halo gap between back-to-back banks", len(hard) >= 1 and rows_in_blockage == 0,
                  f"{len(hard)} hard blockages, {rows_in_blockage} rows under them")
+
+    # the passage between the bank columns keeps its rows under soft blockages
+    soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+    rows_in_passage = 0
+    for blockage in soft:
+        area = blockage.getBBox()
+        for row in block.getRows():
+            box = row.getBBox()
+            if box.xMin() >= area.xMin() and box.xMax() <= area.xMax() and box.yMin() < area.yMax() and box.yMax() > area.yMin():
+                rows_in_passage += 1
+    result.check("soft blockages with rows in the passage between the bank columns", len(soft) >= 4 and rows_in_passage > 0,
+                 f"{len(soft)} soft blockages, {rows_in_passage} rows under them")
     return zones
 
 
