@@ -667,14 +667,17 @@ synthesis left them.
 
 After detailed routing the remaining misses are repaired on extracted wires. Func and then shift
 are timed at the slow and fast corners together. With both corners loaded, a forwarded clock's
-latency mixes them, so the paths to and from the strobes are left to two interface sessions, the
-fast corner alone and then the slow corner alone, which also sees the setup cost of each hold fix
-there. The slow session repairs setup to a margin of 0.2 ns, because on r15 the reroute after its
-repair took the flash B read paths from -0.04 ns estimated to -0.23 ns extracted. The interface
-sessions also put a ``sg13g2_buf_16`` beside each strobe's clock gate. The tree stage starts the
-gate's wire to its pad with a repeater up to 600 um away, so on r16 the size 1 gate drove 318 fF
-at a 1.6 ns slew and took 1.2 ns of the strobe's latency. Only the nets that a repair changed are
-routed again.
+latency mixes them, so the paths to and from the strobes are left to a last session with the
+slow corner alone, which also sees the setup cost of each hold fix there. Interface hold at the
+fast corner rests on the interface hold stage before routing. The last session repairs setup to
+a margin of 0.2 ns, because on r15 the reroute after its repair took the flash B read paths from
+-0.04 ns estimated to -0.23 ns extracted. Only the nets that a repair changed are routed again.
+
+The tree stage starts each strobe gate's wire to its pad with a repeater up to 600 um away, so on
+r16 the size 1 gate drove 318 fF at a 1.6 ns slew and took 1.2 ns of the strobe's latency. A
+``sg13g2_buf_16`` beside the gate belongs in the tree stage. An ECO session at the fast corner
+that added it, with 26 hold buffers at the ``fb_dq`` pads, did not converge in detailed routing
+(72 violations after 53 iterations), so neither is in the flow (r16 record).
 
 Power
 -----

@@ -61,41 +61,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# forwarded strobes: the tree stage starts each gate's wire to its pad with a repeater up to 600 um
-# away, so the size 1 gate drove 318 fF at a 1.6 ns slew on r16, 1.2 ns of the strobe's latency.
-# the interface sessions put a buf_16 beside each such gate
-if {[llength $corners] == 1} {
-  foreach first [$block getInsts] {
-    if {![string match *dqs_gate_out_1 [$first getName]]} {
-      continue
-    }
-    set gate_net [[$first findITerm A] getNet]
-    set gate [[$gate_net getFirstOutput] getInst]
-    set name [string map {_out_1 _drive} [$first getName]]
-    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]] || [$block findInst $name] != "NULL"} {
-      continue
-    }
-    set drive [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
-    set drive_net [odb::dbNet_create $block ${name}_net]
-    $drive_net setSigType CLOCK
-    set loads {}
-    foreach iterm [$gate_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    [$drive findITerm A] connect $gate_net
-    [$drive findITerm X] connect $drive_net
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $drive_net
-    }
-    $drive setLocation {*}[$gate getLocation]
-    $drive setPlacementStatus PLACED
-    puts $report "strobe_gate_drive $name beside [$gate getName]"
-  }
-}
-
 # global route of the design as it stands, for the incremental route of the changed nets. its
 # guides serve only the nets that a repair changes, so it runs a few congestion iterations
 set_global_routing_layer_adjustment Metal2 0.5
