@@ -284,9 +284,7 @@ $(BUILD)/route.odb: $(BUILD)/io_hold.odb flow/route.tcl flow/load.tcl $(RULES)
 # together, then the interface pins with the slow corner alone, which also sees the setup cost of
 # every hold fix. fast-corner hold at the interface pins rests on the interface hold stage, and
 # capture hold on the func session, whose hold checks cover the same paths within each tree.
-# each session reads the SPEF of a separate extraction session and routes only its changed nets.
-# the interface session repairs setup to 0.2 ns, because on r15 its reroute took the strobe paths
-# from -0.04 ns estimated to -0.23 ns extracted
+# each session reads the SPEF of a separate extraction session and routes only its changed nets
 EXTRACT = $(call stage,extract,$(1),$(2).spefs,extract_$(notdir $(basename $(1))),EXTRACT_CORNERS="$(3)" RCX_RULES=$(RCX_RULES))
 $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/pad_hold.tcl $(RULES) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 	$(call EXTRACT,$<,$(BUILD)/eco_in_func,slow fast)
@@ -294,7 +292,7 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/pad_hold
 	$(call EXTRACT,$(BUILD)/eco_func.odb,$(BUILD)/eco_in_shift,slow fast)
 	$(call stage,eco,$(BUILD)/eco_func.odb,$(BUILD)/eco_shift.odb,eco_shift,MODE=shift ECO_CORNERS="slow fast" SPEF_STEM=$(BUILD)/eco_in_shift)
 	$(call EXTRACT,$(BUILD)/eco_shift.odb,$(BUILD)/eco_in_io,slow)
-	$(call stage,eco,$(BUILD)/eco_shift.odb,$@,eco_io,MODE=func ECO_CORNERS=slow ECO_SETUP_MARGIN=0.2 SPEF_STEM=$(BUILD)/eco_in_io)
+	$(call stage,eco,$(BUILD)/eco_shift.odb,$@,eco_io,MODE=func ECO_CORNERS=slow SPEF_STEM=$(BUILD)/eco_in_io)
 	rm -f $(BUILD)/eco_in_*.spef
 
 $(BUILD)/antenna.odb: $(BUILD)/eco.odb flow/antenna.tcl flow/load.tcl $(RULES)

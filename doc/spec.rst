@@ -669,9 +669,11 @@ After detailed routing the remaining misses are repaired on extracted wires. Fun
 are timed at the slow and fast corners together. With both corners loaded, a forwarded clock's
 latency mixes them, so the paths to and from the strobes are left to a last session with the
 slow corner alone, which also sees the setup cost of each hold fix there. Interface hold at the
-fast corner rests on the interface hold stage before routing. The last session repairs setup to
-a margin of 0.2 ns, because on r15 the reroute after its repair took the flash B read paths from
--0.04 ns estimated to -0.23 ns extracted. Only the nets that a repair changed are routed again.
+fast corner rests on the interface hold stage before routing. Only the nets that a repair
+changed are routed again. On r15 that reroute took the flash B read paths from -0.04 ns
+estimated to -0.23 ns extracted. A setup margin of 0.2 ns in the last session was tried on r16,
+and the resizer stopped on a net whose global route it could not rebuild (RSZ-0074), so the
+session repairs to zero.
 
 The tree stage starts each strobe gate's wire to its pad with a repeater up to 600 um away, so on
 r16 the size 1 gate drove 318 fF at a 1.6 ns slew and took 1.2 ns of the strobe's latency. A

@@ -154,3 +154,21 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 router markers; antenna 103 nets to none in two rounds
      - 
 
+   * - r16
+     - bc24c2b
+     - route stage with its repair at global route, rows kept in the passage; sign-off timing (extracted wires, before the ECO)
+     - -0.523 (8 endpoints, flash B read, routed); -0.037 after placement repair, -0.022 after the tree, -2.46 at global route before repair and -0.16 after
+     - -0.52 at global route
+     - -0.016 fast, -0.021 typical (SRAM data); output hold -1.118 slow; removal -0.864 slow
+     - 0 gcells
+     - 0 router markers; no antenna net at global route
+     - 
+   * - r16 ECO
+     - 132e41a
+     - ECO (three sessions as r15); sign-off timing (extracted wires)
+     - -0.361 (9 endpoints, flash B read retiming)
+     - -1.615
+     - met at every corner in func, shift and capture; output hold -0.0007 typical / -0.023 fast on ``fb_dq[5]``
+     - 
+     - 0 router markers
+     - 

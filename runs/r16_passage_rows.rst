@@ -85,3 +85,103 @@ Detailed route
 Detailed routing went from 6,878 violations after the first pass to none in a few more
 iterations. The stage took 41 minutes at 8 threads, against r15's 23 with its repairs at global
 route skipped. Global route's antenna repair left no net over the ratio.
+
+Sign-off timing of the routed database
+--------------------------------------
+
+The sign-off's timing group ran on a copy of the routed database (extracted wires, three modes,
+three corners). It passes parasitics and corners. Setup at slow misses by 0.52 ns on 8 flash B
+read endpoints, where r15 routed missed by 1.79 ns on 187 endpoints, and every miss is at the
+flash interface::
+
+    fail setup/func/slow_1p08V_125C: -0.52327 ns ... u_flash_phy_b/capture_first[7]$_DFF_NN0_/Q
+         to u_flash_phy_b/retimed_first[7]$_DFF_PN0_/D; 8 of 10217 endpoints miss
+    fail removal/func/slow_1p08V_125C: -0.86408 ns ... u_flash_reset_sync/stage2 to
+         u_flash_phy_b/capture_second[0] RESET_B; 8 of 7420 endpoints miss
+    fail output_hold/func/slow_1p08V_125C: -1.1178 ns ... drive_falling to fb_dq[4]; 12 of 45
+    fail hold/func/fast_1p32V_m40C: -0.016128 ns ... b_write_data[58] to bank1 B_DIN[26]; 7 of 10117
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fb_dqs_gate/u_cell/GCLK 318.2 fF (at most 300)
+
+The flash B read path starts from a strobe whose latency includes 1.23 ns in the size 1 clock
+gate ``fb_dqs_gate``, which drives the first stretch of its wire to the pad (318 fF, 1.63 ns
+slew). The tree stage's ``repeat_path`` puts the first repeater up to 600 um from the gate.
+
+ECO
+---
+
+The func session (slow and fast corners) began at -0.043 ns of setup at slow and -0.016 ns of
+hold at fast with the interface paths set aside, and rerouted 411 nets. The shift session began
+at -0.136 ns of hold at fast and rerouted 153 nets. The shift session was first stopped by an
+edit of ``eco.tcl`` during its run (OpenROAD reads the script line by line, STA-0341) and was run
+again from the func session's database.
+
+A session at the fast corner alone was tried ahead of the slow interface session, with a
+``sg13g2_buf_16`` put beside each strobe gate. Its hold repair inserted 26 buffers, most at the
+``fb_dq`` pads (output hold from -0.266 ns to met at fast), and legalization moved one cell
+131 um. Its detailed route did not converge: 32 to 72 violations from the 10th to the 53rd
+iteration, with each iteration slower, and it was stopped after 27 minutes. Which of the two
+changes caused it was not found, and both were taken out of the flow. The slow interface session
+keeps a setup margin of 0.2 ns.
+
+The slow interface session was then run with a setup margin of 0.2 ns, since on r15 the reroute
+after that session took the flash B read paths from -0.04 ns estimated to -0.23 ns extracted. Its
+setup repair held at -0.385 ns on ``retimed_first[6]`` for 50 iterations and then stopped::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout36826/X' and net
+    'net36825' at grid (1393200, 687600): found route to 1 pins, expected 3
+
+The session runs as on r15, with no margin.
+
+Its report (the last two lines are global-route estimates after its reroute)::
+
+    before_setup_wns_slow_ns -0.558   before_hold_wns_slow_ns -1.095
+    pad_hold_delays 32   rerouted_nets 97
+    after_estimate_setup_wns_slow_ns 0.081   after_estimate_hold_wns_slow_ns -0.390
+
+Sign-off timing after the ECO
+-----------------------------
+
+The sign-off's timing group on a copy of the ECO database passes 54 of 57 slack items. Every
+hold, recovery and removal item passes in func, shift and capture at every corner, except one
+output hold pin, and setup passes in shift and capture::
+
+    fail setup/func/slow_1p08V_125C: -0.36144 ns ... u_flash_phy_b/capture_first[6]$_DFF_NN0_/Q
+         to u_flash_phy_b/retimed_first[6]$_DFF_PN0_/D; 9 of 10217 endpoints miss, by 1.615 ns in all
+    fail output_hold/func/typ_1p20V_25C: -0.000746 ns ... dq_rising[5] to fb_dq[5]; 1 of 45
+    fail output_hold/func/fast_1p32V_m40C: -0.023394 ns ... dq_rising[5] to fb_dq[5]; 1 of 45
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst bank1/u_macro/A_CLK 0.6684 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fb_dqs_gate/u_cell/GCLK 315.9 fF (at most 300)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (extracted wires)
+     - r15 after the ECO
+     - r16 routed
+     - r16 after the ECO
+   * - setup, func, slow
+     - -0.231 ns, 11 endpoints
+     - -0.523 ns, 8 endpoints
+     - -0.361 ns, 9 endpoints (flash B read retiming)
+   * - removal, func
+     - met
+     - -0.864 ns slow (8 flash capture resets)
+     - met
+   * - hold, func and capture
+     - met
+     - -0.016 ns fast, -0.021 ns typical (SRAM data)
+     - met
+   * - output hold
+     - -0.004 ns slow, -0.011 ns fast
+     - -1.118 ns slow, -0.280 ns fast
+     - met at slow, -0.0007 ns typical, -0.023 ns fast (``fb_dq[5]``)
+   * - slew and capacitance pins over, slow
+     - 14 and 5
+     - 70 and 1
+     - 2 (bank 1 clock pins) and 1 (``fb_dqs_gate``)
+
+Outside the flash B interface every setup, hold, recovery and removal path meets at every corner
+in all three modes. The flash B read paths and the capacitance miss share one cause, the strobe
+gate's drive, and the fix belongs in the tree stage (a buffer beside the gate), which needs a
+rebuild from the tree and was not run. The worst paths of each mode and corner are in
+``r16_route_worst_paths.txt`` and ``r16_eco_worst_paths.txt``.
