@@ -164,7 +164,7 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 router markers; no antenna net at global route
      - 
    * - r16 ECO
-     - 132e41a
+     - 7fa1ace
      - ECO (three sessions as r15); sign-off timing (extracted wires)
      - -0.361 (9 endpoints, flash B read retiming)
      - -1.615
