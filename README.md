@@ -16,13 +16,18 @@ since been rebuilt from synthesis at every cause found on r09 and r10: wire esti
 extraction, no state-machine recoding, repair rules at the sign-off's limits, timing-driven
 placement, a supply grid with every rail stacked to the top metal, read capture and flash
 output structures at their pads, a capture timing mode, and the project's own Activ, GatPoly
-and Metal2 fill. The latest layout, r15 (flow at commit 7d8c4ff, RTL at af9739d), adds a
-100 um routing passage between the bank columns, which took global route from 74 overflowed
-gcells to none. It is routed and through the ECO stage with no router violations; its figures
-below come from the sign-off's timing group on the ECO database, where every hold, recovery and
-removal check passes in all three modes and setup misses by 0.23 ns on 11 flash read endpoints.
-Its run record in `runs/` gives the rest. The RTL is frozen at commit 6e6176a except for synthesis attributes at af9739d
-that keep six equal registers apart, with no change of behaviour.
+and Metal2 fill.
+
+The latest layout, r16 (flow at commit 7fa1ace, RTL at af9739d), was built by `make` from the
+committed scripts through the ECO stage with no manual step. It keeps rows under soft blockages
+in the 100 um passage between the bank columns, so repair buffers on wires through it legalize
+in place, and the route stage's repair at global route now ends at -0.16 ns where r15 stopped at
+-5.59 ns. Its figures below come from the sign-off's timing group on the ECO database. Every
+setup, hold, recovery and removal check passes in all three modes at every corner except on the
+flash B interface, where setup misses by 0.36 ns on 9 read retiming endpoints and output hold by
+0.023 ns on one pin. Its run record in `runs/` gives the rest. The RTL is frozen at commit
+6e6176a except for synthesis attributes at af9739d that keep six equal registers apart, with no
+change of behaviour.
 
 ## Test command
 
@@ -58,9 +63,10 @@ Python 3, and rumur for `make model`.
 
 Sign-off figures are from `signoff run` on the r09 layout (commit 9d0bb83, recorded in
 `runs/signoff.csv`) and, where a row says so, from the sign-off's timing group on the routed
-databases of r14 (flow at ee4773c, before its ECO) and r15 (flow at 7d8c4ff, before and after
-its ECO), with the constraints of fed6f2a. Neither is recorded in `runs/signoff.csv`. Clock insertion and skew on
-r14 are measured by `flow/clock_report.tcl` on extracted wires. Bench, coverage and mutant
+databases of r14 (flow at ee4773c, before its ECO), r15 (flow at 7d8c4ff, before and after its
+ECO) and r16 (flow at 7fa1ace, before and after its ECO), with the constraints of fed6f2a. None of
+these is recorded in `runs/signoff.csv`. Clock insertion and skew on r14 are measured by
+`flow/clock_report.tcl` on extracted wires. Bench, coverage and mutant
 figures are from the sign-off run on the current RTL.
 
 | target | specification | measured | run |
@@ -70,11 +76,11 @@ figures are from the sign-off run on the current RTL.
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
 | logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,108 and 9,390 flops at a scoreboard depth of 8 (54,943 at 16) | r01, r14 synthesis |
-| setup, func, slow corner | met | -4.313 ns (r09); -5.701 ns, 958 endpoints (r14 routed); -1.792 ns (r15 routed); -0.231 ns, 11 endpoints (r15 after the ECO) | sign-off |
-| recovery and removal, func | met | recovery -1.508 ns (r09); met on r14 routed; removal -0.530 ns (r15 routed); met (r15 after the ECO) | sign-off |
-| hold, func | met at every corner | -0.072 ns fast (r09); -0.503 ns (r14 routed); met at every corner (r15 after the ECO), output hold -0.004 ns slow and -0.011 ns fast on one `fb_dq` pin each | sign-off |
-| setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met (r14, r15 routed and after the ECO); capture mode met (r15 after the ECO) | sign-off |
-| hold, shift | met at every corner | -0.148 ns (r09); -0.162 ns fast (r14 routed); met at every corner, capture mode too (r15 after the ECO) | sign-off |
+| setup, func, slow corner | met | -4.313 ns (r09); -5.701 ns, 958 endpoints (r14 routed); -1.792 ns (r15 routed); -0.231 ns, 11 endpoints (r15 after the ECO); -0.523 ns, 8 endpoints (r16 routed); -0.361 ns, 9 flash B read endpoints (r16 after the ECO) | sign-off |
+| recovery and removal, func | met | recovery -1.508 ns (r09); met on r14 routed; removal -0.530 ns (r15 routed), -0.864 ns (r16 routed); met (r15 and r16 after the ECO) | sign-off |
+| hold, func | met at every corner | -0.072 ns fast (r09); -0.503 ns (r14 routed); met at every corner (r15 and r16 after the ECO); output hold -0.004 ns slow and -0.011 ns fast on one `fb_dq` pin each (r15), -0.0007 ns typical and -0.023 ns fast on `fb_dq[5]` (r16) | sign-off |
+| setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met (r14, r15, r16 routed and after the ECO); capture mode met (r15, r16 after the ECO) | sign-off |
+| hold, shift | met at every corner | -0.148 ns (r09); -0.162 ns fast (r14 routed); met at every corner, capture mode too (r15 and r16 after the ECO) | sign-off |
 | clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r14 routed, extracted: core 3.23 ns and 0.81 ns at slow (skew miss), 0.60 ns at typical, 0.50 ns at fast; shift groups 0.63 to 0.77 ns at slow; capture registers behind the strobe muxes 5.0 to 5.2 ns in shift | clock report, r09, r14 |
 | clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.816 ns (r14 routed) and 0.984 ns, 8 of 46 registers (r15 after the ECO) | sign-off |
 | utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
@@ -129,23 +135,22 @@ Fixed at their cause since r10, each with its run record:
 - the clock report runs on a routed database with extracted wires (it crashed on r12);
 - the pad-side stage takes repair buffers out between a flash output's launch register and a net
   with several loads, which a trial placement needed (FLW-0126 before); r15 ran with it;
-- the routing passage between the bank columns (r15).
+- the routing passage between the bank columns (r15);
+- the route stage's repair at global route, undone on r15 by legalizing repair buffers out of
+  the rowless passage: the passage keeps its rows under soft blockages, and `make` runs through
+  the route stage again (r16, -0.16 ns at global route after the repair).
 
 Open (each with its sign-off row in `signoff/pending` where the sign-off judges it):
 
-- setup at slow, -0.23 ns on 11 endpoints of the flash B read retiming after r15's ECO (-1.79 ns
-  routed, r14 -5.70 ns). r14's global route sent nets between the bank channels and the logic
-  north of the array round its ends; r15's 100 um passage between the bank columns removed that
-  (no overflowed gcell, against 74). Only the interface session of the ECO times paths from the
-  strobes, at the slow corner alone, and it estimated -0.04 ns where extraction gives -0.23 ns;
-  another interface session on extracted wires was not run;
-- output hold on one `fb_dq` pin at slow and one at fast (-0.004 and -0.011 ns), 14 slew and 5
-  capacitance pins over at slow, and an SRAM clock pin's slew at typical and fast, after r15's
-  ECO;
-- the route stage's repairs at global route reach +0.008 ns on r15, but legalizing 1,536 new
-  buffers (one moved 259 um) and the incremental route bring it back to -5.59 ns, so the stage
-  stops (FLW-0141) and r15 was routed from its first guides without those repairs, as r12 and
-  r14 were; `make` alone therefore stops at the route stage;
+- setup at slow, -0.36 ns on 9 endpoints of the flash B read retiming after r16's ECO (-0.52 ns
+  routed). The strobe's clock gate, a size 1 cell, drives the first stretch of its wire to the
+  pad (316 fF, the one capacitance miss), and 1.2 ns of the strobe's latency lies in it, because
+  the tree stage puts the first repeater up to 600 um away. The fix is a buffer beside the gate
+  in the tree stage, which needs a rebuild from the tree and was not run. As an ECO it was tried
+  in a fast-corner interface session, whose detailed route did not converge, and a 0.2 ns setup
+  margin in the slow one stopped the resizer (RSZ-0074);
+- output hold on `fb_dq[5]`, -0.0007 ns at typical and -0.023 ns at fast, and the slew at bank
+  1's clock pins (0.668 ns against 0.595 at slow), after r16's ECO;
 - clock skew on extracted wires (r14): 0.81 ns at slow on the core tree and 0.63 to 0.77 ns on
   the shift groups, where placement estimates read 0.40 ns; `flash_clk` port skew 0.98 ns at slow
   on the falling-edge registers and 289 ps of clock slew at typical on 11 pins (r15 after the
