@@ -185,3 +185,11 @@ in all three modes. The flash B read paths and the capacitance miss share one ca
 gate's drive, and the fix belongs in the tree stage (a buffer beside the gate), which needs a
 rebuild from the tree and was not run. The worst paths of each mode and corner are in
 ``r16_route_worst_paths.txt`` and ``r16_eco_worst_paths.txt``.
+
+Antenna and finish
+------------------
+
+The antenna stage took the ECO database to no net over the ratio in two rounds (10 minutes), and
+the finish stage (fill cells, the kit's metal fill, the project's Activ, GatPoly and Metal2 fill
+and the seal ring) wrote the final GDS in 6 minutes. ``r16_layout.png`` is that GDS with the
+metal fill hidden.

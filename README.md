@@ -7,7 +7,7 @@ between the link and two byte-wide 50 MHz DDR ports to the card's flash-manageme
 through eight two-port SRAM banks, with a 115 MHz core and full scan in eight chains and four
 staggered shift groups.
 
-![routed layout of r12, the last layout taken to GDS; r15 has not been finished](runs/r12_layout.png)
+![final layout of r16 (GDS of the finish stage, metal fill hidden), flow at 7fa1ace](runs/r16_layout.png)
 
 The design is not signed off. The whole sign-off run has been made once, on a routed, filled
 and sealed GDS of the full design (r09, layout from commit 9d0bb83): SIGNOFF FAIL, with each
