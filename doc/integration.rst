@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-halesia-uhs2 is a whole die with its own pad ring, placed beside the PHY die and the
+halesia-uhs2 is a whole die with a pad ring. It is placed beside the PHY die and the
 flash-management die in the card.
 
 Package and board
@@ -19,18 +19,18 @@ Clocks and resets
 
 ``core_clk`` (115 MHz), ``rx_clk`` (78 MHz) and ``flash_clk`` (50 MHz) are asynchronous to
 each other and may start in any order. ``rst_n`` may be released at any time once all three
-clocks run. ``tx_clk``, ``fa_dqs`` and ``fb_dqs`` are the card's own clocks forwarded, and run
+clocks run. ``tx_clk``, ``fa_dqs`` and ``fb_dqs`` are forwarded from the card's clocks. They run
 whenever their source clock runs and ``test_mode`` is low.
 
 Test
 ----
 
-The die is tested by full scan. Every flop except the four that sequence the test clocks is a
-scan flop (``sg13g2_sdfrbp``) on one of eight chains, which enter on ``fa_dq[3:0]`` and
+The die is tested by full scan. All flops except the four that sequence the test clocks are
+scan flops (``sg13g2_sdfrbp``) on one of eight chains, which enter on ``fa_dq[3:0]`` and
 ``fb_dq[3:0]`` and leave on ``fa_dq[7:4]`` and ``fb_dq[7:4]``. An 80 MHz test clock on
-``core_clk`` drives all three clock trees. In shift each tree is opened one group at a time, so
-every flop shifts at 20 MHz and only a quarter of them switch on any edge. Capture then pulses
-one whole tree at a time. In the card ``test_mode`` and ``scan_enable`` are tied low.
+``core_clk`` drives all three clock trees. In shift each tree is opened one group at a time.
+Each flop then shifts at 20 MHz, and only a quarter of the flops switch on any edge. Capture
+pulses one whole tree at a time. In the card ``test_mode`` and ``scan_enable`` are tied low.
 
 Figures marked r09 come from the r09 layout (``make chain-report`` on its final database, the
 sign-off run and the IR-drop script). The release run will renew them.
@@ -72,16 +72,16 @@ Pins and levels
      - driven low by the die
      - driven low by the die
 
-``test_mode`` switches the link and flash trees from their own clock pads to ``core_clk``, so it
-is changed only while every clock pad is low. The tester never drives ``fa_dq[7:4]``,
+Because ``test_mode`` switches the link and flash trees from their clock pads to ``core_clk``,
+it is changed only while all clock pads are low. The tester must not drive ``fa_dq[7:4]``,
 ``fb_dq[7:4]`` or the strobes while ``test_mode`` is high.
 
 Outputs and resets in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every functional output is held at its idle level on the pad side of its register for as long
-as ``test_mode`` is high, whatever the chains hold and whether ``scan_enable`` or ``rst_n`` is
-high or low. The chain report reads these levels from the final database (r09).
+While ``test_mode`` is high, the functional outputs are held at their idle levels on the pad
+side of their registers, whatever the chains hold and whatever the levels of ``scan_enable``
+and ``rst_n``. The chain report reads these levels from the final database (r09).
 
 .. list-table::
    :header-rows: 1
@@ -127,18 +127,18 @@ high or low. The chain report reads these levels from the final database (r09).
    * - memory enables of the ten SRAMs
      - held off while ``scan_enable`` is high, functional in capture
 
-Because ``rst_n`` reaches every reset pin directly in test mode, it stays high whenever the
-test clock runs. The shift constraints bound its path to 12.5 ns and check no removal, so it is
-released only with the test clock stopped.
+Because ``rst_n`` reaches the reset pins directly in test mode, it stays high while the test
+clock runs. The shift constraints bound its path to 12.5 ns and do not check removal. It is
+therefore released only with the test clock stopped.
 
 Shift
 ~~~~~
 
 A shift cycle is four test clocks, numbered 0 to 3. Test clock g opens the gates of group g on
-all three trees, so group g shifts on test clock g and nowhere else. The ring that selects the
-group (``shift_phase``) is held in state 0 while ``scan_enable`` is low, so the first test
-clock after ``scan_enable`` rises is always test clock 0. The tester gives whole shift
-cycles only, and every load and unload starts on test clock 0.
+all three trees, and group g shifts only on test clock g. The ring that selects the group
+(``shift_phase``) is held in state 0 while ``scan_enable`` is low. The first test clock after
+``scan_enable`` rises is therefore always test clock 0. The tester gives whole shift cycles
+only, and each load and unload starts on test clock 0.
 
 .. list-table::
    :header-rows: 1
@@ -164,17 +164,17 @@ cycles only, and every load and unload starts on test clock 0.
      - 2,355
      - 0
 
-Every chain holds its flops in the order g3, g2, g1, g0 from scan input to scan output, so the
-downstream group always shifts first. The falling-edge flops of the flash ports shift on the
-falling edge of their group's test clock, half a period after the rising-edge flops of the same
-group, and lead their group's part of the chain.
+Along each chain the flops are in the order g3, g2, g1, g0 from scan input to scan output.
+The downstream group therefore shifts first. The falling-edge flops of the flash ports shift on
+the falling edge of the test clock of their group, half a period after the rising-edge flops of
+the same group, and lead the part of the chain that belongs to their group.
 
 The chain lengths follow the chain-length arithmetic of Scan insertion, compression and ATPG,
 section 4.2, equation 1. With 9,420 scan flops (r09) in 8 chains the longest chain holds
-ceil(9,420 / 8) = 1,178 flops. 9,420 mod 8 = 4 chains hold 1,178 and the other four hold 1,177,
-so a load takes 1,178 shift cycles (4,712 test clocks, 58.9 us). Equation 3 of the same
-section, with the 50 ns shift cycle as its period, then gives (patterns + 1) x 58.9 us of shift
-for a pattern set.
+ceil(9,420 / 8) = 1,178 flops. Since 9,420 mod 8 = 4, four chains hold 1,178 flops and the
+other four hold 1,177. A load takes 1,178 shift cycles (4,712 test clocks, 58.9 us).
+Equation 3 of the same section, with the 50 ns shift cycle as its period, then gives a pattern
+set (patterns + 1) x 58.9 us of shift.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,7 @@ for a pattern set.
 
 Positions are counted from the scan input, from 0. The bit applied in shift cycle k of a load
 (k from 0 to 1,177) ends at position 1,177 - k. A chain of 1,177 flops drops the bit of shift
-cycle 0, so that bit is padding. In the unload, the bit seen in shift cycle k is the one
+cycle 0, which is therefore padding. In the unload, the bit seen in shift cycle k is the one
 captured at position L - 1 - k of a chain of L flops. On the 1,177-flop chains the last
 unload bit is the padding bit of the next load and is masked. The order of the flops in each
 chain, with the group, clock edge and tree of each, is in the chain report.
@@ -254,8 +254,8 @@ Capture
 ~~~~~~~
 
 With ``scan_enable`` low the test clock pulses one tree at a time. ``capture_step`` is cleared
-by every shift clock and counts the capture clocks, so after a load the sequence is always the
-same.
+by each shift clock and counts the capture clocks. The sequence after a load is therefore always
+the same.
 
 .. list-table::
    :header-rows: 1
@@ -272,10 +272,10 @@ same.
    * - 4 and later
      - nothing, until ``scan_enable`` has been high again
 
-Pattern generation models capture as these three pulses in this order, so a value captured on
-one tree is seen by the trees pulsed after it. The design gives no launch and capture pair
-within one tree, so the protocol gives static (stuck-at) patterns only. The SRAMs are enabled by
-their functional logic in capture and are modeled as black boxes whose read data is unknown.
+Pattern generation models capture as these three pulses in this order. A value captured on one
+tree is thus seen by the trees pulsed after it. Because the design gives no launch and capture
+pair within one tree, the protocol gives static (stuck-at) patterns only. The SRAMs are enabled
+by their functional logic in capture and are modeled as black boxes whose read data is unknown.
 On capture clock 3 the flash read capture registers sample all eight ``dq`` pads of each port,
 which include the scan outputs driven by the die.
 
@@ -283,17 +283,17 @@ The r09 sign-off timed capture only through the functional constraints, where th
 runs at 50 MHz and has half-period paths from rising-edge to falling-edge registers. On r09 the
 capture clocks are therefore given at a period of at least 20 ns, high for at least 10 ns. The
 paths between trees, which capture clocks 2 and 3 take from the trees pulsed before them, were
-timed in no mode on r09, and a slower capture clock only adds to their margin.
+not timed in any mode on r09. A slower capture clock only adds to their margin.
 
 Pattern sequence
 ~~~~~~~~~~~~~~~~
 
-``scan_enable`` reaches every scan flop and the twelve group gates through paths that no
-mode's constraints time, because each mode holds it constant. It is changed only at the start
+``scan_enable`` reaches all scan flops and the twelve group gates through paths that are not
+timed in any mode, because each mode holds it constant. It is changed only at the start
 of a dead period (a 12.5 ns test period in which ``core_clk`` stays low), which leaves 12.5 ns
 after the last rising edge and 12.5 ns before the next.
 
-1. With every clock pad low, ``rst_n`` low and ``scan_enable`` low, raise ``test_mode``.
+1. With all clock pads low, ``rst_n`` low and ``scan_enable`` low, raise ``test_mode``.
 2. Release ``rst_n`` with the test clock stopped. The reset leaves the ring in state 0.
 3. In a dead period raise ``scan_enable``, then give 1,178 shift cycles (r09) of four test
    clocks, applying and strobing the chains as given under Timing.
@@ -334,7 +334,7 @@ period.
 
 The r09 sign-off misses shift setup by 0.447 ns at a group gate enable and shift hold by
 0.148 ns at a scan input. On r09 the tester must therefore hold each scan input for at least
-1 ns after its sampling edge (the miss with margin), and 80 MHz shift is not yet signed off.
+1 ns after its sampling edge (the miss with margin). 80 MHz shift is not yet signed off.
 
 Supply
 ~~~~~~
@@ -342,30 +342,35 @@ Supply
 The tester supplies 1.2 V to the five VDD pads and 3.3 V to the IOVDD pads, as in operation. The
 IR-drop script puts the average core power in shift at 66.6 mW (about 55 mA, r09), an estimate
 at the typical corner with every scan flop toggling on half the edges of its 20 MHz group clock.
-Each test clock edge in shift switches one group, about 2,355 flops and the part of each tree
-behind its group gate, so the current step per edge is about a quarter of what one clock on
-every flop would draw. Capture clock 1 switches the whole core tree (7,318 flops, r09), about
-three times the flops of a shift edge, and is the largest single step of the pattern. No
-transient analysis has been made, so no peak current is given. On r09 the script's static drop
-at 1.25 times the shift load is 16.3% on VDD and 18.3% on VSS against the specification's 2%, an
-estimate that the release run will renew.
+Each test clock edge in shift switches one group, which is about 2,355 flops and the part of
+each tree behind its group gate. The current step per edge is therefore about a quarter of what
+one clock on all flops would draw. Capture clock 1 switches the whole core tree (7,318 flops,
+r09), about three times the flops of a shift edge, and is the largest single step of the
+pattern. No peak current is given, because no transient analysis has been made. On r09 the
+static drop that the script gives at 1.25 times the shift load is 16.3% on VDD and 18.3% on VSS,
+against the specification's limit of 2%. This figure is an estimate, and the release run will
+renew it.
 
 Checks
 ~~~~~~
 
 ``make chain-report`` traces the chains through the final database (``flow/chain_report.py``)
-and writes ``chain_report.txt``, the chain description for pattern generation. It takes each
-flop's group from the group gate that clocks it, and the slot of each gate and the capture
-order from a simulation of the ring in the database. It checks the chain lengths against
-equation 1 and against the list that the stitch stage wrote, that every scan flop is on exactly
-one chain, the group order and edges along each chain, the levels of the outputs and resets
-above, and that the memory enables are off in shift. ``make chain-report-bad`` moves one flop
-from chain 2 to chain 5 in memory (``tests/cases/chain_move_flop.py``) and passes only if the
-report fails with a length miss on chain 2. ``make shift-sim`` shifts three patterns through
-all eight chains of the netlist with a capture between them, in a simulation without delays.
-It passed on the r09 netlist. It changes ``scan_enable`` between test clocks without dead
-periods and strobes every output before test clock 0, so the timing above is checked only by
-the shift constraints.
+and writes ``chain_report.txt``, the chain description for pattern generation. It takes the
+group of each flop from the group gate that clocks it, and the slot of each gate and the
+capture order from a simulation of the ring in the database. It checks:
+
+- the chain lengths, against equation 1 and against the list that the stitch stage wrote
+- that each scan flop is on one chain only
+- the group order and edges along each chain
+- the levels of the outputs and resets above
+- that the memory enables are off in shift
+
+``make chain-report-bad`` moves one flop from chain 2 to chain 5 in memory
+(``tests/cases/chain_move_flop.py``) and passes only if the report fails with a length miss on
+chain 2. ``make shift-sim`` shifts three patterns through all eight chains of the netlist with a
+capture between them, in a simulation without delays. It passed on the r09 netlist. It changes
+``scan_enable`` between test clocks without dead periods and strobes all outputs before test
+clock 0. The timing above is therefore checked only by the shift constraints.
 
 Hand-off views
 --------------
@@ -393,9 +398,9 @@ and ``make views-check`` checks that each is present and complete.
    * - ``halesia_uhs2_{func,shift}.sdc``
      - constraints per mode, propagated clocks
 
-Each timing model is written in a session that loads only its corner's libraries. The kit
-gives one set of extraction rules to the flow, so the three SPEF files share nominal wire RC
-and differ only in the cells' corner. The models have no arcs on ``fa_dq``, ``fb_dq``,
-``fa_dqs`` and ``fb_dqs``, which are timed against the returned strobes on the pad pins, nor
-on ``test_mode`` and ``scan_enable``, which the SDC holds. The written SDC files carry no
-comments, so the reasons for their exceptions are in the source SDC files under ``flow/``.
+Each timing model is written in a session that loads only the libraries of its corner. The kit
+gives the flow one set of extraction rules. The three SPEF files therefore share nominal wire RC
+and differ only in the corner of the cells. The models have no arcs on ``fa_dq``, ``fb_dq``,
+``fa_dqs`` and ``fb_dqs``, which are timed against the returned strobes on the pad pins, nor on
+``test_mode`` and ``scan_enable``, which the SDC holds. The written SDC files carry no comments.
+The reasons for their exceptions are given in the source SDC files under ``flow/``.

@@ -266,7 +266,7 @@ dropped. A dropped data packet gets a ``NAK`` (see Sequence numbers and retry), 
 dropped packet gets ``ERROR`` with value 1 and tag 0. So does a ``REG`` with an unknown opcode.
 A good ``CMD`` with an unknown opcode gets ``REJECTED`` with value 2. A ``CMD`` or ``REG`` that
 arrives while at least four earlier ones are still waiting for their answers may be dropped the
-same way, so a host that keeps four or fewer outstanding never sees this. A ``SOP`` inside a
+same way. A host that keeps four or fewer outstanding does not see this. A ``SOP`` inside a
 packet ends the packet in progress as malformed and starts a new one. A reserved control
 symbol is ignored, and one inside a packet makes it malformed. ``IDL`` inside a packet is
 skipped, and ``FCR``, ``ACK`` and ``NAK`` inside a packet are acted on without harm to the
@@ -279,19 +279,19 @@ Data packets are numbered in each direction from 0 after the link is reset, modu
 side keeps a replay window of four data packets.
 
 Card to host (reads). The card sends a data packet only while fewer than four of its data
-packets are unacknowledged. ``ACK(n)`` from the host acknowledges packet n and every packet
-before it in the window. ``NAK(n)`` acknowledges the packets before n and asks for n and every
-later packet again. The card finishes the packet that it is sending, then sends packet n and
+packets are unacknowledged. ``ACK(n)`` from the host acknowledges packet n and all packets
+before it in the window. ``NAK(n)`` acknowledges the packets before n and asks for n and all
+later packets again. The card finishes the packet that it is sending, then sends packet n and
 the later unacknowledged packets again, unchanged, and then goes on with new packets. An
 ``ACK`` or ``NAK`` whose number is not in the window is ignored. A ``NAK`` on an idle
 transmit lane starts the replay within 9 link cycles, counted from the link cycle in which the
 ``NAK`` is on the ``rx_`` pins to the cycle in which the replayed ``SOP`` is on the ``tx_``
 pins.
 
-Host to card (writes). The card acknowledges every good data packet in sequence with
+Host to card (writes). The card acknowledges each good data packet in sequence with
 ``ACK(n)``. On the first bad data packet, or a data packet whose number is not the next
-expected one, it sends ``NAK(e)`` once, with e the expected number, and drops every data
-packet until one numbered e arrives. The host must then send packet e and the later packets
+expected one, it sends ``NAK(e)`` once, with e the expected number, and drops all data
+packets until one numbered e arrives. The host must then send packet e and the later packets
 again. Acknowledge and retry symbols are sent between packets, with the flow-control grant
 first, then ``NAK`` or ``ACK``, then packets.
 
@@ -305,13 +305,13 @@ credit limit. The host may send new data packet number k (counted from 0 after t
 modulo 256, a resent packet counted once) only if k is before the limit, that is
 ``(limit - k) mod 256`` is between 1 and 128.
 
-``FCG(limit)`` is sent in reply to every ``FCR``, and on its own whenever the limit rises. On an
+``FCG(limit)`` is sent in reply to each ``FCR``, and unprompted whenever the limit rises. On an
 idle transmit lane the reply to ``FCR`` is on the ``tx_`` pins within 6 link cycles. The limit
-never falls except by a reset. While the core domain is in reset the card reserves nothing,
-so the limit stays at the count of accepted packets and the host can send nothing. A data
-packet that arrives with no reserved slot behind it (one sent on credit granted before a core
-reset) is answered with ``NAK`` each time it arrives, until the card has reserved a slot again.
-The host takes every ``FCG`` as its limit, including a lower one after a core reset.
+falls only by a reset. While the core domain is in reset the card reserves nothing. The limit
+then stays at the count of accepted packets, and the host can send nothing. A data packet that
+arrives with no reserved slot behind it (one sent on credit granted before a core reset) is
+answered with ``NAK`` each time it arrives, until the card has reserved a slot again. The host
+takes every ``FCG`` as its limit, including a lower one after a core reset.
 
 Tasks
 -----
@@ -321,7 +321,7 @@ in use from ``ACCEPTED`` until its ``COMPLETE`` or ``ERROR`` with value 4 or 5, 
 tasks are held.
 
 A task covers the blocks from its address to address plus count minus 1. At most 8 tasks are
-dispatched at a time (``TASKS`` bits 13:8 never exceed 8), and a queued task is dispatched only
+dispatched at a time (``TASKS`` bits 13:8 do not exceed 8), and a queued task is dispatched only
 when its blocks overlap no dispatched task that has not completed, and no older
 task that is still queued. Tasks that overlap nothing that comes before them may be dispatched
 in any order, and the host must not rely on the order of their responses.
@@ -331,15 +331,15 @@ data packets with that tag, block index 0 to count minus 1 in order, and the las
 last one. A data packet whose tag has not had ``WRITE_READY``, or whose task has received all
 its blocks, is dropped with ``ERROR`` value 2, and one with the wrong block index is dropped with
 ``ERROR`` value 3. Both still get their ``ACK``, and neither uses a slot. ``COMPLETE(tag)`` is
-sent only when the die has finished programming every block of the task (ready returned after
-the program), so a read of those blocks that is dispatched later returns the new data on
-either port.
+sent only when the die has finished programming all blocks of the task (ready returned after
+the program). A read of those blocks that is dispatched later therefore returns the new data
+on either port.
 
 Read task. On dispatch the card reads the blocks and sends them as data packets with the tag,
 block index 0 to count minus 1 in order, and the last flag on the last one, followed by
-``COMPLETE(tag)``. A retry requested after ``COMPLETE`` still resends the task's packets from the
-replay window, so the host takes a read as done when it holds every block and has seen
-``COMPLETE``.
+``COMPLETE(tag)``. A retry requested after ``COMPLETE`` still resends the packets of the task
+from the replay window. The host therefore takes a read as done when it holds all its blocks
+and has seen ``COMPLETE``.
 
 Reads and writes each sustain one block per 256 link cycles at the pins, not counting the
 five framing words of each data packet (``SOP``, two header words, CRC, ``EOP``), as long as
@@ -417,15 +417,16 @@ response. Unlisted addresses read 0 and ignore writes.
      - free for the host
 
 The error counters and ``STATUS`` bits 0, 4 and 5 are kept in the core domain from events
-that the link domain reports, so they count only what arrives while the core is out of reset.
+that the link domain reports. They therefore count only what arrives while the core is out of
+reset.
 
 Resets
 ------
 
-``rst_n`` resets every domain. Each of the three domains (link, core, flash) can also be reset
-alone through ``RESET``. Before the domain's reset asserts, the card stops every clock-domain
-crossing that touches it, on both sides, and the domains that stay up drop the packet or block
-in flight on it. No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` resets all domains. Each of the three domains (link, core, flash) can also be reset
+alone through ``RESET``. Before the reset of a domain is asserted, the card stops both sides of
+each clock-domain crossing that touches the domain, and the domains that stay up drop the packet
+or block in flight on it. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -443,16 +444,16 @@ in flight on it. No port accepts a transfer while the logic behind it is in rese
      - both flash ports
      - Every task with a block on a flash port at the time ends with ``ERROR(tag, 4)``, and other tasks go on. ``STATUS`` bit 1 is set. The ports are back within 64 link cycles after the ``EOP`` of the write.
 
-After ``rst_n`` rises, the card ignores the lanes for the first 3 link cycles and handles every
-word from the 8th link cycle on. Between the two, a word may be ignored or handled. The host
+After ``rst_n`` rises, the card ignores the lanes for the first 3 link cycles and handles all
+words from the 8th link cycle on. Between the two, a word may be ignored or handled. The host
 must send ``FCR`` before its first data packet.
 
 While a domain is in reset, its outputs hold their idle levels. The transmit lane carries
 ``IDL`` with ``tx_clk`` running, and each flash port holds ``ce_n`` high, ``cle`` and ``ale``
 low, ``we_n`` and ``re_n`` high, ``wp_n`` low and ``dq`` undriven, with the strobe running.
-``wp_n`` is low from the moment the flash domain enters reset, by ``rst_n`` or by a flash reset,
-so the die ignores programs while the ports restart. After a flash reset it follows ``CONTROL``
-bit 0 again by the time the ports are back.
+``wp_n`` is low from the moment the flash domain enters reset, by ``rst_n`` or by a flash reset.
+The die therefore ignores programs while the ports restart. After a flash reset it follows
+``CONTROL`` bit 0 again by the time the ports are back.
 
 Flash ports
 -----------
@@ -507,12 +508,13 @@ strobe edge the die samples ``ce_n``, ``cle``, ``ale``, ``we_n`` and ``re_n``.
      - 0
      - driven by the die, see below
 
-The card drives each cycle's controls and each write byte from the strobe edge before the
-edge that takes it, so the die sees them settle at least 6 ns before that edge (half a period
-less the specification's 4.0 ns output budget) and hold until the edge has passed. For a read
-data cycle sampled at rising edge k, the die drives the cycle's first byte within 4.0 ns after
-rising edge k+1 and its second byte within 4.0 ns after falling edge k+1, each held until the
-next strobe edge. The card captures them with the strobe as it returns through its own pad.
+The card drives the controls of each cycle and each write byte from the strobe edge before the
+edge that takes them. The die therefore sees them settle at least 6 ns before that edge (half a
+period less the specification's 4.0 ns output budget) and hold until the edge has passed. For a
+read data cycle sampled at rising edge k, the die drives the cycle's first byte within 4.0 ns
+after rising edge k+1 and its second byte within 4.0 ns after falling edge k+1, each held until
+the next strobe edge. The card captures them with the strobe as it returns through the strobe
+pad.
 
 Program: command 0x80, four address cycles (block address bits 7:0 first), 256 write data
 cycles (bytes 0 to 511), command 0x10. Read: command 0x00, four address cycles, command 0x30,
@@ -520,7 +522,7 @@ then, once ready, 256 read data cycles. After the 0x10 or 0x30 command the die p
 low within 4 strobe cycles and releases it when done. The card waits at least 6 strobe cycles
 before it looks at ``rb_n``. A program is committed to the store when ``rb_n`` rises. While
 ``wp_n`` is low the die ignores programs. The card keeps ``ce_n`` high for at least one cycle
-between operations, and never starts an operation on a port whose ``rb_n`` is low.
+between operations, and does not start an operation on a port whose ``rb_n`` is low.
 
 Test mode
 ---------

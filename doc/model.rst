@@ -12,24 +12,23 @@ Link model
 ----------
 
 The model holds a host and the card joined by two lanes, each a queue of two words that keeps
-its order. Data packets are numbered in both directions with 3-bit sequence numbers and a
-replay window of four. The receiving side acknowledges with ``ACK`` and asks for a resend with
-``NAK`` as the interface chapter gives them, and the sending side goes back to the
-``NAK``'s number and resends the rest of its window unchanged. Every data packet may arrive
-with a bad CRC. The host sends ``FCR`` before its first data packet, takes every ``FCG`` as
-its limit and sends a new packet only while ``(limit - k)`` is between 1 and half the modulus.
-The card's credit limit is its accepted count plus its own reserve count. The core reserves
-free slots, each reservation crosses to the link as one step of the reserve count, an
-accepted packet crosses back through the payload FIFO and fills a reserved slot, and a filled
-slot is freed later by the flash side. The card sends the grant first, then ``ACK`` or
-``NAK``, then packets. A symbol that a side never receives (``FCG`` at the card, ``FCR`` at the
-host) is an error.
+its order. Data packets are numbered in both directions with 3-bit sequence numbers and a replay
+window of four. The receiving side acknowledges with ``ACK`` and asks for a resend with ``NAK``
+as given in the halesia-uhs2 interface, section Sequence numbers and retry, and the sending side
+goes back to the number in the ``NAK`` and resends the rest of its window unchanged. Every data
+packet may arrive with a bad CRC. The host sends ``FCR`` before its first data packet, takes
+every ``FCG`` as its limit and sends a new packet only while ``(limit - k)`` is between 1 and
+half the modulus. The credit limit of the card is its accepted count plus its reserve count. The
+core reserves free slots, and each reservation crosses to the link as one step of the reserve
+count. An accepted packet crosses back through the payload FIFO and fills a reserved slot, which
+the flash side frees later. The card sends the grant first, then ``ACK`` or ``NAK``, then
+packets. An ``FCG`` that arrives at the card or an ``FCR`` that arrives at the host is an error.
 
 Link and core resets are single steps. A link reset clears both lanes, both windows, the
-sequence numbers and the host's grant, drops the payload FIFO and sets the link's reserve to
-zero, after which the core sends its reserved and unfilled slots again as reserve steps. A core
-reset frees every slot, drops the payload FIFO and the reserve steps in flight, and sets the
-link's reserve to zero, while the sequence numbers stay.
+sequence numbers and the grant held by the host, drops the payload FIFO and sets the reserve of
+the link to zero. The core then sends its reserved and unfilled slots again as reserve steps. A
+core reset frees all slots, drops the payload FIFO and the reserve steps in flight, and sets
+the reserve of the link to zero. The sequence numbers are kept.
 
 The model checks these properties:
 
@@ -55,10 +54,10 @@ The model checks these properties:
    * - from every state the host can again hold credit for a new packet
      - liveness
 
-Numbers are held relative to the receiver's next expected packet. On each accept the whole
-direction turns back by one instead of the receiver counting up. Every rule compares numbers
-only modulo 8 or 16, so this merges states that differ by a rotation and leaves the wrap of
-the sequence numbers and of the credit count as it is.
+Numbers are held relative to the next packet that the receiver expects. On each accept the
+whole direction turns back by one instead of the receiver counting up. Because the rules compare
+numbers only modulo 8 or 16, this merges states that differ by a rotation and leaves the wrap of
+the sequence numbers and of the credit count intact.
 
 Dispatch model
 --------------
@@ -71,10 +70,10 @@ scoreboard and the skipped list. The check stage then dispatches the task, adds 
 the list, or holds. Each clock a command may arrive with any range, one active task may
 retire, and the burst engine may refuse the dispatch.
 
-Every task records, when it is accepted, which tasks already held overlap it. A task may end
-only after all of those have ended, which is how the model checks that a read sees the writes
-before it and that writes to a block land in command order. Reads and writes are not told
-apart, because the dispatch rule treats every overlap alike.
+When a task is accepted, the model records which tasks already held overlap it. A task may
+end only after all of those have ended. This is how the model checks that a read sees the
+writes before it and that writes to a block land in command order. Reads and writes are not
+told apart, because the dispatch rule treats all overlaps alike.
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +98,11 @@ apart, because the dispatch rule treats every overlap alike.
 Decisions
 ---------
 
-These points are not fixed by the interface chapter and were settled in the models.
+These points are not fixed by the halesia-uhs2 interface and were settled in the models.
 
-The check and the writes of the scoreboard and skipped list take one clock, so the next check
-already sees them and no bypass is needed. A slot that a retire frees is used from the next
-clock, and the retiring task still blocks overlapping tasks in its last clock. A command
+Because the check and the writes of the scoreboard and skipped list take one clock, the next
+check already sees them and no bypass is needed. A slot that a retire frees is used from the
+next clock, and the retiring task still blocks overlapping tasks in its last clock. A command
 takes its tag before the same clock's retire frees one.
 
 When the check finds an overlap and the skipped list is full, the scan starts again from the
@@ -119,28 +118,34 @@ The card keeps one pending acknowledge or retry. A later accept replaces it with
 before n, the host still sees every accepted packet acknowledged.
 
 An expected data packet with a good CRC that finds no reserved slot is dropped with
-``NAK(e)``, every time it arrives and not only once. This happens only after a core reset,
-which sets the link's reserve count to zero, so the limit falls to the accepted count. The
-host can still hold older credit and packets in flight, and resends after a ``NAK`` are
-outside the credit check, so these packets are asked for again until the core has reserved
-slots. The host must take every ``FCG`` as its limit, including one that is lower after a core
-reset.
+``NAK(e)``, each time it arrives and not only once. This happens only after a core reset,
+which sets the reserve count of the link to zero and lets the limit fall to the accepted count.
+The host can still hold older credit and packets in flight, and resends after a ``NAK`` are
+outside the credit check. These packets are therefore asked for again until the core has
+reserved slots. For this reason the host must take each ``FCG`` as its limit, including one
+that is lower after a core reset.
 
-After a link reset the core sends its reserved and unfilled slots again as reserve steps from
-a count of zero. Slots that hold blocks are not counted, and packets dropped from the payload
-FIFO leave their slots reserved, so they are granted again.
+The reserve steps that the core sends after a link reset count from zero. Slots that hold
+blocks are not counted, and packets dropped from the payload FIFO leave their slots reserved.
+These slots are therefore granted again.
 
 Left out
 --------
 
-The models leave out the loss of control symbols and any timer on either side, packet
-framing, lengths and the CRC itself, command, register and response packets on the lanes,
-tags, block indices and ``WRITE_READY``, the latencies, and the flash reset. Resets are single
-steps, so the stop handshake and the words the host sends while the link is down are not
-modelled. The reserve count crosses as whole steps, with no Gray code. The dispatch model has
-no port conflict on the context SRAM, no rejected commands and no resets. Liveness is checked
-as "can still be reached" and not under fairness, so a schedule that keeps overtaking a task
-is not ruled out.
+The models leave out:
+
+- the loss of control symbols and any timer on either side
+- packet framing, lengths and the CRC itself
+- command, register and response packets on the lanes
+- tags, block indices and ``WRITE_READY``
+- the latencies
+- the flash reset
+
+Because resets are single steps, the stop handshake and the words that the host sends while the
+link is down are not modeled. The reserve count crosses as whole steps, with no Gray code. The
+dispatch model has no port conflict on the context SRAM, no rejected commands and no resets.
+Liveness is checked as "can still be reached" and not under fairness, so a schedule that keeps
+overtaking a task is not ruled out.
 
 Sizes and results
 -----------------
@@ -180,12 +185,11 @@ skipped list behind a skipped task. Two slots give a limit that can rise while p
 flight. A credit modulus of 8 with a half of 4 still wraps within a run and leaves room for
 the two slots of credit.
 
-With both data directions in one run, the liveness pass after the search did not end within
-five minutes. ``link.m`` is therefore run three times: once with both directions and without
-the liveness properties, and twice with one data direction off and with them. The runs with
-one direction still carry the control symbols of both directions on the same lanes, so the
-liveness properties are not checked where data packets of both directions compete for a
-lane.
+With both data directions in one run, the liveness pass after the search did not end within five
+minutes. ``link.m`` is therefore run three times: once with both directions and without the
+liveness properties, and twice with one data direction off and with them. The runs with one
+direction still carry the control symbols of both directions on the same lanes, but the liveness
+properties are not checked where data packets of both directions compete for a lane.
 
 The ``broken`` target applies each patch in ``tests/cases`` to a copy of its model and
 requires the check to fail with a trace:

@@ -3,8 +3,8 @@ Units and their ports
 
 ``uhs2_core`` is built of the units below. Their ports and the format of every word that
 crosses between clock domains are fixed, and the implementation inside a unit is free. Each
-port table lists the clock that times the port. The ``clk`` and ``rst_n`` of a unit are its
-domain's group clock and reset, and every reset is asynchronous and active low.
+port table lists the clock that times the port. In each unit ``clk`` and ``rst_n`` are the
+group clock and reset of its domain. All resets are asynchronous and active low.
 
 Hierarchy
 ---------
@@ -153,12 +153,12 @@ this order:
 1. Stop both sides of every crossing that touches X (``link_stop`` and ``core_link_stop`` for
    the link, all four for the core, ``core_flash_stop`` and ``flash_stop`` for the flash domain).
 2. Wait until each stop has been seen back through a synchronizer.
-3. Assert X's reset for 16 core clocks and release it.
+3. Assert the reset of X for 16 core clocks and release it.
 4. Wait until X is out of reset, then drop the stops.
 
-While its stop is high a unit clears its side of every crossing of that stop synchronously and
-drops the packet or block in flight. Both sides of a crossing are then at zero when the stops
-drop, in whatever order.
+While its stop is high, a unit synchronously clears its side of each crossing under that stop
+and drops the packet or block in flight. Both sides of a crossing are then at zero when the
+stops drop, in whatever order.
 
 Cross-domain FIFOs
 ------------------
@@ -230,12 +230,13 @@ storage written on the write clock and read through a multiplexer on the read cl
      - 17, 16
      - ``{status, data[15:0]}``. Status 0 is two read bytes (first in bits 7:0), 1 ready seen after a wait
 
-``link_tx`` starts a data packet only once ``read_count`` shows 12 entries or the packet's last
-word, and ``burst_engine`` writes a data packet's words with no gap, so the packet never runs dry
-on the lane. A testbench assertion checks that no ``IDL`` appears inside a packet.
+``link_tx`` starts a data packet only once ``read_count`` shows 12 entries or the last word of
+the packet, and ``burst_engine`` writes the words of a data packet with no gap. The packet
+therefore does not run dry on the lane. A testbench assertion checks that no ``IDL`` appears
+inside a packet.
 
 The reserve count crosses separately. ``burst_engine`` keeps a 6-bit running count of slots that
-it has reserved for writes, sends it Gray coded from a register (``reserve_gray[5:0]``), and
+it has reserved for writes and sends it Gray coded from a register (``reserve_gray[5:0]``).
 ``link_flow`` synchronizes it and adds each step to its credit. Both sides return the count to
 zero while their stop is high.
 
@@ -280,11 +281,11 @@ Core units
 ----------
 
 ``reg_access`` reads the request FIFO, runs the registers, passes commands to ``task_queue``,
-and builds every response. Responses come to it as requests, each a ``valid``/``ready`` pair
-with ``code[3:0]``, ``tag[7:0]`` (tag or register address) and ``value[15:0]``, from
-``task_queue`` (``ACCEPTED``, ``REJECTED``), ``task_dispatch`` (``WRITE_READY``) and
-``burst_engine`` (``COMPLETE`` and ``ERROR``). It hands finished response words to
-``burst_engine``, which owns the transmit FIFO and puts responses only between data packets.
+and builds all responses. Responses come to it as requests, each a ``valid``/``ready`` pair with
+``code[3:0]``, ``tag[7:0]`` (tag or register address) and ``value[15:0]``, from ``task_queue``
+(``ACCEPTED``, ``REJECTED``), ``task_dispatch`` (``WRITE_READY``) and ``burst_engine``
+(``COMPLETE`` and ``ERROR``). It hands finished response words to ``burst_engine``, which owns
+the transmit FIFO and puts responses only between data packets.
 
 .. list-table::
    :header-rows: 1
@@ -335,13 +336,12 @@ Flash units
 -----------
 
 ``flash_phy`` runs one port. It takes operations from its out FIFO and drives the pins. It
-captures read bytes on the returned strobe (``strobe_in``, from the strobe pad's input),
-retimes them into ``flash_clk`` and writes them to its in FIFO, and it synchronizes ``rb_n``.
-In test mode it
-holds the controls at their idle levels after the output registers, sets ``dq[3:0]`` as inputs
-and ``dq[7:4]`` as outputs, and carries the scan chains: ``scan_in[3:0]`` (from ``dq[3:0]``
-to the chains) and ``scan_out[3:0]`` (from the chain ends to ``dq[7:4]``). In the RTL
-``scan_out`` is driven by the unit's own tie-offs and the flow connects the chain ends.
+captures read bytes on the returned strobe (``strobe_in``, from the strobe pad's input), retimes
+them into ``flash_clk`` and writes them to its in FIFO, and it synchronizes ``rb_n``. In test
+mode it holds the controls at their idle levels after the output registers, sets ``dq[3:0]`` as
+inputs and ``dq[7:4]`` as outputs, and carries the scan chains: ``scan_in[3:0]`` (from
+``dq[3:0]`` to the chains) and ``scan_out[3:0]`` (from the chain ends to ``dq[7:4]``). In the
+RTL ``scan_out`` is driven by tie-offs inside the unit, and the flow connects the chain ends.
 
 .. list-table::
    :header-rows: 1
