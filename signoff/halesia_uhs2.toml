@@ -4,6 +4,11 @@ design = "design.json"
 # flat chip of about 45,000 logic cells (planned size corrected after run r01) and ten SRAMs
 patience = 4
 
+# the capture, load and unload pulses are generated from the test clock at fixed edges of its frame
+related_clocks = [["test_clk", "capture_core", "capture_link", "capture_flash", "load_core", "load_link", "load_flash",
+  "unload_g0_core", "unload_g0_link", "unload_g1_core", "unload_g1_link", "unload_g2_core", "unload_g2_link",
+  "unload_g2_flash", "unload_g3_core"]]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
@@ -142,6 +147,13 @@ scheme = "other"
 from = ["fa_dq*", "fb_dq*", "fa_rb_n", "fb_rb_n", "rx_data*", "rx_ctl"]
 modes = ["capture"]
 reason = "in capture the tester forces the inputs within 10 ns of the last load pulse and holds them through the three capture pulses; the capture constraints time them from the load pulse of the tree that samples them"
+
+# capture pulses
+[[crossing]]
+scheme = "other"
+from = ["u_core/*"]
+modes = ["capture"]
+reason = "in capture every register is clocked by pulses of the one test clock at fixed edges of its frame (capture, load and unload pulses on the group gates). The unload pulses stand for the tester's strobe at the scan outputs and the capture constraints cut their register paths, so registers behind the scan-output groups carry clocks that are not timed together, although no signal crosses between asynchronous clocks in that mode"
 
 # scan
 [[inserted]]
