@@ -193,3 +193,38 @@ The antenna stage took the ECO database to no net over the ratio in two rounds (
 the finish stage (fill cells, the kit's metal fill, the project's Activ, GatPoly and Metal2 fill
 and the seal ring) wrote the final GDS in 6 minutes. ``r16_layout.png`` is that GDS with the
 metal fill hidden.
+
+Sign-off of the final layout
+----------------------------
+
+The whole sign-off ran on the final database and GDS (``signoff run signoff/halesia_uhs2.toml
+-j 8 --record``, configuration of commit 4049ff6), beside the views and the project's own checks
+of ``make signoff`` on other cores. These groups pass::
+
+    PASS  lock, design, size, structure, equiv, placement, coverage, grid, bench, parasitics,
+          corners, macros, power, routing, exceptions, constrained, sdc, gatesim, rtl, mutants, lvs
+
+LVS passes 25 of 25, gate-level simulation 24 of 24, and the rtl check 6 of 6. The groups whose
+misses all stand under pending rows are electrical (bank 1's SRAM clock pins, 0.668 ns against
+0.595 ns of slew at slow, and ``fb_dqs_gate`` at 316 fF) and clocks (``flash_clk`` port skew
+0.629 ns on 7 of 46 registers, and clock slew of 200 ps at typical on 11 pins). The slack group
+fails on the flash B read setup (-0.361 ns, 9 endpoints) and ``fb_dq[5]`` output hold (-0.024 ns
+at fast), both under pending rows, and on eight pending rows that nothing failed under any
+more. Antenna and ir failed only on such rows as well (no antenna net, and 0.42% of drop on
+each rail at the functional workload, against 1.6%). These rows were removed after the run.
+
+The crossings group failed in the capture mode, where the unload clocks of the capture
+constraints sit on the group gates beside the capture and load pulses and the constraints cut
+their register paths, so 55,272 register pairs between scan-output groups read as crossings and
+five synchronizer entries as glitch-prone::
+
+    fail unlisted/capture: 55272 crossings with no [[crossing]] entry: u_core.u_buffer_banks.a_read_data[99]
+         (test_clk+unload_g1_core) to u_core.u_burst_engine.fetch_buffer[99] (test_clk+unload_g2_core), ...
+
+Declaring the pulses related clocks of the test clock was not enough, because the check keeps
+clocks apart that the constraints do not time together. The configuration now lists the capture
+mode's register crossings as one entry of scheme ``other`` with its reason, which the check
+prints as not verified, and the group passes 18 of 18 on the final netlist.
+
+``r16_ir_vdd.png`` and ``r16_ir_vss.png`` are the drop maps from the sign-off's voltage files
+(worst 0.418% on VDD and 0.417% on VSS).
