@@ -19,7 +19,8 @@ output structures at their pads, a capture timing mode, and the project's own Ac
 and Metal2 fill.
 
 The latest layout, r16 (flow at commit 7fa1ace, RTL at af9739d), was built by `make` from the
-committed scripts through the ECO stage with no manual step. It keeps rows under soft blockages
+committed scripts to the final GDS. The ECO stage's shift and interface sessions were run again
+with the recipe's own commands after an interrupted session, as the r16 record tells. It keeps rows under soft blockages
 in the 100 um passage between the bank columns, so repair buffers on wires through it legalize
 in place, and the route stage's repair at global route now ends at -0.16 ns where r15 stopped at
 -5.59 ns. Its figures below come from the sign-off's timing group on the ECO database. Every
@@ -51,9 +52,10 @@ and with the fast corner's SDF (`make shift-sim-sdf`, about 35 minutes), the fou
 reset check, the hold-buffer share, static IR drop at 1.25 times the heavier load, the scan chain
 description, the pad-side structures, the front-end fill against the kit's density deck, the
 floorplan targets with utilization, and the views check. It prints "N passed, M failed". It has
-not yet been run from a clean checkout in one piece, and it stops at the route stage on r15's
-placement (FLW-0141, see Open). `make rc-calibration RC_DB=...` compares
-estimated with extracted wires on a routed database.
+not yet been run from a clean checkout in one piece. On r16 `make` built the stages from
+synthesis to the final GDS from the committed scripts, and the sign-off command and the views
+and project checks then ran side by side on that database (r16 record). `make rc-calibration
+RC_DB=...` compares estimated with extracted wires on a routed database.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
@@ -149,23 +151,22 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
   in the tree stage, which needs a rebuild from the tree and was not run. As an ECO it was tried
   in a fast-corner interface session, whose detailed route did not converge, and a 0.2 ns setup
   margin in the slow one stopped the resizer (RSZ-0074);
-- output hold on `fb_dq[5]`, -0.0007 ns at typical and -0.023 ns at fast, and the slew at bank
-  1's clock pins (0.668 ns against 0.595 at slow), after r16's ECO;
-- clock skew on extracted wires (r14): 0.81 ns at slow on the core tree and 0.63 to 0.77 ns on
-  the shift groups, where placement estimates read 0.40 ns; `flash_clk` port skew 0.98 ns at slow
-  on the falling-edge registers and 289 ps of clock slew at typical on 11 pins (r15 after the
-  ECO); the
-  capture registers behind the strobe muxes keep the muxes' delay cells in shift (5.0 to 5.2 ns
-  of insertion);
+- output hold on `fb_dq[5]`, -0.0014 ns at typical and -0.024 ns at fast, and the slew at bank
+  1's clock pins (0.668 ns against 0.595 at slow), on r16's final layout;
+- clocks on r16's final layout with extracted wires: the core tree and the shift groups meet
+  3.5 ns and 0.6 ns at every corner, but the falling-edge flops of groups g0 and g1 reach 3.97 ns
+  of insertion and 0.74 ns of skew at slow, and the capture registers behind the strobe muxes keep
+  the muxes' delay cells in shift (5.07 ns of insertion). `flash_clk` port skew is 0.629 ns on
+  7 of 46 registers at slow, and 11 clock pins have 200 ps of slew at typical;
 - `scan_enable` and `rst_n` reach the group gates 3.5 to 3.9 ns after the pins at the fast
-  corner, and no mode times those paths; the test protocol changes them only in a dead period,
+  corner, and no mode times those paths. The test protocol changes them only in a dead period,
   which the timed shift simulation follows;
-- r15 went through the antenna stage (103 nets to none in two rounds) but not the finish stage,
-  DRC, LVS or the rest of the sign-off; DRC has not run on any rebuilt layout. The timed shift simulation
-  (`make shift-sim-sdf`) passes on r14's interface-hold database with estimates and fails on r14
-  routed before the ECO, where the sign-off reads 17 shift hold misses;
+- in the capture mode the sign-off's crossings check takes the register crossings between
+  scan-output groups on a listed reason (scheme other, not verified by the check), because the
+  unload clocks sit on the group gates and the capture constraints cut their register paths;
 - the shift load's power and drop (`signoff/halesia_uhs2_shift_load.toml`, the bench's
-  `shift_load` run) have not run, as they need a final database;
+  `shift_load` run) were started on r16's final database and had not ended at the time of this
+  README;
 - the read capture window rests on the modelled driver's delay after the 0 ns minimum input
   delay, and on a 50% flash clock (design review rows 22 and 23); no check covers either;
 - `make signoff` has not run in one piece from a clean checkout;
