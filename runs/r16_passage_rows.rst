@@ -228,3 +228,13 @@ prints as not verified, and the group passes 18 of 18 on the final netlist.
 
 ``r16_ir_vdd.png`` and ``r16_ir_vss.png`` are the drop maps from the sign-off's voltage files
 (worst 0.418% on VDD and 0.417% on VSS).
+
+The shift load ran as its own configuration (``signoff/halesia_uhs2_shift_load.toml``, groups
+power and ir): the bench's ``shift_load`` run shifts random bits through every chain at the
+80 MHz test clock on the final netlist, and the sign-off judges the drop at its power::
+
+    PASS  power  total 39.79 mW on the run +test=shift_load +period_ns=12.5, mode shift, corner typ_1p20V_25C
+    PASS  ir     drop/VSS 0.15175 % (at most 1.6), drop/VDD 0.176 % (at most 1.6)
+
+The shift load draws less than the functional workload, because each group shifts on one test
+clock in four.

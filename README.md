@@ -87,7 +87,7 @@ figures are from the sign-off run on the current RTL.
 | clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.816 ns (r14 routed), 0.984 ns on 8 of 46 registers (r15 after the ECO), 0.629 ns on 7 of 46 (r16 final) | sign-off |
 | utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
 | hold buffers | under 8% of cell area | 2.67% (1,985 cells, r09); 2.56% (r12) | `make hold-share` |
-| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD (miss, r09); 0.42% VDD, 0.38% VSS on the rebuilt grid (r12); 0.42% VDD and VSS (r16 final) | sign-off ir |
+| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD (miss, r09); 0.42% VDD, 0.38% VSS on the rebuilt grid (r12); 0.42% VDD and VSS at the functional workload, 0.18% VDD and 0.15% VSS at the shift load of 39.8 mW (`signoff/halesia_uhs2_shift_load.toml`, the bench's `shift_load` run at the 80 MHz test clock) (r16 final) | sign-off ir |
 | antenna | none | 81 nets (r09, no antenna stage); none after the antenna stage's two rounds (r12; r15, 103 nets before; r16) | sign-off, antenna stage |
 | shift groups | a quarter each, within 2% | 2,351 to 2,359 of 9,420 (r05); 2,343 to 2,350 of 9,386 (r14) | r05, r14 |
 | chains | F mod 8 at ceil(F/8) | 1,178 x 4 and 1,177 x 4 (r05); 1,174 x 2 and 1,173 x 6 of 9,386 (r14 stitching) | r05, r14 |
@@ -164,9 +164,6 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
 - in the capture mode the sign-off's crossings check takes the register crossings between
   scan-output groups on a listed reason (scheme other, not verified by the check), because the
   unload clocks sit on the group gates and the capture constraints cut their register paths;
-- the shift load's power and drop (`signoff/halesia_uhs2_shift_load.toml`, the bench's
-  `shift_load` run) were started on r16's final database and had not ended at the time of this
-  README;
 - the read capture window rests on the modelled driver's delay after the 0 ns minimum input
   delay, and on a 50% flash clock (design review rows 22 and 23); no check covers either;
 - `make signoff` has not run in one piece from a clean checkout;
