@@ -9,10 +9,13 @@ staggered shift groups.
 
 ![final layout of r16 (GDS of the finish stage, metal fill hidden), flow at 7fa1ace](runs/r16_layout.png)
 
-The design is not signed off. The whole sign-off run has been made once, on a routed, filled
-and sealed GDS of the full design (r09, layout from commit 9d0bb83): SIGNOFF FAIL, with each
-miss in `signoff/pending`, and `runs/signoff.csv` holds that layout's figures. The flow has
-since been rebuilt from synthesis at every cause found on r09 and r10: wire estimates fitted to
+The design is not signed off. The whole sign-off run was made on r09 (layout from commit 9d0bb83)
+and again on r16, the latest layout, whose figures `runs/signoff.csv` now holds. On r16 it ended
+SIGNOFF FAIL with 22 groups passed, LVS, gate-level simulation and both equivalence checks among
+them. Its misses are the flash B interface timing, two SRAM clock pins' slew, the `flash_clk`
+port skew and clock slew, and Metal4 coverage in one window, each now under a pending row, and
+pending rows or a capture-mode crossings entry that the run showed were out of date, which were
+updated after it. The flow has since r09 been rebuilt from synthesis at every cause found on r09 and r10: wire estimates fitted to
 extraction, no state-machine recoding, repair rules at the sign-off's limits, timing-driven
 placement, a supply grid with every rail stacked to the top metal, read capture and flash
 output structures at their pads, a capture timing mode, and the project's own Activ, GatPoly
@@ -23,10 +26,10 @@ committed scripts to the final GDS. The ECO stage's shift and interface sessions
 with the recipe's own commands after an interrupted session, as the r16 record tells. It keeps rows under soft blockages
 in the 100 um passage between the bank columns, so repair buffers on wires through it legalize
 in place, and the route stage's repair at global route now ends at -0.16 ns where r15 stopped at
--5.59 ns. Its figures below come from the sign-off's timing group on the ECO database. Every
-setup, hold, recovery and removal check passes in all three modes at every corner except on the
-flash B interface, where setup misses by 0.36 ns on 9 read retiming endpoints and output hold by
-0.023 ns on one pin. Its run record in `runs/` gives the rest. The RTL is frozen at commit
+-5.59 ns. Every setup, hold, recovery and removal check passes in all three modes at every
+corner except on the flash B interface, where setup misses by 0.36 ns on 9 read retiming
+endpoints and output hold by 0.024 ns on one pin. The shift simulation passes through all eight
+chains on the final netlist with zero delay and with the fast corner's SDF. Its run record in `runs/` gives the rest. The RTL is frozen at commit
 6e6176a except for synthesis attributes at af9739d that keep six equal registers apart, with no
 change of behaviour.
 
@@ -63,11 +66,11 @@ Python 3, and rumur for `make model`.
 
 ## Targets
 
-Sign-off figures are from `signoff run` on the r09 layout (commit 9d0bb83, recorded in
-`runs/signoff.csv`) and, where a row says so, from the sign-off's timing group on the routed
-databases of r14 (flow at ee4773c, before its ECO), r15 (flow at 7d8c4ff, before and after its
-ECO) and r16 (flow at 7fa1ace, before and after its ECO), with the constraints of fed6f2a. None of
-these is recorded in `runs/signoff.csv`. Clock insertion and skew on r14 are measured by
+Sign-off figures marked "r16 final" are from `signoff run` on the r16 layout (flow at 7fa1ace,
+sign-off configuration of 4049ff6, recorded in `runs/signoff.csv`), and those marked r09 from the
+run on r09 (commit 9d0bb83). Where a row says so, figures come from the sign-off's timing group
+on the routed databases of r14 (flow at ee4773c, before its ECO), r15 (flow at 7d8c4ff, before
+and after its ECO) and r16 (before its ECO), with the constraints of fed6f2a. Clock insertion and skew on r14 are measured by
 `flow/clock_report.tcl` on extracted wires. Bench, coverage and mutant
 figures are from the sign-off run on the current RTL.
 
@@ -78,9 +81,9 @@ figures are from the sign-off run on the current RTL.
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
 | logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,108 and 9,390 flops at a scoreboard depth of 8 (54,943 at 16) | r01, r14 synthesis |
-| setup, func, slow corner | met | -4.313 ns (r09); -5.701 ns, 958 endpoints (r14 routed); -1.792 ns (r15 routed); -0.231 ns, 11 endpoints (r15 after the ECO); -0.523 ns, 8 endpoints (r16 routed); -0.361 ns, 9 flash B read endpoints (r16 after the ECO) | sign-off |
+| setup, func, slow corner | met | -4.313 ns (r09); -5.701 ns, 958 endpoints (r14 routed); -1.792 ns (r15 routed); -0.231 ns, 11 endpoints (r15 after the ECO); -0.523 ns, 8 endpoints (r16 routed); -0.361 ns, 9 flash B read endpoints (r16 final) | sign-off |
 | recovery and removal, func | met | recovery -1.508 ns (r09); met on r14 routed; removal -0.530 ns (r15 routed), -0.864 ns (r16 routed); met (r15 and r16 after the ECO) | sign-off |
-| hold, func | met at every corner | -0.072 ns fast (r09); -0.503 ns (r14 routed); met at every corner (r15 and r16 after the ECO); output hold -0.004 ns slow and -0.011 ns fast on one `fb_dq` pin each (r15), -0.0007 ns typical and -0.023 ns fast on `fb_dq[5]` (r16) | sign-off |
+| hold, func | met at every corner | -0.072 ns fast (r09); -0.503 ns (r14 routed); met at every corner (r15 and r16 after the ECO); output hold -0.004 ns slow and -0.011 ns fast on one `fb_dq` pin each (r15), -0.0014 ns typical and -0.024 ns fast on `fb_dq[5]` (r16 final) | sign-off |
 | setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met (r14, r15, r16 routed and after the ECO); capture mode met (r15, r16 after the ECO) | sign-off |
 | hold, shift | met at every corner | -0.148 ns (r09); -0.162 ns fast (r14 routed); met at every corner, capture mode too (r15 and r16 after the ECO) | sign-off |
 | clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r14 routed: core 3.23 ns and 0.81 ns at slow (skew miss); r16 final: core 2.86 ns and 0.58 ns at slow, 0.38 ns at typical (met), shift groups up to 2.93 ns and 0.45 to 0.58 ns at slow (met), the falling-edge flops of g0 and g1 up to 3.97 ns and 0.74 ns at slow (miss), the capture registers behind the strobe muxes 5.07 ns in shift (miss) | clock report on extracted wires, r09, r14, r16 |
@@ -88,6 +91,8 @@ figures are from the sign-off run on the current RTL.
 | utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
 | hold buffers | under 8% of cell area | 2.67% (1,985 cells, r09); 2.56% (r12) | `make hold-share` |
 | static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD (miss, r09); 0.42% VDD, 0.38% VSS on the rebuilt grid (r12); 0.42% VDD and VSS at the functional workload, 0.18% VDD and 0.15% VSS at the shift load of 39.8 mW (`signoff/halesia_uhs2_shift_load.toml`, the bench's `shift_load` run at the 80 MHz test clock) (r16 final) | sign-off ir |
+| DRC | no marker | Activ, GatPoly and Metal2 density (r09); Metal4 coverage under 25% in one 800 um window (r16 final) | sign-off drc |
+| LVS | clean | 25 of 25 items (r09, r12, r16 final) | sign-off lvs |
 | antenna | none | 81 nets (r09, no antenna stage); none after the antenna stage's two rounds (r12; r15, 103 nets before; r16) | sign-off, antenna stage |
 | shift groups | a quarter each, within 2% | 2,351 to 2,359 of 9,420 (r05); 2,343 to 2,350 of 9,386 (r14) | r05, r14 |
 | chains | F mod 8 at ceil(F/8) | 1,178 x 4 and 1,177 x 4 (r05); 1,174 x 2 and 1,173 x 6 of 9,386 (r14 stitching) | r05, r14 |
