@@ -226,6 +226,23 @@ clocks apart that the constraints do not time together. The configuration now li
 mode's register crossings as one entry of scheme ``other`` with its reason, which the check
 prints as not verified, and the group passes 18 of 18 on the final netlist.
 
+DRC took 52 minutes of the run. The project's Activ, GatPoly and Metal2 fill now passes the
+density rules that failed on r09, and one new rule fails::
+
+    fail rule/M4Fil.h: 1 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any
+         800.0 x 800.0 um2 chip area [%]: 25.00' at (1600.00, 1600.00) in halesia_uhs2
+
+Why Metal4 is thin in that window was not analysed, and DRC was not run again. The run ended::
+
+    SIGNOFF FAIL halesia_uhs2 (not signed off): 22 passed; failed: crossings, antenna, ir, drc,
+    slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+After the run the pending rows were brought up to date and the capture-mode crossings entry was
+added. With them, antenna, crossings, ir, slack, clocks and electrical ran again on the same
+database (``--only``, own output folder): antenna, crossings and ir pass, and slack, clocks and
+electrical end OPEN, every miss under its row. DRC, with its new row for ``M4Fil.h``, was not run
+again, so no run has yet shown the verdict with the updated rows.
+
 ``r16_ir_vdd.png`` and ``r16_ir_vss.png`` are the drop maps from the sign-off's voltage files
 (worst 0.418% on VDD and 0.417% on VSS).
 
