@@ -174,5 +174,4 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
 - `make signoff` has not run in one piece from a clean checkout;
 - four mutants survive (28 of 30, 18 of 20), with the arguments in the r11 bench record.
 
-`make ci` passed in 11 minutes on 8 cores from a clean export of 2bf007d, with the new floorplan
-(21 to 23 minutes on a loaded machine before).
+`make ci` passed in 10 minutes on 7 cores (`CPUS=0-6`) from a clean export of d92f8cb, with the rows kept in the passage and the updated floorplan check, and with an empty HOME.
