@@ -174,4 +174,5 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
 - `make signoff` has not run in one piece from a clean checkout;
 - four mutants survive (28 of 30, 18 of 20), with the arguments in the r11 bench record.
 
-`make ci` passed in 10 minutes on 7 cores (`CPUS=0-6`) from a clean export of d92f8cb, with the rows kept in the passage and the updated floorplan check, and with an empty HOME.
+`make ci` passed in 10 minutes from a clean export of d92f8cb with an empty HOME, the flow on
+cores 0 to 6 (`CPUS=0-6`) and the sign-off part on cores 8 to 14, beside other runs.
