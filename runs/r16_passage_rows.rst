@@ -255,3 +255,30 @@ power and ir): the bench's ``shift_load`` run shifts random bits through every c
 
 The shift load draws less than the functional workload, because each group shifts on one test
 clock in four.
+
+Project checks on the final database
+------------------------------------
+
+The project's own checks of ``make signoff`` ran on the final database beside the sign-off
+command, with the same commands as the Makefile's list, from a copy of its loop::
+
+    shift_sim PASS placed: errors load 0 capture 0 unload 0 flush 0 hold 0, simulation 147 s
+    shift_sim PASS timed: errors load 0 capture 0 unload 0 flush 0 hold 0, simulation 1358 s
+    shift_sim FAIL bad_late_clock: errors load 595 ... (fails, as it must)
+    x_after_reset PASS final: 601 samples in reset, 6600 in all, 0 failures (0 after release)
+    pass hold share: 2.63% (limit under 8.0%)
+
+The zero-delay run (named ``placed`` by the script, on the final database) and the run with the
+fast corner's SDF of the views both shift, capture and unload through all eight chains without
+an error, and each bad input fails. The hold-share report's list of logs also counts the two
+trial sessions' logs left in the build folder (``route_diag``, ``eco_io_fast``). The share
+itself is taken from the database's 2,050 delay cells.
+
+The clock report on extracted wires meets the core tree and every shift group at every corner,
+and misses four items at slow::
+
+    ok func slow core pins 7292 min 2.280 mean 2.590 max 2.861 skew 0.581
+    MISS shift slow g0,fall pins 31 min 3.282 mean 3.465 max 3.922 skew 0.640
+    MISS shift slow g0,mux pins 8 min 5.062 mean 5.065 max 5.068 skew 0.006
+    MISS shift slow g1,fall pins 31 min 3.235 mean 3.465 max 3.974 skew 0.740
+    MISS shift slow g1,mux pins 8 min 5.018 mean 5.023 max 5.026 skew 0.008
