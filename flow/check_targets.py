@@ -300,10 +300,11 @@ def clock_group(flop):
 
 
 def scan_data_loads(net):
-    # repair buffers may sit between a flop's Q and the next SCD
+    # repair buffers may sit between a flop's Q and the next SCD. after routing one hop on r16
+    # crossed 16 wire buffers on its way to a flash capture register at the pads
     loads = []
     frontier = [net]
-    for _ in range(16):
+    for _ in range(64):
         following = []
         for current in frontier:
             for iterm in current.getITerms():
@@ -319,7 +320,7 @@ def scan_data_loads(net):
     return loads
 
 
-def reaches_pad(net, pad, depth=12):
+def reaches_pad(net, pad, depth=64):
     frontier = [net]
     seen = set()
     for _ in range(depth):
