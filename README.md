@@ -88,14 +88,14 @@ figures are from the sign-off run on the current RTL.
 | hold, shift | met at every corner | -0.148 ns (r09); -0.162 ns fast (r14 routed); met at every corner, capture mode too (r15 and r16 after the ECO) | sign-off |
 | clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r14 routed: core 3.23 ns and 0.81 ns at slow (skew miss); r16 final: core 2.86 ns and 0.58 ns at slow, 0.38 ns at typical (met), shift groups up to 2.93 ns and 0.45 to 0.58 ns at slow (met), the falling-edge flops of g0 and g1 up to 3.97 ns and 0.74 ns at slow (miss), the capture registers behind the strobe muxes 5.07 ns in shift (miss) | clock report on extracted wires, r09, r14, r16 |
 | clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.816 ns (r14 routed), 0.984 ns on 8 of 46 registers (r15 after the ECO), 0.629 ns on 7 of 46 (r16 final) | sign-off |
-| utilization | 53% of the free core | 51.4% on the final layout without fill | r09 |
-| hold buffers | under 8% of cell area | 2.67% (1,985 cells, r09); 2.56% (r12) | `make hold-share` |
+| utilization | 53% of the free core | 51.4% on the final layout without fill (r09); 51.6%, 63.0% with repair buffers (r16 final) | `make final-targets` |
+| hold buffers | under 8% of cell area | 2.67% (1,985 cells, r09); 2.56% (r12); 2.63% (2,050 cells, r16 final) | `make hold-share` |
 | static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD (miss, r09); 0.42% VDD, 0.38% VSS on the rebuilt grid (r12); 0.42% VDD and VSS at the functional workload, 0.18% VDD and 0.15% VSS at the shift load of 39.8 mW (`signoff/halesia_uhs2_shift_load.toml`, the bench's `shift_load` run at the 80 MHz test clock) (r16 final) | sign-off ir |
 | DRC | no marker | Activ, GatPoly and Metal2 density (r09); Metal4 coverage under 25% in one 800 um window (r16 final) | sign-off drc |
 | LVS | clean | 25 of 25 items (r09, r12, r16 final) | sign-off lvs |
 | antenna | none | 81 nets (r09, no antenna stage); none after the antenna stage's two rounds (r12; r15, 103 nets before; r16) | sign-off, antenna stage |
 | shift groups | a quarter each, within 2% | 2,351 to 2,359 of 9,420 (r05); 2,343 to 2,350 of 9,386 (r14) | r05, r14 |
-| chains | F mod 8 at ceil(F/8) | 1,178 x 4 and 1,177 x 4 (r05); 1,174 x 2 and 1,173 x 6 of 9,386 (r14 stitching) | r05, r14 |
+| chains | F mod 8 at ceil(F/8) | 1,178 x 4 and 1,177 x 4 (r05); 1,174 x 2 and 1,173 x 6 of 9,386 (r14 stitching, r16 final) | r05, r14, `make final-targets` on r16 |
 | RTL coverage | 90% lines and branches | 97.5% lines, 96.6% branches | sign-off coverage, r09 |
 | mutants | 85% all, 70% control | 28 of 30, 18 of 20 | sign-off mutants on the current RTL |
 
