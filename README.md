@@ -90,7 +90,7 @@ figures are from the sign-off run on the current RTL.
 | clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); strobes met, `flash_clk` 0.816 ns (r14 routed), 0.984 ns on 8 of 46 registers (r15 after the ECO), 0.629 ns on 7 of 46 (r16 final) | sign-off |
 | utilization | 53% of the free core | 51.4% on the final layout without fill (r09); 51.6%, 63.0% with repair buffers (r16 final) | `make final-targets` |
 | hold buffers | under 8% of cell area | 2.67% (1,985 cells, r09); 2.56% (r12); 2.63% (2,050 cells, r16 final) | `make hold-share` |
-| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD (miss, r09); 0.42% VDD, 0.38% VSS on the rebuilt grid (r12); 0.42% VDD and VSS at the functional workload, 0.18% VDD and 0.15% VSS at the shift load of 39.8 mW (`signoff/halesia_uhs2_shift_load.toml`, the bench's `shift_load` run at the 80 MHz test clock) (r16 final) | sign-off ir |
+| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD (miss, r09); 0.42% VDD, 0.38% VSS on the rebuilt grid (r12); 0.42% VDD and VSS at the functional workload, 0.18% VDD and 0.15% VSS at the shift load of 39.8 mW (`signoff/halesia_uhs2_shift_load.toml`, the bench's `shift_load` run at the 80 MHz test clock) (r16 final); the project script reads 0.52% on each rail at 1.25 times the heavier, functional load (r16 final) | sign-off ir, `make ir-drop` |
 | DRC | no marker | Activ, GatPoly and Metal2 density (r09); Metal4 coverage under 25% in one 800 um window (r16 final) | sign-off drc |
 | LVS | clean | 25 of 25 items (r09, r12, r16 final) | sign-off lvs |
 | antenna | none | 81 nets (r09, no antenna stage); none after the antenna stage's two rounds (r12; r15, 103 nets before; r16) | sign-off, antenna stage |
