@@ -282,7 +282,10 @@ and misses four items at slow::
     MISS shift slow g0,mux pins 8 min 5.062 mean 5.065 max 5.068 skew 0.006
     MISS shift slow g1,fall pins 31 min 3.235 mean 3.465 max 3.974 skew 0.740
     MISS shift slow g1,mux pins 8 min 5.018 mean 5.023 max 5.026 skew 0.008
-    ok   func  VDD    76.07 mW    5.01 mV  0.418%    6.26 mV  0.522% 5 of 5 pads   (make ir-drop)
+The project's drop script meets 2% at 1.25 times the heavier load, which is the functional one::
+
+    ok   func  VDD    76.07 mW    5.01 mV  0.418%    6.26 mV  0.522% 5 of 5 pads
+    ok   func  VSS    76.07 mW    5.00 mV  0.417%    6.25 mV  0.521% 5 of 5 pads
 
 Of the sixteen steps, fourteen passed. The clock report failed on the four items above. The
 floorplan and scan targets failed at first on the final database, because the chain tracer
