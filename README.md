@@ -145,7 +145,11 @@ Fixed at their cause since r10, each with its run record:
 - the routing passage between the bank columns (r15);
 - the route stage's repair at global route, undone on r15 by legalizing repair buffers out of
   the rowless passage: the passage keeps its rows under soft blockages, and `make` runs through
-  the route stage again (r16, -0.16 ns at global route after the repair).
+  the route stage again (r16, -0.16 ns at global route after the repair);
+- on r16's final layout the shift simulation passes through all eight chains with zero delay
+  and with the fast corner's SDF, the static drop meets 1.6% at both loads, and LVS, DRC
+  density of Activ, GatPoly and Metal2, antenna, recovery, removal and hold in shift and capture
+  pass in the sign-off.
 
 Open (each with its sign-off row in `signoff/pending` where the sign-off judges it):
 
@@ -171,7 +175,15 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
   unload clocks sit on the group gates and the capture constraints cut their register paths;
 - the read capture window rests on the modelled driver's delay after the 0 ns minimum input
   delay, and on a 50% flash clock (design review rows 22 and 23); no check covers either;
-- `make signoff` has not run in one piece from a clean checkout;
+- Metal4 coverage under 25% in one 800 um window at (1600, 1600) um on r16's final layout
+  (`M4Fil.h`), whose cause was not analysed. DRC was not run again after the run on r16;
+- one scan hop on r16 crosses 16 wire buffers from `u_fifo_request` to a flash B capture
+  register at the pads. Shift timing is met, but the stitching that makes such a hop was not
+  looked at again;
+- `make signoff` has not run in one piece from a clean checkout. On r16 the sign-off command
+  and the project checks ran side by side on a database that `make` built, and the project
+  checks passed 14 of 16 at first. The clock report failed on the items above, and the
+  floorplan and scan targets failed until the chain tracer's depth was raised (r16 record);
 - four mutants survive (28 of 30, 18 of 20), with the arguments in the r11 bench record.
 
 `make ci` passed in 10 minutes from a clean export of d92f8cb with an empty HOME, the flow on
