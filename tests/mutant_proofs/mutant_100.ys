@@ -1,0 +1,23 @@
+# Mutant 100: the case match of 'ISSUE_LOOKUP: begin' inverted for issue_index alone
+# (rtl/burst_engine.v:784, in tests/cases/mutant_100.patch): issue_index is loaded from
+# slot_index[issue_slot] in every issue state but ISSUE_LOOKUP, so ISSUE_ADDRESS reads the value
+# of the ISSUE_TASK cycle instead of the ISSUE_LOOKUP cycle.
+#
+# Induction step, as in mutant_97.ys, with issue_index left unpaired and, on the original side, the
+# lemma of mutant_100_lemma.sby taken as given (a grant is applied to a free slot, so a slot that
+# the lookup saw queued keeps its slot_index into the next cycle). -seq 4 spans lookup, task and
+# address. This step is proved; the lemma is not, so mutant 100 is undecided.
+read_slang -G SCOREBOARD_DEPTH=8 --top burst_engine_equiv_gold --top burst_engine_equiv_gate burst_engine_gold.v burst_engine.v burst_engine_miter.sv
+proc
+opt_expr -mux_undef
+techmap t:$shiftx
+opt_expr -mux_undef
+setundef -zero
+opt_clean
+async2sync
+opt_clean
+equiv_make -blacklist mutant_100.blacklist burst_engine_equiv_gold burst_engine_equiv_gate equiv
+hierarchy -top equiv
+equiv_simple -seq 4 -set-assumes
+equiv_induct -seq 4 -set-assumes
+equiv_status -assert

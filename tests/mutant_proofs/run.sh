@@ -1,0 +1,71 @@
+#!/bin/bash
+# Proof of one sign-off mutant, or the bad case: tests/mutant_proofs/run.sh OUT NAME
+#   OUT   folder for the run (emptied); NAME 15, 97, 97_async (slow), 100 or 96_bad
+#   (100 is undecided: it fails)
+# Applies tests/cases/mutant_NAME.patch to a copy of rtl/, writes the original modules as
+# *_gold.v beside it, and runs the proof steps of NAME in OUT/NAME. Exit 0 only when every step
+# proved its part; for 96_bad, only when the induction step fails with equiv_status's error.
+# Run from the project's root. PIN (e.g. "taskset -c 12,13") prefixes every tool.
+set -u
+out=$1
+name=$2
+here=tests/mutant_proofs
+dir=$out/$name
+limit=${MUTANT_PROOF_TIMEOUT:-900}
+
+rm -rf "$dir" && mkdir -p "$dir" || exit 2
+mkdir "$dir/rtl" && cp rtl/*.v "$dir/rtl/" || exit 2
+patch -s -p1 -d "$dir" < tests/cases/mutant_${name%_async}.patch || { echo "mutant $name: patch does not apply"; exit 2; }
+sed 's/^module burst_engine /module burst_engine_gold /' rtl/burst_engine.v > "$dir/burst_engine_gold.v"
+sed 's/^module task_dispatch /module task_dispatch_gold /' rtl/task_dispatch.v > "$dir/task_dispatch_gold.v"
+cp "$here/first_step.v" "$here"/*.sv "$here"/*.sby "$here"/*.ys "$dir"/
+cp "$here"/mutant_$name.blacklist "$dir"/ 2>/dev/null
+cp "$dir/rtl/burst_engine.v" "$dir/rtl/task_dispatch.v" "$dir/rtl/task_scoreboard.v" "$dir"/
+
+# step KIND FILE: sby or yosys on FILE in the run folder, its log beside it
+step() {
+    local kind=$1 file=$2 log=$dir/${2%.*}.log start=$(date +%s) status
+    if [ "$kind" = sby ]; then
+        (cd "$dir" && timeout "$limit" ${PIN:-} sby -f "$file") > "$log" 2>&1
+        status=$?
+    else
+        (cd "$dir" && timeout "$limit" ${PIN:-} yosys -q -l "${file%.*}.yosys.log" "$file") > "$log" 2>&1
+        status=$?
+        cat "$dir/${file%.*}.yosys.log" >> "$log" 2>/dev/null
+    fi
+    echo "  $file: exit $status, $(( $(date +%s) - start )) s"
+    return $status
+}
+
+fail() { echo "mutant $name: $1 (logs in $dir)"; exit 1; }
+
+proved_sby() { step sby "$1" && grep -q "DONE (PASS" "$dir/${1%.*}.log" || fail "$1 did not pass"; }
+proved_ys() { step yosys "$1" && grep -q "Equivalence successfully proven" "$dir/${1%.*}.log" || fail "$1 did not prove every pair"; }
+
+echo "mutant $name"
+case $name in
+    97)
+        proved_sby burst_engine_base.sby
+        proved_ys mutant_97.ys ;;
+    97_async)
+        proved_sby mutant_97_async.sby ;;
+    15)
+        proved_sby mutant_15_lemma.sby
+        proved_sby slice_base.sby
+        proved_ys mutant_15.ys ;;
+    100)
+        # undecided: the step holds given the lemma, and the lemma's induction does not close
+        proved_sby burst_engine_base.sby
+        proved_ys mutant_100.ys
+        proved_sby mutant_100_lemma.sby ;;
+    96_bad)
+        proved_sby burst_engine_base.sby
+        if step yosys mutant_96_bad.ys; then fail "mutant_96_bad.ys was proved, and must not be"; fi
+        line=$(grep -m1 "unproven \$equiv cells in 'equiv_status -assert'" "$dir/mutant_96_bad.log") \
+            || fail "mutant_96_bad.ys failed without equiv_status's error"
+        echo "  failed, as it must: $line"
+        grep -m3 "Unproven \$equiv" "$dir/mutant_96_bad.log" | sed 's/^ */    /' ;;
+    *)
+        echo "unknown mutant $name"; exit 2 ;;
+esac
+echo "mutant $name: done"
