@@ -184,7 +184,10 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
   and the project checks ran side by side on a database that `make` built, and the project
   checks passed 14 of 16 at first. The clock report failed on the items above, and the
   floorplan and scan targets failed until the chain tracer's depth was raised (r16 record);
-- four mutants survive (28 of 30, 18 of 20), with the arguments in the r11 bench record.
+- four mutants survive (28 of 30, 18 of 20). Mutant 7 changes only an order that the interface
+  leaves free (r11 record). Mutant 97 is proved equivalent, 15 is proved on the enclosing logic
+  under an unproved fact of the task queue, and 100 is undecided (r17 record,
+  `make -f Makefile -f tests/mutant_proofs/proofs.mk mutant-proofs`, not in CI).
 
 `make ci` passed in 10 minutes from a clean export of d92f8cb with an empty HOME, the flow on
 cores 0 to 6 (`CPUS=0-6`) and the sign-off part on cores 8 to 14, beside other runs.
