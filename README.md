@@ -189,5 +189,5 @@ Open (each with its sign-off row in `signoff/pending` where the sign-off judges 
   under an unproved fact of the task queue, and 100 is undecided (r17 record,
   `make -f Makefile -f tests/mutant_proofs/proofs.mk mutant-proofs`, not in CI).
 
-`make ci` passed in 10 minutes from a clean export of d92f8cb with an empty HOME, the flow on
-cores 0 to 6 (`CPUS=0-6`) and the sign-off part on cores 8 to 14, beside other runs.
+`make ci` passed in 9 minutes from a clean export of 1c2a356 with an empty HOME, the flow on
+cores 0 to 7 and the sign-off part on cores 8 to 14 (`.ci/run` with `CPUS=0-7`).
