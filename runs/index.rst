@@ -172,3 +172,12 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 
      - 0 router markers
      - 
+   * - r16 final
+     - 7fa1ace
+     - antenna and finish stages, whole sign-off (SIGNOFF FAIL, 22 groups passed), views and project checks
+     - -0.361 (9 endpoints, flash B read retiming)
+     - -1.614
+     - met in func, shift and capture; output hold -0.0014 typical / -0.024 fast on ``fb_dq[5]``
+     - 
+     - antenna none; DRC ``M4Fil.h`` in one window; LVS 25 of 25
+     - 51.6% of the free core, 63.0% with repair buffers
