@@ -225,13 +225,18 @@ foreach mux {link_mux flash_mux} {
     $iterm connect $out
 
     # the gate reaches its pad through a buffered wire too: the pad input and the wire to it
-    # overload the gate cell, and repair_design leaves clock nets alone
+    # overload the gate cell, and repair_design leaves clock nets alone. the wire starts with a
+    # buffer beside the gate, a size 1 cell: on r16 the first repeater stood 510 um away, and
+    # fb_dqs_gate drove 318 fF with 1.23 ns of delay at the slow corner, all of it strobe latency
+    # ahead of the flash B read capture.
     set gate_net [[$inst findITerm GCLK] getNet]
     set pad_pins [loads_of $gate_net]
     lassign [location [[lindex $pad_pins 0] getInst]] x y
     set x [expr {min(max($x, $core_x0 + 10.0), $core_x1 - 10.0)}]
     set y [expr {min(max($y, $core_y0 + 10.0), $core_y1 - 10.0)}]
-    set pad_wire [repeat_path ${wrapper}_out $gate_net [location $inst] [list $x $y] xy]
+    lassign [location $inst] gate_x gate_y
+    set drive [add_buffer ${wrapper}_drive sg13g2_buf_16 $gate_net $gate_x $gate_y]
+    set pad_wire [repeat_path ${wrapper}_out $drive [location $inst] [list $x $y] xy]
     foreach pin $pad_pins {
       $pin disconnect
       $pin connect $pad_wire
@@ -401,7 +406,20 @@ foreach tree {core link flash} {
         lappend falling $iterm
         continue
       }
-      lassign [location [$iterm getInst]] x y
+      # an SRAM goes to the tap of the channel that its clock pin faces, just outside its edge:
+      # by its centre, the upper banks fell to channel B's tap, and on r16 the leaf buffer of
+      # bank1's clock pins stood 620 um away (0.668 ns of slew at the slow corner)
+      lassign [lindex [sink_items [list $iterm]] 0] x y
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro_box [[$iterm getInst] getBBox]
+        set pin_box [$iterm getBBox]
+        if {[$pin_box yMin] <= [$macro_box yMin]} {
+          set y [expr {[um [$macro_box yMin]] - 1.0}]
+        } elseif {[$pin_box yMax] >= [$macro_box yMax]} {
+          set y [expr {[um [$macro_box yMax]] + 1.0}]
+        }
+        puts "macro clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $x $y: tap [tap_of $x $y]"
+      }
       dict lappend sinks [tap_of $x $y] $iterm
     }
 

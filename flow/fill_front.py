@@ -56,7 +56,7 @@ clearance = micron(1.5)
 # keep-outs: the device outline of every cell, grown by the clearance
 # A cell whose devices span more than a tenth of the die (the seal ring) keeps its own shapes,
 # since its outline would cover the whole die. Cells over 100 um2 (SRAMs and pad ring cells) are
-# also kept for the Metal2 step.
+# also kept for the metal top-up.
 die = top.bbox()
 outline = {}
 for child in top.each_child_cell():
@@ -132,58 +132,64 @@ for y0 in range(y_first, die.top, tile):
 if sites == 0:
     fail("no Activ:filler site found")
 
-# metal2 top-up
+# metal top-up, Metal2 and Metal4
 # The kit's metal fill sets 1 um squares on one 2.5 um grid, which misses most of the narrow
-# strips between Metal2 wires over the standard cells. Squares here take their origin from each
-# free polygon. Tiles give up 0.21 um at each edge and squares closer than MFil.b are dropped, so
+# strips between wires over the standard cells. Squares here take their origin from each free
+# polygon. Tiles give up 0.21 um at each edge and squares closer than MFil.b are dropped, so
 # squares from two tiles or two polygons keep their space. SRAMs, pad ring cells and bond pads are
-# left as they are.
-metal2_layers = [(10, 0), (10, 2), (10, 22)]
-metal2_blocks = [(10, 23), (10, 24), (160, 0)]
-metal2_indexes = [index for index in (layout.find_layer(*pair) for pair in metal2_layers) if index is not None]
-block_indexes = [index for index in (layout.find_layer(*pair) for pair in metal2_blocks) if index is not None]
-trans_index = layout.find_layer(26, 0)
-if not metal2_indexes:
-    fail("no Metal2 shapes in the input")
+# left as they are. Metal2 and Metal4 share their filler rules (width 1.0, space 0.42, 1.0 to
+# TRANS); Metal4 is topped up since one 800 um window over the upper SRAM banks (a quarter of it
+# SRAM) read 23.5% of Metal4 against the 25% of M4Fil.h after the kit's fill.
+inside_seal.merge()
 square_side = micron(1.0)
 square_step = micron(1.44)
-metal2_clearance = micron(0.42)
-metal2_space = micron(0.42)
-square = layout.create_cell("Met2_FRONT_CELL")
-square.shapes(layout.layer(10, 22)).insert(pya.Box(0, 0, square_side, square_side))
-holder = layout.create_cell("Met2_FRONT_HOLDER")
-inside_seal.merge()
-squares = 0
-dropped = 0
-metal2_tile = micron(200.0)
-for y0 in range(die.bottom, die.top, metal2_tile):
-    for x0 in range(die.left, die.right, metal2_tile):
-        tile_box = pya.Box(x0, y0, x0 + metal2_tile, y0 + metal2_tile)
-        search = tile_box.enlarged(micron(1.0), micron(1.0))
-        obstacles = pya.Region()
-        for index in metal2_indexes:
-            obstacles.insert(pya.Region(top.begin_shapes_rec_touching(index, search)).sized(metal2_clearance))
-        for index in block_indexes:
-            obstacles.insert(pya.Region(top.begin_shapes_rec_touching(index, search)))
-        obstacles.insert(macros.interacting(pya.Region(search)))
-        obstacles.insert(pads.interacting(pya.Region(search)))
-        if trans_index is not None:
-            obstacles.insert(pya.Region(top.begin_shapes_rec_touching(trans_index, search)).sized(micron(1.0)))
-        room = (inside_seal & pya.Region(tile_box.enlarged(-metal2_space // 2, -metal2_space // 2))) - obstacles
-        if room.is_empty():
-            continue
-        holder.fill_region(room, square.cell_index(), pya.Box(0, 0, square_side, square_side),
-                           pya.Vector(square_step, 0), pya.Vector(0, square_step), None)
-        corners = [shift.disp for instance in holder.each_inst() for shift in instance.cell_inst.each_trans()]
-        holder.clear_insts()
-        placed = pya.Region([pya.Box(corner.x, corner.y, corner.x + square_side, corner.y + square_side) for corner in corners])
-        crowded = placed.interacting(placed.space_check(metal2_space).polygons())
-        dropped += crowded.count()
-        for box in (placed - crowded).each():
-            corner = box.bbox().p1
-            top.insert(pya.CellInstArray(square.cell_index(), pya.Trans(corner.x, corner.y)))
-            squares += 1
-holder.delete()
+metal_clearance = micron(0.42)
+metal_space = micron(0.42)
+metal_tile = micron(200.0)
+trans_index = layout.find_layer(26, 0)
+topped = {}
+for name, number in (("Metal2", 10), ("Metal4", 50)):
+    metal_indexes = [index for index in (layout.find_layer(number, datatype) for datatype in (0, 2, 22))
+                     if index is not None]
+    block_indexes = [index for index in (layout.find_layer(*pair) for pair in ((number, 23), (number, 24), (160, 0)))
+                     if index is not None]
+    if not metal_indexes:
+        fail(f"no {name} shapes in the input")
+    square = layout.create_cell(f"Met{name[-1]}_FRONT_CELL")
+    square.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, square_side, square_side))
+    holder = layout.create_cell(f"Met{name[-1]}_FRONT_HOLDER")
+    squares = 0
+    dropped = 0
+    for y0 in range(die.bottom, die.top, metal_tile):
+        for x0 in range(die.left, die.right, metal_tile):
+            tile_box = pya.Box(x0, y0, x0 + metal_tile, y0 + metal_tile)
+            search = tile_box.enlarged(micron(1.0), micron(1.0))
+            obstacles = pya.Region()
+            for index in metal_indexes:
+                obstacles.insert(pya.Region(top.begin_shapes_rec_touching(index, search)).sized(metal_clearance))
+            for index in block_indexes:
+                obstacles.insert(pya.Region(top.begin_shapes_rec_touching(index, search)))
+            obstacles.insert(macros.interacting(pya.Region(search)))
+            obstacles.insert(pads.interacting(pya.Region(search)))
+            if trans_index is not None:
+                obstacles.insert(pya.Region(top.begin_shapes_rec_touching(trans_index, search)).sized(micron(1.0)))
+            room = (inside_seal & pya.Region(tile_box.enlarged(-metal_space // 2, -metal_space // 2))) - obstacles
+            if room.is_empty():
+                continue
+            holder.fill_region(room, square.cell_index(), pya.Box(0, 0, square_side, square_side),
+                               pya.Vector(square_step, 0), pya.Vector(0, square_step), None)
+            corners = [shift.disp for instance in holder.each_inst() for shift in instance.cell_inst.each_trans()]
+            holder.clear_insts()
+            placed = pya.Region([pya.Box(corner.x, corner.y, corner.x + square_side, corner.y + square_side)
+                                 for corner in corners])
+            crowded = placed.interacting(placed.space_check(metal_space).polygons())
+            dropped += crowded.count()
+            for box in (placed - crowded).each():
+                corner = box.bbox().p1
+                top.insert(pya.CellInstArray(square.cell_index(), pya.Trans(corner.x, corner.y)))
+                squares += 1
+    holder.delete()
+    topped[name] = (squares, dropped)
 
 # summary
 die_area = die.area() * dbu * dbu
@@ -191,9 +197,10 @@ activ_added = sites * (poly_side - 2 * end_cap) ** 2 * dbu * dbu
 poly_added = sites * poly_side ** 2 * dbu * dbu
 print(f"fill_front: {sites} sites, Activ:filler {activ_added:.0f} um2 ({100 * activ_added / die_area:.2f}% of die), "
       f"GatPoly:filler {poly_added:.0f} um2 ({100 * poly_added / die_area:.2f}% of die)")
-metal2_added = squares * square_side ** 2 * dbu * dbu
-print(f"fill_front: {squares} Metal2:filler squares, {metal2_added:.0f} um2 ({100 * metal2_added / die_area:.2f}% of die), "
-      f"{dropped} dropped for space")
+for name, (squares, dropped) in topped.items():
+    added = squares * square_side ** 2 * dbu * dbu
+    print(f"fill_front: {squares} {name}:filler squares, {added:.0f} um2 ({100 * added / die_area:.2f}% of die), "
+          f"{dropped} dropped for space")
 print(f"fill_front: {own_shapes} cells kept their own shapes, keep-outs {prepared:.1f} s, "
       f"total {time.time() - start:.1f} s before writing")
 

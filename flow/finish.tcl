@@ -48,7 +48,7 @@ exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$stem.def -rd in
 
 # seal ring round the whole die, then the kit's metal fill. its Activ and poly step had not ended
 # after 40 minutes and 24 GB on this die, so the project's tiled fill adds Activ and GatPoly, and
-# tops up Metal2 in the narrow gaps between wires that the kit's fill grid misses
+# tops up Metal2 and Metal4 in the narrow gaps between wires that the kit's fill grid misses
 set die [$block getDieArea]
 set ::env(PDK) ihp-sg13g2
 set ::env(KLAYOUT_PATH) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
