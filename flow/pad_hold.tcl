@@ -1,17 +1,22 @@
 # hold at output pads: repair_timing does not buffer between a pad and its port, so a delay cell
 # goes ahead of the pad's core-side pin on the worst path to each failing port, a few rounds,
-# and only while the port keeps its setup slack
+# and only while the paths to the port keep a setup slack of 1 ns, more than a delay cell's
+# 0.72 ns at the slow corner. slacks are those of paths that end at the port: a flash data
+# port is bidirectional, and its own slack properties include the read paths that start at
+# it, which a delay on the output side does not change (on r18 read setup of 0.42 ns kept
+# fb_dq[1] from its repair, and its output hold missed by 0.18 ns)
 proc pad_hold_delays {margin rounds} {
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     set fixed 0
     foreach port [get_ports -filter "direction != input"] {
-      set slack [get_property $port slack_min]
-      if {$slack >= $margin || [get_property $port slack_max] < 0.5} {
+      set path [lindex [find_timing_paths -to $port -path_delay min] 0]
+      if {$path == "" || [get_property $path slack] >= $margin} {
         continue
       }
-      set path [lindex [find_timing_paths -to $port -path_delay min] 0]
-      if {$path == ""} {
+      set slack [get_property $path slack]
+      set setup_path [lindex [find_timing_paths -to $port -path_delay max] 0]
+      if {$setup_path == "" || [get_property $setup_path slack] < 1.0} {
         continue
       }
       set target {}
