@@ -334,12 +334,42 @@ proc nearest {items x y} {
 # clusters of 8 at most, for the fanout limit that binds clocks on IHP, built bottom up with
 # every buffer on the load nearest the centre of its group: a tree of fanout 8 is two or three
 # levels deep where the binary tree of clock_tree_synthesis took three to seven
+#
+# a leaf group is split again until it spans at most leaf_span um (half the perimeter of its
+# box), also where a tap has 8 sinks or fewer: by count alone, r18 had leaves of 8 flops over
+# 600 to 700 um of the north-west tap and a trunk inverter driving 7 flops up to 715 um away,
+# with 257 ps of clock slew at the typical corner (150 allowed)
+set leaf_span 250.0
+proc items_span {items} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc split_span {group} {
+  if {[llength $group] <= 1 || [items_span $group] <= $::leaf_span} {
+    return [list $group]
+  }
+  set halves [split_items $group 2]
+  return [concat [split_span [lindex $halves 0]] [split_span [lindex $halves 1]]]
+}
 proc cluster_tree {net items} {
   set level 0
-  while {[llength $items] > 8} {
+  while {[llength $items] > 8 || ($level == 0 && [llength $items] > 1 && [items_span $items] > $::leaf_span)} {
     set master [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
     set upper {}
-    foreach group [split_items $items [expr {int(ceil([llength $items] / 8.0))}]] {
+    set groups [split_items $items [expr {int(ceil([llength $items] / 8.0))}]]
+    if {$level == 0} {
+      set leaves {}
+      foreach group $groups {
+        lappend leaves {*}[split_span $group]
+      }
+      set groups $leaves
+    }
+    foreach group $groups {
       set sum_x 0.0
       set sum_y 0.0
       foreach item $group {
