@@ -19,6 +19,9 @@ proc pad_hold_delays {margin rounds} {
       if {$setup_path == "" || [get_property $setup_path slack] < 1.0} {
         continue
       }
+
+      # a search frees the paths of the one before it, so the hold path is found again
+      set path [lindex [find_timing_paths -to $port -path_delay min] 0]
       set target {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
