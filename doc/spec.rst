@@ -633,7 +633,12 @@ The core clock enters next to the north-west corner while most of its loads lie 
 south, so its tree is built as a planned trunk from the pad down the west side of the array to
 the west mouths of both channels, balanced below. The east end of channel A and the east band
 are fed along the north edge of the array. The centre of the array is a halo gap between
-back-to-back banks with no rows, so no branch starts there.
+back-to-back banks with no rows, so no branch starts there. An SRAM's clock pins join the tap of
+the channel that they face. Below each tap, leaves of at most 8 loads are formed bottom up, and
+a leaf is split again until its loads span at most 250 um (half the perimeter of their box),
+which keeps clock slew at the typical corner within 150 ps (r18 record). Each forwarded clock
+gate (transmit clock and both strobes) is a size 1 cell and drives a ``sg13g2_buf_16`` beside
+it, which starts the repeated wire to its pad.
 
 Wire estimates and repair
 -------------------------
@@ -673,13 +678,14 @@ fast corner rests on the interface hold stage before routing. Only the nets that
 changed are routed again. On r15 that reroute took the flash B read paths from -0.04 ns
 estimated to -0.23 ns extracted. A setup margin of 0.2 ns in the last session was tried on r16,
 and the resizer stopped on a net whose global route it could not rebuild (RSZ-0074), so the
-session repairs to zero.
+session repairs to zero. Output hold at a pad is repaired there with a delay cell ahead of the
+pad's core-side pin, where the paths that end at the port keep 1 ns of setup; a flash data
+port's own slack includes its read paths, which such a cell does not change (r18 record).
 
-The tree stage starts each strobe gate's wire to its pad with a repeater up to 600 um away, so on
-r16 the size 1 gate drove 318 fF at a 1.6 ns slew and took 1.2 ns of the strobe's latency. A
-``sg13g2_buf_16`` beside the gate belongs in the tree stage. An ECO session at the fast corner
-that added it, with 26 hold buffers at the ``fb_dq`` pads, did not converge in detailed routing
-(72 violations after 53 iterations), so neither is in the flow (r16 record).
+Until r16 the tree stage started each strobe gate's wire to its pad with a repeater up to 600 um
+away, so the size 1 gate drove 318 fF at a 1.6 ns slew and took 1.2 ns of the strobe's latency,
+and the flash B read retiming missed setup by 0.36 ns. With the buffer beside the gate (r18) the
+gate drives 19 fF in 0.18 ns, and setup meets.
 
 Power
 -----

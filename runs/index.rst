@@ -181,3 +181,12 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 
      - antenna none; DRC ``M4Fil.h`` in one window; LVS 25 of 25
      - 51.6% of the free core, 63.0% with repair buffers
+   * - r18
+     - 5d54d9f
+     - tree stage with a buffer beside each forwarded clock gate and SRAM clock pins on the tap they face, to the final GDS with Metal4 fill; sign-off slack, electrical and clocks groups
+     - +0.034; -0.022 after the tree, -1.73 at global route before repair and -0.14 after
+     - 0
+     - output hold -0.182 slow on ``fb_dq[0]`` and ``fb_dq[1]``, skipped by the ECO's pad hold repair; every other hold met
+     - 0 gcells
+     - 0 router markers; antenna none after one round
+     - 
