@@ -295,7 +295,16 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/pad_hold
 	$(call stage,eco,$(BUILD)/eco_shift.odb,$@,eco_io,MODE=func ECO_CORNERS=slow SPEF_STEM=$(BUILD)/eco_in_io)
 	rm -f $(BUILD)/eco_in_*.spef
 
-$(BUILD)/antenna.odb: $(BUILD)/eco.odb flow/antenna.tcl flow/load.tcl $(RULES)
+# the misses that the ECO's own reroutes leave, one corner a session as the sign-off times them:
+# hold at the fast corner with the interface paths included, then setup and hold at the slow corner
+$(BUILD)/eco_last.odb: $(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/pad_hold.tcl $(RULES) $(SDC_FUNC)
+	$(call EXTRACT,$<,$(BUILD)/eco_in_last_fast,fast)
+	$(call stage,eco,$<,$(BUILD)/eco_last_fast.odb,eco_last_fast,MODE=func ECO_CORNERS=fast ECO_NAME=last_fast SPEF_STEM=$(BUILD)/eco_in_last_fast)
+	$(call EXTRACT,$(BUILD)/eco_last_fast.odb,$(BUILD)/eco_in_last_slow,slow)
+	$(call stage,eco,$(BUILD)/eco_last_fast.odb,$@,eco_last_slow,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow SPEF_STEM=$(BUILD)/eco_in_last_slow)
+	rm -f $(BUILD)/eco_in_last_*.spef
+
+$(BUILD)/antenna.odb: $(BUILD)/eco_last.odb flow/antenna.tcl flow/load.tcl $(RULES)
 	$(call stage,antenna,$<,$@)
 
 $(BUILD)/final.odb: $(BUILD)/antenna.odb flow/finish.tcl flow/fill_front.py flow/load.tcl $(RULES)
@@ -304,7 +313,7 @@ $(BUILD)/final.odb: $(BUILD)/antenna.odb flow/finish.tcl flow/fill_front.py flow
 cts: $(BUILD)/cts.odb
 io-hold: $(BUILD)/io_hold.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco_last.odb
 antenna: $(BUILD)/antenna.odb
 finish: $(BUILD)/final.odb
 

@@ -34,7 +34,8 @@ if {[llength $corners] > 1 && $mode == "func"} {
   set_false_path -to [get_ports {tx_data[*] tx_ctl}]
 }
 
-set report [open $::env(REPORTS_DIR)/eco_$mode[join $corners _].txt w]
+set name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "$mode[join $corners _]"}]
+set report [open $::env(REPORTS_DIR)/eco_$name.txt w]
 puts $report "# $mode, corners $corners, extracted wires"
 foreach corner $corners {
   puts $report "before_setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
@@ -77,7 +78,8 @@ if {[lsearch $corners slow] >= 0} {
 if {[lsearch $corners fast] >= 0 || [llength $corners] == 1} {
   repair_timing -hold -hold_margin 0.05 -verbose
 }
-if {[llength $corners] == 1} {
+# pad delay cells only where the slow corner shows what they cost in setup
+if {$corners == "slow"} {
   puts $report "pad_hold_delays [pad_hold_delays 0.05 4]"
 }
 
@@ -112,9 +114,9 @@ foreach net [$block getNets] {
   }
 }
 puts $report "rerouted_nets $touched"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$mode.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : $mode}].rpt
 if {$touched > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$mode.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : $mode}].rpt -verbose 1
 }
 estimate_parasitics -global_routing
 foreach corner $corners {
