@@ -296,12 +296,14 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/pad_hold
 	rm -f $(BUILD)/eco_in_*.spef
 
 # the misses that the ECO's own reroutes leave, one corner a session as the sign-off times them:
-# hold at the fast corner with the interface paths included, then setup and hold at the slow corner
+# hold at the fast corner with the interface paths included, then setup and hold at the slow corner.
+# the slow session asks 0.05 ns of setup for what its reroute can cost a repaired path. on r19
+# it stopped at +0.007 ns on one long path, which the sign-off read at -0.006 ns
 $(BUILD)/eco_last.odb: $(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/pad_hold.tcl $(RULES) $(SDC_FUNC)
 	$(call EXTRACT,$<,$(BUILD)/eco_in_last_fast,fast)
 	$(call stage,eco,$<,$(BUILD)/eco_last_fast.odb,eco_last_fast,MODE=func ECO_CORNERS=fast ECO_NAME=last_fast SPEF_STEM=$(BUILD)/eco_in_last_fast)
 	$(call EXTRACT,$(BUILD)/eco_last_fast.odb,$(BUILD)/eco_in_last_slow,slow)
-	$(call stage,eco,$(BUILD)/eco_last_fast.odb,$@,eco_last_slow,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow SPEF_STEM=$(BUILD)/eco_in_last_slow)
+	$(call stage,eco,$(BUILD)/eco_last_fast.odb,$@,eco_last_slow,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow ECO_SETUP_MARGIN=0.05 SPEF_STEM=$(BUILD)/eco_in_last_slow)
 	rm -f $(BUILD)/eco_in_last_*.spef
 
 $(BUILD)/antenna.odb: $(BUILD)/eco_last.odb flow/antenna.tcl flow/load.tcl $(RULES)

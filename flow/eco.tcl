@@ -73,7 +73,9 @@ global_route -start_incremental -allow_congestion -congestion_iterations 5
 # repairs
 if {[lsearch $corners slow] >= 0} {
   repair_design {*}$::repair_design_args
-  repair_timing -setup -skip_pin_swap -verbose
+  # the last session keeps a margin, since its reroute can cost a repaired path a few ps
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
 if {[lsearch $corners fast] >= 0 || [llength $corners] == 1} {
   repair_timing -hold -hold_margin 0.05 -verbose
