@@ -640,6 +640,34 @@ which keeps clock slew at the typical corner within 150 ps (r18 record). Each fo
 gate (transmit clock and both strobes) is a size 1 cell and drives a ``sg13g2_buf_16`` beside
 it, which starts the repeated wire to its pad.
 
+.. list-table:: Clock insertion on r19 (extracted wires, ``flow/clock_report.tcl``)
+   :header-rows: 1
+
+   * - clock pins
+     - slow
+     - typical
+     - fast
+   * - core tree, insertion / skew
+     - 2.81 / 0.40 ns
+     - 1.88 / 0.35 ns
+     - 1.35 / 0.33 ns
+   * - shift groups, worst insertion / skew
+     - 2.92 / 0.44 ns
+     - 1.95 / 0.35 ns
+     - 1.38 / 0.31 ns
+   * - falling-edge flops of g0 and g1 in shift, insertion / skew
+     - 4.02 / 0.82 ns
+     - 2.64 / 0.57 ns
+     - 1.81 / 0.40 ns
+   * - capture registers behind the strobe muxes in shift, insertion
+     - 5.11 ns
+     - 3.28 ns
+     - 2.28 ns
+
+The last two rows miss the 3.5 ns limit at the slow corner. The falling-edge flops take the
+pad's slower falling edge, and the three delay cells that hold back the rising strobe branch for
+the read window sit after the capture mux, so the test clock passes them too.
+
 Wire estimates and repair
 -------------------------
 
