@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# small die for the front-end fill: kit cells, Metal2 wires, a bond pad and an NWell patch in a seal
+# small die for the front-end fill: kit cells, Metal2 and Metal4 wires, a bond pad and an NWell patch in a seal
 # ring, far under AFil.g and GFil.g before it is filled
 import argparse
 import os
@@ -49,6 +49,12 @@ for track in range(250):
         x = 140.24 + track * 0.48
         metal2.insert(db.Box(um(x - 0.1), um(118), um(x + 0.1), um(275)))
 top.shapes(layout.layer(10, 23)).insert(db.Box(um(200), um(300), um(240), um(340)))
+
+# horizontal Metal4 wires, since the fill tops up Metal4 too
+metal4 = top.shapes(layout.layer(50, 0))
+for track in range(0, 300, 5):
+    y = 118.21 + track * 0.42
+    metal4.insert(db.Box(um(140), um(y - 0.1), um(260), um(y + 0.1)))
 
 # die boundary and seal ring
 die = 400.0
