@@ -190,3 +190,21 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells
      - 0 router markers; antenna none after one round
      - 
+   * - r19 clean
+     - 606f0f2
+     - ``make signoff`` from a clean checkout: synthesis to GDS, views, whole sign-off (SIGNOFF FAIL, 25 groups passed), project checks
+     - -0.041 (1 core endpoint)
+     - -0.041
+     - -0.006 fast on ``rx_data[2]``; output hold met
+     - 0 gcells
+     - clean; LVS 25 of 25; antenna none
+     - 
+   * - r19
+     - ac252fe
+     - last ECO stage (fast, then slow with 0.05 ns margin), antenna and finish; whole sign-off with ``--record``, project checks
+     - -0.0057 (1 core endpoint)
+     - -0.0057
+     - met at every corner in func, shift and capture
+     - 0 gcells
+     - clean; LVS 25 of 25; antenna none after two rounds
+     - 51.4% of the free core, 62.9% with repair buffers
