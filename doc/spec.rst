@@ -478,6 +478,14 @@ through a synchronizer, that it has stopped, and a side zeroes its pointer only 
 clear is high and the far side has stopped, so a side that sees its stop first never acts on a
 pointer that has jumped.
 
+The core side of the four flash FIFOs reads its stop from a copy of the sequencer's flash stop
+register of its own, ``core_flash_fifo_stop`` (flash A out, flash A in, flash B out, flash B in).
+The copies set and clear in the same cycles as the register, so the function is unchanged. A
+FIFO reads its stop in the cycle in which it gates a write or a read, and the FIFOs stand by the
+flash pads, up to 3 mm from the sequencer: with one register, that path missed setup at the slow
+corner by 0.0057 ns after every repair (run r19), and a copy
+placed by its FIFO puts the distance on the copy's own input, which has the whole cycle.
+
 The soft reset bit is a self-clearing pulse, because clearing a held bit would need a
 register write through the link that the bit holds in reset. The write that resets the link
 gets no response. After a reset of the link or the core, the reserve is rebuilt from zero on
@@ -636,7 +644,13 @@ are fed along the north edge of the array. The centre of the array is a halo gap
 back-to-back banks with no rows, so no branch starts there. An SRAM's clock pins join the tap of
 the channel that they face. Below each tap, leaves of at most 8 loads are formed bottom up, and
 a leaf is split again until its loads span at most 250 um (half the perimeter of their box),
-which keeps clock slew at the typical corner within 150 ps (r18 record). Each forwarded clock
+which keeps clock slew at the typical corner within 150 ps (r18 record). Falling-edge flops take
+their own branch from the nearest trunk node, with no balancing delay, and its leaves are
+``sg13g2_inv_8`` cells, each inverting the clock for up to 8 flops; on r19 each flop had an
+``sg13g2_inv_1`` of its own behind a ``sg13g2_buf_8`` leaf, and the flash B falling-edge output
+registers came 0.60029 ns after the flash clock's mean at the slow corner (0.6 allowed). On the
+placed tree of r19 the inverter leaves take 0.13 to 0.18 ns off those registers' latency at the
+slow corner (placement estimates). Each forwarded clock
 gate (transmit clock and both strobes) is a size 1 cell and drives a ``sg13g2_buf_16`` beside
 it, which starts the repeated wire to its pad.
 

@@ -356,10 +356,14 @@ proc split_span {group} {
   set halves [split_items $group 2]
   return [concat [split_span [lindex $halves 0]] [split_span [lindex $halves 1]]]
 }
-proc cluster_tree {net items} {
+#
+# with an inverter as the leaf master, every sink gets one: falling-edge flops take their clock
+# from the leaf inverter of their group in place of an inverter of their own
+proc cluster_tree {net items {leaf sg13g2_buf_8}} {
   set level 0
-  while {[llength $items] > 8 || ($level == 0 && [llength $items] > 1 && [items_span $items] > $::leaf_span)} {
-    set master [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  set inverting [string match sg13g2_inv* $leaf]
+  while {[llength $items] > 8 || ($level == 0 && ($inverting || ([llength $items] > 1 && [items_span $items] > $::leaf_span)))} {
+    set master [expr {$level == 0 ? $leaf : "sg13g2_buf_16"}]
     set upper {}
     set groups [split_items $items [expr {int(ceil([llength $items] / 8.0))}]]
     if {$level == 0} {
@@ -381,7 +385,7 @@ proc cluster_tree {net items} {
       set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
       set out [odb::dbNet_create $::block ${name}_net]
       $out setSigType CLOCK
-      [$inst findITerm X] connect $out
+      [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] connect $out
       $inst setLocation [to_dbu $x] [to_dbu $y]
       $inst setPlacementStatus PLACED
       foreach item $group {
@@ -490,8 +494,23 @@ foreach tree {core link flash} {
     # at the slow corner, so they take their own branch from the nearest trunk node and no
     # balancing delay. the branch leaves the north edge eastward and the west side southward,
     # to keep off the banks and the halo gap.
+    #
+    # the leaves of the branch are inverters, and each flop's own inverter goes: on r19 the
+    # flash B falling-edge output registers came 0.60029 ns after the mean of the flash clock's
+    # registers at the slow corner (0.6 allowed), 0.36 ns of it in a buf_8 leaf and an inv_1
+    # at each flop, where one inv_8 a leaf does the work of both
     if {$falling != {}} {
-      set items [sink_items $falling]
+      set flops {}
+      foreach iterm $falling {
+        set inverter [$iterm getInst]
+        set inverter_net [[$inverter findITerm Y] getNet]
+        foreach load [loads_of $inverter_net] {
+          lappend flops $load
+        }
+        odb::dbInst_destroy $inverter
+        odb::dbNet_destroy $inverter_net
+      }
+      set items [sink_items $flops]
       set sum_x 0.0
       set sum_y 0.0
       foreach item $items {
@@ -514,7 +533,7 @@ foreach tree {core link flash} {
       lassign [dict get $place_of $node] node_x node_y
       set order [expr {$node_y >= $array_y1 ? "xy" : "yx"}]
       set net [repeat_path ${tree}_fall_g$g [dict get $net_of $node] [list $node_x $node_y] [list $x $y] $order {*}$::trunk_repeater]
-      cluster_tree $net $items
+      cluster_tree $net $items sg13g2_inv_8
       puts "falling branch [$net getName] from $node: [llength $items] sinks"
     }
   }

@@ -14,6 +14,7 @@ module clock_reset (
     output       link_stop,
     output       core_link_stop,
     output       core_flash_stop,
+    output [3:0] core_flash_fifo_stop,
     output       flash_stop,
     input  [2:0] soft_reset_request,
     output reg   link_reset_done,
@@ -70,6 +71,7 @@ module clock_reset (
     reg  [3:0] hold_count;
     reg        link_crossing_stop;
     reg        flash_crossing_stop;
+    reg  [3:0] flash_fifo_stop;
     reg        link_soft_reset;
     reg        core_soft_reset;
     reg        flash_soft_reset;
@@ -405,6 +407,25 @@ module clock_reset (
                 end
             endcase
         end
+    end
+
+    // copies of flash_crossing_stop for the core side of the four flash FIFOs: flash A out, flash A
+    // in, flash B out and flash B in, in bit order. each FIFO reads its stop in the cycle that it
+    // gates a write or a read, and the FIFOs stand by the flash pads, up to 3 mm from this
+    // sequencer, so a copy placed by its FIFO puts that distance on its own input, which has the
+    // whole cycle. a copy sets and clears in the same cycles as flash_crossing_stop (start is only
+    // true in IDLE, and RELEASING is the default branch above). keep holds each copy as a flop of
+    // its own, which synthesis would otherwise merge with flash_crossing_stop
+    assign core_flash_fifo_stop = flash_fifo_stop;
+
+    (* keep *)
+    always @(posedge core_clock or negedge core_chip_rst_n) begin
+        if (!core_chip_rst_n)
+            flash_fifo_stop <= 4'd0;
+        else if (start)
+            flash_fifo_stop <= {4{pending[1] | pending[2]}};
+        else if ((sequence_state == RELEASING) & domains_running)
+            flash_fifo_stop <= 4'd0;
     end
 
     // test pins for the units

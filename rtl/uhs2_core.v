@@ -50,6 +50,7 @@ module uhs2_core #(
     wire        link_stop;
     wire        core_link_stop;
     wire        core_flash_stop;
+    wire [3:0]  core_flash_fifo_stop;
     wire        flash_stop;
     wire [2:0]  soft_reset_request;
     wire        link_reset_done;
@@ -253,6 +254,7 @@ module uhs2_core #(
         .link_stop          (link_stop),
         .core_link_stop     (core_link_stop),
         .core_flash_stop    (core_flash_stop),
+        .core_flash_fifo_stop (core_flash_fifo_stop),
         .flash_stop         (flash_stop),
         .soft_reset_request (soft_reset_request),
         .link_reset_done    (link_reset_done),
@@ -682,7 +684,7 @@ module uhs2_core #(
     cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(4)) u_fifo_flash_a_out (
         .write_clk   (core_clk_group[3]),
         .write_rst_n (core_rst_n),
-        .write_clear (core_flash_stop),
+        .write_clear (core_flash_fifo_stop[0]),
         .write_valid (engine_a_out_valid),
         .write_data  (engine_a_out_data),
         .write_ready (engine_a_out_ready),
@@ -704,7 +706,7 @@ module uhs2_core #(
         .write_ready (phy_a_in_ready),
         .read_clk    (core_clk_group[3]),
         .read_rst_n  (core_rst_n),
-        .read_clear  (core_flash_stop),
+        .read_clear  (core_flash_fifo_stop[1]),
         .read_valid  (engine_a_in_valid),
         .read_data   (engine_a_in_data),
         .read_ready  (engine_a_in_ready),
@@ -714,7 +716,7 @@ module uhs2_core #(
     cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(4)) u_fifo_flash_b_out (
         .write_clk   (core_clk_group[3]),
         .write_rst_n (core_rst_n),
-        .write_clear (core_flash_stop),
+        .write_clear (core_flash_fifo_stop[2]),
         .write_valid (engine_b_out_valid),
         .write_data  (engine_b_out_data),
         .write_ready (engine_b_out_ready),
@@ -736,7 +738,7 @@ module uhs2_core #(
         .write_ready (phy_b_in_ready),
         .read_clk    (core_clk_group[3]),
         .read_rst_n  (core_rst_n),
-        .read_clear  (core_flash_stop),
+        .read_clear  (core_flash_fifo_stop[3]),
         .read_valid  (engine_b_in_valid),
         .read_data   (engine_b_in_data),
         .read_ready  (engine_b_in_ready),
