@@ -18,29 +18,29 @@ in ``design.json``.
      - fix
      - covered by
    * - R1
-     - A free-running ``shift_phase`` ring sits in state 1 after a load of 4N test clocks and a capture, so the unload starts with g1 and every chain unloads one place out of step. After power-up the phase is random.
+     - A free-running ``shift_phase`` ring sits in state 1 after a load of 4N test clocks and a capture. The unload then starts with g1, and each chain unloads one place out of step. After power-up the phase is random.
      - serious
-     - The ring is held in state 0 and the group gates open while ``scan_enable`` is low, so the first shift clock always fires g0.
+     - The ring is held in state 0 and the group gates open while ``scan_enable`` is low. The first shift clock then fires g0.
      - ``tests/shift_sim``: all eight chains, a capture between load and unload, five idle test clocks before ``scan_enable`` rises
    * - R2
      - With only the ``dq`` directions fixed in test mode, shift data toggles ``ce_n``, ``cle``, ``ale`` and ``we_n`` and can latch a random command (an erase) into the die in the tester socket.
      - serious
-     - Test mode holds every functional output at its idle level on the pad side of its register, strobes still and the transmit lane idle.
+     - Test mode holds each functional output at its idle level on the pad side of its register, strobes still and the transmit lane idle.
      - ``tests/shift_sim`` on the stitched netlist with its ``unheld-cle`` bad case, and testbench run ``power`` (test-mode pin levels)
    * - R3
-     - Blocks bound to ports by alternation: a die on port A busy for 120 us fills its 16 slots while port B has 15 free, the pooled credit still grants, the next even block has no slot and the payload FIFO overflows. One-block writes all went to port A.
+     - With blocks bound to ports by alternation, a die on port A busy for 120 us fills its 16 slots while port B has 15 free, the pooled credit still grants, the next even block has no slot and the payload FIFO overflows. One-block writes all went to port A.
      - serious
      - A slot is chosen first and the port follows from it. The group with more free slots is preferred, and credit is a reservation that read prefetch cannot take.
      - testbench run ``busy`` (port A busy 250 us in a 64-block write, then single-block writes on both ports)
    * - R4
-     - T1 writes 100 to 107 and is active, T2 (104 to 111) is skipped for overlap, T3 (108 to 115) overlaps no active task and runs, so T2 writes 108 to 111 after the later T3.
+     - T1 writes 100 to 107 and is active, T2 (104 to 111) is skipped for overlap, T3 (108 to 115) overlaps no active task and runs. T2 then writes 108 to 111 after the later T3.
      - serious
      - A task dispatches only if it overlaps no active task and no older task still queued, with a bounded list of skipped ranges.
      - ``model/dispatch.m`` and its broken variants, and testbench runs ``order`` and ``tasks``
    * - R5
-     - A core soft reset took the payload FIFO's read pointer from 11 to 0 while the write pointer stayed at 13, so the core re-read entries 0 to 10. A link reset alone restored the link's credit count while twelve slots held blocks, so the next reply over-granted.
+     - A core soft reset took the read pointer of the payload FIFO from 11 to 0 while the write pointer stayed at 13, and the core re-read entries 0 to 10. A link reset alone restored the credit count of the link while twelve slots held blocks, and the next reply over-granted.
      - serious
-     - A reset of either domain clears both sides of every FIFO between them, the surviving side drops and reports what was in flight, and the reserve is rebuilt from zero on both sides.
+     - A reset of either domain clears both sides of each FIFO between them, the surviving side drops and reports what was in flight, and the reserve is rebuilt from zero on both sides.
      - testbench runs ``reset_link``, ``reset_core``, ``reset_flash`` and ``power`` (``rst_n``)
    * - R6
      - The link soft-reset bit sat in the core, and clearing it needed a register packet through ``link_rx``, which it held in reset.
@@ -48,9 +48,9 @@ in ``design.json``.
      - Soft resets are self-clearing pulses longer than the release synchronizer, and the write that resets the link gets no response.
      - testbench run ``reset_link``, which reads ``STATUS`` after the reset
    * - R7
-     - Read capture on ``flash_clk``: the byte arrives 9.8 ns after the edge against 8.95 ns of budget at the slow corner, a slack of about -0.9 ns.
+     - With read capture on ``flash_clk``, the byte arrives 9.8 ns after the edge against 8.95 ns of budget at the slow corner, a slack of about -0.9 ns.
      - serious
-     - The strobe uses a bidirectional pad and its own input is the read capture clock, so the output pad delay cancels. Bytes are retimed into ``flash_clk`` on timed paths.
+     - The strobe uses a bidirectional pad, and its input is the read capture clock. The output pad delay then cancels. Bytes are retimed into ``flash_clk`` on timed paths.
      - testbench runs ``read`` and ``slow``, and read input timing at both corners in the sign-off run (not yet run)
    * - R8
      - With 150 um bands along the east and south edges, the north and west strips carried about 24,000 cells at 62 to 74% before the tree and repair.
@@ -83,52 +83,52 @@ in ``design.json``.
      - Each row says which.
      - run r01
    * - R14
-     - The ``fa_rb_n`` synchronizer sits beside ``fa_dq[7:4]``, where chains 0 to 3 end, so a chain could end on its first stage.
+     - The ``fa_rb_n`` synchronizer sits beside ``fa_dq[7:4]``, where chains 0 to 3 end. A chain could therefore end on its first stage.
      - minor
-     - The stitching script keeps a synchronizer's stages adjacent and never ends a chain on a first stage.
+     - The stitching script keeps the stages of a synchronizer adjacent and does not end a chain on a first stage.
      - ``flow/check_targets.py`` and the sign-off crossings check (not yet run on the final netlist)
    * - 15
      - Write task W leaves block 10 on port A and retires when its slot is emptied, while the die has not finished. A read of block 10 dispatched next goes out on port B and returns the old data.
      - serious
-     - A write task retires only when the die's ready has returned after the program of every block. Slots may still be freed earlier.
+     - A write task retires only when the die has returned ready after the program of each block. Slots may still be freed earlier.
      - testbench run ``slow``
    * - 16
-     - After a core reset alone the link still held a reserve of 8 and granted it, and the core's Gray count stepping back to zero looked like 24 new credits.
+     - After a core reset alone the link still held a reserve of 8 and granted it, and the Gray count of the core stepping back to zero looked like 24 new credits.
      - serious
      - A core reset also stops the link side of the crossing, which clears its reserve and its last-seen Gray value. No credit is granted until the core reserves again.
-     - testbench run ``reset_core`` (with the link model's case L1)
+     - testbench run ``reset_core`` (with case L1 of the link model)
    * - 17
-     - Write data carried no task number, so with W1 held behind W0 and W2 dispatched past it, the host's data order and the engine's expectation disagree, or W1's data fills every reserved slot and deadlocks W0.
+     - Write data carried no task number. With W1 held behind W0 and W2 dispatched past it, the data order of the host and the expectation of the engine disagree, or the data of W1 fills all reserved slots and deadlocks W0.
      - serious
      - Each dispatched write is announced by ``WRITE_READY(tag)``, data packets carry the tag and block index, and data for a tag that is not ready is dropped without using a slot.
      - testbench run ``queue`` (``ERROR`` 2 and 3)
    * - 18
-     - Capture with all group gates open clocks three trees that are not balanced to each other, so a link Gray pointer feeding a core synchronizer races, and neither mode times it.
+     - Capture with all group gates open clocks three trees that are not balanced to each other. A link Gray pointer feeding a core synchronizer then races, and neither mode times it.
      - serious
      - Capture clocks one tree per test clock in a fixed order (core, link, flash).
-     - ``tests/shift_sim`` (each capture clock moves only its own tree). The paths between trees in capture are not yet timed in any mode.
+     - ``tests/shift_sim`` (each capture clock moves only its tree). The paths between trees in capture are not yet timed in any mode.
    * - 19
      - Clearing a live FIFO side asynchronously during a one-domain reset can make its state flops metastable. Clearing it through a synchronizer lets the reset side's zero pointer arrive before the clear and shows stale data.
      - serious
      - The sequencer stops both sides synchronously, waits for the stops to come back, then resets, and keeps itself outside the reset it generates.
-     - testbench runs ``reset_link``, ``reset_core`` and ``reset_flash``. Zero-delay simulation cannot show metastability, so the structure is the fix.
+     - testbench runs ``reset_link``, ``reset_core`` and ``reset_flash``. The structure is the fix, because zero-delay simulation cannot show metastability.
    * - 20
-     - The hand column of the drop budget (2.2 mV) treats the core as a sheet held on all four edges, although only the east and west pad cells are joined to the ring, and leaves out the ring and the pad cells' supply bus along those edges. Fed from two edges, the straps drop J R a\ :sup:`2`/8 = 2.7 mV (0.26 ohm a square), and the ring with the bus (0.57 mohm per um together) drops 2.6 to 4.8 mV between supply pads, so the hand sum is 6 to 8 mV against the 7.3 mV of the r11 estimate. The rail current of 88 nA per um is half that of a rail serving two rows, and about 3,600 ten-cut stacks on VDD carry about 23 uA each (0.21 mV, not 0.06 mV). A stub with its two TopVia2 arrays is about 0.18 ohm, not 0.05 ohm. The 12 mV allowance still holds the estimate.
+     - The hand column of the Drop budget in the specification (2.2 mV) treats the core as a sheet held on all four edges, although only the east and west pad cells are joined to the ring, and leaves out the ring and the pad cells' supply bus along those edges. Fed from two edges, the straps drop J R a\ :sup:`2`/8 = 2.7 mV (0.26 ohm a square), and the ring with the bus (0.57 mohm per um together) drops 2.6 to 4.8 mV between supply pads. The hand sum is then 6 to 8 mV against the 7.3 mV of the r11 estimate. The rail current of 88 nA per um is half that of a rail serving two rows, and about 3,600 ten-cut stacks on VDD carry about 23 uA each (0.21 mV, not 0.06 mV). A stub with its two TopVia2 arrays is about 0.18 ohm, not 0.05 ohm. The 12 mV allowance still holds the estimate.
      - minor
      - Not yet fixed. The budget needs a row for the ring and pad bus between supply pads and the hand figures above. The layer split must be read with the bus in mind, because most of the 0.54 mV Metal2 to Metal4 share at the worst pin lies in the bus's Metal3 and Metal4, not in stack landings.
-     - the sign-off's IR check and ``make ir-drop`` on the release layout, which model the whole grid with the pad bus. Nothing checks the hand budget.
+     - the IR check of the sign-off and ``make ir-drop`` on the release layout, which model the whole grid with the pad bus. Nothing checks the hand budget.
    * - 21
-     - The Power section says the analysis does not resist the pad ring's supply bus, and that 6.5 mV for the south VSS pad carrying a fifth of the core current is outside the figures. The grid of the r11 estimate carries the bus as resistors (Metal3 at x = 309 um, 0.2575 ohm per 45 um) and its voltage file shows the bus drop. Between the two east VDD pads the bus and ring reach 3.6 mV (at ``fa_dq[1]``), half the worst-pin figure, and the south VSS pad supplies about 5 mA, with 1.8 mV at the south-west corner. The north and south pads together supply about a fifth of the current instead of two fifths, because their pad cells have no stubs.
+     - The Power section of the specification says the analysis does not resist the supply bus of the pad ring, and that 6.5 mV for the south VSS pad carrying a fifth of the core current is outside the figures. The grid of the r11 estimate carries the bus as resistors (Metal3 at x = 309 um, 0.2575 ohm per 45 um) and its voltage file shows the bus drop. Between the two east VDD pads the bus and ring reach 3.6 mV (at ``fa_dq[1]``), half the worst-pin figure, and the south VSS pad supplies about 5 mA, with 1.8 mV at the south-west corner. The north and south pads together supply about a fifth of the current instead of two fifths, because their pad cells have no stubs.
      - minor
-     - Not yet fixed. The text must say that the bus is in the figures and that only each pad cell's own path from bond pad to bus is one node in the analysis. Stubs on the north and south pad cells would spread the current over all ten supply pads.
-     - the sign-off's IR check and ``make ir-drop`` on the release layout
+     - Not yet fixed. The text must say that the bus is in the figures and that only the path of each pad cell from bond pad to bus is one node in the analysis. Stubs on the north and south pad cells would spread the current over all ten supply pads.
+     - the IR check of the sign-off and ``make ir-drop`` on the release layout
    * - 22
-     - Read capture hold rests on the delay of the modelled ``sg13g2_buf_8`` into 2 pF, which the func constraints add after the 0.0 ns minimum input delay of every ``dq`` bit (1.17 ns slow, 0.75 ns typical, 0.48 ns fast for a rising byte). Every hold margin is smaller than that term (rising 0.53, 0.30 and 0.14 ns, falling 0.69, 0.42 and 0.25 ns). If the die may change a byte at its pins at the strobe edge, as the specification's Timing conditions state it, ``capture_second`` misses hold by 0.64, 0.45 and 0.34 ns and ``capture_first`` by 0.48, 0.33 and 0.23 ns, at every corner.
+     - Read capture hold rests on the delay of the modelled ``sg13g2_buf_8`` into 2 pF, which the func constraints add after the 0.0 ns minimum input delay of each ``dq`` bit (1.17 ns slow, 0.75 ns typical, 0.48 ns fast for a rising byte). Each hold margin is smaller than that term (rising 0.53, 0.30 and 0.14 ns, falling 0.69, 0.42 and 0.25 ns). If the die may change a byte at its pins at the strobe edge, as the specification states it under Timing conditions, ``capture_second`` misses hold by 0.64, 0.45 and 0.34 ns and ``capture_first`` by 0.48, 0.33 and 0.23 ns, at all three corners.
      - serious
-     - Not yet fixed. Either the integration notes require the die to hold each byte at its pins for at least 0.65 ns after the strobe edge, or the constraints give the ``dq`` pins an input slew instead of a driving cell and the delay cells are re-centred on the window that moves up by the same term (about two more cells on every bit, an estimate).
-     - none yet, because the sign-off's slack check reads the same constraints and credits the same delay
+     - Not yet fixed. Either the Integration notes require the die to hold each byte at its pins for at least 0.65 ns after the strobe edge, or the constraints give the ``dq`` pins an input slew instead of a driving cell and the delay cells are re-centred on the window that moves up by the same term (about two more cells on each bit, an estimate).
+     - none yet, because the slack check of the sign-off reads the same constraints and credits the same delay
    * - 23
-     - The half-period budget takes ``flash_clk`` at exactly 50% duty, with the modelled driver's edge of about 0.23 ns at its pad. ``capture_second`` setup at the slow corner (0.48 ns, an estimate) is spent by a low phase 0.48 ns short, or by a 1.2 ns edge at the pad, since the pad input passes a falling edge about 0.5 ns later for each further ns of input slew. A source that is high for 55% of the period misses by 0.52 ns. No document bounds the duty cycle or edge rate of ``flash_clk``, and none says that the 0.6 ns setup uncertainty is meant to cover them.
+     - The half-period budget takes ``flash_clk`` at an ideal 50% duty, with the modelled driver giving an edge of about 0.23 ns at its pad. ``capture_second`` setup at the slow corner (0.48 ns, an estimate) is spent by a low phase 0.48 ns short, or by a 1.2 ns edge at the pad, since the pad input passes a falling edge about 0.5 ns later for each further ns of input slew. A source that is high for 55% of the period misses by 0.52 ns. No document bounds the duty cycle or edge rate of ``flash_clk``, and none says that the 0.6 ns setup uncertainty is meant to cover them.
      - serious
-     - Not yet fixed. The integration notes must bound the duty cycle and edge rate of ``flash_clk`` at its pin, and the func constraints must carry that bound (the clock waveform at the duty limit and the pin's input slew).
+     - Not yet fixed. The Integration notes must bound the duty cycle and edge rate of ``flash_clk`` at its pin, and the func constraints must carry that bound (the clock waveform at the duty limit and the pin's input slew).
      - none yet

@@ -7,20 +7,46 @@ flash-management die in the card.
 Package and board
 -----------------
 
-The die is square, about 2.6 mm a side, with 89 pads: 73 signal pads, five core VDD and five
-core VSS pads (1.2 V), and three IOVDD and three IOVSS pads (3.3 V) on the north, east and
-south edges. The receive lane is on the west edge, the transmit lane and ``core_clk`` on the
-north edge (``core_clk`` next to the north-west corner, nearest the oscillator), flash port A
-on the east edge, and flash port B with ``flash_clk``, ``rst_n``, ``test_mode`` and
-``scan_enable`` on the south edge. Outputs are 16 mA pads and are timed into 2 pF.
+The die is square, about 2.6 mm a side, with 89 pads. Outputs are 16 mA pads and are timed
+into 2 pF.
+
+.. list-table:: Pads
+   :header-rows: 1
+
+   * - pads
+     - count
+     - supply
+   * - signal
+     - 73
+     - 
+   * - core VDD and VSS
+     - five each
+     - 1.2 V
+   * - IOVDD and IOVSS, on the north, east and south edges
+     - three each
+     - 3.3 V
+
+.. list-table:: Signals on each edge
+   :header-rows: 1
+
+   * - edge
+     - signals
+   * - west
+     - receive lane
+   * - north
+     - transmit lane, ``core_clk`` (next to the north-west corner, nearest the oscillator)
+   * - east
+     - flash port A
+   * - south
+     - flash port B, ``flash_clk``, ``rst_n``, ``test_mode``, ``scan_enable``
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (115 MHz), ``rx_clk`` (78 MHz) and ``flash_clk`` (50 MHz) are asynchronous to
 each other and may start in any order. ``rst_n`` may be released at any time once all three
-clocks run. ``tx_clk``, ``fa_dqs`` and ``fb_dqs`` are forwarded from the card's clocks. They run
-whenever their source clock runs and ``test_mode`` is low.
+clocks run. ``tx_clk``, ``fa_dqs`` and ``fb_dqs`` are forwarded from the clocks of the card.
+They run whenever their source clock runs and ``test_mode`` is low.
 
 Test
 ----
@@ -51,7 +77,7 @@ Pins and levels
      - 1
      - 0
    * - ``core_clk``
-     - test clock, 12.5 ns, high for 6.25 ns
+     - test clock (see Timing)
      - three capture clocks (see Capture)
    * - ``rst_n``
      - 1
@@ -127,17 +153,17 @@ and ``rst_n``. The chain report reads these levels from the final database (r09)
    * - memory enables of the ten SRAMs
      - held off while ``scan_enable`` is high, functional in capture
 
-Because ``rst_n`` reaches the reset pins directly in test mode, it stays high while the test
-clock runs. The shift constraints bound its path to 12.5 ns and do not check removal. It is
-therefore released only with the test clock stopped.
+In test mode ``rst_n`` reaches the reset pins directly, and it stays high while the test clock
+runs. The shift constraints bound its path to 12.5 ns and do not check removal. It is therefore
+released only with the test clock stopped.
 
 Shift
 ~~~~~
 
 A shift cycle is four test clocks, numbered 0 to 3. Test clock g opens the gates of group g on
 all three trees, and group g shifts only on test clock g. The ring that selects the group
-(``shift_phase``) is held in state 0 while ``scan_enable`` is low. The first test clock after
-``scan_enable`` rises is therefore always test clock 0. The tester gives whole shift cycles
+(``shift_phase``) is held in state 0 while ``scan_enable`` is low, and the first test clock
+after ``scan_enable`` rises is therefore test clock 0. The tester gives whole shift cycles
 only, and each load and unload starts on test clock 0.
 
 .. list-table::
@@ -172,9 +198,9 @@ the same group, and lead the part of the chain that belongs to their group.
 The chain lengths follow the chain-length arithmetic of Scan insertion, compression and ATPG,
 section 4.2, equation 1. With 9,420 scan flops (r09) in 8 chains the longest chain holds
 ceil(9,420 / 8) = 1,178 flops. Since 9,420 mod 8 = 4, four chains hold 1,178 flops and the
-other four hold 1,177. A load takes 1,178 shift cycles (4,712 test clocks, 58.9 us).
-Equation 3 of the same section, with the 50 ns shift cycle as its period, then gives a pattern
-set (patterns + 1) x 58.9 us of shift.
+other four hold 1,177 (see the chain table). A load takes 1,178 shift cycles (4,712 test
+clocks, 58.9 us). Equation 3 of the same section, with the 50 ns shift cycle as its period,
+then gives a pattern set (patterns + 1) x 58.9 us of shift.
 
 .. list-table::
    :header-rows: 1
@@ -245,17 +271,17 @@ set (patterns + 1) x 58.9 us of shift.
 
 Positions are counted from the scan input, from 0. The bit applied in shift cycle k of a load
 (k from 0 to 1,177) ends at position 1,177 - k. A chain of 1,177 flops drops the bit of shift
-cycle 0, which is therefore padding. In the unload, the bit seen in shift cycle k is the one
+cycle 0, and that bit is padding. In the unload, the bit seen in shift cycle k is the one
 captured at position L - 1 - k of a chain of L flops. On the 1,177-flop chains the last
-unload bit is the padding bit of the next load and is masked. The order of the flops in each
-chain, with the group, clock edge and tree of each, is in the chain report.
+unload bit is the padding bit of the next load and is masked. The chain report gives the order
+of the flops in each chain, with the group, clock edge and tree of each flop.
 
 Capture
 ~~~~~~~
 
 With ``scan_enable`` low the test clock pulses one tree at a time. ``capture_step`` is cleared
-by each shift clock and counts the capture clocks. The sequence after a load is therefore always
-the same.
+by each shift clock and counts the capture clocks, and the sequence after a load is therefore
+fixed.
 
 .. list-table::
    :header-rows: 1
@@ -263,23 +289,23 @@ the same.
    * - capture clock
      - clocks
    * - 1
-     - every flop of the core tree (7,318, r09), all four groups
+     - all flops of the core tree (7,318, r09), all four groups
    * - 2
-     - every flop of the link tree (1,196, r09), all four groups
+     - all flops of the link tree (1,196, r09), all four groups
    * - 3
-     - every flop of the flash tree (906, r09), all four groups, the falling-edge flops on the
+     - all flops of the flash tree (906, r09), all four groups, the falling-edge flops on the
        falling edge
    * - 4 and later
      - nothing, until ``scan_enable`` has been high again
 
 Pattern generation models capture as these three pulses in this order. A value captured on one
-tree is thus seen by the trees pulsed after it. Because the design gives no launch and capture
-pair within one tree, the protocol gives static (stuck-at) patterns only. The SRAMs are enabled
-by their functional logic in capture and are modeled as black boxes whose read data is unknown.
-On capture clock 3 the flash read capture registers sample all eight ``dq`` pads of each port,
-which include the scan outputs driven by the die.
+tree is thus seen by the trees pulsed after it. The design gives no launch and capture pair
+within one tree, and the protocol therefore gives static (stuck-at) patterns only. The SRAMs
+are enabled by their functional logic in capture and are modeled as black boxes whose read data
+is unknown. On capture clock 3 the flash read capture registers sample all eight ``dq`` pads of
+each port, which include the scan outputs driven by the die.
 
-The r09 sign-off timed capture only through the functional constraints, where the flash tree
+The r09 sign-off timed capture only through the functional constraints, in which the flash tree
 runs at 50 MHz and has half-period paths from rising-edge to falling-edge registers. On r09 the
 capture clocks are therefore given at a period of at least 20 ns, high for at least 10 ns. The
 paths between trees, which capture clocks 2 and 3 take from the trees pulsed before them, were
@@ -289,9 +315,9 @@ Pattern sequence
 ~~~~~~~~~~~~~~~~
 
 ``scan_enable`` reaches all scan flops and the twelve group gates through paths that are not
-timed in any mode, because each mode holds it constant. It is changed only at the start
-of a dead period (a 12.5 ns test period in which ``core_clk`` stays low), which leaves 12.5 ns
-after the last rising edge and 12.5 ns before the next.
+timed in any mode, because each mode holds it constant. It is changed only at the start of a
+dead period, a test period in which ``core_clk`` stays low. This leaves a whole test period
+after the last rising edge and another before the next.
 
 1. With all clock pads low, ``rst_n`` low and ``scan_enable`` low, raise ``test_mode``.
 2. Release ``rst_n`` with the test clock stopped. The reset leaves the ring in state 0.
@@ -320,36 +346,36 @@ that samples or drives it.
      - stable from 40 ns before the rising edge of the test clock that samples the chain until
        that edge, which in a continuous shift means a change 0 to 10 ns after the edge
    * - scan output strobe
-     - within the 10 ns before the rising edge of the test clock that drives the chain's output
+     - within the 10 ns before the rising edge of the test clock that drives the output of the chain
    * - load on each output
      - 2 pF, as in operation
    * - drive on each input
      - that of an ``sg13g2_buf_8``
 
-The bit of shift cycle k is sampled on the chain's input test clock of shift cycle k, and the
-bit seen on a scan output in shift cycle k is strobed before the chain's output test clock of
-the same shift cycle (see the chain table). For chains whose output changes on test clock 0 that
-strobe falls in the test period before the shift cycle, which for shift cycle 0 is the dead
-period.
+The bit of shift cycle k is sampled on the input test clock of the chain in shift cycle k. The
+bit seen on a scan output in shift cycle k is strobed before the output test clock of the chain
+in the same shift cycle (see the chain table). For chains whose output changes on test clock 0,
+that strobe falls in the test period before the shift cycle, which for shift cycle 0 is the
+dead period.
 
 The r09 sign-off misses shift setup by 0.447 ns at a group gate enable and shift hold by
 0.148 ns at a scan input. On r09 the tester must therefore hold each scan input for at least
-1 ns after its sampling edge (the miss with margin). 80 MHz shift is not yet signed off.
+1 ns after its sampling edge (the miss with margin). Shift at 80 MHz is not yet signed off.
 
 Supply
 ~~~~~~
 
-The tester supplies 1.2 V to the five VDD pads and 3.3 V to the IOVDD pads, as in operation. The
-IR-drop script puts the average core power in shift at 66.6 mW (about 55 mA, r09), an estimate
-at the typical corner with every scan flop toggling on half the edges of its 20 MHz group clock.
-Each test clock edge in shift switches one group, which is about 2,355 flops and the part of
-each tree behind its group gate. The current step per edge is therefore about a quarter of what
-one clock on all flops would draw. Capture clock 1 switches the whole core tree (7,318 flops,
-r09), about three times the flops of a shift edge, and is the largest single step of the
-pattern. No peak current is given, because no transient analysis has been made. On r09 the
-static drop that the script gives at 1.25 times the shift load is 16.3% on VDD and 18.3% on VSS,
-against the specification's limit of 2%. This figure is an estimate, and the release run will
-renew it.
+The tester supplies the VDD and IOVDD pads at their voltages in operation (see Package and
+board). The IR-drop script puts the average core power in shift at 66.6 mW (about 55 mA, r09).
+This is an estimate at the typical corner, with each scan flop toggling on half the edges of
+its group clock. Each test clock edge in shift switches one group, which is about 2,355 flops
+and the part of each tree behind its group gate. The current step per edge is therefore about
+a quarter of what one clock on all flops would draw. Capture clock 1 switches the whole core
+tree (see Capture), about three times the flops of a shift edge, and is the largest single step
+of the pattern. No peak current is given, because no transient analysis has been made. On r09
+the static drop that the script gives at 1.25 times the shift load is 16.3% on VDD and 18.3% on
+VSS, against the limit of 2% in the halesia-uhs2 specification, section Targets. This figure is
+an estimate, and the release run will renew it.
 
 Checks
 ~~~~~~
@@ -357,7 +383,7 @@ Checks
 ``make chain-report`` traces the chains through the final database (``flow/chain_report.py``)
 and writes ``chain_report.txt``, the chain description for pattern generation. It takes the
 group of each flop from the group gate that clocks it, and the slot of each gate and the
-capture order from a simulation of the ring in the database. It checks:
+capture order from a simulation of the ring in the database. It checks the following.
 
 - the chain lengths, against equation 1 and against the list that the stitch stage wrote
 - that each scan flop is on one chain only
@@ -368,9 +394,10 @@ capture order from a simulation of the ring in the database. It checks:
 ``make chain-report-bad`` moves one flop from chain 2 to chain 5 in memory
 (``tests/cases/chain_move_flop.py``) and passes only if the report fails with a length miss on
 chain 2. ``make shift-sim`` shifts three patterns through all eight chains of the netlist with a
-capture between them, in a simulation without delays. It passed on the r09 netlist. It changes
-``scan_enable`` between test clocks without dead periods and strobes all outputs before test
-clock 0. The timing above is therefore checked only by the shift constraints.
+capture between them, in a simulation without delays. It passed on the r09 netlist. The
+simulation changes ``scan_enable`` between test clocks without dead periods and strobes all
+outputs before test clock 0. The timing above is therefore checked only by the shift
+constraints.
 
 Hand-off views
 --------------
@@ -398,9 +425,10 @@ and ``make views-check`` checks that each is present and complete.
    * - ``halesia_uhs2_{func,shift}.sdc``
      - constraints per mode, propagated clocks
 
-Each timing model is written in a session that loads only the libraries of its corner. The kit
-gives the flow one set of extraction rules. The three SPEF files therefore share nominal wire RC
-and differ only in the corner of the cells. The models have no arcs on ``fa_dq``, ``fb_dq``,
-``fa_dqs`` and ``fb_dqs``, which are timed against the returned strobes on the pad pins, nor on
-``test_mode`` and ``scan_enable``, which the SDC holds. The written SDC files carry no comments.
-The reasons for their exceptions are given in the source SDC files under ``flow/``.
+Each timing model is written by a timing run that loads only the libraries of its corner. The
+kit gives the flow one set of extraction rules. The three SPEF files therefore share nominal
+wire RC and differ only in the corner of the cells. The models have no arcs on ``fa_dq``,
+``fb_dq``, ``fa_dqs`` and ``fb_dqs``, which are timed against the returned strobes on the pad
+pins. Nor do they have arcs on ``test_mode`` and ``scan_enable``, which the SDC holds. The
+written SDC files carry no comments. The reasons for their exceptions are given in the source
+SDC files under ``flow/``.

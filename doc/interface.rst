@@ -1,7 +1,7 @@
 halesia-uhs2 interface
 ======================
 
-halesia-uhs2 sits between a UHS-II PHY die and the card's flash-management die. The host
+halesia-uhs2 sits between a UHS-II PHY die and the flash-management die of the card. The host
 reaches it over a link of 16-bit decoded words, and it moves 512-byte blocks to and from the
 flash-management die over two byte-wide DDR ports.
 
@@ -75,9 +75,9 @@ Pins
 Link words
 ----------
 
-Each lane carries one word per cycle: a flag (``rx_ctl`` or ``tx_ctl``) and 16 data bits. A word
-with the flag set is a control symbol, with its code in bits 15:12 and an argument in bits 11:0.
-A word with the flag clear is a packet word. An idle lane carries ``IDL``.
+Each lane carries one word per cycle, made of a flag (``rx_ctl`` or ``tx_ctl``) and 16 data
+bits. A word with the flag set is a control symbol, with its code in bits 15:12 and an argument
+in bits 11:0. A word with the flag clear is a packet word. An idle lane carries ``IDL``.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +116,8 @@ A word with the flag clear is a packet word. An idle lane carries ``IDL``.
      - sequence number in bits 2:0
 
 Codes 7 to 15 are reserved. Argument bits that are not listed are sent as 0 and ignored on
-receipt. A packet is ``SOP``, its packet words, a CRC word and ``EOP``.
-Control symbols are sent only between packets. The CRC word is CRC-16 with the polynomial
+receipt. A packet is ``SOP``, its packet words, a CRC word and ``EOP``. Control symbols are
+sent only between packets. The CRC word is CRC-16 with the polynomial
 x^16 + x^12 + x^5 + 1 (0x1021), initial value 0xFFFF, no reflection and no final inversion,
 computed over the packet words in order, each word taken from bit 15 to bit 0. The check value
 of the single word 0x0000 is 0x1D0F.
@@ -149,9 +149,7 @@ Packets
      - card to host
      - 2
 
-Task command, ``CMD``:
-
-.. list-table::
+.. list-table:: Task command, ``CMD``
    :header-rows: 1
 
    * - word
@@ -173,9 +171,7 @@ Task command, ``CMD``:
      - 15:0
      - block count, 1 to 65535
 
-Data packet, ``DATA``:
-
-.. list-table::
+.. list-table:: Data packet, ``DATA``
    :header-rows: 1
 
    * - word
@@ -197,9 +193,7 @@ Data packet, ``DATA``:
      - 15:0
      - payload, byte 2k in bits 7:0 and byte 2k+1 in bits 15:8 of word k+2
 
-Register access, ``REG``:
-
-.. list-table::
+.. list-table:: Register access, ``REG``
    :header-rows: 1
 
    * - word
@@ -215,9 +209,7 @@ Register access, ``REG``:
      - 15:0
      - write data, ignored by a read
 
-Response, ``RSP``:
-
-.. list-table::
+.. list-table:: Response, ``RSP``
    :header-rows: 1
 
    * - word
@@ -233,7 +225,7 @@ Response, ``RSP``:
      - 15:0
      - value
 
-.. list-table::
+.. list-table:: Response codes
    :header-rows: 1
 
    * - code
@@ -249,7 +241,7 @@ Response, ``RSP``:
      - ``WRITE_READY``, the write task is dispatched and its data may be sent
      - block count
    * - 4
-     - ``COMPLETE``, every block of the task is done
+     - ``COMPLETE``, all blocks of the task are done
      - 0
    * - 5
      - ``REG_DATA``, register read
@@ -262,11 +254,11 @@ Response, ``RSP``:
      - 1 bad packet, 2 data for a tag that is not ready, 3 block index out of order, 4 task ended by a reset, 5 die failure
 
 A packet that fails its CRC, has the wrong number of words or holds an unknown type is
-dropped. A dropped data packet gets a ``NAK`` (see Sequence numbers and retry), and any other
-dropped packet gets ``ERROR`` with value 1 and tag 0. So does a ``REG`` with an unknown opcode.
-A good ``CMD`` with an unknown opcode gets ``REJECTED`` with value 2. A ``CMD`` or ``REG`` that
-arrives while at least four earlier ones are still waiting for their answers may be dropped the
-same way. A host that keeps four or fewer outstanding does not see this. A ``SOP`` inside a
+dropped. A dropped data packet gets a ``NAK`` (see Sequence numbers and retry). Any other
+dropped packet, and a ``REG`` with an unknown opcode, gets ``ERROR`` with value 1 and tag 0. A
+good ``CMD`` with an unknown opcode gets ``REJECTED`` with value 2. A ``CMD`` or ``REG`` that
+arrives while at least four earlier ones are still waiting for their answers may be dropped
+the same way. A host that keeps four or fewer outstanding does not see this. A ``SOP`` inside a
 packet ends the packet in progress as malformed and starts a new one. A reserved control
 symbol is ignored, and one inside a packet makes it malformed. ``IDL`` inside a packet is
 skipped, and ``FCR``, ``ACK`` and ``NAK`` inside a packet are acted on without harm to the
@@ -311,7 +303,7 @@ falls only by a reset. While the core domain is in reset the card reserves nothi
 then stays at the count of accepted packets, and the host can send nothing. A data packet that
 arrives with no reserved slot behind it (one sent on credit granted before a core reset) is
 answered with ``NAK`` each time it arrives, until the card has reserved a slot again. The host
-takes every ``FCG`` as its limit, including a lower one after a core reset.
+takes each ``FCG`` as its limit, including a lower one after a core reset.
 
 Tasks
 -----
@@ -321,16 +313,16 @@ in use from ``ACCEPTED`` until its ``COMPLETE`` or ``ERROR`` with value 4 or 5, 
 tasks are held.
 
 A task covers the blocks from its address to address plus count minus 1. At most 8 tasks are
-dispatched at a time (``TASKS`` bits 13:8 do not exceed 8), and a queued task is dispatched only
-when its blocks overlap no dispatched task that has not completed, and no older
-task that is still queued. Tasks that overlap nothing that comes before them may be dispatched
-in any order, and the host must not rely on the order of their responses.
+dispatched at a time (``TASKS`` bits 13:8 do not exceed 8). A queued task is dispatched only
+when its blocks overlap no dispatched task that has not completed and no older task that is
+still queued. Tasks that overlap nothing that comes before them may be dispatched in any order,
+and the host must not rely on the order of their responses.
 
-Write task. On dispatch the card sends ``WRITE_READY(tag)``. The host then sends the task's
-data packets with that tag, block index 0 to count minus 1 in order, and the last flag on the
-last one. A data packet whose tag has not had ``WRITE_READY``, or whose task has received all
-its blocks, is dropped with ``ERROR`` value 2, and one with the wrong block index is dropped with
-``ERROR`` value 3. Both still get their ``ACK``, and neither uses a slot. ``COMPLETE(tag)`` is
+Write task. On dispatch the card sends ``WRITE_READY(tag)``. The host then sends the data
+packets of the task with that tag, block index 0 to count minus 1 in order, and the last flag
+on the last one. A data packet whose tag has not had ``WRITE_READY``, or whose task has
+received all its blocks, is dropped with ``ERROR`` value 2. One with the wrong block index is
+dropped with ``ERROR`` value 3. Both still get their ``ACK``, and neither uses a slot. ``COMPLETE(tag)`` is
 sent only when the die has finished programming all blocks of the task (ready returned after
 the program). A read of those blocks that is dispatched later therefore returns the new data
 on either port.
@@ -348,7 +340,7 @@ the die answers within 1 us of each program or read command.
 Register accesses are answered in the order in which they arrive. Apart from that and the
 rules above, answers to different requests have no fixed order. An ``ACCEPTED``, a
 ``WRITE_READY``, a ``COMPLETE`` or ``ERROR`` and a register answer that are ready at the same
-time may leave in any order, and a host must not depend on it.
+time may leave in any order, and a host must not depend on that order.
 
 Registers
 ---------
@@ -357,7 +349,7 @@ Registers are 16 bits wide and reached by ``REG``. Each read gets ``REG_DATA`` a
 gets ``REG_WRITTEN`` with the data as written, except a write to ``RESET``, which gets no
 response. Unlisted addresses read 0 and ignore writes.
 
-.. list-table::
+.. list-table:: Registers
    :header-rows: 1
 
    * - address
@@ -420,41 +412,6 @@ The error counters and ``STATUS`` bits 0, 4 and 5 are kept in the core domain fr
 that the link domain reports. They therefore count only what arrives while the core is out of
 reset.
 
-Resets
-------
-
-``rst_n`` resets all domains. Each of the three domains (link, core, flash) can also be reset
-alone through ``RESET``. Before the reset of a domain is asserted, the card stops both sides of
-each clock-domain crossing that touches the domain, and the domains that stay up drop the packet
-or block in flight on it. No port accepts a transfer while the logic behind it is in reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - the domain itself
-     - seen by the host
-   * - link
-     - sequence numbers, replay window, credit count, lane state
-     - The link is back within 64 link cycles after the ``EOP`` of the write. Sequence numbers and the accepted-packet count start again from 0, and the credit limit is rebuilt from the reserved slots and announced by ``FCG``. Every dispatched task is ended with ``ERROR(tag, 4)``, and queued tasks stay queued. ``STATUS`` bit 0 is set.
-   * - core
-     - task queue, scoreboard, slots, registers
-     - Every task is lost with no response. The card grants no credit until the core is back, within 64 link cycles after the ``EOP`` of the write. The link keeps its sequence numbers.
-   * - flash
-     - both flash ports
-     - Every task with a block on a flash port at the time ends with ``ERROR(tag, 4)``, and other tasks go on. ``STATUS`` bit 1 is set. The ports are back within 64 link cycles after the ``EOP`` of the write.
-
-After ``rst_n`` rises, the card ignores the lanes for the first 3 link cycles and handles all
-words from the 8th link cycle on. Between the two, a word may be ignored or handled. The host
-must send ``FCR`` before its first data packet.
-
-While a domain is in reset, its outputs hold their idle levels. The transmit lane carries
-``IDL`` with ``tx_clk`` running, and each flash port holds ``ce_n`` high, ``cle`` and ``ale``
-low, ``we_n`` and ``re_n`` high, ``wp_n`` low and ``dq`` undriven, with the strobe running.
-``wp_n`` is low from the moment the flash domain enters reset, by ``rst_n`` or by a flash reset.
-The die therefore ignores programs while the ports restart. After a flash reset it follows
-``CONTROL`` bit 0 again by the time the ports are back.
-
 Flash ports
 -----------
 
@@ -462,7 +419,7 @@ Each port leads to the same flash-management die, which holds one store of 512-b
 reached from either port. The strobe is ``flash_clk`` as it leaves the card. At each rising
 strobe edge the die samples ``ce_n``, ``cle``, ``ale``, ``we_n`` and ``re_n``.
 
-.. list-table::
+.. list-table:: Cycles
    :header-rows: 1
 
    * - cycle
@@ -509,28 +466,75 @@ strobe edge the die samples ``ce_n``, ``cle``, ``ale``, ``we_n`` and ``re_n``.
      - driven by the die, see below
 
 The card drives the controls of each cycle and each write byte from the strobe edge before the
-edge that takes them. The die therefore sees them settle at least 6 ns before that edge (half a
-period less the specification's 4.0 ns output budget) and hold until the edge has passed. For a
-read data cycle sampled at rising edge k, the die drives the cycle's first byte within 4.0 ns
-after rising edge k+1 and its second byte within 4.0 ns after falling edge k+1, each held until
-the next strobe edge. The card captures them with the strobe as it returns through the strobe
-pad.
+edge that takes them. The die therefore sees them settle at least 6 ns before that edge and hold
+until the edge has passed. The 6 ns are half a period less the 4.0 ns output budget of the
+halesia-uhs2 specification, section Targets.
 
-Program: command 0x80, four address cycles (block address bits 7:0 first), 256 write data
-cycles (bytes 0 to 511), command 0x10. Read: command 0x00, four address cycles, command 0x30,
-then, once ready, 256 read data cycles. After the 0x10 or 0x30 command the die pulls ``rb_n``
-low within 4 strobe cycles and releases it when done. The card waits at least 6 strobe cycles
-before it looks at ``rb_n``. A program is committed to the store when ``rb_n`` rises. While
-``wp_n`` is low the die ignores programs. The card keeps ``ce_n`` high for at least one cycle
-between operations, and does not start an operation on a port whose ``rb_n`` is low.
+For a read data cycle sampled at rising edge k, the die drives the first byte of the cycle
+within 4.0 ns after rising edge k+1 and its second byte within 4.0 ns after falling edge k+1,
+each held until the next strobe edge. The card captures them with the strobe as it returns
+through the strobe pad.
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - operation
+     - cycles
+   * - program
+     - command 0x80, four address cycles (block address bits 7:0 first), 256 write data cycles (bytes 0 to 511), command 0x10
+   * - read
+     - command 0x00, four address cycles, command 0x30, then, once ready, 256 read data cycles
+
+After the 0x10 or 0x30 command the die pulls ``rb_n`` low within 4 strobe cycles and releases it
+when done. The card waits at least 6 strobe cycles before it looks at ``rb_n``. A program is
+committed to the store when ``rb_n`` rises. While ``wp_n`` is low the die ignores programs. The
+card keeps ``ce_n`` high for at least one cycle between operations, and does not start an
+operation on a port whose ``rb_n`` is low.
+
+Resets
+------
+
+``rst_n`` resets all domains. Each of the three domains (link, core, flash) can also be reset
+alone through ``RESET``. Before the reset of a domain is asserted, the card stops both sides of
+each clock-domain crossing that touches the domain, and the domains that stay up drop the packet
+or block in flight on it. No port accepts a transfer while the logic behind it is in reset. A
+domain reset by a write to ``RESET`` is back within 64 link cycles after the ``EOP`` of the
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - the domain itself
+     - seen by the host
+   * - link
+     - sequence numbers, replay window, credit count, lane state
+     - Sequence numbers and the accepted-packet count start again from 0, and the credit limit is rebuilt from the reserved slots and announced by ``FCG``. Each dispatched task is ended with ``ERROR(tag, 4)``, and queued tasks stay queued. ``STATUS`` bit 0 is set.
+   * - core
+     - task queue, scoreboard, slots, registers
+     - All tasks are lost with no response. The card grants no credit until the core is back. The link keeps its sequence numbers.
+   * - flash
+     - both flash ports
+     - Each task with a block on a flash port at the time ends with ``ERROR(tag, 4)``, and other tasks go on. ``STATUS`` bit 1 is set.
+
+After ``rst_n`` rises, the card ignores the lanes for the first 3 link cycles and handles all
+words from the 8th link cycle on. Between the two, a word may be ignored or handled. The host
+must send ``FCR`` before its first data packet.
+
+While a domain is in reset, its outputs hold their idle levels. The transmit lane carries
+``IDL`` with ``tx_clk`` running. Each flash port holds the levels of an idle cycle (see Flash
+ports) with ``wp_n`` low and the strobe running. ``wp_n`` is low from the moment the flash
+domain enters reset, by ``rst_n`` or by a flash reset, and the die therefore ignores programs
+while the ports restart. After a flash reset ``wp_n`` follows ``CONTROL`` bit 0 again by the
+time the ports are back.
 
 Test mode
 ---------
 
 With ``test_mode`` high, ``core_clk`` carries the test clock for the whole chip, and
-``scan_enable`` selects shift (high) or capture (low). The other pins are then:
+``scan_enable`` selects shift (high) or capture (low). The table gives the other pins.
 
-.. list-table::
+.. list-table:: Pins in test mode
    :header-rows: 1
 
    * - pin
@@ -550,7 +554,7 @@ With ``test_mode`` high, ``core_clk`` carries the test clock for the whole chip,
 
 The RTL ties the chain ends low, and the flow connects them when it stitches the chains. Before
 stitching (in the RTL and the synthesized netlist) ``fa_dq[7:4]`` and ``fb_dq[7:4]`` are
-therefore driven low whenever ``test_mode`` is high. After stitching they carry the last flop of
+therefore driven low while ``test_mode`` is high. After stitching they carry the last flop of
 each chain, and they are low once zeros have entered on ``fa_dq[3:0]`` and ``fb_dq[3:0]`` for at
 least as many shift cycles as the longest chain holds flops.
 

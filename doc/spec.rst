@@ -3,11 +3,11 @@ halesia-uhs2 specification
 
 halesia-uhs2 is the packet transport and tasking engine of a microSD UHS-II card. A PHY die
 beside it in the card delivers the host link as 16-bit decoded words with a control-symbol
-flag on a forwarded 78 MHz clock, and takes the transmit lane the same way. The chip finds and
+flag on a forwarded clock, and takes the transmit lane in the same form. The chip finds and
 checks packets, queues up to 32 tasks from the host, and moves 512-byte blocks between the link
-and two byte-wide DDR ports to the card's flash-management die, through eight two-port SRAM
-banks. It is one flat chip on IHP SG13G2 with an 89-pad ring, a 115 MHz core, full scan in
-eight chains and four staggered shift groups.
+and two byte-wide DDR ports to the flash-management die of the card, through eight two-port
+SRAM banks. It is one flat chip on IHP SG13G2 with an 89-pad ring and full scan in eight chains
+and four staggered shift groups.
 
 Targets
 -------
@@ -68,14 +68,14 @@ Clock domains
 The three clocks are asynchronous to each other. Data crosses in seven ``cdc_fifo`` instances
 with Gray pointers. Single bits and the reserve count cross through two-flop synchronizers.
 Each tree has four group gates at its root, all open in operation. Read bytes from the flash die
-are captured on the strobe as it returns through its own pad (``fa_strobe_in``), which is
-``flash_clk`` delayed by the pad round trip, and are retimed into ``flash_clk`` on timed paths.
+are captured on the strobe as it returns through its pad (``fa_strobe_in``), which is
+``flash_clk`` delayed by the pad round trip. They are retimed into ``flash_clk`` on timed paths.
 
-Capturing read bytes on ``flash_clk`` directly does not close. The strobe leaves through a
-16 mA pad into 2 pF (about 2.8 ns at the slow corner), the die answers within 4.0 ns and the
-byte returns through an input pad, so it arrives about 9.8 ns after the ``flash_clk`` edge
-against 8.95 ns of budget in a 10 ns half period. With the returned strobe as the capture
-clock, the output pad delay appears on both sides and cancels.
+Read bytes captured on ``flash_clk`` directly would not meet timing. The strobe leaves through
+a 16 mA pad into 2 pF (about 2.8 ns at the slow corner), the die answers within 4.0 ns, and the
+byte returns through an input pad. The byte then arrives about 9.8 ns after the ``flash_clk``
+edge, against 8.95 ns of budget in a 10 ns half period. With the returned strobe as the capture
+clock, the output pad delay appears on both sides of the check and cancels.
 
 Data flow and line rate
 -----------------------
@@ -85,35 +85,75 @@ bank, then from the slot through a ``flash_engine`` and its ``flash_phy`` to the
 runs the other way, and ``link_tx`` copies each outgoing data packet into the replay SRAM.
 
 The link carries 2 bytes a cycle, 156 MB/s. A block of 512 bytes is 256 payload words, and a
-data packet is 261 link words with ``SOP``, two header words, CRC and ``EOP``, so line rate
-leaves no idle word between data packets. A flash port moves 2 bytes a flash cycle, 100 MB/s,
-and spends about 6.4 us on a block: 256 data cycles (5.12 us), about 8 command, address and
-end cycles (0.16 us), the wait before ``rb_n`` is looked at (0.12 us) and up to 1 us of die
-busy time. Two ports alternating give one block every 3.2 us against 3.28 us at line rate, a
-margin of about 2%. A bank port at 115 MHz moves 460 MB/s, three times the link.
+data packet is 261 link words with ``SOP``, two header words, CRC and ``EOP``. At line rate no
+idle word is left between data packets. A flash port moves 2 bytes a flash cycle, 100 MB/s, and
+spends about 6.4 us on a block.
+
+.. list-table:: Time of a flash port on one block
+   :header-rows: 1
+
+   * - part
+     - time
+   * - 256 data cycles
+     - 5.12 us
+   * - about 8 command, address and end cycles
+     - 0.16 us
+   * - wait before ``rb_n`` is looked at
+     - 0.12 us
+   * - die busy time
+     - up to 1 us
+   * - total
+     - about 6.4 us
+
+Two ports alternating give one block every 3.2 us against 3.28 us at line rate, a margin of
+about 2%. A bank port at 115 MHz moves 460 MB/s, three times the link.
 
 Slots and credit
 ----------------
 
 Each bank holds four block slots, 32 in all. Banks 0 to 3 are reached from port A and banks 4
-to 7 from port B. A block is given a free slot first, and its flash port is then the port of
-that slot's bank, so every free slot can take any block. The burst engine prefers the bank
-group with more free slots and alternates when they are equal, so a sustained transfer uses
-both ports and a slow die on one port only moves traffic to the other.
+to 7 from port B. A block is given a free slot first, and the bank of that slot then sets its
+flash port. Any free slot can therefore take any block. The burst engine prefers the bank group
+with more free slots, and on a tie takes the group not used last. A sustained transfer thus uses
+both ports, and a slow die on one port only moves traffic to the other.
 
 Write credit is a reservation. The core moves free slots into a write reserve while dispatched
-write tasks still have blocks to receive, and read prefetch never takes a reserved slot. The
-link keeps its own copy of the reserve count, raised by the steps of a Gray-coded running count
-from the core and lowered as data packets are accepted, so a flow-control reply never waits for
-the core. The credit limit sent to the host is the count of accepted data packets plus the
-reserve, modulo 256.
+write tasks still have blocks to receive, and read prefetch does not take a reserved slot. The
+link keeps a copy of the reserve count. The copy rises with the steps of a Gray-coded running
+count from the core and falls as data packets are accepted. A flow-control reply therefore does
+not wait for the core. The credit limit sent to the host is the count of accepted data packets
+plus the reserve, modulo 256.
+
+Link layer
+----------
+
+``link_rx`` registers the lane, decodes symbols one stage later and checks the CRC, length and
+type of each packet at its ``EOP``. Good ``CMD`` and ``REG`` packets go whole into the request
+FIFO. Data packets in sequence go word by word into the payload FIFO, followed by an end entry
+that marks the packet good or bad. The burst engine thus writes a block while it arrives and
+drops it on a bad end. Errors on other packets reach ``reg_access`` as event entries, which are
+merged while the request FIFO is busy. The card keeps one pending acknowledge or retry for the
+data packets of the host, and a newer one replaces it.
+
+``link_tx`` sends the grant first, then an acknowledge or retry, then packets, with replayed
+packets ahead of new ones. A response starts once both of its words are in the transmit FIFO,
+and a data packet once 12 of its words are there and the replay window is open.
+``link_replay`` writes the payload of each new data packet into the replay SRAM at
+``{sequence[1:0], entry[6:0]}``, two words an entry, keeps its header words in flops, and
+commits the packet at its last payload word. A retry that arrives while a packet goes out
+covers that packet as well. A replayed packet is read back word for word, and its CRC comes out
+the same.
+
+Each ``FCR`` and each step of the reserve count requests a grant. A grant carries the credit
+limit at the time it is sent.
 
 Latency paths
 -------------
 
 Both fixed latencies stay inside the link domain. Each is counted from the link cycle in which
 the last word of the request is on the ``rx_`` pads to the cycle in which the first word of
-the answer is on the ``tx_`` pads, on an idle transmit lane.
+the answer is on the ``tx_`` pads, on an idle transmit lane. Their bounds are given under
+Targets.
 
 .. list-table::
    :header-rows: 1
@@ -121,37 +161,12 @@ the answer is on the ``tx_`` pads, on an idle transmit lane.
    * - path
      - stages
      - cycles
-     - bound
    * - ``FCR`` to ``FCG``
      - input register, decode, reply request, arbitration, output register
      - 5
-     - 6
    * - ``NAK`` to replayed ``SOP``
      - input register, decode, retry match, replay SRAM address, SRAM read register, arbitration, output register
      - 7 to 8
-     - 9
-
-Link layer
-----------
-
-``link_rx`` registers the lane, decodes symbols one stage later and checks each packet's CRC,
-length and type at its ``EOP``. Good ``CMD`` and ``REG`` packets go whole into the request
-FIFO. Data packets in sequence go word by word into the payload FIFO, followed by an end entry
-that marks them good or bad, so the burst engine writes a block while it arrives and drops it
-on a bad end. Errors on other packets reach ``reg_access`` as event entries, which are merged
-while the request FIFO is busy. The card keeps one pending acknowledge or retry for the host's
-data packets, and a newer one replaces it.
-
-``link_tx`` puts the grant first, then an acknowledge or retry, then packets, replays ahead of
-new ones. A response starts once both of its words are in the transmit FIFO, and a data packet
-once 12 of its words are there and the replay window is open. ``link_replay`` records each new
-data packet's payload into the replay SRAM at ``{sequence[1:0], entry[6:0]}``, two words an
-entry, and its header words in flops, and commits the packet at its last payload word. A retry
-that arrives while a packet goes out covers that packet as well. A replayed packet is read
-back word for word, so its CRC comes out the same.
-
-A grant is requested by every ``FCR`` and by every step of the reserve count, and carries the
-credit limit at the time it is sent.
 
 Task ordering
 -------------
@@ -164,35 +179,37 @@ T2. The dispatcher reads contexts in age order and keeps the ranges of the older
 skipped in a short list. Where that list is full, dispatch stays in order.
 
 The dispatcher works on one candidate at a time. It asks ``task_queue`` for the context at a
-position in age order, which is read from ``task_ctx`` (word 0 holds the end and start
-addresses, word 1 the direction and count), checks the range against the scoreboard (one
-registered compare per entry, then a registered OR) and against the skipped list of four
-ranges in the same cycles, and then skips, dispatches or ends the pass. A skip takes about 8
-core clocks and a dispatch about 10. When a candidate overlaps and the list is full, the pass
-ends, and the next pass starts from the oldest task with the list cleared once a task is added
-or retired. Holding at that candidate instead would deadlock, as the dispatch model shows. A
-task is not dispatched before its ``ACCEPTED`` has left the queue, so ``WRITE_READY`` always
-follows ``ACCEPTED``. Reads that overlap reads are ordered too.
+position in age order, which is read from ``task_ctx``. Word 0 of a context holds the end and
+start addresses, and word 1 the direction and count. The dispatcher checks the range against
+the scoreboard (one registered compare per entry, then a registered OR) and, in the same
+cycles, against the skipped list of four ranges. It then skips, dispatches or ends the pass. A
+skip takes about 8 core clocks and a dispatch about 10.
+
+When a candidate overlaps and the list is full, the pass ends. The next pass starts from the
+oldest task with the list cleared, once a task is added or retired. Holding at that candidate
+instead would deadlock (Protocol models, section Decisions). A task is not dispatched before
+its ``ACCEPTED`` has left the queue, and ``WRITE_READY`` therefore always follows
+``ACCEPTED``. Reads that overlap reads are ordered too.
 
 The scoreboard holds ``SCOREBOARD_DEPTH`` active tasks, each with its start and end block
 address, and checks a candidate against all of them at once. A write task leaves it only when
-the die has finished programming every block of the task, so a read of the same blocks that is
-dispatched later returns the new data on either port.
+it retires (see Burst engine). A read of the same blocks that is dispatched later therefore
+returns the new data on either port.
 
 Burst engine
 ------------
 
-A slot is free, filling, queued for a port, in flash, ready to send, sending or cancelled.
-The write reserve is a count rather than a mark on slots. A reservation is made while the
-blocks that dispatched write tasks still have to receive exceed the count, and every good end
-of a data packet, stored or dropped, takes one back. Read prefetch uses only slots that the
-reserve leaves, and only while no reservation is wanted. Allocation is decided every sixth core
-clock, so each decision sees the counts after the one before, and a tie between the groups
-goes to the group not used last. Each port has one job queue and up to four jobs in its
-engine, and blocks are sent to the link in the order they were allocated.
+The states of a slot are free, filling, queued for a port, in flash, ready to send, sending and
+cancelled. The write reserve is a count rather than a mark on slots. A reservation is made
+while the blocks that dispatched write tasks still have to receive exceed the count, and each
+good end of a data packet, stored or dropped, takes one back. Read prefetch uses only slots
+that the reserve leaves, and only while no reservation is wanted. Allocation is decided every
+sixth core clock, which lets each decision see the counts left by the one before. Each port has
+one job queue and up to four jobs in its engine. Blocks are sent to the link in the order in
+which they were allocated.
 
-A write task retires once every block has been programmed and the die's ready has returned. A
-read task retires when its last packet is in the transmit FIFO. A block whose die does not
+A write task retires once all its blocks have been programmed and the die has returned ready.
+A read task retires when its last packet is in the transmit FIFO. A block whose die does not
 return ready within 65,535 flash cycles (1.31 ms) fails, and its task ends with ``ERROR``
 value 5. A task ended for more than one reason reports the first.
 
@@ -201,18 +218,32 @@ Flash PHY
 
 The controls of a cycle and the byte that its rising strobe edge takes leave on the falling
 edge of ``flash_clk`` before that edge. The byte for the falling edge leaves on the rising
-edge before it, from a pair of registers whose outputs are combined by an XOR, so no clock is
+edge before it, from a pair of registers whose outputs are combined by an XOR. No clock is
 used as data. ``dq`` is driven from the falling edge that starts a command, address or write
-cycle and released on the falling edge that starts an idle cycle, so the die never samples it
-driven in an idle cycle.
+cycle and released on the falling edge that starts an idle cycle. The die thus does not see
+``dq`` driven in an idle cycle.
 
-Read bytes are captured on ``strobe_in``, the first byte of a read cycle on the falling edge
-after rising edge k+1 and the second on rising edge k+2. Each is retimed half a period after
-its capture, the first on the rising edge of ``flash_clk`` and the second on the falling edge,
-which leaves 10 ns less the round trip for setup and 10 ns plus the round trip for hold, for
-any round trip between 0 and 10 ns. The capture registers take ``flash_clk`` through a clock
-mux in test mode, so they shift like the rest. ``rb_n`` and ``writes_enabled`` pass through
-synchronizers, and a wait looks at ready only 9 flash cycles after the command.
+Read bytes are captured on ``strobe_in`` and retimed into ``flash_clk`` half a period after
+their capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte of a read cycle
+     - captured on ``strobe_in``
+     - retimed on ``flash_clk``
+   * - first
+     - falling edge after rising edge k+1
+     - rising edge
+   * - second
+     - rising edge k+2
+     - falling edge
+
+The retiming leaves 10 ns less the round trip for setup and 10 ns plus the round trip for
+hold, for any round trip between 0 and 10 ns. In test mode the capture registers take
+``flash_clk`` through a clock mux and shift like the other scan flops. ``rb_n`` and
+``writes_enabled`` pass through synchronizers. A wait looks at ready only 9 flash cycles after
+the command.
 
 Read capture window
 -------------------
@@ -221,7 +252,7 @@ The returned strobe of each port (``fa_strobe_in``, ``fb_strobe_in``) is the inp
 bidirectional ``dqs`` pad. The capture mux of the port sits at the ``dqs`` pad and feeds two
 branches, one buffer each. The rising branch clocks the eight ``capture_second`` registers and
 the falling branch clocks the eight ``capture_first`` registers through one inverter per
-register. Every ``dq`` bit reaches its two capture registers through the same delay cells, and
+register. Each ``dq`` bit reaches its two capture registers through the same delay cells, and
 the registers and delay cells are placed at the ``dq`` pad.
 
 .. list-table::
@@ -246,34 +277,41 @@ the registers and delay cells are placed at the ``dq`` pad.
      - one ``sg13g2_buf_2`` on the pad input net, ahead of the chain
      - at the ``dq`` pad
 
+The layout keeps these rules:
+
+* Each ``dq`` bit carries the same cells from its pad to its capture registers.
+* Each capture register lies within 100 um of its pad.
+* Each capture branch drives at most 8 pins.
+* No cell is added to the ``dq`` input nets or the capture branches after they are built.
+
 Timing conditions
 ~~~~~~~~~~~~~~~~~
 
 The die drives each byte within 4.0 ns of a strobe edge at its pins and holds it until the next
 edge, and the card captures it on that next edge, half a period (10 ns) later. The data path
 t\ :sub:`D` runs from the ``dq`` pin to the D pin of a capture register and the strobe path
-t\ :sub:`S` from the ``dqs`` pin to its clock pin. Both include the pad's input buffer. A
+t\ :sub:`S` from the ``dqs`` pin to its clock pin. Both include the input buffer of the pad. A
 register meets setup and hold when
 
 * t\ :sub:`D` - t\ :sub:`S` <= 10 - 4.0 - 0.6 - t\ :sub:`su` - L\ :sub:`s`
 * t\ :sub:`D` - t\ :sub:`S` >= 0.05 + t\ :sub:`h` + L\ :sub:`h`
 
 where 0.6 ns and 0.05 ns are the setup and hold uncertainties of the strobe clocks and
-t\ :sub:`su` and t\ :sub:`h` the register's setup and hold times. The latency terms
+t\ :sub:`su` and t\ :sub:`h` the setup and hold times of the register. The latency terms
 L\ :sub:`s` and L\ :sub:`h` arise because the input delays refer to the strobe at the
 ``dqs`` pin, which lies about 3 ns (fast) to 7 ns (slow) behind the ``flash_clk`` pin. Timing
 takes that latency late on one side of a check and early on the other, with the 5% derates and
-no reconvergence credit, and the falling strobe leaves the pin later than the rising one
-because the ``flash_clk`` input pad passes a falling edge later. L\ :sub:`s` is the launch
-edge's late latency less the capture edge's early latency, and L\ :sub:`h` the capture edge's
-late latency less the launch edge's early latency on the same edge.
+no reconvergence credit. The falling strobe leaves the pin later than the rising one, because
+the ``flash_clk`` input pad passes a falling edge later. L\ :sub:`s` is the late latency of the
+launch edge less the early latency of the capture edge. L\ :sub:`h` is the late latency of the
+capture edge less the early latency of the launch edge, taken on the same edge.
 
 The pad input buffer of ``sg13g2_IOPadInOut16mA`` passes a rising edge in 0.05 ns to 0.13 ns
-whatever its input slew, while a falling edge grows with the slew, from 0.68 ns at 0.12 ns to
+whatever its input slew. A falling edge grows with the slew, from 0.68 ns at 0.12 ns to
 2.42 ns at 3.5 ns of slew at the slow corner (0.30 ns to 2.06 ns at the fast corner). The
-``dq`` pins are driven through 2 pF by the modelled ``sg13g2_buf_8`` and the ``dqs`` pin by
-the card's own 16 mA output, so setup is set by a falling byte and hold by a rising one, and
-the ``capture_first`` registers see the slow falling strobe.
+``dq`` pins are driven through 2 pF by the modelled ``sg13g2_buf_8``, and the ``dqs`` pin by
+the 16 mA output of the card. Setup is therefore set by a falling byte and hold by a rising
+one, and the ``capture_first`` registers see the slow falling strobe.
 
 .. list-table:: Pad terms, ns, with derates
    :header-rows: 1
@@ -384,21 +422,21 @@ in ns.
      - 0.43 to 4.40
 
 The binding limits are setup at the slow corner, where a falling byte meets a rising strobe and
-L\ :sub:`s` carries the strobe's duty-cycle loss, and hold at the fast corner, where the
+L\ :sub:`s` carries the duty-cycle loss of the strobe, and hold at the fast corner, where the
 delay cells are shortest.
 
 Delay structure
 ~~~~~~~~~~~~~~~
 
-The ranges after the pads of the two registers are offset by the ``dqs`` pad's falling delay,
-about 1.35 ns at the slow corner and 0.56 ns at the fast corner. The rising branch is held back
-by three delay cells, so one data delay serves both registers and the 16 clock pins of a port
-stay within 0.6 ns (3% of the 20 ns period) of their mean. The four delay cells
-on every ``dq`` bit then put the data delay inside both ranges. Because the data delay and the
-branch delays are built of the same cell, they move together from corner to corner, and every
-bit carries the same cells and a wire of a few microns. A hold buffer inserted by repair would
-be sized for one bit at one corner and would cost about 2.4 times its delay at the slow corner,
-so no repair may add cells on the ``dq`` input nets or on the capture branches.
+The ranges after the pads of the two registers are offset by the falling delay of the ``dqs``
+pad, about 1.35 ns at the slow corner and 0.56 ns at the fast corner. Three delay cells hold
+back the rising branch. One data delay then serves both registers, and the 16 clock pins of a
+port stay within 0.6 ns (3% of the 20 ns period) of their mean. The four delay cells on each
+``dq`` bit put the data delay inside both ranges. The data delay and the branch delays are
+built of the same cell and move together from corner to corner. Each bit carries the same
+cells and a wire of a few microns. A hold buffer inserted by repair would be sized for one bit
+at one corner and would cost about 2.4 times its delay at the slow corner. For this reason the
+rules under Read capture window keep repair off the ``dq`` input nets and the capture branches.
 
 .. list-table:: Delays of the structure after the pads, ns (setup side, hold side)
    :header-rows: 1
@@ -420,7 +458,7 @@ so no repair may add cells on the ``dq`` input nets or on the capture branches.
      - 0.89, 1.00
      - 0.21, 0.27
 
-The margins below are estimates from placement parasitics after the clock tree and the
+The margins in the table are estimates from placement parasitics after the clock tree and the
 interface hold repair, worst bit of either port. They have not been checked with extracted
 wires.
 
@@ -452,11 +490,6 @@ wires.
      - 0.25
      - 0.08
 
-The layout must keep these rules. Every ``dq`` bit carries the same cells from its
-pad to its capture registers, and each capture register lies within 100 um of its pad. Each
-capture branch drives at most 8 pins. No cell is added to the ``dq`` input nets or the capture
-branches after they are built.
-
 Resets
 ------
 
@@ -464,7 +497,7 @@ Each domain has its own reset, asserted by ``rst_n`` or by its own soft reset fr
 ``reg_access``, with asynchronous assertion and synchronous release. A soft reset is run by a
 sequencer in ``clock_reset`` on the core tree that only ``rst_n`` resets. It stops both sides of
 every crossing that touches the domain before the reset and drops the stops after the release,
-in the order given under ``clock_reset`` in the units chapter. A side that is stopped holds its
+in the order given under ``clock_reset`` in Units and their ports. A side that is stopped holds its
 FIFO pointers and synchronizer copies at zero and drops the packet or block in flight, so both
 sides of every crossing are empty and at zero when the stops drop, in whatever order they
 arrive. Clearing a live side asynchronously, or through a synchronizer that races the other
@@ -524,100 +557,134 @@ Memories
      - core
 
 No SRAM is written from two clocks. The replay SRAM holds the 256 payload words of each of the
-four packets of the replay window, two words an entry, 128 entries a packet, and the header
-words of those packets are kept in flops. Read data is registered at the macro with no logic
-before the register, because the macro's clock to output is 6.56 ns at the slow corner against
-8.695 ns. With 0.261 ns of uncertainty and 5% derate on the macro, that leaves about 1.4 ns for
-the register's setup and the clock skew between macro and register (an estimate from the
-macro's Liberty, which is its only timing view). Memory enables are held off while
-``scan_enable`` is high, BIST inputs are tied off, and ``A_DLY`` and ``B_DLY`` are tied to 1.
+four packets of the replay window, 128 entries a packet (see Link layer). Read data is
+registered at the macro with no logic before the register, because the clock to output of the
+macro is 6.56 ns at the slow corner against 8.695 ns. With 0.261 ns of uncertainty and 5% derate
+on the macro, that leaves about 1.4 ns for the setup of the register and the clock skew between
+macro and register. This is an estimate from the Liberty model of the macro, its only timing
+view. Memory enables are held off while ``scan_enable`` is high, BIST inputs are tied off, and
+``A_DLY`` and ``B_DLY`` are tied to 1 (Units and their ports, section Wrappers).
 
 Scan
 ----
 
-Scan is full, on ``sg13g2_sdfrbp_1``, with clock gating. Only the two ``shift_phase`` flops and
-the two ``capture_step`` flops that sequence capture are not on a chain. ``test_mode`` selects
-``core_clk`` as the source of all three trees, fixes the ``dq`` pad directions, bypasses the
-reset synchronizers, and holds every functional output at its idle level on the pad side of its
-register, so shift data never commands the flash die or the PHY.
+Scan is full scan on ``sg13g2_sdfrbp_1`` flops, with clock gating. Only the two ``shift_phase``
+flops and the two ``capture_step`` flops that sequence capture are not on a chain.
+``test_mode`` selects ``core_clk`` as the source of all three trees, fixes the ``dq`` pad
+directions and bypasses the reset synchronizers. It also holds each functional output at its
+idle level on the pad side of its register. Shift data therefore cannot command the flash die or
+the PHY.
 
-In shift an 80 MHz test clock (12.5 ns) enters on ``core_clk``. The ``shift_phase`` ring,
-clocked by the ungated test clock, opens group gate g of every tree in state g. Each group so
-shifts at 20 MHz (50 ns), and each fires 12.5 ns after the one before, so the supply carries a
-quarter of the shift current on each edge. While ``scan_enable`` is low the ring is held in
-state 0, so the first test clock after ``scan_enable`` rises always fires g0, and the phase of
-the groups is fixed at the pins by ``scan_enable`` and whole shift cycles of four test clocks.
-A free-running ring would leave the unload out of step by one place after a capture.
+Shift
+~~~~~
+
+In shift an 80 MHz test clock (12.5 ns) enters on ``core_clk``. The ``shift_phase`` ring runs on
+the ungated test clock and in state g opens group gate g of all three trees. Each group thus
+shifts at 20 MHz (50 ns), and fires 12.5 ns after the group before it. The supply then carries
+a quarter of the shift current on each edge. While ``scan_enable`` is low the ring is held in
+state 0. The first test clock after ``scan_enable`` rises therefore fires g0, and
+``scan_enable`` together with whole shift cycles of four test clocks fixes the phase of the
+groups at the pins. A free-running ring would leave the unload out of step by one place after a
+capture.
 
 Each chain visits the groups in the order g3, g2, g1, g0, each at most once. A flop of group
-g2 then samples a g3 flop 12.5 ns before the g3 flop changes, a quarter shift period of hold
-margin, and the path has 37.5 ns for setup. The reverse order would race through a whole group
+g2 then samples a g3 flop 12.5 ns before the g3 flop changes. This gives a quarter shift period
+of hold margin and leaves 37.5 ns for setup. The reverse order would race through a whole group
 in one shift. Within a group the chain is ordered by placement, with falling-edge flops first.
 Where a chain crosses between trees within one group, a lockup latch or hold buffers cover the
 skew between the trees. No chain ends on the first stage of a synchronizer, and the two stages
 of a synchronizer stay next to each other.
 
-Capture with ``scan_enable`` low clocks the core tree on the first test clock, the link tree on
-the second and the flash tree on the third. The trees are not balanced to each other, so
-opening all three at once would race on the paths between them (a link Gray pointer feeding a
-core synchronizer, for example). One tree at a time gives those paths a whole test period in a
-fixed order that pattern generation can model.
+Capture
+~~~~~~~
 
-Capture is timed as a mode of its own. The test clock reaches the core tree's group gates as
-one pulse at 12.5 ns, the link tree's at 25 ns and the flash tree's at 37.5 ns, in a frame of
-eight test clocks, and a load pulse at 0 ns on every gate stands for the last shift clock. Data
-set up by the load is timed to each tree's pulse, so paths within the core tree, and back to it
-from the link and flash trees, have one test period. Paths within the link tree and from the
-flash tree to it have two, and paths within the flash tree three. A core pulse reaches the link
-tree one test period later and the flash tree two, and the link pulse reaches the flash tree one
-later. Hold between trees has at least a whole test period, and hold within a tree is the usual
-check on one edge. Nothing is captured on the load pulse, because every scan flop then takes its
-scan input and the memories are held off. The tester forces the inputs within 10 ns of the last
+Capture with ``scan_enable`` low clocks the core tree on the first test clock, the link tree on
+the second and the flash tree on the third. The trees are not balanced to each other. Opening
+all three at once would race on the paths between them, for example a link Gray pointer that
+feeds a core synchronizer. One tree at a time gives those paths a whole test period, in a fixed
+order that pattern generation can model.
+
+Capture is timed as a separate mode. In a frame of eight test clocks, the test clock reaches
+the group gates of the core tree as one pulse at 12.5 ns, those of the link tree at 25 ns and
+those of the flash tree at 37.5 ns. A load pulse at 0 ns on all gates stands for the last shift
+clock. Data set up by the load is timed to the pulse of each tree. The table gives the setup
+time of each path between the trees.
+
+.. list-table:: Setup time of capture paths, in test periods
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - launched on
+     - captured on core
+     - captured on link
+     - captured on flash
+   * - core
+     - 1
+     - 1
+     - 2
+   * - link
+     - 1
+     - 2
+     - 1
+   * - flash
+     - 1
+     - 2
+     - 3
+
+Hold between trees has at least a whole test period, and hold within a tree is the usual check
+on one edge. Nothing is captured on the load pulse, because all scan flops then take their scan
+inputs and the memories are held off. The tester forces the inputs within 10 ns of the last
 shift clock and holds them through capture. It strobes each scan output 10 ns before the unload
-first clocks the group of that chain's last flop, and the unload starts with g0 on the test clock
-after the flash pulse.
+first clocks the group of the last flop of that chain. The unload starts with g0 on the test
+clock after the flash pulse.
+
+Chains and groups
+~~~~~~~~~~~~~~~~~
 
 There are eight chains, 0 to 3 from ``fa_dq[3:0]`` to ``fa_dq[7:4]`` and 4 to 7 from
 ``fb_dq[3:0]`` to ``fb_dq[7:4]``. With F scan flops, F mod 8 chains hold ceil(F/8) flops and
-the rest floor(F/8), so the longest chain sets the shift cycles per pattern at ceil(F/8), as in
-the chain-length arithmetic of Scan insertion, compression and ATPG (section 4.2, equation 1).
+the rest floor(F/8). The longest chain then sets the shift cycles per pattern at ceil(F/8), as
+in the chain-length arithmetic of Scan insertion, compression and ATPG (section 4.2, equation
+1).
+
 Each group holds a quarter of the scan flops, within 2%. The RTL clocks whole units from one
-group gate, and the burst engine alone is more than a quarter of the core tree, so after
-global placement the flow moves flops between the four gates of their own tree, by location,
-until the groups balance. In operation every gate is open, so this changes no function. Scan
-flops are swapped in after the floorplan and before the power grid, and chains are stitched by
-location after the groups are balanced. The RTL ties the chain ends low, so the stitching
-script puts a multiplexer selected by ``test_mode`` ahead of each scan-output pad.
+group gate, and the burst engine alone is more than a quarter of the core tree. After global
+placement the flow therefore moves flops between the four gates of their tree, by location,
+until the groups balance. All gates are open in operation, and the move changes no function.
+Scan flops are swapped in after the floorplan and before the power grid, and chains are
+stitched by location after the groups are balanced. The RTL ties the chain ends low, and the
+stitching script puts a multiplexer selected by ``test_mode`` ahead of each scan-output pad.
 
 Floorplan
 ---------
 
 The die is square. Its size is the larger of the pad-limited size and the size that gives 53%
 utilization in the core left by SRAMs and halos. The south edge holds 24 pads, the most of any
-edge, so the pad-limited side is 24 pads of 80 um, two corners of 180 um and twice the 140 um
-of bond pad and seal-ring offset, about 2,560 um before pad fillers. The ten SRAMs take about
-1.41 mm2, so a 1.9 mm core leaves about 2.2 mm2 for the corrected estimate of about 45,000
-logic cells (see Sizes), under 53%. The die is therefore pad-limited.
+edge. The pad-limited side is therefore 24 pads of 80 um, two corners of 180 um and twice the
+140 um of bond pad and seal-ring offset, about 2,560 um before pad fillers. The ten SRAMs take
+about 1.41 mm2. A 1.9 mm core then leaves about 2.2 mm2 for the corrected cell estimate (see
+Sizes), under 53%, and the die is pad-limited.
 
 The banks form two facing pairs of two columns, pushed into the south-east corner, with bands
-of about 50 um along the east and south edges for the flash PHY registers. All of a bank's pins
-are on one edge, so each pair shares a pin channel of about 140 um that holds the registers of
+of about 50 um along the east and south edges for the flash PHY registers. All pins of a bank
+are on one edge, and each pair shares a pin channel of about 140 um that holds the registers of
 its four banks. Only the read registers must sit at the macro pins. The burst engine enters both
 channels from the west. Flash engine A sits at the east end of channel A and flash engine B at
 the west end of channel B. The link logic fills the north-west quadrant between its two pad
 edges, and the task logic the north-east under the task SRAM.
 
-The two columns stand 100 um apart, because no vertical routing layer crosses a bank. That gap
-is the only way for a net between a channel and the logic north or south of the array other than
-round its ends. With the columns 20 um apart (run r14), global route sent such nets round the
-array, one of them 5.6 mm for cells 330 um apart, and overflowed 74 gcells at the west mouth of
-channel A. The 100 um gap leaves about 200 tracks on Metal2 and Metal4. A trial of this
-floorplan ended global route with no overflow, 6% less wire and -2.14 ns of setup at slow with
-global-route estimates before any repair, against -5.94 ns (r14 record).
+The two columns stand 100 um apart, because no vertical routing layer crosses a bank. Apart
+from the ends of the array, that gap is the only path for a net between a channel and the logic
+north or south of the array. With the columns 20 um apart (run r14), global route sent such
+nets round the array, one of them 5.6 mm for cells 330 um apart, and overflowed 74 gcells at the
+west mouth of channel A. The 100 um gap leaves about 200 tracks on Metal2 and Metal4. A trial of
+this floorplan ended global route with no overflow, 6% less wire and -2.14 ns of setup at slow
+with global-route estimates before any repair, against -5.94 ns (r14 record).
 
-The rows beside the banks in the gap lie under soft placement blockages, so global placement
-leaves the gap to the wires and a repair buffer on a wire through it is legalized in place.
-Without rows there (run r15), legalization moved such buffers up to 259 um into the channels.
+The rows beside the banks in the gap lie under soft placement blockages. Global placement
+therefore leaves the gap to the wires, and a repair buffer on a wire through it is legalized in
+place. Without rows there (run r15), legalization moved such buffers up to 259 um into the
+channels.
 
 .. code-block:: text
 
@@ -685,59 +752,102 @@ the read window sit after the capture mux, so the test clock passes them too.
 Wire estimates and repair
 -------------------------
 
-Every stage before detailed routing repairs on estimated wires, so the estimates are fitted to
-extraction on a routed layout (run r11). Global-route estimates use the fitted capacitance of
-each routing layer (0.144 to 0.191 fF/um nominal), 0.44 ohm/um and 20 ohm a via, with guide
-lengths stretched by 5% for the detailed router's detours. Placement estimates use 0.235 fF/um
-and 1.2 ohm/um of Steiner length, which include vias and detours. Capacitance is raised by 12%
-at the slow corner and lowered by 12% at the fast corner, as in the sign-off extraction.
+All stages before detailed routing repair on estimated wires. The estimates are therefore
+fitted to extraction on a routed layout (run r11).
 
-Design rule repair works to Liberty's limits less a fifth (a slew of 2.0 ns and 80% of each
-pin's capacitance limit at the slow corner), to the fanout limit of 8 that the constraints
-carry, and to a wire length of 400 um. With the fitted slow-corner wire and ``sg13g2_buf_8``
-(about 0.61 kohm of drive and 0.13 ns of its own delay), a buffered wire is fastest in pieces of
-400 to 600 um, at about 0.55 ns a mm, against about 0.75 ns a mm in pieces of 1,500 um, whose
-far-end slew of about 1.3 ns also slows the next cell (an estimate from the slow Liberty tables
-and the fitted wire, not a simulation). Run r13 cut wires at 1,500 um and read worse than r12 at
-every estimated stage: -0.28 ns against -0.02 ns after placement repair, -0.32 ns against
--0.00 ns after the tree, and -7.69 ns against -1.10 ns at global route. Repairs never use
-``sg13g2_buf_1``, whose drive was the cause of most slew misses on long nets, nor resize scan
-flops. A net can grow at global route past what its driver was sized for at placement (r12
-routed a ``nor2_1`` into 409 fF on its worst path), so the route stage repairs design rules,
-setup and hold with global-route parasitics before detailed routing, and the ECO stage repairs
-design rules on extracted wires before it repairs timing. On a congested global route the
-repair does not end in reasonable time (r14). On a clean one it takes about 7 minutes, and the
-route stage repairs once, then legalizes and routes the changed nets again. A second round after
-that made r16 worse, because its own legalization moved a cell 246 um (r16 record). Placement is
-timing-driven, and none of its virtual repairs is kept, so the scan flops reach stitching as
-synthesis left them.
+.. list-table:: Wire estimates
+   :header-rows: 1
+
+   * - estimate
+     - capacitance
+     - resistance
+     - detours
+   * - global route
+     - fitted per routing layer, 0.144 to 0.191 fF/um nominal
+     - 0.44 ohm/um and 20 ohm a via
+     - guide lengths stretched by 5% for the detours of the detailed router
+   * - placement
+     - 0.235 fF/um of Steiner length
+     - 1.2 ohm/um of Steiner length
+     - included, with the vias, in the figures per um
+
+Capacitance is raised by 12% at the slow corner and lowered by 12% at the fast corner, as in
+the sign-off extraction.
+
+.. list-table:: Design rule repair limits
+   :header-rows: 1
+
+   * - limit
+     - value
+   * - slew
+     - 2.0 ns at the slow corner (the Liberty limit less a fifth)
+   * - capacitance
+     - 80% of the limit of each pin at the slow corner (the Liberty limit less a fifth)
+   * - fanout
+     - 8, as the constraints carry
+   * - wire length
+     - 400 um
+
+With the fitted slow-corner wire and ``sg13g2_buf_8`` (about 0.61 kohm of drive and 0.13 ns of
+intrinsic delay), a buffered wire is fastest in pieces of 400 to 600 um, at about 0.55 ns a mm.
+Pieces of 1,500 um take about 0.75 ns a mm, and their far-end slew of about 1.3 ns also slows
+the next cell. These figures are an estimate from the slow Liberty tables and the fitted wire,
+not a simulation. Run r13 cut wires at 1,500 um and read worse than r12 at each estimated stage.
+
+.. list-table:: r13 against r12 at the estimated stages, ns
+   :header-rows: 1
+
+   * - stage
+     - r12
+     - r13
+   * - after placement repair
+     - -0.02
+     - -0.28
+   * - after the tree
+     - -0.00
+     - -0.32
+   * - global route
+     - -1.10
+     - -7.69
+
+Repair does not use ``sg13g2_buf_1``, whose drive caused most slew misses on long nets, and does
+not resize scan flops. A net can grow at global route past what its driver was sized for at
+placement (r12 routed a ``nor2_1`` into 409 fF on its worst path). The route stage therefore
+repairs design rules, setup and hold with global-route parasitics before detailed routing, and
+the ECO stage repairs design rules on extracted wires before it repairs timing. On a congested
+global route the repair does not end in reasonable time (r14). On a clean one it takes about 7
+minutes, and the route stage repairs once, then legalizes and routes the changed nets again. A
+second round after that made r16 worse, because the legalization of that round moved a cell
+246 um (r16 record). Placement is timing-driven but keeps none of its virtual repairs. The scan
+flops thus reach stitching as synthesis left them.
 
 After detailed routing the remaining misses are repaired on extracted wires. Func and then shift
-are timed at the slow and fast corners together. With both corners loaded, a forwarded clock's
-latency mixes them, so the paths to and from the strobes are left to a last session with the
-slow corner alone, which also sees the setup cost of each hold fix there. Interface hold at the
-fast corner rests on the interface hold stage before routing. Only the nets that a repair
-changed are routed again. On r15 that reroute took the flash B read paths from -0.04 ns
-estimated to -0.23 ns extracted. A setup margin of 0.2 ns in the last session was tried on r16,
-and the resizer stopped on a net whose global route it could not rebuild (RSZ-0074), so the
-session repairs to zero. Output hold at a pad is repaired there with a delay cell ahead of the
-pad's core-side pin, where the paths that end at the port keep 1 ns of setup; a flash data
-port's own slack includes its read paths, which such a cell does not change (r18 record).
+are timed at the slow and fast corners together. With both corners loaded, the latency of a
+forwarded clock mixes them. The paths to and from the strobes are therefore left to a last
+repair pass with the slow corner alone, which also sees the setup cost of each hold fix on them.
+Interface hold at the fast corner rests on the interface hold stage before routing. Only the
+nets that a repair changed are routed again. On r15 that reroute took the flash B read paths
+from -0.04 ns estimated to -0.23 ns extracted. A setup margin of 0.2 ns in the last pass was
+tried on r16, and the resizer stopped on a net whose global route it could not rebuild
+(RSZ-0074). The last pass therefore repairs to zero. It repairs output hold at a pad with a
+delay cell ahead of the core-side pin of the pad, where the paths that end at the port keep
+1 ns of setup. The slack of a flash data port includes its read paths, which such a cell does
+not change (r18 record).
 
-Until r16 the tree stage started each strobe gate's wire to its pad with a repeater up to 600 um
-away, so the size 1 gate drove 318 fF at a 1.6 ns slew and took 1.2 ns of the strobe's latency,
-and the flash B read retiming missed setup by 0.36 ns. With the buffer beside the gate (r18) the
-gate drives 19 fF in 0.18 ns, and setup meets.
+Until r16 the tree stage started the wire from each strobe gate to its pad with a repeater up to
+600 um away. The size 1 gate then drove 318 fF at a 1.6 ns slew and took 1.2 ns of the strobe
+latency, and the flash B read retiming missed setup by 0.36 ns. With the buffer beside the gate
+(r18) the gate drives 19 fF in 0.18 ns, and setup is met.
 
 Power
 -----
 
 The core is fed by five VDD and five VSS pads whose places are set by the pad ring. A ring 8 um
 wide on TopMetal1 (east and west sides) and TopMetal2 (north and south sides) runs 4 um outside
-the core, with 3 um between the two nets, and ``-connect_to_pads`` joins it to the core-side
-supply pins of the east and west pad cells with TopMetal2 stubs. Inside the ring the grid is:
+the core, with 3 um between the two nets. ``-connect_to_pads`` joins it with TopMetal2 stubs to
+the core-side supply pins of the east and west pad cells.
 
-.. list-table::
+.. list-table:: Supply grid inside the ring
    :header-rows: 1
 
    * - layer
@@ -771,27 +881,27 @@ supply pins of the east and west pad cells with TopMetal2 stubs. Inside the ring
      - 7.56 um (two rows)
      - horizontal
 
-Every rail is stacked up to each TopMetal1 strap of its net that crosses it, with ten cuts on
+Each rail is stacked up to each TopMetal1 strap of its net that crosses it, with ten cuts on
 each of Via1 to Via4 and four on TopVia1 (4.0 by 0.44 um, about 9 ohm). Metal5 straps meet
-TopMetal1 at each crossing and the two top metals meet at theirs. Over an SRAM, Metal5 straps
-cross the macro's Metal4 supply pins and join TopMetal1. Signals do not use TopMetal1 or
-TopMetal2, so the top metal straps cost no signal tracks. The stacks do cost tracks. Each
+TopMetal1 at each crossing, and the two top metals meet at theirs. Over an SRAM, Metal5 straps
+cross the Metal4 supply pins of the macro and join TopMetal1. Signals do not use TopMetal1 or
+TopMetal2, and the top metal straps cost no signal tracks. The stacks do cost tracks. Each
 blocks Metal2 to Metal4 over 4.0 by 0.44 um on its rail, and there are about 8,100 on both nets.
 
-Metal5 straps must not lie over a rail. pdngen does not stack a rail through a strap that
-covers it, so such a rail is fed only where it meets the strap, and a single two-cut via
-then carries the whole rail. Each Metal5 strap is therefore centred between a VDD and a VSS
-rail (offset 9.45 um, a half row from a rail).
+No Metal5 strap lies over a rail. pdngen does not stack a rail through a strap that covers it.
+Such a rail would be fed only where it meets the strap, through a single two-cut via that
+carries the whole rail. Each Metal5 strap is therefore centred between a VDD and a VSS rail
+(offset 9.45 um, a half row from a rail).
 
 Drop budget
 ~~~~~~~~~~~
 
-The specification's limit is 2% per rail at 1.25 times the heavier load, which is 1.6%
-(19.2 mV at 1.2 V) at the load itself. The functional workload draws 100.3 mW in the core at
-the typical corner in run r09, or 83.6 mA on each rail. The pads' 52.3 mW is left out, as in
-sign-off. Shift at 50% toggle is estimated at 66.6 mW in the same run, so the functional
-workload is the heavier load. The grid is sized for 1.0% (12 mV) at the functional
-load, which leaves 0.6% of the limit for the difference between placements.
+The limit under Targets, 2% per rail at 1.25 times the heavier load, is 1.6% (19.2 mV at 1.2 V)
+at the load itself. In run r09 the functional workload draws 100.3 mW in the core at the typical
+corner, or 83.6 mA on each rail, and shift at 50% toggle is estimated at 66.6 mW. The
+functional workload is therefore the heavier load. The 52.3 mW of the pads is left out, as in
+sign-off. The grid is sized for 1.0% (12 mV) at the functional load, which leaves 0.6% of the
+limit for the difference between placements.
 
 The hand figures take the current as spread evenly over the core (23.2 nA per square um, or
 88 nA per um of rail). A strap grid then acts as a sheet of 0.26 ohm a square east to west
@@ -799,9 +909,9 @@ The hand figures take the current as spread evenly over the core (23.2 nA per sq
 side a held at its edges drops 0.074 J R a^2 at its centre, which is 2.0 mV for the 1,900 um
 core. A rail fed by stacks every 75.6 um drops i r s^2 / 8 between them, with 0.31 ohm per um
 of rail. The simulated figures come from the drop at the worst cell pin of the new grid on the
-r09 placement. Because the drop of a resistive grid scales with its resistances, the share of
-a layer is the change that pin sees when that layer's resistance is raised by 20%, divided by
-0.2.
+r09 placement. The drop of a resistive grid scales with its resistances. The share of a layer
+is therefore the change at that pin when the resistance of the layer is raised by 20%, divided
+by 0.2.
 
 .. list-table::
    :header-rows: 1
@@ -845,33 +955,63 @@ a layer is the change that pin sees when that layer's resistance is raised by 20
 
 The simulated parts are larger than the hand figures because the current is not spread evenly
 and the ring is fed from the east and west sides only. The worst pin lies 10 um east of the
-replay SRAM, at (1096, 1830) um. The estimate on VSS is 5.7 mV (0.48%). At 1.25 times the load
-these become 0.76% and 0.60%, against the specification's 2%. Shift at 50% toggle reads 0.37% on
-VDD and 0.30% on VSS.
+replay SRAM, at (1096, 1830) um.
+
+.. list-table:: Simulated drop, run r11
+   :header-rows: 1
+
+   * - load
+     - VDD
+     - VSS
+   * - functional, at the load
+     - 7.3 mV (0.61%)
+     - 5.7 mV (0.48%)
+   * - functional, at 1.25 times the load
+     - 0.76%
+     - 0.60%
+   * - shift at 50% toggle
+     - 0.37%
+     - 0.30%
 
 The simulated figures are estimates from run r11 (supply grid record). The analysis is static,
-at the typical corner, and uses r09's placement with the new grid laid over it, not a layout
-placed on this grid. It includes the pad ring's supply bus as resistors, and leaves out only each
-pad cell's own path from its bond pad to the bus. The north and south supply pads have no stubs
-to the ring and reach it along the bus, so they supply about a fifth of the current. The hand
-column undercounts, as design review row 20 shows: with the sheet fed from two edges, the ring
-and bus between supply pads and 23 uA a stack it comes to 6 to 8 mV, close to the simulated
-figure.
+at the typical corner, and uses the placement of r09 with the new grid laid over it, not a
+layout placed on this grid. It includes the supply bus of the pad ring as resistors, and leaves
+out only the path of each pad cell from its bond pad to the bus. The north and south supply pads
+have no stubs to the ring and reach it along the bus. They supply about a fifth of the current.
+The hand column undercounts (Design review, row 20). With the sheet fed from two edges, the
+ring and bus between supply pads and 23 uA a stack, the hand sum comes to 6 to 8 mV, close to
+the simulated figure.
 
 A project script (``make ir-drop``) measures both loads at 1.25 times their power on the final
-layout, with the kit's sheet resistances, as the sign-off does at the functional load.
+layout, with the sheet resistances of the kit, as the sign-off does at the functional load.
 
 Sizes
 -----
 
 The first estimate was about 31,000 cells. The corrected estimate is about 45,000 logic cells at
-a scoreboard depth of 8, for the per-unit reasons below. The first synthesis of the whole chip,
-at a scoreboard depth of 16, gave 54,943 logic cells (buffers and ties aside) and 10,538 flops
-(run r01). ``SCOREBOARD_DEPTH`` is therefore 8, the allowed value nearest 31,000, which gives
-45,010 logic cells and 9,424 flops (run r05). A scoreboard entry costs about 400 cells in the
-scoreboard and about 500 more in the burst engine's task table, not the 250 of the first
-estimate. The second column below is the first estimate. The third comes from synthesis of each
-unit on its own with the slow library, before buffering, so it is an estimate too.
+a scoreboard depth of 8, for the reasons per unit in the table below. A scoreboard entry costs
+about 400 cells in the scoreboard and about 500 more in the task table of the burst engine, not
+the 250 of the first estimate. ``SCOREBOARD_DEPTH`` is 8, the allowed value that comes nearest
+31,000, after the first synthesis of the whole chip at a depth of 16 (run r01).
+
+.. list-table:: Synthesis of the whole chip
+   :header-rows: 1
+
+   * - run
+     - scoreboard depth
+     - logic cells
+     - flops
+   * - r01
+     - 16
+     - 54,943 (buffers and ties aside)
+     - 10,538
+   * - r05
+     - 8
+     - 45,010
+     - 9,424
+
+The second column of the unit table is the first estimate. The third comes from synthesis of
+each unit alone with the slow library, before buffering, and is an estimate too.
 
 .. list-table::
    :header-rows: 1
@@ -919,13 +1059,13 @@ unit on its own with the slow library, before buffering, so it is an estimate to
      - 500
      - 
 
-The burst engine is the largest unit because it keeps, for each of its tasks, the address,
-count and two block counters, and for each of the 32 slots its state, task and block index, in
-flops.
+The burst engine is the largest unit because it keeps in flops, for each of its tasks, the
+address, count and two block counters, and for each of the 32 slots its state, task and block
+index.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6e6176a, the source of the first full layout pass. A later change
-to ``rtl/`` must name its reason in the commit message: a timing or sign-off report, a design
-review finding, or a failing test.
+The RTL is frozen at commit 6e6176a, the source of the first full layout pass. The commit
+message of a later change to ``rtl/`` names its reason, which is a timing or sign-off report, a
+design review finding or a failing test.

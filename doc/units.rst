@@ -1,9 +1,9 @@
 Units and their ports
 =====================
 
-``uhs2_core`` is built of the units below. Their ports and the format of every word that
-crosses between clock domains are fixed, and the implementation inside a unit is free. Each
-port table lists the clock that times the port. In each unit ``clk`` and ``rst_n`` are the
+``uhs2_core`` is built of the units in the Hierarchy table. Their ports and the format of each
+word that crosses between clock domains are fixed. The implementation inside a unit is free.
+Each port table lists the clock that times the port. In each unit ``clk`` and ``rst_n`` are the
 group clock and reset of its domain. All resets are asynchronous and active low.
 
 Hierarchy
@@ -112,7 +112,7 @@ clock_reset
      - the twelve group clocks, four at the root of each tree, all running in operation
    * - ``core_rst_n``, ``link_rst_n``, ``flash_rst_n``
      - out
-     - own
+     - of its domain
      - domain resets with asynchronous assertion and release synchronized to the domain, ``rst_n_pad`` directly in test mode
    * - ``link_stop``
      - out
@@ -126,6 +126,10 @@ clock_reset
      - out
      - core
      - core side of the core-flash crossings is stopped
+   * - ``core_flash_fifo_stop[3:0]``
+     - out
+     - core
+     - copies of ``core_flash_stop`` for the core side of the flash FIFOs (bit 0 flash A out, 1 flash A in, 2 flash B out, 3 flash B in), each placed by its FIFO
    * - ``flash_stop``
      - out
      - flash
@@ -147,10 +151,10 @@ clock_reset
      - 
      - test pins buffered for the units
 
-A soft reset of domain X is run by a sequencer on the core tree that only ``rst_n`` resets, in
-this order:
+A sequencer on the core tree, reset only by ``rst_n``, runs a soft reset of domain X in this
+order.
 
-1. Stop both sides of every crossing that touches X (``link_stop`` and ``core_link_stop`` for
+1. Stop both sides of each crossing that touches X (``link_stop`` and ``core_link_stop`` for
    the link, all four for the core, ``core_flash_stop`` and ``flash_stop`` for the flash domain).
 2. Wait until each stop has been seen back through a synchronizer.
 3. Assert the reset of X for 16 core clocks and release it.
@@ -158,7 +162,7 @@ this order:
 
 While its stop is high, a unit synchronously clears its side of each crossing under that stop
 and drops the packet or block in flight. Both sides of a crossing are then at zero when the
-stops drop, in whatever order.
+stops drop, in whatever order the stops arrive.
 
 Cross-domain FIFOs
 ------------------
@@ -202,7 +206,7 @@ storage written on the write clock and read through a multiplexer on the read cl
      - read
      - entries seen on the read side
 
-.. list-table::
+.. list-table:: Instances
    :header-rows: 1
 
    * - instance
@@ -243,7 +247,7 @@ zero while their stop is high.
 Link units
 ----------
 
-The four link units are one cluster. Its outside ports are:
+The four link units are one cluster. The table lists its outside ports.
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +286,24 @@ Core units
 
 ``reg_access`` reads the request FIFO, runs the registers, passes commands to ``task_queue``,
 and builds all responses. Responses come to it as requests, each a ``valid``/``ready`` pair with
-``code[3:0]``, ``tag[7:0]`` (tag or register address) and ``value[15:0]``, from ``task_queue``
-(``ACCEPTED``, ``REJECTED``), ``task_dispatch`` (``WRITE_READY``) and ``burst_engine``
-(``COMPLETE`` and ``ERROR``). It hands finished response words to ``burst_engine``, which owns
-the transmit FIFO and puts responses only between data packets.
+``code[3:0]``, ``tag[7:0]`` (tag or register address) and ``value[15:0]``.
 
-.. list-table::
+.. list-table:: Response requests to ``reg_access``
+   :header-rows: 1
+
+   * - from
+     - responses
+   * - ``task_queue``
+     - ``ACCEPTED``, ``REJECTED``
+   * - ``task_dispatch``
+     - ``WRITE_READY``
+   * - ``burst_engine``
+     - ``COMPLETE``, ``ERROR``
+
+``reg_access`` hands finished response words to ``burst_engine``. ``burst_engine`` writes the
+transmit FIFO and puts responses only between data packets.
+
+.. list-table:: Signals between the core units
    :header-rows: 1
 
    * - signal
@@ -321,27 +337,45 @@ the transmit FIFO and puts responses only between data packets.
 Slots and banks. Slot s (0 to 31) lies in bank s[4:2] at word addresses
 ``{s[1:0], 7'd0}`` to ``{s[1:0], 7'd127}``, 32 bits a word, bytes little-endian. Banks 0 to 3
 are reached by flash port A and banks 4 to 7 by port B. ``buffer_banks`` gives
-``burst_engine`` port A of every bank (``link_bank[2:0]``, ``link_enable``, ``link_write``,
-``link_address[8:0]``, ``link_write_data[31:0]``, ``link_read_data[31:0]``) and each
+``burst_engine`` port A of all eight banks (``link_bank[2:0]``, ``link_enable``, ``link_write``,
+``link_address[8:0]``, ``link_write_data[31:0]``, ``link_read_data[31:0]``). It gives each
 ``flash_engine`` port B of its four banks (``flash_a_bank[1:0]`` and the same five, and
-``flash_b_`` alike), with read data registered one edge after the macro's output.
+``flash_b_`` alike). Read data is registered one edge after the output of the macro.
 
-``burst_engine`` gives work to a ``flash_engine`` as jobs: ``job_valid``, ``job_ready``,
-``job_write``, ``job_slot[1:0]`` and ``job_bank[1:0]`` within the port, ``job_block[31:0]``
-the die block address. The engine answers each job, in order, with ``done_valid``,
-``done_status[1:0]`` (0 done, 1 ended by a stop, 2 die failure). A write job is done when the
-die's ready has returned after the program, and a read job when the block is in its slot.
+``burst_engine`` gives work to a ``flash_engine`` as jobs. The engine answers each job, in
+order. A write job is done when the die has returned ready after the program, and a read job
+when the block is in its slot.
+
+.. list-table:: Jobs between ``burst_engine`` and ``flash_engine``
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``job_valid``, ``job_ready``, ``job_write``
+     - ``burst_engine`` to ``flash_engine``
+     - a job and its direction
+   * - ``job_slot[1:0]``, ``job_bank[1:0]``
+     - ``burst_engine`` to ``flash_engine``
+     - slot and bank within the port
+   * - ``job_block[31:0]``
+     - ``burst_engine`` to ``flash_engine``
+     - die block address
+   * - ``done_valid``, ``done_status[1:0]``
+     - ``flash_engine`` to ``burst_engine``
+     - end of a job, with status 0 done, 1 ended by a stop, 2 die failure
 
 Flash units
 -----------
 
 ``flash_phy`` runs one port. It takes operations from its out FIFO and drives the pins. It
-captures read bytes on the returned strobe (``strobe_in``, from the strobe pad's input), retimes
-them into ``flash_clk`` and writes them to its in FIFO, and it synchronizes ``rb_n``. In test
-mode it holds the controls at their idle levels after the output registers, sets ``dq[3:0]`` as
-inputs and ``dq[7:4]`` as outputs, and carries the scan chains: ``scan_in[3:0]`` (from
-``dq[3:0]`` to the chains) and ``scan_out[3:0]`` (from the chain ends to ``dq[7:4]``). In the
-RTL ``scan_out`` is driven by tie-offs inside the unit, and the flow connects the chain ends.
+captures read bytes on the returned strobe (``strobe_in``, from the input of the strobe pad),
+retimes them into ``flash_clk`` and writes them to its in FIFO. It also synchronizes ``rb_n``.
+In test mode it holds the controls at their idle levels after the output registers, and sets
+``dq[3:0]`` as inputs and ``dq[7:4]`` as outputs. It carries the ends of the scan chains,
+``scan_in[3:0]`` from ``dq[3:0]`` to the chains and ``scan_out[3:0]`` from the chain ends to
+``dq[7:4]``. In the RTL ``scan_out`` is driven by tie-offs inside the unit, and the flow
+connects the chain ends.
 
 .. list-table::
    :header-rows: 1
