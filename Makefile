@@ -16,7 +16,7 @@ SDC_FUNC ?= $(CURDIR)/flow/halesia_uhs2_func.sdc
 SDC_SHIFT ?= $(CURDIR)/flow/halesia_uhs2_shift.sdc
 SDC_CAPTURE ?= $(CURDIR)/flow/halesia_uhs2_capture.sdc
 
-# floorplan: a side in um, or the plan's rule worked out from the netlist (reports/floorplan.txt)
+# floorplan, a die side in um or "rule" for the 53% rule worked out from the netlist (reports/floorplan.txt)
 DIE_SIZE ?= rule
 MACRO_HALO ?= 10
 IO_BONDPAD_SIZE = 70
@@ -32,10 +32,10 @@ export SLOW_LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export REPORTS_DIR = $(CURDIR)/$(REPORTS)
 
-# wire RC and repair rules that every stage reads
+# settings every stage reads
 RULES = flow/rc.tcl flow/repair_rules.tcl
 
-# one openroad session a stage: script, input, output, log name, extra environment
+# one openroad session a stage, with script, input, output, log name and extra environment
 define stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "$(1): $(2) -> $(3)"
@@ -55,7 +55,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/placed.odb
 report-placed: $(REPORTS)/placed_timing.txt
 
-# ORFS runs synthesis only; it restarts from scratch so that every setting counts
+# ORFS runs synthesis only, from scratch so that every setting counts
 $(BUILD)/1_synth.odb: $(VERILOG_FILES) $(SDC_FUNC) flow/config.mk
 	@mkdir -p $(LOGS) $(REPORTS)
 	rm -rf $(ORFS_WORK)
@@ -68,7 +68,7 @@ $(BUILD)/1_synth.odb: $(VERILOG_FILES) $(SDC_FUNC) flow/config.mk
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
-# the stages rerun when a setting above changes
+# rerun on a changed setting
 SETTINGS = $(BUILD)/settings.txt
 $(SETTINGS): FORCE
 	@mkdir -p $(BUILD)
@@ -83,7 +83,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl flow/load.tcl 
 $(BUILD)/3_macros.odb: $(BUILD)/2_floorplan.odb flow/macros.tcl flow/load.tcl $(RULES)
 	$(call stage,macros,$<,$@)
 
-# scan flops go in before the grid: scan_replace crashes on IHP once the grid exists
+# scan flops go in before the grid, because scan_replace crashes on IHP once the grid exists
 $(BUILD)/4_scan.odb: $(BUILD)/3_macros.odb flow/scan_swap.tcl flow/scan_common.tcl flow/load.tcl $(RULES)
 	$(call stage,scan_swap,$<,$@)
 
@@ -123,7 +123,7 @@ CHECK_TARGETS = openroad -python -exit -no_init flow/check_targets.py --odb $(BU
 check-targets: $(BUILD)/placed.odb
 	$(CHECK_TARGETS) --config flow/config.mk --report $(REPORTS)/targets.txt
 
-# a deliberately wrong setting: the check must exit 1 and name the routing layers as a miss
+# bad case, wrong routing layers
 check-targets-bad: $(BUILD)/placed.odb
 	@$(CHECK_TARGETS) --config tests/cases/flow_bad_layers.mk --report $(REPORTS)/targets_bad.txt \
 	  > /dev/null; status=$$?; \
@@ -136,7 +136,7 @@ $(REPORTS)/placed.png: $(BUILD)/placed.odb flow/placement_outline.tcl flow/draw_
 	  > $(LOGS)/image.log 2>&1
 	$(PYTHON_EXE) flow/draw_placement.py $(BUILD)/placed_outline.txt $@
 
-# deliberately broken inputs: each must stop the flow's own checks with its message
+# bad cases of the flow checks
 flow-checks-bad: $(BUILD)/placed.odb
 	@mkdir -p $(LOGS)
 	@STAGE_INPUT=$< STAGE_OUTPUT=$(LOGS)/bad_unmatched.txt MODE=func SDC_FUNC=tests/cases/flow_unmatched.sdc $(PIN) openroad -exit -no_init \
@@ -244,12 +244,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# stages after placement; they run outside CI
+# stages from here on run outside CI
 # read capture and flash output structures at their pads, built before the trees
 $(BUILD)/pad_side.odb: $(BUILD)/placed.odb flow/pad_side.tcl flow/scan_common.tcl flow/load.tcl $(RULES)
 	$(call stage,pad_side,$<,$@)
 
-# each bad case edits the placed database; the stage must stop with its message
+# bad cases, each an edit of the placed database
 define pad_side_bad
 	@STAGE_INPUT=$(BUILD)/placed.odb STAGE_OUTPUT=$(LOGS)/pad_side_$(1).odb $(PIN) openroad -exit -no_init \
 	  tests/cases/pad_side_$(1).tcl > $(LOGS)/pad_side_$(1)_edit.log 2>&1 || { tail -5 $(LOGS)/pad_side_$(1)_edit.log; exit 1; }
@@ -271,7 +271,7 @@ $(BUILD)/cts_func.odb: $(BUILD)/pad_side.odb flow/cts.tcl $(RULES) flow/scan_com
 $(BUILD)/cts.odb: $(BUILD)/cts_func.odb flow/cts.tcl $(SDC_SHIFT)
 	$(call stage,cts,$<,$@,cts_shift,CTS_STEP=shift_hold)
 
-# interface hold, the slow corner and then the fast one, each alone in its session
+# interface hold, the slow corner and then the fast one, each loaded alone
 $(BUILD)/io_hold.odb: $(BUILD)/cts.odb flow/io_hold.tcl $(RULES) $(SDC_FUNC)
 	$(call stage,io_hold,$<,$(BUILD)/io_hold_slow.odb,io_hold_slow,CORNER=slow)
 	$(call stage,io_hold,$(BUILD)/io_hold_slow.odb,$@,io_hold_fast,CORNER=fast)
@@ -280,11 +280,11 @@ $(BUILD)/io_hold.odb: $(BUILD)/cts.odb flow/io_hold.tcl $(RULES) $(SDC_FUNC)
 $(BUILD)/route.odb: $(BUILD)/io_hold.odb flow/route.tcl flow/load.tcl $(RULES)
 	$(call stage,route,$<,$@)
 
-# the last violations with extracted wires: func and then shift with the slow and fast corners
-# together, then the interface pins with the slow corner alone, which also sees the setup cost of
-# every hold fix. fast-corner hold at the interface pins rests on the interface hold stage, and
-# capture hold on the func session, whose hold checks cover the same paths within each tree.
-# each session reads the SPEF of a separate extraction session and routes only its changed nets
+# repair on extracted wires, func and then shift with the slow and fast corners together, then
+# the interface pins with the slow corner alone, which also sees the setup cost of every hold
+# fix. fast-corner hold at the interface pins rests on the interface hold stage, and capture hold
+# on the func session, whose hold checks cover the same paths within each tree. each session reads the
+# SPEF of a separate extraction session and routes only its changed nets
 EXTRACT = $(call stage,extract,$(1),$(2).spefs,extract_$(notdir $(basename $(1))),EXTRACT_CORNERS="$(3)" RCX_RULES=$(RCX_RULES))
 $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/pad_hold.tcl $(RULES) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 	$(call EXTRACT,$<,$(BUILD)/eco_in_func,slow fast)
@@ -295,10 +295,10 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/pad_hold
 	$(call stage,eco,$(BUILD)/eco_shift.odb,$@,eco_io,MODE=func ECO_CORNERS=slow SPEF_STEM=$(BUILD)/eco_in_io)
 	rm -f $(BUILD)/eco_in_*.spef
 
-# the misses that the ECO's own reroutes leave, one corner a session as the sign-off times them:
-# hold at the fast corner with the interface paths included, then setup and hold at the slow corner.
-# the slow session asks 0.05 ns of setup for what its reroute can cost a repaired path. on r19
-# it stopped at +0.007 ns on one long path, which the sign-off read at -0.006 ns
+# the misses that the ECO reroutes leave, one corner a session as the sign-off times them. hold at
+# the fast corner with the interface paths included comes first, then setup and hold at the slow
+# corner. the slow session asks 0.05 ns of setup for what its reroute can cost a repaired path. on
+# r19 it stopped at +0.007 ns on one long path, which the sign-off read at -0.006 ns
 $(BUILD)/eco_last.odb: $(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/pad_hold.tcl $(RULES) $(SDC_FUNC)
 	$(call EXTRACT,$<,$(BUILD)/eco_in_last_fast,fast)
 	$(call stage,eco,$<,$(BUILD)/eco_last_fast.odb,eco_last_fast,MODE=func ECO_CORNERS=fast ECO_NAME=last_fast SPEF_STEM=$(BUILD)/eco_in_last_fast)
@@ -325,7 +325,7 @@ CLOCK_REPORT = RCX_RULES=$(RCX_RULES) $(PIN) tclsh flow/clock_report.tcl --odb $
 clock-report: $(CLOCK_DB)
 	$(CLOCK_REPORT) --report $(REPORTS)/clock_report.txt
 
-# a limit tighter than any tree: the script must exit 1 and name the core clock
+# bad case, a limit tighter than any tree
 clock-report-bad: $(CLOCK_DB)
 	@$(CLOCK_REPORT) $$(grep -v '^#' tests/cases/clock_tight_limit.args) --report $(REPORTS)/clock_report_bad.txt \
 	  > /dev/null 2>&1; status=$$?; \
@@ -335,8 +335,8 @@ clock-report-bad: $(CLOCK_DB)
 
 include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk tests/mutant_proofs/proofs.mk
 
-# the whole sign-off, outside CI: the layout from the committed sources, the command, then the
-# project's own checks on the final database, each beside the bad input that it must fail on
+# the whole sign-off outside CI. the layout is built from the committed sources, then the sign-off
+# command and the project checks run on the final database, each beside the bad input it must fail on
 SIGNOFF_STEPS = clock-report clock-report-bad shift-sim shift-sim-sdf x-check hold-share hold-share-bad ir-drop ir-drop-bad chain-report chain-report-bad pad-side-bad fill-bad \
   final-targets views-check views-check-bad mutant-proofs
 FINAL = CLOCK_DB=$(BUILD)/final.odb SHIFT_DB=$(BUILD)/final.odb SHIFT_SPEF=$(VIEW_STEM)_fast.spef X_DB=$(BUILD)/final.odb

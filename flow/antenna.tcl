@@ -2,7 +2,7 @@ source [file dirname [info script]]/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set report_dir $::env(REPORTS_DIR)
 
-# diodes where the routed wires break the antenna rules, then the router again, up to three rounds
+# antenna diodes and reroute, up to three rounds
 set rounds 0
 set violations [check_antennas -report_file $report_dir/antennas_routed.txt]
 puts "antenna violations after routing: $violations"

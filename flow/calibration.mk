@@ -1,4 +1,4 @@
-# wire RC: estimates at placement and global route against extraction on a routed database
+# estimated against extracted wire rc
 RC_DB ?= $(BUILD)/route.odb
 RC_FILE ?= flow/rc.tcl
 RC_OUT ?= $(REPORTS)/rc

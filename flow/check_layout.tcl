@@ -1,4 +1,4 @@
-# legal placement; check_placement passes macros that overlap, so they are checked here
+# legal placement. check_placement passes overlapping macros, so the macros are checked here
 check_placement -verbose
 set core [$block getCoreArea]
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
@@ -33,7 +33,7 @@ if {[llength $illegal] > 0} {
   utl::error FLW 63 "illegal macros: [join $illegal {; }]"
 }
 
-# every supply pin on a net, and both grids connected
+# supply pins and grids
 set floating {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

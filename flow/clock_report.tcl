@@ -23,7 +23,7 @@ if {[info commands read_db] != ""} {
   set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
 
-  # a routed database is timed on extracted wires, scaled per corner as the sign-off's are
+  # a routed database is timed on extracted wires, scaled per corner as at sign-off
   set routed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] != "NULL"} {
@@ -44,8 +44,8 @@ if {[info commands read_db] != ""} {
     estimate_parasitics -placement
   }
 
-  # get_property reads arrivals off the timing graph but never builds it. read_spef leaves the graph
-  # unbuilt, unlike estimate_parasitics, so without this openroad crashes on a routed database
+  # the timing graph is built here, because get_property reads arrivals off it but never builds
+  # it and read_spef leaves it unbuilt. without this openroad crashes on a routed database
   sta::find_timing -full_update
 
   proc pin_name {inst pin} {
@@ -99,7 +99,7 @@ if {[info commands read_db] != ""} {
     set test_half [expr {[get_property [get_clocks test_clk] period] / 2}]
   }
 
-  # clock pins of every flop and SRAM below a group gate
+  # clock pins below group gates
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -142,9 +142,10 @@ if {[info commands read_db] != ""} {
         set latency [expr {$arrival - 2 * $g * $test_half - $inverted * $test_half}]
         set key g$g
       }
-      # SRAM clock pins may be early, to help the read path, falling-edge registers take the pad's
-      # slower falling edge, and registers behind a mux keep the delay cells that set their func
-      # timing: all three count for insertion only
+      # SRAM clock pins, falling-edge registers and registers behind a mux count for insertion
+      # only. SRAM clock pins may be early to help the read path, falling-edge registers take the
+      # pad's slower falling edge, and registers behind a mux keep the delay cells that set their
+      # func timing
       if {[$master isBlock]} {
         lappend latencies($key,sram) $latency
       } elseif {$inverted} {
@@ -174,7 +175,7 @@ if {[info commands read_db] != ""} {
   exit 0
 }
 
-# driver, in tclsh: each mode and corner gets an openroad session of its own, which runs this file again
+# driver in tclsh, which runs this file again in openroad for each mode and corner
 set odb {}
 set report {}
 set insertion_limit 3.5

@@ -27,12 +27,12 @@ export CORNERS = slow fast
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_HIER_SEPARATOR = /
 export ABC_AREA = 1
-# state machines keep their RTL encoding, so the final netlist can be compared with the RTL register by register
+# state machines keep their RTL encoding, to allow a register-by-register comparison with the RTL
 export SYNTH_ARGS = -nofsm
 export REMOVE_ABC_BUFFERS = 1
 export DONT_BUFFER_PORTS = 1
 
-# input pads would otherwise serve ABC as buffers
+# keeps ABC from using input pads as buffers
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # signal routing stays below the core grid

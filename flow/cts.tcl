@@ -80,7 +80,7 @@ proc loads_of {net} {
   return $loads
 }
 
-# a placed buffer on in_net; the loads listed move to its output
+# placed buffer taking the listed loads
 proc add_buffer {name master in_net x y {loads {}}} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   set out [odb::dbNet_create $::block ${name}_net]
@@ -98,7 +98,7 @@ proc add_buffer {name master in_net x y {loads {}}} {
 
 # repeaters every step um along an L-shaped path, the last one at the far end. a buf_16 stage
 # costs about 0.124 + 3.6e-7 L^2 ns over L um of clock wire at the slow corner, which is least
-# per um near 600 um.
+# per um near 600 um
 proc repeat_path {name net from to order {master sg13g2_buf_16} {step 600.0}} {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -163,8 +163,8 @@ set north_y [expr {$array_y1 + $halo + 16.0}]
 set east_x [expr {($array_x1 + $halo + $core_x1) / 2}]
 set upper_y [expr {($north_y + $core_y1) / 2}]
 
-# root cluster beside the core clock pad: all twelve group gates, both tree muxes and the
-# shift phase ring, so that in shift the three trees start from one place
+# the twelve group gates, both tree muxes and the shift phase ring are placed beside the core
+# clock pad, so that in shift the three trees start from one place
 set core_pad [port_pad core_clk]
 lassign [location $core_pad] pad_x -
 set root_x [expr {max($pad_x, $core_x0 + 20.0)}]
@@ -195,7 +195,7 @@ foreach iterm [loads_of $pad_net] {
 # within the fanout limit of 8
 add_buffer clock_root_ring sg13g2_buf_4 $pad_net $root_x [expr {$root_y - 8.0}] $ring_loads
 
-# functional link and flash clocks up to their muxes at the root
+# link and flash clocks to the root
 foreach {port mux} {rx_clk link_mux flash_clk flash_mux} {
   set net [pad_core_net $port p2c]
   set load [lindex [loads_of $net] 0]
@@ -207,10 +207,9 @@ foreach {port mux} {rx_clk link_mux flash_clk flash_mux} {
   $load connect $out
 }
 
-# forwarded clock gates hang off the tree muxes: each gets its own repeated wire, which starts
-# with a buffer beside the mux. the mux is a size 2 cell, and with the first stretch of wire on
-# its output it took 0.57 ns on a falling edge (0.45 ns with the buffer), ahead of every group
-# gate of its tree.
+# each forwarded clock gate on a tree mux gets a repeated wire of its own, starting with a buffer
+# beside the mux. the mux is a size 2 cell, and with the first stretch of wire on its output it
+# took 0.57 ns on a falling edge (0.45 ns with the buffer), ahead of every group gate of its tree
 foreach mux {link_mux flash_mux} {
   set net [[[clock_cell $mux] findITerm X] getNet]
   foreach iterm [loads_of $net] {
@@ -224,11 +223,11 @@ foreach mux {link_mux flash_mux} {
     $iterm disconnect
     $iterm connect $out
 
-    # the gate reaches its pad through a buffered wire too: the pad input and the wire to it
-    # overload the gate cell, and repair_design leaves clock nets alone. the wire starts with a
-    # buffer beside the gate, a size 1 cell: on r16 the first repeater stood 510 um away, and
-    # fb_dqs_gate drove 318 fF with 1.23 ns of delay at the slow corner, all of it strobe latency
-    # ahead of the flash B read capture.
+    # the gate also reaches its pad through a buffered wire, because the pad input and the wire to
+    # it overload the gate cell and repair_design leaves clock nets alone. the wire starts with a
+    # buffer beside the size 1 gate. on r16 the first repeater stood 510 um away, and fb_dqs_gate
+    # drove 318 fF with 1.23 ns of delay at the slow corner, all of it strobe latency ahead of the
+    # flash B read capture
     set gate_net [[$inst findITerm GCLK] getNet]
     set pad_pins [loads_of $gate_net]
     lassign [location [[lindex $pad_pins 0] getInst]] x y
@@ -244,9 +243,9 @@ foreach mux {link_mux flash_mux} {
   }
 }
 
-# trunk, one for each group gate: down the west side of the array to the west mouths of
-# both pin channels, and along its north edge to the east end of channel A and the east band.
-# no branch starts in the halo gap at the array centre.
+# a trunk for each group gate, down the west side of the array to the west mouths of both pin
+# channels and along its north edge to the east end of channel A and the east band. no branch
+# starts in the halo gap at the array centre
 set trunk [list \
   root        gate        $root_x           [expr {$root_y - 16.0}] xy 0 \
   north_west  root        [expr {($core_x0 + $column_gap_x) / 2}] $upper_y xy 1 \
@@ -285,7 +284,7 @@ proc tap_of {x y} {
   return b_$side
 }
 
-# one inverter per falling-edge flop, next to its flop
+# inverters beside falling-edge flops
 repair_clock_inverters
 foreach tree {flash link core} {
   foreach g {0 1 2 3} {
@@ -331,12 +330,12 @@ proc nearest {items x y} {
   return [lrange $best 1 2]
 }
 
-# clusters of 8 at most, for the fanout limit that binds clocks on IHP, built bottom up with
-# every buffer on the load nearest the centre of its group: a tree of fanout 8 is two or three
-# levels deep where the binary tree of clock_tree_synthesis took three to seven
+# clusters of 8 at most, for the fanout limit that binds clocks on IHP, built bottom up with each
+# buffer on the load nearest the centre of its group. a tree of fanout 8 is two or three levels
+# deep where the binary tree of clock_tree_synthesis took three to seven
 #
 # a leaf group is split again until it spans at most leaf_span um (half the perimeter of its
-# box), also where a tap has 8 sinks or fewer: by count alone, r18 had leaves of 8 flops over
+# box), even where a tap has 8 sinks or fewer. by count alone, r18 had leaves of 8 flops over
 # 600 to 700 um of the north-west tap and a trunk inverter driving 7 flops up to 715 um away,
 # with 257 ps of clock slew at the typical corner (150 allowed)
 set leaf_span 250.0
@@ -356,9 +355,8 @@ proc split_span {group} {
   set halves [split_items $group 2]
   return [concat [split_span [lindex $halves 0]] [split_span [lindex $halves 1]]]
 }
-#
-# with an inverter as the leaf master, every sink gets one: falling-edge flops take their clock
-# from the leaf inverter of their group in place of an inverter of their own
+# with an inverter as the leaf master every sink gets one, and falling-edge flops take their
+# clock from the leaf inverter of their group in place of their own inverter
 proc cluster_tree {net items {leaf sg13g2_buf_8}} {
   set level 0
   set inverting [string match sg13g2_inv* $leaf]
@@ -421,7 +419,7 @@ proc sink_items {iterms} {
 }
 
 # the trunks repeat with pairs of inverters, 0.40 ns per mm at the slow corner against 0.49
-# with buffers. the group gate still drives a buffer, whose input is lighter.
+# with buffers. the group gate still drives a buffer, whose input is lighter
 set trunk_repeater {sg13g2_inv_16 400.0}
 set cluster_count 0
 set tap_sinks [dict create]
@@ -440,9 +438,9 @@ foreach tree {core link flash} {
         lappend falling $iterm
         continue
       }
-      # an SRAM goes to the tap of the channel that its clock pin faces, just outside its edge:
-      # by its centre, the upper banks fell to channel B's tap, and on r16 the leaf buffer of
-      # bank1's clock pins stood 620 um away (0.668 ns of slew at the slow corner)
+      # an SRAM goes to the tap of the channel that its clock pin faces, just outside its edge.
+      # placed by its centre, the upper banks fell to channel B's tap, and on r16 the leaf buffer
+      # of bank1's clock pins stood 620 um away (0.668 ns of slew at the slow corner)
       lassign [lindex [sink_items [list $iterm]] 0] x y
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set macro_box [[$iterm getInst] getBBox]
@@ -493,12 +491,12 @@ foreach tree {core link flash} {
     # falling-edge flops ride the pad's slower falling edge, about 0.6 ns behind the rising one
     # at the slow corner, so they take their own branch from the nearest trunk node and no
     # balancing delay. the branch leaves the north edge eastward and the west side southward,
-    # to keep off the banks and the halo gap.
+    # to keep off the banks and the halo gap
     #
-    # the leaves of the branch are inverters, and each flop's own inverter goes: on r19 the
-    # flash B falling-edge output registers came 0.60029 ns after the mean of the flash clock's
-    # registers at the slow corner (0.6 allowed), 0.36 ns of it in a buf_8 leaf and an inv_1
-    # at each flop, where one inv_8 a leaf does the work of both
+    # the leaves of the branch are inverters, and the inverter at each flop is removed. on r19
+    # the flash B falling-edge output registers came 0.60029 ns after the mean of the flash
+    # clock's registers at the slow corner (0.6 allowed), 0.36 ns of it in a buf_8 leaf and an
+    # inv_1 at each flop, where one inv_8 a leaf does the work of both
     if {$falling != {}} {
       set flops {}
       foreach iterm $falling {
@@ -546,14 +544,14 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# latency of a pin from its pad, on the rising edge at the pin
+# rising latency from the pad
 proc pin_latency {iterm} {
   set name "[string map {\\/ /} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# latest register below a tap; link and flash taps count from the core clock pad, as in shift,
-# through the test input of their mux
+# latest register below a tap. link and flash taps count from the core clock pad through the
+# test input of their mux, as in shift
 proc tap_latency {net} {
   set latencies {}
   foreach iterm [dict get $::tap_sinks $net] {
@@ -586,13 +584,13 @@ proc pad_tap {net_name count master} {
   $input connect $net
 }
 
-# balance every tap to the latest core tap, since the core clock's insertion binds; a later
-# link or flash tap is left as it is. the target is that tap's latest register before any
-# delay is added, and a tap is only ever padded up to it, since a target taken again each round
-# climbs with every overshoot. delay cells go in first and buffers trim the rest, over several
-# rounds, because a delay cell's delay depends on its load. forwarded clocks are left early:
-# data launched on the same edge must change after the clock at the pins, so the transmit and
-# flash outputs keep their hold margin.
+# every tap is balanced to the latest core tap, because the core clock's insertion binds. a
+# later link or flash tap is left as it is. the target is that tap's latest register before any
+# delay is added and is not taken again, because a target taken each round climbs with every
+# overshoot. delay cells go in first and buffers trim the rest over several rounds, because a
+# delay cell's delay depends on its load. forwarded clocks are left early, so that data launched
+# on the same edge changes after the clock at the pins and the transmit and flash outputs keep
+# their hold margin
 set pad_count 0
 set report [open $::env(REPORTS_DIR)/cts_balance.txt w]
 for {set round 0} {$round < 5} {incr round} {
@@ -634,13 +632,13 @@ write_db [file rootname $::env(STAGE_OUTPUT)]_tree.odb
 # timing repair with the tree in place
 estimate_parasitics -placement
 repair_design {*}$::repair_design_args
-# scan data is inert in func, but the scan flop's SCD check has no condition on SCE: the shift
-# step repairs those paths instead
+# scan data is inert in func, but the SCD check of a scan flop has no condition on SCE. the
+# shift step repairs those paths instead
 set_false_path -to [get_pins */SCD]
 
-# with both corners loaded a forwarded clock's latency mixes them: hold repair here padded the
-# flash data pins by up to 11 ns, and setup repair stalled on them. paths to and from the
-# forwarded clocks are judged at one corner at a time, outside this stage.
+# paths to and from the forwarded clocks are cut here and timed at one corner at a time outside
+# this stage, because with both corners loaded a forwarded clock's latency mixes them. hold
+# repair here padded the flash data pins by up to 11 ns, and setup repair stalled on them
 set_false_path -from [get_ports {fa_dq[*] fb_dq[*]}]
 set_false_path -to [get_ports {fa_dq[*] fb_dq[*] fa_ce_n fa_cle fa_ale fa_we_n fa_re_n fa_wp_n fb_ce_n fb_cle fb_ale fb_we_n fb_re_n fb_wp_n}]
 set_false_path -from [get_clocks {fa_strobe_in fb_strobe_in}]

@@ -1,6 +1,4 @@
-# post-route repair on extracted wires, one mode a session with the slow and fast corners loaded,
-# so that no hold fix costs setup unseen. only new and resized cells move, and only their nets
-# are routed again
+# repair on extracted wires. with the slow and fast corners loaded together no hold fix costs setup unseen
 set mode $::env(MODE)
 set corners $::env(ECO_CORNERS)
 set_thread_count $::env(NUM_CORES)
@@ -24,8 +22,8 @@ foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_STEM)_$corner.spef
 }
 
-# with both corners loaded a forwarded clock's latency mixes them, so paths to and from the
-# forwarded clocks are left to a session with the fast corner alone
+# paths to and from the forwarded clocks are cut while both corners are loaded, because a
+# forwarded clock's latency mixes them. they are repaired in the sessions with one corner alone
 if {[llength $corners] > 1 && $mode == "func"} {
   set_false_path -from [get_ports {fa_dq[*] fb_dq[*]}]
   set_false_path -to [get_ports {fa_dq[*] fb_dq[*] fa_ce_n fa_cle fa_ale fa_we_n fa_re_n fa_wp_n fb_ce_n fb_cle fb_ale fb_we_n fb_re_n fb_wp_n}]
@@ -62,8 +60,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# global route of the design as it stands, for the incremental route of the changed nets. its
-# guides serve only the nets that a repair changes, so it runs a few congestion iterations
+# incremental global route. its guides serve only the nets that a repair changes, so a few
+# congestion iterations are enough
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
@@ -73,7 +71,7 @@ global_route -start_incremental -allow_congestion -congestion_iterations 5
 # repairs
 if {[lsearch $corners slow] >= 0} {
   repair_design {*}$::repair_design_args
-  # the last session keeps a margin, since its reroute can cost a repaired path a few ps
+  # the last session keeps a setup margin because its reroute can cost a repaired path a few ps
   set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
@@ -85,7 +83,7 @@ if {$corners == "slow"} {
   puts $report "pad_hold_delays [pad_hold_delays 0.05 4]"
 }
 
-# unchanged cells stay where they are; new and resized cells are legalised around them
+# unchanged cells are locked while new and resized cells are legalized around them
 set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,10 +1,10 @@
-# extraction in a session of its own: it drops the router's patches from the wires in memory,
-# so no database is written after it. one SPEF a corner, scaled as the sign-off's extraction is
+# extraction runs alone and no database is written after it, because it drops the router's
+# patches from the wires in memory
 set_thread_count $::env(NUM_CORES)
 read_db $::env(STAGE_INPUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-# adjust_rc scales the extracted values, not the last adjusted ones
+# one SPEF a corner. adjust_rc scales the extracted values, not the last adjusted ones
 foreach corner $::env(EXTRACT_CORNERS) {
   set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   adjust_rc -cc_factor $scale -gndc_factor $scale

@@ -1,5 +1,4 @@
-# the project's front-end fill against the kit's density deck, on a small die that fails AFil.g
-# and GFil.g unfilled and must clear both once filled
+# front-end fill on a small die that fails AFil.g and GFil.g unfilled and must clear both filled
 FILL_CASE = $(BUILD)/fill_case
 DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

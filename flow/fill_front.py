@@ -29,9 +29,8 @@ dbu = layout.dbu
 if layout.cell("ActGatP_FRONT_CELL") is not None:
     fail(f"{settings['input']} is already filled (ActGatP_FRONT_CELL exists)")
 
-# pattern
-# GatPoly:filler squares with Activ:filler squares under them, end cap 0.2 (GFil.j 0.18).
-# Squares stay under 5 um (AFil.a, GFil.a), poly space 1.0 (GFil.c 0.8), Activ space 1.4 (AFil.b 0.42).
+# pattern of GatPoly:filler squares over Activ:filler squares, with an end cap of 0.2 (GFil.j 0.18),
+# squares under 5 um (AFil.a, GFil.a), poly space 1.0 (GFil.c 0.8) and Activ space 1.4 (AFil.b 0.42)
 pitch = micron(5.6)
 poly_side = micron(4.6)
 end_cap = micron(0.2)
@@ -42,9 +41,9 @@ pattern.shapes(poly_filler).insert(pya.Box(0, 0, poly_side, poly_side))
 pattern.shapes(activ_filler).insert(pya.Box(end_cap, end_cap, poly_side - end_cap, poly_side - end_cap))
 lattice_offset = (pitch - poly_side) // 2
 
-# device layers of placed cells
-# Activ, GatPoly, Cont, implants, wells, blocks, TRANS, nofill and earlier fill. Every fill
-# spacing of the two filler tables is at most 1.5 um (AFil.i), so one clearance serves all.
+# device layers of placed cells (Activ, GatPoly, Cont, implants, wells, blocks, TRANS, nofill and
+# earlier fill). one clearance serves all, because every fill spacing of the two filler tables is
+# at most 1.5 um (AFil.i)
 device_layers = [
     (1, 0), (1, 20), (1, 22), (1, 23), (3, 0), (5, 0), (5, 22), (5, 23), (6, 0), (7, 0), (7, 21),
     (13, 0), (14, 0), (24, 0), (26, 0), (27, 0), (28, 0), (31, 0), (32, 0), (32, 21), (33, 0),
@@ -53,10 +52,9 @@ device_layers = [
 device_indexes = [index for index in (layout.find_layer(*pair) for pair in device_layers) if index is not None]
 clearance = micron(1.5)
 
-# keep-outs: the device outline of every cell, grown by the clearance
-# A cell whose devices span more than a tenth of the die (the seal ring) keeps its own shapes,
-# since its outline would cover the whole die. Cells over 100 um2 (SRAMs and pad ring cells) are
-# also kept for the metal top-up.
+# keep-outs, the device outline of every cell grown by the clearance. a cell whose devices span
+# more than a tenth of the die (the seal ring) keeps its own shapes, since its outline would cover
+# the whole die. cells over 100 um2 (SRAMs and pad ring cells) are also kept for the metal top-up
 die = top.bbox()
 outline = {}
 for child in top.each_child_cell():
@@ -87,7 +85,7 @@ for instance in top.each_inst():
 for index in device_indexes:
     keepout.insert(pya.Region(top.shapes(index)).sized(clearance))
 
-# pads: Pad.d1R asks 11.2 um from the pad opening to Activ
+# pads, 11.2 um from the pad opening to Activ (Pad.d1R)
 passiv_index = layout.find_layer(9, 0)
 dfpad_index = layout.find_layer(41, 0)
 pads = pya.Region()
@@ -96,7 +94,7 @@ if passiv_index is not None and dfpad_index is not None:
 keepout.insert(pads.sized(micron(11.2)))
 keepout.merge()
 
-# seal ring: fill only inside the EdgeSeal ring, 5 um off it (Seal.b 4.9)
+# fill only inside the EdgeSeal ring, 5 um off it (Seal.b 4.9)
 seal_index = layout.find_layer(39, 0)
 if seal_index is None:
     fail("no EdgeSeal (39/0) shapes, so the fill area is undefined")
@@ -106,9 +104,8 @@ if inside_seal.count() != 1:
 allowed = inside_seal.sized(-micron(5.0)) - keepout
 prepared = time.time() - start
 
-# fill, tile by tile
-# Tiles are whole numbers of lattice steps from the die origin, so no lattice site straddles two
-# tiles and neighbouring tiles line up.
+# fill, tile by tile. tiles are whole numbers of lattice steps from the die origin, so no lattice
+# site straddles two tiles and neighbouring tiles line up
 tile = 50 * pitch
 sites = 0
 x_first = (die.left // pitch) * pitch
@@ -133,13 +130,13 @@ if sites == 0:
     fail("no Activ:filler site found")
 
 # metal top-up, Metal2 and Metal4
-# The kit's metal fill sets 1 um squares on one 2.5 um grid, which misses most of the narrow
-# strips between wires over the standard cells. Squares here take their origin from each free
-# polygon. Tiles give up 0.21 um at each edge and squares closer than MFil.b are dropped, so
+# the kit's metal fill sets 1 um squares on one 2.5 um grid, which misses most of the narrow
+# strips between wires over the standard cells, so squares here take their origin from each free
+# polygon. tiles give up 0.21 um at each edge and squares closer than MFil.b are dropped, so that
 # squares from two tiles or two polygons keep their space. SRAMs, pad ring cells and bond pads are
 # left as they are. Metal2 and Metal4 share their filler rules (width 1.0, space 0.42, 1.0 to
-# TRANS); Metal4 is topped up since one 800 um window over the upper SRAM banks (a quarter of it
-# SRAM) read 23.5% of Metal4 against the 25% of M4Fil.h after the kit's fill.
+# TRANS). Metal4 is topped up because one 800 um window over the upper SRAM banks (a quarter of it
+# SRAM) read 23.5% of Metal4 against the 25% of M4Fil.h after the kit's fill
 inside_seal.merge()
 square_side = micron(1.0)
 square_step = micron(1.44)

@@ -2,13 +2,13 @@ source [file dirname [info script]]/load.tcl
 set stem [file rootname $::env(STAGE_OUTPUT)]
 set folder [file dirname $::env(STAGE_OUTPUT)]
 
-# fill cells only: decap beside routed wires can break spacing
+# fill cells only, since decap beside routed wires can break spacing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# signal ports are drawn on the bond pads' Metal5, which the pad stack joins to the TopMetal2
-# opening, since no signal may lie above Metal5 outside the kit's cells
+# signal ports are redrawn on the bond pads' Metal5, because no signal may lie above Metal5
+# outside the kit's cells. the pad stack joins Metal5 to the TopMetal2 opening
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] != "SIGNAL"} {
@@ -32,7 +32,7 @@ write_db $stem.odb
 write_def $stem.def
 write_verilog -remove_cells {sg13g2_fill_*} $stem.v
 
-# stream out: the technology file sits beside the DEF, since its LEF paths count from the DEF's folder
+# stream out. the technology file is written beside the DEF because its LEF paths are relative to it
 set platform $::env(PLATFORM_VIEWS)
 set sram_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 set lefs [concat $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $::env(ADDITIONAL_LEFS)]
@@ -46,9 +46,9 @@ exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$stem.def -rd in
   -rd seal_file= -rd out_file=${stem}_merged.gds -rd tech_file=$folder/klayout.lyt -rd layer_map=$platform/sg13g2.map \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# seal ring round the whole die, then the kit's metal fill. its Activ and poly step had not ended
-# after 40 minutes and 24 GB on this die, so the project's tiled fill adds Activ and GatPoly, and
-# tops up Metal2 and Metal4 in the narrow gaps between wires that the kit's fill grid misses
+# seal ring and metal fill. the kit's Activ and poly fill is skipped because it had not ended
+# after 40 minutes and 24 GB on this die. the project's tiled fill adds Activ and GatPoly instead,
+# and tops up Metal2 and Metal4 in the narrow gaps between wires that the kit's fill grid misses
 set die [$block getDieArea]
 set ::env(PDK) ihp-sg13g2
 set ::env(KLAYOUT_PATH) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

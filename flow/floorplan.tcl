@@ -1,7 +1,8 @@
 source [file dirname [info script]]/load.tcl
 
-# die and core: the larger of the pad-limited die and the die that gives 53% of the core left
-# by SRAMs and halos, counted with the scan flops in, one tie cell a load and no synthesis buffers
+# the die is the larger of the pad-limited die and the die that gives 53% of the core left by
+# SRAMs and halos. cells are counted with the scan flops in, one tie cell a load and no synthesis
+# buffers
 set ring_depth [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
 set pad_depth 180.0
 set pad_width 80.0
@@ -61,13 +62,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# one tie cell per load group, then the synthesis buffers go; ties first, because a tie
-# can drive buffers that drive several loads
+# one tie cell a load, repaired before remove_buffers because a tie can drive buffers that drive
+# several loads
 repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
 remove_buffers
 
-# pad of a top port: the pad cell whose pad pin is on the port's net
+# pad cell on a top port's net
 proc port_pad {port} {
   set net [[ord::get_db_block] findNet $port]
   if {$net == "NULL"} {
@@ -100,7 +101,7 @@ proc bus {name first last} {
   return $bits
 }
 
-# side order: south and north run west to east, east and west run south to north
+# pad order, west to east on south and north, south to north on east and west
 set side_order(IO_WEST) [concat \
   [bus rx_data 0 7] pad_vdd_west rx_clk pad_vss_west [bus rx_data 8 15] rx_ctl]
 set side_order(IO_NORTH) [concat \
@@ -125,8 +126,8 @@ make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
   -offset $ring_depth
 
-# some supply pads break the kit's rules where they abut another pad, so every gap
-# beside a supply pad gets a filler first; the rest of the slack is spread evenly.
+# every gap beside a supply pad gets a filler first, because some supply pads break the kit's
+# rules where they abut another pad. the rest of the slack is spread evenly
 set row_start [expr {$ring_depth + $pad_depth}]
 set row_length [expr {$die - 2 * $row_start}]
 set supply_gap 5.0
@@ -177,12 +178,13 @@ foreach side {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
-# place_bondpad matches names as patterns, which the escaped pad names defeat: hand it the instances
+# the instances are passed directly, because place_bondpad matches names as patterns and the
+# escaped pad names defeat that
 pad::place_bondpads [[ord::get_db] findMaster bondpad_70x70] $pad_insts R0 \
   [ord::microns_to_dbu 5.0] [ord::microns_to_dbu [expr {-$::env(IO_BONDPAD_SIZE)}]]
 remove_io_rows
 
-# top ports sit on their pads
+# top ports on their pads
 place_io_terminals -allow_non_top_layer */pad
 
 global_connect

@@ -38,10 +38,9 @@ proc count_groups {} {
 count_groups
 array set before [array get size]
 
-# the RTL clocks whole units from one group gate, so the groups come out uneven. Flops move
-# between the group gates of their own tree: func and capture open all four gates of a tree
-# together, so only the flop's shift slot changes. Synchroniser stages and flops behind an
-# inverter or a strobe mux stay where they are.
+# the RTL clocks whole units from one group gate, so the groups come out uneven. flops are moved
+# between the group gates of their tree, which func and capture open together, so only a flop's
+# shift slot changes. synchronizer stages and flops behind an inverter or a strobe mux stay put
 foreach g {0 1 2 3} {
   set total($g) 0
   foreach tree {core link flash} {
@@ -50,9 +49,9 @@ foreach g {0 1 2 3} {
   set target($g) [expr {$flop_count / 4 + ($g < $flop_count % 4)}]
 }
 
-# chains run g3 to g0 with falling-edge flops first in each group, so a chain that began on a group's
-# first flops would take scan-in straight into a falling-edge flop, half a shift clock after the tester
-# drives it. Group starts are moved just past any chain head that would land there.
+# group starts are moved just past any chain head that would land on a falling-edge flop. chains
+# run g3 to g0 with falling-edge flops first in each group, and a chain starting there would take
+# scan-in half a shift clock after the tester drives it
 set chain_count 8
 set heads {}
 for {set c 0} {$c < $chain_count} {incr c} {

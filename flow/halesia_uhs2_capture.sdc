@@ -5,14 +5,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
 
 # capture pulses
 # with scan_enable low capture_step opens every gate of the core tree on the first test clock, of the link tree on the second and of the flash tree on the third.
-# each tree gets one pulse in a frame of eight test clocks, so no D pin is timed from a capture pulse to the shift clocks that follow it, where every scan flop takes SCD.
+# each tree gets one pulse in a frame of eight test clocks, so no D pin is timed from a capture pulse to the shift clocks that follow it, where every scan flop takes SCD
 foreach {tree edge} {core 3 link 5 flash 7} {
     create_generated_clock -name capture_$tree -source [get_ports core_clk] -master_clock test_clk -edges [list $edge [expr {$edge + 1}] [expr {$edge + 16}]] [get_pins u_core/u_clock_reset/${tree}_gate_g*/u_cell/GCLK]
 }
 
 # last load pulse
 # the flops hold the load from the last shift clock, one test clock ahead of the core pulse, so paths back to an earlier tree and within a tree are timed from it.
-# it is taken on every group gate, though only g3 shifts on that clock and g0 to g2 shift one to three test clocks earlier.
+# it is taken on every group gate, though only g3 shifts on that clock and g0 to g2 shift one to three test clocks earlier
 foreach tree {core link flash} {
     create_generated_clock -name load_$tree -add -source [get_ports core_clk] -master_clock test_clk -edges {1 2 17} [get_pins u_core/u_clock_reset/${tree}_gate_g*/u_cell/GCLK]
 }
@@ -37,7 +37,7 @@ set_case_analysis 0 [get_ports {fa_dqs fb_dqs}]
 
 # scan flops
 # with scan_enable low no scan flop samples SCD, but OpenSTA ignores the cell's when conditions and would time chain hops as capture paths.
-# the check is disabled only once the flow has put scan flops in, and timing repair may size a scan flop up to sdfrbp_2.
+# the check is disabled only once the flow has put scan flops in, and timing repair may size a scan flop up to sdfrbp_2
 foreach master {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2} {
     if {[llength [get_cells -quiet -filter "ref_name == $master" *]] > 0} {
         set_disable_timing -from CLK -to SCD [get_lib_cells */$master]
@@ -136,7 +136,7 @@ proc output_register {port} {
 
 # inputs
 # the tester forces the inputs within 10 ns of the last load pulse and holds them until after the flash pulse, unlike the link and flash dies in operation.
-# each input counts from the load pulse of the trees that read it, and a pad that reaches no register counts from the test clock.
+# each input counts from the load pulse of the trees that read it, and a pad that reaches no register counts from the test clock
 set tester_inputs [get_ports {rx_data[*] rx_ctl fa_dq[*] fb_dq[*] fa_rb_n fb_rb_n}]
 foreach port $tester_inputs {
     set clocks [lmap tree [input_trees $port] {string cat load_ $tree}]
@@ -155,7 +155,7 @@ set_false_path -from $tester_inputs -to [get_clocks {load_core load_link load_fl
 
 # scan outputs
 # the tester strobes a scan output 10 ns before the unload first clocks the group of the register that drives it, as in shift.
-# pads that test mode leaves undriven count against the test clock.
+# pads that test mode leaves undriven count against the test clock
 set strobed {}
 foreach port [get_ports {fa_dq[*] fb_dq[*]}] {
     set register [output_register $port]
@@ -169,7 +169,7 @@ foreach port [get_ports {fa_dq[*] fb_dq[*]}] {
 
 # unload pulses
 # the unload starts with g0 on the test clock after the flash pulse, so group g is clocked at 50 ns plus g test periods.
-# only the group gates that drive a scan output get an unload clock.
+# only the group gates that drive a scan output get an unload clock
 set unload_clocks [lsearch -all -inline -regexp [dict keys $strobed] {^unload_g}]
 foreach clock $unload_clocks {
     regexp {^unload_g([0-3])_(core|link|flash)$} $clock -> group tree

@@ -13,8 +13,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {link_clk link_tx_clk}]
 create_clock -name flash_clk -period 20.0 [get_ports flash_clk]
 create_generated_clock -name fa_strobe -source [get_ports flash_clk] -divide_by 1 [get_ports fa_dqs]
 create_generated_clock -name fb_strobe -source [get_ports flash_clk] -divide_by 1 [get_ports fb_dqs]
-# OpenSTA traces no latency out to a bidirectional port, so the forwarded strobes carry none and time nothing.
 # each strobe is created again on its pad pin, where it has its full latency and returns through the pad input to the read capture registers.
+# OpenSTA traces no latency out to a bidirectional port, so the forwarded strobes carry none and time nothing
 create_generated_clock -name fa_strobe_in -source [get_ports flash_clk] -divide_by 1 [get_pins pad_fa_dqs/u_cell/pad]
 # port b strobe at its pad pin, as for port a
 create_generated_clock -name fb_strobe_in -source [get_ports flash_clk] -divide_by 1 [get_pins pad_fb_dqs/u_cell/pad]
@@ -29,7 +29,7 @@ set_case_analysis 0 [get_ports scan_enable]
 
 # scan flops
 # with scan_enable low no scan flop samples SCD, but OpenSTA ignores the cell's when conditions and would time chain hops between trees as crossings.
-# the check is disabled only once the flow has put scan flops in.
+# the check is disabled only once the flow has put scan flops in
 if {[llength [get_cells -quiet -filter "ref_name == sg13g2_sdfrbp_1" *]] > 0} {
     set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbp_1]
 }

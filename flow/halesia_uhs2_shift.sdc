@@ -25,7 +25,7 @@ set_case_analysis 0 [get_ports {fa_dqs fb_dqs}]
 # scan flops
 # every scan flop takes SCD while scan_enable is high, so its D pin is not sampled in shift, but OpenSTA ignores the cell's when conditions.
 # the check is disabled only once the flow has put scan flops in.
-# timing repair may size a scan flop up to sdfrbp_2, so both sizes are covered.
+# timing repair may size a scan flop up to sdfrbp_2, so both sizes are covered
 foreach master {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2} {
     if {[llength [get_cells -quiet -filter "ref_name == $master" *]] > 0} {
         set_disable_timing -from CLK -to D [get_lib_cells */$master]

@@ -35,7 +35,7 @@ if {$buffers == 0} {
   utl::error FLW 91 "no instance named holdN: the hold buffers cannot be told apart"
 }
 
-# counts from the stage logs, when given. later setup repair can remove hold buffers, never add them
+# counts from the stage logs, if given. later setup repair can remove hold buffers but not add them
 set logged {}
 if {[info exists ::env(HOLD_SHARE_LOGS)]} {
   set total 0

@@ -1,5 +1,6 @@
-# interface hold with one corner loaded, since a forwarded clock's latency mixes corners when
-# both are: the transmit lane, the flash pins and the read capture registers are repaired here
+# interface hold is repaired with one corner loaded, because a forwarded clock's latency mixes
+# the corners when both are loaded. this covers the transmit lane, the flash pins and the read
+# capture registers
 set corner $::env(CORNER)
 set_thread_count $::env(NUM_CORES)
 define_corners $corner
@@ -21,7 +22,7 @@ puts $report "# $corner corner alone, func constraints as written"
 puts $report "before_setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $report "before_hold_wns_ns [format %.3f [sta::worst_slack -min]]"
 
-# margin for the step from placement estimates to extracted wires
+# margin for the step from estimated to extracted wires
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 check_placement -verbose

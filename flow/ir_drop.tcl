@@ -3,7 +3,7 @@ proc fail {message} {
   exit 1
 }
 
-# the cells that the drop is judged on: pads carry their own current and are left out
+# cells the drop is judged on, without the pads, which carry their own current
 proc core_cell {inst} {
   set type [[$inst getMaster] getType]
   return [expr {![string match PAD* $type] && $type != "COVER"}]
@@ -69,9 +69,9 @@ if {[info commands read_db] != "" && $::env(IR_STEP) == "grid"} {
   read_db $::env(IR_ODB)
   set block [ord::get_db_block]
 
-  # the flow's databases hold setRC.tcl's signal wire resistance, folded into a sheet resistance
-  # at minimum width (Metal1 1.37 ohm a square, ten times the kit's), so every layer and cut is
-  # reset to the kit's technology LEF, as sign-off does
+  # every layer and cut is reset to the kit's technology LEF, as at sign-off, because the flow's
+  # databases hold setRC.tcl's signal wire resistance folded into a sheet resistance at minimum
+  # width (Metal1 1.37 ohm a square, ten times the kit's)
   set file [open $::env(IR_TECH_LEF)]
   set layer {}
   set kit [dict create]
@@ -268,7 +268,7 @@ set scales(shift) 1.0
 set labels(shift) {}
 set notes(shift) "every scan flop toggling on half the edges of its 20 MHz group clock, vectorless elsewhere, wire loads estimated from placement"
 
-# functional: the power of sign-off's own workload run, else an estimate
+# functional load from the sign-off workload run, else an estimate
 if {$signoff != {} && [file exists $table]} {
   set signoff_mw [figure $summary power_mw]
   if {$signoff_mw == {}} {
@@ -367,7 +367,7 @@ foreach net $nets {
         $load $net [expr {$grid_power * 1e3}] [expr {$power * 1e3}]]
     }
 
-    # the cell pin that sees the worst drop, for the report
+    # worst cell pin
     set file [open $::env(IR_OUT)]
     gets $file
     set worst_voltage {}

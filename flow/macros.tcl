@@ -45,7 +45,7 @@ set column_x(1) [snap [expr {$core_x1 - $edge_band - $bank_width}] $site_width $
 set column_gap 100.0
 set column_x(0) [snap [expr {$column_x(1) - $column_gap - $bank_width}] $site_width $core_x0]
 
-# each pair faces its channel: the lower bank mirrored (pins up), the upper one as drawn (pins down)
+# each pair faces its channel, the lower bank mirrored (pins up) and the upper one as drawn (pins down)
 set pair_y(B) [snap [expr {$core_y0 + $edge_band}] $row_height $core_y0]
 set pair_y(A) [snap [expr {$pair_y(B) + 2 * $bank_height + $channel + $back_gap}] $row_height $core_y0]
 set banks {
@@ -87,7 +87,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# no rows under a macro or within its halo; the gaps between back-to-back banks lose all rows
+# no rows under a macro or its halo. the gaps between back-to-back banks lose all rows
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 proc placement_blockage {x0 y0 x1 y1} {
@@ -110,7 +110,7 @@ foreach pair {A B} {
   }
 }
 
-# rows under the hard blockage go
+# no rows under the hard blockage
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     continue

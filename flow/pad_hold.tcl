@@ -1,10 +1,10 @@
-# hold at output pads: repair_timing does not buffer between a pad and its port, so a delay cell
-# goes ahead of the pad's core-side pin on the worst path to each failing port, a few rounds,
-# and only while the paths to the port keep a setup slack of 1 ns, more than a delay cell's
-# 0.72 ns at the slow corner. slacks are those of paths that end at the port: a flash data
-# port is bidirectional, and its own slack properties include the read paths that start at
-# it, which a delay on the output side does not change (on r18 read setup of 0.42 ns kept
-# fb_dq[1] from its repair, and its output hold missed by 0.18 ns)
+# hold at output pads. repair_timing does not buffer between a pad and its port, so a delay cell
+# is placed ahead of the pad's core-side pin on the worst path to each failing port. this runs a
+# few rounds and only while the paths to the port keep 1 ns of setup, more than a delay cell's
+# 0.72 ns at the slow corner. slacks are taken from paths that end at the port, because a flash
+# data port is bidirectional and its slack properties include the read paths that start at it,
+# which a delay on the output side does not change (on r18 read setup of 0.42 ns kept fb_dq[1]
+# from its repair, and its output hold missed by 0.18 ns)
 proc pad_hold_delays {margin rounds} {
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {

@@ -3,7 +3,7 @@ source [file dirname [info script]]/scan_common.tcl
 set db [ord::get_db]
 set core [$block getCoreArea]
 
-# a new cell on in_net at x y, whose output net takes the loads listed
+# placed cell taking the listed loads
 proc insert_cell {name master in_net x y loads {type SIGNAL}} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $inst setLocation $x $y
@@ -189,11 +189,11 @@ foreach port {a b} {
     dict lappend capture_of [[$driver getInst] getName] [$flop findITerm D]
   }
 
-  # dq inputs: the old repair buffers go, and a scan input reaches its chain through a tap.
+  # dq inputs lose their old repair buffers, and a scan input reaches its chain through a tap.
   # every bit then takes the same four delay cells at its pad, which centre the window between
-  # setup at the slow corner and hold at the fast one (halesia-uhs2 specification, Read
-  # capture window). the delay sits on the data and not in a hold repair, so it is the same
-  # on every bit and tracks the strobe branches over corners.
+  # setup at the slow corner and hold at the fast one (halesia-uhs2 specification, Read capture
+  # window). the delay is placed on the data rather than left to hold repair, so that it is the
+  # same on every bit and tracks the strobe branches over corners
   set dq_delay_count 4
   foreach pad_name [lsort [dict keys $capture_of]] {
     set pad [$block findInst $pad_name]
@@ -311,9 +311,10 @@ foreach port {a b} {
   }
 }
 
-# a cell marked dont_touch takes no new connection, so the supplies go on first. later repair
-# must then leave the read capture nets and the cells built here as they are. the capture mux
-# and registers stay open, because the clock tree and the scan nets still connect to them.
+# supplies are connected before dont_touch is set, because a dont_touch cell takes no new
+# connection. later repair must then leave the read capture nets and the cells built here as
+# they are. the capture mux and registers are not marked, because the clock tree and the scan
+# nets still connect to them
 global_connect
 foreach object $kept {
   $object setDoNotTouch 1

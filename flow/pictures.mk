@@ -14,7 +14,7 @@ congestion-picture:
 	  flow/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1 || { tail -3 $(LOGS)/congestion_map.log; exit 1; }
 	$(PIN) $(PYTHON_EXE) flow/draw_congestion.py $(BUILD)/congestion_map.txt $(REPORTS)/congestion.png
 
-# drop map of each rail from the sign-off's own voltage files
+# drop map of each rail from the sign-off voltage files
 IR_DIR ?= build/signoff/$(DESIGN_NAME)/ir
 
 ir-picture:

@@ -1,6 +1,6 @@
 read_db $::env(STAGE_INPUT)
 
-# outlines for the picture: pads, macros, cells, blockages
+# outlines for the picture
 set block [ord::get_db_block]
 set boxes [open $::env(STAGE_OUTPUT) w]
 set die [$block getDieArea]

@@ -1,18 +1,18 @@
 .PHONY: hold-share hold-share-bad ir-drop ir-drop-bad
 
-# the project's own checks of the final database, run after the sign-off command
+# checks of the final database after sign-off
 CHECK_ODB ?= $(BUILD)/final.odb
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 
-# every stage log is searched for the hold buffers that repair_timing reports inserting
+# stage logs with the hold buffers that repair_timing reports
 HOLD_LOGS ?= $(wildcard $(LOGS)/*.log)
 
-# the database is not a prerequisite: a check after sign-off must never rebuild what was signed off
+# no database prerequisite, to avoid rebuilding what was signed off
 hold-share:
 	$(call stage,hold_share,$(CHECK_ODB),$(REPORTS)/hold_share.txt,,HOLD_SHARE_LOGS="$(HOLD_LOGS)")
 	@cat $(REPORTS)/hold_share.txt
 
-# with hold buffers added to the database in memory the check must stop with its share message
+# bad case, hold buffers added in memory
 hold-share-bad:
 	@mkdir -p $(LOGS) $(REPORTS)
 	@STAGE_INPUT=$(CHECK_ODB) STAGE_OUTPUT=$(REPORTS)/hold_share_bad.txt $(PIN) openroad -exit -no_init \
@@ -21,7 +21,7 @@ hold-share-bad:
 	if grep -q "FLW-0093" $(LOGS)/hold_share_bad.log; then echo "tests/cases/hold_share_added.tcl failed the hold share, as it must"; \
 	else echo "tests/cases/hold_share_added.tcl failed without the hold share message"; tail -5 $(LOGS)/hold_share_bad.log; exit 1; fi
 
-# the functional load comes from the sign-off run's power/instances.tsv. IR_FUNC=--func-estimate
+# the functional load is read from the sign-off run's power/instances.tsv. IR_FUNC=--func-estimate
 # gives a vectorless estimate instead, for a database that sign-off has not run on
 IR_FUNC ?= --signoff $(SIGNOFF_OUT)
 IR_DROP = NUM_CORES=$(NUM_CORES) $(PIN) tclsh flow/ir_drop.tcl --odb $(CHECK_ODB) $(IR_FUNC)
@@ -30,7 +30,7 @@ ir-drop:
 	@mkdir -p $(REPORTS)
 	$(IR_DROP) --report $(REPORTS)/ir_drop.txt
 
-# with a limit far below any drop on this grid the script must exit 1 and mark the shift load a miss
+# bad case, a limit far below any drop
 ir-drop-bad:
 	@mkdir -p $(REPORTS)
 	@$(IR_DROP) $$(grep -v '^#' tests/cases/ir_drop_tight_limit.args) --report $(REPORTS)/ir_drop_bad.txt \

@@ -1,11 +1,12 @@
-# wire rc fitted to extraction of a routed layout; the kit's values read long nets 2 to 4 ns fast.
-# capacitance moves 12% up at the slow corner and down at the fast one, as in the sign-off's extraction
+# wire rc is fitted to extraction of a routed layout, because the kit's values read long nets
+# 2 to 4 ns fast. capacitance is 12% up at the slow corner and 12% down at the fast one, as in
+# the sign-off extraction
 set grt_detour [expr {[info exists ::env(GRT_DETOUR)] ? $::env(GRT_DETOUR) : 1.05}]
 foreach corner [sta::scenes] {
   set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 
-  # global route segments, per um of guide, stretched for the detailed router's detours: unstretched,
-  # the worst endpoints read 0.7 ns optimistic, and at 1.15 0.4 ns pessimistic
+  # global route, per um of guide. guides are stretched for the detailed router's detours, because
+  # unstretched the worst endpoints read 0.7 ns optimistic and at 1.15 they read 0.4 ns pessimistic
   foreach {layer capacitance} {Metal1 1.50e-4 Metal2 1.44e-4 Metal3 1.56e-4 Metal4 1.52e-4 Metal5 1.91e-4} {
     set_layer_rc -corner $corner -layer $layer -resistance [expr {0.44e-3 * $grt_detour}] \
       -capacitance [expr {$capacitance * $scale * $grt_detour}]
@@ -16,7 +17,7 @@ foreach corner [sta::scenes] {
   set_layer_rc -corner $corner -via TopVia1 -resistance 4.0e-3
   set_layer_rc -corner $corner -via TopVia2 -resistance 2.2e-3
 
-  # placement, per um of Steiner tree, vias and detours included
+  # placement, per um of Steiner tree with vias and detours
   set_wire_rc -corner $corner -signal -resistance 1.2e-3 -capacitance [expr {2.35e-4 * $scale}]
   set_wire_rc -corner $corner -clock -resistance 1.2e-3 -capacitance [expr {2.35e-4 * $scale}]
 }

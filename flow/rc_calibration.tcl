@@ -1,4 +1,3 @@
-# extracted against estimated wires on a routed database, at the slow corner alone
 set out $::env(RC_OUT)
 set_thread_count $::env(NUM_CORES)
 define_corners slow
@@ -13,7 +12,7 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set summary [open $out/summary.txt w]
 
-# extraction as the sign-off does it: nominal rules, 12% more capacitance at the slow corner
+# extraction, scaled as at sign-off
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
@@ -27,7 +26,7 @@ estimate_parasitics -placement -spef_file $out/placement.spef
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 > $out/placement_end.txt
 puts $summary "placement setup_wns_ns [format %.3f [sta::worst_slack -max]] setup_tns_ns [format %.1f [sta::total_negative_slack -max]]"
 
-# global route estimate, with the route stage's layer adjustments
+# global route estimate with the route stage's layer adjustments
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15

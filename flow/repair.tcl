@@ -3,7 +3,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair_rules.tcl
 estimate_parasitics -placement
 
-# setup at the slow corner, after the design rule repair of the stitching stage
+# setup at the slow corner (design rules were repaired at stitching)
 set report [open $::env(REPORTS_DIR)/repair.txt w]
 puts $report "before setup_wns_slow_ns [format %.3f [sta::worst_slack -max -corner slow]] setup_tns_slow_ns [format %.1f [sta::total_negative_slack -max -corner slow]]"
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -verbose
@@ -14,7 +14,7 @@ estimate_parasitics -placement
 puts $report "legal setup_wns_slow_ns [format %.3f [sta::worst_slack -max -corner slow]] setup_tns_slow_ns [format %.1f [sta::total_negative_slack -max -corner slow]]"
 close $report
 
-# repair cells need their supply pins
+# supply pins of the repair cells
 global_connect
 source [file dirname [info script]]/check_layout.tcl
 

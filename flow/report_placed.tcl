@@ -32,9 +32,10 @@ report_checks -path_delay min -scenes slow -digits 3 >> [file rootname $::env(ST
 set check_file [file rootname $::env(STAGE_OUTPUT)]_check.txt
 check_setup -verbose > $check_file
 
-# unconstrained endpoints stop the flow. check_setup also lists endpoints that no path reaches (a pad
-# held as an input), endpoints whose check the SDC disables, and endpoints whose only constraint is a
-# set_max_delay from an unclocked port, so each is looked up again. clock outputs are not data endpoints
+# unconstrained endpoints stop the flow. each endpoint that check_setup lists is looked up again,
+# because the list also holds endpoints that no path reaches (a pad held as an input), endpoints
+# whose check the SDC disables and endpoints whose only constraint is a set_max_delay from an
+# unclocked port. clock outputs are not data endpoints
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {

@@ -21,8 +21,8 @@ proc tied {net} {
   return 0
 }
 
-# SRAM pins: the abstract has no antenna values, so a diode goes beside each input and
-# beside each gate that an SRAM output drives
+# a diode is placed beside each SRAM input and each gate that an SRAM output drives, because the
+# SRAM abstract has no antenna values
 set diode_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -51,8 +51,8 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# each signal port carries two pins on TopMetal2, the bond pad and a sliver at the pad cell's
-# edge, and the detailed router takes one pin a port: the sliver goes
+# the sliver pin at the pad cell's edge is removed, because each signal port carries two pins on
+# TopMetal2 (the bond pad and the sliver) and the detailed router takes one pin a port
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] != "SIGNAL" || [llength [$bterm getBPins]] < 2} {
     continue
@@ -74,7 +74,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# global route: Metal2 and Metal3 are kept lighter for the detailed router
+# global route, with Metal2 and Metal3 kept lighter for the detailed router
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
@@ -85,8 +85,8 @@ pin_access
 if {[info exists ::env(ROUTE_GUIDES)]} {
   read_guides $::env(ROUTE_GUIDES)
 } else {
-  # the route of the iterations is kept even where a few gcells stay over, at spots with no
-  # capacity beside macro and pad pins, and the detailed router is given them
+  # the route is kept even where a few gcells stay over at spots with no capacity beside macro
+  # and pad pins, and the detailed router is given them
   file delete $report_dir/congestion.rpt
   global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
   # global route writes the report only where some gcell is over
@@ -98,7 +98,7 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   }
   write_guides $stem.guide
 
-  # a few gcells over, by one to three tracks, are left to the detailed router: r12 handed it 19
+  # a few gcells over by one to three tracks are left to the detailed router. r12 handed it 19
   # at the west mouth of bank channel A and ended with no markers. a route past the limit stops
   set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 100}]
   if {$overflowed > $overflow_limit} {
@@ -108,8 +108,8 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
 
-  # the same scope as the repair after the tree: scan data pins are timed in shift, and paths to
-  # and from the forwarded clocks at one corner at a time
+  # the same scope as the repair after the tree. scan data pins are timed in shift, and paths to
+  # and from the forwarded clocks are timed with one corner at a time
   set_false_path -to [get_pins */SCD]
   set_false_path -from [get_ports {fa_dq[*] fb_dq[*]}]
   set_false_path -to [get_ports {fa_dq[*] fb_dq[*] fa_ce_n fa_cle fa_ale fa_we_n fa_re_n fa_wp_n fb_ce_n fb_cle fb_ale fb_we_n fb_re_n fb_wp_n}]
@@ -117,10 +117,10 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   set_false_path -to [get_clocks {fa_strobe_in fb_strobe_in}]
   set_false_path -to [get_ports {tx_data[*] tx_ctl}]
 
-  # design rules and timing repaired with global-route parasitics, where a net can have grown past
-  # what its driver was sized for at placement; the nets of moved and new cells are routed again.
-  # on a clean global route design rule repair took 6 minutes and setup repair half of one. on
-  # r14's, with 74 gcells over, design rule repair had not ended a pass after 17 minutes
+  # design rules and timing are repaired with global-route parasitics, because a net can have
+  # grown past what its driver was sized for at placement. the nets of moved and new cells are
+  # routed again. on a clean global route design rule repair took 6 minutes and setup repair half
+  # of one. on r14's, with 74 gcells over, design rule repair had not ended a pass after 17 minutes
   set before_setup [sta::worst_slack -max -corner slow]
   repair_design {*}$::repair_design_args
   repair_timing -setup -verbose

@@ -1,17 +1,16 @@
 .PHONY: chain-report chain-report-bad
 
-# the chains traced through the final database, against the stitch stage's own list
+# chains traced in the final database against the stitch list
 CHAIN_DB ?= $(BUILD)/final.odb
 CHAIN_LIST ?= $(BUILD)/reports/chains.txt
 CHAIN_REPORT = $(PIN) openroad -python -exit -no_init flow/chain_report.py --odb $(CHAIN_DB) --chains $(CHAIN_LIST)
 
-# the database is not a prerequisite, as with the other checks after sign-off
+# no database prerequisite, to avoid rebuilding what was signed off
 chain-report:
 	@mkdir -p $(REPORTS)
 	$(CHAIN_REPORT) --report $(REPORTS)/chain_report.txt
 
-# with one flop moved from chain 2 to chain 5 in memory the script must exit 1 and give chain 2 a
-# length miss
+# bad case, a flop moved from chain 2 to chain 5 in memory
 chain-report-bad:
 	@mkdir -p $(REPORTS)
 	@$(CHAIN_REPORT) --edit tests/cases/chain_move_flop.py --report $(REPORTS)/chain_report_bad.txt \

@@ -19,7 +19,7 @@ proc input_pin {inst name} {
   return $iterm
 }
 
-# group of a flop: the group gate its clock comes through, and whether it fires on the falling edge
+# group, clock edge and tree of a flop, traced back to its group gate
 proc clock_group {flop} {
   set iterm [input_pin $flop CLK]
   set inverted 0

@@ -1,6 +1,6 @@
-# chain outputs: where the RTL keeps a scan_out net held by a tie cell, its loads move to
-# the chain's last flop. Where synthesis has folded a constant scan_out into the pad's
-# output logic, a scan multiplexer goes in ahead of the pad, selected by test_mode.
+# chain outputs. a scan_out net that the RTL holds with a tie cell hands its loads to the chain's
+# last flop. where synthesis has folded a constant scan_out into the pad's output logic, a scan
+# multiplexer selected by test_mode is placed ahead of the pad
 set scan_out_net_patterns {
   "u_core/{port}_scan_out\[{index}\]"
   "u_core/u_flash_phy_{unit}/scan_out\[{index}\]"
@@ -63,7 +63,7 @@ proc scan_out_mux {port bit} {
   [$mux findITerm A0] connect $function_net
   [$mux findITerm S] connect $test_mode
 
-  # start it beside the pad; legalisation finds its row
+  # beside the pad, for legalization to find its row
   set core [$block getCoreArea]
   set box [$pad getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]

@@ -7,9 +7,9 @@ if {$scan_enable_net == "NULL"} {
   utl::error FLW 20 "no core net behind the scan_enable pad"
 }
 
-# every flop behind a group gate becomes sg13g2_sdfrbp_1. Flops on the ungated test clock
-# (the shift_phase ring) choose the groups and stay out of the chains. The odb edit keeps
-# names and nets; falling-edge flops keep the inverter on their clock pin.
+# scan swap of every flop behind a group gate to sg13g2_sdfrbp_1. the shift_phase ring is on the
+# ungated test clock and chooses the groups, so it stays out of the chains. the swap keeps names
+# and nets, and a falling-edge flop keeps the inverter on its clock pin
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
 set swapped 0
 set kept {}

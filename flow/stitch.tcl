@@ -74,8 +74,8 @@ foreach inst $flops {
   }
 }
 
-# units by group: falling edge first, then one tree after another to keep crossings
-# between trees (each needs a lockup latch or hold buffers) to a few, then along the curve
+# units by group, falling edge first, then tree by tree to keep crossings between trees (each
+# needs a lockup latch or hold buffers) to a few, then along the curve
 set tree_rank {flash 0 core 1 link 2}
 foreach g {0 1 2 3} {
   set units($g) {}
@@ -93,8 +93,8 @@ foreach inst $flops {
   lassign $group($name) g inverted tree
   lappend units($g) [list [expr {!$inverted}] [dict get $tree_rank $tree] [curve_position $inst] $members]
 }
-# the whole list runs g3, g2, g1, g0; each chain takes the next stretch of it,
-# so it visits the groups in descending firing order, each at most once
+# the list runs g3 to g0 and each chain takes the next stretch of it, so a chain visits the
+# groups in descending firing order, each at most once
 set ordered {}
 foreach g {3 2 1 0} {
   set group_count($g) 0
@@ -119,7 +119,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set unit [lindex $ordered 0]
     set size [llength [lindex $unit 1]]
     if {$taken + $size > $length} {
-      # a synchroniser pair would overrun: take the next single flop of the same group first
+      # a synchroniser pair that would overrun waits for the next single flop of the same group
       set pick -1
       for {set i 1} {$i < [llength $ordered]} {incr i} {
         set other [lindex $ordered $i]
@@ -145,7 +145,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
   lappend chains $chain
 }
 
-# chain ends: core side of fa_dq[3:0] and fb_dq[3:0] in, the scan_out nets of fa_dq[7:4] and fb_dq[7:4] out
+# chain ends, scan-in from fa_dq[3:0] and fb_dq[3:0] and scan-out to fa_dq[7:4] and fb_dq[7:4]
 proc chain_port {c} {
   if {$c < 4} {
     return [list fa_dq $c]
@@ -207,13 +207,13 @@ foreach chain $chains {
 }
 close $report
 
-# the synthesis buffers went at the floorplan, so resets, scan enable and the chains are
-# still unbuffered: repair slew, capacitance and fanout before legalising.
+# design rules are repaired before legalizing, because the synthesis buffers were removed at the
+# floorplan and resets, scan enable and the chains are still unbuffered
 source [file dirname [info script]]/repair_rules.tcl
 
-# repair leaves nets driven by a pad alone, and nets held by case analysis, and scan_enable
-# reaches every flop: a buffer behind each non-clock input pad with many loads, with its case
-# analysis lifted for the repair, gives repair a net it can split
+# a buffer is placed behind each non-clock input pad with many loads (scan_enable reaches every
+# flop) and its case analysis is lifted, because repair leaves nets driven by a pad alone and
+# nets held by case analysis
 set clock_ports {core_clk rx_clk flash_clk fa_dqs fb_dqs}
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]

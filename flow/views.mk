@@ -7,8 +7,8 @@ VIEW_STEM = $(VIEWS)/$(DESIGN_NAME)
 
 export TYP_LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
-# the platform has one OpenRCX rules file: the slow and fast corners' SPEF take 12% more and less
-# capacitance than nominal, as the sign-off's extraction does
+# the platform has a single OpenRCX rules file, so the slow and fast SPEF are scaled 12% up and
+# down from nominal as in the sign-off extraction
 RCX_RULES = $(PLATFORM_VIEWS)/rcx_patterns.rules
 
 VIEW_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/reports/timing_$(mode)_$(corner).txt))
@@ -21,7 +21,7 @@ VIEW_FILES = $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM).v $(VIEW_STEM)_power
 
 views: $(VIEW_FILES) $(VIEW_REPORTS)
 
-# timing reports of each mode at each corner, one corner a session, on the views' own SPEF
+# timing reports of each mode and corner on the views' SPEF
 $(VIEWS)/reports/timing_%.txt: $(VIEWS_DB) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(VIEW_FILES)
 	@mkdir -p $(VIEWS)/reports
 	$(call stage,views,$<,$@,views_reports_$*,VIEW=reports MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SPEF=$(VIEW_STEM)_$(word 2,$(subst _, ,$*)).spef)
@@ -57,9 +57,8 @@ views-check: views
 	@mkdir -p $(REPORTS)
 	$(CHECK_VIEWS) --views $(VIEWS) --report $(REPORTS)/views.txt
 
-# a copy of the views in which one view is made from another by a sed script of tests/cases, on
-# which the check must exit 1 and name the miss. the arguments are the script, the view it edits,
-# the view it replaces and the miss
+# bad case, one view replaced by a sed edit of another. arguments are the sed script, the source
+# view, the replaced view and the expected miss
 define views_bad
 	@rm -rf $(VIEWS)_bad; mkdir -p $(VIEWS)_bad $(REPORTS)
 	@for file in $(filter-out $(3),$(notdir $(VIEW_FILES))); do ln -s ../views/$$file $(VIEWS)_bad/; done

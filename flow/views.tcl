@@ -3,8 +3,8 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set output $::env(STAGE_OUTPUT)
 set_thread_count $::env(NUM_CORES)
 
-# one corner a session, because with several loaded write_timing_model gives every corner's
-# model the clock-to-output of the slow one
+# one corner a session, because with several loaded write_timing_model gives every corner's model
+# the clock-to-output of the slow one
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
@@ -17,7 +17,7 @@ switch $view {
   }
 
   netlist {
-    # antenna diodes stay in: they have Liberty cells, and the SPEF names their pins
+    # antenna diodes stay in because they have Liberty cells and the SPEF names their pins
     set physical_only {}
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
@@ -53,7 +53,7 @@ switch $view {
 
   timing {
     # set_driving_cell is dropped, because write_timing_model would count the driving buffer's delay
-    # into every arc. the models carry no input drive, and the integrator's own drivers apply
+    # into every arc. the models carry no input drive, and the integrator's drivers apply
     set sdc [open $::env(SDC_FUNC)]
     set text [regsub -all -line {^set_driving_cell .*$} [read $sdc] {}]
     close $sdc
@@ -77,12 +77,12 @@ switch $view {
     set digits 3
     set stem [file rootname $output]
 
-    # worst paths of each check, with clock latency shown
+    # worst paths of each check
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits $digits > $stem.setup.txt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits $digits > $stem.hold.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits $digits > $stem.electrical.txt
 
-    # port budgets: the worst path from every input and to every output
+    # worst path of each port
     report_checks -path_delay min_max -from [all_inputs] -group_path_count 200 -endpoint_path_count 1 \
       -format end -digits $digits > $stem.inputs.txt
     report_checks -path_delay min_max -to [all_outputs] -group_path_count 200 -endpoint_path_count 1 \
@@ -106,8 +106,8 @@ switch $view {
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp -digits 4 $output
 
-    # write_sdc names the library of this session in get_lib_cells, which would match nothing
-    # in a session of another corner, so any library is allowed
+    # write_sdc names this corner's library in get_lib_cells, which would match nothing at another
+    # corner, so any library is allowed
     set sdc [open $output]
     set text [regsub -all {get_lib_cells \{[^/\}]+/} [read $sdc] "get_lib_cells \{*/"]
     close $sdc

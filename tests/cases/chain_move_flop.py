@@ -1,7 +1,5 @@
-# deliberate test bug: the flop at position 10 of chain 2 is unhooked and stitched into chain 5
-# between positions 29 and 30, in the block in memory. chain 2 comes out one short, chain 5 one
-# long, and chain 5 passes from g1 into a g2 flop and back.
-# run by flow/chain_report.py --edit, which gives it block and chains (the stitch stage's list)
+# flop 10 of chain 2 moved into chain 5 between flops 29 and 30, in memory
+# block and chains (the stitch list) are supplied by chain_report.py --edit
 
 def stitched(path):
     lists = []

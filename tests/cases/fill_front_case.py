@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-# small die for the front-end fill: kit cells, Metal2 and Metal4 wires, a bond pad and an NWell patch in a seal
-# ring, far under AFil.g and GFil.g before it is filled
+# small die that is far under AFil.g and GFil.g before it is filled
 import argparse
 import os
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# deliberate test bug: one flop of chain 2 is listed 20 places later than it is stitched
+# one flop of chain 2 listed 20 places later than it is stitched
 import sys
 
 source, target = sys.argv[1], sys.argv[2]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# deliberate test bug: the first chain that runs g3 then g2 is stitched and listed g2 first.
-# its first g3 flop then samples a g2 flop that has already shifted in the same cycle.
+# the first chain that runs g3 then g2 is stitched and listed g2 first, so its first g3 flop
+# samples a g2 flop that has already shifted in the same cycle
 import re
 import sys
 

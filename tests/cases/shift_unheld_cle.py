@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# deliberate test bug: the fa_cle pad is driven straight from its launch flop, without the test hold
+# fa_cle pad driven straight from its launch flop, without the test hold
 import re
 import sys
 

@@ -82,7 +82,7 @@ ins = [(p, n) for p, d, n in bp if d == 'input']
 outs = [(p, n) for p, d, n in bp if d == 'output']
 L = miter('burst_engine_miter', 'burst_engine_gold', 'burst_engine', ins, outs, registers(be),
           '#(.SCOREBOARD_DEPTH(%d)) ' % DEPTH)
-# the two sides of mutant_100.ys; the original side takes the lemma that mutant_100_lemma.sby tries
+# the two sides of mutant_100.ys, the original side with the lemma that mutant_100_lemma.sby tries
 for name, inner, extra in (
         ('burst_engine_equiv_gold', 'burst_engine_gold',
          ['', '    // the lemma of mutant_100_lemma.sby, taken as given in the step: an allocation grant',
@@ -129,7 +129,7 @@ regs = ['%s.%s' % (inst, r) for inst, m in subs for r in registers(m)]
 # and the paired signals that the unpaired dispatch_valid feeds
 S += miter('slice_miter', 'core_slice_gold', 'core_slice', s_ins, s_outs, regs, '',
            ('u_task_dispatch.handshake', 'u_burst_engine.dispatch_take'))
-# the two sides of the induction step; the original side takes the lemma of mutant_15_lemma.sby
+# the two sides of the induction step, the original side with the lemma of mutant_15_lemma.sby
 for name, inner, extra in (
         ('slice_equiv_gold', 'core_slice_gold',
          ['', '    // the lemma proved on the original slice by mutant_15_lemma.sby, taken as given in the step:',

@@ -1,11 +1,5 @@
 #!/bin/bash
-# Proof of one sign-off mutant, or the bad case: tests/mutant_proofs/run.sh OUT NAME
-#   OUT   folder for the run (emptied); NAME 15, 97, 97_async (slow), 100 or 96_bad
-#   (100 is undecided: it fails)
-# Applies tests/cases/mutant_NAME.patch to a copy of rtl/, writes the original modules as
-# *_gold.v beside it, and runs the proof steps of NAME in OUT/NAME. Exit 0 only when every step
-# proved its part; for 96_bad, only when the induction step fails with equiv_status's error.
-# Run from the project's root. PIN (e.g. "taskset -c 12,13") prefixes every tool.
+# usage from the project root: tests/mutant_proofs/run.sh OUT NAME (15, 97, 97_async, 100 or 96_bad)
 set -u
 out=$1
 name=$2
@@ -22,7 +16,7 @@ cp "$here/first_step.v" "$here"/*.sv "$here"/*.sby "$here"/*.ys "$dir"/
 cp "$here"/mutant_$name.blacklist "$dir"/ 2>/dev/null
 cp "$dir/rtl/burst_engine.v" "$dir/rtl/task_dispatch.v" "$dir/rtl/task_scoreboard.v" "$dir"/
 
-# step KIND FILE: sby or yosys on FILE in the run folder, its log beside it
+# step KIND FILE runs sby or yosys on FILE in the run folder, with its log beside it
 step() {
     local kind=$1 file=$2 log=$dir/${2%.*}.log start=$(date +%s) status
     if [ "$kind" = sby ]; then
@@ -54,7 +48,7 @@ case $name in
         proved_sby slice_base.sby
         proved_ys mutant_15.ys ;;
     100)
-        # undecided: the step holds given the lemma, and the lemma's induction does not close
+        # undecided, because the step holds given the lemma but the lemma's induction does not close
         proved_sby burst_engine_base.sby
         proved_ys mutant_100.ys
         proved_sby mutant_100_lemma.sby ;;

@@ -39,8 +39,8 @@ def split_pin(name):
     return found.group(1).replace("\\", ""), found.group(2)
 
 
-# icarus ignores a COND IOPATH and cannot parse the single & that some of them use, so they go.
-# every pin pair must keep an unconditional IOPATH, which icarus annotates
+# COND IOPATHs are removed, because icarus ignores them and cannot parse the single & that some
+# of them use. every pin pair must keep an unconditional IOPATH, which icarus annotates
 def plain_iopaths(block, kind):
     global dropped_enables
     kept = []
