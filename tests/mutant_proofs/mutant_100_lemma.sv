@@ -1,5 +1,10 @@
 // Lemma of mutant_100.ys, on the original burst_engine alone: an allocation grant is applied
-// (fill_apply or read_apply) to a slot that is still free. Not proved: see mutant_100_lemma.sby.
+// (fill_apply or read_apply) to a slot that is still free. False: in the run of mutant_100_run.v
+// (this module replayed by yosys sim on its inputs) the invariant on the send path's slot fails
+// first, in cycle 578 (a retire cancelled the slot as the send path started it, and the slot is
+// freed while the send path sends it), then the one on the slot being filled in cycle 1108 (the
+// end of that send frees it), the lemma in cycle 1111, and two on port queue a in cycles 1112 and
+// 1116 (the fill's commit and the grant queue that slot twice). See mutant_100_lemma.sby.
 //
 // The grant's slot is the lowest free one of the group that the slot counts chose, and the
 // counts are two cycles old. A turn comes every sixth cycle, so no grant falls between, and the

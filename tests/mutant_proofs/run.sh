@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage from the project root: tests/mutant_proofs/run.sh OUT NAME (15, 97, 97_async, 100 or 96_bad)
+# usage from the project root: tests/mutant_proofs/run.sh OUT NAME (15, 97, 97_async, 100, 100_run or 96_bad)
 set -u
 out=$1
 name=$2
@@ -9,7 +9,9 @@ limit=${MUTANT_PROOF_TIMEOUT:-900}
 
 rm -rf "$dir" && mkdir -p "$dir" || exit 2
 mkdir "$dir/rtl" && cp rtl/*.v "$dir/rtl/" || exit 2
-patch -s -p1 -d "$dir" < tests/cases/mutant_${name%_async}.patch || { echo "mutant $name: patch does not apply"; exit 2; }
+mutant=${name%_async}
+mutant=${mutant%_run}
+patch -s -p1 -d "$dir" < tests/cases/mutant_$mutant.patch || { echo "mutant $name: patch does not apply"; exit 2; }
 sed 's/^module burst_engine /module burst_engine_gold /' rtl/burst_engine.v > "$dir/burst_engine_gold.v"
 sed 's/^module task_dispatch /module task_dispatch_gold /' rtl/task_dispatch.v > "$dir/task_dispatch_gold.v"
 cp "$here/first_step.v" "$here"/*.sv "$here"/*.sby "$here"/*.ys "$dir"/
@@ -48,10 +50,30 @@ case $name in
         proved_sby slice_base.sby
         proved_ys mutant_15.ys ;;
     100)
-        # undecided, because the step holds given the lemma but the lemma's induction does not close
+        # fails, because the mutant is not equivalent: the step holds given the lemma, the lemma is
+        # false (100_run), and its induction stops on a state that that run reaches
         proved_sby burst_engine_base.sby
         proved_ys mutant_100.ys
         proved_sby mutant_100_lemma.sby ;;
+    100_run)
+        # exit 0 only when the run of mutant_100_run.v breaks the lemma and gets a different
+        # job_a_block from the mutant, and its inputs replayed on the base case's miter fail there
+        cp "$here/mutant_100_run.v" "$dir"/
+        start=$(date +%s)
+        (cd "$dir" && timeout "$limit" ${PIN:-} iverilog -g2012 -o mutant_100_run.vvp mutant_100_run.v burst_engine_gold.v burst_engine.v \
+            && timeout "$limit" ${PIN:-} vvp -n mutant_100_run.vvp -fst +dump=mutant_100_run.fst) > "$dir/mutant_100_run.sim.log" 2>&1
+        status=$?
+        echo "  mutant_100_run.v: exit $status, $(( $(date +%s) - start )) s"
+        grep -q "^RESULT: mutant differs" "$dir/mutant_100_run.sim.log" || fail "the run did not tell the mutant from the original"
+        grep -m1 "LEMMA BROKEN" "$dir/mutant_100_run.sim.log" | sed 's/^/    /'
+        grep -m1 "job_a_block .* in the original" "$dir/mutant_100_run.sim.log" | sed 's/^/    /'
+        if step yosys mutant_100_run.ys; then fail "the replay on the miter passed, and must not"; fi
+        at=$(grep -m1 "^ERROR: Assertion .*(burst_engine_miter.sv:[0-9]*" "$dir/mutant_100_run.log" \
+            | sed 's/.*(burst_engine_miter.sv:\([0-9]*\)\..*/\1/')
+        [ -n "$at" ] || fail "the replay failed without a failed assertion of the miter"
+        sed -n "${at}p" "$dir/burst_engine_miter.sv" | grep -q "gold_job_a_block == gate_job_a_block" \
+            || fail "the replay failed on line $at of the miter, not on job_a_block"
+        echo "  replay failed, as it must, on: $(sed -n "${at}p" "$dir/burst_engine_miter.sv" | sed 's/^ *//')" ;;
     96_bad)
         proved_sby burst_engine_base.sby
         if step yosys mutant_96_bad.ys; then fail "mutant_96_bad.ys was proved, and must not be"; fi
