@@ -114,7 +114,7 @@ foreach net [$block getNets] {
   }
 }
 puts $report "rerouted_nets $touched"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : $mode}].rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : $mode}].rpt
 if {$touched > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : $mode}].rpt -verbose 1
 }

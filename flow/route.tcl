@@ -127,7 +127,10 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   repair_timing -hold -hold_margin 0.05 -verbose
   global_route -start_incremental -allow_congestion -congestion_iterations 5
   detailed_placement
-  global_route -end_incremental -allow_congestion
+
+  # repair_antennas reroutes with the iteration limit of the last global_route call. with the
+  # default of 50 and a few gcells at capacity, its first reroute had not ended after 30 minutes
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
   estimate_parasitics -global_routing
 
   set report [open $report_dir/global_route.txt w]
