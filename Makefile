@@ -333,12 +333,12 @@ clock-report-bad: $(CLOCK_DB)
 	  echo "clock_report failed tests/cases/clock_tight_limit.args, as it must"; \
 	else echo "clock_report did not fail tests/cases/clock_tight_limit.args (exit $$status)"; exit 1; fi
 
-include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk tests/mutant_proofs/proofs.mk
+include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk tests/mutant_proofs/proofs.mk tests/defects/defects.mk
 
 # the whole sign-off outside CI. the layout is built from the committed sources, then the sign-off
 # command and the project checks run on the final database, each beside the bad input it must fail on
 SIGNOFF_STEPS = clock-report clock-report-bad shift-sim shift-sim-sdf x-check hold-share hold-share-bad ir-drop ir-drop-bad chain-report chain-report-bad pad-side-bad fill-bad \
-  final-targets views-check views-check-bad mutant-proofs
+  final-targets views-check views-check-bad mutant-proofs defect-tests
 FINAL = CLOCK_DB=$(BUILD)/final.odb SHIFT_DB=$(BUILD)/final.odb SHIFT_SPEF=$(VIEW_STEM)_fast.spef X_DB=$(BUILD)/final.odb
 
 final-targets: $(BUILD)/final.odb

@@ -437,7 +437,9 @@ module burst_engine #(
     end
 
     assign pick_slot = choose_b ? {1'b1, pick_b} : {1'b0, pick_a};
-    assign fill_abort = task_abort[fill_entry];
+    // a waiting payload is dropped once its entry no longer holds its write task, which can be
+    // retired and replaced between the match and the turn
+    assign fill_abort = task_abort[fill_entry] | ~task_valid[fill_entry] | ~task_write[fill_entry] | task_tag[fill_entry*5 +: 5] != packet_tag;
     assign fill_grant = turn & payload_state == PAYLOAD_ALLOCATE & any_free & ~fill_abort & ~core_link_stop;
     assign fill_deny = turn & payload_state == PAYLOAD_ALLOCATE & fill_abort;
     assign reserve_make = turn & payload_state != PAYLOAD_ALLOCATE & ~core_link_stop & reserve_wanted & spare_available;
@@ -1069,7 +1071,8 @@ module burst_engine #(
             check_second <= task_second[retire_entry*16 +: 16];
             check_count <= task_count[retire_entry*16 +: 16];
             check_first <= task_first[retire_entry*16 +: 16];
-            check_busy <= |busy_vector | ((fill_apply | read_apply) & grant_entry == retire_entry);
+            check_busy <= |busy_vector | ((fill_apply | read_apply) & grant_entry == retire_entry)
+                | (payload_state == PAYLOAD_ALLOCATE & fill_entry == retire_entry);
         end
     end
 
