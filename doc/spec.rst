@@ -213,16 +213,13 @@ A read task retires when its last packet is in the transmit FIFO. A block whose 
 return ready within 65,535 flash cycles (1.31 ms) fails, and its task ends with ``ERROR``
 value 5. A task ended for more than one reason reports the first.
 
-One defect of the burst engine is known and not fixed. A write payload that waits for a slot
-keeps the task entry that it matched. When that task is aborted (a flash error on an earlier
-block of the same task), it can retire and its entry can take a new task before the next
-allocation decision. The waiting payload is then filled and committed under the new task. In a
-directed run at the engine's ports (``tests/mutant_proofs/mutant_100_run.v``) a one-block read
-task received a write block in this way, counted past its block count and ended ``COMPLETE``
-with its own read block cancelled. Whether the host link can produce that timing through the
-dispatcher and the link FIFOs has not been shown. The likely fix is to count a waiting payload
-as busy in the retire check, so that the aborted task retires only after the payload has been
-dropped.
+A write payload that waits for a slot holds the task entry that it matched. The retire check
+counts such a payload as busy for its entry, and the fill is denied once the entry no longer
+holds a valid write task with the payload's tag, so an aborted task cannot pass a waiting block
+to the next task in its entry. Before this rule (commit da8b639), a two-block write whose first
+program the die failed could retire while its second block waited, and a one-block read
+dispatched into the freed entry then received that block. The directed test of
+``tests/defects`` drives this case from the chip's pins.
 
 Flash PHY
 ---------
@@ -1079,7 +1076,8 @@ RTL freeze
 
 The RTL is frozen at commit 6e6176a, the source of the first full layout pass. The commit
 message of a later change to ``rtl/`` names its reason, which is a timing or sign-off report, a
-design review finding or a failing test. Two such changes have been made, neither of which
-changes behaviour. Synthesis attributes at af9739d keep six equal registers apart, and 2a62022
-adds the copies of the flash stop register for the flash FIFOs (see Resets), for the setup miss
-of run r19.
+design review finding or a failing test. Three such changes have been made. Synthesis
+attributes at af9739d keep six equal registers apart, and 2a62022 adds the copies of the flash
+stop register for the flash FIFOs (see Resets), for the setup miss of run r19. Neither changes
+behaviour. Commit da8b639 fixes the burst engine's hand-over of a waiting write payload (see
+Burst engine), found by the directed run of a surviving mutant and reproduced at the pins.
