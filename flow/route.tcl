@@ -128,14 +128,15 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   global_route -start_incremental -allow_congestion -congestion_iterations 5
   detailed_placement
 
-  # repair_antennas reroutes with the iteration limit of the last global_route call. with the
-  # default of 50 and a few gcells at capacity, its first reroute had not ended after 30 minutes
-  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  file delete $report_dir/congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/congestion_repair.rpt
+  set repair_overflow [file exists $report_dir/congestion_repair.rpt]
   estimate_parasitics -global_routing
 
   set report [open $report_dir/global_route.txt w]
   puts $report "# both corners in one session, without the scan data pins, flash data and control pins, strobe clocks and transmit lane"
   puts $report "overflowed_gcells $overflowed"
+  puts $report "overflow_after_repair $repair_overflow"
   puts $report "before_repair_setup_wns_slow_ns [format %.3f $before_setup]"
   foreach corner {slow fast} {
     puts $report "func_setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
@@ -156,8 +157,17 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
 }
 
 # antennas, then the wires
+#
+# where the repair at global route leaves gcells over, repair_antennas reroutes its diodes' nets
+# in the maze router for as long as the overflow stays: on the build of 5bbbba1 its first reroute
+# had not ended after 30 minutes, with the iteration limit at 5 or 50. the antennas are then left
+# to the antenna stage after the ECO, which repairs them on the detailed routes
 if {![info exists ::env(ROUTE_GUIDES)]} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  if {[info exists repair_overflow] && $repair_overflow} {
+    puts "antenna repair left to the antenna stage: gcells over after the repair at global route"
+  } else {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  }
   check_antennas -report_file $report_dir/antennas_grt.txt
 }
 check_placement -verbose
