@@ -1,6 +1,7 @@
 # the step is an induction over equal signals of the original and the mutated design, and mutant
 # 15 needs a lemma of the original taken as given. mutant-run-100 told mutant 100 from the original
 # only through the burst engine's defect of the waiting payload, and fails since its fix
+# mutant 0 is not equivalent, and its directed run must tell it from the original
 .PHONY: mutant-proofs mutant-proofs-bad mutant-proof-97-async mutant-run-100
 
 MUTANT_PROOFS ?= $(BUILD)/mutant_proofs
@@ -8,7 +9,7 @@ MUTANT_PROOF_PIN ?= $(PIN)
 
 mutant-proofs: mutant-proofs-bad
 	@mkdir -p $(MUTANT_PROOFS)
-	@for m in 15 97; do \
+	@for m in 15 97 0_run; do \
 	  PIN="$(MUTANT_PROOF_PIN)" tests/mutant_proofs/run.sh $(MUTANT_PROOFS) $$m || exit 1; \
 	done
 
@@ -16,6 +17,10 @@ mutant-proofs: mutant-proofs-bad
 mutant-proofs-bad:
 	@mkdir -p $(MUTANT_PROOFS)
 	@PIN="$(MUTANT_PROOF_PIN)" tests/mutant_proofs/run.sh $(MUTANT_PROOFS) 96_bad
+	@MUTANT_RUN_UNPATCHED=1 PIN="$(MUTANT_PROOF_PIN)" tests/mutant_proofs/run.sh $(MUTANT_PROOFS) 0_run \
+	  > $(MUTANT_PROOFS)/0_run_unpatched.log 2>&1 \
+	  && { echo "0_run passed with the original in the mutant's place"; exit 1; } \
+	  || echo "0_run failed with the original in the mutant's place, as it must"
 
 mutant-proof-97-async:
 	@mkdir -p $(MUTANT_PROOFS)

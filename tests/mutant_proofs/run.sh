@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage from the project root: tests/mutant_proofs/run.sh OUT NAME (15, 97, 97_async, 100, 100_run or 96_bad)
+# usage from the project root: tests/mutant_proofs/run.sh OUT NAME (15, 97, 97_async, 100, 100_run, 0_run or 96_bad)
 set -u
 out=$1
 name=$2
@@ -74,6 +74,21 @@ case $name in
         sed -n "${at}p" "$dir/burst_engine_miter.sv" | grep -q "gold_job_a_block == gate_job_a_block" \
             || fail "the replay failed on line $at of the miter, not on job_a_block"
         echo "  replay failed, as it must, on: $(sed -n "${at}p" "$dir/burst_engine_miter.sv" | sed 's/^ *//')" ;;
+    0_run)
+        # exit 0 only when the run of mutant_0_run.v tells the mutant from the original. with
+        # MUTANT_RUN_UNPATCHED=1 the original takes the mutant's place, and the case must fail
+        cp "$here/mutant_0_run.v" "$dir"/
+        [ -z "${MUTANT_RUN_UNPATCHED:-}" ] || cp rtl/burst_engine.v "$dir/burst_engine.v" || exit 2
+        start=$(date +%s)
+        (cd "$dir" && timeout "$limit" ${PIN:-} iverilog -g2012 -o mutant_0_run.vvp mutant_0_run.v burst_engine_gold.v burst_engine.v \
+            && timeout "$limit" ${PIN:-} vvp -n mutant_0_run.vvp) > "$dir/mutant_0_run.sim.log" 2>&1
+        status=$?
+        echo "  mutant_0_run.v: exit $status, $(( $(date +%s) - start )) s"
+        [ $status -eq 0 ] || fail "the run exited with $status"
+        grep -m1 "^flash error of X in cycle" "$dir/mutant_0_run.sim.log" | sed 's/^/    /'
+        grep -m1 " differs, original " "$dir/mutant_0_run.sim.log" | sed 's/^/    /'
+        grep -m1 "^RESULT" "$dir/mutant_0_run.sim.log" | sed 's/^/    /'
+        grep -q "^RESULT: mutant differs" "$dir/mutant_0_run.sim.log" || fail "the run did not tell the mutant from the original" ;;
     96_bad)
         proved_sby burst_engine_base.sby
         if step yosys mutant_96_bad.ys; then fail "mutant_96_bad.ys was proved, and must not be"; fi
