@@ -305,11 +305,11 @@ are enabled by their functional logic in capture and are modeled as black boxes 
 is unknown. On capture clock 3 the flash read capture registers sample all eight ``dq`` pads of
 each port, which include the scan outputs driven by the die.
 
-The r09 sign-off timed capture only through the functional constraints, in which the flash tree
-runs at 50 MHz and has half-period paths from rising-edge to falling-edge registers. On r09 the
-capture clocks are therefore given at a period of at least 20 ns, high for at least 10 ns. The
-paths between trees, which capture clocks 2 and 3 take from the trees pulsed before them, were
-not timed in any mode on r09. A slower capture clock only adds to their margin.
+Capture is timed by the sign-off as a mode of its own (``flow/halesia_uhs2_capture.sdc``), with
+the test clock at 12.5 ns and each tree pulsed once in a frame of eight test clocks. The paths
+between trees, which capture clocks 2 and 3 take from the trees pulsed before them, are timed
+there, and setup and hold meet at the slow, typical and fast corners (run r20: +1.52 ns setup at slow, +0.051 ns hold at fast). A slower
+capture clock only adds to their margin.
 
 Pattern sequence
 ~~~~~~~~~~~~~~~~
@@ -358,9 +358,8 @@ in the same shift cycle (see the chain table). For chains whose output changes o
 that strobe falls in the test period before the shift cycle, which for shift cycle 0 is the
 dead period.
 
-The r09 sign-off misses shift setup by 0.447 ns at a group gate enable and shift hold by
-0.148 ns at a scan input. On r09 the tester must therefore hold each scan input for at least
-1 ns after its sampling edge (the miss with margin). Shift at 80 MHz is not yet signed off.
+Shift setup and hold meet at the slow, typical and fast corners with the 80 MHz test clock
+(run r20: +4.93 ns setup at slow, +0.052 ns hold at fast), the scan inputs and outputs included.
 
 Supply
 ~~~~~~
@@ -372,10 +371,9 @@ its group clock. Each test clock edge in shift switches one group, which is abou
 and the part of each tree behind its group gate. The current step per edge is therefore about
 a quarter of what one clock on all flops would draw. Capture clock 1 switches the whole core
 tree (see Capture), about three times the flops of a shift edge, and is the largest single step
-of the pattern. No peak current is given, because no transient analysis has been made. On r09
-the static drop that the script gives at 1.25 times the shift load is 16.3% on VDD and 18.3% on
-VSS, against the limit of 2% in the halesia-uhs2 specification, section Targets. This figure is
-an estimate, and the release run will renew it.
+of the pattern. No peak current is given, because no transient analysis has been made. The
+sign-off's static drop at the shift load (0.18% on VDD and 0.15% on VSS at 39.9 mW, run r20) and at the functional workload
+(0.41% on VDD and 0.36% on VSS at 128.6 mW, run r20) are given in the halesia-uhs2 specification, section Power.
 
 Checks
 ~~~~~~
@@ -426,8 +424,8 @@ and ``make views-check`` checks that each is present and complete.
      - constraints per mode, propagated clocks
 
 Each timing model is written by a timing run that loads only the libraries of its corner. The
-kit gives the flow one set of extraction rules. The three SPEF files therefore share nominal
-wire RC and differ only in the corner of the cells. The models have no arcs on ``fa_dq``,
+kit gives the flow one set of extraction rules. The slow and fast SPEF files therefore take
+12% more and 12% less capacitance than nominal, as the sign-off extraction does. The models have no arcs on ``fa_dq``,
 ``fb_dq``, ``fa_dqs`` and ``fb_dqs``, which are timed against the returned strobes on the pad
 pins. Nor do they have arcs on ``test_mode`` and ``scan_enable``, which the SDC holds. The
 written SDC files carry no comments. The reasons for their exceptions are given in the source

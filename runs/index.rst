@@ -208,3 +208,12 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells
      - clean; LVS 25 of 25; antenna none after two rounds
      - 51.4% of the free core, 62.9% with repair buffers
+   * - r20
+     - ab28f38
+     - ``make signoff`` from a clean checkout, and ``--release`` on its build: SIGNOFF PASS (29 and 30 groups)
+     - +0.120
+     - 0
+     - met at every corner in func, shift and capture (fast +0.051)
+     - 0 gcells
+     - clean; LVS 25 of 25; antenna none after two rounds
+     - 51.5% of the free core, 62.9% with repair buffers
