@@ -7,36 +7,29 @@ between the link and two byte-wide 50 MHz DDR ports to the card's flash-manageme
 through eight two-port SRAM banks, with a 115 MHz core and full scan in eight chains and four
 staggered shift groups.
 
-![final layout of r19 (GDS of the finish stage, metal fill hidden), flow at ac252fe](runs/r19_layout.png)
+![final layout of r20 (GDS of the finish stage, metal fill hidden), flow at ab28f38](runs/r20_layout.png)
 
-The design is not signed off. The latest layout, r19, was built from the committed scripts of
-ac252fe and run through the whole sign-off: SIGNOFF FAIL with 27 groups passed, the clocks
-group failing only because its port skew row had been dropped. With the row back, clocks ends
-OPEN on the same database, so every miss now stands under a pending row. One setup endpoint misses by
-0.0057 ns at the slow corner, a core path of about 3 mm on which the ECO's resizer has only
-sizing left, and the `flash_clk` port skew is 0.60029 ns against 0.6 on one falling-edge
-register; both stand as pending rows. Every other setup, hold, recovery and removal check meets
-in `func`, `shift` and `capture` at the slow, typical and fast corners, and electrical rules,
-clock slew, DRC, LVS, antenna and static IR drop pass. `runs/signoff.csv` holds that run's
-figures.
+Release 1.0 is signed off. `make signoff` ran in one piece from a clean checkout of ab28f38
+(layout r20): SIGNOFF PASS with 29 groups passed, and `signoff run signoff/halesia_uhs2.toml
+--release` on the same build, in a checkout of 1a353e3 that adds only documents, tests and the
+recorded figures, gave SIGNOFF PASS with 30 groups passed. Nothing is pending. Setup, hold,
+recovery and removal meet in `func`, `shift` and `capture` at the slow, typical and fast corners
+(worst setup +0.120 ns at slow, worst hold +0.051 ns at fast), and clocks, electrical rules, DRC,
+LVS, antenna and static IR drop pass. The shift simulation runs clean through all eight chains
+with zero delay and with the fast corner's SDF. `runs/signoff.csv` holds the figures of that run,
+and every figure below marked r20 comes from it (run record `runs/r20_release.rst`).
 
-Since r16 the tree stage puts a buffer beside each forwarded clock gate (the flash B read paths
-missed by 0.36 ns behind a size 1 strobe gate that drove its own wire), hangs each SRAM clock pin
-on the tap of the channel it faces, and splits leaf clusters wider than 250 um. The finish stage
-tops up Metal4 fill, and a last ECO stage repairs at one corner a session the misses that the
-ECO's own reroutes leave (records r18 and r19).
+Since r19 the core side of each flash FIFO reads its own copy of the flash stop register (the
+last setup miss), the falling-edge clock branches end in inverter leaves (the `flash_clk` port
+skew), and the burst engine drops a waiting write payload whose task entry was retired and
+reused. That defect was found by the directed run of a surviving mutant and reproduced from the
+chip's pins (`tests/defects`), where a read task received a failed write's block; the fix is
+at da8b639. The route stage leaves antennas to the antenna stage when its repair leaves gcells
+over.
 
-`make signoff` ran in one piece from a clean checkout of 606f0f2, whose layout differs from r19
-only by the last ECO stage: 66 minutes from synthesis to the final GDS, then the views, the
-sign-off command and the project checks (r19 record). It printed "15 passed, 3 failed": the
-sign-off command (two one-endpoint misses that the last ECO stage now repairs or narrows, and
-stale pending rows), the clock report (items in the open list below), and the front-end fill's
-test case, which had no Metal4 for the new Metal4 top-up (fixed at d3c4ddb). On r19 every
-project check passes except the clock report, the fill case once its Metal4 wires were added,
-and the shift simulation runs clean through all eight chains with zero delay and with the fast
-corner's SDF. The RTL is frozen at commit 6e6176a except
-for synthesis attributes at af9739d that keep six equal registers apart, with no change of
-behaviour.
+The project's own clock report still misses its 3.5 ns and 0.6 ns limits at the slow corner on
+the falling-edge flops of g0 and g1 in shift and on the capture registers behind the strobe
+muxes (see Open). `make signoff` printed "18 passed, 1 failed" for that reason.
 
 ## Test command
 
@@ -69,7 +62,8 @@ Python 3, and rumur for `make model`.
 
 ## Targets
 
-Sign-off figures marked "r19" are from `signoff run signoff/halesia_uhs2.toml --record` on the
+The target table below keeps the history of each figure; r20 is the release layout (see the
+opening section and `runs/r20_release.rst`, whose table gives its figures). Sign-off figures marked "r19" are from `signoff run signoff/halesia_uhs2.toml --record` on the
 r19 layout (flow and configuration at ac252fe, recorded in `runs/signoff.csv`). Those marked
 "r19 clean" come from `make signoff` in a clean checkout of 606f0f2, r16 from the run on r16's
 final layout (flow at 7fa1ace), and r09 from the run on r09 (commit 9d0bb83). Routed figures of
@@ -144,41 +138,28 @@ Fixed at their cause since r10, each with its run record:
 - the last hold miss at fast (`rx_data[2]`, -0.006 ns): the last ECO stage (r19);
 - `make signoff` in one piece from a clean checkout (606f0f2, r19).
 
-Open (each with its sign-off row in `signoff/pending` where the sign-off judges it):
+Open (none is judged by the sign-off):
 
-- setup at slow, -0.0057 ns on one core endpoint (`u_clock_reset/flash_crossing_stop` to
-  `u_fifo_flash_b_out/storage[5][3]`, about 3 mm). The last ECO session's resizer stopped at
-  +0.007 ns in its own view, with buffering on the path failing (RSZ-0075), and three ECO
-  sessions have now left this path just short. A register closer to the flash B FIFO, or a
-  placement that keeps the two ends nearer, was not tried;
-- `flash_clk` port skew, 0.60029 ns against 0.6 on one falling-edge flash B output register at
-  slow (0.59993 ns before the last ECO stage). The falling-edge registers take the pad's slower
-  falling edge, and the rising-edge branch was not balanced against them;
-- project clock report on r19 (extracted wires): the core tree and the shift groups meet 3.5 ns
-  and 0.6 ns at every corner, but at slow the falling-edge flops of g0 and g1 reach 4.02 ns of
-  insertion and 0.82 ns of skew, and in shift the capture registers behind the strobe muxes reach
-  5.11 ns, because the three delay cells that hold back the rising strobe branch for the read
-  window sit after the mux and so also delay the test clock. A mux for each edge, with the delay
-  on the strobe side only, would take them out of the shift path; not built;
+- project clock report on r20 at the slow corner: falling-edge flops of g0 and g1 in shift up to
+  4.05 ns of insertion and 0.96 ns of skew, and the capture registers behind the strobe muxes
+  5.20 ns, because the delay cells that hold back the rising strobe branch sit after the mux.
+  A mux for each edge, with the delay on the strobe side only, was not built;
 - `scan_enable` and `rst_n` reach the group gates 3.5 to 3.9 ns after the pins at the fast
-  corner, and no mode times those paths. The test protocol changes them only in a dead period,
-  which the timed shift simulation follows;
-- in the capture mode the sign-off's crossings check takes the register crossings between
-  scan-output groups on a listed reason (scheme other, not verified by the check), because the
-  unload clocks sit on the group gates and the capture constraints cut their register paths;
+  corner, and no mode times those paths; the test protocol changes them only in a dead period;
+- in the capture mode the crossings check takes the crossings between scan-output groups on a
+  listed reason (scheme other, not verified by the check);
 - the read capture window rests on the modelled driver's delay after the 0 ns minimum input
-  delay, and on a 50% flash clock (design review rows 22 and 23); no check covers either;
-- one scan hop crosses 16 wire buffers from `u_fifo_request` to a flash B capture register at
-  the pads (seen on r16). Shift timing is met, but the stitching that makes such a hop was not
-  looked at again;
-- the shift-load drop was judged on r16 (0.18% and 0.15%) and not run again on r19;
-- four mutants survive (28 of 30, 18 of 20). Mutant 7 changes only an order that the interface
-  leaves free (r11 record). Mutant 97 is proved equivalent, 15 is proved on the enclosing logic
-  under an unproved fact of the task queue, and 100 is undecided (r17 record); `make signoff`
-  runs the proofs of 15 and 97;
-- release 1.0 is not signed off while pending rows remain.
+  delay and on a 50% flash clock; no check covers either;
+- one scan hop crosses 16 wire buffers to a flash B capture register (seen on r16), not looked at
+  again;
+- mutants: 28 of 30 caught by the bench on the current RTL. Mutant 7 changes only an order the
+  interface leaves free, 97 is proved equivalent, 15 is proved under an unproved fact of the task
+  queue, and 0 is caught by its directed run (added after ab28f38). Mutant 100 is undecided again:
+  its directed run relied on the burst engine defect and fails since the fix (`make
+  mutant-run-100`);
+- the defect test reaches its window at 2 of 18 sweep points, with the failing write in an even
+  entry only.
 
-`make ci` passed in 16 minutes from a clean export of 487851c with an empty HOME, while other
+`make ci` passed in 12 minutes from a clean export of bd9aad0 with an empty HOME, while other
 runs shared the machine (`.ci/run`, flow on cores 0 to 7, sign-off part on cores 8 to 14). Later
-commits change documents, run records, `runs/signoff.csv` and the front-end fill's test case,
-which CI does not run.
+commits change documents, run records and `runs/signoff.csv`.
