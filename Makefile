@@ -348,12 +348,15 @@ final-targets: $(BUILD)/final.odb
 signoff: $(BUILD)/final.odb views
 	@mkdir -p build; passed=0; failed=0; missed=""; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/halesia_uhs2.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; \
-	if grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff.log; then passed=1; else failed=1; missed=" signoff"; fi; \
+	open=0; if grep -q "^SIGNOFF PASS" build/signoff.log; then passed=1; \
+	elif grep -q "^SIGNOFF OPEN" build/signoff.log; then open=1; echo "signoff: OPEN, every miss is on the pending list"; \
+	else failed=1; missed=" signoff"; fi; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $(FINAL) $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	echo "signoff: failed:$${missed:- none}"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	if [ $$open -eq 1 ]; then echo "$$passed passed, $$open open, $$failed failed"; \
+	else echo "$$passed passed, $$failed failed"; fi; \
+	[ $$failed -eq 0 ] && [ $$open -eq 0 ]

@@ -9,27 +9,23 @@ staggered shift groups.
 
 ![final layout of r20 (GDS of the finish stage, metal fill hidden), flow at ab28f38](runs/r20_layout.png)
 
-Release 1.0 is signed off. `make signoff` ran in one piece from a clean checkout of ab28f38
-(layout r20): SIGNOFF PASS with 29 groups passed, and `signoff run signoff/halesia_uhs2.toml
---release` on the same build, in a checkout of 1a353e3 that adds only documents, tests and the
-recorded figures, gave SIGNOFF PASS with 30 groups passed. Nothing is pending. Setup, hold,
-recovery and removal meet in `func`, `shift` and `capture` at the slow, typical and fast corners
-(worst setup +0.120 ns at slow, worst hold +0.051 ns at fast), and clocks, electrical rules, DRC,
-LVS, antenna and static IR drop pass. The shift simulation runs clean through all eight chains
-with zero delay and with the fast corner's SDF. `runs/signoff.csv` holds the figures of that run,
-and every figure below marked r20 comes from it (run record `runs/r20_release.rst`).
+Release 1.0 (layout r20, ab28f38) passes the sign-off command and is not signed off. `make
+signoff` ran in one piece from a clean checkout of ab28f38: `signoff run
+signoff/halesia_uhs2.toml` gave SIGNOFF PASS with 29 groups passed, and `--release` on the same
+build gave SIGNOFF PASS with 30, but the project's own checks printed "18 passed, 1 failed". The
+clock report misses the specification's core and shift-group clock target (insertion under
+3.5 ns, skew under 0.6 ns) at the slow corner: the falling-edge flops of g0 and g1 in shift reach
+4.05 ns with 0.96 ns of skew, and the read capture registers behind the strobe muxes 5.20 ns,
+because the delay cells that hold back the rising strobe branch sat after the capture mux, in the
+test clock's path. That miss stands in `signoff/pending` under the project key `clock-report`.
+Setup, hold, recovery and removal meet in `func`, `shift` and `capture` at the slow, typical and
+fast corners (worst setup +0.120 ns at slow, worst hold +0.051 ns at fast), and clocks,
+electrical rules, DRC, LVS, antenna and static IR drop pass. `runs/signoff.csv` holds the figures
+of that run, and every figure below marked r20 comes from it (run record `runs/r20_release.rst`).
 
-Since r19 the core side of each flash FIFO reads its own copy of the flash stop register (the
-last setup miss), the falling-edge clock branches end in inverter leaves (the `flash_clk` port
-skew), and the burst engine drops a waiting write payload whose task entry was retired and
-reused. That defect was found by the directed run of a surviving mutant and reproduced from the
-chip's pins (`tests/defects`), where a read task received a failed write's block; the fix is
-at da8b639. The route stage leaves antennas to the antenna stage when its repair leaves gcells
-over.
-
-The project's own clock report still misses its 3.5 ns and 0.6 ns limits at the slow corner on
-the falling-edge flops of g0 and g1 in shift and on the capture registers behind the strobe
-muxes (see Open). `make signoff` printed "18 passed, 1 failed" for that reason.
+Release 1.1 is in work: a capture mux for each strobe edge with the read window's delay ahead of
+the rising one, falling-edge clock branches balanced as part of the planned tree, and the timing
+of the test-mode control pins.
 
 ## Test command
 
