@@ -144,34 +144,47 @@ set report [open $::env(REPORTS_DIR)/pad_side.txt w]
 set kept {}
 set capture_flops [dict create]
 foreach port {a b} {
-  set mux [$block findInst "u_core\\/u_flash_phy_$port\\/u_capture_mux\\/u_cell"]
-  if {$mux == "NULL"} {
-    utl::error FLW 120 "no read capture mux in flash_phy_$port"
+  set muxes {}
+  foreach edge {rise fall} {
+    set mux [$block findInst "u_core\\/u_flash_phy_$port\\/u_capture_${edge}_mux\\/u_cell"]
+    if {$mux == "NULL"} {
+      utl::error FLW 120 "no read capture $edge mux in flash_phy_$port"
+    }
+    lappend muxes $mux
   }
-  set strobe_pad [[driver_of [[$mux findITerm A0] getNet]] getInst]
-  if {![string match sg13g2_IOPad* [[$strobe_pad getMaster] getName]]} {
-    utl::error FLW 121 "the capture mux of port $port is not fed by a pad"
+  lassign $muxes rise_mux fall_mux
+  set strobe_net [[$fall_mux findITerm A0] getNet]
+  set strobe_pad [[driver_of $strobe_net] getInst]
+  if {![string match sg13g2_IOPad* [[$strobe_pad getMaster] getName]] || [[$rise_mux findITerm A0] getNet] != $strobe_net} {
+    utl::error FLW 121 "the capture muxes of port $port are not fed by one pad"
   }
-  set capture_net [[$mux findITerm X] getNet]
-  lassign [buffered_loads $capture_net] clock_pins clock_buffers
+  set rise_capture_net [[$rise_mux findITerm X] getNet]
+  set fall_capture_net [[$fall_mux findITerm X] getNet]
+  lassign [buffered_loads $rise_capture_net] rise_pins rise_buffers
+  lassign [buffered_loads $fall_capture_net] fall_pins fall_buffers
+  set clock_pins [concat $rise_pins $fall_pins]
+  set clock_buffers [concat $rise_buffers $fall_buffers]
   set rising {}
   set falling {}
   set inverters {}
-  foreach iterm $clock_pins {
+  foreach iterm $rise_pins {
+    if {![is_flop [$iterm getInst]]} {
+      utl::error FLW 122 "[[$iterm getInst] getName] on the rising capture clock of port $port"
+    }
+    lappend rising $iterm
+  }
+  foreach iterm $fall_pins {
     set inst [$iterm getInst]
-    if {[is_flop $inst]} {
-      lappend rising $iterm
-    } elseif {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
-      lappend inverters $inst
-      foreach load [loads_of [[$inst findITerm Y] getNet]] {
-        lappend falling $load
-      }
-    } else {
-      utl::error FLW 122 "[$inst getName] on the capture clock of port $port"
+    if {![string match sg13g2_inv* [[$inst getMaster] getName]]} {
+      utl::error FLW 122 "[$inst getName] on the falling capture clock of port $port"
+    }
+    lappend inverters $inst
+    foreach load [loads_of [[$inst findITerm Y] getNet]] {
+      lappend falling $load
     }
   }
   if {[llength $rising] != 8 || [llength $falling] != 8} {
-    utl::error FLW 123 "port $port capture clock reaches [llength $rising] rising and [llength $falling] falling registers, not 8 and 8"
+    utl::error FLW 123 "port $port capture clocks reach [llength $rising] rising and [llength $falling] falling registers, not 8 and 8"
   }
 
   # capture registers by pad
@@ -235,9 +248,10 @@ foreach port {a b} {
     puts $report "f${port}_dq\[$bit\] capture registers at its pad, [llength $others] scan loads behind a tap"
   }
 
-  # strobe branches, one buffer for each edge
+  # strobe branches, a mux and a buffer for each edge
   set point [pad_point $strobe_pad]
-  move_to $mux $point
+  move_to $rise_mux $point
+  move_to $fall_mux $point
   foreach iterm $clock_pins {
     $iterm disconnect
   }
@@ -245,25 +259,25 @@ foreach port {a b} {
     odb::dbNet_destroy [[$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
     odb::dbInst_destroy $inst
   }
+
   # the pad input passes a falling strobe about 1.3 ns after a rising one at the slow corner
-  # and 0.6 ns at the fast one, so three delay cells hold back the rising branch and both
-  # edges' registers stay within the port skew limit
+  # and 0.6 ns at the fast one, so three delay cells hold back the strobe ahead of the rising
+  # mux and both edges' registers stay within the port skew limit. in test mode the muxes pass
+  # the port clock, which these cells never see
   set rise_delay_count 3
-  set net $capture_net
+  set net $strobe_net
+  lappend kept $strobe_net
   for {set i 1} {$i <= $rise_delay_count} {incr i} {
     set net [insert_cell f${port}_capture_rise_delay_$i sg13g2_dlygate4sd3_1 $net {*}$point {} CLOCK]
     lappend kept $net [$block findInst f${port}_capture_rise_delay_$i]
   }
-  set rise_net [insert_cell f${port}_capture_rise sg13g2_buf_8 $net {*}$point $rising CLOCK]
-  set fall_net [insert_cell f${port}_capture_fall sg13g2_buf_8 $capture_net {*}$point {} CLOCK]
-  lappend kept [[$mux findITerm A0] getNet] $capture_net $rise_net $fall_net [$block findInst f${port}_capture_rise] [$block findInst f${port}_capture_fall]
-  foreach iterm $falling {
-    set flop [$iterm getInst]
-    set name [string map {\\ {} / _ [ _ ] {} $ _} [$flop getName]]
-    set clock_net [insert_cell ${name}_clock sg13g2_inv_1 $fall_net {*}[$flop getLocation] [list $iterm] CLOCK]
-    lappend kept $clock_net [$block findInst ${name}_clock]
-  }
-  puts $report "f${port}_dqs capture mux at its pad, [llength $rising] rising and [llength $falling] falling registers on their own branches"
+  [$rise_mux findITerm A0] disconnect
+  [$rise_mux findITerm A0] connect $net
+  set rise_net [insert_cell f${port}_capture_rise sg13g2_buf_8 $rise_capture_net {*}$point $rising CLOCK]
+  # one inverter drives the falling-edge registers, as the falling leaves of the tree do
+  set fall_net [insert_cell f${port}_capture_fall sg13g2_inv_8 $fall_capture_net {*}$point $falling CLOCK]
+  lappend kept $rise_capture_net $fall_capture_net $rise_net $fall_net [$block findInst f${port}_capture_rise] [$block findInst f${port}_capture_fall]
+  puts $report "f${port}_dqs capture muxes at its pad, [llength $rising] rising and [llength $falling] falling registers on their own branches"
 
   # output registers at the pads
   for {set bit 0} {$bit < 8} {incr bit} {

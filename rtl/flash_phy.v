@@ -72,7 +72,9 @@ module flash_phy (
 
     wire        ready_seen;
     wire        writes_seen;
-    wire        capture_clock;
+    wire        capture_rise_clock;
+    wire        capture_fall_clock;
+    wire        port_clock_inverted;
     wire        fetch;
     wire [1:0]  op;
     wire        command_settled;
@@ -256,23 +258,34 @@ module flash_phy (
     assign dqs_output_enable = 1'b1;
     assign scan_in = dq_in[3:0];
 
-    // read capture on the returned strobe
-    // in test mode the capture flops take the port clock, so they shift with their chain
-    clock_mux u_capture_mux (
+    // read capture on the returned strobe, a mux for each edge
+    // the read window's delay goes on the strobe ahead of the rising mux, so the test clock never
+    // passes it. in test mode the falling mux takes the port clock inverted, so both capture
+    // registers shift on the rising edge like the flops around them
+    assign port_clock_inverted = ~clk;
+
+    clock_mux u_capture_fall_mux (
+        .clk0   (strobe_in),
+        .clk1   (port_clock_inverted),
+        .select (test_mode),
+        .clk    (capture_fall_clock)
+    );
+
+    clock_mux u_capture_rise_mux (
         .clk0   (strobe_in),
         .clk1   (clk),
         .select (test_mode),
-        .clk    (capture_clock)
+        .clk    (capture_rise_clock)
     );
 
-    always @(negedge capture_clock or negedge rst_n) begin
+    always @(negedge capture_fall_clock or negedge rst_n) begin
         if (!rst_n)
             capture_first <= 8'd0;
         else
             capture_first <= dq_in;
     end
 
-    always @(posedge capture_clock or negedge rst_n) begin
+    always @(posedge capture_rise_clock or negedge rst_n) begin
         if (!rst_n)
             capture_second <= 8'd0;
         else
