@@ -357,10 +357,18 @@ proc split_span {group} {
 }
 # with an inverter as the leaf master every sink gets one, and falling-edge flops take their
 # clock from the leaf inverter of their group in place of their own inverter
-proc cluster_tree {net items {leaf sg13g2_buf_8}} {
+#
+# early items join the tree one level above the leaves, in place of a leaf buffer. the read
+# capture muxes are such items, because in test mode the mux and the buffer behind it stand
+# where a leaf buffer stands for any other flop
+proc cluster_tree {net items {leaf sg13g2_buf_8} {early {}}} {
   set level 0
   set inverting [string match sg13g2_inv* $leaf]
-  while {[llength $items] > 8 || ($level == 0 && ($inverting || ([llength $items] > 1 && [items_span $items] > $::leaf_span)))} {
+  if {$items == {}} {
+    set items $early
+    set early {}
+  }
+  while {[llength $items] > 8 || ($level == 0 && ($inverting || $early != {} || ([llength $items] > 1 && [items_span $items] > $::leaf_span)))} {
     set master [expr {$level == 0 ? $leaf : "sg13g2_buf_16"}]
     set upper {}
     set groups [split_items $items [expr {int(ceil([llength $items] / 8.0))}]]
@@ -394,6 +402,9 @@ proc cluster_tree {net items {leaf sg13g2_buf_8}} {
       lappend upper [list $x $y [$inst findITerm A]]
     }
     set items $upper
+    if {$level == 0} {
+      set items [concat $items $early]
+    }
     incr level
   }
   foreach item $items {
@@ -432,6 +443,7 @@ foreach tree {core link flash} {
     set gate [clock_cell ${tree}_gate_g$g]
     set gate_net [[$gate findITerm GCLK] getNet]
     set sinks [dict create]
+    set early_sinks [dict create]
     set falling {}
     foreach iterm [loads_of $gate_net] {
       if {[string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]]} {
@@ -442,6 +454,11 @@ foreach tree {core link flash} {
       # placed by its centre, the upper banks fell to channel B's tap, and on r16 the leaf buffer
       # of bank1's clock pins stood 620 um away (0.668 ns of slew at the slow corner)
       lassign [lindex [sink_items [list $iterm]] 0] x y
+      if {[string match *u_capture_*_mux* [[$iterm getInst] getName]]} {
+        dict lappend early_sinks [tap_of $x $y] $iterm
+        dict lappend sinks [tap_of $x $y]
+        continue
+      }
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set macro_box [[$iterm getInst] getBBox]
         set pin_box [$iterm getBBox]
@@ -479,7 +496,11 @@ foreach tree {core link flash} {
       dict set place_of $name [list $x $y]
       dict set reach_of $name [expr {[dict get $reach_of $parent] + abs($x - $parent_x) + abs($y - $parent_y)}]
       if {$is_tap} {
-        cluster_tree $net [sink_items [dict get $sinks $name]]
+        set early {}
+        if {[dict exists $early_sinks $name]} {
+          set early [sink_items [dict get $early_sinks $name]]
+        }
+        cluster_tree $net [sink_items [dict get $sinks $name]] sg13g2_buf_8 $early
         dict set tap_sinks [$net getName] [dict get $sinks $name]
         if {$tree != "core"} {
           dict set tap_tree [$net getName] $tree
