@@ -72,6 +72,9 @@ if {[info commands read_db] != ""} {
         return [list $tree $group $inverted $muxed]
       }
       set master [[$inst getMaster] getName]
+      if {[string match sg13g2_IOPad* $master]} {
+        return [list pad [$inst getName]]
+      }
       if {[string match sg13g2_mux2_* $master]} {
         set select [sta::pin_sim_logic_value [get_pins [pin_name $inst S]]]
         if {$select != 0 && $select != 1} {
@@ -123,8 +126,20 @@ if {[info commands read_db] != ""} {
       set arrival [get_property [get_pins $name] arrival_max_rise]
       set clocked [expr {$arrival != "" && abs($arrival) < 1e9}]
 
-      # clocked pins outside every group, such as those on the clock's root, are listed on their own
+      # clocked pins outside every group are a class of their own where the core clock pad drives
+      # them with no group gate (the shift phase ring), and are listed apart where another pad does
+      # (the read capture registers on the returned strobes in func)
       set group [group_of $iterm]
+      if {[lindex $group 0] == "pad"} {
+        if {$clocked} {
+          if {[string match *core_clk* [lindex $group 1]]} {
+            lappend latencies([expr {$mode == "func" ? "core,root" : "root"}]) $arrival
+          } else {
+            lappend latencies(other) $arrival
+          }
+        }
+        continue
+      }
       if {$group == {}} {
         if {$clocked} {
           lappend latencies(other) $arrival
@@ -142,16 +157,17 @@ if {[info commands read_db] != ""} {
         set latency [expr {$arrival - 2 * $g * $test_half - $inverted * $test_half}]
         set key g$g
       }
-      # SRAM clock pins, falling-edge registers and registers behind a mux count for insertion
-      # only. SRAM clock pins may be early to help the read path, falling-edge registers take the
-      # pad's slower falling edge, and registers behind a mux keep the delay cells that set their
-      # func timing
+      # SRAM clock pins, read capture registers behind their strobe muxes and falling-edge flops
+      # are classes of their own, each held to both limits. SRAM clock pins may be early to help
+      # the read path, the capture registers have the mux and its buffer where other flops have
+      # a leaf buffer, and falling-edge flops take the pad's slower falling edge. skew between
+      # the rising and falling flops of one group is left to the half-cycle paths' timing
       if {[$master isBlock]} {
         lappend latencies($key,sram) $latency
+      } elseif {$muxed} {
+        lappend latencies($key,capture) $latency
       } elseif {$inverted} {
         lappend latencies($key,fall) $latency
-      } elseif {$muxed} {
-        lappend latencies($key,mux) $latency
       } else {
         lappend latencies($key) $latency
         lappend latencies($key,$tree) $latency
@@ -246,9 +262,10 @@ foreach corner {slow typ fast} {
       if {![regexp {^(\S+) (\S+) (\S+) pins (\d+) min (\S+) mean (\S+) max (\S+) skew (\S+)$} $line -> - - key pins low mean high skew]} {
         fail "unparsed line: $line"
       }
-      if {[regexp {^(core|g[0-3]),(sram|fall|mux)$} $key -> owner] && ($mode == "shift" || $owner == "core")} {
+      if {[regexp {^(core|g[0-3]),(sram|fall|capture|root)$} $key -> owner] && ($mode == "shift" || $owner == "core")
+          || ($mode == "shift" && $key == "root")} {
         set verdict ok
-        if {$high >= $insertion_limit} {
+        if {$high >= $insertion_limit || $skew >= $skew_limit} {
           set verdict MISS
           incr misses
         }
@@ -271,7 +288,10 @@ foreach corner {slow typ fast} {
     }
   }
 }
-set text "limits: insertion under $insertion_limit ns, skew under $skew_limit ns\n[join $lines \n]"
+set text "limits: insertion under $insertion_limit ns, skew under $skew_limit ns, for each group (core in func, g0 to g3 in shift) and for each class apart
+classes apart: sram (SRAM clock pins), capture (read capture registers behind the strobe muxes), fall (falling-edge flops), root (the shift phase ring on the ungated core clock)
+other: registers on the returned strobes in func, judged by the sign-off's port skew
+[join $lines \n]"
 puts $text
 if {$report != {}} {
   set file [open $report w]
