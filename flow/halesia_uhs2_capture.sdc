@@ -169,13 +169,12 @@ foreach port [get_ports {fa_dq[*] fb_dq[*]}] {
 
 # unload pulses
 # the unload starts with g0 on the test clock after the flash pulse, so group g is clocked at 50 ns plus g test periods.
-# only the group gates that drive a scan output get an unload clock
+# each unload clock is virtual, because it stands only for the tester's strobe at the scan outputs of its group and clocks no register in the frame
 set unload_clocks [lsearch -all -inline -regexp [dict keys $strobed] {^unload_g}]
 foreach clock $unload_clocks {
     regexp {^unload_g([0-3])_(core|link|flash)$} $clock -> group tree
     set edge [expr {9 + 2 * $group}]
-    # the unload clock stands for the tester's strobe at the scan outputs, and its register paths are cut below except those that the scan outputs share
-    create_generated_clock -name $clock -add -source [get_ports core_clk] -master_clock test_clk -edges [list $edge [expr {$edge + 1}] [expr {$edge + 16}]] [get_pins u_core/u_clock_reset/${tree}_gate_g$group/u_cell/GCLK]
+    create_clock -name $clock -period 100.0 -waveform [list [expr {($edge - 1) * 6.25}] [expr {$edge * 6.25}]]
 }
 set_clock_uncertainty -setup 0.375 [get_clocks unload_g*]
 set_clock_uncertainty -hold 0.05 [get_clocks unload_g*]
@@ -186,12 +185,10 @@ dict for {clock ports} $strobed {
 }
 
 # unload paths
-# the unload is the next pattern's shift, so what it launches is not captured in this frame
-set_false_path -from [get_clocks unload_g*] -to [get_clocks {capture_* load_*}]
 foreach clock $unload_clocks {
     regexp {_(core|link|flash)$} $clock -> tree
     set others [lsearch -all -inline -not -regexp [lmap other [all_clocks] {get_name $other}] "^($clock|capture_$tree|load_$tree)\$"]
-    # scan_enable is high again on the unload, so no D pin samples on it. paths from its own tree's capture and load pulses stay timed because they launch the scan output, and they also bound the registers of that gate
+    # a scan output is launched by its register's own tree, so only that tree's capture and load pulses are timed to the strobe
     set_false_path -from [get_clocks $others] -to [get_clocks $clock]
 }
 

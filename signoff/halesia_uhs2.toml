@@ -72,54 +72,66 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# the functional crossings are listed for func only. In capture the test clock pulses one tree at a time, and the
+# capture constraints time the paths between trees
+
 # cross-domain FIFOs
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_fifo_*/write_gray", "u_core/u_fifo_*/read_gray", "u_core/u_fifo_*/write_pointer", "u_core/u_fifo_*/read_pointer"]
+modes = ["func"]
 reason = "Gray pointers of the seven cdc_fifo instances, two flops a bit on the far clock. Synthesis merges a pointer's top Gray bit with the equal top bit of its binary count"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_fifo_*/write_stopped", "u_core/u_fifo_*/read_stopped"]
+modes = ["func"]
 reason = "each side of a FIFO tells the other that it has cleared for a stop. The flags are kept flops, so each launches into its own synchronizer only"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core/u_fifo_*/storage*"]
+modes = ["func"]
 reason = "FIFO entries are written on the write clock and read through the read pointer's multiplexer only once the synchronized write pointer shows them"
 
 # core to link
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_burst_engine/reserve_gray"]
+modes = ["func"]
 reason = "reserve count, Gray coded from a register, synchronized in link_flow"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_clock_reset/link_crossing_stop", "u_core/u_clock_reset/flash_crossing_stop"]
+modes = ["func"]
 reason = "stop requests from the soft reset sequencer into the link and flash domains"
 
 # core to flash
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_reg_access/control_write_enable"]
+modes = ["func"]
 reason = "writes_enabled, CONTROL bit 0, synchronized in each flash_phy for wp_n"
 
 # link and flash back to core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_clock_reset/u_link_stop_sync/stage2", "u_core/u_clock_reset/u_flash_stop_sync/stage2"]
+modes = ["func"]
 reason = "each stop is seen back in the core domain before a reset asserts"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_clock_reset/u_link_reset_sync/stage2", "u_core/u_clock_reset/u_flash_reset_sync/stage2"]
+modes = ["func"]
 reason = "the sequencer waits for each domain to leave reset"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["u_core/u_clock_reset/link_soft_reset", "u_core/u_clock_reset/flash_soft_reset"]
+modes = ["func"]
 reason = "soft resets from the core sequencer assert the link and flash reset synchronizers asynchronously, and release goes through them"
 
 [[crossing]]
@@ -147,13 +159,6 @@ scheme = "other"
 from = ["fa_dq*", "fb_dq*", "fa_rb_n", "fb_rb_n", "rx_data*", "rx_ctl"]
 modes = ["capture"]
 reason = "in capture the tester forces the inputs within 10 ns of the last load pulse and holds them through the three capture pulses; the capture constraints time them from the load pulse of the tree that samples them"
-
-# capture pulses
-[[crossing]]
-scheme = "other"
-from = ["u_core/*"]
-modes = ["capture"]
-reason = "in capture every register is clocked by pulses of the one test clock at fixed edges of its frame (capture, load and unload pulses on the group gates). The unload pulses stand for the tester's strobe at the scan outputs and the capture constraints cut their register paths, so registers behind the scan-output groups carry clocks that are not timed together, although no signal crosses between asynchronous clocks in that mode"
 
 # scan
 [[inserted]]
