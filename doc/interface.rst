@@ -475,6 +475,31 @@ within 4.0 ns after rising edge k+1 and its second byte within 4.0 ns after fall
 each held until the next strobe edge. The card captures them with the strobe as it returns
 through the strobe pad.
 
+The card accepts the following conditions at its pins. The constraints of the ``func`` mode carry
+each of them, so the sign-off times every half-cycle path of both ports at them at the slow,
+typical and fast corners.
+
+.. list-table:: Flash port conditions at the pins
+   :header-rows: 1
+
+   * - condition
+     - accepted
+     - carried in the constraints as
+   * - ``flash_clk`` duty cycle
+     - 49% to 51% (either phase 9.8 ns at least)
+     - 0.2 ns of setup uncertainty added to every check between opposite edges of ``flash_clk`` and the returned strobes
+   * - ``dq`` after a returned strobe edge, each bit
+     - changes no earlier than 0 ns and settles no later than 4.0 ns after the edge
+     - input delays of 0 ns (minimum) and 4.0 ns (maximum) against both edges of the returned strobe
+   * - ``dq`` and ``dqs`` edges
+     - those of a driver of ``sg13g2_buf_8`` strength into the 2 pF pin load
+     - the driving cell and load of every port
+
+The read window therefore holds only while the die's byte changes after the strobe edge at the
+pins. A die whose data can lead its strobe needs the read capture delays rebalanced. The duty
+cycle is bound by the read inputs of port B, whose half-cycle setup slack at the slow corner was
+0.5 ns before the allowance (tree stage of r21, placement estimates).
+
 .. list-table:: Operations
    :header-rows: 1
 

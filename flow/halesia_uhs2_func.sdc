@@ -20,6 +20,15 @@ create_generated_clock -name fa_strobe_in -source [get_ports flash_clk] -divide_
 create_generated_clock -name fb_strobe_in -source [get_ports flash_clk] -divide_by 1 [get_pins pad_fb_dqs/u_cell/pad]
 set_clock_uncertainty -setup 0.6 [get_clocks {flash_clk fa_strobe fb_strobe fa_strobe_in fb_strobe_in}]
 set_clock_uncertainty -hold 0.05 [get_clocks {flash_clk fa_strobe fb_strobe fa_strobe_in fb_strobe_in}]
+# duty cycle
+# flash_clk is accepted at 49 to 51% (halesia-uhs2 interface, Flash ports), so either phase may be 0.2 ns short.
+# the strobes follow it, and every setup check from one edge to the opposite edge takes the 0.2 ns on top of the 0.6 ns
+foreach launch {flash_clk fa_strobe_in fb_strobe_in} {
+    foreach capture {flash_clk fa_strobe_in fb_strobe_in} {
+        set_clock_uncertainty -setup 0.8 -rise_from [get_clocks $launch] -fall_to [get_clocks $capture]
+        set_clock_uncertainty -setup 0.8 -fall_from [get_clocks $launch] -rise_to [get_clocks $capture]
+    }
+}
 
 # test pins
 # test_mode low selects the functional clocks at the tree muxes and lifts the pad and reset test holds
