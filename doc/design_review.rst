@@ -113,7 +113,7 @@ in ``design.json``.
      - The sequencer stops both sides synchronously, waits for the stops to come back, then resets, and keeps itself outside the reset it generates.
      - testbench runs ``reset_link``, ``reset_core`` and ``reset_flash``. The structure is the fix, because zero-delay simulation cannot show metastability.
    * - 20
-     - The hand column of the Drop budget in the specification (2.2 mV) treats the core as a sheet held on all four edges, although only the east and west pad cells are joined to the ring, and leaves out the ring and the pad cells' supply bus along those edges. Fed from two edges, the straps drop J R a\ :sup:`2`/8 = 2.7 mV (0.26 ohm a square), and the ring with the bus (0.57 mohm per um together) drops 2.6 to 4.8 mV between supply pads. The hand sum is then 6 to 8 mV against the 7.3 mV of the r11 estimate. The rail current of 88 nA per um is half that of a rail serving two rows, and about 3,600 ten-cut stacks on VDD carry about 23 uA each (0.21 mV, not 0.06 mV). A stub with its two TopVia2 arrays is about 0.18 ohm, not 0.05 ohm. The 12 mV allowance still holds the estimate.
+     - The hand column of the Drop budget in the specification treats the core as a sheet held on all four edges, although only the east and west pad cells are joined to the ring, and leaves out the ring and the pad cells' supply bus along those edges. Fed from two edges, the straps drop J R a\ :sup:`2`/8 = 2.7 mV (0.26 ohm a square), and the ring with the bus (0.57 mohm per um together) drops 2.6 to 4.8 mV between supply pads. The hand sum is then 6 to 8 mV against the 7.3 mV of the r11 estimate. The rail current of 88 nA per um is half that of a rail serving two rows, and the stacks of VDD, half the count given under Power in the specification, carry about 21 uA each (0.19 mV, not 0.06 mV). The stub figure of the hand column left out the two TopVia2 arrays of each stub, which the stub row of the Drop budget in the specification includes. The 12 mV allowance still holds the estimate.
      - minor
      - Not yet fixed. The budget needs a row for the ring and pad bus between supply pads and the hand figures above. The layer split must be read with the bus in mind, because most of the 0.54 mV Metal2 to Metal4 share at the worst pin lies in the bus's Metal3 and Metal4, not in stack landings.
      - the IR check of the sign-off and ``make ir-drop`` on the release layout, which model the whole grid with the pad bus. Nothing checks the hand budget.

@@ -87,7 +87,7 @@ runs the other way, and ``link_tx`` copies each outgoing data packet into the re
 The link carries 2 bytes a cycle, 156 MB/s. A block of 512 bytes is 256 payload words, and a
 data packet is 261 link words with ``SOP``, two header words, CRC and ``EOP``. At line rate no
 idle word is left between data packets. A flash port moves 2 bytes a flash cycle, 100 MB/s, and
-spends about 6.4 us on a block.
+the table gives its time on a block.
 
 .. list-table:: Time of a flash port on one block
    :header-rows: 1
@@ -98,15 +98,15 @@ spends about 6.4 us on a block.
      - 5.12 us
    * - about 8 command, address and end cycles
      - 0.16 us
-   * - wait before ``rb_n`` is looked at
-     - 0.12 us
+   * - wait before ``rb_n`` is looked at (see Flash PHY)
+     - 0.18 us
    * - die busy time
      - up to 1 us
    * - total
-     - about 6.4 us
+     - about 6.5 us
 
-Two ports alternating give one block every 3.2 us against 3.28 us at line rate, a margin of
-about 2%. A bank port at 115 MHz moves 460 MB/s, three times the link.
+Two ports alternating give one block every 3.23 us against 3.28 us at line rate, a margin of
+about 1.6%. A bank port at 115 MHz moves 460 MB/s, three times the link.
 
 Slots and credit
 ----------------
@@ -250,8 +250,11 @@ their capture.
 The retiming leaves 10 ns less the round trip for setup and 10 ns plus the round trip for
 hold, for any round trip between 0 and 10 ns. In test mode the capture registers take
 ``flash_clk`` through a clock mux and shift like the other scan flops. ``rb_n`` and
-``writes_enabled`` pass through synchronizers. A wait looks at ready only 9 flash cycles after
-the command.
+``writes_enabled`` pass through two-flop synchronizers. A wait acts on ready only 9 flash
+cycles after the command, a count set in the RTL (``command_settled``). The synchronized ready
+is then two edges old, so the ``rb_n`` level it shows was sampled 7 cycles after the strobe
+edge that took the command. For any round trip under one period this covers the card's wait
+before it looks at ``rb_n`` (halesia-uhs2 interface, section Flash ports).
 
 Read capture window
 -------------------
@@ -890,11 +893,14 @@ the core-side supply pins of the east and west pad cells.
      - horizontal
 
 Each rail is stacked up to each TopMetal1 strap of its net that crosses it, with ten cuts on
-each of Via1 to Via4 and four on TopVia1 (4.0 by 0.44 um, about 9 ohm). Metal5 straps meet
+each of Via1 to Via4 and four on TopVia1 (4.0 by 0.44 um, about 9 ohm). These counts are the
+most that the kit's cut spacing and enclosure rules allow on a 4.0 by 0.44 um crossing, and
+pdngen draws them from the widths in the table. Metal5 straps meet
 TopMetal1 at each crossing, and the two top metals meet at theirs. Over an SRAM, Metal5 straps
 cross the Metal4 supply pins of the macro and join TopMetal1. Signals do not use TopMetal1 or
 TopMetal2, and the top metal straps cost no signal tracks. The stacks do cost tracks. Each
-blocks Metal2 to Metal4 over 4.0 by 0.44 um on its rail, and there are about 8,100 on both nets.
+blocks Metal2 to Metal4 over 4.0 by 0.44 um on its rail. There are 8,080 on both nets on the
+floorplan of r09 (r11 record).
 
 No Metal5 strap lies over a rail. pdngen does not stack a rail through a strap that covers it.
 Such a rail would be fed only where it meets the strap, through a single two-cut via that
@@ -916,10 +922,13 @@ The hand figures take the current as spread evenly over the core (23.2 nA per sq
 (TopMetal2 and Metal5) and 0.40 ohm a square north to south (TopMetal1). A square sheet of
 side a held at its edges drops 0.074 J R a^2 at its centre, which is 2.0 mV for the 1,900 um
 core. A rail fed by stacks every 75.6 um drops i r s^2 / 8 between them, with 0.31 ohm per um
-of rail. The simulated figures come from the drop at the worst cell pin of the new grid on the
-r09 placement. The drop of a resistive grid scales with its resistances. The share of a layer
-is therefore the change at that pin when the resistance of the layer is raised by 20%, divided
-by 0.2.
+of rail. The stub resistance is an estimate from the kit's sheet and cut resistances on the stub
+that pdngen draws, TopMetal2 13.3 um wide with 20 to 42 um between a TopVia2 array of 54 cuts
+on the supply bus of the pad cell and one of 24 cuts on the ring. The two arrays take 0.13 ohm
+of it. No run has measured it. The simulated figures come from the drop at the worst cell pin
+of the new grid on the r09 placement. The drop of a resistive grid scales with its resistances.
+The share of a layer is therefore the change at that pin when the resistance of the layer is
+raised by 20%, divided by 0.2.
 
 .. list-table::
    :header-rows: 1
@@ -928,8 +937,8 @@ by 0.2.
      - hand estimate
      - allowance
      - simulated, run r11 (VDD, worst pin)
-   * - pad stubs (TopMetal2, 39 a net, 0.05 ohm each)
-     - 0.1 mV
+   * - pad stubs (TopMetal2, 39 a net, 0.17 ohm each)
+     - 0.4 mV
      - 1.0 mV
      - with TopMetal2
    * - ring and TopMetal2 straps, with TopVia2
@@ -957,7 +966,7 @@ by 0.2.
      -
      - 0.5 mV
    * - total
-     - 2.2 mV (0.19%)
+     - 2.5 mV (0.21%)
      - 12.0 mV (1.0%)
      - 7.3 mV (0.61%)
 
@@ -987,7 +996,7 @@ layout placed on this grid. It includes the supply bus of the pad ring as resist
 out only the path of each pad cell from its bond pad to the bus. The north and south supply pads
 have no stubs to the ring and reach it along the bus. They supply about a fifth of the current.
 The hand column undercounts (Design review, row 20). With the sheet fed from two edges, the
-ring and bus between supply pads and 23 uA a stack, the hand sum comes to 6 to 8 mV, close to
+ring and bus between supply pads and 21 uA a stack, the hand sum comes to 6 to 8 mV, close to
 the simulated figure.
 
 A project script (``make ir-drop``) measures both loads at 1.25 times their power on the final
