@@ -336,9 +336,14 @@ clock-report-bad: $(CLOCK_DB)
 include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk tests/mutant_proofs/proofs.mk tests/defects/defects.mk
 
 # the whole sign-off outside CI. the layout is built from the committed sources, then the sign-off
-# command and the project checks run on the final database, each beside the bad input it must fail on
-SIGNOFF_STEPS = clock-report clock-report-bad shift-sim shift-sim-sdf x-check hold-share hold-share-bad ir-drop ir-drop-bad chain-report chain-report-bad pad-side-bad fill-bad \
+# command and the project checks run on the final database, each check beside the bad input it
+# must fail on. the checks run on the cores that the sign-off command leaves free, and the drop
+# check, which reads the sign-off's power, runs after it
+SIGNOFF_STEPS = clock-report clock-report-bad shift-sim shift-sim-sdf x-check hold-share hold-share-bad chain-report chain-report-bad pad-side-bad fill-bad \
   final-targets views-check views-check-bad mutant-proofs defect-tests
+SIGNOFF_LATE_STEPS = ir-drop ir-drop-bad
+CHECK_CPUS ?= 8-14
+CHECK_CORES ?= 7
 FINAL = CLOCK_DB=$(BUILD)/final.odb SHIFT_DB=$(BUILD)/final.odb SHIFT_SPEF=$(VIEW_STEM)_fast.spef X_DB=$(BUILD)/final.odb
 
 final-targets: $(BUILD)/final.odb
@@ -346,12 +351,19 @@ final-targets: $(BUILD)/final.odb
 	  --config flow/config.mk --report $(REPORTS)/final_targets.txt
 
 signoff: $(BUILD)/final.odb views
-	@mkdir -p build; passed=0; failed=0; missed=""; \
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/halesia_uhs2.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; \
-	open=0; if grep -q "^SIGNOFF PASS" build/signoff.log; then passed=1; \
-	elif grep -q "^SIGNOFF OPEN" build/signoff.log; then open=1; echo "signoff: OPEN, every miss is on the pending list"; \
-	else failed=1; missed=" signoff"; fi; \
+	@mkdir -p build; passed=0; failed=0; open=0; missed=""; \
+	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/halesia_uhs2.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
+	  echo $$? > build/signoff.status ) & \
 	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $(FINAL) CPUS=$(CHECK_CPUS) NUM_CORES=$(CHECK_CORES) $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	wait; cat build/signoff.log; \
+	if grep -q "^SIGNOFF PASS" build/signoff.log; then passed=$$((passed + 1)); \
+	elif grep -q "^SIGNOFF OPEN" build/signoff.log; then open=1; echo "signoff: OPEN, every miss is on the pending list"; \
+	else failed=$$((failed + 1)); missed="$$missed signoff"; fi; \
+	for step in $(SIGNOFF_LATE_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $(FINAL) $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
