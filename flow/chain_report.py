@@ -307,7 +307,7 @@ def main():
     lines.insert(0, f"{'CHAINS PASS' if not misses else 'CHAINS FAIL'} {arguments.odb}, {len(misses)} misses")
     write()
     for line in lines:
-        if line.startswith(("CHAINS", "MISS", "pass")):
+        if line.startswith(("CHAINS", "MISS", "pass", "longest hop", "hops between")):
             print(line)
     sys.exit(1 if misses else 0)
 
@@ -591,6 +591,23 @@ def report(block, netlist, arguments, lines, miss):
     latches = sum(1 for passed in hops for kind, _ in passed if kind == "latch")
     lines.append(f"scan paths between flops or from a pad: {len(hops)} pass buffers or delay cells "
                  f"({sum(len(passed) for passed in hops)} cells), {latches} lockup latches")
+
+    # hops between flops, Manhattan between instance locations
+    dbu = block.getDbUnitsPerMicron()
+    location = {flop.getName(): flop.getLocation() for flop in flops}
+    lengths_um = {}
+    for name, source in previous.items():
+        (x, y), (source_x, source_y) = location[name], location[source]
+        lengths_um[name] = (abs(x - source_x) + abs(y - source_y)) / dbu
+    if not lengths_um:
+        raise Miss("no hop between two scan flops traced")
+    longest_hop = max(lengths_um, key=lambda name: (lengths_um[name], name))
+    buffered = [name for name in lengths_um if any(kind == "buffer" for kind, _ in through[name])]
+    where = "chain {} position {}".format(*placed[longest_hop]) if longest_hop in placed else "on no chain"
+    lines.append(f"longest hop between flops: {lengths_um[longest_hop]:.1f} um, {where}, "
+                 f"from {previous[longest_hop].replace(chr(92), '')} to {longest_hop.replace(chr(92), '')} "
+                 f"({len(through[longest_hop])} cells on it)")
+    lines.append(f"hops between flops with a buffer or delay cell on them: {len(buffered)} of {len(lengths_um)}")
     lines.append("")
 
     # checks
