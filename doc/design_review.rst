@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed against the requirements before design work by working
 concrete cases through ordinary operation, limits and mode changes, and budgets. A second
 review of the architecture added rows 15 to 19, and a recomputation of the supply budget and
-the read capture window added rows 20 to 23. Each row gives the failing case, its severity, the
+the read capture window added rows 20 to 23, and the review of the capture mux for each edge
+added row 24. Each row gives the failing case, its severity, the
 fix that the design carries and the test or run that covers it. Testbench runs are named as
 in ``design.json``.
 
@@ -125,10 +126,85 @@ in ``design.json``.
    * - 22
      - Read capture hold rests on the delay of the modelled ``sg13g2_buf_8`` into 2 pF, which the func constraints add after the 0.0 ns minimum input delay of each ``dq`` bit (1.17 ns slow, 0.75 ns typical, 0.48 ns fast for a rising byte). Each hold margin is smaller than that term (rising 0.53, 0.30 and 0.14 ns, falling 0.69, 0.42 and 0.25 ns). If the die may change a byte at its pins at the strobe edge, as the specification states it under Timing conditions, ``capture_second`` misses hold by 0.64, 0.45 and 0.34 ns and ``capture_first`` by 0.48, 0.33 and 0.23 ns, at all three corners.
      - serious
-     - Not yet fixed. Either the Integration notes require the die to hold each byte at its pins for at least 0.65 ns after the strobe edge, or the constraints give the ``dq`` pins an input slew instead of a driving cell and the delay cells are re-centred on the window that moves up by the same term (about two more cells on each bit, an estimate).
-     - none yet, because the slack check of the sign-off reads the same constraints and credits the same delay
+     - The interface document (Flash ports, conditions at the pins) now states the condition that the window rests on: the die's byte changes no earlier than the strobe edge as seen ahead of a driver of ``sg13g2_buf_8`` strength into the 2 pF pin load, the port model of the specification's limits, so that at the pins it holds at least 0.48 ns (fast) to 1.17 ns (slow) after the edge. The delay cells were not re-centred, so a die that changes its byte at the edge at its pins stays outside what the card accepts.
+     - sign-off timing, func, slow, typical and fast, which reads the same port model
    * - 23
      - The half-period budget takes ``flash_clk`` at an ideal 50% duty, with the modelled driver giving an edge of about 0.23 ns at its pad. ``capture_second`` setup at the slow corner (0.48 ns, an estimate) is spent by a low phase 0.48 ns short, or by a 1.2 ns edge at the pad, since the pad input passes a falling edge about 0.5 ns later for each further ns of input slew. A source that is high for 55% of the period misses by 0.52 ns. No document bounds the duty cycle or edge rate of ``flash_clk``, and none says that the 0.6 ns setup uncertainty is meant to cover them.
      - serious
-     - Not yet fixed. The Integration notes must bound the duty cycle and edge rate of ``flash_clk`` at its pin, and the func constraints must carry that bound (the clock waveform at the duty limit and the pin's input slew).
-     - none yet
+     - The interface document (Flash ports, conditions at the pins) accepts a duty cycle of 49% to 51%, and the func constraints add 0.2 ns of setup uncertainty to every check between opposite edges of ``flash_clk`` and the returned strobes (0.8 ns in all). The edge rate at the pin is that of the specification's port model, ``sg13g2_buf_8`` into 2 pF. A wider duty cycle needs the read inputs of port B rebalanced, whose half-cycle setup at the slow corner was 0.31 ns with the allowance (estimate, tree stage of r21).
+     - sign-off timing, func, slow, typical and fast
+
+Read capture with a mux for each edge
+-------------------------------------
+
+Each flash port has a capture mux for each edge. The three delay cells of the rising branch sit
+on the strobe ahead of the rising mux, and one ``sg13g2_inv_8`` behind the falling mux drives
+the eight ``capture_first`` registers. In test mode the falling mux takes the port clock from
+the falling-edge branch of its group, so both capture registers shift on the rising edge. The
+read capture window, the port skew of the returned strobes, the half-cycle paths and the test
+behaviour of the capture registers were recomputed on the clock-tree database of this change
+at the slow, typical and fast corners, with the flow's func, shift and capture constraints and
+wires estimated from placement, as the clock-tree stage leaves it and before the later hold
+steps. All figures in the table are therefore estimates. Each is the worst bit or path of
+either port, and the func figures include the 0.8 ns setup uncertainty between opposite edges
+that the func constraints now carry.
+
+.. list-table:: Margins after the change, ns (estimates from placement)
+   :header-rows: 1
+
+   * - check
+     - slow
+     - typical
+     - fast
+   * - ``capture_second`` setup, hold
+     - 0.31, 0.43
+     - 2.34, 0.29
+     - 3.42, 0.17
+   * - ``capture_first`` setup, hold
+     - 1.14, 0.77
+     - 2.54, 0.50
+     - 3.30, 0.33
+   * - retiming setup into ``flash_clk``, first and second byte
+     - 0.53, 1.41
+     - 4.04, 4.49
+     - 5.87, 6.05
+   * - strobe clock pins of a port about their mean (limit 0.6)
+     - 0.23
+     - 0.14
+     - 0.10
+   * - half-cycle setup in func, rising to falling and falling to rising
+     - 6.89, 6.27
+     - 7.84, 7.43
+     - 8.37, 8.11
+   * - shift hold into and out of the capture registers
+     - 0.15
+     - 0.10
+     - 0.055
+   * - capture, ``capture_first`` to ``retimed_first`` hold, ``capture_second`` to ``retimed_second`` setup
+     - 0.76, 3.30
+     - 0.42, 4.27
+     - 0.22, 4.81
+
+The falling branch after the pad (the mux, the inverter and its wire) takes 0.48 ns on the
+setup side and 0.55 ns on the hold side at the slow corner. The falling-edge flops of a port
+arrive 0.32 to 0.50 ns after the mean of its rising flops in func at the slow corner, and 0.31
+to 0.48 ns in shift. No chain hop in shift runs from a rising to a falling flop of one group,
+and the falling-to-rising hops keep at least 6.4 ns of hold. The stitching traces the test
+clock of ``capture_first`` through both inverters and orders it with the rising flops of its
+group, which matches the edge on which it now shifts. Retiming setup of port B at the slow
+corner (0.53 ns) is the smallest func margin that the change touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - The Read capture window section of the specification still gives one capture mux that feeds both branches and a falling branch of one ``sg13g2_buf_8`` and eight ``sg13g2_inv_1``. Its delay table gives that branch 0.51 and 0.63 ns at the slow corner, and its margins table a falling setup margin of 1.43 ns. The layout now has two muxes, the delay cells ahead of the rising mux, and a falling branch of 0.48 and 0.55 ns, with 1.14 ns of falling setup. The falling-edge flop counts of the Integration notes (31 a port, r09) include the eight ``capture_first`` registers of each port, which now shift on the rising edge and leave 23 a port.
+     - minor
+     - Not yet fixed. The element, delay and margins tables of the Read capture window section must give the new structure and the figures above, and the Flash PHY section must say that the falling mux takes the port clock inverted. The group table of the Integration notes takes its counts from the next run.
+     - sign-off timing, func, slow, typical and fast (the margins), and ``make chain-report`` (falling-edge flops of each group and their place in the chain). Nothing checks the text against the layout.

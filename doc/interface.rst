@@ -495,6 +495,10 @@ typical and fast corners.
      - those of a driver of ``sg13g2_buf_8`` strength into the 2 pF pin load
      - the driving cell and load of every port
 
+The times of the second row are taken ahead of that driver. At the pins a byte therefore holds
+for the driver's delay after the strobe edge, at least 0.48 ns at the fast corner and 1.17 ns at
+the slow one for a rising byte, and the read window rests on that hold.
+
 The read window therefore holds only while the die's byte changes after the strobe edge at the
 pins. A die whose data can lead its strobe needs the read capture delays rebalanced. The duty
 cycle is bound by the read inputs of port B, whose half-cycle setup slack at the slow corner was
