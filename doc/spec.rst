@@ -249,7 +249,7 @@ their capture.
 
 The retiming leaves 10 ns less the round trip for setup and 10 ns plus the round trip for
 hold, for any round trip between 0 and 10 ns. In test mode the capture registers take
-``flash_clk`` through a clock mux and shift like the other scan flops. ``rb_n`` and
+``flash_clk`` through their clock muxes and shift like the other scan flops. ``rb_n`` and
 ``writes_enabled`` pass through two-flop synchronizers. A wait acts on ready only 9 flash
 cycles after the command, a count set in the RTL (``command_settled``). The synchronized ready
 is then two edges old, so the ``rb_n`` level it shows was sampled 7 cycles after the strobe
@@ -260,11 +260,17 @@ Read capture window
 -------------------
 
 The returned strobe of each port (``fa_strobe_in``, ``fb_strobe_in``) is the input of its
-bidirectional ``dqs`` pad. The capture mux of the port sits at the ``dqs`` pad and feeds two
-branches, one buffer each. The rising branch clocks the eight ``capture_second`` registers and
-the falling branch clocks the eight ``capture_first`` registers through one inverter per
-register. Each ``dq`` bit reaches its two capture registers through the same delay cells, and
-the registers and delay cells are placed at the ``dq`` pad.
+bidirectional ``dqs`` pad. Two capture muxes sit at the ``dqs`` pad, one for each strobe edge,
+and each feeds one branch. The strobe reaches the rising mux through three delay cells, which
+hold back the rising branch for the read window, and the rising branch clocks the eight
+``capture_second`` registers through one buffer. The falling mux takes the strobe directly and
+clocks the eight ``capture_first`` registers through one inverter. Each ``dq`` bit reaches its
+two capture registers through the same delay cells, and the registers and delay cells are
+placed at the ``dq`` pad.
+
+In test mode the rising mux passes the port clock and the falling mux the port clock inverted,
+so both capture registers shift on the rising edge of their group, and the delay cells lie
+outside the test clock's path.
 
 .. list-table::
    :header-rows: 1
@@ -275,15 +281,12 @@ the registers and delay cells are placed at the ``dq`` pad.
    * - ``dq`` bit, each of 16
      - pad input, four ``sg13g2_dlygate4sd3_1``, the D pins of both capture registers
      - at the ``dq`` pad
-   * - capture mux
-     - ``sg13g2_mux2_2``
-     - at the ``dqs`` pad
    * - rising branch
-     - three ``sg13g2_dlygate4sd3_1``, one ``sg13g2_buf_8``, eight ``capture_second``
+     - three ``sg13g2_dlygate4sd3_1`` on the strobe, the rising ``sg13g2_mux2_2``, one ``sg13g2_buf_8``, eight ``capture_second``
      - at the ``dqs`` pad
    * - falling branch
-     - one ``sg13g2_buf_8``, eight ``sg13g2_inv_1``, eight ``capture_first``
-     - buffer at the ``dqs`` pad, each inverter beside its register
+     - the falling ``sg13g2_mux2_2``, one ``sg13g2_inv_8``, eight ``capture_first``
+     - at the ``dqs`` pad
    * - scan input (``dq[3:0]``)
      - one ``sg13g2_buf_2`` on the pad input net, ahead of the chain
      - at the ``dq`` pad
@@ -459,19 +462,22 @@ rules under Read capture window keep repair off the ``dq`` input nets and the ca
    * - slow
      - 2.69, 2.22
      - 2.09, 2.35
-     - 0.51, 0.63
+     - 0.48, 0.55
    * - typical
      - 1.68, 1.40
      - 1.32, 1.48
-     - 0.32, 0.41
+     - not recomputed
    * - fast
      - 1.13, 0.96
      - 0.89, 1.00
-     - 0.21, 0.27
+     - not recomputed
 
-The margins in the table are estimates from placement parasitics after the clock tree and the
-interface hold repair, worst bit of either port. They have not been checked with extracted
-wires.
+The ``dq`` bit and rising branch columns come from the structure of r20, whose rising branch
+had the same cells with the mux after the delay cells. The falling branch at the slow corner
+and the margins below come from the recomputation of the capture mux for each edge (Design
+review, row 24), on the tree-stage database of r21 with the func constraints of this
+specification. They are estimates from placement parasitics, worst bit of either port, before
+the interface hold repair, and have not been checked with extracted wires.
 
 .. list-table:: Margins, ns
    :header-rows: 1
@@ -483,23 +489,23 @@ wires.
      - falling hold
      - clock pin spread about the mean (limit 0.6)
    * - slow
-     - 0.48
-     - 0.53
-     - 1.43
-     - 0.69
+     - 0.31
+     - 0.43
+     - 1.14
+     - 0.77
      - 0.23
    * - typical
-     - 2.51
-     - 0.30
-     - 2.77
-     - 0.42
-     - 0.06
-   * - fast
-     - 3.60
+     - 2.34
+     - 0.29
+     - 2.54
+     - 0.50
      - 0.14
-     - 3.48
-     - 0.25
-     - 0.08
+   * - fast
+     - 3.42
+     - 0.17
+     - 3.30
+     - 0.33
+     - 0.10
 
 Resets
 ------
@@ -722,43 +728,59 @@ are fed along the north edge of the array. The centre of the array is a halo gap
 back-to-back banks with no rows, so no branch starts there. An SRAM's clock pins join the tap of
 the channel that they face. Below each tap, leaves of at most 8 loads are formed bottom up, and
 a leaf is split again until its loads span at most 250 um (half the perimeter of their box),
-which keeps clock slew at the typical corner within 150 ps (r18 record). Falling-edge flops take
-their own branch from the nearest trunk node, with no balancing delay, and its leaves are
-``sg13g2_inv_8`` cells, each inverting the clock for up to 8 flops; on r19 each flop had an
-``sg13g2_inv_1`` of its own behind a ``sg13g2_buf_8`` leaf, and the flash B falling-edge output
-registers came 0.60029 ns after the flash clock's mean at the slow corner (0.6 allowed). On the
-placed tree of r19 the inverter leaves take 0.13 to 0.18 ns off those registers' latency at the
-slow corner (placement estimates). Each forwarded clock
+which keeps clock slew at the typical corner within 150 ps (r18 record). Each forwarded clock
 gate (transmit clock and both strobes) is a size 1 cell and drives a ``sg13g2_buf_16`` beside
 it, which starts the repeated wire to its pad.
 
-.. list-table:: Clock insertion on r19 (extracted wires, ``flow/clock_report.tcl``)
+Falling-edge flops take their own branch from the trunk node that gives the shortest path to
+them, with no balancing delay, and its leaves are ``sg13g2_inv_8`` cells, each inverting the
+clock for up to 8 flops. The core clock pad passes a falling edge about 0.6 ns after a rising
+one at the slow corner (0.79 ns against 0.18 ns of pad delay), so the trunk is tapped ahead of
+the balanced taps, where its arrival leaves the falling leaves inside 3.5 ns. In test mode the
+test input of each rising capture mux joins its tap one level above the leaves, in place of a
+leaf buffer, and the test input of each falling capture mux hangs on the falling branch of its
+group through the inverted port clock, so the mux and the cell behind it stand where a leaf
+stands for any other flop.
+
+The clock report (``flow/clock_report.tcl``) measures each group and, apart from it, each class
+of register that the tree builds differently: SRAM clock pins, the read capture registers,
+falling-edge flops and the ``shift_phase`` ring on the ungated test clock. Each is held to
+insertion under 3.5 ns and skew under 0.6 ns at the slow, typical and fast corners.
+
+The skew between the rising and falling flops of one group is not held to 0.6 ns. It is taken
+from the half-cycle paths between them, which the sign-off times in every mode and corner. In
+shift a group pulse is 6.25 ns wide, so a chain hop from a falling-edge flop to the next rising
+flop of its group has 6.25 ns of hold margin less that skew, and a hop from a rising flop to a
+falling-edge flop has 6.25 ns for setup. In ``func`` the flash clock's half-cycle paths have
+9.8 ns at the accepted duty cycle (halesia-uhs2 interface, Flash ports), less 0.8 ns of setup
+uncertainty and the skew. The skew is at most 0.76 ns at the slow corner (g1, tree stage of
+r21), so neither budget binds.
+
+.. list-table:: Clock insertion / skew at the tree stage of r21, slow corner (placement estimates, ``flow/clock_report.tcl``)
    :header-rows: 1
 
    * - clock pins
-     - slow
-     - typical
-     - fast
-   * - core tree, insertion / skew
-     - 2.81 / 0.40 ns
-     - 1.88 / 0.35 ns
-     - 1.35 / 0.33 ns
-   * - shift groups, worst insertion / skew
-     - 2.92 / 0.44 ns
-     - 1.95 / 0.35 ns
-     - 1.38 / 0.31 ns
-   * - falling-edge flops of g0 and g1 in shift, insertion / skew
-     - 4.02 / 0.82 ns
-     - 2.64 / 0.57 ns
-     - 1.81 / 0.40 ns
-   * - capture registers behind the strobe muxes in shift, insertion
-     - 5.11 ns
-     - 3.28 ns
-     - 2.28 ns
+     - r20 (final layout, extracted)
+     - r21 (tree stage, estimates)
+   * - core tree in ``func``
+     - 2.81 / 0.40 ns (r19)
+     - 2.94 / 0.42 ns
+   * - shift groups, worst
+     - 2.92 / 0.44 ns (r19)
+     - 3.10 / 0.42 ns
+   * - falling-edge flops of g0 and g1 in shift
+     - 4.05 / 0.96 ns
+     - 3.44 / 0.18 ns
+   * - read capture registers in shift
+     - 5.20 ns
+     - 3.42 / 0.09 ns
 
-The last two rows miss the 3.5 ns limit at the slow corner. The falling-edge flops take the
-pad's slower falling edge, and the three delay cells that hold back the rising strobe branch for
-the read window sit after the capture mux, so the test clock passes them too.
+On r20 the capture registers missed because the three delay cells of the rising strobe branch
+sat after the shared capture mux, in the test clock's path. The falling-edge class then held the
+falling capture registers too. On a trial tree of r21 with a mux for each edge but the falling
+capture registers still on the falling edge in test mode, the falling-edge output registers
+reached 3.19 to 3.43 ns and the falling capture registers 4.13 to 4.33 ns at the slow corner,
+so those registers set the r20 figure.
 
 Wire estimates and repair
 -------------------------
