@@ -278,19 +278,13 @@ module flash_phy (
         .clk    (capture_rise_clock)
     );
 
-    always @(negedge capture_fall_clock or negedge rst_n) begin
-        if (!rst_n)
-            capture_first <= 8'd0;
-        else
-            capture_first <= dq_in;
-    end
+    // the capture registers have no reset, because nothing reads them outside a read cycle and a
+    // reset released on flash_clk would need a removal check against the returned strobe
+    always @(negedge capture_fall_clock)
+        capture_first <= dq_in;
 
-    always @(posedge capture_rise_clock or negedge rst_n) begin
-        if (!rst_n)
-            capture_second <= 8'd0;
-        else
-            capture_second <= dq_in;
-    end
+    always @(posedge capture_rise_clock)
+        capture_second <= dq_in;
 
     // retiming into the port clock
     // the first byte moves on the rising edge and the second on the falling edge, each half a period after its capture edge less the round trip
