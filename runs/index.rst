@@ -217,3 +217,12 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells
      - clean; LVS 25 of 25; antenna none after two rounds
      - 51.5% of the free core, 62.9% with repair buffers
+   * - r21
+     - 9027077 to a3cd816
+     - trial: tree stage judged, route stage stopped at global route (recovery -1.041 ns at slow, FLW-0141)
+     - -1.041 (global route, after its repair)
+     - -3.610
+     - 0.225 / 0.059 (global route)
+     - 0 gcells
+     - 
+     - 
