@@ -186,6 +186,7 @@ shift-sim: $(SHIFT_DB)
 	$(SHIFT_SIM) --bad moved-flop
 	$(SHIFT_SIM) --bad swapped-groups
 	$(SHIFT_SIM) --bad unheld-cle
+	$(SHIFT_SIM) --bad live-enable
 
 # the same run with the fast corner's delays from an SDF of the database. icarus performs no
 # timing check, so a hold miss shows only where data passes a clock edge
@@ -333,18 +334,18 @@ clock-report-bad: $(CLOCK_DB)
 	  echo "clock_report failed tests/cases/clock_tight_limit.args, as it must"; \
 	else echo "clock_report did not fail tests/cases/clock_tight_limit.args (exit $$status)"; exit 1; fi
 
-include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk tests/mutant_proofs/proofs.mk tests/defects/defects.mk
+include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk tests/mutant_proofs/proofs.mk tests/defects/defects.mk flow/test_control.mk
 
 # the whole sign-off outside CI. the layout is built from the committed sources, then the sign-off
 # command and the project checks run on the final database, each check beside the bad input it
 # must fail on. the checks run on the cores that the sign-off command leaves free, and the drop
 # check, which reads the sign-off's power, runs after it
 SIGNOFF_STEPS = clock-report clock-report-bad shift-sim shift-sim-sdf x-check hold-share hold-share-bad chain-report chain-report-bad pad-side-bad fill-bad \
-  final-targets views-check views-check-bad mutant-proofs defect-tests
+  final-targets views-check views-check-bad mutant-proofs defect-tests test-control test-control-bad
 SIGNOFF_LATE_STEPS = ir-drop ir-drop-bad
 CHECK_CPUS ?= 8-14
 CHECK_CORES ?= 7
-FINAL = CLOCK_DB=$(BUILD)/final.odb SHIFT_DB=$(BUILD)/final.odb SHIFT_SPEF=$(VIEW_STEM)_fast.spef X_DB=$(BUILD)/final.odb
+FINAL = CLOCK_DB=$(BUILD)/final.odb SHIFT_DB=$(BUILD)/final.odb SHIFT_SPEF=$(VIEW_STEM)_fast.spef X_DB=$(BUILD)/final.odb TEST_CONTROL_DB=$(BUILD)/final.odb
 
 final-targets: $(BUILD)/final.odb
 	openroad -python -exit -no_init flow/check_targets.py --odb $< --halo $(MACRO_HALO) \

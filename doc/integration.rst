@@ -314,15 +314,19 @@ capture clock only adds to their margin.
 Pattern sequence
 ~~~~~~~~~~~~~~~~
 
-``scan_enable`` reaches all scan flops and the twelve group gates through paths that are not
-timed in any mode, because each mode holds it constant. It is changed only at the start of a
-dead period, a test period in which ``core_clk`` stays low. This leaves a whole test period
-after the last rising edge and another before the next.
+``scan_enable`` and, in test mode, ``rst_n`` reach the scan flops, the ``shift_phase`` ring and
+the twelve group gates through paths that no mode times, because each mode holds them constant.
+They are changed only in a dead period, two test periods in which ``core_clk`` stays low. The
+tester changes them in the first of the two with its usual input timing, 0 to 10 ns after the
+period starts. The paths from both pins must then arrive at every endpoint within 12.5 ns at
+the slow, typical and fast corners. The derivation is given in the halesia-uhs2 specification,
+section Dead periods, and ``make test-control`` times the paths of a database against it.
 
 1. With all clock pads low, ``rst_n`` low and ``scan_enable`` low, raise ``test_mode``.
-2. Release ``rst_n`` with the test clock stopped. The reset leaves the ring in state 0.
-3. In a dead period raise ``scan_enable``, then give 1,178 shift cycles (r09) of four test
-   clocks, applying and strobing the chains as given under Timing.
+2. Release ``rst_n`` in a dead period. The reset leaves the ring in state 0.
+3. In a dead period raise ``scan_enable`` and apply the first bit of each chain, then give
+   1,178 shift cycles (r09) of four test clocks, applying and strobing the chains as given
+   under Timing.
 4. In a dead period lower ``scan_enable``, then give the three capture clocks.
 5. In a dead period raise ``scan_enable`` and repeat from the shift, which unloads the capture
    while it loads the next pattern. The last pattern is unloaded with any load data.
@@ -391,11 +395,32 @@ capture order from a simulation of the ring in the database. It checks the follo
 
 ``make chain-report-bad`` moves one flop from chain 2 to chain 5 in memory
 (``tests/cases/chain_move_flop.py``) and passes only if the report fails with a length miss on
-chain 2. ``make shift-sim`` shifts three patterns through all eight chains of the netlist with a
-capture between them, in a simulation without delays. It passed on the r09 netlist. The
-simulation changes ``scan_enable`` between test clocks without dead periods and strobes all
-outputs before test clock 0. The timing above is therefore checked only by the shift
-constraints.
+chain 2.
+
+``make shift-sim`` shifts three patterns through all eight chains of the netlist with a capture
+between them, in a simulation without delays. It follows the pattern sequence and the timing
+above. ``scan_enable`` and ``rst_n`` change 9 ns into a dead period, each scan input changes
+9 ns after the test clock that samples its chain, and each scan output is strobed 3.5 ns before
+the test clock that drives it. The testbench fails on any change of ``scan_enable`` or ``rst_n``
+less than one test period after a rising edge of ``core_clk`` or less than 15 ns before the
+next one. ``run.py --bad live-enable`` changes them between live test clocks
+(``tests/cases/shift_live_enable.py``) and passes only if the simulation fails on that check.
+The simulation passed on the placed database built after r20. Its capture took unknowns from
+the SRAM read data into 608 flops.
+
+``make shift-sim-sdf`` runs the same simulation with the delays of the fast corner, written from
+the database as SDF. It shows that the chains shift, capture and unload and that the outputs
+stay held with those delays. It checks no setup or hold time. Icarus skips every TIMINGCHECK
+entry of the SDF, so a violation shows only where it corrupts a bit. The slow corner is not
+simulated, and the SRAMs run without delays. Setup and hold are checked by the shift and
+capture constraints, and the paths from ``scan_enable`` and ``rst_n`` by ``make test-control``.
+On the database after the clock tree built after r20 (placement estimates) the run passed,
+Icarus skipped all 9,409 TIMINGCHECK entries and the capture again took 608 unknowns.
+
+The timed run needs a database with a clock tree. On the placed database built after r20 the
+group clocks reach the flops up to 24 ns after the pad at the fast corner. The scan inputs, which
+may change at the test clock edge, then miss hold by up to 8 ns, and the run fails with about
+half of the flops wrong.
 
 Hand-off views
 --------------

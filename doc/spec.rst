@@ -612,6 +612,53 @@ Where a chain crosses between trees within one group, a lockup latch or hold buf
 skew between the trees. No chain ends on the first stage of a synchronizer, and the two stages
 of a synchronizer stay next to each other.
 
+Dead periods
+~~~~~~~~~~~~
+
+``scan_enable`` and, in test mode, ``rst_n`` reach the SE and reset pins of the scan flops, the
+``shift_phase`` and ``capture_step`` flops, the memory enables and the enable and test pins of
+the twelve group gates. ``rst_n`` reaches the gates through the clear of the ring. Each mode
+holds both pins constant, so no mode times these paths. They change only in a dead period,
+which sets their budget.
+
+A dead period is two test periods (25 ns) in which ``core_clk`` stays low. The tester changes
+``scan_enable`` or ``rst_n`` in the first of them with the input timing of its other pins, 0 to
+10 ns after the period starts. The group gates are latches that are open while the clock is
+low, so a change passes through them without cutting a pulse and has only to settle before the
+next rising edge, at least 15 ns after the change. The budget keeps back the setup uncertainty
+of the group clocks in the shift constraints and an allowance for setup and recovery that covers
+every value of these pins in the kit's slow tables (0.97 ns at the SRAM enables, 0.83 ns at the
+flops). No credit is taken for clock insertion.
+
+The change comes at least one test period after the last rising edge and half a period after the
+last falling edge, which clocks the falling-edge flops of the flash ports. Hold and removal at
+these pins need at most 0.38 ns (SRAM enables) and 0.05 ns of uncertainty, so any path meets
+them while the insertion of the falling-edge flops stays under 5.8 ns. No earliest arrival is
+therefore set. A single dead period would leave 2.5 ns from the latest change to the next edge,
+which the two allowances alone take up.
+
+.. list-table:: Budget of ``scan_enable`` and ``rst_n``
+   :header-rows: 1
+
+   * - item
+     - value
+   * - dead period
+     - two test periods of 12.5 ns with ``core_clk`` low
+   * - change of ``scan_enable`` or ``rst_n``
+     - 0 to 10 ns into the first test period of the dead period
+   * - latest change to the next rising edge
+     - 15 ns
+   * - setup uncertainty
+     - 1.5 ns
+   * - setup and recovery allowance
+     - 1.0 ns
+   * - latest arrival after the pin, at every endpoint and corner
+     - 12.5 ns
+   * - last rising and last falling edge to the earliest change
+     - 12.5 ns and 6.25 ns
+   * - earliest arrival
+     - not bounded while the falling-edge flops have under 5.8 ns of insertion
+
 Capture
 ~~~~~~~
 

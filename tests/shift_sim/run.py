@@ -18,7 +18,7 @@ parser.add_argument("--chains", default="build/flow/reports/chains.txt")
 parser.add_argument("--name", default=None)
 parser.add_argument("--sdf", help="annotate the delays of this SDF, written from the same database")
 parser.add_argument("--delays", choices=["min", "max"], default="min", help="SDF value taken in a --sdf run")
-parser.add_argument("--bad", choices=["moved-flop", "swapped-groups", "unheld-cle", "late-clock"],
+parser.add_argument("--bad", choices=["moved-flop", "swapped-groups", "unheld-cle", "late-clock", "live-enable"],
                     help="run on a broken variant from tests/cases, which must fail")
 parser.add_argument("--timeout", type=int, default=1800)
 parser.add_argument("--build", default="build/shift_sim", help="folder for the runs and the generated cell models")
@@ -106,6 +106,7 @@ if arguments.sdf:
         finish(False, f"{arguments.sdf} is older than {arguments.odb}, so it was written from another database")
 
 # bad inputs
+bench = os.path.join(here, "shift_sim_tb.v")
 if arguments.bad == "moved-flop":
     bad_chains = os.path.join(work, "chains.txt")
     status = run([sys.executable, "tests/cases/shift_move_flop.py", chains_file, bad_chains],
@@ -128,6 +129,11 @@ elif arguments.bad == "late-clock":
     status = run([sys.executable, "tests/cases/sdf_late_clock.py", arguments.sdf, chains_file, bad_sdf],
                  os.path.join(work, "bad_input.log"), 600)
     arguments.sdf = bad_sdf
+elif arguments.bad == "live-enable":
+    bad_bench = os.path.join(work, "shift_sim_tb_live.v")
+    status = run([sys.executable, "tests/cases/shift_live_enable.py", bench, bad_bench],
+                 os.path.join(work, "bad_input.log"), 300)
+    bench = bad_bench
 if arguments.bad and status != 0:
     finish(False, f"the bad input could not be made (see {work}/bad_input.log)")
 
@@ -215,7 +221,7 @@ status = run([sys.executable, os.path.join(here, "cell_models.py"), "--out", cel
              os.path.join(work, "cells.log"), 120)
 if status != 0:
     finish(False, open(os.path.join(work, "cells.log")).read().strip())
-sources = [os.path.join(here, "shift_sim_tb.v"), netlist, f"{cells}/sg13g2_stdcell.v",
+sources = [bench, netlist, f"{cells}/sg13g2_stdcell.v",
            f"{cells}/sg13g2_udp.v", f"{cells}/physical.v"] + models
 status = run(["iverilog", "-g2012"] + compile_options + ["-s", "shift_sim_tb", "-I", work, "-o", os.path.join(work, "sim.vvp")]
              + sources, os.path.join(work, "compile.log"), 1200)
@@ -256,6 +262,6 @@ if summary is None:
     finish(False, f"no result line in {work}/sim.log")
 passed = "\nSHIFT_SIM PASS" in log and "SHIFT_SIM FAIL" not in log
 counts = dict(re.findall(r"(\w+) (\d+)", summary.group(1)))
-expected = {"unheld-cle": "hold", "late-clock": "load"}.get(arguments.bad, "load")
+expected = {"unheld-cle": "hold", "late-clock": "load", "live-enable": "protocol"}.get(arguments.bad, "load")
 caught = not passed and int(counts.get(expected, 0)) > 0
 finish(passed, f"errors {summary.group(1)}, simulation {time.time() - compiled:.0f} s", caught)

@@ -5,6 +5,8 @@ module shift_sim_tb;
     localparam real TO_RISE = 3.5;
     localparam real HIGH = 6.25;
     localparam real AFTER_FALL = 2.75;
+    localparam real PERIOD = TO_RISE + HIGH + AFTER_FALL;
+    localparam real LATEST_CHANGE = 10.0;
     localparam integer IDLE_CLOCKS = 5;
     localparam integer EXTRA_CAPTURE_CLOCKS = 2;
     localparam integer TREE_CORE = 0;
@@ -47,6 +49,8 @@ module shift_sim_tb;
     reg         captured [0:FLOP_COUNT-1];
     integer     flop_at [0:8*LONGEST-1];
     integer     chain_length [0:7];
+    reg  [7:0]  input_mask [0:3];
+    reg  [7:0]  output_mask [0:3];
     reg  [7:0]  pattern [0:3*LONGEST-1];
     reg  [7:0]  strobe;
 
@@ -55,9 +59,13 @@ module shift_sim_tb;
     integer     unload_errors;
     integer     flush_errors;
     integer     hold_errors;
+    integer     protocol_errors;
     integer     unknown_captures;
     reg         hold_watch;
     integer     test_clocks;
+    integer     g;
+    real        last_rise;
+    real        last_change;
     integer     i;
     integer     c;
     integer     k;
@@ -107,19 +115,14 @@ module shift_sim_tb;
     // layout delays
     // a zero clock-to-output time means the annotation did not take, which icarus does not report
     localparam real LEAST_OUTPUT_DELAY = 0.5;
-    real        last_rise;
     real        output_delay;
     integer     delay_errors;
 
     initial begin
         $sdf_annotate(`SDF_FILE, dut);
-        last_rise = 0.0;
         output_delay = 1.0e9;
         delay_errors = 0;
     end
-
-    always @(posedge core_clk)
-        last_rise = $realtime;
 
     always @(scan_out)
         if (scan_enable && rst_n && $realtime - last_rise < output_delay)
@@ -159,21 +162,42 @@ module shift_sim_tb;
              or fb_ce_n or fb_cle or fb_ale or fb_we_n or fb_re_n or fb_wp_n or fb_dqs)
         check_held;
 
-    // in a timed run scan_enable and rst_n change at the start of a dead period, 12.5 ns after the
-    // last rising edge and 12.5 ns before the next, because no mode times their paths to the group gates
+    // dead periods
+    // scan_enable and rst_n may change only in the first of two test periods without a rising edge, at
+    // most 10 ns into it, because no mode times their paths. a change closer to a rising edge is a failure
+    always @(posedge core_clk) begin
+        if ($realtime - last_change < 2.0 * PERIOD - LATEST_CHANGE) begin
+            protocol_errors = protocol_errors + 1;
+            if (protocol_errors <= 10)
+                $display("shift_sim: test clock at %0.2f ns, %0.2f ns after scan_enable or rst_n changed", $realtime,
+                         $realtime - last_change);
+        end
+        last_rise = $realtime;
+    end
+
+    always @(scan_enable or rst_n) begin
+        if ($realtime > 0.0) begin
+            if ($realtime - last_rise < PERIOD) begin
+                protocol_errors = protocol_errors + 1;
+                if (protocol_errors <= 10)
+                    $display("shift_sim: scan_enable %b rst_n %b at %0.2f ns, %0.2f ns after a test clock", scan_enable, rst_n,
+                             $realtime, $realtime - last_rise);
+            end
+            last_change = $realtime;
+        end
+    end
+
+    // the pins change 9 ns into a dead period, with the scan inputs of the first shift cycle
     task set_test_pins;
         input enable;
         input reset_n;
+        input [7:0] first_bits;
         begin
-`ifdef SDF_FILE
-            #(TO_RISE);
+            #(PERIOD);
             scan_enable = enable;
             rst_n = reset_n;
-            #(HIGH + AFTER_FALL);
-`else
-            scan_enable = enable;
-            rst_n = reset_n;
-`endif
+            scan_in = first_bits;
+            #(PERIOD);
         end
     endtask
 
@@ -189,19 +213,25 @@ module shift_sim_tb;
         end
     endtask
 
-    // one shift cycle, strobed before its first clock while the outputs still show the last flops
+    // one shift cycle. each output is strobed 3.5 ns before the test clock that drives it, and each
+    // input takes the next cycle's bit 9 ns after the test clock that samples it, unless a capture follows
     task shift_cycle;
         input integer number;
         input integer cycle;
+        input continues;
+        reg [7:0] next_bits;
         begin
             if (cycle % 256 == 0) begin
                 $display("progress: pattern %0d cycle %0d at %0.0f ns", number, cycle, $realtime);
                 $fflush;
             end
-            scan_in = pattern[number * LONGEST + cycle];
-            strobe = scan_out;
-            repeat (4)
+            next_bits = pattern[number * LONGEST + cycle + 1];
+            for (g = 0; g < 4; g = g + 1) begin
+                strobe = (strobe & ~output_mask[g]) | (scan_out & output_mask[g]);
                 test_clock;
+                if (continues || cycle < LONGEST - 1)
+                    scan_in = (scan_in & ~input_mask[g]) | (next_bits & input_mask[g]);
+            end
         end
     endtask
 
@@ -272,6 +302,10 @@ module shift_sim_tb;
         $readmemh("flops.hex", flop_info);
         for (c = 0; c < 8; c = c + 1)
             chain_length[c] = 0;
+        for (g = 0; g < 4; g = g + 1) begin
+            input_mask[g] = 8'd0;
+            output_mask[g] = 8'd0;
+        end
         for (i = 0; i < 8 * LONGEST; i = i + 1)
             flop_at[i] = -1;
         for (i = 0; i < FLOP_COUNT; i = i + 1) begin
@@ -280,6 +314,12 @@ module shift_sim_tb;
             flop_at[c * LONGEST + k] = i;
             if (k + 1 > chain_length[c])
                 chain_length[c] = k + 1;
+        end
+        for (c = 0; c < 8; c = c + 1) begin
+            g = flop_info[flop_at[c * LONGEST]][17:16];
+            input_mask[g][c] = 1'b1;
+            g = flop_info[flop_at[c * LONGEST + chain_length[c] - 1]][17:16];
+            output_mask[g][c] = 1'b1;
         end
 
         // three patterns from a fixed xorshift
@@ -296,8 +336,11 @@ module shift_sim_tb;
         unload_errors = 0;
         flush_errors = 0;
         hold_errors = 0;
+        protocol_errors = 0;
         unknown_captures = 0;
         test_clocks = 0;
+        last_rise = -1.0e9;
+        last_change = -1.0e9;
         hold_watch = 1'b0;
         core_clk = 1'b0;
         scan_enable = 1'b0;
@@ -317,22 +360,22 @@ module shift_sim_tb;
         // reset, then an odd number of idle clocks before the first shift
         repeat (4)
             test_clock;
-        set_test_pins(1'b0, 1'b1);
+        set_test_pins(1'b0, 1'b1, 8'd0);
         repeat (IDLE_CLOCKS)
             test_clock;
 
         // load
-        set_test_pins(1'b1, 1'b1);
+        set_test_pins(1'b1, 1'b1, pattern[0]);
         for (k = 0; k < LONGEST; k = k + 1)
-            shift_cycle(0, k);
+            shift_cycle(0, k, 1'b0);
         check_load(0);
-        if (load_errors + hold_errors > 0 && $test$plusargs("stop_after_load")) begin
+        if (load_errors + hold_errors + protocol_errors > 0 && $test$plusargs("stop_after_load")) begin
             $display("shift_sim: stopped after the first load");
             report;
         end
 
         // capture one tree a clock, then clocks that must move nothing
-        set_test_pins(1'b0, 1'b1);
+        set_test_pins(1'b0, 1'b1, scan_in);
         sample_flops;
         capture_clock(TREE_CORE, "core");
         capture_clock(TREE_LINK, "link");
@@ -349,9 +392,9 @@ module shift_sim_tb;
             capture_clock(TREE_NONE, "extra");
 
         // unload the capture while the second pattern goes in
-        set_test_pins(1'b1, 1'b1);
+        set_test_pins(1'b1, 1'b1, pattern[LONGEST]);
         for (k = 0; k < LONGEST; k = k + 1) begin
-            shift_cycle(1, k);
+            shift_cycle(1, k, 1'b1);
             for (c = 0; c < 8; c = c + 1) begin
                 if (k < chain_length[c]) begin
                     step = flop_at[c * LONGEST + chain_length[c] - 1 - k];
@@ -373,7 +416,7 @@ module shift_sim_tb;
 
         // flush the second pattern without a capture
         for (k = 0; k < LONGEST; k = k + 1) begin
-            shift_cycle(2, k);
+            shift_cycle(2, k, 1'b0);
             for (c = 0; c < 8; c = c + 1) begin
                 if (k < chain_length[c]) begin
                     if (strobe[c] !== loaded_bit(1, c, chain_length[c] - 1 - k)) begin
@@ -407,12 +450,12 @@ module shift_sim_tb;
             $display("shift_sim: %0d flops in chains of %0d %0d %0d %0d %0d %0d %0d %0d, %0d test clocks, %0d captured unknown",
                      FLOP_COUNT, chain_length[0], chain_length[1], chain_length[2], chain_length[3], chain_length[4],
                      chain_length[5], chain_length[6], chain_length[7], test_clocks, unknown_captures);
-            $display("shift_sim: errors load %0d capture %0d unload %0d flush %0d hold %0d", load_errors, capture_errors,
-                     unload_errors, flush_errors, hold_errors);
+            $display("shift_sim: errors load %0d capture %0d unload %0d flush %0d hold %0d protocol %0d", load_errors,
+                     capture_errors, unload_errors, flush_errors, hold_errors, protocol_errors);
 `ifdef SDF_FILE
-            if (load_errors + capture_errors + unload_errors + flush_errors + hold_errors + delay_errors == 0)
+            if (load_errors + capture_errors + unload_errors + flush_errors + hold_errors + protocol_errors + delay_errors == 0)
 `else
-            if (load_errors + capture_errors + unload_errors + flush_errors + hold_errors == 0)
+            if (load_errors + capture_errors + unload_errors + flush_errors + hold_errors + protocol_errors == 0)
 `endif
                 $display("SHIFT_SIM PASS");
             else
