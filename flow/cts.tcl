@@ -651,6 +651,12 @@ global_connect
 write_db [file rootname $::env(STAGE_OUTPUT)]_tree.odb
 
 # timing repair with the tree in place
+# the nets behind scan_enable and test_mode first, with both pins free, because the group gates
+# now stand at the clock root, far from the logic that decodes their enables (see repair.tcl)
+unset_case_analysis [get_ports {scan_enable test_mode}]
+estimate_parasitics -placement
+repair_design {*}$::repair_design_args
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
 estimate_parasitics -placement
 repair_design {*}$::repair_design_args
 # scan data is inert in func, but the SCD check of a scan flop has no condition on SCE. the

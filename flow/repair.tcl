@@ -4,14 +4,14 @@ source [file dirname [info script]]/repair_rules.tcl
 estimate_parasitics -placement
 
 # test control nets
-# every mode holds scan_enable by case analysis, so the logic behind it is constant to the timer
-# and stitching left its nets unrepaired. on the r21 trial the gate enable decode drove 0.37 pF
-# with 4.6 ns of slew, and scan_enable reached the group gates 14.1 ns after its pin at the
-# slow corner. its design rules are repaired here with the pin free
-unset_case_analysis [get_ports scan_enable]
+# every mode holds scan_enable and test_mode by case analysis, so the logic behind them is
+# constant to the timer and stitching left its nets unrepaired. on the r21 trial the gate enable
+# decode drove 0.37 pF with 4.6 ns of slew, and scan_enable reached the group gates 14.1 ns after
+# its pin at the slow corner. their design rules are repaired here with both pins free
+unset_case_analysis [get_ports {scan_enable test_mode}]
 estimate_parasitics -placement
 repair_design {*}$::repair_design_args
-set_case_analysis 0 [get_ports scan_enable]
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
 estimate_parasitics -placement
 
 # setup at the slow corner (design rules were repaired at stitching)
