@@ -172,15 +172,15 @@ only, and each load and unload starts on test clock 0.
    * - group
      - shifts on test clock
      - scan flops (r09)
-     - falling-edge flops (r09)
+     - falling-edge flops (r21)
    * - g0
      - 0
      - 2,351
-     - 31 (flash port A)
+     - 23 (flash port A)
    * - g1
      - 1
      - 2,355
-     - 31 (flash port B)
+     - 23 (flash port B)
    * - g2
      - 2
      - 2,359
@@ -193,7 +193,9 @@ only, and each load and unload starts on test clock 0.
 Along each chain the flops are in the order g3, g2, g1, g0 from scan input to scan output.
 The downstream group therefore shifts first. The falling-edge flops of the flash ports shift on
 the falling edge of the test clock of their group, half a period after the rising-edge flops of
-the same group, and lead the part of the chain that belongs to their group.
+the same group, and lead the part of the chain that belongs to their group. The read capture
+registers, although they capture on both strobe edges in operation, shift on the rising edge in
+test mode and are counted with the rising-edge flops.
 
 The chain lengths follow the chain-length arithmetic of Scan insertion, compression and ATPG,
 section 4.2, equation 1. With 9,420 scan flops (r09) in 8 chains the longest chain holds
