@@ -169,7 +169,8 @@ foreach port [get_ports {fa_dq[*] fb_dq[*]}] {
 
 # unload pulses
 # the unload starts with g0 on the test clock after the flash pulse, so group g is clocked at 50 ns plus g test periods.
-# each unload clock is virtual, because it stands only for the tester's strobe at the scan outputs of its group and clocks no register in the frame
+# each unload clock is virtual, because it stands only for the tester's strobe at the scan outputs of its group and clocks no register in the frame.
+# a scan output is launched by the chain end register of its own tree, so only that tree's capture and load pulses reach it
 set unload_clocks [lsearch -all -inline -regexp [dict keys $strobed] {^unload_g}]
 foreach clock $unload_clocks {
     regexp {^unload_g([0-3])_(core|link|flash)$} $clock -> group tree
@@ -182,14 +183,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks unload_g*]
 dict for {clock ports} $strobed {
     set_output_delay -clock $clock -max 10.0 $ports
     set_output_delay -clock $clock -min 0.0 $ports
-}
-
-# unload paths
-foreach clock $unload_clocks {
-    regexp {_(core|link|flash)$} $clock -> tree
-    set others [lsearch -all -inline -not -regexp [lmap other [all_clocks] {get_name $other}] "^($clock|capture_$tree|load_$tree)\$"]
-    # a scan output is launched by its register's own tree, so only that tree's capture and load pulses are timed to the strobe
-    set_false_path -from [get_clocks $others] -to [get_clocks $clock]
 }
 
 # chip reset
