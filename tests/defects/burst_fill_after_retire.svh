@@ -12,17 +12,19 @@ localparam longint unsigned LATE_BLOCK = 32'h0000_0300;
 localparam realtime FAILED_BUSY_NS = 1400000.0;
 
 // from the rb_n fall of the failing program to the release of block 1 whose index word reaches the burst engine
-// three core cycles before the abort is set, measured with +trace at lead 14
+// about three core cycles before the abort is set, measured with +trace
 localparam realtime RELEASE_AFTER_BUSY_NS = 1310633.34;
 
-// lead (link cycles before block 0) sets the phase of the abort against the allocation turns and the retire check,
-// offset (link cycles) moves block 1 against the abort
+// entry places the failing write in the task table, lead (link cycles before block 0) sets the phase of the abort
+// against the allocation turns and the retire check, offset (link cycles) moves block 1 against the abort
 int lead = 0;
 int offset = 0;
+int failed_entry = 0;
 bit trace = 0;
 realtime busy_from = 0;
 int misfills = 0;
 int windows = 0;
+int waits = 0;
 
 // rst_n released as in the bench
 task automatic power_up();
@@ -82,11 +84,16 @@ always @(posedge `ENGINE.clk) begin
   // turn is five cycles on and the retire check of the entry comes in the next cycle
   for (int e = 0; e < 8; e++)
     if (`ENGINE.task_valid[e] && `ENGINE.task_abort[e] && !`ENGINE.task_abort_settled[e] &&
-        `ENGINE.payload_state == 4 && `ENGINE.fill_entry == e && `ENGINE.turn_count == 1 &&
-        `ENGINE.retire_entry == (e + 7) % 8) begin
-      windows++;
-      $display("engine cycle %0d: abort of entry %0d set in the window, block %0d of tag %0d waits for a slot",
-               engine_cycle, e, `ENGINE.packet_index, `ENGINE.packet_tag);
+        `ENGINE.payload_state == 4 && `ENGINE.fill_entry == e) begin
+      waits++;
+      if (`ENGINE.turn_count == 1 && `ENGINE.retire_entry == (e + 7) % 8) begin
+        windows++;
+        $display("engine cycle %0d: abort of entry %0d set in the window, block %0d of tag %0d waits for a slot",
+                 engine_cycle, e, `ENGINE.packet_index, `ENGINE.packet_tag);
+      end else begin
+        $display("engine cycle %0d: abort of entry %0d set outside the window (turn_count %0d, retire_entry %0d), block %0d of tag %0d waits for a slot",
+                 engine_cycle, e, `ENGINE.turn_count, `ENGINE.retire_entry, `ENGINE.packet_index, `ENGINE.packet_tag);
+      end
     end
 
   if (`ENGINE.fill_apply && `ENGINE.task_tag[`ENGINE.grant_entry*5 +: 5] != `ENGINE.packet_tag) begin
@@ -129,6 +136,9 @@ initial begin : main
   model = new(store);
   void'($value$plusargs("lead=%d", lead));
   void'($value$plusargs("offset=%d", offset));
+  void'($value$plusargs("entry=%d", failed_entry));
+  if (failed_entry < 0 || failed_entry > 7)
+    bench_fail($sformatf("entry %0d is not a task entry", failed_entry));
   trace = $test$plusargs("trace");
   verbose = $test$plusargs("verbose");
   first_program_busy_ns[0] = FAILED_BUSY_NS;
@@ -139,19 +149,22 @@ initial begin : main
   flow_request();
   wait_credit();
 
-  // failing write in entry 0, one-block writes in entries 1 to 7
-  command(1, FAILED_TAG, FAILED_BLOCK, 2, failed);
-  wait_state(failed, TASK_ACTIVE, 5000);
-  model.failure_allowed[FAILED_TAG] = 1;
-  writes.push_back(failed);
-  for (int i = 0; i < 7; i++) begin
+  // failing write in entry failed_entry, one-block writes in the other seven, dispatched in entry order
+  for (int position = 0; position < 8; position++) begin
     task_entry entry;
-    command(1, FILLER_TAG + i, FILLER_BLOCK + 16 * i, 1, entry);
-    fillers.push_back(entry);
+    if (position == failed_entry) begin
+      command(1, FAILED_TAG, FAILED_BLOCK, 2, failed);
+      model.failure_allowed[FAILED_TAG] = 1;
+      entry = failed;
+    end else begin
+      command(1, FILLER_TAG + fillers.size(), FILLER_BLOCK + 16 * fillers.size(), 1, entry);
+      fillers.push_back(entry);
+    end
     writes.push_back(entry);
+    wait_state(entry, TASK_ACTIVE, 5000);
   end
-  foreach (fillers[i])
-    wait_state(fillers[i], TASK_ACTIVE, 5000);
+  if (`ENGINE.task_tag[failed_entry*5 +: 5] != FAILED_TAG)
+    bench_fail($sformatf("failing write tag %0d not in entry %0d", FAILED_TAG, failed_entry));
 
   // a write and the read queued behind them
   command(1, LATE_TAG, LATE_BLOCK, 1, late);
@@ -220,9 +233,9 @@ initial begin : main
   if (misfills != 0)
     bench_fail($sformatf("%0d write blocks filled for an entry of another tag", misfills));
   total = failures + model.failures;
-  $display("burst_fill_after_retire lead %0d offset %0d: %0d responses, %0d die failures, %0d programs, %0d reads, window reached %0d times, %0d mis-fills",
-           lead, offset, model.responses, model.die_failures, store.programs[0] + store.programs[1],
-           store.reads[0] + store.reads[1], windows, misfills);
+  $display("burst_fill_after_retire entry %0d lead %0d offset %0d: %0d responses, %0d die failures, %0d programs, %0d reads, window reached %0d times, payload waiting at %0d aborts, %0d mis-fills",
+           failed_entry, lead, offset, model.responses, model.die_failures, store.programs[0] + store.programs[1],
+           store.reads[0] + store.reads[1], windows, waits, misfills);
   if (total == 0)
     $display("BENCH PASS");
   else

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage from anywhere: tests/defects/run.sh [OUT]
-# LEADS and OFFSETS choose the sweep, JOBS the parallel builds and runs, PIN a prefix such as "taskset -c 0-2",
-# RTL_ROOT another tree for design.json and rtl/
+# LEADS (entry:lead pairs) and OFFSETS choose the sweep, JOBS the parallel builds and runs,
+# PIN a prefix such as "taskset -c 0-2", RTL_ROOT another tree for design.json and rtl/
 set -u
 
 name=burst_fill_after_retire
@@ -15,9 +15,12 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=$(mkdir -p "${1:-$root/build/defects}" && cd "${1:-$root/build/defects}" && pwd) || fail "cannot make the output folder"
 rtl_root=${RTL_ROOT:-$root}
-# leads 14 and 15 are the two of 0 to 59 that set the abort with turn_count 1 and retire_entry 7 (+trace)
-leads=${LEADS:-"14 15"}
-offsets=${OFFSETS:-"-4 -3 -2 -1 0 1 2 3 4"}
+# the window needs turn_count 1 and retire_entry one below the failing entry at the abort. both count every cycle from
+# reset, so their parities are equal and only an even entry can be in the window. for each even entry the leads are
+# those of 0 to 59 with that phase (+trace), and each odd entry takes the leads of the even entry below it, whose
+# abort finds its payload waiting too
+leads=${LEADS:-"0:16 0:17 0:18 2:45 2:46 4:25 4:26 6:37 6:38 1:16 1:17 3:45 3:46 5:25 5:26 7:37 7:38"}
+offsets=${OFFSETS:-"-1 0 1"}
 jobs=${JOBS:-3}
 build_limit=${BUILD_TIMEOUT:-900}
 limit=${RUN_TIMEOUT:-300}
@@ -69,50 +72,64 @@ timeout "$build_limit" ${PIN:-} make -s -C "$out/obj" -f Vbench.mk -j "$jobs" OP
 [ -x "$out/obj/bench" ] || fail "no bench binary in $out/obj"
 echo "$name: built in $(( $(date +%s) - start )) s"
 
-# the sweep, one simulation for each lead and offset
+# the sweep, one simulation for each entry, lead and offset
 points=()
-for lead in $leads; do
+for pair in $leads; do
     for offset in $offsets; do
-        points+=("$lead" "$offset")
+        points+=("${pair%:*}" "${pair#*:}" "$offset")
     done
 done
 [ ${#points[@]} -ne 0 ] || fail "empty sweep"
 export out limit PIN
-printf '%s %s\n' "${points[@]}" | xargs -P "$jobs" -n 2 sh -c \
-    'cd "$out/runs" && timeout "$limit" ${PIN:-} "$out/obj/bench" +verilator+seed+1 +lead=$0 +offset=$1 +trace > "lead$0_offset$1.log" 2>&1; echo $? > "lead$0_offset$1.rc"'
+printf '%s %s %s\n' "${points[@]}" | xargs -P "$jobs" -n 3 sh -c \
+    'cd "$out/runs" && timeout "$limit" ${PIN:-} "$out/obj/bench" +verilator+seed+1 +entry=$0 +lead=$1 +offset=$2 +trace > "entry$0_lead$1_offset$2.log" 2>&1; echo $? > "entry$0_lead$1_offset$2.rc"'
 
-# results
+# results, with the window and the waiting payload counted by entry parity
 runs=0
 failed=0
 broken=0
-reached=0
+reached=(0 0)
+waited=(0 0)
+points_of=(0 0)
 while [ ${#points[@]} -ne 0 ]; do
-    lead=${points[0]}
-    offset=${points[1]}
-    points=("${points[@]:2}")
-    log=$out/runs/lead${lead}_offset${offset}.log
+    entry=${points[0]}
+    lead=${points[1]}
+    offset=${points[2]}
+    points=("${points[@]:3}")
+    parity=$((entry % 2))
+    point="entry $entry lead $lead offset $offset"
+    log=$out/runs/entry${entry}_lead${lead}_offset${offset}.log
     status=$(cat "${log%.log}.rc" 2> /dev/null)
-    summary=$(grep "^$name lead $lead offset $offset: " "$log" 2> /dev/null)
+    summary=$(grep "^$name $point: " "$log" 2> /dev/null)
     verdict=$(grep -E "^BENCH (PASS$|FAIL: )" "$log" 2> /dev/null | tail -1)
     runs=$((runs + 1))
+    points_of[$parity]=$((points_of[parity] + 1))
     if [ "$status" != 0 ] || [ -z "$summary" ] || [ -z "$verdict" ] || grep -q "watchdog" "$log"; then
-        echo "lead $lead offset $offset: did not run to its end (exit ${status:-none}, see $log)"
+        echo "$point: did not run to its end (exit ${status:-none}, see $log)"
         broken=$((broken + 1))
         continue
     fi
     windows=$(echo "$summary" | sed -n 's/.*window reached \([0-9]*\) times.*/\1/p')
-    [ -n "$windows" ] || { echo "lead $lead offset $offset: no window count in $log"; broken=$((broken + 1)); continue; }
-    [ "$windows" -gt 0 ] && reached=$((reached + 1))
+    waits=$(echo "$summary" | sed -n 's/.*payload waiting at \([0-9]*\) aborts.*/\1/p')
+    if [ -z "$windows" ] || [ -z "$waits" ]; then
+        echo "$point: no window or waiting count in $log"
+        broken=$((broken + 1))
+        continue
+    fi
+    [ "$windows" -gt 0 ] && reached[$parity]=$((reached[parity] + 1))
+    [ "$waits" -gt 0 ] && waited[$parity]=$((waited[parity] + 1))
     if [ "$verdict" = "BENCH PASS" ]; then
-        echo "lead $lead offset $offset: pass, window reached $windows times"
+        echo "$point: pass, window reached $windows times, payload waiting at $waits aborts"
     else
         failed=$((failed + 1))
-        echo "lead $lead offset $offset: FAIL, window reached $windows times"
+        echo "$point: FAIL, window reached $windows times, payload waiting at $waits aborts"
         grep -E "^BENCH FAIL at |filled into slot" "$log" | head -8 | sed 's/^/    /'
     fi
 done
 
+echo "$name: even entries ${reached[0]} of ${points_of[0]} points in the window (${waited[0]} with the payload waiting at the abort), odd entries ${reached[1]} of ${points_of[1]} (${waited[1]} with the payload waiting)"
 [ $broken -eq 0 ] || fail "$broken of $runs simulations did not run to their end"
 [ $failed -eq 0 ] || fail "$failed of $runs simulations failed"
-[ $reached -ne 0 ] || fail "no simulation of the sweep reached the window, so the sweep no longer tests the defect"
-echo "$name PASS: $runs simulations, $reached reached the window"
+[ ${reached[0]} -ne 0 ] || fail "no even entry of the sweep reached the window, so the sweep no longer tests the defect"
+[ ${waited[1]} -ne 0 ] || fail "no odd entry of the sweep had its payload waiting at the abort"
+echo "$name PASS: $runs simulations, ${reached[0]} reached the window"

@@ -6,10 +6,11 @@
 # Induction step, as in mutant_97.ys, with issue_index left unpaired and, on the original side, the
 # lemma of mutant_100_lemma.sby taken as given (a grant is applied to a free slot, so a slot that
 # the lookup saw queued keeps its slot_index into the next cycle). -seq 4 spans lookup, task and
-# address. This step is proved, but the lemma is false, and mutant 100 is not equivalent: in the
-# run of mutant_100_run.v (run.sh OUT 100_run) a read grant is applied, in cycle 1111, to the
-# queued slot that ISSUE_LOOKUP reads, and the job of that slot leaves on flash port a with block
-# 0x4000 from the original and 0x4004 from the mutant (cycle 1115).
+# address. This step is proved. Before the fix of the waiting payload the lemma was false: in the
+# run of mutant_100_run.v a read grant was applied, in cycle 1111, to the queued slot that
+# ISSUE_LOOKUP read, and the job of that slot left on flash port a with block 0x4000 from the
+# original and 0x4004 from the mutant. That run needs the fill into a retired and reused entry,
+# which the engine now denies, and the lemma is open on the current engine (mutant_100_lemma.sby).
 read_slang -G SCOREBOARD_DEPTH=8 --top burst_engine_equiv_gold --top burst_engine_equiv_gate burst_engine_gold.v burst_engine.v burst_engine_miter.sv
 proc
 opt_expr -mux_undef

@@ -1,17 +1,16 @@
 // Lemma of mutant_100.ys, on the original burst_engine alone: an allocation grant is applied
-// (fill_apply or read_apply) to a slot that is still free. False: in the run of mutant_100_run.v
-// (this module replayed by yosys sim on its inputs) the invariant on the send path's slot fails
-// first, in cycle 578 (a retire cancelled the slot as the send path started it, and the slot is
-// freed while the send path sends it), then the one on the slot being filled in cycle 1108 (the
-// end of that send frees it), the lemma in cycle 1111, and two on port queue a in cycles 1112 and
-// 1116 (the fill's commit and the grant queue that slot twice). See mutant_100_lemma.sby.
+// (fill_apply or read_apply) to a slot that is still free. On the engine before the fix of the
+// waiting payload it was false: in the run of mutant_100_run.v the invariant on the send path's
+// slot failed first, in cycle 578 (a retire cancelled the slot as the send path started it, and
+// the slot was freed while the send path sent it), then the lemma in cycle 1111.
 //
 // The grant's slot is the lowest free one of the group that the slot counts chose, and the
 // counts are two cycles old. A turn comes every sixth cycle, so no grant falls between, and the
 // lemma holds if nothing else takes a free slot: no slot event other than a grant may meet a free
 // slot. The invariants below say where every slot that an event can name stands: the slot being
 // filled, the port queues, the loaded jobs, the jobs in flight and their answers, the send queue
-// and the slot being sent.
+// and the slot being sent. The block counts per task at the end keep a retire on the complete
+// path away from a slot still to be sent. See mutant_100_lemma.sby for where the induction stops.
 //
 // Environment: a flash engine answers only jobs it has taken (done_x_valid with a job in flight).
 module mutant_100_lemma (
@@ -233,6 +232,46 @@ module mutant_100_lemma (
             assert (state_of(ss, ssl) == READY || state_of(ss, ssl) == CANCELLED);
         if (sst == 3'd3 || sst == 3'd4)
             assert (state_of(ss, ssl) == SENDING);
+    end
+
+    // a task that has not aborted has taken as many blocks as it has finished and holds in live
+    // slots, never more than its count, and every slot in use belongs to a valid task
+    wire [7:0]   task_valid  = dut.task_valid;
+    wire [7:0]   task_abort  = dut.task_abort;
+    wire [7:0]   task_write  = dut.task_write;
+    wire [127:0] task_first  = dut.task_first;
+    wire [127:0] task_second = dut.task_second;
+    wire [127:0] task_count  = dut.task_count;
+    wire [95:0]  slot_task   = dut.slot_task;
+    wire [2:0]   prefetch    = dut.prefetch_entry;
+    reg  [5:0]   live_slots [0:7];
+    integer entry, slot;
+    always @* begin
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            live_slots[entry] = 6'd0;
+            for (slot = 0; slot < 32; slot = slot + 1)
+                if (slot_task[slot*3 +: 3] == entry && (state_of(ss, slot) == QUEUED || state_of(ss, slot) == FLASH
+                        || state_of(ss, slot) == READY || state_of(ss, slot) == SENDING))
+                    live_slots[entry] = live_slots[entry] + 6'd1;
+        end
+        for (slot = 0; slot < 32; slot = slot + 1)
+            if (state_of(ss, slot) != FREE && state_of(ss, slot) != CANCELLED)
+                assert (task_valid[slot_task[slot*3 +: 3]]);
+        for (entry = 0; entry < 8; entry = entry + 1)
+            if (task_valid[entry] && !task_abort[entry]) begin
+                assert ({1'b0, task_second[entry*16 +: 16]} + {11'd0, live_slots[entry]} == {1'b0, task_first[entry*16 +: 16]});
+                assert (task_first[entry*16 +: 16] <= task_count[entry*16 +: 16]);
+            end
+        if (dut.check_valid) begin
+            assert (dut.check_count == task_count[dut.check_entry*16 +: 16]);
+            assert (dut.check_second <= task_second[dut.check_entry*16 +: 16]);
+        end
+        // the prefetch registers see prefetch_entry of the turn before
+        if (tc >= 3'd3 && dut.prefetch_candidate && !task_abort[prefetch]) begin
+            assert (task_valid[prefetch] && !task_write[prefetch]);
+            assert (dut.prefetch_index == task_first[prefetch*16 +: 16]
+                && task_first[prefetch*16 +: 16] != task_count[prefetch*16 +: 16]);
+        end
     end
 
 endmodule

@@ -1,10 +1,14 @@
 `timescale 1ns/1ps
-// Mutant 100 is not equivalent: a run from reset of the original burst_engine (burst_engine_gold,
-// SCOREBOARD_DEPTH 8) and of the mutant (burst_engine) on the same inputs, in which the lemma of
-// mutant_100_lemma.sby breaks (a read grant is applied to a queued slot) and the two designs then
-// offer different job_a_block with job_a_valid. The flash engine answers only the jobs it holds,
-// the lemma's one environment assumption. Run by tests/mutant_proofs/run.sh OUT 100_run; it ends
-// with "RESULT: mutant differs" when the run goes as below (cycles counted from reset release).
+// Written for the engine before the fix of the waiting payload (da8b639), which denies the fill of
+// step 2, so on the current engine the run goes another way and ends in its time-out.
+//
+// Mutant 100 was not equivalent on that engine: a run from reset of the original burst_engine
+// (burst_engine_gold, SCOREBOARD_DEPTH 8) and of the mutant (burst_engine) on the same inputs, in
+// which the lemma of mutant_100_lemma.sby breaks (a read grant is applied to a queued slot) and
+// the two designs then offer different job_a_block with job_a_valid. The flash engine answers
+// only the jobs it holds, the lemma's one environment assumption. Run by
+// tests/mutant_proofs/run.sh OUT 100_run; it ends with "RESULT: mutant differs" when the run goes
+// as below (cycles counted from reset release).
 //
 //  1. Write task W (tag 1, two blocks) is dispatched into entry 0 in cycle 1. Its block 0 is
 //     filled into slot 0, committed (271) and taken by flash port a (277); the answer is held.

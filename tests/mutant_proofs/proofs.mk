@@ -1,6 +1,8 @@
-# the step is an induction over equal signals of the original and the mutated design, and mutant
-# 15 needs a lemma of the original taken as given. mutant-run-100 told mutant 100 from the original
-# only through the burst engine's defect of the waiting payload, and fails since its fix
+# the step is an induction over equal signals of the original and the mutated design. mutant 15
+# needs a lemma of the original taken as given, and that lemma assumes of task_queue that a
+# dispatched tag is held by no task in the engine, which no proof covers yet. mutant 100 is left
+# out: its lemma's induction fails, and mutant-run-100 told it from the original only through the
+# burst engine's defect of the waiting payload, so it fails since the fix
 # mutant 0 is not equivalent, and its directed run must tell it from the original
 .PHONY: mutant-proofs mutant-proofs-bad mutant-proof-97-async mutant-run-100
 

@@ -50,14 +50,14 @@ case $name in
         proved_sby slice_base.sby
         proved_ys mutant_15.ys ;;
     100)
-        # fails, because the mutant is not equivalent: the step holds given the lemma, the lemma is
-        # false (100_run), and its induction stops on a state that that run reaches
+        # fails: the step holds given the lemma, whose induction is still open (mutant_100_lemma.sby)
         proved_sby burst_engine_base.sby
         proved_ys mutant_100.ys
         proved_sby mutant_100_lemma.sby ;;
     100_run)
         # exit 0 only when the run of mutant_100_run.v breaks the lemma and gets a different
-        # job_a_block from the mutant, and its inputs replayed on the base case's miter fail there
+        # job_a_block from the mutant, and its inputs replayed on the base case's miter fail there.
+        # fails on the fixed engine, which drops the payload that the run fills into the reused entry
         cp "$here/mutant_100_run.v" "$dir"/
         start=$(date +%s)
         (cd "$dir" && timeout "$limit" ${PIN:-} iverilog -g2012 -o mutant_100_run.vvp mutant_100_run.v burst_engine_gold.v burst_engine.v \
