@@ -1154,8 +1154,12 @@ RTL freeze
 
 The RTL is frozen at commit 6e6176a, the source of the first full layout pass. The commit
 message of a later change to ``rtl/`` names its reason, which is a timing or sign-off report, a
-design review finding or a failing test. Three such changes have been made. Synthesis
+design review finding or a failing test. Five such changes have been made. Synthesis
 attributes at af9739d keep six equal registers apart, and 2a62022 adds the copies of the flash
 stop register for the flash FIFOs (see Resets), for the setup miss of run r19. Neither changes
 behaviour. Commit da8b639 fixes the burst engine's hand-over of a waiting write payload (see
 Burst engine), found by the directed run of a surviving mutant and reproduced at the pins.
+Commit 8080b1e gives each strobe edge its own capture mux (see Read capture window), for the
+clock report's 5.20 ns on the capture registers of r20, and 64af05e takes the reset off the
+capture registers, for the recovery miss at global route of the r21 trial. Neither changes
+behaviour at the pins in operation.
