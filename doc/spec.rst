@@ -803,24 +803,39 @@ falling-edge flop has 6.25 ns for setup. In ``func`` the flash clock's half-cycl
 uncertainty and the skew. The skew is at most 0.76 ns at the slow corner (g1, tree stage of
 r21), so neither budget binds.
 
-.. list-table:: Clock insertion / skew at the tree stage of r21, slow corner (placement estimates, ``flow/clock_report.tcl``)
+.. list-table:: Clock insertion / skew at the slow corner (``flow/clock_report.tcl``)
    :header-rows: 1
 
    * - clock pins
      - r20 (final layout, extracted)
-     - r21 (tree stage, estimates)
+     - r21 (tree stage, placement estimates)
+     - r22 (final layout, extracted)
    * - core tree in ``func``
      - 2.81 / 0.40 ns (r19)
      - 2.94 / 0.42 ns
+     - 2.92 / 0.41 ns
    * - shift groups, worst
      - 2.92 / 0.44 ns (r19)
      - 3.10 / 0.42 ns
-   * - falling-edge flops of g0 and g1 in shift
-     - 4.05 / 0.96 ns
+     - 3.07 / 0.46 ns
+   * - falling-edge flops of g0 in shift
+     - 4.05 / 0.96 ns (g0 and g1)
+     - 3.26 / 0.07 ns
+     - 3.90 / 0.72 ns (miss)
+   * - falling-edge flops of g1 in shift
+     - 
      - 3.44 / 0.18 ns
+     - 3.32 / 0.13 ns
    * - read capture registers in shift
      - 5.20 ns
      - 3.42 / 0.09 ns
+     - 3.15 / 0.05 ns
+
+On r22 the falling-edge flops of g0 also miss at the typical corner (2.70 ns, 0.61 ns of skew),
+and every other group and class meets both limits at all three corners. The g0 falling branch
+ends in one inverter that drives seven leaves over 790 um of the east band. The router took that
+net 3,063 um long across the east mouth of channel A, and its two southern leaves switch about
+0.55 ns after the others on extracted wires (r22 record).
 
 On r20 the capture registers missed because the three delay cells of the rising strobe branch
 sat after the shared capture mux, in the test clock's path. The falling-edge class then held the
