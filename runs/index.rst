@@ -226,3 +226,12 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells
      - 
      - 
+   * - r22
+     - 7894d68
+     - ``make signoff`` from a clean checkout: SIGNOFF FAIL (26 groups passed; clocks, electrical, sdc), project checks 19 passed, 2 failed
+     - +0.067
+     - 0
+     - met at every corner in func, shift and capture (fast +0.053)
+     - 0 gcells
+     - clean; LVS 25 of 25; antenna none
+     - 51.5% of the free core, 63.0% with repair buffers

@@ -7,50 +7,65 @@ between the link and two byte-wide 50 MHz DDR ports to the card's flash-manageme
 through eight two-port SRAM banks, with a 115 MHz core and full scan in eight chains and four
 staggered shift groups.
 
-![final layout of r20 (GDS of the finish stage, metal fill hidden), flow at ab28f38](runs/r20_layout.png)
+![final layout of r22 (GDS of the finish stage, metal fill hidden), make signoff of 7894d68](runs/r22_layout.png)
 
-Release 1.0 (layout r20, ab28f38) passes the sign-off command and is not signed off. `make
-signoff` ran in one piece from a clean checkout of ab28f38: `signoff run
-signoff/halesia_uhs2.toml` gave SIGNOFF PASS with 29 groups passed, and `--release` on the same
-build gave SIGNOFF PASS with 30, but the project's own checks printed "18 passed, 1 failed". The
-clock report misses the specification's core and shift-group clock target (insertion under
-3.5 ns, skew under 0.6 ns) at the slow corner: the falling-edge flops of g0 and g1 in shift reach
-4.05 ns with 0.96 ns of skew, and the read capture registers behind the strobe muxes 5.20 ns,
-because the delay cells that hold back the rising strobe branch sat after the capture mux, in the
-test clock's path. That miss stands in `signoff/pending` under the project key `clock-report`.
-Setup, hold, recovery and removal meet in `func`, `shift` and `capture` at the slow, typical and
-fast corners (worst setup +0.120 ns at slow, worst hold +0.051 ns at fast), and clocks,
-electrical rules, DRC, LVS, antenna and static IR drop pass. `runs/signoff.csv` holds the figures
-of that run, and every figure below marked r20 comes from it (run record `runs/r20_release.rst`).
+Release 1.1 is not signed off. `make signoff` ran in one piece from a clean checkout of 7894d68
+(layout r22, `runs/r22_release_1_1_attempt.rst`). Its `signoff run signoff/halesia_uhs2.toml
+--record` gave SIGNOFF FAIL with 26 groups passed (failed: clocks, electrical, sdc), and it
+printed "19 passed, 2 failed" after 158 minutes, the clock report and the sign-off command
+being the two. Setup, hold, recovery and removal meet in `func`, `shift` and `capture` at the slow, typical and fast corners, and LVS,
+equivalence, crossings, gate-level simulation, antenna and static IR drop pass. Three sign-off
+groups fail, each listed in `signoff/pending` with its figure and cause:
 
-Release 1.1 is in work: a capture mux for each strobe edge with the read window's delay ahead of
-the rising one, falling-edge clock branches balanced as part of the planned tree, and the timing
-of the test-mode control pins.
+- `clocks`: the port skew of `flash_clk`, 1.088 ns at slow (0.6 allowed), on eight flash A
+  falling-edge registers;
+- `sdc`: the capture mode's output delays at the scan outputs, written against virtual clocks,
+  read 0.56 to 0.99 ns late against the pin edge;
+- `electrical`: one buffer on 628.6 fF at slow (600 allowed).
+
+The project's clock report misses on the same eight registers, the falling-edge flops of g0 in
+shift: 3.895 ns of insertion and 0.718 ns of skew at slow, 2.703 ns and 0.607 ns at typical
+(3.5 ns and 0.6 ns allowed). Every other group and class of register meets both limits at every
+corner, the read capture registers included (5.20 ns on r20, 3.147 ns on r22). The cause is one
+unbuffered falling-branch net routed 3,063 um across the crowded east mouth of channel A. The
+`--release` run was not made, since the sign-off run failed.
+
+Release 1.0 (layout r20, ab28f38) stays the last release. It passed the sign-off command
+(SIGNOFF PASS, and `--release` on its build) and is not signed off, because its clock report
+missed the same target on the capture registers and falling-edge flops.
+
+`runs/signoff.csv` holds the figures of the r22 run. Commits after 7894d68 change documents,
+run records, `signoff/pending` and `runs/signoff.csv` only.
 
 ## Test command
 
     make ci
 
-`.ci/run` checks the tools and runs it. `make ci` runs `signoff run signoff/halesia_uhs2.toml
---only lock,design,bench,coverage,mutants`, the four-state reset check on the RTL with its bad
-case, the flow through stitched global placement (it fails on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
---early` on the placed database, and the floorplan and scan target script with its bad case.
-`make model` runs the Murphi models, `make x-check` and `make shift-sim` the project's own
-netlist checks.
+`.ci/run` installs `make` where it is missing, checks the tools and runs `make ci`, which runs
+`signoff run signoff/halesia_uhs2.toml --only lock,design,bench,coverage,mutants`, the
+four-state reset check on the RTL with its bad case, the flow through stitched global placement
+(it fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan
+target script with its bad case. `make model` runs the Murphi models, `make x-check` and
+`make shift-sim` the project's own netlist checks.
 
 `make signoff` runs outside CI. It builds the layout from the committed files to GDS (pad-side
-structures, tree, interface hold, route, ECO, antenna and finish stages), the hand-off views and
-their timing reports (`make views`), then `signoff run signoff/halesia_uhs2.toml`
-(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the project's own checks on the final
-database, each beside the bad input it must fail on: the clock insertion and skew report on
-extracted wires at three corners, the shift simulation through all eight chains with zero delay
-and with the fast corner's SDF (`make shift-sim-sdf`, about 35 minutes), the four-state
-reset check, the hold-buffer share, static IR drop at 1.25 times the heavier load, the scan chain
+structures, tree, interface hold, route, ECO, antenna and finish stages) and the hand-off views
+with their timing reports (`make views`). It then runs `signoff run signoff/halesia_uhs2.toml`
+(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) on cores 0 to 7 and, beside it on cores
+8 to 14, the project's own checks on the final database, each with the bad input it must fail
+on: the clock report (insertion and skew of each group and each class of register on extracted
+wires at three corners), the shift simulation through all eight chains with zero delay and with
+the fast corner's SDF, the four-state reset check, the hold-buffer share, the scan chain
 description, the pad-side structures, the front-end fill against the kit's density deck, the
-floorplan targets with utilization, the views check and the mutant proofs of run r17. It
-prints "N passed, M failed". From a clean checkout of 606f0f2 it ran in one piece (r19 record).
-`make rc-calibration RC_DB=...` compares estimated with extracted wires on a routed database.
+floorplan targets, the views check, the mutant proofs, the defect test and the timing of
+`scan_enable` and `rst_n` against the dead period (`make test-control`). Static IR drop at 1.25
+times the heavier load follows the sign-off, whose power it reads. It prints "N passed, M
+failed" and counts a SIGNOFF OPEN verdict as open, not passed.
+
+`make ci` passed in 10 minutes from a clean export of 1eef43b beside the lock, with other runs
+on the machine (flow and sign-off part on cores 8 to 14). Later commits change documents, run
+records, `signoff/pending` and `runs/signoff.csv`.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
@@ -58,14 +73,12 @@ Python 3, and rumur for `make model`.
 
 ## Targets
 
-The target table below keeps the history of each figure; r20 is the release layout (see the
-opening section and `runs/r20_release.rst`, whose table gives its figures). Sign-off figures marked "r19" are from `signoff run signoff/halesia_uhs2.toml --record` on the
-r19 layout (flow and configuration at ac252fe, recorded in `runs/signoff.csv`). Those marked
-"r19 clean" come from `make signoff` in a clean checkout of 606f0f2, r16 from the run on r16's
-final layout (flow at 7fa1ace), and r09 from the run on r09 (commit 9d0bb83). Routed figures of
-r14, r15 and r16 come from the sign-off's timing group before or after their ECO. Clock insertion
-and skew are measured by `flow/clock_report.tcl` on extracted wires. Bench, coverage and mutant
-figures are from the sign-off run on the current RTL.
+The table keeps the history of each figure. Figures marked r22 come from `make signoff` of
+7894d68 (sign-off run with `--record`, its project checks, and `make views` for the timing
+summaries), r21 from the trial build at the tree stage (placement estimates), r20 from `make
+signoff` of ab28f38, r19 from the sign-off run on the r19 layout, r16 and r09 from their runs.
+Clock insertion and skew are measured by `flow/clock_report.tcl` on extracted wires. Bench,
+coverage and mutant figures are from the sign-off run of r22 on the current RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -74,23 +87,23 @@ figures are from the sign-off run on the current RTL.
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
 | logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,108 and 9,390 flops at a scoreboard depth of 8 (54,943 at 16) | r01, r14 synthesis |
-| setup, func, slow corner | met | -4.313 ns (r09); -1.792 ns (r15 routed); -0.361 ns, 9 flash B read endpoints (r16 final); -0.041 ns, 1 endpoint (r19 clean); -0.0057 ns, 1 core endpoint (r19) | sign-off |
-| recovery and removal, func | met | recovery -1.508 ns (r09); removal -0.864 ns (r16 routed); met (r16 final, r19 clean, r19) | sign-off |
-| hold, func | met at every corner | -0.072 ns fast (r09); output hold -0.024 ns fast on `fb_dq[5]` (r16 final); -0.006 ns fast on `rx_data[2]` (r19 clean); met at every corner, output hold included (r19) | sign-off |
-| setup, shift, 80 MHz test clock | met | -0.447 ns (r09); met in shift and capture (r14 to r19) | sign-off |
-| hold, shift | met at every corner | -0.148 ns (r09); -0.162 ns fast (r14 routed); met at every corner, capture mode too (r15 to r19) | sign-off |
-| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r14 routed: core 3.23 ns and 0.81 ns at slow (miss); r19: core 2.81 ns and 0.40 ns at slow, 1.88 and 0.35 at typical, 1.35 and 0.33 at fast; shift groups up to 2.92 ns and 0.36 to 0.44 ns at slow (met); the falling-edge flops of g0 and g1 up to 4.02 ns and 0.82 ns at slow, and the capture registers behind the strobe muxes 5.11 ns in shift at slow (miss, met at typical and fast) | clock report on extracted wires, r09, r14, r19 |
-| clock port skew | 0.6 ns for the flash clocks | 0.94 to 1.11 ns (r09, miss); `flash_clk` 0.629 ns on 7 of 46 (r16 final); 0.59993 ns (r19 clean); 0.60029 ns on 1 of 46 (r19); strobes met | sign-off |
-| utilization | 53% of the free core | 51.4% on the final layout without fill (r09); 51.6%, 63.0% with repair buffers (r16 final); 51.4%, 62.9% with repair buffers (r19) | `make final-targets` |
-| hold buffers | under 8% of cell area | 2.67% (1,985 cells, r09); 2.63% (2,050 cells, r16 final); 2.35% (1,829 cells, r19) | `make hold-share` |
-| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | sign-off: 4.68% VSS, 4.19% VDD (miss, r09); 0.42% VDD and VSS at the functional workload, 0.18% VDD and 0.15% VSS at the shift load of 39.8 mW (`signoff/halesia_uhs2_shift_load.toml`, the bench's `shift_load` run at the 80 MHz test clock) (r16 final); 0.42% VDD and 0.38% VSS at the functional workload (r19); the project script reads 0.53% on VDD and 0.48% on VSS at 1.25 times the heavier, functional load (r19) | sign-off ir, `make ir-drop` |
-| DRC | no marker | Activ, GatPoly and Metal2 density (r09); Metal4 coverage in one 800 um window (r16 final); clean (r19 clean, r19) | sign-off drc |
-| LVS | clean | 25 of 25 items (r09, r12, r16 final, r19 clean, r19) | sign-off lvs |
-| antenna | none | 81 nets (r09, no antenna stage); none after the antenna stage (r12; r16, two rounds; r19, two rounds) | sign-off, antenna stage |
+| setup, func, slow corner | met | -4.313 ns (r09); -0.0057 ns, 1 endpoint (r19); +0.120 ns (r20); +0.067 ns (r22) | sign-off |
+| hold, func | met at every corner | -0.072 ns fast (r09); met at every corner, output hold included (r19, r20 +0.051 ns); met at every corner, +0.053 ns at fast (r22) | sign-off |
+| setup and hold, shift and capture | met at every corner | -0.447 ns setup, -0.148 ns hold (r09); met (r14 to r22); r22 views: shift +6.412 / +0.060 ns, capture +3.100 / +0.053 ns | sign-off, `make views` |
+| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss) | clock report on extracted wires |
+| clock port skew | 0.6 ns | 0.94 to 1.11 ns (r09); 0.60029 ns (r19); met (r20); `flash_clk` 1.088 ns at slow, 0.840 at typical, 0.650 at fast, 8 of 46 registers (r22, miss); strobes met | sign-off clocks |
+| `scan_enable` and `rst_n` after the pins | 12.5 ns (dead period of two test periods) | 14.1 and 14.3 ns at slow on the r21 trial (miss, unrepaired nets); r22: scan_enable 8.91 ns and rst_n 8.16 ns at the group gates at slow, every endpoint class met at every corner | `make test-control` |
+| utilization | 53% of the free core | 51.4% (r09); 51.5%, 62.9% with repair buffers (r20); 51.5%, 63.0% with repair buffers (r22) | `make final-targets` |
+| hold buffers | under 8% of cell area | 2.67% (r09); 2.39% (r20); 2.30% (1,790 cells, r22) | `make hold-share` |
+| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | 4.68% VSS (r09, miss); 0.41% VDD and 0.36% VSS (r20); 0.45% (5.4 mV) on the worse rail at 128.96 mW (r22 sign-off); the project script reads 0.566% on VDD and 0.458% on VSS at 1.25 times the heavier, functional load (r22) | sign-off ir, `make ir-drop` |
+| DRC | no marker | clean (r19, r20); clean (r22) | sign-off drc |
+| LVS | clean | 25 of 25 items (r09 to r20); 25 of 25 (r22) | sign-off lvs |
+| antenna | none | 81 nets (r09); none after the antenna stage (r12 to r22) | sign-off, antenna stage |
 | shift groups | a quarter each, within 2% | 2,351 to 2,359 of 9,420 (r05); 2,343 to 2,350 of 9,386 (r14) | r05, r14 |
-| chains | F mod 8 at ceil(F/8) | 1,178 x 4 and 1,177 x 4 (r05); 1,174 x 2 and 1,173 x 6 of 9,386 (r14 stitching, r16 final, r19) | r05, r14, `make final-targets` on r19 |
-| RTL coverage | 90% lines and branches | 97.5% lines, 96.6% branches | sign-off coverage, r09 |
-| mutants | 85% all, 70% control | 28 of 30, 18 of 20 | sign-off mutants on the current RTL |
+| chains | F mod 8 at ceil(F/8) | 1,174 x 2 and 1,173 x 6 of 9,386 (r14 to r19); 1,174 x 6 and 1,173 x 2 of 9,390 (r22) | `make chain-report` |
+| longest scan hop | as short as placement allows | 3,164 um before and 1,708 um after ordering by placement, on the same placement (r21 trial); 1,918 um, 302 of 9,382 hops buffered (r22) | `make chain-report` |
+| RTL coverage | 90% lines and branches | met, 3 of 3 items (r22) | sign-off coverage |
+| mutants | 85% all, 70% control | 27 of 30, 18 of 20 (r22 draw) | sign-off mutants |
 
 ## Layout
 
@@ -126,36 +139,56 @@ Fixed at their cause since r10, each with its run record:
 - antenna: the antenna stage after the ECO (r12);
 - DRC density: the project's Activ, GatPoly, Metal2 (r16) and Metal4 (r18) fill;
 - the routing passage between the bank columns and its rows under soft blockages (r15, r16);
-- the flash B read setup (-0.36 ns on r16) and the strobe gate's capacitance: a buffer beside
-  each forwarded clock gate (r18);
-- bank 1's clock pin slew: SRAM clock pins on the tap of the channel they face (r18);
-- clock slew at typical (257 ps on r18): leaf clusters at most 250 um wide (r19);
-- output hold at the flash B pads: the pad hold repair reads the output paths' setup (r19);
-- the last hold miss at fast (`rx_data[2]`, -0.006 ns): the last ECO stage (r19);
-- `make signoff` in one piece from a clean checkout (606f0f2, r19).
+- the flash B read setup and the strobe gate's capacitance: a buffer beside each forwarded clock
+  gate (r18);
+- clock slew at typical: leaf clusters at most 250 um wide (r19);
+- the last setup miss: copies of the flash stop register for the flash FIFOs (r20);
+- the capture registers' insertion in shift (5.20 ns on r20): a capture mux for each strobe
+  edge, with the read window's delay cells ahead of the rising mux, the falling mux fed the
+  inverted port clock in test mode, and the muxes in place of leaf buffers in the tree (r21);
+- the blanket crossing entry on `u_core/*` in capture: virtual unload clocks (r21);
+- the flash clock's duty cycle and the `dq`-to-strobe skew: stated at the pins in the interface
+  document and carried in the func constraints (49 to 51%, 0.2 ns of opposite-edge uncertainty);
+- the timing of `scan_enable` and `rst_n`: dead periods of two test periods, a 12.5 ns budget,
+  the nets behind both pins repaired with the pins free, and `make test-control` (r21, r22);
+- long scan hops: chains ordered by placement with the read registers at their pads (longest hop
+  3,164 to 1,708 um on the same placement, r21).
 
-Open (none is judged by the sign-off):
+Open:
 
-- project clock report on r20 at the slow corner: falling-edge flops of g0 and g1 in shift up to
-  4.05 ns of insertion and 0.96 ns of skew, and the capture registers behind the strobe muxes
-  5.20 ns, because the delay cells that hold back the rising strobe branch sit after the mux.
-  A mux for each edge, with the delay on the strobe side only, was not built;
-- `scan_enable` and `rst_n` reach the group gates 3.5 to 3.9 ns after the pins at the fast
-  corner, and no mode times those paths; the test protocol changes them only in a dead period;
-- in the capture mode the crossings check takes the crossings between scan-output groups on a
-  listed reason (scheme other, not verified by the check);
-- the read capture window rests on the modelled driver's delay after the 0 ns minimum input
-  delay and on a 50% flash clock; no check covers either;
-- one scan hop crosses 16 wire buffers to a flash B capture register (seen on r16), not looked at
-  again;
-- mutants: 28 of 30 caught by the bench on the current RTL. Mutant 7 changes only an order the
-  interface leaves free, 97 is proved equivalent, 15 is proved under an unproved fact of the task
-  queue, and 0 is caught by its directed run (added after ab28f38). Mutant 100 is undecided again:
-  its directed run relied on the burst engine defect and fails since the fix (`make
-  mutant-run-100`);
-- the defect test reaches its window at 2 of 18 sweep points, with the failing write in an even
-  entry only.
-
-`make ci` passed in 12 minutes from a clean export of bd9aad0 with an empty HOME, while other
-runs shared the machine (`.ci/run`, flow on cores 0 to 7, sign-off part on cores 8 to 14). Later
-commits change documents, run records and `runs/signoff.csv`.
+- the clock target on the g0 falling-edge flops of r22 (3.895 ns and 0.718 ns at slow, 2.703 ns
+  and 0.607 ns at typical) and the `flash_clk` port skew it causes in func (1.088 ns at slow):
+  one unbuffered top net of the g0 falling branch spans 790 um of the east band and was routed
+  3,063 um long across the east mouth of channel A. A buffer level where a falling branch's
+  leaves span more than two leaf spans was not built. This is the second routed attempt at the
+  target, after r20's;
+- the capture mode's output delays at the scan outputs (`sdc`): the virtual unload clocks, which
+  took the blanket crossing entry away, have no mean clock arrival, so the budgets read 0.56 to
+  0.99 ns late against the pin edge. Writing them with the sign-off's `at_mean_arrival` against
+  the chain end's own tree was not tried;
+- one `sg13g2_buf_2` on 628.6 fF at slow (`electrical`), a data net on the same stretch of the
+  east band;
+- mutants of the bench's draw on the current RTL: 0 is caught by its directed run at the burst
+  engine's ports, 7 changes only an order the interface leaves free, 97 is proved equivalent, 15
+  is proved under a fact of the task queue that is itself unproved (three formulations of tag
+  distinctness timed out at 7 to 15 minutes a step), and 100 is undecided: the new invariants of
+  its lemma removed the earlier counterexample, and the step now fails on a stale prefetch grant
+  after an entry's reuse (`make mutant-run-100` fails as listed);
+- the defect test reaches its window with the failing write in even entries only (9 of 27 even
+  points). `turn_count` and `retire_entry` step together from reset, so an odd entry cannot meet
+  the window's condition; the test checks that odd entries run with the payload waiting;
+- by reading the burst engine, a link stop in the cycle that a fill grant is applied appears to
+  leave that slot filling for good, which would keep its task entry from retiring. No test has
+  been run on it;
+- the read window rests on the port model of the specification's limits (a driver of
+  `sg13g2_buf_8` strength into 2 pF), which holds a byte 0.48 ns (fast) to 1.17 ns (slow) at
+  the pins after the strobe edge, and on a flash clock of 49 to 51% duty (interface document,
+  Flash ports). A die that changes its byte at the edge at its pins, or a wider duty cycle, needs
+  the read capture delays rebalanced;
+- the longest scan hop (1,708 um on the r21 trial's placement) is set by the class order, g2's
+  link flops to g1's falling-edge flash flops; a tree order of link, core, flash within g2 was
+  not tried;
+- the timed shift simulation checks no setup or hold time (Icarus skips every SDF timing check)
+  and its capture takes unknowns from the SRAM read data into 608 flops;
+- the hand column of the drop budget (design review, rows 20 and 21) is not corrected;
+- `signoff run --release` was not run on r22.
