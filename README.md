@@ -63,9 +63,8 @@ floorplan targets, the views check, the mutant proofs, the defect test and the t
 times the heavier load follows the sign-off, whose power it reads. It prints "N passed, M
 failed" and counts a SIGNOFF OPEN verdict as open, not passed.
 
-`make ci` passed in 10 minutes from a clean export of 1eef43b beside the lock, with other runs
-on the machine (flow and sign-off part on cores 8 to 14). Later commits change documents, run
-records, `signoff/pending` and `runs/signoff.csv`.
+`.ci/run` passed in 9 minutes from a clean export of 0d2f078 with an empty HOME ("5 passed, 0
+failed"). Later commits change only this file.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
