@@ -781,7 +781,10 @@ it, which starts the repeated wire to its pad.
 
 Falling-edge flops take their own branch from the trunk node that gives the shortest path to
 them, with no balancing delay, and its leaves are ``sg13g2_inv_8`` cells, each inverting the
-clock for up to 8 flops. The core clock pad passes a falling edge about 0.6 ns after a rising
+clock for up to 8 flops. A group's falling-edge flops are split at the centre lines of the pin
+channels, and each side gets a branch of its own, so that no clock net of a falling branch runs
+across a channel's mouth (r22 below; since r23 the flash A flops of g0 take two branches, the
+flash B flops of g1 one). The core clock pad passes a falling edge about 0.6 ns after a rising
 one at the slow corner (0.79 ns against 0.18 ns of pad delay), so the trunk is tapped ahead of
 the balanced taps, where its arrival leaves the falling leaves inside 3.5 ns. In test mode the
 test input of each rising capture mux joins its tap one level above the leaves, in place of a

@@ -518,6 +518,14 @@ foreach tree {core link flash} {
     # the flash B falling-edge output registers came 0.60029 ns after the mean of the flash
     # clock's registers at the slow corner (0.6 allowed), 0.36 ns of it in a buf_8 leaf and an
     # inv_1 at each flop, where one inv_8 a leaf does the work of both
+    #
+    # the flops are split at the centre lines of the pin channels (channel B between bank4 and
+    # bank5, channel A between bank0 and bank1), and each side gets a branch of its own from its
+    # nearest trunk node. on r22 one branch served the flash A flops on both
+    # sides of channel A's east mouth, and its top net, an inv_16 driving seven leaf inverters over
+    # 790 um of the east band, was routed 3,063 um long around the array: the leaves below the
+    # mouth switched about 0.55 ns after the others (clock report, g0 falling-edge flops 3.895 ns
+    # and 0.718 ns at slow; flash_clk port skew 1.088 ns)
     if {$falling != {}} {
       set flops {}
       foreach iterm $falling {
@@ -529,31 +537,46 @@ foreach tree {core link flash} {
         odb::dbInst_destroy $inverter
         odb::dbNet_destroy $inverter_net
       }
-      set items [sink_items $flops]
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach item $items {
-        set sum_x [expr {$sum_x + [lindex $item 0]}]
-        set sum_y [expr {$sum_y + [lindex $item 1]}]
+      lassign [bank_box bank0] - - - channel_a_floor
+      set channel_a_mid [expr {($channel_a_floor + $channel_a_y1) / 2}]
+      set sides [dict create]
+      foreach item [sink_items $flops] {
+        set y [lindex $item 1]
+        set side [expr {$y < $channel_b_y ? 0 : ($y < $channel_a_mid ? 1 : 2)}]
+        dict lappend sides $side $item
       }
-      lassign [nearest $items [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]] x y
-      set best {}
-      dict for {node reach} $reach_of {
-        if {$node == "gate" || [dict exists $tap_sinks [[dict get $net_of $node] getName]]} {
-          continue
+      set count 0
+      foreach side [lsort [dict keys $sides]] {
+        set items [dict get $sides $side]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $items {
+          set sum_x [expr {$sum_x + [lindex $item 0]}]
+          set sum_y [expr {$sum_y + [lindex $item 1]}]
         }
+        lassign [nearest $items [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]] x y
+        set best {}
+        dict for {node reach} $reach_of {
+          if {$node == "gate" || [dict exists $tap_sinks [[dict get $net_of $node] getName]]} {
+            continue
+          }
+          lassign [dict get $place_of $node] node_x node_y
+          set total [expr {$reach + abs($x - $node_x) + abs($y - $node_y)}]
+          if {$best == {} || $total < [lindex $best 1] + 1.0} {
+            set best [list $node $total]
+          }
+        }
+        set node [lindex $best 0]
         lassign [dict get $place_of $node] node_x node_y
-        set total [expr {$reach + abs($x - $node_x) + abs($y - $node_y)}]
-        if {$best == {} || $total < [lindex $best 1] + 1.0} {
-          set best [list $node $total]
+        set order [expr {$node_y >= $array_y1 ? "xy" : "yx"}]
+        set name ${tree}_fall_g$g
+        if {[dict size $sides] > 1} {
+          append name _[incr count]
         }
+        set net [repeat_path $name [dict get $net_of $node] [list $node_x $node_y] [list $x $y] $order {*}$::trunk_repeater]
+        cluster_tree $net $items sg13g2_inv_8
+        puts "falling branch [$net getName] from $node: [llength $items] sinks"
       }
-      set node [lindex $best 0]
-      lassign [dict get $place_of $node] node_x node_y
-      set order [expr {$node_y >= $array_y1 ? "xy" : "yx"}]
-      set net [repeat_path ${tree}_fall_g$g [dict get $net_of $node] [list $node_x $node_y] [list $x $y] $order {*}$::trunk_repeater]
-      cluster_tree $net $items sg13g2_inv_8
-      puts "falling branch [$net getName] from $node: [llength $items] sinks"
     }
   }
 }

@@ -68,8 +68,89 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental -allow_congestion -congestion_iterations 5
 
+# capacitance limits of the output pins, {cell/pin limit_pf}, from the slow corner's Liberty
+proc liberty_cap_limits {file} {
+  set limits [dict create]
+  set in [open $file]
+  set cell {}
+  set pin {}
+  set default {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      set default $value
+    } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+      set pin {}
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    } elseif {[regexp {^\s*direction\s*:\s*"?output"?} $line] && $cell != {} && $pin != {} && $default != {}
+              && ![dict exists $limits $cell/$pin]} {
+      dict set limits $cell/$pin $default
+    } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell != {} && $pin != {}} {
+      dict set limits $cell/$pin $value
+    }
+  }
+  close $in
+  if {[dict size $limits] == 0} {
+    utl::error FLW 142 "no capacitance limits read from $file"
+  }
+  return $limits
+}
+
+# drivers whose extracted load is above 80% of their limit (the margin of repair_rules.tcl) are
+# sized up, as far as the next size keeps the load under 80% of its own limit. repair_design
+# judges each net by its own estimate of the wire (EST-0027 in these sessions), so a net that the
+# router took far around keeps its driver: on r22 net37731, 2,850 um of wire for eight loads
+# within 260 um of each other, left an sg13g2_buf_2 on 628.6 fF at the sign-off (600 allowed).
+# tie cells are left alone: they have one size and drive constants
+proc size_up_overloaded {limits} {
+  set scene [sta::cmd_scene]
+  set resized {}
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set key $master/[get_property $pin lib_pin_name]
+    if {![dict exists $limits $key] || [string match sg13g2_tie* $master]} {
+      continue
+    }
+    set net [$pin net]
+    if {$net == "NULL"} {
+      continue
+    }
+    set load [expr {[sta::Net_capacitance $net $scene max] * 1e12}]
+    if {$load <= 0.8 * [dict get $limits $key]} {
+      continue
+    }
+    if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+      puts "FLW-0143 [get_full_name $pin]: $load pF on $master, which has no larger size"
+      continue
+    }
+    set bigger {}
+    foreach step {2 4 8} {
+      set candidate $family[expr {$size * $step}]
+      set candidate_key $candidate/[get_property $pin lib_pin_name]
+      if {[dict exists $limits $candidate_key] && [$::db findMaster $candidate] != "NULL"} {
+        set bigger $candidate
+        if {$load <= 0.8 * [dict get $limits $candidate_key]} {
+          break
+        }
+      }
+    }
+    if {$bigger == {}} {
+      puts "FLW-0143 [get_full_name $pin]: $load pF on $master, which has no larger size"
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+    lappend resized "[get_full_name $cell] $master -> $bigger ([format %.1f [expr {$load * 1000}]] fF)"
+  }
+  return $resized
+}
+
 # repairs
 if {[lsearch $corners slow] >= 0} {
+  set resized [size_up_overloaded [liberty_cap_limits [lindex $::env(SLOW_LIB_FILES) 0]]]
+  puts $report "sized_up_on_extracted_load [llength $resized]"
+  foreach line $resized {
+    puts $report "  $line"
+  }
   repair_design {*}$::repair_design_args
   # the last session keeps a setup margin because its reroute can cost a repaired path a few ps
   set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]

@@ -180,6 +180,45 @@ foreach clock $unload_clocks {
 set_clock_uncertainty -setup 0.375 [get_clocks unload_g*]
 set_clock_uncertainty -hold 0.05 [get_clocks unload_g*]
 
+# a scan output's budget stands against the edge of the clock that launches it, at that clock's own pin: the output of a group gate, where capture_TREE and load_TREE are generated.
+# a virtual unload clock has no pin, so its edge is moved there by a source latency, the latency of capture_TREE midway between its early and late arrivals at a gate of its tree.
+# the sign-off reads a clock generated on the four gates of a tree as starting at the last of its source pins, so that pin is taken; the four gates of a tree differ by up to 0.049 ns at slow (r22), inside the tester's 10 ns.
+# written against the test clock's pin edge, as on r22, the window read 0.56 to 0.99 ns late at slow, the insertion from core_clk to the gates.
+# before the tree is built the clocks are ideal and the latency is 0.
+proc gate_latency {clock pin} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return 0.0
+    }
+    foreach other [sta::all_clocks] {
+        if {![$other is_virtual] && ![$other is_propagated]} {
+            sta::set_propagated_clock $other
+        }
+    }
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set edge [[sta::find_clock $clock] time rise]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> name] && $name eq $clock} {
+                lappend times [expr {[$path arrival] - $edge}]
+            }
+        }
+        $paths finish
+    }
+    if {[llength $times] == 0} {
+        error "gate_latency: $clock does not reach $pin"
+    }
+    return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
+}
+foreach clock $unload_clocks {
+    regexp {^unload_g([0-3])_(core|link|flash)$} $clock -> group tree
+    set origin [sta::get_full_name [lindex [[sta::find_clock capture_$tree] sources] end]]
+    set_clock_latency -source [gate_latency capture_$tree $origin] [get_clocks $clock]
+}
+
 dict for {clock ports} $strobed {
     set_output_delay -clock $clock -max 10.0 $ports
     set_output_delay -clock $clock -min 0.0 $ports

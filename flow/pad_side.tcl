@@ -30,9 +30,26 @@ proc pad_point {pad} {
   return [list $x $y]
 }
 
+# a tie cell that holds one pin of the moved cell goes with it. synthesis gives each register
+# without a reset a tie cell of its own, and on r22 the ties of the flash B capture registers
+# stayed where global placement had put them, up to 0.51 pF of wire away (0.3 allowed), which the
+# sign-off, ignoring constant nets, does not judge
 proc move_to {inst point} {
   $inst setLocation {*}$point
   $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net == "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set tie [$other getInst]
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        $tie setLocation {*}$point
+        $tie setPlacementStatus PLACED
+      }
+    }
+  }
 }
 
 proc is_flop {inst} {
