@@ -555,18 +555,28 @@ foreach tree {core link flash} {
           set sum_y [expr {$sum_y + [lindex $item 1]}]
         }
         lassign [nearest $items [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]] x y
-        set best {}
+        # of the nodes whose path to the flops is within 50 um of the shortest, the nearest one is
+        # taken, so that the trunk carries the distance and the branch stays short. on a trial
+        # tree of r22's placement the flash A flops below channel A took a branch from the north
+        # node, 1 um shorter than from a_end but laid down the east band beside the trunk, and a
+        # data net beside bank3 was routed around it (5.1 ns on one nand3_1, -4.86 ns at global route)
+        set paths {}
         dict for {node reach} $reach_of {
           if {$node == "gate" || [dict exists $tap_sinks [[dict get $net_of $node] getName]]} {
             continue
           }
           lassign [dict get $place_of $node] node_x node_y
-          set total [expr {$reach + abs($x - $node_x) + abs($y - $node_y)}]
-          if {$best == {} || $total < [lindex $best 1] + 1.0} {
-            set best [list $node $total]
+          set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
+          lappend paths [list $node [expr {$reach + $distance}] $distance]
+        }
+        set shortest [lindex [lsort -real -index 1 $paths] 0 1]
+        set near {}
+        foreach path $paths {
+          if {[lindex $path 1] <= $shortest + 50.0} {
+            lappend near $path
           }
         }
-        set node [lindex $best 0]
+        set node [lindex [lsort -real -index 2 $near] 0 0]
         lassign [dict get $place_of $node] node_x node_y
         set order [expr {$node_y >= $array_y1 ? "xy" : "yx"}]
         set name ${tree}_fall_g$g
