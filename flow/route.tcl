@@ -133,11 +133,28 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   set repair_overflow [file exists $report_dir/congestion_repair.rpt]
   estimate_parasitics -global_routing
 
+  # a second round where the first leaves setup unmet, for the nets that the incremental route
+  # has taken a new way. on the r23 attempt it rerouted a 283 um net of the east band 0.43 pF long
+  # around bank3 (5.1 ns on one nand3_1), and setup read -3.590 ns after the first round and
+  # +0.013 ns after a second on the same database, with hold at +0.031 ns at fast
+  set first_round_setup [sta::worst_slack -max -corner slow]
+  if {$first_round_setup < 0.0} {
+    repair_design {*}$::repair_design_args
+    repair_timing -setup -verbose
+    global_route -start_incremental -allow_congestion -congestion_iterations 5
+    detailed_placement
+    file delete $report_dir/congestion_repair_2.rpt
+    global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/congestion_repair_2.rpt
+    set repair_overflow [expr {$repair_overflow || [file exists $report_dir/congestion_repair_2.rpt]}]
+    estimate_parasitics -global_routing
+  }
+
   set report [open $report_dir/global_route.txt w]
   puts $report "# both corners in one session, without the scan data pins, flash data and control pins, strobe clocks and transmit lane"
   puts $report "overflowed_gcells $overflowed"
   puts $report "overflow_after_repair $repair_overflow"
   puts $report "before_repair_setup_wns_slow_ns [format %.3f $before_setup]"
+  puts $report "first_round_setup_wns_slow_ns [format %.3f $first_round_setup]"
   foreach corner {slow fast} {
     puts $report "func_setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
     puts $report "func_setup_tns_${corner}_ns [format %.3f [sta::total_negative_slack -max -corner $corner]]"
