@@ -914,9 +914,14 @@ placement (r12 routed a ``nor2_1`` into 409 fF on its worst path). The route sta
 repairs design rules, setup and hold with global-route parasitics before detailed routing, and
 the ECO stage repairs design rules on extracted wires before it repairs timing. On a congested
 global route the repair does not end in reasonable time (r14). On a clean one it takes about 7
-minutes, and the route stage repairs once, then legalizes and routes the changed nets again. A
+minutes, and the route stage repairs, then legalizes and routes the changed nets again. A
 second round after that made r16 worse, because the legalization of that round moved a cell
-246 um (r16 record). Placement is timing-driven but keeps none of its virtual repairs. The scan
+246 um (r16 record). On r23 the incremental route of the first round took single nets of the
+east band around a full gcell (5.1 ns on one ``nand3_1``), so the stage now repairs again, up to
+three rounds in all, while setup is unmet at slow and a round gains: -3.590, -2.768 and
+-0.220 ns after the three rounds on the r23 trial (dffdd88 from the r23 tree stage). Detailed
+routing starts above -3.0 ns, since each such miss is one net behind one small gate that the ECO
+stage sizes on extracted wires. Placement is timing-driven but keeps none of its virtual repairs. The scan
 flops thus reach stitching as synthesis left them.
 
 After detailed routing the remaining misses are repaired on extracted wires. Func and then shift

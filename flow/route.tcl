@@ -97,13 +97,19 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
     close $file
   }
   write_guides $stem.guide
+  # the incremental routes of the repair write their overflow into this same report, whatever
+  # file they are given (r23: 123 gcells over after the third round, while the files named
+  # for the rounds stayed absent), so the first route's report is moved aside
+  if {[file exists $report_dir/congestion.rpt]} {
+    file rename -force $report_dir/congestion.rpt $report_dir/congestion_first.rpt
+  }
 
   # a few gcells over by one to three tracks are left to the detailed router. r12 handed it 19
   # at the west mouth of bank channel A and ended with no markers. a route past the limit stops
   set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 100}]
   if {$overflowed > $overflow_limit} {
     write_db ${stem}_grt.odb
-    utl::error FLW 140 "global route overflows in $overflowed gcells; see $report_dir/congestion.rpt"
+    utl::error FLW 140 "global route overflows in $overflowed gcells; see $report_dir/congestion_first.rpt"
   }
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
@@ -159,10 +165,20 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
     set last_setup $setup
   }
 
+  set repair_overflow_gcells 0
+  if {[file exists $report_dir/congestion.rpt]} {
+    set file [open $report_dir/congestion.rpt]
+    set repair_overflow_gcells [regexp -all {violation type} [read $file]]
+    close $file
+    file rename -force $report_dir/congestion.rpt $report_dir/congestion_repair.rpt
+  }
+  set repair_overflow [expr {$repair_overflow || $repair_overflow_gcells > 0}]
+
   set report [open $report_dir/global_route.txt w]
   puts $report "# both corners in one session, without the scan data pins, flash data and control pins, strobe clocks and transmit lane"
   puts $report "overflowed_gcells $overflowed"
   puts $report "overflow_after_repair $repair_overflow"
+  puts $report "overflowed_gcells_after_repair $repair_overflow_gcells"
   puts $report "before_repair_setup_wns_slow_ns [format %.3f $before_setup]"
   puts $report "first_round_setup_wns_slow_ns [format %.3f $first_round_setup]"
   puts $report "repair_rounds $rounds"
