@@ -235,3 +235,12 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells
      - clean; LVS 25 of 25; antenna none
      - 51.5% of the free core, 63.0% with repair buffers
+   * - r23
+     - 4e6bea7 to 6925fe7
+     - four clean runs stopped (by hand after a trial, FLW-0141 twice, antenna repair stalled); trial of 6925fe7 from the third attempt's interface-hold database: detailed routing not ended
+     - -0.220 (global route, after three repair rounds)
+     - -2.432
+     - 0.253 / 0.032 (global route)
+     - 0 gcells; 123 after the repair rounds
+     - 
+     - 

@@ -9,33 +9,39 @@ staggered shift groups.
 
 ![final layout of r22 (GDS of the finish stage, metal fill hidden), make signoff of 7894d68](runs/r22_layout.png)
 
-Release 1.1 is not signed off. `make signoff` ran in one piece from a clean checkout of 7894d68
-(layout r22, `runs/r22_release_1_1_attempt.rst`). Its `signoff run signoff/halesia_uhs2.toml
---record` gave SIGNOFF FAIL with 26 groups passed (failed: clocks, electrical, sdc), and it
-printed "19 passed, 2 failed" after 158 minutes, the clock report and the sign-off command
-being the two. Setup, hold, recovery and removal meet in `func`, `shift` and `capture` at the slow, typical and fast corners, and LVS,
-equivalence, crossings, gate-level simulation, antenna and static IR drop pass. Three sign-off
-groups fail, each listed in `signoff/pending` with its figure and cause:
+Release 1.1 is not signed off, and no `make signoff` of this series has ended. The last
+complete one is r22 (7894d68, `runs/r22_release_1_1_attempt.rst`): SIGNOFF FAIL with 26 groups
+passed (failed: clocks, electrical, sdc) and "19 passed, 2 failed" for the project's checks. Its
+three sign-off misses and the clock report's miss are worked at their causes in 4e6bea7 to
+6925fe7 (r23 record, `runs/r23_falling_branches.rst`):
 
-- `clocks`: the port skew of `flash_clk`, 1.088 ns at slow (0.6 allowed), on eight flash A
-  falling-edge registers;
-- `sdc`: the capture mode's output delays at the scan outputs, written against virtual clocks,
-  read 0.56 to 0.99 ns late against the pin edge;
-- `electrical`: one buffer on 628.6 fF at slow (600 allowed).
+- the g0 falling-edge flops (clock report 3.895 ns and 0.718 ns at slow) and the `flash_clk`
+  port skew (1.088 ns): the falling branch is split at the pin channels' centre lines, each side
+  from its nearest trunk node, so no falling-branch net crosses channel A's east mouth (tree
+  stage of r23: 3.257 ns and 0.327 ns at slow, every group and class met);
+- the capture mode's scan-output budgets (`sdc`): each virtual unload clock takes the source
+  latency of its tree's capture clock at the gate (sign-off `--only sdc` on r22's layout: 31 of
+  31, with slack, crossings, exceptions and constrained passing on it too);
+- the buffer on 628.6 fF (`electrical`): each slow-corner ECO session sizes up drivers whose
+  extracted load is above 80% of their limit (on r22's last ECO input: that buffer and one
+  inverter).
 
-The project's clock report misses on the same eight registers, the falling-edge flops of g0 in
-shift: 3.895 ns of insertion and 0.718 ns of skew at slow, 2.703 ns and 0.607 ns at typical
-(3.5 ns and 0.6 ns allowed). Every other group and class of register meets both limits at every
-corner, the read capture registers included (5.20 ns on r20, 3.147 ns on r22). The cause is one
-unbuffered falling-branch net routed 3,063 um across the crowded east mouth of channel A. The
-`--release` run was not made, since the sign-off run failed.
+Four clean runs of this series stopped before the end, each at a cause that it or a trial
+beside it showed (r23 record): one by hand after a trial's global route, two at the route
+stage's setup floor, and one in the antenna repair of its global route. The east band beside
+bank3 lies under the three global-route misses: its vertical layers are 95% used at global
+route, and the router takes the nets that come last around the array. A trial of 6925fe7, continued from the
+interface-hold database of the third attempt's build (not a clean checkout),
+reached global route and had not ended detailed routing when the session stopped (its record).
+`signoff/pending` keeps r22's misses that no later sign-off run has judged (the `flash_clk` port
+skew, the one pin over its capacitance limit, and the clock report) and drops the sdc row,
+which the committed capture constraints pass on r22's layout. `--release` was not run.
 
 Release 1.0 (layout r20, ab28f38) stays the last release. It passed the sign-off command
 (SIGNOFF PASS, and `--release` on its build) and is not signed off, because its clock report
-missed the same target on the capture registers and falling-edge flops.
+missed the clock target on the capture registers and falling-edge flops.
 
-`runs/signoff.csv` holds the figures of the r22 run. Commits after 7894d68 change documents,
-run records, `signoff/pending` and `runs/signoff.csv` only.
+`runs/signoff.csv` holds the figures of the r22 run.
 
 ## Test command
 
@@ -63,8 +69,9 @@ floorplan targets, the views check, the mutant proofs, the defect test and the t
 times the heavier load follows the sign-off, whose power it reads. It prints "N passed, M
 failed" and counts a SIGNOFF OPEN verdict as open, not passed.
 
-`.ci/run` passed in 9 minutes from a clean export of 0d2f078 with an empty HOME ("5 passed, 0
-failed"). Later commits change only this file.
+`.ci/run` passed in 14 minutes from a clean export of 6925fe7 with an empty HOME ("5 passed, 0
+failed"), beside a flow run on the same cores (9 minutes alone on 0d2f078). Later commits
+change only documents, run records and `signoff/pending`.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
@@ -72,7 +79,8 @@ Python 3, and rumur for `make model`.
 
 ## Targets
 
-The table keeps the history of each figure. Figures marked r22 come from `make signoff` of
+The table keeps the history of each figure. Figures marked r23 are estimates from the tree
+stage of dba1060 on r22's placement, figures marked r22 come from `make signoff` of
 7894d68 (sign-off run with `--record`, its project checks, and `make views` for the timing
 summaries), r21 from the trial build at the tree stage (placement estimates), r20 from `make
 signoff` of ab28f38, r19 from the sign-off run on the r19 layout, r16 and r09 from their runs.
@@ -89,7 +97,7 @@ coverage and mutant figures are from the sign-off run of r22 on the current RTL.
 | setup, func, slow corner | met | -4.313 ns (r09); -0.0057 ns, 1 endpoint (r19); +0.120 ns (r20); +0.067 ns (r22) | sign-off |
 | hold, func | met at every corner | -0.072 ns fast (r09); met at every corner, output hold included (r19, r20 +0.051 ns); met at every corner, +0.053 ns at fast (r22) | sign-off |
 | setup and hold, shift and capture | met at every corner | -0.447 ns setup, -0.148 ns hold (r09); met (r14 to r22); r22 views: shift +6.412 / +0.060 ns, capture +3.100 / +0.053 ns | sign-off, `make views` |
-| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss) | clock report on extracted wires |
+| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss); r23 tree stage (placement estimates): g0 falling-edge flops 3.257 / 0.327 ns at slow, every group and class met | clock report on extracted wires (r23: tree stage) |
 | clock port skew | 0.6 ns | 0.94 to 1.11 ns (r09); 0.60029 ns (r19); met (r20); `flash_clk` 1.088 ns at slow, 0.840 at typical, 0.650 at fast, 8 of 46 registers (r22, miss); strobes met | sign-off clocks |
 | `scan_enable` and `rst_n` after the pins | 12.5 ns (dead period of two test periods) | 14.1 and 14.3 ns at slow on the r21 trial (miss, unrepaired nets); r22: scan_enable 8.91 ns and rst_n 8.16 ns at the group gates at slow, every endpoint class met at every corner | `make test-control` |
 | utilization | 53% of the free core | 51.4% (r09); 51.5%, 62.9% with repair buffers (r20); 51.5%, 63.0% with repair buffers (r22) | `make final-targets` |
@@ -152,21 +160,23 @@ Fixed at their cause since r10, each with its run record:
   the nets behind both pins repaired with the pins free, and `make test-control` (r21, r22);
 - long scan hops: chains ordered by placement with the read registers at their pads (longest hop
   3,164 to 1,708 um on the same placement, r21).
+- the capture registers' tie cells: they move with the registers to the pads (up to 1,667 um
+  away on r22, 37 um on r23's placement; the sign-off does not judge constant nets).
 
 Open:
 
-- the clock target on the g0 falling-edge flops of r22 (3.895 ns and 0.718 ns at slow, 2.703 ns
-  and 0.607 ns at typical) and the `flash_clk` port skew it causes in func (1.088 ns at slow):
-  one unbuffered top net of the g0 falling branch spans 790 um of the east band and was routed
-  3,063 um long across the east mouth of channel A. A buffer level where a falling branch's
-  leaves span more than two leaf spans was not built. This is the second routed attempt at the
-  target, after r20's;
-- the capture mode's output delays at the scan outputs (`sdc`): the virtual unload clocks, which
-  took the blanket crossing entry away, have no mean clock arrival, so the budgets read 0.56 to
-  0.99 ns late against the pin edge. Writing them with the sign-off's `at_mean_arrival` against
-  the chain end's own tree was not tried;
-- one `sg13g2_buf_2` on 628.6 fF at slow (`electrical`), a data net on the same stretch of the
-  east band;
+- release 1.1: no `make signoff` of this series ended. The fixes for r22's misses (falling
+  branches split at the channels, unload clock latency, ECO sizing on extracted load) are judged
+  only at the tree stage, by `signoff --only` on r22's layout and on the r23 trial layout (r23
+  record), not in a clean run;
+- the east band beside bank3: 50 um wide, with its vertical layers 95% used at global route on
+  r22 and r23. The router takes the nets that come last around the array (a 3,063 um clock net
+  and a buffer on 628.6 fF on r22, nets of 0.43 pF on one `nand3_1` in the r23 attempts), and the
+  repair rounds at global route leave 123 gcells over by one track, at the crossing of channel A
+  and the column gap. A wider east band (80 um, with the array moved west) was drafted and not
+  committed, since no run was left to judge it;
+- the route stage's floor for detailed routing is -3.0 ns since r23 (was -1.0 ns), resting on
+  the ECO stage sizing the single nets that the incremental route takes around;
 - mutants of the bench's draw on the current RTL: 0 is caught by its directed run at the burst
   engine's ports, 7 changes only an order the interface leaves free, 97 is proved equivalent, 15
   is proved under a fact of the task queue that is itself unproved (three formulations of tag
@@ -190,4 +200,4 @@ Open:
 - the timed shift simulation checks no setup or hold time (Icarus skips every SDF timing check)
   and its capture takes unknowns from the SRAM read data into 608 flops;
 - the hand column of the drop budget (design review, rows 20 and 21) is not corrected;
-- `signoff run --release` was not run on r22.
+- `signoff run --release` was not run on r22 or r23.
