@@ -79,14 +79,20 @@ rounds (TNS -2.432 ns), hold +0.253 ns at slow and +0.032 ns at fast. The rounds
 over by one track, at the crossing of channel A and the gap between the bank columns
 (``runs/r23_congestion.png``, from the trial's ``route_grt.odb``), so the
 antenna repair was left to the antenna stage. Detailed routing began with 24,600 violations and
-had 7,473 after its first optimization pass, after about 15 minutes; it had not ended when the
-session stopped, so the trial has no routed figures.
+ended with none after 21 minutes (the route stage took 56 minutes in all, 26 on r22).
+
+Clock report on the trial's detailed route (``route.odb``, before the ECO stages, wires extracted
+by the report; ``runs/r23_route_clock_report.txt``): every group and class met at slow, typical
+and fast, 39 of 39. At the slow corner the g0 falling-edge flops reach 3.117 ns with 0.549 ns of
+skew (3.895 / 0.718 ns on r22's final layout), g1's 3.211 / 0.130 ns, the capture registers
+3.025 ns, the core tree 2.931 / 0.382 ns and the shift groups 2.980 ns at most. In func the
+falling-edge flops of ``flash_clk`` reach 3.859 ns against a mean of 3.343 ns for its 824 rising
+flops (clock report figures, which read higher than the sign-off's port skew).
 
 Not reached
 -----------
 
-No layout of r23 was routed to the end, so the falling branches, the ECO sizing and the tie
-cells are judged only at the tree stage and on r22's layout as above. The sign-off command was
+The trial's ECO, antenna and finish stages were still running when this was written. The sign-off command was
 not run on an r23 layout, nor ``--release``. ``signoff/pending`` keeps r22's misses that no later
 sign-off run has judged (clocks port skew, electrical, and the clock report), and drops the sdc
 row, which the committed capture constraints pass on r22's layout.

@@ -32,7 +32,9 @@ stage's setup floor, and one in the antenna repair of its global route. The east
 bank3 lies under the three global-route misses: its vertical layers are 95% used at global
 route, and the router takes the nets that come last around the array. A trial of 6925fe7, continued from the
 interface-hold database of the third attempt's build (not a clean checkout),
-reached global route and had not ended detailed routing when the session stopped (its record).
+ended detailed routing with no violation, and on its routed wires the clock report met every
+group and class at all three corners, the g0 falling-edge flops at 3.117 ns with 0.549 ns of
+skew at slow (r23 record; before the ECO stages).
 `signoff/pending` keeps r22's misses that no later sign-off run has judged (the `flash_clk` port
 skew, the one pin over its capacitance limit, and the clock report) and drops the sdc row,
 which the committed capture constraints pass on r22's layout. `--release` was not run.
