@@ -31,13 +31,15 @@ beside it showed (r23 record): one by hand after a trial's global route, two at 
 stage's setup floor, and one in the antenna repair of its global route. The east band beside
 bank3 lies under the three global-route misses: its vertical layers are 95% used at global
 route, and the router takes the nets that come last around the array. A trial of 6925fe7, continued from the
-interface-hold database of the third attempt's build (not a clean checkout),
-ended detailed routing with no violation, and on its routed wires the clock report met every
-group and class at all three corners, the g0 falling-edge flops at 3.117 ns with 0.549 ns of
-skew at slow (r23 record; before the ECO stages).
-`signoff/pending` keeps r22's misses that no later sign-off run has judged (the `flash_clk` port
-skew, the one pin over its capacitance limit, and the clock report) and drops the sdc row,
-which the committed capture constraints pass on r22's layout. `--release` was not run.
+interface-hold database of the third attempt's build (not a clean checkout), was routed to GDS.
+On it `signoff run --only clocks,electrical,slack,sdc` passed clocks (63 of 63, the `flash_clk`
+port skew included), electrical (28 of 28) and sdc (31 of 31), and failed slack on three items:
+func setup at slow -0.051 ns (7 endpoints into the burst engine) and capture hold at typical
+-0.016 ns and at fast -0.098 ns (flash A `capture_first[0]` to `retimed_first[0]`, a path no ECO
+session times). On its routed wires before the ECO the clock report met every group and class
+at all three corners, the g0 falling-edge flops at 3.117 ns with 0.549 ns of skew at slow.
+The other sign-off checks and the project checks were not run on the trial. `signoff/pending`
+holds the trial's three slack misses with their causes. `--release` was not run.
 
 Release 1.0 (layout r20, ab28f38) stays the last release. It passed the sign-off command
 (SIGNOFF PASS, and `--release` on its build) and is not signed off, because its clock report
@@ -169,8 +171,11 @@ Open:
 
 - release 1.1: no `make signoff` of this series ended. The fixes for r22's misses (falling
   branches split at the channels, unload clock latency, ECO sizing on extracted load) are judged
-  only at the tree stage, by `signoff --only` on r22's layout and on the r23 trial layout (r23
+  at the tree stage, by `signoff --only` on r22's layout and on the r23 trial layout (r23
   record), not in a clean run;
+- on the r23 trial: func setup at slow -0.051 ns after the last ECO session's reroute (7
+  endpoints), and capture hold at typical and fast on flash A's `capture_first[0]` to
+  `retimed_first[0]` (-0.098 ns at fast), which no ECO session repairs in capture mode;
 - the east band beside bank3: 50 um wide, with its vertical layers 95% used at global route on
   r22 and r23. The router takes the nets that come last around the array (a 3,063 um clock net
   and a buffer on 628.6 fF on r22, nets of 0.43 pF on one `nand3_1` in the r23 attempts), and the
