@@ -297,14 +297,24 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/pad_hold
 	rm -f $(BUILD)/eco_in_*.spef
 
 # the misses that the ECO reroutes leave, one corner a session as the sign-off times them. hold at
-# the fast corner with the interface paths included comes first, then setup and hold at the slow
-# corner. the slow session asks 0.05 ns of setup for what its reroute can cost a repaired path. on
-# r19 it stopped at +0.007 ns on one long path, which the sign-off read at -0.006 ns
-$(BUILD)/eco_last.odb: $(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/pad_hold.tcl $(RULES) $(SDC_FUNC)
+# the fast corner with the interface paths included comes first, then capture-mode hold at the fast
+# corner, then setup and hold at the slow corner, twice. capture mode needs its own session: on the
+# r23 trial the sign-off read capture hold at -0.098 ns (fast) on flash A capture_first[0] ->
+# retimed_first[0], a path that exists only in capture mode, where the capture registers take the
+# group clock through the falling branch (in func the same registers are clocked by the returned
+# strobe, 1.33 ns of setup slack at slow on r23). the first slow session asks 0.1 ns of setup for
+# what its reroute can cost a repaired path: on r23 it stopped at +0.069 ns with a 0.05 ns margin
+# and the sign-off read -0.051 ns after its reroute. the second one times the first one's routed
+# result on a new extraction and repairs what is left; where nothing is left it changes nothing
+$(BUILD)/eco_last.odb: $(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/pad_hold.tcl $(RULES) $(SDC_FUNC) $(SDC_CAPTURE)
 	$(call EXTRACT,$<,$(BUILD)/eco_in_last_fast,fast)
 	$(call stage,eco,$<,$(BUILD)/eco_last_fast.odb,eco_last_fast,MODE=func ECO_CORNERS=fast ECO_NAME=last_fast SPEF_STEM=$(BUILD)/eco_in_last_fast)
-	$(call EXTRACT,$(BUILD)/eco_last_fast.odb,$(BUILD)/eco_in_last_slow,slow)
-	$(call stage,eco,$(BUILD)/eco_last_fast.odb,$@,eco_last_slow,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow ECO_SETUP_MARGIN=0.05 SPEF_STEM=$(BUILD)/eco_in_last_slow)
+	$(call EXTRACT,$(BUILD)/eco_last_fast.odb,$(BUILD)/eco_in_last_capture,fast)
+	$(call stage,eco,$(BUILD)/eco_last_fast.odb,$(BUILD)/eco_last_capture.odb,eco_last_capture,MODE=capture ECO_CORNERS=fast ECO_NAME=last_capture SPEF_STEM=$(BUILD)/eco_in_last_capture)
+	$(call EXTRACT,$(BUILD)/eco_last_capture.odb,$(BUILD)/eco_in_last_slow,slow)
+	$(call stage,eco,$(BUILD)/eco_last_capture.odb,$(BUILD)/eco_last_slow.odb,eco_last_slow,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow ECO_SETUP_MARGIN=0.1 SPEF_STEM=$(BUILD)/eco_in_last_slow)
+	$(call EXTRACT,$(BUILD)/eco_last_slow.odb,$(BUILD)/eco_in_last_slow2,slow)
+	$(call stage,eco,$(BUILD)/eco_last_slow.odb,$@,eco_last_slow2,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow2 ECO_SETUP_MARGIN=0.05 SPEF_STEM=$(BUILD)/eco_in_last_slow2)
 	rm -f $(BUILD)/eco_in_last_*.spef
 
 $(BUILD)/antenna.odb: $(BUILD)/eco_last.odb flow/antenna.tcl flow/load.tcl $(RULES)

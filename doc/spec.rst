@@ -932,7 +932,17 @@ Interface hold at the fast corner rests on the interface hold stage before routi
 nets that a repair changed are routed again. On r15 that reroute took the flash B read paths
 from -0.04 ns estimated to -0.23 ns extracted. A setup margin of 0.2 ns in the last pass was
 tried on r16, and the resizer stopped on a net whose global route it could not rebuild
-(RSZ-0074). The last pass therefore repairs to zero. It repairs output hold at a pad with a
+(RSZ-0074). On the r23 trial the last slow pass, with a 0.05 ns margin, stopped at +0.069 ns and
+the sign-off read -0.051 ns after its reroute (seven endpoints from the payload FIFO's read
+pointer into the burst engine). The last passes are therefore, each on a new extraction: hold
+at the fast corner in func, hold at the fast corner in capture mode, setup and hold at the slow
+corner with a 0.1 ns setup margin, and again at the slow corner with 0.05 ns, which repairs
+what the reroute of the pass before cost and changes nothing where nothing is left. Capture mode
+has a pass of its own because its capture registers take the group clock through the falling
+branch, so that the path from ``capture_first`` to ``retimed_first`` of a flash port exists only
+there: the r23 trial's sign-off read its hold at -0.098 ns at fast, which no pass had timed. The
+buffers that fix it lie on a path that in func runs from the returned strobe to the flash clock,
+whose worst listed case (flash B) has 1.33 ns of setup slack at slow on r23. The slow passes repair output hold at a pad with a
 delay cell ahead of the core-side pin of the pad, where the paths that end at the port keep
 1 ns of setup. The slack of a flash data port includes its read paths, which such a cell does
 not change (r18 record).
