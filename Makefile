@@ -219,7 +219,7 @@ comma = ,
 signoff-ci:
 	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff-ci)
 
-CI_STEPS = x-check-rtl place flow-ci
+CI_STEPS = x-check-rtl link-stop-test place flow-ci
 
 # the sign-off checks of the sources run beside the flow, on the cores that the flow leaves free,
 # and the early sign-off of the placement beside the flow's own checks of it
@@ -351,7 +351,7 @@ include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.m
 # must fail on. the checks run on the cores that the sign-off command leaves free, and the drop
 # check, which reads the sign-off's power, runs after it
 SIGNOFF_STEPS = clock-report clock-report-bad shift-sim shift-sim-sdf x-check hold-share hold-share-bad chain-report chain-report-bad pad-side-bad fill-bad \
-  final-targets views-check views-check-bad mutant-proofs defect-tests test-control test-control-bad
+  final-targets views-check views-check-bad mutant-proofs defect-tests link-stop-test test-control test-control-bad
 SIGNOFF_LATE_STEPS = ir-drop ir-drop-bad
 CHECK_CPUS ?= 8-14
 CHECK_CORES ?= 7

@@ -541,6 +541,13 @@ register write through the link that the bit holds in reset. The write that rese
 gets no response. After a reset of the link or the core, the reserve is rebuilt from zero on
 both sides.
 
+A link stop frees the burst engine's slot of the write block in flight and ends each running
+task with its error response. A fill grant that is applied in the first cycle of the stop is
+dropped, and its slot stays free. Before this rule the grant marked the slot filling in the same
+cycle in which the stop released it, the payload had already left its body, and the slot and its
+task entry were held until a core reset (``make link-stop-test``, which sweeps the stop over the
+grant of two blocks and checks that every slot is free and every task ended after the stop).
+
 Memories
 --------
 

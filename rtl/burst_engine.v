@@ -1128,7 +1128,7 @@ module burst_engine #(
         event_send_start = 32'd0;
         event_send_pop = 32'd0;
         event_send_end = 32'd0;
-        if (fill_apply)
+        if (fill_apply & ~core_link_stop)
             event_fill[grant_slot] = 1'b1;
         if (read_apply)
             event_read[grant_slot] = 1'b1;

@@ -1,4 +1,4 @@
-.PHONY: defect-tests defect-tests-bad
+.PHONY: defect-tests defect-tests-bad link-stop-test link-stop-test-bad
 
 DEFECTS ?= $(BUILD)/defects
 DEFECT_PIN ?= $(PIN)
@@ -15,3 +15,13 @@ defect-tests-bad:
 	status=$$?; if [ $$status -eq 1 ] && grep -q "^burst_fill_after_retire FAIL: [1-9][0-9]* of [0-9]* simulations failed" $(DEFECTS)/unfixed.log; then \
 	  echo "tests/defects/run.sh failed on the unfixed burst engine, as it must"; \
 	else tail -5 $(DEFECTS)/unfixed.log; echo "tests/defects/run.sh did not fail on the unfixed burst engine (exit $$status)"; exit 1; fi
+
+# a link stop in the first cycle of which a fill grant is applied must leave no slot filling and
+# end every task. bad cases: the engine without the stop's release of its filling slot, and the
+# engine before the grant under a stop was dropped
+link-stop-test: link-stop-test-bad
+	PIN="$(DEFECT_PIN)" tests/defects/link_stop.sh $(DEFECTS)/link_stop
+
+link-stop-test-bad:
+	PIN="$(DEFECT_PIN)" tests/defects/link_stop.sh --bad $(DEFECTS)/link_stop_bad
+	PIN="$(DEFECT_PIN)" tests/defects/link_stop.sh --unfixed $(DEFECTS)/link_stop_unfixed

@@ -57,7 +57,8 @@ missed the clock target on the capture registers and falling-edge flops.
 
 `.ci/run` installs `make` where it is missing, checks the tools and runs `make ci`, which runs
 `signoff run signoff/halesia_uhs2.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset check on the RTL with its bad case, the flow through stitched global placement
+four-state reset check on the RTL with its bad case, the link-stop test of the burst engine
+with its two bad inputs (`make link-stop-test`), the flow through stitched global placement
 (it fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan
 target script with its bad case. `make model` runs the Murphi models, `make x-check` and
@@ -72,7 +73,7 @@ on: the clock report (insertion and skew of each group and each class of registe
 wires at three corners), the shift simulation through all eight chains with zero delay and with
 the fast corner's SDF, the four-state reset check, the hold-buffer share, the scan chain
 description, the pad-side structures, the front-end fill against the kit's density deck, the
-floorplan targets, the views check, the mutant proofs, the defect test and the timing of
+floorplan targets, the views check, the mutant proofs, the defect test, the link-stop test and the timing of
 `scan_enable` and `rst_n` against the dead period (`make test-control`). Static IR drop at 1.25
 times the heavier load follows the sign-off, whose power it reads. It prints "N passed, M
 failed" and counts a SIGNOFF OPEN verdict as open, not passed.
@@ -170,6 +171,11 @@ Fixed at their cause since r10, each with its run record:
   3,164 to 1,708 um on the same placement, r21).
 - the capture registers' tie cells: they move with the registers to the pads (up to 1,667 um
   away on r22, 37 um on r23's placement; the sign-off does not judge constant nets).
+- a link stop that rose in the cycle in which a fill grant was applied left that slot filling
+  and its task entry unretired until a core reset (`make link-stop-test` on 24338d6: 2 of 14
+  sweep points failed, `slots_free` 31 at the end). The burst engine now drops a grant applied
+  under the stop (14 of 14 points pass; the test and its two bad inputs are project checks and
+  run in CI).
 
 Open:
 
@@ -198,9 +204,8 @@ Open:
 - the defect test reaches its window with the failing write in even entries only (9 of 27 even
   points). `turn_count` and `retire_entry` step together from reset, so an odd entry cannot meet
   the window's condition; the test checks that odd entries run with the payload waiting;
-- by reading the burst engine, a link stop in the cycle that a fill grant is applied appears to
-  leave that slot filling for good, which would keep its task entry from retiring. No test has
-  been run on it;
+- a read grant also has no link-stop term. `make link-stop-test` aims its stop at fill grants
+  only, and a stop at a read grant's application has not been tested;
 - the read window rests on the port model of the specification's limits (a driver of
   `sg13g2_buf_8` strength into 2 pF), which holds a byte 0.48 ns (fast) to 1.17 ns (slow) at
   the pins after the strobe edge, and on a flash clock of 49 to 51% duty (interface document,
