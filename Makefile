@@ -298,14 +298,15 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/pad_hold
 
 # the misses that the ECO reroutes leave, one corner a session as the sign-off times them. hold at
 # the fast corner with the interface paths included comes first, then capture-mode hold at the fast
-# corner, then setup and hold at the slow corner, twice. capture mode needs its own session: on the
-# r23 trial the sign-off read capture hold at -0.098 ns (fast) on flash A capture_first[0] ->
-# retimed_first[0], a path that exists only in capture mode, where the capture registers take the
-# group clock through the falling branch (in func the same registers are clocked by the returned
-# strobe, 1.33 ns of setup slack at slow on r23). the first slow session asks 0.1 ns of setup for
-# what its reroute can cost a repaired path: on r23 it stopped at +0.069 ns with a 0.05 ns margin
-# and the sign-off read -0.051 ns after its reroute. the second one times the first one's routed
-# result on a new extraction and repairs what is left; where nothing is left it changes nothing
+# corner, then setup and hold at the slow corner, three times. capture mode needs its own session:
+# on the r23 trial the sign-off read capture hold at -0.098 ns (fast) on flash A capture_first[0]
+# -> retimed_first[0], a path that exists only in capture mode, where the capture registers take
+# the group clock through the falling branch (in func the same registers are clocked by the
+# returned strobe). the first slow session asks 0.1 ns of setup for what its reroute can cost a
+# repaired path: on r23 it stopped at +0.069 ns with a 0.05 ns margin and the sign-off read
+# -0.051 ns after its reroute. the next two time the one before on a new extraction, and each
+# stands down where setup and hold are met, since a repair of a met path and its reroute lost
+# 0.1 ns on the r23 trial
 $(BUILD)/eco_last.odb: $(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/pad_hold.tcl $(RULES) $(SDC_FUNC) $(SDC_CAPTURE)
 	$(call EXTRACT,$<,$(BUILD)/eco_in_last_fast,fast)
 	$(call stage,eco,$<,$(BUILD)/eco_last_fast.odb,eco_last_fast,MODE=func ECO_CORNERS=fast ECO_NAME=last_fast SPEF_STEM=$(BUILD)/eco_in_last_fast)
@@ -314,7 +315,9 @@ $(BUILD)/eco_last.odb: $(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/pad_h
 	$(call EXTRACT,$(BUILD)/eco_last_capture.odb,$(BUILD)/eco_in_last_slow,slow)
 	$(call stage,eco,$(BUILD)/eco_last_capture.odb,$(BUILD)/eco_last_slow.odb,eco_last_slow,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow ECO_SETUP_MARGIN=0.1 SPEF_STEM=$(BUILD)/eco_in_last_slow)
 	$(call EXTRACT,$(BUILD)/eco_last_slow.odb,$(BUILD)/eco_in_last_slow2,slow)
-	$(call stage,eco,$(BUILD)/eco_last_slow.odb,$@,eco_last_slow2,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow2 ECO_SETUP_MARGIN=0.05 SPEF_STEM=$(BUILD)/eco_in_last_slow2)
+	$(call stage,eco,$(BUILD)/eco_last_slow.odb,$(BUILD)/eco_last_slow2.odb,eco_last_slow2,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow2 ECO_SETUP_MARGIN=0.05 ECO_STAND_DOWN_IF_MET=1 SPEF_STEM=$(BUILD)/eco_in_last_slow2)
+	$(call EXTRACT,$(BUILD)/eco_last_slow2.odb,$(BUILD)/eco_in_last_slow3,slow)
+	$(call stage,eco,$(BUILD)/eco_last_slow2.odb,$@,eco_last_slow3,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow3 ECO_SETUP_MARGIN=0.05 ECO_STAND_DOWN_IF_MET=1 SPEF_STEM=$(BUILD)/eco_in_last_slow3)
 	rm -f $(BUILD)/eco_in_last_*.spef
 
 $(BUILD)/antenna.odb: $(BUILD)/eco_last.odb flow/antenna.tcl flow/load.tcl $(RULES)

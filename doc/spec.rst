@@ -943,8 +943,10 @@ tried on r16, and the resizer stopped on a net whose global route it could not r
 the sign-off read -0.051 ns after its reroute (seven endpoints from the payload FIFO's read
 pointer into the burst engine). The last passes are therefore, each on a new extraction: hold
 at the fast corner in func, hold at the fast corner in capture mode, setup and hold at the slow
-corner with a 0.1 ns setup margin, and again at the slow corner with 0.05 ns, which repairs
-what the reroute of the pass before cost and changes nothing where nothing is left. Capture mode
+corner with a 0.1 ns setup margin, and twice more at the slow corner with 0.05 ns. Each of the
+last two stands down, and changes nothing, where its extraction meets setup and hold, because
+on the r23 trial the second slow pass read +0.040 ns, repaired to +0.053 ns and was left at
+-0.052 ns by its own reroute. Capture mode
 has a pass of its own because its capture registers take the group clock through the falling
 branch, so that the path from ``capture_first`` to ``retimed_first`` of a flash port exists only
 there: the r23 trial's sign-off read its hold at -0.098 ns at fast, which no pass had timed. The

@@ -144,23 +144,38 @@ proc size_up_overloaded {limits} {
   return $resized
 }
 
+# a session that may stand down changes nothing where its corner already meets setup and hold on
+# the extracted wires, because every change is routed again and a reroute can cost a met path more
+# than the repair gained. on the r23 trial the second slow session read +0.040 ns, repaired to
+# +0.053 ns (two cells resized, six wire buffers), and its reroute left -0.052 ns
+set stand_down 0
+if {[info exists ::env(ECO_STAND_DOWN_IF_MET)] && $::env(ECO_STAND_DOWN_IF_MET)} {
+  set stand_down 1
+  foreach corner $corners {
+    if {[sta::worst_slack -max -corner $corner] < 0.0 || [sta::worst_slack -min -corner $corner] < 0.0} {
+      set stand_down 0
+    }
+  }
+}
+puts $report "stood_down $stand_down"
+
 # repairs
-if {[lsearch $corners slow] >= 0} {
+if {!$stand_down && [lsearch $corners slow] >= 0} {
   set resized [size_up_overloaded [liberty_cap_limits [lindex $::env(SLOW_LIB_FILES) 0]]]
   puts $report "sized_up_on_extracted_load [llength $resized]"
   foreach line $resized {
     puts $report "  $line"
   }
   repair_design {*}$::repair_design_args
-  # the last session keeps a setup margin because its reroute can cost a repaired path a few ps
+  # the first of the last slow sessions keeps a setup margin for what its reroute can cost
   set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
-if {[lsearch $corners fast] >= 0 || [llength $corners] == 1} {
+if {!$stand_down && ([lsearch $corners fast] >= 0 || [llength $corners] == 1)} {
   repair_timing -hold -hold_margin 0.05 -verbose
 }
 # pad delay cells only where the slow corner shows what they cost in setup
-if {$corners == "slow"} {
+if {!$stand_down && $corners == "slow"} {
   puts $report "pad_hold_delays [pad_hold_delays 0.05 4]"
 }
 
