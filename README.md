@@ -39,11 +39,15 @@ func setup at slow -0.051 ns (7 endpoints into the burst engine) and capture hol
 session times). On its routed wires before the ECO the clock report met every group and class
 at all three corners, the g0 falling-edge flops at 3.117 ns with 0.549 ns of skew at slow.
 The other sign-off checks and the project checks were not run on the trial. The ECO stage now
-has a capture-mode hold pass at fast and a second slow-corner pass on a new extraction, with a
-0.1 ns setup margin in the first (specification, Timing closure); no clean run has judged them
-yet. `signoff/pending` is empty for the next clean run, which these two fixes aim to pass; the
-trial's three slack misses stay open in the list below until a run passes them. `--release` was
-not run.
+has a capture-mode hold pass at fast and three slow-corner passes, the first with a 0.1 ns setup
+margin and the other two standing down where their extraction meets setup and hold
+(specification, Timing closure). Continued on the trial from its ECO database, these passes took
+capture hold to +0.051 ns at every mode and corner in `signoff --only slack`; setup there read
+-0.050 ns after a second slow pass without the stand-down, whose own reroute cost a met path
+0.1 ns, and the stand-down pass on the same input changed nothing at +0.040 ns (extracted in
+the flow). The burst engine fix of a link stop at a fill grant (below) changes the RTL. The
+clean run of 6f531eb that these changes aim to pass is under way; `signoff/pending` is empty
+for it. `--release` was not run.
 
 Release 1.0 (layout r20, ab28f38) stays the last release. It passed the sign-off command
 (SIGNOFF PASS, and `--release` on its build) and is not signed off, because its clock report
@@ -186,7 +190,7 @@ Open:
 - on the r23 trial: func setup at slow -0.051 ns after the last ECO session's reroute (7
   endpoints), and capture hold at typical and fast on flash A's `capture_first[0]` to
   `retimed_first[0]` (-0.098 ns at fast), which no ECO session repaired in capture mode. The ECO
-  stage now has a capture-mode pass and a second slow pass; not yet judged by a run;
+  stage now has a capture-mode pass and three slow passes; judged on the trial only;
 - the east band beside bank3: 50 um wide, with its vertical layers 95% used at global route on
   r22 and r23. The router takes the nets that come last around the array (a 3,063 um clock net
   and a buffer on 628.6 fF on r22, nets of 0.43 pF on one `nand3_1` in the r23 attempts), and the
