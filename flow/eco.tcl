@@ -159,6 +159,85 @@ if {[info exists ::env(ECO_STAND_DOWN_IF_MET)] && $::env(ECO_STAND_DOWN_IF_MET)}
 }
 puts $report "stood_down $stand_down"
 
+# nets that the router took far around, on failing paths, lose their wires and are routed again.
+# the incremental route at global route took _11453_ on r25, two pins 269 um apart, round bank
+# channels into 0.57 pF on one sg13g2_a22oi_1, which has no larger size, and no repair could buffer
+# it (-0.883 ns). a load pin is disconnected and connected again so that the incremental global
+# route takes the net as changed and gives it new guides
+proc detoured_nets {} {
+  set scene [sta::cmd_scene]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set driver {}
+    set clock_pin 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set x [lindex [[$iterm getInst] getLocation] 0]
+        set y [lindex [[$iterm getInst] getLocation] 1]
+      }
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      if {[[$iterm getMTerm] getSigType] == "CLOCK"} {
+        set clock_pin 1
+      }
+    }
+    if {$driver == {} || $clock_pin} {
+      continue
+    }
+    set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$pin == {}} {
+      continue
+    }
+    set sta_net [$pin net]
+    if {$sta_net == "NULL"} {
+      continue
+    }
+    # about five times the wire capacitance that the pins' bounding box needs
+    set load [expr {[sta::Net_capacitance $sta_net $scene max] * 1e15}]
+    if {$load < 100.0 + 1.0 * $hpwl} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack == "INF" || $slack >= 0.0} {
+      continue
+    }
+    lappend found [list $net [format %.0f $hpwl] [format %.1f $load] [format %.3f $slack]]
+  }
+  return $found
+}
+set detoured {}
+if {!$stand_down} {
+  set detoured [detoured_nets]
+}
+puts $report "detoured_nets [llength $detoured]"
+foreach entry $detoured {
+  lassign $entry net hpwl load slack
+  puts $report "  [$net getName]: $hpwl um between its pins, $load fF, slack $slack ns"
+  odb::dbWire_destroy [$net getWire]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
+
 # repairs
 if {!$stand_down && [lsearch $corners slow] >= 0} {
   set resized [size_up_overloaded [liberty_cap_limits [lindex $::env(SLOW_LIB_FILES) 0]]]
@@ -196,7 +275,7 @@ foreach inst $fixed {
 check_placement -verbose
 
 # nets whose pins, cells or places changed lose their wires and are routed again
-set touched 0
+set touched [llength $detoured]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
