@@ -946,12 +946,12 @@ at the fast corner in func, hold at the fast corner in capture mode, setup and h
 corner with a 0.1 ns setup margin, and twice more at the slow corner with 0.05 ns. Each of the
 last two stands down, and changes nothing, where its extraction meets setup and hold, because
 on the r23 trial the second slow pass read +0.040 ns, repaired to +0.053 ns and was left at
--0.052 ns by its own reroute. Every pass that repairs also routes again the nets that the router
-took far around on a failing path, a load of more than 100 fF plus 1 fF for each micrometre
-of the pins' bounding box, which is about five times the wire that the box needs. On r25 the
-second repair round at global route took a two-pin net of 269 um round the bank channels into
-0.57 pF on an ``sg13g2_a22oi_1``, which has no larger size, and no repair could buffer it
-(-0.883 ns). Capture mode
+-0.052 ns by its own reroute. Every pass that repairs also puts an ``sg13g2_buf_8`` beside the driver of each net that the
+router took far around on a failing path, a load of more than 100 fF plus 1 fF for each
+micrometre of the pins' bounding box, which is about five times the wire that the box needs.
+On r25 the second repair round at global route took a two-pin net of 269 um round the bank
+channels into 0.57 pF on an ``sg13g2_a22oi_1``, which has no larger size, and no repair could
+buffer it (-0.883 ns). Destroyed and routed again in a trial, its wire came back at 0.57 pF. Capture mode
 has a pass of its own because its capture registers take the group clock through the falling
 branch, so that the path from ``capture_first`` to ``retimed_first`` of a flash port exists only
 there: the r23 trial's sign-off read its hold at -0.098 ns at fast, which no pass had timed. The

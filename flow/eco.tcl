@@ -159,11 +159,10 @@ if {[info exists ::env(ECO_STAND_DOWN_IF_MET)] && $::env(ECO_STAND_DOWN_IF_MET)}
 }
 puts $report "stood_down $stand_down"
 
-# nets that the router took far around, on failing paths, lose their wires and are routed again.
+# nets that the router took far around, on failing paths, get a buffer beside their driver.
 # the incremental route at global route took _11453_ on r25, two pins 269 um apart, round bank
 # channels into 0.57 pF on one sg13g2_a22oi_1, which has no larger size, and no repair could buffer
-# it (-0.883 ns). a load pin is disconnected and connected again so that the incremental global
-# route takes the net as changed and gives it new guides
+# it (-0.883 ns). its wire, destroyed and routed again, came back at 0.57 pF
 proc detoured_nets {} {
   set scene [sta::cmd_scene]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -216,7 +215,7 @@ proc detoured_nets {} {
     if {$slack == "INF" || $slack >= 0.0} {
       continue
     }
-    lappend found [list $net [format %.0f $hpwl] [format %.1f $load] [format %.3f $slack]]
+    lappend found [list $net [format %.0f $hpwl] [format %.1f $load] [format %.3f $slack] $sta_net]
   }
   return $found
 }
@@ -225,17 +224,21 @@ if {!$stand_down} {
   set detoured [detoured_nets]
 }
 puts $report "detoured_nets [llength $detoured]"
+set count 0
 foreach entry $detoured {
-  lassign $entry net hpwl load slack
+  lassign $entry net hpwl load slack sta_net
   puts $report "  [$net getName]: $hpwl um between its pins, $load fF, slack $slack ns"
-  odb::dbWire_destroy [$net getWire]
+  set driver {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-      break
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$driver getLocation] x y
+  insert_buffer -net $sta_net -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name detour_buffer_${name}_[incr count] -net_name detour_net_${name}_$count
 }
 
 # repairs
@@ -275,7 +278,7 @@ foreach inst $fixed {
 check_placement -verbose
 
 # nets whose pins, cells or places changed lose their wires and are routed again
-set touched [llength $detoured]
+set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
