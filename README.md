@@ -26,28 +26,39 @@ three sign-off misses and the clock report's miss are worked at their causes in 
   extracted load is above 80% of their limit (on r22's last ECO input: that buffer and one
   inverter).
 
-Four clean runs of this series stopped before the end, each at a cause that it or a trial
-beside it showed (r23 record): one by hand after a trial's global route, two at the route
-stage's setup floor, and one in the antenna repair of its global route. The east band beside
-bank3 lies under the three global-route misses: its vertical layers are 95% used at global
-route, and the router takes the nets that come last around the array. A trial of 6925fe7, continued from the
-interface-hold database of the third attempt's build (not a clean checkout), was routed to GDS.
-On it `signoff run --only clocks,electrical,slack,sdc` passed clocks (63 of 63, the `flash_clk`
-port skew included), electrical (28 of 28) and sdc (31 of 31), and failed slack on three items:
-func setup at slow -0.051 ns (7 endpoints into the burst engine) and capture hold at typical
--0.016 ns and at fast -0.098 ns (flash A `capture_first[0]` to `retimed_first[0]`, a path no ECO
-session times). On its routed wires before the ECO the clock report met every group and class
-at all three corners, the g0 falling-edge flops at 3.117 ns with 0.549 ns of skew at slow.
-The other sign-off checks and the project checks were not run on the trial. The ECO stage now
-has a capture-mode hold pass at fast and three slow-corner passes, the first with a 0.1 ns setup
-margin and the other two standing down where their extraction meets setup and hold
-(specification, Timing closure). Continued on the trial from its ECO database, these passes took
-capture hold to +0.051 ns at every mode and corner in `signoff --only slack`; setup there read
--0.050 ns after a second slow pass without the stand-down, whose own reroute cost a met path
-0.1 ns, and the stand-down pass on the same input changed nothing at +0.040 ns (extracted in
-the flow). The burst engine fix of a link stop at a fill grant (below) changes the RTL. The
-clean run of 6f531eb that these changes aim to pass is under way; `signoff/pending` is empty
-for it. `--release` was not run.
+Eight clean runs of this series stopped before the end, each at a cause that it or a trial
+beside it showed (records `runs/r23_falling_branches.rst` and `runs/r28_release_1_1.rst`):
+
+- r23, four runs: one by hand after a trial's global route, two at the route stage's setup
+  floor, and one in the antenna repair of its global route. The east band beside bank3 lies
+  under these misses: its vertical layers are 95% used at global route, and the router takes
+  the nets that come last around the array;
+- r24 (c3cc965): stopped for the RTL fix below;
+- r25 (965aed1): the ECO's slow pass stayed at -0.883 ns on `_11453_`, a two-pin net of 269 um
+  that the second repair round at global route took round the bank channels into 0.57 pF on an
+  `sg13g2_a22oi_1`, which has no larger size and which no repair could buffer;
+- r26 (6f531eb) and r27 (e410276): stopped at the route stage, whose result equals r25's, once
+  a trial on r25's ECO database showed that r26 kept the net and that r27's reroute of it gave
+  back 570 fF (-0.858 ns). Each repairing ECO pass now puts an `sg13g2_buf_8` beside the driver
+  of such a net, which on the same trial left -0.121 ns for the next pass to repair.
+
+A trial of 6925fe7 (r23), continued from the interface-hold database of the third r23 attempt's
+build (not a clean checkout), was routed to GDS. On it `signoff run --only
+clocks,electrical,slack,sdc` passed clocks (63 of 63, the `flash_clk` port skew included),
+electrical (28 of 28) and sdc (31 of 31), and failed slack on func setup at slow (-0.051 ns) and
+capture hold (-0.098 ns at fast on flash A `capture_first[0]` to `retimed_first[0]`, a path no
+ECO pass timed). On its routed wires before the ECO the clock report met every group and class
+at all three corners, the g0 falling-edge flops at 3.117 ns with 0.549 ns of skew at slow. The
+ECO stage now has a capture-mode hold pass at fast and three slow-corner passes, the first with
+a 0.1 ns setup margin and the other two standing down where their extraction meets setup and
+hold (specification, Timing closure). Continued on the trial from its ECO database, these passes
+took capture hold to +0.051 ns at every mode and corner; setup read -0.050 ns after a second
+slow pass without the stand-down, whose own reroute cost a met path 0.1 ns, and a stand-down
+pass on the same input changed nothing at +0.040 ns (flow extraction). The other sign-off checks
+and the project checks were not run on the trial.
+
+The clean run r28 of a768a7f, which carries all of these changes, is under way, with
+`signoff/pending` empty for it. `--release` was not run.
 
 Release 1.0 (layout r20, ab28f38) stays the last release. It passed the sign-off command
 (SIGNOFF PASS, and `--release` on its build) and is not signed off, because its clock report
@@ -204,7 +215,13 @@ Open:
   is proved under a fact of the task queue that is itself unproved (three formulations of tag
   distinctness timed out at 7 to 15 minutes a step), and 100 is undecided: the new invariants of
   its lemma removed the earlier counterexample, and the step now fails on a stale prefetch grant
-  after an entry's reuse (`make mutant-run-100` fails as listed);
+  after an entry's reuse (`make mutant-run-100` fails as listed). The mutant can differ only where
+  a grant is applied, in the lookup cycle, to the queued slot being looked up. A random miter of
+  the original beside the mutant (flash engines answering only jobs they hold, tags never reused
+  while live) ran 300 seeds of 200,000 cycles on 965aed1 with no difference and no slot event in
+  a wrong state; with mutant 0 in the mutant's place it found a difference on 1 of 10 seeds, so
+  it is weak evidence and not a test. A stronger lemma with six more invariants failed its step
+  after 1,430 s on a filling slot that is not the payload's fill slot. Neither is committed;
 - the defect test reaches its window with the failing write in even entries only (9 of 27 even
   points). `turn_count` and `retire_entry` step together from reset, so an odd entry cannot meet
   the window's condition; the test checks that odd entries run with the payload waiting;
