@@ -93,8 +93,8 @@ floorplan targets, the views check, the mutant proofs, the defect test, the link
 times the heavier load follows the sign-off, whose power it reads. It prints "N passed, M
 failed" and counts a SIGNOFF OPEN verdict as open, not passed.
 
-`.ci/run` passed in 14 minutes from a clean export of 6925fe7 with an empty HOME ("5 passed, 0
-failed"), beside a flow run on the same cores (9 minutes alone on 0d2f078). Later commits
+`.ci/run` passed in 12 minutes from a clean export of a768a7f with an empty HOME ("6 passed, 0
+failed"), run with `CPUS=8-14 NUM_CORES=7` beside a flow run on cores 0 to 7. Later commits
 change only documents, run records and `signoff/pending`.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
