@@ -244,3 +244,30 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells; 123 after the repair rounds
      - 
      - 
+   * - r24
+     - c3cc965
+     - stopped by hand at the route stage for the burst engine fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r25
+     - 965aed1
+     - ECO (stopped); its route stage equals r26 to r28
+     - -2.896 (global route, two repair rounds); -2.067 extracted; -0.883 after the func ECO passes
+     - -19.720 (global route)
+     - -0.566 / -0.609 (global route)
+     - 0 gcells; 36 after the repair rounds
+     - 
+     - 44,934 logic cells, 9,394 flops
+   * - r26, r27
+     - 6f531eb, e410276
+     - stopped at the route stage (same route as r25)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
