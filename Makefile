@@ -313,11 +313,11 @@ $(BUILD)/eco_last.odb: $(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/pad_h
 	$(call EXTRACT,$(BUILD)/eco_last_fast.odb,$(BUILD)/eco_in_last_capture,fast)
 	$(call stage,eco,$(BUILD)/eco_last_fast.odb,$(BUILD)/eco_last_capture.odb,eco_last_capture,MODE=capture ECO_CORNERS=fast ECO_NAME=last_capture SPEF_STEM=$(BUILD)/eco_in_last_capture)
 	$(call EXTRACT,$(BUILD)/eco_last_capture.odb,$(BUILD)/eco_in_last_slow,slow)
-	$(call stage,eco,$(BUILD)/eco_last_capture.odb,$(BUILD)/eco_last_slow.odb,eco_last_slow,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow ECO_SETUP_MARGIN=0.1 SPEF_STEM=$(BUILD)/eco_in_last_slow)
+	$(call stage,eco,$(BUILD)/eco_last_capture.odb,$(BUILD)/eco_last_slow.odb,eco_last_slow,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow ECO_SETUP_MARGIN=0.1 ECO_WIRE_REPAIR=0 SPEF_STEM=$(BUILD)/eco_in_last_slow)
 	$(call EXTRACT,$(BUILD)/eco_last_slow.odb,$(BUILD)/eco_in_last_slow2,slow)
-	$(call stage,eco,$(BUILD)/eco_last_slow.odb,$(BUILD)/eco_last_slow2.odb,eco_last_slow2,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow2 ECO_SETUP_MARGIN=0.05 ECO_STAND_DOWN_IF_MET=1 SPEF_STEM=$(BUILD)/eco_in_last_slow2)
+	$(call stage,eco,$(BUILD)/eco_last_slow.odb,$(BUILD)/eco_last_slow2.odb,eco_last_slow2,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow2 ECO_SETUP_MARGIN=0.05 ECO_WIRE_REPAIR=0 ECO_STAND_DOWN_IF_MET=1 SPEF_STEM=$(BUILD)/eco_in_last_slow2)
 	$(call EXTRACT,$(BUILD)/eco_last_slow2.odb,$(BUILD)/eco_in_last_slow3,slow)
-	$(call stage,eco,$(BUILD)/eco_last_slow2.odb,$@,eco_last_slow3,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow3 ECO_SETUP_MARGIN=0.05 ECO_STAND_DOWN_IF_MET=1 SPEF_STEM=$(BUILD)/eco_in_last_slow3)
+	$(call stage,eco,$(BUILD)/eco_last_slow2.odb,$@,eco_last_slow3,MODE=func ECO_CORNERS=slow ECO_NAME=last_slow3 ECO_SETUP_MARGIN=0.05 ECO_WIRE_REPAIR=0 ECO_STAND_DOWN_IF_MET=1 SPEF_STEM=$(BUILD)/eco_in_last_slow3)
 	rm -f $(BUILD)/eco_in_last_*.spef
 
 $(BUILD)/antenna.odb: $(BUILD)/eco_last.odb flow/antenna.tcl flow/load.tcl $(RULES)

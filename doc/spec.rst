@@ -951,7 +951,10 @@ router took far around on a failing path, a load of more than 100 fF plus 1 fF f
 micrometre of the pins' bounding box, which is about five times the wire that the box needs.
 On r25 the second repair round at global route took a two-pin net of 269 um round the bank
 channels into 0.57 pF on an ``sg13g2_a22oi_1``, which has no larger size, and no repair could
-buffer it (-0.883 ns). Destroyed and routed again in a trial, its wire came back at 0.57 pF. Capture mode
+buffer it (-0.883 ns). Destroyed and routed again in a trial, its wire came back at 0.57 pF. The last three slow passes run design rule repair without the 400 um wire limit and
+setup repair without buffer removal, because on r28 each of them cut the wire from bank2's
+read data to its register once more (-0.085 to -0.338 ns), and without new buffers the
+unbuffering move crashed on that wire. Capture mode
 has a pass of its own because its capture registers take the group clock through the falling
 branch, so that the path from ``capture_first`` to ``retimed_first`` of a flash port exists only
 there: the r23 trial's sign-off read its hold at -0.098 ns at fast, which no pass had timed. The

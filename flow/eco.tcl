@@ -248,10 +248,21 @@ if {!$stand_down && [lsearch $corners slow] >= 0} {
   foreach line $resized {
     puts $report "  $line"
   }
-  repair_design {*}$::repair_design_args
+  # the last slow sessions leave long wires alone. on r28 each of them split the wire from bank2's
+  # read data to its register once more under the 400 um limit, and the three sessions took that
+  # path from -0.085 to -0.338 ns, which repair_timing then could not undo. on that input the
+  # unbuffering move of repair_timing crashed (stitchTrees, signal 11) once no new buffer stood
+  # on the wire, so those sessions skip buffer removal
+  set timing_args {}
+  if {[info exists ::env(ECO_WIRE_REPAIR)] && !$::env(ECO_WIRE_REPAIR)} {
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 10000
+    set timing_args -skip_buffer_removal
+  } else {
+    repair_design {*}$::repair_design_args
+  }
   # the first of the last slow sessions keeps a setup margin for what its reroute can cost
   set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$timing_args -verbose
 }
 if {!$stand_down && ([lsearch $corners fast] >= 0 || [llength $corners] == 1)} {
   repair_timing -hold -hold_margin 0.05 -verbose

@@ -101,3 +101,80 @@ r28
 ---
 
 ``make signoff`` of a clean clone of a768a7f (build/ empty, empty HOME, 8 threads).
+
+Synthesis to GDS took 99 minutes (stage times in ``logs/times.txt``: route 27, ECO 53,
+antenna 5, finish 7). The route stage equalled r25's: -4.414 ns before repair, -0.460 ns after
+the first round, -2.896 ns after the second, which the stage kept, and 36 gcells over. The ECO
+passes read, on their own extractions at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - setup before (ns)
+     - hold before (ns)
+     - changes
+   * - func, slow and fast
+     - -2.067
+     - -0.333 / -0.417
+     - ``_11453_`` buffered beside its driver, 4 drivers sized up, 214 nets rerouted
+   * - shift, slow and fast
+     - +6.173
+     - -0.628 / -0.665
+     - hold repair
+   * - func, slow (interface)
+     - -0.109
+     - -0.191 (``fa_dq[3]``)
+     - 8 pad delay cells, 29 nets
+   * - last, fast
+     - +3.223
+     - +0.049
+     - 4 nets
+   * - last, capture, fast
+     - +4.150
+     - -0.152
+     - 12 nets
+   * - last, slow, 0.1 ns margin
+     - -0.085
+     - +0.170
+     - 3 wire buffers, 16 cells resized, 29 nets
+   * - last, slow 2
+     - -0.180
+     - +0.170
+     - 3 wire buffers, 7 cells resized, 13 nets
+   * - last, slow 3
+     - -0.266
+     - +0.170
+     - 1 wire buffer, 2 cells resized, 4 nets
+
+Each of the last three slow passes added one ``sg13g2_buf_16`` (``wire49806``, ``wire49809``,
+``wire49810``) on the wire from ``bank2`` ``A_DOUT[14]`` to ``a_read_data[78]``, which already held
+nine, and ``repair_timing`` then reached only -0.095, -0.126 and -0.200 ns on that endpoint.
+
+The sign-off, ``signoff run signoff/halesia_uhs2.toml --record`` (lines of its log):
+
+    FAIL  slack        56 of 57 items passed
+            fail setup/func/slow_1p08V_125C: -0.33801 ns (at least 0), u_core/u_buffer_banks/bank2/u_macro/A_DOUT[14] to u_core/u_buffer_banks/a_read_data[78]$_DFF_PN0_/D; 3 of 10222 endpoints miss, by 0.4745 ns in all
+    FAIL  clocks       61 of 63 items passed
+            fail port_skew/func/slow_1p08V_125C/flash_clk: 0.85486 ns (at most 0.6), u_core/u_flash_phy_a/dq_rising[1]$_DFF_PN0_/CLK at 4.641, mean 3.787; 3 of 46 port registers over
+            fail port_skew/func/typ_1p20V_25C/flash_clk: 0.68063 ns (at most 0.6), u_core/u_flash_phy_a/dq_rising[1]$_DFF_PN0_/CLK at 3.167, mean 2.486; 3 of 46 port registers over
+
+Every other mode and corner met setup and hold (``runs/r28_worst_paths.txt``; hold +0.051 ns in
+capture and func at fast, the capture hold of the r23 trial included), and electrical, sdc,
+crossings, lvs, ir and the function groups passed. The clock path of ``dq_rising[1]`` on the
+sign-off's slow SPEF runs through ``flash_trunk_g0_a_east_2_net_l1_1333`` (``sg13g2_buf_16``),
+whose net was routed into 0.597 pF, so the ``sg13g2_buf_8`` behind it takes 1.024 ns. The same
+leaf sets the clock report's g0 miss in shift (3.826 ns, skew 1.154 ns at slow); g2 misses at
+3.502 ns and 0.980 ns on its flash registers. The detour follows from the congestion round the
+bank channels and the column gap (``runs/r28_congestion.png``), which the second repair round at
+global route made worse. Four buffers that the ECO's design rule repair put on the ``flash_clk``
+source wire (``wire49748`` to ``wire49753``) lie on the common path and do not change the skew.
+
+After r28
+---------
+
+The last three slow passes now run design rule repair without the 400 um wire limit and
+``repair_timing`` without buffer removal, whose unbuffering move crashed (signal 11 in
+``stitchTrees``) on r28's last-capture database once no new buffer stood on the bank2 wire. The
+route stage still keeps a repair round that made setup worse, and the ECO does not touch clock
+nets, so the detoured clock leaf stays open.
