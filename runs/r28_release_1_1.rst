@@ -175,6 +175,11 @@ After r28
 
 The last three slow passes now run design rule repair without the 400 um wire limit and
 ``repair_timing`` without buffer removal, whose unbuffering move crashed (signal 11 in
-``stitchTrees``) on r28's last-capture database once no new buffer stood on the bank2 wire. The
-route stage still keeps a repair round that made setup worse, and the ECO does not touch clock
+``stitchTrees``) on r28's last-capture database once no new buffer stood on the bank2 wire.
+Continued from that database (3 threads, not a clean run), the first slow pass repaired to
+-0.040 ns and its reroute left -0.047 ns (r28: -0.180 ns), and the second repaired to -0.044 ns
+with two nets rerouted. The third pass and the sign-off were not run on the trial before the end
+of the session. The bank2 read path is then at its limit: 6.975 ns of SRAM access at slow and
+about 1.4 ns of buffered wire to a register placed far from the bank, which only placement can
+shorten. The route stage still keeps a repair round that made setup worse, and the ECO does not touch clock
 nets, so the detoured clock leaf stays open.
