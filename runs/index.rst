@@ -271,3 +271,12 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 
      - 
      - 
+   * - r28
+     - a768a7f
+     - make signoff: SIGNOFF FAIL (slack, clocks), project checks 19 passed, 3 failed
+     - -0.338 (sign-off); -2.896 (global route)
+     - -0.474 (views)
+     - +0.182 / +0.054 (views, func)
+     - 0 gcells; 36 after the repair rounds
+     - clean (sign-off drc)
+     - 58,526 synthesized cells

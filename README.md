@@ -7,64 +7,55 @@ between the link and two byte-wide 50 MHz DDR ports to the card's flash-manageme
 through eight two-port SRAM banks, with a 115 MHz core and full scan in eight chains and four
 staggered shift groups.
 
-![final layout of r22 (GDS of the finish stage, metal fill hidden), make signoff of 7894d68](runs/r22_layout.png)
+![final layout of r28 (GDS of the finish stage, metal fill hidden), make signoff of a768a7f](runs/r28_layout.png)
 
-Release 1.1 is not signed off, and no `make signoff` of this series has ended. The last
-complete one is r22 (7894d68, `runs/r22_release_1_1_attempt.rst`): SIGNOFF FAIL with 26 groups
-passed (failed: clocks, electrical, sdc) and "19 passed, 2 failed" for the project's checks. Its
-three sign-off misses and the clock report's miss are worked at their causes in 4e6bea7 to
-6925fe7 (r23 record, `runs/r23_falling_branches.rst`):
+Release 1.1 is not signed off. The last complete `make signoff` is r28, from a clean clone of
+a768a7f (`runs/r28_release_1_1.rst`): SIGNOFF FAIL with 27 groups passed and two failed, and
+"19 passed, 3 failed" for the project's checks (clock report, hold-buffer share, sign-off). The
+misses, each in `signoff/pending` with its cause:
 
-- the g0 falling-edge flops (clock report 3.895 ns and 0.718 ns at slow) and the `flash_clk`
-  port skew (1.088 ns): the falling branch is split at the pin channels' centre lines, each side
-  from its nearest trunk node, so no falling-branch net crosses channel A's east mouth (tree
-  stage of r23: 3.257 ns and 0.327 ns at slow, every group and class met);
-- the capture mode's scan-output budgets (`sdc`): each virtual unload clock takes the source
-  latency of its tree's capture clock at the gate (sign-off `--only sdc` on r22's layout: 31 of
-  31, with slack, crossings, exceptions and constrained passing on it too);
-- the buffer on 628.6 fF (`electrical`): each slow-corner ECO session sizes up drivers whose
-  extracted load is above 80% of their limit (on r22's last ECO input: that buffer and one
-  inverter).
+- slack: func setup at slow -0.338 ns on three endpoints from bank2's read data to
+  `u_buffer_banks/a_read_data` (every other mode and corner met, hold +0.051 ns at fast). Each of
+  the three last slow ECO passes split that wire once more under the 400 um wire limit, which
+  took the path from -0.085 to -0.338 ns;
+- clocks: `flash_clk` port skew 0.855 ns at slow and 0.681 ns at typical (0.6 allowed) on three
+  flash A port registers, whose leaf net the router took into 0.597 pF;
+- the clock report: g0 and g2 in shift miss (g0 3.826 ns and 1.154 ns of skew at slow, on the
+  same leaf net; g2 3.502 ns and 0.980 ns); the core clock in func and g1 and g3 met;
+- the hold-buffer share: the check stopped (FLW-0092) on 1,874 instances named holdN against
+  1,107 hold buffers that the stage logs report; the source of the other 767 was not found.
 
-Eight clean runs of this series stopped before the end, each at a cause that it or a trial
-beside it showed (records `runs/r23_falling_branches.rst` and `runs/r28_release_1_1.rst`):
+The clock misses come from routing round the bank channels: the route stage's repair rounds
+read -0.460 ns after the first round and -2.896 ns after the second, which the stage kept, with
+36 gcells over. The ECO stage then repaired the detoured data net of that round with a buffer
+beside its driver (-2.067 to -0.109 ns in the func passes). After r28, the last slow ECO passes
+leave long wires alone and skip buffer removal (49e72f6); a trial of them on r28's ECO database is in
+the record, and no clean run has judged them. The route stage's choice of a worse repair round
+and the detoured clock leaf are not fixed.
 
-- r23, four runs: one by hand after a trial's global route, two at the route stage's setup
-  floor, and one in the antenna repair of its global route. The east band beside bank3 lies
-  under these misses: its vertical layers are 95% used at global route, and the router takes
-  the nets that come last around the array;
-- r24 (c3cc965): stopped for the RTL fix below;
-- r25 (965aed1): the ECO's slow pass stayed at -0.883 ns on `_11453_`, a two-pin net of 269 um
-  that the second repair round at global route took round the bank channels into 0.57 pF on an
-  `sg13g2_a22oi_1`, which has no larger size and which no repair could buffer;
-- r26 (6f531eb) and r27 (e410276): stopped at the route stage, whose result equals r25's, once
-  a trial on r25's ECO database showed that r26 kept the net and that r27's reroute of it gave
-  back 570 fF (-0.858 ns). Each repairing ECO pass now puts an `sg13g2_buf_8` beside the driver
-  of such a net, which on the same trial left -0.121 ns for the next pass to repair.
+Earlier runs of this series (records `runs/r23_falling_branches.rst` and
+`runs/r28_release_1_1.rst`):
 
-A trial of 6925fe7 (r23), continued from the interface-hold database of the third r23 attempt's
-build (not a clean checkout), was routed to GDS. On it `signoff run --only
-clocks,electrical,slack,sdc` passed clocks (63 of 63, the `flash_clk` port skew included),
-electrical (28 of 28) and sdc (31 of 31), and failed slack on func setup at slow (-0.051 ns) and
-capture hold (-0.098 ns at fast on flash A `capture_first[0]` to `retimed_first[0]`, a path no
-ECO pass timed). On its routed wires before the ECO the clock report met every group and class
-at all three corners, the g0 falling-edge flops at 3.117 ns with 0.549 ns of skew at slow. The
-ECO stage now has a capture-mode hold pass at fast and three slow-corner passes, the first with
-a 0.1 ns setup margin and the other two standing down where their extraction meets setup and
-hold (specification, Timing closure). Continued on the trial from its ECO database, these passes
-took capture hold to +0.051 ns at every mode and corner; setup read -0.050 ns after a second
-slow pass without the stand-down, whose own reroute cost a met path 0.1 ns, and a stand-down
-pass on the same input changed nothing at +0.040 ns (flow extraction). The other sign-off checks
-and the project checks were not run on the trial.
+- r22 (7894d68): SIGNOFF FAIL (clocks, electrical, sdc), worked at their causes in r23: falling
+  branches split at the pin channels, unload clock latency, ECO sizing on extracted load;
+- r23, four runs stopped at the route stage (by hand after a trial, two at the setup floor, one
+  in the antenna repair of its global route); a trial of 6925fe7 continued to GDS passed clocks,
+  electrical and sdc, and missed func setup (-0.051 ns) and capture hold (-0.098 ns at fast),
+  which the ECO's capture pass and stand-down passes answer (+0.051 ns capture hold on the
+  trial);
+- r24 (c3cc965): stopped for the burst engine fix of a link stop at a fill grant;
+- r25 to r27 (965aed1, 6f531eb, e410276): the second repair round at global route took a two-pin
+  net of 269 um into 0.57 pF on an `sg13g2_a22oi_1` (-0.883 ns after the ECO); r25 was stopped in
+  the ECO and r26 and r27 at the route stage, once trials showed that neither the stand-down nor
+  a reroute of the net cured it. r28 buffers such nets.
 
-The clean run r28 of a768a7f, which carries all of these changes, is under way, with
-`signoff/pending` empty for it. `--release` was not run.
+`--release` was not run, since the sign-off failed.
 
 Release 1.0 (layout r20, ab28f38) stays the last release. It passed the sign-off command
 (SIGNOFF PASS, and `--release` on its build) and is not signed off, because its clock report
 missed the clock target on the capture registers and falling-edge flops.
 
-`runs/signoff.csv` holds the figures of the r22 run.
+`runs/signoff.csv` holds the figures of the r28 run (`--record`, a768a7f).
 
 ## Test command
 
@@ -103,7 +94,7 @@ Python 3, and rumur for `make model`.
 
 ## Targets
 
-The table keeps the history of each figure. Figures marked r23 are estimates from the tree
+The table keeps the history of each figure. Figures marked r28 come from `make signoff` of a768a7f (sign-off run with `--record` and its project checks). Figures marked r23 are estimates from the tree
 stage of dba1060 on r22's placement, figures marked r22 come from `make signoff` of
 7894d68 (sign-off run with `--record`, its project checks, and `make views` for the timing
 summaries), r21 from the trial build at the tree stage (placement estimates), r20 from `make
@@ -118,11 +109,11 @@ coverage and mutant figures are from the sign-off run of r22 on the current RTL.
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
 | logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,108 and 9,390 flops at a scoreboard depth of 8 (54,943 at 16) | r01, r14 synthesis |
-| setup, func, slow corner | met | -4.313 ns (r09); -0.0057 ns, 1 endpoint (r19); +0.120 ns (r20); +0.067 ns (r22) | sign-off |
-| hold, func | met at every corner | -0.072 ns fast (r09); met at every corner, output hold included (r19, r20 +0.051 ns); met at every corner, +0.053 ns at fast (r22) | sign-off |
+| setup, func, slow corner | met | -4.313 ns (r09); -0.0057 ns, 1 endpoint (r19); +0.120 ns (r20); +0.067 ns (r22); -0.338 ns, 3 endpoints (r28) | sign-off |
+| hold, func | met at every corner | -0.072 ns fast (r09); met at every corner, output hold included (r19, r20 +0.051 ns); met at every corner, +0.053 ns at fast (r22); met at every corner, sign-off hold figure +0.031 ns (r28) | sign-off |
 | setup and hold, shift and capture | met at every corner | -0.447 ns setup, -0.148 ns hold (r09); met (r14 to r22); r22 views: shift +6.412 / +0.060 ns, capture +3.100 / +0.053 ns | sign-off, `make views` |
-| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss); r23 tree stage (placement estimates): g0 falling-edge flops 3.257 / 0.327 ns at slow, every group and class met | clock report on extracted wires (r23: tree stage) |
-| clock port skew | 0.6 ns | 0.94 to 1.11 ns (r09); 0.60029 ns (r19); met (r20); `flash_clk` 1.088 ns at slow, 0.840 at typical, 0.650 at fast, 8 of 46 registers (r22, miss); strobes met | sign-off clocks |
+| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss); r23 tree stage (placement estimates): g0 falling-edge flops 3.257 / 0.327 ns at slow, every group and class met; r28: g0 in shift 3.826 / 1.154 ns and g2 3.502 / 0.980 ns at slow (miss), core in func 3.110 / 0.588 ns | clock report on extracted wires (r23: tree stage) |
+| clock port skew | 0.6 ns | 0.94 to 1.11 ns (r09); 0.60029 ns (r19); met (r20); `flash_clk` 1.088 ns at slow, 0.840 at typical, 0.650 at fast, 8 of 46 registers (r22, miss); strobes met; `flash_clk` 0.855 ns at slow and 0.681 ns at typical, 3 of 46 registers (r28, miss) | sign-off clocks |
 | `scan_enable` and `rst_n` after the pins | 12.5 ns (dead period of two test periods) | 14.1 and 14.3 ns at slow on the r21 trial (miss, unrepaired nets); r22: scan_enable 8.91 ns and rst_n 8.16 ns at the group gates at slow, every endpoint class met at every corner | `make test-control` |
 | utilization | 53% of the free core | 51.4% (r09); 51.5%, 62.9% with repair buffers (r20); 51.5%, 63.0% with repair buffers (r22) | `make final-targets` |
 | hold buffers | under 8% of cell area | 2.67% (r09); 2.39% (r20); 2.30% (1,790 cells, r22) | `make hold-share` |
@@ -194,14 +185,15 @@ Fixed at their cause since r10, each with its run record:
 
 Open:
 
-- release 1.1: no `make signoff` of this series ended. The fixes for r22's misses (falling
-  branches split at the channels, unload clock latency, ECO sizing on extracted load) are judged
-  at the tree stage, by `signoff --only` on r22's layout and on the r23 trial layout (r23
-  record), not in a clean run;
-- on the r23 trial: func setup at slow -0.051 ns after the last ECO session's reroute (7
-  endpoints), and capture hold at typical and fast on flash A's `capture_first[0]` to
-  `retimed_first[0]` (-0.098 ns at fast), which no ECO session repaired in capture mode. The ECO
-  stage now has a capture-mode pass and three slow passes; judged on the trial only;
+- release 1.1: r28 (a768a7f) fails the sign-off on func setup at slow (-0.338 ns) and the
+  `flash_clk` port skew (0.855 ns), and the project's clock report and hold-buffer share (top of
+  this file, `signoff/pending`). The capture hold and the falling-branch fixes of r23 pass in
+  r28's sign-off; the last slow ECO passes of 49e72f6 are judged on a trial only;
+- the route stage keeps a repair round at global route that made setup worse (r25 to r28:
+  -0.460 ns after the first round, -2.896 ns after the second), and the ECO does not repair
+  clock nets that the router took around (r28's 0.597 pF leaf);
+- the bank2 read path: 6.975 ns of SRAM access at slow and about 1.4 ns of buffered wire to
+  `a_read_data`, placed far from the bank (-0.047 ns on the trial of 49e72f6);
 - the east band beside bank3: 50 um wide, with its vertical layers 95% used at global route on
   r22 and r23. The router takes the nets that come last around the array (a 3,063 um clock net
   and a buffer on 628.6 fF on r22, nets of 0.43 pF on one `nand3_1` in the r23 attempts), and the
