@@ -86,7 +86,8 @@ failed" and counts a SIGNOFF OPEN verdict as open, not passed.
 
 `.ci/run` passed in 12 minutes from a clean export of a768a7f with an empty HOME ("6 passed, 0
 failed"), run with `CPUS=8-14 NUM_CORES=7` beside a flow run on cores 0 to 7. Later commits
-change only documents, run records and `signoff/pending`.
+change the ECO stage's last passes (`flow/eco.tcl` and its rule in the Makefile), which CI does
+not reach, documents, run records and `signoff/pending`.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
