@@ -39,7 +39,7 @@ if {$step == "shift_hold"} {
 
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_hold_counted -hold_margin 0.05 -verbose
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
@@ -706,7 +706,7 @@ set_false_path -to [get_clocks {fa_strobe_in fb_strobe_in}]
 set_false_path -to [get_ports {tx_data[*] tx_ctl}]
 
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_hold_counted -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 

@@ -265,7 +265,7 @@ if {!$stand_down && [lsearch $corners slow] >= 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$timing_args -verbose
 }
 if {!$stand_down && ([lsearch $corners fast] >= 0 || [llength $corners] == 1)} {
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_hold_counted -hold_margin 0.05 -verbose
 }
 # pad delay cells only where the slow corner shows what they cost in setup
 if {!$stand_down && $corners == "slow"} {

@@ -35,14 +35,16 @@ if {$buffers == 0} {
   utl::error FLW 91 "no instance named holdN: the hold buffers cannot be told apart"
 }
 
-# counts from the stage logs, if given. later setup repair can remove hold buffers but not add them
+# counts from the stage logs, if given: the FLW-0094 lines of the stages' hold repair, counted
+# from the database before and after it (repair_rules.tcl). RSZ-0032's own figure undercounts and
+# is not read. later setup repair can remove hold buffers but not add them
 set logged {}
 if {[info exists ::env(HOLD_SHARE_LOGS)]} {
   set total 0
   foreach log $::env(HOLD_SHARE_LOGS) {
     set file [open $log]
     set count 0
-    foreach {- number} [regexp -all -inline {RSZ-0032\] Inserted (\d+) hold buffers} [read $file]] {
+    foreach {- number} [regexp -all -inline {FLW-0094\] hold buffers added: (\d+)} [read $file]] {
       incr count $number
     }
     close $file

@@ -23,7 +23,7 @@ puts $report "before_setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $report "before_hold_wns_ns [format %.3f [sta::worst_slack -min]]"
 
 # margin for the step from estimated to extracted wires
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_hold_counted -hold_margin 0.1 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

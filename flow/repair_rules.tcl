@@ -12,3 +12,22 @@ set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_s
 # against -0.00 ns after the tree, -7.69 against -1.10 ns at global route). slew and capacitance
 # still cut shorter where the driver needs it
 set ::repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 400}
+
+# hold repair with its buffers counted from the database. repair_timing -hold names each buffer it
+# inserts holdN, but its own RSZ-0032 figure restarts from zero whenever it backs out a buffer that
+# cost setup (OpenROAD 26Q2, RepairHold::repairEndHold), so that line undercounts: on r28 the tree
+# stage logged 777 and added 1,544. the hold share check sums these FLW-0094 lines instead
+proc hold_buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc repair_hold_counted {args} {
+  set before [hold_buffer_count]
+  repair_timing -hold {*}$args
+  utl::info FLW 94 "hold buffers added: [expr {[hold_buffer_count] - $before}]"
+}
