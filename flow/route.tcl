@@ -130,7 +130,7 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   set before_setup [sta::worst_slack -max -corner slow]
   repair_design {*}$::repair_design_args
   repair_timing -setup -verbose
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_hold_counted -hold_margin 0.05 -verbose
   global_route -start_incremental -allow_congestion -congestion_iterations 5
   detailed_placement
 
@@ -147,7 +147,11 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   set first_round_setup [sta::worst_slack -max -corner slow]
   set rounds 1
   set last_setup $first_round_setup
-  while {$last_setup < 0.0 && $rounds < 3} {
+  # on r25 and r28 the first round left -0.460 ns and the second -2.896 ns, which the stage kept
+  # and the ECO then met with a detoured net: a round that loses cannot be undone in the session,
+  # so more rounds run only while setup is beyond the ECO's reach (below -1.0 ns)
+  set more_rounds_below [expr {[info exists ::env(ROUTE_MORE_ROUNDS_BELOW)] ? $::env(ROUTE_MORE_ROUNDS_BELOW) : -1.0}]
+  while {$last_setup < $more_rounds_below && $rounds < 3} {
     repair_design {*}$::repair_design_args
     repair_timing -setup -verbose
     global_route -start_incremental -allow_congestion -congestion_iterations 5
