@@ -13,6 +13,7 @@ RING_OFFSET = 140.0
 CHAINS = 8
 CHANNEL_UM = 140.0
 EDGE_BAND_UM = 50.0
+EAST_BAND_UM = 100.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 BANK_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 TASK_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -176,7 +177,7 @@ def check_macros(block, result, halo):
     east_band = um(block, core.xMax() - max(bank.getBBox().xMax() for bank in banks))
     south_band = um(block, min(bank.getBBox().yMin() for bank in banks) - core.yMin())
     result.check("bank array in the south-east corner",
-                 abs(east_band - EDGE_BAND_UM) <= 10 and abs(south_band - EDGE_BAND_UM) <= 10,
+                 abs(east_band - EAST_BAND_UM) <= 10 and abs(south_band - EDGE_BAND_UM) <= 10,
                  f"east band {east_band:.1f} um, south band {south_band:.1f} um")
 
     outside = [key for key, inst in macros.items()

@@ -35,10 +35,17 @@ set bank_width [um [[[macro $bank_master *bank0*] getMaster] getWidth]]
 set bank_height [um [[[macro $bank_master *bank0*] getMaster] getHeight]]
 set halo $::env(MACRO_HALO)
 set edge_band 50.0
+# the east band is wider than the south one. at 50 um (40 um of rows beside the halo) it held
+# flash A's port logic, its clock branches and the wires along the east edge of the array, and
+# each routed run since r22 took one of its nets far around: the g0 falling branch 3,063 um
+# across the east mouth of channel A (r22), east band nets around bank3 (r23), and on r28 a clock
+# net of the g0 flash tree routed 2,876 um in a ring round bank2 and bank3 for loads 374 um apart
+# (0.597 pF, 0.855 ns of flash_clk port skew). 100 um takes the west strip from 378 to 328 um
+set east_band 100.0
 set channel 140.0
 set back_gap [expr {2 * $halo}]
 
-set column_x(1) [snap [expr {$core_x1 - $edge_band - $bank_width}] $site_width $core_x0]
+set column_x(1) [snap [expr {$core_x1 - $east_band - $bank_width}] $site_width $core_x0]
 # the gap between the bank columns is kept for routing, as no vertical layer crosses a bank.
 # with 20 um there, nets from the channels to the logic north of the array went round its ends,
 # one of them 5.6 mm (r14). 100 um leaves about 200 tracks on Metal2 and Metal4 there
