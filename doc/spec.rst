@@ -736,10 +736,26 @@ edge. The pad-limited side is therefore 24 pads of 80 um, two corners of 180 um 
 about 1.41 mm2. A 1.9 mm core then leaves about 2.2 mm2 for the corrected cell estimate (see
 Sizes), under 53%, and the die is pad-limited.
 
-The banks form two facing pairs of two columns, pushed into the south-east corner, with bands
-of about 50 um along the east and south edges for the flash PHY registers. All pins of a bank
-are on one edge, and each pair shares a pin channel of about 140 um that holds the registers of
-its four banks. Only the read registers must sit at the macro pins. The burst engine enters both
+The banks form two facing pairs of two columns, pushed into the south-east corner, with a band
+of 100 um along the east edge and one of about 50 um along the south edge for the flash PHY
+registers. All pins of a bank are on one edge, and each pair shares a pin channel of about
+140 um that holds the registers of its four banks. Only the read registers must sit at the macro
+pins: after global placement, each register whose data input is an SRAM read pin and which lies
+more than 60 um from that pin is put beside it, outside the halo, and legalized with the rest.
+A read register has what the SRAM's access leaves of the cycle (6.975 ns of 8.696 ns at slow),
+and its output a whole cycle to the read multiplexer. On r28 the placer had pulled three bank2
+registers 500 um toward the multiplexer beside bank7, behind 1.4 ns of buffered wire (-0.338 ns
+at sign-off), and 108 of the 608 read pins with one load had their register more than 60 um
+away.
+
+The east band was 50 um up to r28, about 40 um of rows beside the halo. It held flash A's port
+logic, the flash clock branches that feed it and the wires along the east edge of the array, and
+each routed run from r22 to r28 took one of its nets far around: the g0 falling branch 3,063 um
+across the east mouth of channel A (r22), single nets around bank3 (r23), and on r28 a net of the
+g0 flash tree 2,876 um in a ring round bank2 and bank3 for loads 374 um apart, whose 0.597 pF set
+0.855 ns of ``flash_clk`` port skew and the g0 shift misses of the clock report. Its global-route
+guide stayed in the band; the detailed router left it. From r29 the east band is 100 um, which
+takes the west strip from 378 to 328 um. The burst engine enters both
 channels from the west. Flash engine A sits at the east end of channel A and flash engine B at
 the west end of channel B. The link logic fills the north-west quadrant between its two pad
 edges, and the task logic the north-east under the task SRAM.
@@ -924,9 +940,12 @@ global route the repair does not end in reasonable time (r14). On a clean one it
 minutes, and the route stage repairs, then legalizes and routes the changed nets again. A
 second round after that made r16 worse, because the legalization of that round moved a cell
 246 um (r16 record). On r23 the incremental route of the first round took single nets of the
-east band around a full gcell (5.1 ns on one ``nand3_1``), so the stage now repairs again, up to
-three rounds in all, while setup is unmet at slow and a round gains: -3.590, -2.768 and
--0.220 ns after the three rounds on the r23 trial (dffdd88 from the r23 tree stage). Detailed
+east band around a full gcell (5.1 ns on one ``nand3_1``), so the stage repairs again, up to
+three rounds in all, while a round gains: -3.590, -2.768 and -0.220 ns after the three rounds on
+the r23 trial (dffdd88 from the r23 tree stage). On r25 and r28 the first round left -0.460 ns
+and the second -2.896 ns, and the stage kept the second, since a round cannot be undone in the
+session. From r29 further rounds run only while setup at slow is below -1.0 ns, beyond what the
+ECO stage recovers on extracted wires. Detailed
 routing starts above -3.0 ns, since each such miss is one net behind one small gate that the ECO
 stage sizes on extracted wires. Placement is timing-driven but keeps none of its virtual repairs. The scan
 flops thus reach stitching as synthesis left them.
