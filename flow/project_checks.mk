@@ -12,7 +12,7 @@ hold-share:
 	$(call stage,hold_share,$(CHECK_ODB),$(REPORTS)/hold_share.txt,,HOLD_SHARE_LOGS="$(HOLD_LOGS)")
 	@cat $(REPORTS)/hold_share.txt
 
-# bad case, hold buffers added in memory
+# bad cases: hold buffers added in memory, and a stage log that reports fewer than the database holds
 hold-share-bad:
 	@mkdir -p $(LOGS) $(REPORTS)
 	@STAGE_INPUT=$(CHECK_ODB) STAGE_OUTPUT=$(REPORTS)/hold_share_bad.txt $(PIN) openroad -exit -no_init \
@@ -20,6 +20,11 @@ hold-share-bad:
 	  && { echo "tests/cases/hold_share_added.tcl was not caught"; exit 1; }; \
 	if grep -q "FLW-0093" $(LOGS)/hold_share_bad.log; then echo "tests/cases/hold_share_added.tcl failed the hold share, as it must"; \
 	else echo "tests/cases/hold_share_added.tcl failed without the hold share message"; tail -5 $(LOGS)/hold_share_bad.log; exit 1; fi
+	@STAGE_INPUT=$(CHECK_ODB) STAGE_OUTPUT=$(REPORTS)/hold_share_short.txt HOLD_SHARE_LOGS=tests/cases/hold_share_short.log \
+	  $(PIN) openroad -exit -no_init -threads $(NUM_CORES) flow/hold_share.tcl > $(LOGS)/hold_share_short.log 2>&1 \
+	  && { echo "tests/cases/hold_share_short.log was not caught"; exit 1; }; \
+	if grep -q "FLW-0092" $(LOGS)/hold_share_short.log; then echo "tests/cases/hold_share_short.log failed the count of logged hold buffers, as it must"; \
+	else echo "tests/cases/hold_share_short.log failed without the count message"; tail -5 $(LOGS)/hold_share_short.log; exit 1; fi
 
 # the functional load is read from the sign-off run's power/instances.tsv. IR_FUNC=--func-estimate
 # gives a vectorless estimate instead, for a database that sign-off has not run on
