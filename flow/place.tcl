@@ -49,11 +49,11 @@ foreach macro [$block getInsts] {
     }
     incr far [expr {abs($pin_x - $load_x) + abs($pin_y - $load_y)}]
     set flop_box [$flop getBBox]
-    set x [expr {$pin_x - [$flop_box dx] / 2}]
+    set x [expr {$pin_x - [$flop_box getDX] / 2}]
     if {$pin_y > $middle_y} {
       set y [expr {[$box yMax] + $halo_dbu + $gap_dbu}]
     } else {
-      set y [expr {[$box yMin] - $halo_dbu - $gap_dbu - [$flop_box dy]}]
+      set y [expr {[$box yMin] - $halo_dbu - $gap_dbu - [$flop_box getDY]}]
     }
     $flop setLocation $x $y
     incr moved
