@@ -16,12 +16,14 @@ defect-tests-bad:
 	  echo "tests/defects/run.sh failed on the unfixed burst engine, as it must"; \
 	else tail -5 $(DEFECTS)/unfixed.log; echo "tests/defects/run.sh did not fail on the unfixed burst engine (exit $$status)"; exit 1; fi
 
-# a link stop in the first cycle of which a fill grant is applied must leave no slot filling and
-# end every task. bad cases: the engine without the stop's release of its filling slot, and the
-# engine before the grant under a stop was dropped
+# a link stop in the first cycle of which a fill or a read grant is applied must leave no slot
+# filling or held and end every task. bad cases: the engine without the stop's release of its
+# filling slot, the engine before the fill grant under a stop was dropped, and the engine whose
+# retire leaves a ready read slot uncancelled
 link-stop-test: link-stop-test-bad
 	PIN="$(DEFECT_PIN)" tests/defects/link_stop.sh $(DEFECTS)/link_stop
 
 link-stop-test-bad:
 	PIN="$(DEFECT_PIN)" tests/defects/link_stop.sh --bad $(DEFECTS)/link_stop_bad
 	PIN="$(DEFECT_PIN)" tests/defects/link_stop.sh --unfixed $(DEFECTS)/link_stop_unfixed
+	PIN="$(DEFECT_PIN)" tests/defects/link_stop.sh --read-bad $(DEFECTS)/link_stop_read_bad

@@ -16,6 +16,10 @@ module link_stop_at_grant_tb;
   int block = 0;
   int offset = 0;
   int bound = 2000;
+  // +read aims the stop at the read grant of a block of the read task (tag 6) in place of the
+  // fill grant of a block of the first write (tag 3)
+  bit read_kind = 0;
+  string kind_label = "";
   int flash_cycles = 400;
   bit trace = 0;
 
@@ -400,13 +404,15 @@ module link_stop_at_grant_tb;
         stop_reserve <= stop_reserve + 1;
 
       // the grant's application for the target block
-      if (u_burst_engine.fill_apply && grant_at < 0 && u_burst_engine.grant_entry == target_entry() &&
+      if ((read_kind ? u_burst_engine.read_apply : u_burst_engine.fill_apply) && grant_at < 0 &&
+          u_burst_engine.grant_entry == target_entry() &&
           u_burst_engine.grant_index == block) begin
         grant_at <= cycle;
         grant_slot <= u_burst_engine.grant_slot;
         grant_in_stop <= core_link_stop;
         if (trace)
-          $display("cycle %0d: fill grant applied, slot %0d for entry %0d, block %0d, core_link_stop %0d", cycle,
+          $display("cycle %0d: %s grant applied, slot %0d for entry %0d, block %0d, core_link_stop %0d", cycle,
+                   read_kind ? "read" : "fill",
                    u_burst_engine.grant_slot, u_burst_engine.grant_entry, block, core_link_stop);
       end
 
@@ -420,10 +426,10 @@ module link_stop_at_grant_tb;
       end
     end
 
-  // entry of the write that owns the target block
+  // entry of the task that owns the target block
   function automatic int target_entry();
     for (int e = 0; e < DEPTH; e++)
-      if (u_burst_engine.task_valid[e] && u_burst_engine.task_write[e] &&
+      if (u_burst_engine.task_valid[e] && u_burst_engine.task_write[e] == task_is_write[target_task] &&
           u_burst_engine.task_tag[e*5 +: 5] == task_tag[target_task])
         return e;
     return -1;
@@ -522,6 +528,11 @@ module link_stop_at_grant_tb;
     void'($value$plusargs("bound=%d", bound));
     void'($value$plusargs("flash_cycles=%d", flash_cycles));
     trace = $test$plusargs("trace");
+    read_kind = $test$plusargs("read");
+    if (read_kind) begin
+      target_task = 2;
+      kind_label = "read ";
+    end
     if (block < 0 || block >= task_blocks[target_task]) begin
       $display("LINK_STOP FAIL: block %0d is not a block of tag %0d", block, task_tag[target_task]);
       $finish;
@@ -536,13 +547,14 @@ module link_stop_at_grant_tb;
       check(responses[i] == 1 && response_code[i] == RESPONSE_COMPLETE,
             $sformatf("reference pass: tag %0d got %0d responses, the last with code %0d", task_tag[i], responses[i],
                       response_code[i]));
-    check(reference_grant >= 0, $sformatf("reference pass: no fill grant for block %0d of tag %0d", block,
+    check(reference_grant >= 0, $sformatf("reference pass: no %s grant for block %0d of tag %0d",
+                                           read_kind ? "read" : "fill", block,
                                            task_tag[target_task]));
     second_from = cycle + 1;
     second_release = 1;
     final_checks(cycle + REFERENCE_LIMIT);
     if (failures != 0) begin
-      $display("link_stop_at_grant block %0d offset %0d: reference pass failed", block, offset);
+      $display("link_stop_at_grant %sblock %0d offset %0d: reference pass failed", kind_label, block, offset);
       $display("LINK_STOP FAIL: %0d checks failed in the reference pass", failures);
       $finish;
     end
@@ -598,8 +610,8 @@ module link_stop_at_grant_tb;
       grant_note = $sformatf("applied in cycle %0d to slot %0d under the stop", grant_at, grant_slot);
     else
       grant_note = $sformatf("applied in cycle %0d to slot %0d", grant_at, grant_slot);
-    $display("link_stop_at_grant block %0d offset %0d: grant in cycle %0d without the stop, stop from cycle %0d to %0d with payload_state %0d, grant %s, %0d checks failed, slots_free %0d at the end",
-             block, offset, reference_grant, stop_rise, stop_drop, stop_payload_state, grant_note, failures, slots_free);
+    $display("link_stop_at_grant %sblock %0d offset %0d: grant in cycle %0d without the stop, stop from cycle %0d to %0d with payload_state %0d, grant %s, %0d checks failed, slots_free %0d at the end",
+             kind_label, block, offset, reference_grant, stop_rise, stop_drop, stop_payload_state, grant_note, failures, slots_free);
     if (failures == 0)
       $display("LINK_STOP PASS");
     else
