@@ -705,7 +705,7 @@ set_false_path -from [get_clocks {fa_strobe_in fb_strobe_in}]
 set_false_path -to [get_clocks {fa_strobe_in fb_strobe_in}]
 set_false_path -to [get_ports {tx_data[*] tx_ctl}]
 
-repair_timing -setup -verbose
+repair_setup_unchained placement -verbose
 repair_hold_counted -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose

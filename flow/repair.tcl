@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # setup at the slow corner (design rules were repaired at stitching)
 set report [open $::env(REPORTS_DIR)/repair.txt w]
 puts $report "before setup_wns_slow_ns [format %.3f [sta::worst_slack -max -corner slow]] setup_tns_slow_ns [format %.1f [sta::total_negative_slack -max -corner slow]]"
-repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -verbose
+repair_setup_unchained placement -repair_tns $::env(REPAIR_TNS_PERCENT) -verbose
 puts $report "after setup_wns_slow_ns [format %.3f [sta::worst_slack -max -corner slow]] setup_tns_slow_ns [format %.1f [sta::total_negative_slack -max -corner slow]]"
 
 detailed_placement

@@ -129,7 +129,7 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   # of one. on r14's, with 74 gcells over, design rule repair had not ended a pass after 17 minutes
   set before_setup [sta::worst_slack -max -corner slow]
   repair_design {*}$::repair_design_args
-  repair_timing -setup -verbose
+  repair_setup_unchained global_routing -verbose
   repair_hold_counted -hold_margin 0.05 -verbose
   global_route -start_incremental -allow_congestion -congestion_iterations 5
   detailed_placement
@@ -153,7 +153,7 @@ if {[info exists ::env(ROUTE_GUIDES)]} {
   set more_rounds_below [expr {[info exists ::env(ROUTE_MORE_ROUNDS_BELOW)] ? $::env(ROUTE_MORE_ROUNDS_BELOW) : -1.0}]
   while {$last_setup < $more_rounds_below && $rounds < 3} {
     repair_design {*}$::repair_design_args
-    repair_timing -setup -verbose
+    repair_setup_unchained global_routing -verbose
     global_route -start_incremental -allow_congestion -congestion_iterations 5
     detailed_placement
     file delete $report_dir/congestion_repair_[incr rounds].rpt
