@@ -355,6 +355,59 @@ proc split_span {group} {
   set halves [split_items $group 2]
   return [concat [split_span [lindex $halves 0]] [split_span [lindex $halves 1]]]
 }
+# a group is split where an SRAM lies across it, wall to wall in one direction and inside its box
+# in the other, so that the net of its buffer would have to go round the SRAM. by count alone,
+# r30's tree joined three leaf buffers south of the replay SRAM and five north of it under one
+# sg13g2_buf_16, whose net was routed 2,212 um round the SRAM (0.433 pF): the g2 registers behind
+# it reached 3.489 ns in shift at slow, and g2's skew 0.715 ns. a limit of 400 um on the span of
+# every group above the leaves cured that but deepened the tree, and the balance target rose from
+# 3.084 to 3.342 ns on the same placement
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+proc split_walls {group} {
+  if {[llength $group] <= 1} {
+    return [list $group]
+  }
+  set xs {}
+  set ys {}
+  foreach item $group {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    set axis {}
+    if {$mx0 <= $x0 && $mx1 >= $x1 && $my0 > $y0 && $my1 < $y1} {
+      set axis 1
+      set cut [expr {($my0 + $my1) / 2.0}]
+    } elseif {$my0 <= $y0 && $my1 >= $y1 && $mx0 > $x0 && $mx1 < $x1} {
+      set axis 0
+      set cut [expr {($mx0 + $mx1) / 2.0}]
+    }
+    if {$axis != {}} {
+      set below {}
+      set above {}
+      foreach item $group {
+        if {[lindex $item $axis] < $cut} {
+          lappend below $item
+        } else {
+          lappend above $item
+        }
+      }
+      return [concat [split_walls $below] [split_walls $above]]
+    }
+  }
+  return [list $group]
+}
 # with an inverter as the leaf master every sink gets one, and falling-edge flops take their
 # clock from the leaf inverter of their group in place of their own inverter
 #
@@ -379,6 +432,11 @@ proc cluster_tree {net items {leaf sg13g2_buf_8} {early {}}} {
       }
       set groups $leaves
     }
+    set split {}
+    foreach group $groups {
+      lappend split {*}[split_walls $group]
+    }
+    set groups $split
     foreach group $groups {
       set sum_x 0.0
       set sum_y 0.0
