@@ -252,11 +252,13 @@ if {!$stand_down && [lsearch $corners slow] >= 0} {
   # read data to its register once more under the 400 um limit, and the three sessions took that
   # path from -0.085 to -0.338 ns, which repair_timing then could not undo. on that input the
   # unbuffering move of repair_timing crashed (stitchTrees, signal 11) once no new buffer stood
-  # on the wire, so those sessions skip buffer removal
+  # on the wire, so those sessions skip buffer removal. they also insert no buffer: on r30 the
+  # buffering move of the first of them stopped the stage (RSZ-0074, no tree from the global
+  # routes of a net with a pin left unreached) at -0.043 ns, where sizing is what is left to do
   set timing_args {}
   if {[info exists ::env(ECO_WIRE_REPAIR)] && !$::env(ECO_WIRE_REPAIR)} {
     repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 10000
-    set timing_args -skip_buffer_removal
+    set timing_args {-skip_buffer_removal -skip_buffering}
   } else {
     repair_design {*}$::repair_design_args
   }
