@@ -129,14 +129,15 @@ for y0 in range(y_first, die.top, tile):
 if sites == 0:
     fail("no Activ:filler site found")
 
-# metal top-up, Metal2 and Metal4
+# metal top-up, Metal2, Metal4 and Metal5
 # the kit's metal fill sets 1 um squares on one 2.5 um grid, which misses most of the narrow
 # strips between wires over the standard cells, so squares here take their origin from each free
 # polygon. tiles give up 0.21 um at each edge and squares closer than MFil.b are dropped, so that
 # squares from two tiles or two polygons keep their space. SRAMs, pad ring cells and bond pads are
 # left as they are. Metal2 and Metal4 share their filler rules (width 1.0, space 0.42, 1.0 to
 # TRANS). Metal4 is topped up because one 800 um window over the upper SRAM banks (a quarter of it
-# SRAM) read 23.5% of Metal4 against the 25% of M4Fil.h after the kit's fill
+# SRAM) read 23.5% of Metal4 against the 25% of M4Fil.h after the kit's fill, and Metal5 because
+# the 800 um window at (1600, 1600) over the task logic of r31 missed M5Fil.h (25%) in sign-off
 inside_seal.merge()
 square_side = micron(1.0)
 square_step = micron(1.44)
@@ -145,7 +146,7 @@ metal_space = micron(0.42)
 metal_tile = micron(200.0)
 trans_index = layout.find_layer(26, 0)
 topped = {}
-for name, number in (("Metal2", 10), ("Metal4", 50)):
+for name, number in (("Metal2", 10), ("Metal4", 50), ("Metal5", 67)):
     metal_indexes = [index for index in (layout.find_layer(number, datatype) for datatype in (0, 2, 22))
                      if index is not None]
     block_indexes = [index for index in (layout.find_layer(*pair) for pair in ((number, 23), (number, 24), (160, 0)))
