@@ -280,3 +280,30 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells; 36 after the repair rounds
      - clean (sign-off drc)
      - 58,526 synthesized cells
+   * - r29
+     - e5c1ab3, 687bf56
+     - stopped in the place stage (first attempt), then by hand after the tree stage
+     - -0.963 (tree stage, a chain of 21 rebuffer cells on the worst path)
+     - -45.369 (tree stage)
+     - +0.183 / +0.045 (tree stage)
+     - 
+     - 
+     - 
+   * - r30
+     - 701a31e
+     - make signoff stopped in the first last-slow ECO pass (RSZ-0074 in the buffering move)
+     - -0.015 (global route); -0.008 extracted; -0.043 before the last slow pass
+     - -0.036 (global route)
+     - +0.192 / +0.054 (global route)
+     - 0 gcells; 0 after repair
+     - 
+     - 
+   * - r31
+     - 009a393
+     - make signoff: SIGNOFF FAIL (drc M5Fil.h, and slack and clocks on two stale pending rows), project checks 20 passed, 2 failed
+     - +0.101 (sign-off); -0.249 (global route)
+     - 0.000 (views)
+     - +0.180 / +0.054 (views, func)
+     - 0 gcells; 0 after repair
+     - one M5Fil.h window (sign-off drc)
+     - 58,526 synthesized cells, 1,282,146 um2 of cells

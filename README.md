@@ -7,47 +7,45 @@ between the link and two byte-wide 50 MHz DDR ports to the card's flash-manageme
 through eight two-port SRAM banks, with a 115 MHz core and full scan in eight chains and four
 staggered shift groups.
 
-![final layout of r28 (GDS of the finish stage, metal fill hidden), make signoff of a768a7f](runs/r28_layout.png)
+![final layout of r31 (GDS of the finish stage, metal fill hidden), make signoff of 009a393](runs/r31_layout.png)
 
-Release 1.1 is not signed off. The last complete `make signoff` is r28, from a clean clone of
-a768a7f (`runs/r28_release_1_1.rst`): SIGNOFF FAIL with 27 groups passed and two failed, and
-"19 passed, 3 failed" for the project's checks (clock report, hold-buffer share, sign-off). The
-misses, each in `signoff/pending` with its cause:
+Release 1.1 is not signed off. The last complete `make signoff` is r31, from a clean clone of
+009a393 (`runs/r31_release_1_1.rst`): SIGNOFF FAIL with 26 groups passed and three failed, and
+"20 passed, 2 failed" for the project's checks (clock report, sign-off). Every mode and corner met
+setup and hold (func setup +0.101 ns at slow, hold +0.053 ns at fast), and the `flash_clk` port
+skew met. The misses:
 
-- slack: func setup at slow -0.338 ns on three endpoints from bank2's read data to
-  `u_buffer_banks/a_read_data` (every other mode and corner met, hold +0.051 ns at fast). Each of
-  the three last slow ECO passes split that wire once more under the 400 um wire limit, which
-  took the path from -0.085 to -0.338 ns;
-- clocks: `flash_clk` port skew 0.855 ns at slow and 0.681 ns at typical (0.6 allowed) on three
-  flash A port registers, whose leaf net the router took into 0.597 pF;
-- the clock report: g0 and g2 in shift miss (g0 3.826 ns and 1.154 ns of skew at slow, on the
-  same leaf net; g2 3.502 ns and 0.980 ns); the core clock in func and g1 and g3 met;
-- the hold-buffer share: the check stopped (FLW-0092) on 1,874 instances named holdN against
-  1,107 hold buffers that the stage logs report; the source of the other 767 was not found.
+- slack and clocks failed only on two rows that `signoff/pending` still held for r28's misses,
+  which r31 met ("nothing fails under the pending row ... remove the row"). They are removed
+  after r31;
+- drc: the Metal5 coverage of the 800 um window at (1600, 1600), over the task logic, is under
+  the kit's 25% (M5Fil.h). The finish stage's metal top-up now fills Metal5 too: on r31's GDS the
+  kit's density deck then reports no marker, but no clean run has judged it (listed in
+  `signoff/pending`);
+- the clock report, in shift at slow: g3 skew 0.649 ns (its flash tree is 0.2 ns later than its
+  core registers, since the tree stage balances to the latest core tap and leaves a later flash
+  tap as it is) and g1's falling-edge flash B flops at 3.530 ns (3.5 allowed). Every other group
+  and class met at all three corners, among them the core clock in func (3.144 / 0.522 ns).
 
-The clock misses come from routing round the bank channels: the route stage's repair rounds
-read -0.460 ns after the first round and -2.896 ns after the second, which the stage kept, with
-36 gcells over. The ECO stage then repaired the detoured data net of that round with a buffer
-beside its driver (-2.067 to -0.109 ns in the func passes). After r28, the last slow ECO passes
-leave long wires alone and skip buffer removal (49e72f6); a trial of them on r28's ECO database is in
-the record, and no clean run has judged them. The route stage's choice of a worse repair round
-and the detoured clock leaf are not fixed.
+r31 carries the fixes of r28's causes: read registers beside their SRAM pins, an east band of
+100 um (no gcell over at global route, where r28 had 36), hold buffers counted from the database
+(hold share 2.32%, passed), further repair rounds at global route only below -1.0 ns, removal of
+setup repair's rebuffer chains, clock clusters split where an SRAM lies across them, and last
+ECO passes without buffers. r29 and r30 were stopped or failed on the way (record).
 
-Earlier runs of this series (records `runs/r23_falling_branches.rst` and
-`runs/r28_release_1_1.rst`):
+Earlier runs of this series (records `runs/r23_falling_branches.rst`,
+`runs/r28_release_1_1.rst` and `runs/r31_release_1_1.rst`):
 
-- r22 (7894d68): SIGNOFF FAIL (clocks, electrical, sdc), worked at their causes in r23: falling
-  branches split at the pin channels, unload clock latency, ECO sizing on extracted load;
-- r23, four runs stopped at the route stage (by hand after a trial, two at the setup floor, one
-  in the antenna repair of its global route); a trial of 6925fe7 continued to GDS passed clocks,
-  electrical and sdc, and missed func setup (-0.051 ns) and capture hold (-0.098 ns at fast),
-  which the ECO's capture pass and stand-down passes answer (+0.051 ns capture hold on the
-  trial);
-- r24 (c3cc965): stopped for the burst engine fix of a link stop at a fill grant;
-- r25 to r27 (965aed1, 6f531eb, e410276): the second repair round at global route took a two-pin
-  net of 269 um into 0.57 pF on an `sg13g2_a22oi_1` (-0.883 ns after the ECO); r25 was stopped in
-  the ECO and r26 and r27 at the route stage, once trials showed that neither the stand-down nor
-  a reroute of the net cured it. r28 buffers such nets.
+- r22 (7894d68): SIGNOFF FAIL (clocks, electrical, sdc), worked at their causes in r23;
+- r23, four runs stopped at the route stage; a trial of 6925fe7 continued to GDS;
+- r24 to r27: stopped for the burst engine fix of a link stop at a fill grant, and for a net of
+  the second global-route repair round taken into 0.57 pF;
+- r28 (a768a7f): SIGNOFF FAIL (slack -0.338 ns on bank2's read path, `flash_clk` port skew
+  0.855 ns), "19 passed, 3 failed";
+- r29 (e5c1ab3, 687bf56): stopped in the place stage, then by hand after the tree stage read
+  -0.963 ns through a chain of 21 rebuffer cells;
+- r30 (701a31e): the first of the last slow ECO passes stopped in `repair_timing`'s buffering
+  move (RSZ-0074); its route database showed a clock cluster routed round the replay SRAM.
 
 `--release` was not run, since the sign-off failed.
 
@@ -55,7 +53,7 @@ Release 1.0 (layout r20, ab28f38) stays the last release. It passed the sign-off
 (SIGNOFF PASS, and `--release` on its build) and is not signed off, because its clock report
 missed the clock target on the capture registers and falling-edge flops.
 
-`runs/signoff.csv` holds the figures of the r28 run (`--record`, a768a7f).
+`runs/signoff.csv` holds the figures of the r31 run (`--record`, 009a393).
 
 ## Test command
 
@@ -64,7 +62,7 @@ missed the clock target on the capture registers and falling-edge flops.
 `.ci/run` installs `make` where it is missing, checks the tools and runs `make ci`, which runs
 `signoff run signoff/halesia_uhs2.toml --only lock,design,bench,coverage,mutants`, the
 four-state reset check on the RTL with its bad case, the link-stop test of the burst engine
-with its two bad inputs (`make link-stop-test`), the flow through stitched global placement
+with its three bad inputs (`make link-stop-test`, fill and read grants), the flow through stitched global placement
 (it fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan
 target script with its bad case. `make model` runs the Murphi models, `make x-check` and
@@ -84,10 +82,10 @@ floorplan targets, the views check, the mutant proofs, the defect test, the link
 times the heavier load follows the sign-off, whose power it reads. It prints "N passed, M
 failed" and counts a SIGNOFF OPEN verdict as open, not passed.
 
-`.ci/run` passed in 12 minutes from a clean export of a768a7f with an empty HOME ("6 passed, 0
+`.ci/run` passed in 11 minutes from a clean export of 701a31e with an empty HOME ("6 passed, 0
 failed"), run with `CPUS=8-14 NUM_CORES=7` beside a flow run on cores 0 to 7. Later commits
-change the ECO stage's last passes (`flow/eco.tcl` and its rule in the Makefile), which CI does
-not reach, documents, run records and `signoff/pending`.
+change the tree stage, the ECO stage and the finish stage's fill, which CI does not reach,
+documents, run records and `signoff/pending`.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
@@ -95,7 +93,7 @@ Python 3, and rumur for `make model`.
 
 ## Targets
 
-The table keeps the history of each figure. Figures marked r28 come from `make signoff` of a768a7f (sign-off run with `--record` and its project checks). Figures marked r23 are estimates from the tree
+The table keeps the history of each figure. Figures marked r31 come from `make signoff` of 009a393 (sign-off run with `--record`, its project checks and `make views`). Figures marked r28 come from `make signoff` of a768a7f (sign-off run with `--record` and its project checks). Figures marked r23 are estimates from the tree
 stage of dba1060 on r22's placement, figures marked r22 come from `make signoff` of
 7894d68 (sign-off run with `--record`, its project checks, and `make views` for the timing
 summaries), r21 from the trial build at the tree stage (placement estimates), r20 from `make
@@ -110,14 +108,14 @@ coverage and mutant figures are from the sign-off run of r22 on the current RTL.
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
 | logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,108 and 9,390 flops at a scoreboard depth of 8 (54,943 at 16) | r01, r14 synthesis |
-| setup, func, slow corner | met | -4.313 ns (r09); -0.0057 ns, 1 endpoint (r19); +0.120 ns (r20); +0.067 ns (r22); -0.338 ns, 3 endpoints (r28) | sign-off |
-| hold, func | met at every corner | -0.072 ns fast (r09); met at every corner, output hold included (r19, r20 +0.051 ns); met at every corner, +0.053 ns at fast (r22); met at every corner, sign-off hold figure +0.031 ns (r28) | sign-off |
+| setup, func, slow corner | met | -4.313 ns (r09); -0.0057 ns, 1 endpoint (r19); +0.120 ns (r20); +0.067 ns (r22); -0.338 ns, 3 endpoints (r28); +0.101 ns (r31) | sign-off |
+| hold, func | met at every corner | -0.072 ns fast (r09); met at every corner, output hold included (r19, r20 +0.051 ns); met at every corner, +0.053 ns at fast (r22); met at every corner, sign-off hold figure +0.031 ns (r28); met at every corner, +0.053 ns at fast (r31) | sign-off |
 | setup and hold, shift and capture | met at every corner | -0.447 ns setup, -0.148 ns hold (r09); met (r14 to r22); r22 views: shift +6.412 / +0.060 ns, capture +3.100 / +0.053 ns | sign-off, `make views` |
-| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss); r23 tree stage (placement estimates): g0 falling-edge flops 3.257 / 0.327 ns at slow, every group and class met; r28: g0 in shift 3.826 / 1.154 ns and g2 3.502 / 0.980 ns at slow (miss), core in func 3.110 / 0.588 ns | clock report on extracted wires (r23: tree stage) |
-| clock port skew | 0.6 ns | 0.94 to 1.11 ns (r09); 0.60029 ns (r19); met (r20); `flash_clk` 1.088 ns at slow, 0.840 at typical, 0.650 at fast, 8 of 46 registers (r22, miss); strobes met; `flash_clk` 0.855 ns at slow and 0.681 ns at typical, 3 of 46 registers (r28, miss) | sign-off clocks |
+| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss); r23 tree stage (placement estimates): g0 falling-edge flops 3.257 / 0.327 ns at slow, every group and class met; r28: g0 in shift 3.826 / 1.154 ns and g2 3.502 / 0.980 ns at slow (miss), core in func 3.110 / 0.588 ns; r31: core in func 3.144 / 0.522 ns, g0 3.163 / 0.328 ns, g2 3.208 / 0.525 ns at slow (met), g3 2.622 to 3.271 ns, 0.649 ns of skew, and g1 falling-edge flops 3.530 ns in shift at slow (miss), every group and class met at typical and fast | clock report on extracted wires (r23: tree stage) |
+| clock port skew | 0.6 ns | 0.94 to 1.11 ns (r09); 0.60029 ns (r19); met (r20); `flash_clk` 1.088 ns at slow, 0.840 at typical, 0.650 at fast, 8 of 46 registers (r22, miss); strobes met; `flash_clk` 0.855 ns at slow and 0.681 ns at typical, 3 of 46 registers (r28, miss); met (r31) | sign-off clocks |
 | `scan_enable` and `rst_n` after the pins | 12.5 ns (dead period of two test periods) | 14.1 and 14.3 ns at slow on the r21 trial (miss, unrepaired nets); r22: scan_enable 8.91 ns and rst_n 8.16 ns at the group gates at slow, every endpoint class met at every corner | `make test-control` |
 | utilization | 53% of the free core | 51.4% (r09); 51.5%, 62.9% with repair buffers (r20); 51.5%, 63.0% with repair buffers (r22) | `make final-targets` |
-| hold buffers | under 8% of cell area | 2.67% (r09); 2.39% (r20); 2.30% (1,790 cells, r22) | `make hold-share` |
+| hold buffers | under 8% of cell area | 2.67% (r09); 2.39% (r20); 2.30% (1,790 cells, r22); 2.32% (1,822 cells, r31) | `make hold-share` |
 | static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | 4.68% VSS (r09, miss); 0.41% VDD and 0.36% VSS (r20); 0.45% (5.4 mV) on the worse rail at 128.96 mW (r22 sign-off); the project script reads 0.566% on VDD and 0.458% on VSS at 1.25 times the heavier, functional load (r22) | sign-off ir, `make ir-drop` |
 | DRC | no marker | clean (r19, r20); clean (r22) | sign-off drc |
 | LVS | clean | 25 of 25 items (r09 to r20); 25 of 25 (r22) | sign-off lvs |
@@ -186,21 +184,18 @@ Fixed at their cause since r10, each with its run record:
 
 Open:
 
-- release 1.1: r28 (a768a7f) fails the sign-off on func setup at slow (-0.338 ns) and the
-  `flash_clk` port skew (0.855 ns), and the project's clock report and hold-buffer share (top of
-  this file, `signoff/pending`). The capture hold and the falling-branch fixes of r23 pass in
-  r28's sign-off; the last slow ECO passes of 49e72f6 are judged on a trial only;
-- the route stage keeps a repair round at global route that made setup worse (r25 to r28:
-  -0.460 ns after the first round, -2.896 ns after the second), and the ECO does not repair
-  clock nets that the router took around (r28's 0.597 pF leaf);
-- the bank2 read path: 6.975 ns of SRAM access at slow and about 1.4 ns of buffered wire to
-  `a_read_data`, placed far from the bank (-0.047 ns on the trial of 49e72f6);
-- the east band beside bank3: 50 um wide, with its vertical layers 95% used at global route on
-  r22 and r23. The router takes the nets that come last around the array (a 3,063 um clock net
-  and a buffer on 628.6 fF on r22, nets of 0.43 pF on one `nand3_1` in the r23 attempts), and the
-  repair rounds at global route leave 123 gcells over by one track, at the crossing of channel A
-  and the column gap. A wider east band (80 um, with the array moved west) was drafted and not
-  committed, since no run was left to judge it;
+- release 1.1: r31 (009a393) fails the sign-off on the Metal5 density of one window (M5Fil.h)
+  and on two stale pending rows, and the project's clock report on g3's skew and g1's falling
+  flash B flops in shift at slow (top of this file, `signoff/pending`). The Metal5 top-up of the
+  finish stage is judged on r31's GDS only;
+- the tree stage balances every tap to the latest core tap and leaves later link and flash taps
+  as they are, which sets g3's skew in shift on r31 (flash 0.2 ns late); four tap nets of the
+  trunk still have an SRAM across them (the link taps beside the replay SRAM, one flash A tap
+  beside bank0), where the tap's place is fixed by the planned trunk;
+- the ECO stage repairs no clock net; a clock net that the router takes around stays as routed;
+- one net of the r30 trial came out of detailed routing with its RC network split in two
+  (`net34906`, a pin apart from its driver), seen only by the sign-off's parasitics check. r31
+  had none; the flow has no check of its own for it;
 - the route stage's floor for detailed routing is -3.0 ns since r23 (was -1.0 ns), resting on
   the ECO stage sizing the single nets that the incremental route takes around;
 - mutants of the bench's draw on the current RTL: 0 is caught by its directed run at the burst
@@ -218,8 +213,10 @@ Open:
 - the defect test reaches its window with the failing write in even entries only (9 of 27 even
   points). `turn_count` and `retire_entry` step together from reset, so an odd entry cannot meet
   the window's condition; the test checks that odd entries run with the payload waiting;
-- a read grant also has no link-stop term. `make link-stop-test` aims its stop at fill grants
-  only, and a stop at a read grant's application has not been tested;
+- a read grant has no link-stop term. `make link-stop-test` now sweeps the stop across the read
+  grants of the read task as well (14 points, 4 with the grant applied in the stop's first cycle
+  or after it, all passing), with a bad input that leaves a ready read slot uncancelled; the
+  points are those of one stimulus, not every state of the engine;
 - the read window rests on the port model of the specification's limits (a driver of
   `sg13g2_buf_8` strength into 2 pF), which holds a byte 0.48 ns (fast) to 1.17 ns (slow) at
   the pins after the strobe edge, and on a flash clock of 49 to 51% duty (interface document,
@@ -231,4 +228,4 @@ Open:
 - the timed shift simulation checks no setup or hold time (Icarus skips every SDF timing check)
   and its capture takes unknowns from the SRAM read data into 608 flops;
 - the hand column of the drop budget (design review, rows 20 and 21) is not corrected;
-- `signoff run --release` was not run on r22 or r23.
+- `signoff run --release` was not run on r22, r23, r28 or r31.
