@@ -198,8 +198,11 @@ misses two items in shift at slow and meets every other group and class at all t
      - 3.343 / 3.530
      - 0.187
 
-The tree stage pads every tap to the latest core tap and leaves a later link or flash tap as it
-is, so g3's flash tree, 0.2 ns later than its core registers throughout, sets the group's skew. The
+The tree stage balanced g3's flash tap (``flash_trunk_g3_b_west_2``) to 3.067 ns against the
+3.101 ns target on placement estimates (``reports/cts_balance.txt``); on the final layout its
+registers read 3.242 to 3.271 ns, and the earliest core registers of g3 2.622 ns, 0.48 ns
+before the target, since the stage balances each tap's latest register and not the spread below
+it. The
 g1 falling branch of flash B is 30 ps over the insertion limit. The core clock in func (3.144 /
 0.522 ns), g0 (3.163 / 0.328 ns) and g2 (3.208 / 0.525 ns) met, with r30's replay detour gone.
 The hold share passed at 2.32% (1,822 ``sg13g2_dlygate4sd3_1``), with the stage lines summing to

@@ -22,9 +22,10 @@ skew met. The misses:
   the kit's 25% (M5Fil.h). The finish stage's metal top-up now fills Metal5 too: on r31's GDS the
   kit's density deck then reports no marker, but no clean run has judged it (listed in
   `signoff/pending`);
-- the clock report, in shift at slow: g3 skew 0.649 ns (its flash tree is 0.2 ns later than its
-  core registers, since the tree stage balances to the latest core tap and leaves a later flash
-  tap as it is) and g1's falling-edge flash B flops at 3.530 ns (3.5 allowed). Every other group
+- the clock report, in shift at slow: g3 skew 0.649 ns (its flash registers at 3.242 to
+  3.271 ns, where the tree stage had balanced their tap to 3.067 ns on placement estimates, and
+  its earliest core registers at 2.622 ns) and g1's falling-edge flash B flops at 3.530 ns (3.5
+  allowed). Every other group
   and class met at all three corners, among them the core clock in func (3.144 / 0.522 ns).
 
 r31 carries the fixes of r28's causes: read registers beside their SRAM pins, an east band of
@@ -188,8 +189,10 @@ Open:
   and on two stale pending rows, and the project's clock report on g3's skew and g1's falling
   flash B flops in shift at slow (top of this file, `signoff/pending`). The Metal5 top-up of the
   finish stage is judged on r31's GDS only;
-- the tree stage balances every tap to the latest core tap and leaves later link and flash taps
-  as they are, which sets g3's skew in shift on r31 (flash 0.2 ns late); four tap nets of the
+- the tree stage balances each tap's latest register on placement estimates, so the spread
+  below a tap and the change from estimated to extracted wires are not balanced: on r31 g3's
+  flash registers came out 0.2 ns later than their tap's estimate and its earliest core
+  registers 0.48 ns before the target, which sets g3's skew in shift; four tap nets of the
   trunk still have an SRAM across them (the link taps beside the replay SRAM, one flash A tap
   beside bank0), where the tap's place is fixed by the planned trunk;
 - the ECO stage repairs no clock net; a clock net that the router takes around stays as routed;
