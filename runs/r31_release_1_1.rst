@@ -214,7 +214,11 @@ After r31
 ---------
 
 - ``signoff run`` on r31's build from a clone of ac08682, which has no design row in
-  ``signoff/pending`` (its own ``--out``, cores 0 to 7): see the run table.
+  ``signoff/pending`` (its own ``--out``, cores 0 to 7, not a clean run): SIGNOFF FAIL with 28
+  groups passed, slack and clocks among them; failed drc (the same M5Fil.h window) and record,
+  since ``runs/signoff.csv`` at ac08682 still held r28's figures (setup -0.33801 ns recorded
+  against +0.10072 ns, wire length and excepted endpoints). r31's ``--record`` figures are in
+  ``runs/signoff.csv`` since 20f4583.
 - ``flow/fill_front.py`` tops up Metal5 as it does Metal2 and Metal4. On r31's GDS (a copy of the
   script with the Activ and lower metal parts left out) it added 296,970 Metal5 squares (4.39% of
   the die, 4 dropped for space), and the kit's density deck (``density.drc``, all 37 rules, 795 s)

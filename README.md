@@ -17,7 +17,9 @@ skew met. The misses:
 
 - slack and clocks failed only on two rows that `signoff/pending` still held for r28's misses,
   which r31 met ("nothing fails under the pending row ... remove the row"). They are removed
-  after r31;
+  after r31; the sign-off command run again on r31's build without them (not a clean run) passed
+  slack and clocks, and failed drc on the same window and record on the r28 figures that
+  `runs/signoff.csv` then held;
 - drc: the Metal5 coverage of the 800 um window at (1600, 1600), over the task logic, is under
   the kit's 25% (M5Fil.h). The finish stage's metal top-up now fills Metal5 too: on r31's GDS the
   kit's density deck then reports no marker, but no clean run has judged it (listed in
