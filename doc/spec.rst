@@ -798,7 +798,9 @@ are fed along the north edge of the array. The centre of the array is a halo gap
 back-to-back banks with no rows, so no branch starts there. An SRAM's clock pins join the tap of
 the channel that they face. Below each tap, leaves of at most 8 loads are formed bottom up, and
 a leaf is split again until its loads span at most 250 um (half the perimeter of their box),
-which keeps clock slew at the typical corner within 150 ps (r18 record). Each forwarded clock
+which keeps clock slew at the typical corner within 150 ps (r18 record). A group at any level
+is also split where an SRAM lies across it wall to wall, since its buffer's net would go round
+the SRAM (r30: 2,212 um round the replay SRAM, 0.715 ns of g2 skew; r31's g2 met). Each forwarded clock
 gate (transmit clock and both strobes) is a size 1 cell and drives a ``sg13g2_buf_16`` beside
 it, which starts the repeated wire to its pad.
 
@@ -947,7 +949,11 @@ and the second -2.896 ns, and the stage kept the second, since a round cannot be
 session. From r29 further rounds run only while setup at slow is below -1.0 ns, beyond what the
 ECO stage recovers on extracted wires. Detailed
 routing starts above -3.0 ns, since each such miss is one net behind one small gate that the ECO
-stage sizes on extracted wires. Placement is timing-driven but keeps none of its virtual repairs. The scan
+stage sizes on extracted wires. Setup repair in the placement, tree and route stages removes
+the chains of 4 or more ``rebuffer`` cells that ``repair_timing`` can string on a side path (21
+``sg13g2_buf_2`` in series on r29's worst path after the tree, -0.963 ns) and repairs what that
+leaves without new buffers (-0.189 ns on the same input). The last slow ECO passes insert no
+buffers either, since the buffering move stopped r30's (RSZ-0074). Placement is timing-driven but keeps none of its virtual repairs. The scan
 flops thus reach stitching as synthesis left them.
 
 After detailed routing the remaining misses are repaired on extracted wires. Func and then shift
