@@ -85,10 +85,9 @@ floorplan targets, the views check, the mutant proofs, the defect test, the link
 times the heavier load follows the sign-off, whose power it reads. It prints "N passed, M
 failed" and counts a SIGNOFF OPEN verdict as open, not passed.
 
-`.ci/run` passed in 11 minutes from a clean export of 701a31e with an empty HOME ("6 passed, 0
-failed"), run with `CPUS=8-14 NUM_CORES=7` beside a flow run on cores 0 to 7. Later commits
-change the tree stage, the ECO stage and the finish stage's fill, which CI does not reach,
-documents, run records and `signoff/pending`.
+`.ci/run` passed in 10 minutes from a clean export of 9e4ce9a with an empty HOME ("6 passed, 0
+failed"), run with `CPUS=8-14 NUM_CORES=7` beside a sign-off run on cores 0 to 7. Later commits
+change only documents and run records.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
