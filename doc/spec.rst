@@ -793,14 +793,29 @@ channels.
 
 The core clock enters next to the north-west corner while most of its loads lie east and
 south, so its tree is built as a planned trunk from the pad down the west side of the array to
-the west mouths of both channels, balanced below. The east end of channel A and the east band
+the west mouths of both channels, balanced below. From the root the trunk runs down the core's
+west edge before it turns east, since the replay SRAM lies across the column west of the array,
+and a trunk node that falls on an SRAM moves beside the SRAM's nearer side (the north-west tap,
+east of the replay SRAM). On r32's route, with the trunk laid east first and the north-west
+tap on the SRAM, 20 trunk nets had the replay SRAM across them wall to wall. The three of
+them that were measured were routed round it (0.27 to 0.37 pF against 0.07 pF estimated), and
+the flash registers of g3 came 0.14 ns later than at the tree stage. The east end of channel A and the east band
 are fed along the north edge of the array. The centre of the array is a halo gap between
 back-to-back banks with no rows, so no branch starts there. An SRAM's clock pins join the tap of
 the channel that they face. Below each tap, leaves of at most 8 loads are formed bottom up, and
 a leaf is split again until its loads span at most 250 um (half the perimeter of their box),
 which keeps clock slew at the typical corner within 150 ps (r18 record). A group at any level
 is also split where an SRAM lies across it wall to wall, since its buffer's net would go round
-the SRAM (r30: 2,212 um round the replay SRAM, 0.715 ns of g2 skew; r31's g2 met). Each forwarded clock
+the SRAM (r30: 2,212 um round the replay SRAM, 0.715 ns of g2 skew; r31's g2 met). Leaves are
+formed on distance alone, so the registers of one tap spread below its latest register. Once
+the taps are balanced, each leaf that drives only registers and whose latest register is more
+than 0.2 ns before the balance target gets a ``sg13g2_buf_4`` ahead of it, one a round, and is
+measured again (r31: the earliest g3 core registers 0.48 ns before the target, 0.649 ns of g3
+skew in shift at slow). The trunks repeat with pairs of ``sg13g2_inv_16``, as many pairs as
+the length over 800 um gives to the nearest whole number and at least one. Rounded up, as
+until r31, the stretch from the root down the west side had 216 um stages at about 0.1 ns
+each, and the balance target on r31's placement was 3.101 ns, against 3.063 ns with the
+nearest count. Each forwarded clock
 gate (transmit clock and both strobes) is a size 1 cell and drives a ``sg13g2_buf_16`` beside
 it, which starts the repeated wire to its pad.
 

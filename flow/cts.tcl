@@ -104,8 +104,10 @@ proc repeat_path {name net from to order {master sg13g2_buf_16} {step 600.0}} {
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil($length / $step)))}]
+  # inverters go in pairs, to the nearest whole pair. rounded up, the stretch from the root down
+  # the west side had 216 um stages of about 0.1 ns each (r31)
   if {[string match sg13g2_inv* $master]} {
-    set count [expr {2 * int(ceil($count / 2.0))}]
+    set count [expr {max(2, 2 * round($length / (2 * $step)))}]
   }
   for {set i 1} {$i <= $count} {incr i} {
     set distance [expr {$length * $i / $count}]
@@ -246,10 +248,16 @@ foreach mux {link_mux flash_mux} {
 # a trunk for each group gate, down the west side of the array to the west mouths of both pin
 # channels and along its north edge to the east end of channel A and the east band. no branch
 # starts in the halo gap at the array centre
+#
+# from the root the trunk runs down the core's west edge first and then east, because the replay
+# SRAM lies across the column of the array's west side. taken east first and then down, every
+# trunk crossed it between two repeaters, and on r32's route those nets were routed round it with
+# 0.27 to 0.37 pF against 0.07 pF estimated: the flash registers of g3 came 0.14 ns later than at
+# the tree stage
 set trunk [list \
   root        gate        $root_x           [expr {$root_y - 16.0}] xy 0 \
   north_west  root        [expr {($core_x0 + $column_gap_x) / 2}] $upper_y xy 1 \
-  west        root        $west_x           $north_y     xy 0 \
+  west        root        $west_x           $north_y     yx 0 \
   a_mouth     west        $west_x           $channel_a_y yx 0 \
   a_west      a_mouth     $mouth_x          $channel_a_y xy 1 \
   b_west      a_mouth     $mouth_x          $channel_b_y yx 1 \
@@ -260,6 +268,27 @@ set trunk [list \
   a_east      a_end       $east_x           [expr {$channel_a_y - 8.0}] yx 1 \
   b_east      a_end       $east_x           $channel_b_y yx 1 \
 ]
+
+# a node that falls on an SRAM moves beside the SRAM's nearer side, outside its halo. north_west
+# fell on the replay SRAM, and its repeater was legalized below it, so that every group's trunk
+# crossed the SRAM to reach it (r32)
+set nodes {}
+foreach {name parent x y order is_tap} $trunk {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[um [$box xMin]] - $halo}]
+    set x1 [expr {[um [$box xMax]] + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > [um [$box yMin]] - $halo && $y < [um [$box yMax]] + $halo} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 - 20.0 : $x1 + 20.0}]
+      puts "trunk node $name moved beside [$inst getName] to $x $y"
+    }
+  }
+  lappend nodes $name $parent $x $y $order $is_tap
+}
+set trunk $nodes
 
 proc tap_of {x y} {
   global array_x0 array_x1 array_y1 channel_a_y0 channel_a_y1 channel_b_y0 channel_b_y1 column_gap_x centre_y
@@ -643,7 +672,7 @@ foreach tree {core link flash} {
         }
         set net [repeat_path $name [dict get $net_of $node] [list $node_x $node_y] [list $x $y] $order {*}$::trunk_repeater]
         cluster_tree $net $items sg13g2_inv_8
-        puts "falling branch [$net getName] from $node: [llength $items] sinks"
+        puts "falling branch [$net getName] from $node: [llength $items] sinks over [format %.0f [items_span $items]] um"
       }
     }
   }
@@ -682,18 +711,21 @@ proc tap_latency {net} {
   return $latency
 }
 
-# delay cells in series ahead of the buffer that drives a tap net, so that each drives one
-# input, as the delays per cell below assume
-proc pad_tap {net_name count master} {
-  set inst [[driver_of [$::block findNet $net_name]] getInst]
+# delay cells in series ahead of a tap's driver or a leaf buffer, so that each drives one input,
+# as the delays per cell below assume
+proc pad_input {inst count master} {
   set input [$inst findITerm A]
   set net [$input getNet]
   lassign [location $inst] x y
   $input disconnect
   for {set i 0} {$i < $count} {incr i} {
-    set net [add_buffer ${net_name}_pad[incr ::pad_count] $master $net $x $y]
+    set net [add_buffer [$inst getName]_pad[incr ::pad_count] $master $net $x $y]
   }
   $input connect $net
+}
+
+proc pad_tap {net_name count master} {
+  pad_input [[driver_of [$::block findNet $net_name]] getInst] $count $master
 }
 
 # every tap is balanced to the latest core tap, because the core clock's insertion binds. a
@@ -731,6 +763,65 @@ for {set round 0} {$round < 5} {incr round} {
     } elseif {$round < 4 && $short > 0.145} {
       pad_tap $net [expr {int($short / 0.145)}] sg13g2_buf_4
     }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# leaves balanced to the same target. a tap's cluster tree is built on distance alone, so its
+# leaves spread below the tap's latest register: on r31 the earliest g3 core registers came
+# 0.48 ns before the target (2.622 ns in shift at slow, extracted), and with the flash
+# registers at 3.271 ns g3's skew was 0.649 ns. a leaf that drives only registers and is more
+# than leaf_slack ns early gets a buffer ahead of it, one a round, because with the buffer's
+# slew at the leaf's input each added about 0.28 ns on r31's placement
+proc leaf_latency {inst tap} {
+  set latencies {}
+  foreach iterm [loads_of [[$inst findITerm X] getNet]] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      return {}
+    }
+    if {[string match sg13g2_*dfr* [$master getName]]} {
+      lappend latencies [pin_latency $iterm]
+    }
+  }
+  if {$latencies == {}} {
+    return {}
+  }
+  set latency [tcl::mathfunc::max {*}$latencies]
+  if {[dict exists $::tap_tree $tap]} {
+    set mux_cell [clock_cell [dict get $::tap_tree $tap]_mux]
+    set latency [expr {$latency - [pin_latency [$mux_cell findITerm A0]] + [pin_latency [$mux_cell findITerm A1]]}]
+  }
+  return $latency
+}
+
+set leaf_slack 0.2
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*_net)_l0_[0-9]+$} [$inst getName] -> tap] && [dict exists $tap_sinks $tap]
+      && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    lappend leaves [list $inst $tap]
+  }
+}
+for {set round 0} {$round < 4} {incr round} {
+  set padded 0
+  foreach leaf $leaves {
+    lassign $leaf inst tap
+    set latency [leaf_latency $inst $tap]
+    if {$latency == {}} {
+      continue
+    }
+    set short [expr {$target - $latency}]
+    if {$short > $leaf_slack} {
+      puts $report "leaf round $round [$inst getName] [format %.3f $latency] short [format %.3f $short]"
+      pad_input $inst 1 sg13g2_buf_4
+      incr padded
+    }
+  }
+  puts $report "leaf round $round padded $padded"
+  if {$padded == 0} {
+    break
   }
   detailed_placement
   estimate_parasitics -placement
