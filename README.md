@@ -213,7 +213,14 @@ Open:
   while live) ran 300 seeds of 200,000 cycles on 965aed1 with no difference and no slot event in
   a wrong state; with mutant 0 in the mutant's place it found a difference on 1 of 10 seeds, so
   it is weak evidence and not a test. A stronger lemma with six more invariants failed its step
-  after 1,430 s on a filling slot that is not the payload's fill slot. Neither is committed;
+  after 1,430 s on a filling slot that is not the payload's fill slot. Since r31, five further
+  lemmas for mutant 100 (prefetch and grant timing, job and issue registers against the slot
+  table, the fill path, slot states) each failed their step within 6 minutes on a further
+  unreachable state, the last on the per-task block count. No directed test was found: a grant
+  goes only to a slot that was free at its turn, unless a group's free counts are wrong or a
+  group is empty. For mutant 15, a fourth formulation of tag distinctness (the task queue beside
+  the slice, with the scoreboard's overlap answers and the engine's retire check left free) timed
+  out at 25 minutes for a one-step induction. None of these is committed;
 - the defect test reaches its window with the failing write in even entries only (9 of 27 even
   points). `turn_count` and `retire_entry` step together from reset, so an odd entry cannot meet
   the window's condition; the test checks that odd entries run with the payload waiting;
