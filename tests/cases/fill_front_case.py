@@ -55,6 +55,12 @@ for track in range(0, 300, 5):
     y = 118.21 + track * 0.42
     metal4.insert(db.Box(um(140), um(y - 0.1), um(260), um(y + 0.1)))
 
+# vertical Metal5 wires, since the fill tops up Metal5 as well
+metal5 = top.shapes(layout.layer(67, 0))
+for track in range(0, 250, 5):
+    x = 140.24 + track * 0.48
+    metal5.insert(db.Box(um(x - 0.2), um(118), um(x + 0.2), um(275)))
+
 # die boundary and seal ring
 die = 400.0
 top.shapes(layout.layer(189, 0)).insert(db.Box(0, 0, um(die), um(die)))
