@@ -307,3 +307,30 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells; 0 after repair
      - one M5Fil.h window (sign-off drc)
      - 58,526 synthesized cells, 1,282,146 um2 of cells
+   * - r32
+     - a707b63
+     - make signoff: SIGNOFF PASS (29 groups, drc among them), project checks 20 passed, 2 failed (clock report as on r31, fill-bad)
+     - +0.101 (route database as r31's); -0.249 (global route)
+     - 
+     - 
+     - 0 gcells; 0 after repair
+     - clean (sign-off drc)
+     - 58,526 synthesized cells
+   * - t32 to t35
+     - trials of c904f2b's tree on r32's pad-side database
+     - tree stage (t32, t33); t35 to detailed route
+     - -0.034 (t35, global route)
+     - -0.034 (t35, global route)
+     - +0.174 / +0.061 (t35, global route)
+     - 0 gcells (t35)
+     - no routing violation (t35)
+     - 
+   * - r33
+     - c904f2b
+     - make signoff: SIGNOFF FAIL (parasitics: net34906 split at every corner), project checks 20 passed, 2 failed (sign-off, fill-bad); clock report met
+     - +0.115 (sign-off); -0.034 (global route)
+     - 0.000 (views)
+     - +0.133 / +0.055 (views, func)
+     - 0 gcells; 0 after repair
+     - clean (sign-off drc)
+     - 58,526 synthesized cells, 1,284,190 um2 of cells

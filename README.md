@@ -7,48 +7,39 @@ between the link and two byte-wide 50 MHz DDR ports to the card's flash-manageme
 through eight two-port SRAM banks, with a 115 MHz core and full scan in eight chains and four
 staggered shift groups.
 
-![final layout of r31 (GDS of the finish stage, metal fill hidden), make signoff of 009a393](runs/r31_layout.png)
+![final layout of r33 (GDS of the finish stage, metal fill hidden), make signoff of c904f2b](runs/r33_layout.png)
 
-Release 1.1 is not signed off. The last complete `make signoff` is r31, from a clean clone of
-009a393 (`runs/r31_release_1_1.rst`): SIGNOFF FAIL with 26 groups passed and three failed, and
-"20 passed, 2 failed" for the project's checks (clock report, sign-off). Every mode and corner met
-setup and hold (func setup +0.101 ns at slow, hold +0.053 ns at fast), and the `flash_clk` port
-skew met. The misses:
+Release 1.1 is not signed off. The last complete `make signoff` is r33, from a clean clone of
+c904f2b (`runs/r33_release_1_1.rst`): SIGNOFF FAIL with 28 groups passed and parasitics failed,
+and "20 passed, 2 failed" for the project's checks (sign-off, fill-bad). The misses:
 
-- slack and clocks failed only on two rows that `signoff/pending` still held for r28's misses,
-  which r31 met ("nothing fails under the pending row ... remove the row"). They are removed
-  after r31; the sign-off command run again on r31's build without them (not a clean run) passed
-  slack and clocks, and failed drc on the same window and record on the r28 figures that
-  `runs/signoff.csv` then held;
-- drc: the Metal5 coverage of the 800 um window at (1600, 1600), over the task logic, is under
-  the kit's 25% (M5Fil.h). The finish stage's metal top-up now fills Metal5 too: on r31's GDS the
-  kit's density deck then reports no marker, but no clean run has judged it (listed in
-  `signoff/pending`);
-- the clock report, in shift at slow: g3 skew 0.649 ns (its flash registers at 3.242 to
-  3.271 ns, where the tree stage had balanced their tap to 3.067 ns on placement estimates, and
-  its earliest core registers at 2.622 ns) and g1's falling-edge flash B flops at 3.530 ns (3.5
-  allowed). Every other group
-  and class met at all three corners, among them the core clock in func (3.144 / 0.522 ns).
+- parasitics: one net (`net34906`, a repair buffer's net to three loads) has a split RC network
+  at every corner, as the same net name had on the r30 trial. The flow has no check of its own
+  that finds such a net and reroutes it (listed in `signoff/pending`);
+- fill-bad: the test die of the fill's bad case had no Metal5, and the finish stage's fill stops
+  on such an input since it tops up Metal5. The die carries Metal5 since a0df87f, on which
+  `make fill-bad` passes; no clean run has run it (listed in `signoff/pending`).
 
-r31 carries the fixes of r28's causes: read registers beside their SRAM pins, an east band of
-100 um (no gcell over at global route, where r28 had 36), hold buffers counted from the database
-(hold share 2.32%, passed), further repair rounds at global route only below -1.0 ns, removal of
-setup repair's rebuffer chains, clock clusters split where an SRAM lies across them, and last
-ECO passes without buffers. r29 and r30 were stopped or failed on the way (record).
+Every other group of the sign-off passed, drc among them (r31's Metal5 window is filled), with
+setup +0.115 ns at slow and hold +0.055 ns at fast in func. The clock report met every group
+and class at slow, typical and fast, for the first time since release 1.0: g3 2.515 to
+2.895 ns (0.380 ns of skew) and g1's falling-edge flops 3.051 ns in shift at slow, and the core
+clock in func 2.985 / 0.491 ns. r33 carries the tree changes of c904f2b: the trunk runs down the
+core's west edge before it turns east and its nodes stand off the SRAMs (on r31 and r32 every
+trunk crossed the replay SRAM and was routed round it, which put the flash registers 0.14 to
+0.2 ns past their estimate), leaves more than 0.2 ns before the balance target are padded, and
+pairs of trunk inverters are counted to the nearest pair.
 
-Earlier runs of this series (records `runs/r23_falling_branches.rst`,
-`runs/r28_release_1_1.rst` and `runs/r31_release_1_1.rst`):
+Earlier runs of this series (records `runs/r28_release_1_1.rst`, `runs/r31_release_1_1.rst`
+and `runs/r33_release_1_1.rst`):
 
-- r22 (7894d68): SIGNOFF FAIL (clocks, electrical, sdc), worked at their causes in r23;
-- r23, four runs stopped at the route stage; a trial of 6925fe7 continued to GDS;
-- r24 to r27: stopped for the burst engine fix of a link stop at a fill grant, and for a net of
-  the second global-route repair round taken into 0.57 pF;
 - r28 (a768a7f): SIGNOFF FAIL (slack -0.338 ns on bank2's read path, `flash_clk` port skew
   0.855 ns), "19 passed, 3 failed";
-- r29 (e5c1ab3, 687bf56): stopped in the place stage, then by hand after the tree stage read
-  -0.963 ns through a chain of 21 rebuffer cells;
-- r30 (701a31e): the first of the last slow ECO passes stopped in `repair_timing`'s buffering
-  move (RSZ-0074); its route database showed a clock cluster routed round the replay SRAM.
+- r29 and r30: stopped on the way (a rebuffer chain, RSZ-0074 in the last slow ECO pass);
+- r31 (009a393): SIGNOFF FAIL on one Metal5 density window and two stale pending rows, clock
+  report missed on g3's skew (0.649 ns) and g1's falling flash B flops (3.530 ns);
+- r32 (a707b63): SIGNOFF PASS (29 groups), "20 passed, 2 failed" (the clock report as on r31,
+  fill-bad).
 
 `--release` was not run, since the sign-off failed.
 
@@ -56,7 +47,7 @@ Release 1.0 (layout r20, ab28f38) stays the last release. It passed the sign-off
 (SIGNOFF PASS, and `--release` on its build) and is not signed off, because its clock report
 missed the clock target on the capture registers and falling-edge flops.
 
-`runs/signoff.csv` holds the figures of the r31 run (`--record`, 009a393).
+`runs/signoff.csv` holds the figures of the r33 run (`--record`, c904f2b).
 
 ## Test command
 
@@ -95,7 +86,7 @@ Python 3, and rumur for `make model`.
 
 ## Targets
 
-The table keeps the history of each figure. Figures marked r31 come from `make signoff` of 009a393 (sign-off run with `--record`, its project checks and `make views`). Figures marked r28 come from `make signoff` of a768a7f (sign-off run with `--record` and its project checks). Figures marked r23 are estimates from the tree
+The table keeps the history of each figure. Figures marked r33 come from `make signoff` of c904f2b (sign-off run with `--record`, its project checks and `make views`). Figures marked r31 come from `make signoff` of 009a393 (sign-off run with `--record`, its project checks and `make views`). Figures marked r28 come from `make signoff` of a768a7f (sign-off run with `--record` and its project checks). Figures marked r23 are estimates from the tree
 stage of dba1060 on r22's placement, figures marked r22 come from `make signoff` of
 7894d68 (sign-off run with `--record`, its project checks, and `make views` for the timing
 summaries), r21 from the trial build at the tree stage (placement estimates), r20 from `make
@@ -110,14 +101,14 @@ coverage and mutant figures are from the sign-off run of r22 on the current RTL.
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
 | logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,108 and 9,390 flops at a scoreboard depth of 8 (54,943 at 16) | r01, r14 synthesis |
-| setup, func, slow corner | met | -4.313 ns (r09); -0.0057 ns, 1 endpoint (r19); +0.120 ns (r20); +0.067 ns (r22); -0.338 ns, 3 endpoints (r28); +0.101 ns (r31) | sign-off |
-| hold, func | met at every corner | -0.072 ns fast (r09); met at every corner, output hold included (r19, r20 +0.051 ns); met at every corner, +0.053 ns at fast (r22); met at every corner, sign-off hold figure +0.031 ns (r28); met at every corner, +0.053 ns at fast (r31) | sign-off |
+| setup, func, slow corner | met | -4.313 ns (r09); -0.0057 ns, 1 endpoint (r19); +0.120 ns (r20); +0.067 ns (r22); -0.338 ns, 3 endpoints (r28); +0.101 ns (r31); +0.115 ns (r33) | sign-off |
+| hold, func | met at every corner | -0.072 ns fast (r09); met at every corner, output hold included (r19, r20 +0.051 ns); met at every corner, +0.053 ns at fast (r22); met at every corner, sign-off hold figure +0.031 ns (r28); met at every corner, +0.053 ns at fast (r31); met at every corner, +0.055 ns at fast (r33) | sign-off |
 | setup and hold, shift and capture | met at every corner | -0.447 ns setup, -0.148 ns hold (r09); met (r14 to r22); r22 views: shift +6.412 / +0.060 ns, capture +3.100 / +0.053 ns | sign-off, `make views` |
-| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss); r23 tree stage (placement estimates): g0 falling-edge flops 3.257 / 0.327 ns at slow, every group and class met; r28: g0 in shift 3.826 / 1.154 ns and g2 3.502 / 0.980 ns at slow (miss), core in func 3.110 / 0.588 ns; r31: core in func 3.144 / 0.522 ns, g0 3.163 / 0.328 ns, g2 3.208 / 0.525 ns at slow (met), g3 2.622 to 3.271 ns, 0.649 ns of skew, and g1 falling-edge flops 3.530 ns in shift at slow (miss), every group and class met at typical and fast | clock report on extracted wires (r23: tree stage) |
-| clock port skew | 0.6 ns | 0.94 to 1.11 ns (r09); 0.60029 ns (r19); met (r20); `flash_clk` 1.088 ns at slow, 0.840 at typical, 0.650 at fast, 8 of 46 registers (r22, miss); strobes met; `flash_clk` 0.855 ns at slow and 0.681 ns at typical, 3 of 46 registers (r28, miss); met (r31) | sign-off clocks |
+| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss); r23 tree stage (placement estimates): g0 falling-edge flops 3.257 / 0.327 ns at slow, every group and class met; r28: g0 in shift 3.826 / 1.154 ns and g2 3.502 / 0.980 ns at slow (miss), core in func 3.110 / 0.588 ns; r31: core in func 3.144 / 0.522 ns, g0 3.163 / 0.328 ns, g2 3.208 / 0.525 ns at slow (met), g3 2.622 to 3.271 ns, 0.649 ns of skew, and g1 falling-edge flops 3.530 ns in shift at slow (miss), every group and class met at typical and fast; r33: every group and class met at slow, typical and fast, core in func 2.985 / 0.491 ns, g3 2.895 / 0.380 ns and g1 falling-edge flops 3.051 / 0.195 ns in shift at slow | clock report on extracted wires (r23: tree stage) |
+| clock port skew | 0.6 ns | 0.94 to 1.11 ns (r09); 0.60029 ns (r19); met (r20); `flash_clk` 1.088 ns at slow, 0.840 at typical, 0.650 at fast, 8 of 46 registers (r22, miss); strobes met; `flash_clk` 0.855 ns at slow and 0.681 ns at typical, 3 of 46 registers (r28, miss); met (r31, r33) | sign-off clocks |
 | `scan_enable` and `rst_n` after the pins | 12.5 ns (dead period of two test periods) | 14.1 and 14.3 ns at slow on the r21 trial (miss, unrepaired nets); r22: scan_enable 8.91 ns and rst_n 8.16 ns at the group gates at slow, every endpoint class met at every corner | `make test-control` |
 | utilization | 53% of the free core | 51.4% (r09); 51.5%, 62.9% with repair buffers (r20); 51.5%, 63.0% with repair buffers (r22) | `make final-targets` |
-| hold buffers | under 8% of cell area | 2.67% (r09); 2.39% (r20); 2.30% (1,790 cells, r22); 2.32% (1,822 cells, r31) | `make hold-share` |
+| hold buffers | under 8% of cell area | 2.67% (r09); 2.39% (r20); 2.30% (1,790 cells, r22); 2.32% (1,822 cells, r31); 2.26% (r33) | `make hold-share` |
 | static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | 4.68% VSS (r09, miss); 0.41% VDD and 0.36% VSS (r20); 0.45% (5.4 mV) on the worse rail at 128.96 mW (r22 sign-off); the project script reads 0.566% on VDD and 0.458% on VSS at 1.25 times the heavier, functional load (r22) | sign-off ir, `make ir-drop` |
 | DRC | no marker | clean (r19, r20); clean (r22) | sign-off drc |
 | LVS | clean | 25 of 25 items (r09 to r20); 25 of 25 (r22) | sign-off lvs |
@@ -183,23 +174,21 @@ Fixed at their cause since r10, each with its run record:
   sweep points failed, `slots_free` 31 at the end). The burst engine now drops a grant applied
   under the stop (14 of 14 points pass; the test and its two bad inputs are project checks and
   run in CI).
+- the clock target on the final layout (r31: g3 skew 0.649 ns, g1's falling flash B flops
+  3.530 ns in shift at slow): the trunk runs round the replay SRAM instead of across it, and
+  early leaves are padded to the balance target; r33 met every group and class at three corners.
 
 Open:
 
-- release 1.1: r31 (009a393) fails the sign-off on the Metal5 density of one window (M5Fil.h)
-  and on two stale pending rows, and the project's clock report on g3's skew and g1's falling
-  flash B flops in shift at slow (top of this file, `signoff/pending`). The Metal5 top-up of the
-  finish stage is judged on r31's GDS only;
-- the tree stage balances each tap's latest register on placement estimates, so the spread
-  below a tap and the change from estimated to extracted wires are not balanced: on r31 g3's
-  flash registers came out 0.2 ns later than their tap's estimate and its earliest core
-  registers 0.48 ns before the target, which sets g3's skew in shift; four tap nets of the
-  trunk still have an SRAM across them (the link taps beside the replay SRAM, one flash A tap
-  beside bank0), where the tap's place is fixed by the planned trunk;
+- release 1.1: r33 (c904f2b) fails the sign-off's parasitics on one net with a split RC
+  network, and the project's fill-bad on a test die without Metal5 (fixed in a0df87f, not in a
+  clean run). Both are in `signoff/pending`;
+- one tap net of the trunk still has an SRAM across it (`flash_trunk_g0_a_west_2_net` beside
+  bank0), and so do three nets of the forwarded flash B strobe, on c904f2b's tree database;
 - the ECO stage repairs no clock net; a clock net that the router takes around stays as routed;
-- one net of the r30 trial came out of detailed routing with its RC network split in two
-  (`net34906`, a pin apart from its driver), seen only by the sign-off's parasitics check. r31
-  had none; the flow has no check of its own for it;
+- a net can come out of detailed routing with its RC network split in two, seen only by the
+  sign-off's parasitics check: `net34906` on the r30 trial and on r33 (another driver and loads
+  each time), none on r31. The flow has no check of its own that finds and reroutes such a net;
 - the route stage's floor for detailed routing is -3.0 ns since r23 (was -1.0 ns), resting on
   the ECO stage sizing the single nets that the incremental route takes around;
 - mutants of the bench's draw on the current RTL: 0 is caught by its directed run at the burst
@@ -239,4 +228,4 @@ Open:
 - the timed shift simulation checks no setup or hold time (Icarus skips every SDF timing check)
   and its capture takes unknowns from the SRAM read data into 608 flops;
 - the hand column of the drop budget (design review, rows 20 and 21) is not corrected;
-- `signoff run --release` was not run on r22, r23, r28 or r31.
+- `signoff run --release` was not run on r22, r23, r28, r31, r32 or r33.
