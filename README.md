@@ -76,9 +76,8 @@ floorplan targets, the views check, the mutant proofs, the defect test, the link
 times the heavier load follows the sign-off, whose power it reads. It prints "N passed, M
 failed" and counts a SIGNOFF OPEN verdict as open, not passed.
 
-`.ci/run` passed in 10 minutes from a clean export of 9e4ce9a with an empty HOME ("6 passed, 0
-failed"), run with `CPUS=8-14 NUM_CORES=7` beside a sign-off run on cores 0 to 7. Later commits
-change only documents and run records.
+`.ci/run` passed in 10 minutes from a clean export of c55b128 with an empty HOME ("6 passed, 0
+failed"). Later commits change only documents.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
