@@ -45,7 +45,7 @@ define stage
 	echo "$(or $(4),$(1)) $$(($$(date +%s) - start)) s" >> $(LOGS)/times.txt
 endef
 
-.PHONY: signoff final-targets cts io-hold route eco antenna finish clock-report clock-report-bad synth floorplan place check-targets check-targets-bad report-placed flow-checks-bad flow-ci clean-flow FORCE \
+.PHONY: signoff final-targets cts io-hold route eco antenna split-nets split-nets-final split-nets-bad finish clock-report clock-report-bad synth floorplan place check-targets check-targets-bad report-placed flow-checks-bad flow-ci clean-flow FORCE \
   model x-check x-check-rtl shift-sim shift-sim-sdf early signoff-ci ci
 
 PYTHON_EXE ?= python3
@@ -219,7 +219,7 @@ comma = ,
 signoff-ci:
 	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff-ci)
 
-CI_STEPS = x-check-rtl link-stop-test place flow-ci
+CI_STEPS = x-check-rtl link-stop-test split-nets-bad place flow-ci
 
 # the sign-off checks of the sources run beside the flow, on the cores that the flow leaves free,
 # and the early sign-off of the placement beside the flow's own checks of it
@@ -323,7 +323,38 @@ $(BUILD)/eco_last.odb: $(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/pad_h
 $(BUILD)/antenna.odb: $(BUILD)/eco_last.odb flow/antenna.tcl flow/load.tcl $(RULES)
 	$(call stage,antenna,$<,$@)
 
-$(BUILD)/final.odb: $(BUILD)/antenna.odb flow/finish.tcl flow/fill_front.py flow/load.tcl $(RULES)
+# nets whose extracted RC network is split in pieces, though lvs joins their pins (r33: net34906,
+# the sign-off's parasitics check failed on it at every corner, and its wire was the same from the
+# route stage on): each round extracts the database, lists such nets (flow/split_nets.py) and
+# routes them again with new guides, the second round with the cells of the pins apart mirrored
+# in place so that the router reaches them at other points. the second round's output is extracted once more, and the
+# project check split-nets-final fails while that extraction holds a split net. the flow goes on,
+# so that the sign-off still judges the rest of the layout
+SPLIT_CHECK = python3 flow/split_nets.py $(1)_slow.spef $(2) > $(REPORTS)/$(notdir $(1)).txt || { cat $(REPORTS)/$(notdir $(1)).txt; exit 1; }
+$(BUILD)/split_nets.odb: $(BUILD)/antenna.odb flow/split_nets.tcl flow/split_nets.py flow/extract.tcl flow/load.tcl $(RULES)
+	$(call EXTRACT,$<,$(BUILD)/split_in_1,slow)
+	$(call SPLIT_CHECK,$(BUILD)/split_in_1,--list $(REPORTS)/split_nets_1.list)
+	$(call stage,split_nets,$<,$(BUILD)/split_nets_1.odb,split_nets_1,SPLIT_LIST=$(REPORTS)/split_nets_1.list SPLIT_ROUND=1)
+	$(call EXTRACT,$(BUILD)/split_nets_1.odb,$(BUILD)/split_in_2,slow)
+	$(call SPLIT_CHECK,$(BUILD)/split_in_2,--list $(REPORTS)/split_nets_2.list)
+	$(call stage,split_nets,$(BUILD)/split_nets_1.odb,$(BUILD)/split_nets_2.odb,split_nets_2,SPLIT_LIST=$(REPORTS)/split_nets_2.list SPLIT_ROUND=2 SPLIT_FLIP=1)
+	$(call EXTRACT,$(BUILD)/split_nets_2.odb,$(BUILD)/split_in_3,slow)
+	$(call SPLIT_CHECK,$(BUILD)/split_in_3,)
+	rm -f $(BUILD)/split_in_*.spef
+	cp $(BUILD)/split_nets_2.odb $@
+
+split-nets-final: $(BUILD)/split_nets.odb
+	@if grep -q "^nets [1-9][0-9]* split 0$$" $(REPORTS)/split_in_3.txt; then grep "^nets" $(REPORTS)/split_in_3.txt; \
+	else echo "split nets on the last extraction:"; cat $(REPORTS)/split_in_3.txt; exit 1; fi
+
+# bad case, a SPEF with one net in two pieces
+split-nets-bad:
+	@python3 flow/split_nets.py tests/cases/split_net_case.spef --fail > /dev/null 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && python3 flow/split_nets.py tests/cases/split_net_case.spef | grep -q "^split split_here: 2 pieces"; then \
+	  echo "flow/split_nets.py failed tests/cases/split_net_case.spef, as it must"; \
+	else echo "flow/split_nets.py did not fail tests/cases/split_net_case.spef (exit $$status)"; exit 1; fi
+
+$(BUILD)/final.odb: $(BUILD)/split_nets.odb flow/finish.tcl flow/fill_front.py flow/load.tcl $(RULES)
 	$(call stage,finish,$<,$@,,PYTHON_EXE=$(PYTHON_EXE))
 
 cts: $(BUILD)/cts.odb
@@ -331,6 +362,7 @@ io-hold: $(BUILD)/io_hold.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco_last.odb
 antenna: $(BUILD)/antenna.odb
+split-nets: $(BUILD)/split_nets.odb
 finish: $(BUILD)/final.odb
 
 CLOCK_DB ?= $(BUILD)/cts.odb
@@ -354,7 +386,7 @@ include flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.m
 # must fail on. the checks run on the cores that the sign-off command leaves free, and the drop
 # check, which reads the sign-off's power, runs after it
 SIGNOFF_STEPS = clock-report clock-report-bad shift-sim shift-sim-sdf x-check hold-share hold-share-bad chain-report chain-report-bad pad-side-bad fill-bad \
-  final-targets views-check views-check-bad mutant-proofs defect-tests link-stop-test test-control test-control-bad
+  final-targets split-nets-final split-nets-bad views-check views-check-bad mutant-proofs defect-tests link-stop-test test-control test-control-bad
 SIGNOFF_LATE_STEPS = ir-drop ir-drop-bad
 CHECK_CPUS ?= 8-14
 CHECK_CORES ?= 7

@@ -14,11 +14,19 @@ c904f2b (`runs/r33_release_1_1.rst`): SIGNOFF FAIL with 28 groups passed and par
 and "20 passed, 2 failed" for the project's checks (sign-off, fill-bad). The misses:
 
 - parasitics: one net (`net34906`, a repair buffer's net to three loads) has a split RC network
-  at every corner, as the same net name had on the r30 trial. The flow has no check of its own
-  that finds such a net and reroutes it (listed in `signoff/pending`);
+  at every corner, as the same net name had on the r30 trial. Since r33 the flow has a stage of
+  its own between the antenna and finish stages (`make split-nets`, `flow/split_nets.py` and
+  `flow/split_nets.tcl`): it extracts the layout, lists each net whose RC network does not join
+  every pin, routes those nets again (a second round with the cells of the pins apart mirrored
+  in place), extracts once more, and the project check `split-nets-final` fails while a split
+  net remains; `split-nets-bad` shows the script failing a SPEF with a split net
+  (`tests/cases/split_net_case.spef`). No clean run has run the stage yet;
 - fill-bad: the test die of the fill's bad case had no Metal5, and the finish stage's fill stops
   on such an input since it tops up Metal5. The die carries Metal5 since a0df87f, on which
-  `make fill-bad` passes; no clean run has run it (listed in `signoff/pending`).
+  `make fill-bad` passes; no clean run has run it.
+
+Both rows were taken out of `signoff/pending` for the next clean run, which is expected to pass
+them.
 
 Every other group of the sign-off passed, drc among them (r31's Metal5 window is filled), with
 setup +0.115 ns at slow and hold +0.055 ns at fast in func. The clock report met every group
@@ -56,7 +64,8 @@ missed the clock target on the capture registers and falling-edge flops.
 `.ci/run` installs `make` where it is missing, checks the tools and runs `make ci`, which runs
 `signoff run signoff/halesia_uhs2.toml --only lock,design,bench,coverage,mutants`, the
 four-state reset check on the RTL with its bad case, the link-stop test of the burst engine
-with its three bad inputs (`make link-stop-test`, fill and read grants), the flow through stitched global placement
+with its three bad inputs (`make link-stop-test`, fill and read grants), the split-net check's
+bad case (`make split-nets-bad`), the flow through stitched global placement
 (it fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan
 target script with its bad case. `make model` runs the Murphi models, `make x-check` and
