@@ -24,12 +24,8 @@ proc find_object {kind name} {
   exit 1
 }
 
-proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire == "NULL"} {
-    return unrouted
-  }
-  return [format %.3f [expr {[$wire getLength] / double([[ord::get_db_block] getDefUnits])}]]
+proc wire_state {net} {
+  return [expr {[$net getWire] == "NULL" ? "unrouted" : "routed"}]
 }
 
 set in [open $::env(SPLIT_LIST)]
@@ -82,7 +78,7 @@ if {[llength $lines] > 0} {
   # the guides are made again too: each pin is disconnected and connected again, which marks
   # the net for the incremental global route
   dict for {name net} $nets {
-    puts $report "reroute $name [wire_length $net] um"
+    puts $report "reroute $name, [wire_state $net] before"
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $net
@@ -99,7 +95,7 @@ if {[llength $lines] > 0} {
     -congestion_report_file $::env(REPORTS_DIR)/split_nets_congestion_$::env(SPLIT_ROUND).rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/split_nets_drc_$::env(SPLIT_ROUND).rpt -verbose 1
   dict for {name net} $nets {
-    puts $report "rerouted $name [wire_length $net] um"
+    puts $report "rerouted $name, [wire_state $net] after"
   }
 }
 close $report
