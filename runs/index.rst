@@ -334,3 +334,21 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells; 0 after repair
      - clean (sign-off drc)
      - 58,526 synthesized cells, 1,284,190 um2 of cells
+   * - t36, t37
+     - the split-net stage on r33's route database rebuilt from 28d3d86 (8 threads)
+     - t36: round 1 rerouted net34906, no split net after; t37: the mirroring round forced, no split net after
+     - 
+     - 
+     - 
+     - 
+     - no routing violation (t36, t37)
+     - 
+   * - r34
+     - 9b68a24
+     - make signoff: SIGNOFF PASS (29 groups, parasitics and drc among them), project checks 24 passed, 0 failed; clock report met; split-net stage rerouted net34906
+     - +0.115 (sign-off); -0.034 (global route)
+     - 0.000 (views)
+     - +0.133 / +0.055 (views, func)
+     - 0 gcells; 0 after repair
+     - clean (sign-off drc)
+     - 58,526 synthesized cells, 1,284,194 um2 of cells

@@ -7,39 +7,49 @@ between the link and two byte-wide 50 MHz DDR ports to the card's flash-manageme
 through eight two-port SRAM banks, with a 115 MHz core and full scan in eight chains and four
 staggered shift groups.
 
-![final layout of r33 (GDS of the finish stage, metal fill hidden), make signoff of c904f2b](runs/r33_layout.png)
+![final layout of r34 (GDS of the finish stage, metal fill hidden), make signoff of 9b68a24, release 1.1](runs/r34_layout.png)
 
-Release 1.1 is not signed off. The last complete `make signoff` is r33, from a clean clone of
-c904f2b (`runs/r33_release_1_1.rst`): SIGNOFF FAIL with 28 groups passed and parasitics failed,
-and "20 passed, 2 failed" for the project's checks (sign-off, fill-bad). The misses:
+Release 1.1 is signed off. It is commit 9b68a24, layout r34 (`runs/r34_release_1_1.rst`). One
+`make signoff` from a clean clone of 9b68a24 (build/ empty, empty HOME, 8 threads) gave
+`SIGNOFF PASS halesia_uhs2: 29 passed` in `func`, `shift` and `capture` at every corner, and
+"24 passed, 0 failed" for the project's checks; `signoff run signoff/halesia_uhs2.toml
+--release` then passed on that build (`SIGNOFF PASS halesia_uhs2: 30 passed`, the record check
+among them). `runs/signoff.csv` holds the figures of that run (`--record`; they equal r33's,
+so the file did not change).
 
-- parasitics: one net (`net34906`, a repair buffer's net to three loads) has a split RC network
-  at every corner, as the same net name had on the r30 trial. Since r33 the flow has a stage of
-  its own between the antenna and finish stages (`make split-nets`, `flow/split_nets.py` and
-  `flow/split_nets.tcl`): it extracts the layout, lists each net whose RC network does not join
-  every pin, routes those nets again (a second round with the cells of the pins apart mirrored
-  in place), extracts once more, and the project check `split-nets-final` fails while a split
-  net remains; `split-nets-bad` shows the script failing a SPEF with a split net
-  (`tests/cases/split_net_case.spef`). No clean run has run the stage yet;
-- fill-bad: the test die of the fill's bad case had no Metal5, and the finish stage's fill stops
-  on such an input since it tops up Metal5. The die carries Metal5 since a0df87f, on which
-  `make fill-bad` passes; no clean run has run it.
+The figures of r34: setup +0.115 ns at slow and hold +0.055 ns at fast in func (sign-off),
+130.11 mW, 58,526 synthesized cells and 1,284,194 um2 of cells; the clock report met every
+group and class at slow, typical and fast (core in func 2.985 ns of insertion and 0.491 ns of
+skew at slow, shift groups at most 2.985 / 0.458 ns, g1's falling-edge flops 3.051 / 0.195 ns);
+hold buffers 2.26% of cell area; longest scan hop 1,642.9 um; static IR drop 0.616% on VDD and
+0.514% on VSS at 1.25 times the heavier load.
 
-Both rows were taken out of `signoff/pending` for the next clean run, which is expected to pass
-them.
+What release 1.1 changed since release 1.0 (layout r20, ab28f38), each with its run record:
+the capture registers' clock in shift (capture muxes for each strobe edge, r21, r22), the
+falling-edge branches and the trunk (r23, r31, r33), the timing of `scan_enable` and `rst_n`
+against the test protocol's dead periods (r21, r22), the crossing entries of the capture mode
+(r21), the flash clock's duty cycle and the read skew in the constraints, chains ordered by
+placement (r21), the link-stop fix of the burst engine, the Metal5 fill top-up (r31, r32), and
+the split-net stage (r34). Release 1.0 passed the sign-off command and is not signed off,
+because its clock report missed the clock target on the capture registers and falling-edge
+flops.
 
-Every other group of the sign-off passed, drc among them (r31's Metal5 window is filled), with
-setup +0.115 ns at slow and hold +0.055 ns at fast in func. The clock report met every group
-and class at slow, typical and fast, for the first time since release 1.0: g3 2.515 to
-2.895 ns (0.380 ns of skew) and g1's falling-edge flops 3.051 ns in shift at slow, and the core
-clock in func 2.985 / 0.491 ns. r33 carries the tree changes of c904f2b: the trunk runs down the
-core's west edge before it turns east and its nodes stand off the SRAMs (on r31 and r32 every
-trunk crossed the replay SRAM and was routed round it, which put the flash registers 0.14 to
-0.2 ns past their estimate), leaves more than 0.2 ns before the balance target are padded, and
-pairs of trunk inverters are counted to the nearest pair.
+The last miss before the release, r33 (c904f2b): the sign-off's parasitics check failed on one
+net, `net34906`, whose extracted RC network was split in two at every corner although lvs
+passed; the same net had it on the r30 trial. The piece apart, one load pin with its branch,
+meets the rest of the wire at one point only, where three Metal2 segments, a Metal3 jog and two
+vias meet, so the extraction's ordering of the wire loses the join there (read from the wire and
+the SPEF; the extractor's code was not read). The flow now has a stage of
+its own between the antenna and finish stages (`make split-nets`, `flow/split_nets.py` and
+`flow/split_nets.tcl`): it extracts the layout, lists each net whose RC network does not join
+every pin, routes those nets again (a second round with the cells of the pins apart mirrored in
+place), and extracts once more; the project check `split-nets-final` fails while a split net
+remains, and `split-nets-bad` shows the script failing a SPEF with a split net
+(`tests/cases/split_net_case.spef`). On r34 it rerouted `net34906` in its first round, and
+both later extractions found no split net.
 
-Earlier runs of this series (records `runs/r28_release_1_1.rst`, `runs/r31_release_1_1.rst`
-and `runs/r33_release_1_1.rst`):
+Earlier runs of this series (records `runs/r28_release_1_1.rst`, `runs/r31_release_1_1.rst`,
+`runs/r33_release_1_1.rst` and `runs/r34_release_1_1.rst`):
 
 - r28 (a768a7f): SIGNOFF FAIL (slack -0.338 ns on bank2's read path, `flash_clk` port skew
   0.855 ns), "19 passed, 3 failed";
@@ -47,15 +57,13 @@ and `runs/r33_release_1_1.rst`):
 - r31 (009a393): SIGNOFF FAIL on one Metal5 density window and two stale pending rows, clock
   report missed on g3's skew (0.649 ns) and g1's falling flash B flops (3.530 ns);
 - r32 (a707b63): SIGNOFF PASS (29 groups), "20 passed, 2 failed" (the clock report as on r31,
-  fill-bad).
+  fill-bad);
+- r33 (c904f2b): SIGNOFF FAIL (parasitics, `net34906`), "20 passed, 2 failed" (the sign-off,
+  fill-bad); the clock report met;
+- r34 (9b68a24): the release run.
 
-`--release` was not run, since the sign-off failed.
-
-Release 1.0 (layout r20, ab28f38) stays the last release. It passed the sign-off command
-(SIGNOFF PASS, and `--release` on its build) and is not signed off, because its clock report
-missed the clock target on the capture registers and falling-edge flops.
-
-`runs/signoff.csv` holds the figures of the r33 run (`--record`, c904f2b).
+`signoff/pending` is empty. What stays open is listed at the end of this file; none of it is a
+sign-off or project check miss.
 
 ## Test command
 
@@ -72,7 +80,7 @@ target script with its bad case. `make model` runs the Murphi models, `make x-ch
 `make shift-sim` the project's own netlist checks.
 
 `make signoff` runs outside CI. It builds the layout from the committed files to GDS (pad-side
-structures, tree, interface hold, route, ECO, antenna and finish stages) and the hand-off views
+structures, tree, interface hold, route, ECO, antenna, split-net and finish stages) and the hand-off views
 with their timing reports (`make views`). It then runs `signoff run signoff/halesia_uhs2.toml`
 (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) on cores 0 to 7 and, beside it on cores
 8 to 14, the project's own checks on the final database, each with the bad input it must fail
@@ -80,13 +88,15 @@ on: the clock report (insertion and skew of each group and each class of registe
 wires at three corners), the shift simulation through all eight chains with zero delay and with
 the fast corner's SDF, the four-state reset check, the hold-buffer share, the scan chain
 description, the pad-side structures, the front-end fill against the kit's density deck, the
-floorplan targets, the views check, the mutant proofs, the defect test, the link-stop test and the timing of
+floorplan targets, the split-net check on the last extraction of the split-net stage and on
+its bad SPEF, the views check, the mutant proofs, the defect test, the link-stop test and the timing of
 `scan_enable` and `rst_n` against the dead period (`make test-control`). Static IR drop at 1.25
 times the heavier load follows the sign-off, whose power it reads. It prints "N passed, M
 failed" and counts a SIGNOFF OPEN verdict as open, not passed.
 
-`.ci/run` passed in 10 minutes from a clean export of c55b128 with an empty HOME ("6 passed, 0
-failed"). Later commits change only documents.
+`.ci/run` passed in 13 minutes from a clean export of 9b68a24 with an empty HOME ("7 passed, 0
+failed", on cores 8 to 14 beside the release run). Later commits change only documents and run
+records.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
@@ -94,7 +104,7 @@ Python 3, and rumur for `make model`.
 
 ## Targets
 
-The table keeps the history of each figure. Figures marked r33 come from `make signoff` of c904f2b (sign-off run with `--record`, its project checks and `make views`). Figures marked r31 come from `make signoff` of 009a393 (sign-off run with `--record`, its project checks and `make views`). Figures marked r28 come from `make signoff` of a768a7f (sign-off run with `--record` and its project checks). Figures marked r23 are estimates from the tree
+The table keeps the history of each figure. Figures marked r34 come from `make signoff` of 9b68a24, release 1.1 (sign-off run with `--record`, its project checks, `make views`, and `--release` on the same build). Figures marked r33 come from `make signoff` of c904f2b (sign-off run with `--record`, its project checks and `make views`). Figures marked r31 come from `make signoff` of 009a393 (sign-off run with `--record`, its project checks and `make views`). Figures marked r28 come from `make signoff` of a768a7f (sign-off run with `--record` and its project checks). Figures marked r23 are estimates from the tree
 stage of dba1060 on r22's placement, figures marked r22 come from `make signoff` of
 7894d68 (sign-off run with `--record`, its project checks, and `make views` for the timing
 summaries), r21 from the trial build at the tree stage (placement estimates), r20 from `make
@@ -109,18 +119,18 @@ coverage and mutant figures are from the sign-off run of r22 on the current RTL.
 | flow-control reply | 6 link cycles | 4 | bench, link |
 | replay start | 9 link cycles | 4 | bench, link |
 | logic cells | about 45,000 (corrected from the first estimate of 31,000, r01) | 45,108 and 9,390 flops at a scoreboard depth of 8 (54,943 at 16) | r01, r14 synthesis |
-| setup, func, slow corner | met | -4.313 ns (r09); -0.0057 ns, 1 endpoint (r19); +0.120 ns (r20); +0.067 ns (r22); -0.338 ns, 3 endpoints (r28); +0.101 ns (r31); +0.115 ns (r33) | sign-off |
-| hold, func | met at every corner | -0.072 ns fast (r09); met at every corner, output hold included (r19, r20 +0.051 ns); met at every corner, +0.053 ns at fast (r22); met at every corner, sign-off hold figure +0.031 ns (r28); met at every corner, +0.053 ns at fast (r31); met at every corner, +0.055 ns at fast (r33) | sign-off |
-| setup and hold, shift and capture | met at every corner | -0.447 ns setup, -0.148 ns hold (r09); met (r14 to r22); r22 views: shift +6.412 / +0.060 ns, capture +3.100 / +0.053 ns | sign-off, `make views` |
-| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss); r23 tree stage (placement estimates): g0 falling-edge flops 3.257 / 0.327 ns at slow, every group and class met; r28: g0 in shift 3.826 / 1.154 ns and g2 3.502 / 0.980 ns at slow (miss), core in func 3.110 / 0.588 ns; r31: core in func 3.144 / 0.522 ns, g0 3.163 / 0.328 ns, g2 3.208 / 0.525 ns at slow (met), g3 2.622 to 3.271 ns, 0.649 ns of skew, and g1 falling-edge flops 3.530 ns in shift at slow (miss), every group and class met at typical and fast; r33: every group and class met at slow, typical and fast, core in func 2.985 / 0.491 ns, g3 2.895 / 0.380 ns and g1 falling-edge flops 3.051 / 0.195 ns in shift at slow | clock report on extracted wires (r23: tree stage) |
-| clock port skew | 0.6 ns | 0.94 to 1.11 ns (r09); 0.60029 ns (r19); met (r20); `flash_clk` 1.088 ns at slow, 0.840 at typical, 0.650 at fast, 8 of 46 registers (r22, miss); strobes met; `flash_clk` 0.855 ns at slow and 0.681 ns at typical, 3 of 46 registers (r28, miss); met (r31, r33) | sign-off clocks |
+| setup, func, slow corner | met | -4.313 ns (r09); -0.0057 ns, 1 endpoint (r19); +0.120 ns (r20); +0.067 ns (r22); -0.338 ns, 3 endpoints (r28); +0.101 ns (r31); +0.115 ns (r33); +0.115 ns (r34) | sign-off |
+| hold, func | met at every corner | -0.072 ns fast (r09); met at every corner, output hold included (r19, r20 +0.051 ns); met at every corner, +0.053 ns at fast (r22); met at every corner, sign-off hold figure +0.031 ns (r28); met at every corner, +0.053 ns at fast (r31); met at every corner, +0.055 ns at fast (r33); met at every corner, +0.055 ns at fast (r34) | sign-off |
+| setup and hold, shift and capture | met at every corner | -0.447 ns setup, -0.148 ns hold (r09); met (r14 to r22); r22 views: shift +6.412 / +0.060 ns, capture +3.100 / +0.053 ns; r34 views: shift +6.477 / +0.057 ns, capture +3.478 / +0.072 ns (worst setup at slow / worst hold over three corners) | sign-off, `make views` |
+| clock insertion, skew | 3.5 ns, 0.6 ns | r09 tree 3.83 to 4.85 ns (miss); r20: core 2.81 ns and 0.40 ns at slow; falling-edge flops of g0 and g1 4.05 ns and 0.96 ns, capture registers 5.20 ns in shift at slow (miss); r22: core 2.916 / 0.414 ns, shift groups up to 3.069 / 0.463 ns, capture registers 3.147 ns, g1 falling-edge flops 3.322 / 0.125 ns at slow (met); g0 falling-edge flops 3.895 / 0.718 ns at slow and 2.703 / 0.607 ns at typical (miss); r23 tree stage (placement estimates): g0 falling-edge flops 3.257 / 0.327 ns at slow, every group and class met; r28: g0 in shift 3.826 / 1.154 ns and g2 3.502 / 0.980 ns at slow (miss), core in func 3.110 / 0.588 ns; r31: core in func 3.144 / 0.522 ns, g0 3.163 / 0.328 ns, g2 3.208 / 0.525 ns at slow (met), g3 2.622 to 3.271 ns, 0.649 ns of skew, and g1 falling-edge flops 3.530 ns in shift at slow (miss), every group and class met at typical and fast; r33: every group and class met at slow, typical and fast, core in func 2.985 / 0.491 ns, g3 2.895 / 0.380 ns and g1 falling-edge flops 3.051 / 0.195 ns in shift at slow; r34: every group and class met at slow, typical and fast, with r33's figures | clock report on extracted wires (r23: tree stage) |
+| clock port skew | 0.6 ns | 0.94 to 1.11 ns (r09); 0.60029 ns (r19); met (r20); `flash_clk` 1.088 ns at slow, 0.840 at typical, 0.650 at fast, 8 of 46 registers (r22, miss); strobes met; `flash_clk` 0.855 ns at slow and 0.681 ns at typical, 3 of 46 registers (r28, miss); met (r31, r33, r34) | sign-off clocks |
 | `scan_enable` and `rst_n` after the pins | 12.5 ns (dead period of two test periods) | 14.1 and 14.3 ns at slow on the r21 trial (miss, unrepaired nets); r22: scan_enable 8.91 ns and rst_n 8.16 ns at the group gates at slow, every endpoint class met at every corner | `make test-control` |
-| utilization | 53% of the free core | 51.4% (r09); 51.5%, 62.9% with repair buffers (r20); 51.5%, 63.0% with repair buffers (r22) | `make final-targets` |
-| hold buffers | under 8% of cell area | 2.67% (r09); 2.39% (r20); 2.30% (1,790 cells, r22); 2.32% (1,822 cells, r31); 2.26% (r33) | `make hold-share` |
-| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | 4.68% VSS (r09, miss); 0.41% VDD and 0.36% VSS (r20); 0.45% (5.4 mV) on the worse rail at 128.96 mW (r22 sign-off); the project script reads 0.566% on VDD and 0.458% on VSS at 1.25 times the heavier, functional load (r22) | sign-off ir, `make ir-drop` |
-| DRC | no marker | clean (r19, r20); clean (r22) | sign-off drc |
-| LVS | clean | 25 of 25 items (r09 to r20); 25 of 25 (r22) | sign-off lvs |
-| antenna | none | 81 nets (r09); none after the antenna stage (r12 to r22) | sign-off, antenna stage |
+| utilization | 53% of the free core | 51.4% (r09); 51.5%, 62.9% with repair buffers (r20); 51.5%, 63.0% with repair buffers (r22); 51.5%, 63.6% with repair buffers (r34) | `make final-targets` |
+| hold buffers | under 8% of cell area | 2.67% (r09); 2.39% (r20); 2.30% (1,790 cells, r22); 2.32% (1,822 cells, r31); 2.26% (r33); 2.26% (r34) | `make hold-share` |
+| static IR drop | 1.6% at the functional workload; 2% at 1.25 times the heavier load | 4.68% VSS (r09, miss); 0.41% VDD and 0.36% VSS (r20); 0.45% (5.4 mV) on the worse rail at 128.96 mW (r22 sign-off); the project script reads 0.566% on VDD and 0.458% on VSS at 1.25 times the heavier, functional load (r22); the project script 0.616% on VDD and 0.514% on VSS at 1.25 times the heavier, functional load, 0.403% and 0.333% in shift (r34) | sign-off ir, `make ir-drop` |
+| DRC | no marker | clean (r19, r20); clean (r22); clean (r34) | sign-off drc |
+| LVS | clean | 25 of 25 items (r09 to r20); 25 of 25 (r22); 25 of 25 (r34) | sign-off lvs |
+| antenna | none | 81 nets (r09); none after the antenna stage (r12 to r22, r34) | sign-off, antenna stage |
 | shift groups | a quarter each, within 2% | 2,351 to 2,359 of 9,420 (r05); 2,343 to 2,350 of 9,386 (r14) | r05, r14 |
 | chains | F mod 8 at ceil(F/8) | 1,174 x 2 and 1,173 x 6 of 9,386 (r14 to r19); 1,174 x 6 and 1,173 x 2 of 9,390 (r22) | `make chain-report` |
 | longest scan hop | as short as placement allows | 3,164 um before and 1,708 um after ordering by placement, on the same placement (r21 trial); 1,918 um, 302 of 9,382 hops buffered (r22) | `make chain-report` |
@@ -185,18 +195,17 @@ Fixed at their cause since r10, each with its run record:
 - the clock target on the final layout (r31: g3 skew 0.649 ns, g1's falling flash B flops
   3.530 ns in shift at slow): the trunk runs round the replay SRAM instead of across it, and
   early leaves are padded to the balance target; r33 met every group and class at three corners.
+- a net whose extracted RC network is split although lvs joins it (`net34906`, r30 trial and
+  r33): the split-net stage reroutes such nets and checks the extraction again (r34).
 
 Open:
 
-- release 1.1: r33 (c904f2b) fails the sign-off's parasitics on one net with a split RC
-  network, and the project's fill-bad on a test die without Metal5 (fixed in a0df87f, not in a
-  clean run). Both are in `signoff/pending`;
 - one tap net of the trunk still has an SRAM across it (`flash_trunk_g0_a_west_2_net` beside
   bank0), and so do three nets of the forwarded flash B strobe, on c904f2b's tree database;
 - the ECO stage repairs no clock net; a clock net that the router takes around stays as routed;
-- a net can come out of detailed routing with its RC network split in two, seen only by the
-  sign-off's parasitics check: `net34906` on the r30 trial and on r33 (another driver and loads
-  each time), none on r31. The flow has no check of its own that finds and reroutes such a net;
+- the split-net stage's second round (the cells of the pins apart mirrored in place) has run
+  only on a trial that forced it (t37); on r34 the first round was enough. A net still split
+  after both rounds leaves the flow going on and fails `split-nets-final`;
 - the route stage's floor for detailed routing is -3.0 ns since r23 (was -1.0 ns), resting on
   the ECO stage sizing the single nets that the incremental route takes around;
 - mutants of the bench's draw on the current RTL: 0 is caught by its directed run at the burst
@@ -236,4 +245,4 @@ Open:
 - the timed shift simulation checks no setup or hold time (Icarus skips every SDF timing check)
   and its capture takes unknowns from the SRAM read data into 608 flops;
 - the hand column of the drop budget (design review, rows 20 and 21) is not corrected;
-- `signoff run --release` was not run on r22, r23, r28, r31, r32 or r33.
+- `signoff run --release` was not run on r22, r23, r28, r31, r32 or r33; it passed on r34.
