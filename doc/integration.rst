@@ -310,7 +310,8 @@ each port, which include the scan outputs driven by the die.
 Capture is timed by the sign-off as a mode of its own (``flow/halesia_uhs2_capture.sdc``), with
 the test clock at 12.5 ns and each tree pulsed once in a frame of eight test clocks. The paths
 between trees, which capture clocks 2 and 3 take from the trees pulsed before them, are timed
-there, and setup and hold meet at the slow, typical and fast corners (run r20: +1.52 ns setup at slow, +0.051 ns hold at fast). A slower
+there, and setup and hold meet at the slow, typical and fast corners (run r20: +1.52 ns setup at slow, +0.051 ns hold at fast;
+run r34, release 1.1: +3.478 ns setup at slow, +0.072 ns hold at fast). A slower
 capture clock only adds to their margin.
 
 Pattern sequence
@@ -365,13 +366,15 @@ that strobe falls in the test period before the shift cycle, which for shift cyc
 dead period.
 
 Shift setup and hold meet at the slow, typical and fast corners with the 80 MHz test clock
-(run r20: +4.93 ns setup at slow, +0.052 ns hold at fast), the scan inputs and outputs included.
+(run r20: +4.93 ns setup at slow, +0.052 ns hold at fast; run r34, release 1.1: +6.477 ns setup at
+slow, +0.058 ns hold at fast), the scan inputs and outputs included.
 
 Supply
 ~~~~~~
 
 The tester supplies the VDD and IOVDD pads at their voltages in operation (see Package and
-board). The IR-drop script puts the average core power in shift at 66.6 mW (about 55 mA, r09).
+board). The IR-drop script puts the average core power in shift at 66.6 mW (about 55 mA, r09)
+and 58.2 mW (about 49 mA, r34, release 1.1).
 This is an estimate at the typical corner, with each scan flop toggling on half the edges of
 its group clock. Each test clock edge in shift switches one group, which is about 2,355 flops
 and the part of each tree behind its group gate. The current step per edge is therefore about
@@ -379,7 +382,8 @@ a quarter of what one clock on all flops would draw. Capture clock 1 switches th
 tree (see Capture), about three times the flops of a shift edge, and is the largest single step
 of the pattern. No peak current is given, because no transient analysis has been made. The
 sign-off's static drop at the shift load (0.18% on VDD and 0.15% on VSS at 39.9 mW, run r20) and at the functional workload
-(0.41% on VDD and 0.36% on VSS at 128.6 mW, run r20) are given in the halesia-uhs2 specification, section Power.
+(0.41% on VDD and 0.36% on VSS at 128.6 mW, run r20; 0.49% on VDD and 0.41% on VSS at 130.1 mW, run
+r34) are given in the halesia-uhs2 specification, section Power.
 
 Checks
 ~~~~~~
@@ -408,7 +412,8 @@ less than one test period after a rising edge of ``core_clk`` or less than 15 ns
 next one. ``run.py --bad live-enable`` changes them between live test clocks
 (``tests/cases/shift_live_enable.py``) and passes only if the simulation fails on that check.
 The simulation passed on the placed database built after r20. Its capture took unknowns from
-the SRAM read data into 608 flops.
+the SRAM read data into 608 flops. On r34's final database (release 1.1) it passed, with 611
+unknowns captured.
 
 ``make shift-sim-sdf`` runs the same simulation with the delays of the fast corner, written from
 the database as SDF. It shows that the chains shift, capture and unload and that the outputs
@@ -417,7 +422,9 @@ entry of the SDF, so a violation shows only where it corrupts a bit. The slow co
 simulated, and the SRAMs run without delays. Setup and hold are checked by the shift and
 capture constraints, and the paths from ``scan_enable`` and ``rst_n`` by ``make test-control``.
 On the database after the clock tree built after r20 (placement estimates) the run passed,
-Icarus skipped all 9,409 TIMINGCHECK entries and the capture again took 608 unknowns.
+Icarus skipped all 9,409 TIMINGCHECK entries and the capture again took 608 unknowns. On r34's
+final database (release 1.1, extracted wires of the fast corner) it passed in 25 minutes, Icarus
+skipped all 9,409 TIMINGCHECK entries and the capture took 611 unknowns.
 
 The timed run needs a database with a clock tree. On the placed database built after r20 the
 group clocks reach the flops up to 24 ns after the pad at the fast corner. The scan inputs, which
