@@ -95,8 +95,8 @@ times the heavier load follows the sign-off, whose power it reads. It prints "N 
 failed" and counts a SIGNOFF OPEN verdict as open, not passed.
 
 `.ci/run` passed in 13 minutes from a clean export of 9b68a24 with an empty HOME ("7 passed, 0
-failed", on cores 8 to 14 beside the release run). Later commits change only documents and run
-records.
+failed", on cores 8 to 14 beside the release run), and in 12 minutes from an export of 0f4f9ad
+(all cores). Later commits change only documents and run records.
 
 The project needs, as installed: `signoff` (its sign-off command), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout,
