@@ -45,7 +45,7 @@ The stage
 
 ``flow/split_nets.py`` stops (exit 2) on a line that it does not read, a file without a net or a
 net without its end. ``make split-nets-bad`` runs it on ``tests/cases/split_net_case.spef``, a
-SPEF written by hand with one net in two pieces, and passes only when the script fails it and
+small SPEF written for the check, with one net in two pieces, and passes only when the script fails it and
 names the net; it runs in CI and in ``make signoff``.
 
 Trials on the rebuilt route database
