@@ -365,13 +365,13 @@ response. Unlisted addresses read 0 and ignore writes.
    * - 0x01
      - ``CONTROL``
      - read, write
-     - 0x0001
+     - 0x0000
      - bit 0 writes enabled, which drives ``fa_wp_n`` and ``fb_wp_n``
    * - 0x02
      - ``STATUS``
      - read, write 1 to clear
      - 0x0000
-     - bit 0 link reset seen, bit 1 flash reset seen, bit 2 a packet was dropped by a reset, bit 3 a task was ended by a reset, bit 4 CRC error seen, bit 5 malformed packet seen, bit 6 die failure seen
+     - bit 0 link reset seen, bit 1 flash reset seen, bit 2 a packet was dropped by a reset, bit 3 a task was ended by a reset, bit 4 CRC error seen, bit 5 malformed packet seen, bit 6 die failure seen, bit 7 a write command was rejected as write protected
    * - 0x03
      - ``RESET``
      - write
@@ -407,6 +407,15 @@ response. Unlisted addresses read 0 and ignore writes.
      - read, write
      - 0x0000
      - free for the host
+
+Writes are disabled after ``rst_n`` and after every core reset, because ``CONTROL`` resets to
+0x0000. Until the host writes ``CONTROL`` bit 0 as 1, ``fa_wp_n`` and ``fb_wp_n`` stay low and
+every write ``CMD`` is answered ``REJECTED`` with value 4. A read ``CMD`` is not affected.
+
+``STATUS`` bit 7 is set in the cycle in which a ``REJECTED`` with value 4 is loaded into the
+response register, and cleared by a ``STATUS`` write with bit 7 as 1. As for the other bits, a
+new event wins over a clear. A rejection loaded in the same cycle as a clearing write leaves
+bit 7 set, so the host reads 1 and must clear it again after it has seen that response.
 
 The error counters and ``STATUS`` bits 0, 4 and 5 are kept in the core domain from events
 that the link domain reports. They therefore count only what arrives while the core is out of
