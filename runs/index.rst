@@ -357,8 +357,8 @@ History of the figures
 ----------------------
 
 The README gives one current figure for each target. The figures of earlier runs and releases,
-and the longer notes that the README carried up to release 1.1, are kept below as they were
-written there.
+and the longer notes that the README carried up to release 1.1, are kept below with the facts
+and figures unchanged.
 
 Release 1.1 (r34)
 ~~~~~~~~~~~~~~~~~
