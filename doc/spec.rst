@@ -726,6 +726,112 @@ Scan flops are swapped in after the floorplan and before the power grid, and cha
 stitched by location after the groups are balanced. The RTL ties the chain ends low, and the
 stitching script puts a multiplexer selected by ``test_mode`` ahead of each scan-output pad.
 
+Timing exceptions
+-----------------
+
+Each mode is timed with its own SDC: ``func`` for operation, ``shift`` and ``capture`` for scan.
+Every exception has its reason in a comment beside it. In ``func`` the test pins are held low,
+one check arc of the scan flops is disabled, and the asynchronous inputs and the clock crossings
+are bounded instead of timed. Each bound is a ``set_max_delay -ignore_clock_latency`` with a
+``set_false_path -hold`` on the same paths. The test modes hold the test pins and the strobe
+pads, disable the check arc of the scan flops that the mode does not sample, and bound ``rst_n``
+to one test period. Capture also cuts the paths to the load pulse, which samples no register.
+
+An endpoint counts for an exception when a path that the exception's own ``-from``, ``-through``
+and ``-to`` lists select ends there, on the side that the exception acts on (setup for a bound,
+hold for a hold cut). A disabled check arc counts the endpoints at its ``-to`` pin that have a
+path once the arc is enabled again, and a constant counts the endpoints that it alone holds at 0
+or 1. The false paths are held back while the exceptions are counted, so that none hides the
+paths of another. The count of a bounded input includes its pad pin and any pin without a check
+on its net (an antenna diode or a gate input), at which OpenSTA ends a bounded path.
+
+.. list-table:: Endpoints covered by each exception (release 1.1 layout, run r34)
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - covers and why
+     - endpoints
+   * - ``test_mode`` held
+     - func (0), shift and capture (1)
+     - In operation it selects the functional clocks at the tree muxes and lifts the pad and
+       reset test holds, which fixes the enable and test pins of the clock gates. In test mode it
+       puts the test clock on every tree and holds the 30 functional outputs at their idle levels.
+     - 29, 64, 64
+   * - ``scan_enable`` held
+     - func (0), shift (1), capture (0)
+     - Low in operation and in capture. High in shift, where it shifts the chains and steps the
+       group gates. It fixes the scan enable pins of the 9,390 scan flops, and in shift also the
+       memory enables.
+     - 9,419, 9,506, 9,395
+   * - ``fa_dqs`` and ``fb_dqs`` held low
+     - shift, capture
+     - The strobe pads are driven low throughout test mode.
+     - 4, 4
+   * - check from CLK to SCD disabled on the scan flops
+     - func, capture
+     - With ``scan_enable`` low no scan flop samples SCD, but OpenSTA ignores the cell's when
+       conditions and would time the chain hops between trees as crossings or capture paths.
+     - 9,390, 9,390
+   * - check from CLK to D disabled on the scan flops
+     - shift
+     - Every scan flop takes SCD while ``scan_enable`` is high, so D is not sampled in shift.
+     - 9,384
+   * - ``fa_rb_n`` and ``fb_rb_n`` bounded to 20.0 ns, hold cut
+     - func
+     - The ready input is asynchronous to the strobe and lands on the ready synchronizer of each
+       ``flash_phy``, so it is bounded to one flash period, and any synchronizer edge may take it.
+     - 5 (2 at the synchronizers), the hold cut none
+   * - ``rst_n`` bounded, removal cut
+     - func (8.695 ns), shift and capture (12.5 ns)
+     - In operation ``rst_n`` asserts the domain resets asynchronously and is released through
+       the six release synchronizers (12 reset pins), so it is bounded to one core period. In
+       test mode it drives every register reset directly (7,402 reset pins) and is held high
+       while the test clock runs, so it is bounded to one test period.
+     - 14, 7,404, 7,407, the removal cut none
+   * - ``link_clk`` to ``core_clk`` bounded to 8.695 ns, hold cut
+     - func
+     - Link words reach synchronizers or FIFO entries that a synchronized Gray pointer releases.
+       One core period keeps the pointer skew under a clock, and any capture edge serves.
+     - 192, 192
+   * - ``core_clk`` to ``link_clk`` bounded to 8.695 ns, hold cut
+     - func
+     - Transmit words, the reserve Gray count and the stops, bounded in the same way.
+     - 87, 87
+   * - ``flash_clk`` to ``core_clk`` bounded to 8.695 ns, hold cut
+     - func
+     - Flash words and stop returns reach synchronizers or pointer-released FIFO entries.
+     - 182, 182
+   * - ``core_clk`` to ``flash_clk`` bounded to 8.695 ns, hold cut
+     - func
+     - Core words, ``writes_enabled`` and the stops, bounded in the same way.
+     - 133, 133
+   * - hold cut between the load pulses of different trees
+     - capture
+     - The load pulse reaches all three trees on one edge, but every scan flop then takes SCD and
+       the memories are held off, so no D pin is sampled there. The cut is written for all six
+       pairs of trees, and the link to flash and flash to link pairs have no path.
+     - 588 (core to link 85, core to flash 131, link to core 191, flash to core 181)
+   * - tester inputs to the load pulses cut
+     - capture
+     - The inputs reach the load pulse only at D pins, which it does not sample.
+     - 51
+
+The report of ``flow/exception_report.tcl`` (``make exception-report``) on the release 1.1
+layout, run r34, counts 29 exceptions (15 in ``func``, 6 in ``shift`` and 8 in ``capture``) and
+52,150 timed endpoints (17,669, 16,828 and 17,653). The path exceptions act on 16,059 of them
+(609, 7,404 and 8,046), the disabled arcs remove the checks of 28,164 endpoints and the
+constants hold 28,485. The sign-off of the same run gives the same 29 exceptions and 52,150 timed
+endpoints, and 31,487 excepted endpoints. That figure adds up, exception call by exception call,
+the endpoints that each path exception matches on setup and hold paths together, and the report's
+sum of the same is also 31,487. It is about twice 16,059 because each bound and its hold cut
+match the same endpoints, and it leaves out the disabled arcs and the constants.
+
+Note that the hold cuts on ``rst_n`` and ``rb_n`` act on no path. Neither input has an input
+delay, so no hold or removal check starts there, and the cuts match their endpoints only through
+the setup paths of the bound. They stand beside each bound as the sign-off asks of every
+asynchronous input, and take effect only if an input delay is ever given.
+
 Floorplan
 ---------
 
