@@ -379,7 +379,7 @@ clock-report-bad: $(CLOCK_DB)
 	  echo "clock_report failed tests/cases/clock_tight_limit.args, as it must"; \
 	else echo "clock_report did not fail tests/cases/clock_tight_limit.args (exit $$status)"; exit 1; fi
 
-include flow/eco.mk flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk tests/mutant_proofs/proofs.mk tests/defects/defects.mk flow/test_control.mk
+include flow/eco.mk flow/eco_bench.mk flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk tests/mutant_proofs/proofs.mk tests/defects/defects.mk flow/test_control.mk flow/exceptions.mk
 
 # the whole sign-off outside CI. the layout is built from the committed sources, then the sign-off
 # command and the project checks run on the final database, each check beside the bad input it

@@ -10,7 +10,8 @@ with open(source) as handle:
 
 
 def moved(path):
-    return f"{copy}/{path}" if path.startswith(("rtl/", "tb/", "model/")) else path
+    folder = path.split("/")[0]
+    return f"{copy}/{path}" if folder in ("rtl", "tb", "model") else path
 
 
 design["files"] = [moved(path) for path in design["files"]]

@@ -6,8 +6,8 @@ design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/flow/1_synth.v"
-odb = "build/eco/flow/final.odb"
-gds = "build/eco/flow/final.gds"
+odb = "build/eco/flow/eco_final.odb"
+gds = "build/eco/flow/eco_final.gds"
 
 [frozen]
 start = "build/flow/final.odb"

@@ -1,0 +1,123 @@
+# new cells of the functional ECO are legalized into free sites beside their targets, with every
+# start cell locked, and only the nets that the edit touched (ECO_NETS) are routed again
+source [file dirname [info script]]/load.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+set in [open $::env(ECO_NETS)]
+set lines [split [string trim [read $in]] "\n"]
+set names [lmap line $lines {lindex [split $line " "] 0}]
+close $in
+
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental -allow_congestion -congestion_iterations 5
+
+# each pin is disconnected and connected again, which marks the net for the incremental route.
+# a net that the edit created is made again here, since the router's net list is read at the start
+# of the incremental route and leaves a net that it never saw unrouted
+foreach line $lines {
+  lassign [split $line " "] name origin
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    puts "eco_route.tcl: no net $name"
+    exit 1
+  }
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  if {$origin == "new"} {
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+# a rewired pin can take a long net unbuffered: on trial t38 the write-enable register's output
+# reached both flash ports' synchronizers over 1 mm of one wire, and the router ended with 143
+# shorts of it to the Metal5 supply straps. repair_design cannot serve here, since it also sizes
+# and buffers start cells, so each load of an ECO net beyond 400 um of its driver gets a chain of
+# buffers on the straight line between them, one every 400 um
+set in [open $::env(ECO_LOADS)]
+set new_loads [dict create]
+foreach line [split [string trim [read $in]] "\n"] {
+  lassign [split $line " "] inst pin
+  dict set new_loads $inst/$pin 1
+}
+close $in
+set step [expr {400 * $dbu}]
+set buffer_count 0
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver == {}} {
+    continue
+  }
+  lassign [pin_point $driver] x0 y0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $new_loads $load]} {
+      continue
+    }
+    lassign [pin_point $iterm] x1 y1
+    set pieces [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($step)))}]
+    set load_net $name
+    for {set k [expr {$pieces - 1}]} {$k >= 1} {incr k -1} {
+      set x [expr {($x0 + ($x1 - $x0) * $k / double($pieces)) / $dbu}]
+      set y [expr {($y0 + ($y1 - $y0) * $k / double($pieces)) / $dbu}]
+      incr buffer_count
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $load_net] -load_pins [get_pins $load] \
+        -location [list $x $y] -buffer_name eco_buffer_$buffer_count -net_name eco_buffer_net_$buffer_count
+      set load eco_buffer_$buffer_count/A
+    }
+  }
+}
+puts "eco buffers on long nets: $buffer_count"
+detailed_placement
+check_placement -verbose
+global_connect
+
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+set unrouted 0
+foreach name $names {
+  if {[[$block findNet $name] getWire] == "NULL"} {
+    puts "unrouted $name"
+    incr unrouted
+  }
+}
+set drc [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set violations [regexp -all {violation type} [read $drc]]
+close $drc
+puts "eco nets [llength $names], unrouted $unrouted, routing violations $violations"
+if {$unrouted > 0 || $violations > 0} {
+  exit 1
+}
+write_db $::env(STAGE_OUTPUT)
