@@ -1359,3 +1359,61 @@ Commit 8080b1e gives each strobe edge its own capture mux (see Read capture wind
 clock report's 5.20 ns on the capture registers of r20, and 64af05e takes the reset off the
 capture registers, for the recovery miss at global route of the r21 trial. Neither changes
 behaviour at the pins in operation.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the register block on the taped-out layout of release 1.1 (commit 9b68a24,
+run r34). ``CONTROL`` resets to 0x0000, so writes stay disabled until the host enables them,
+and ``STATUS`` bit 7 records a write command rejected as write protected (interface document,
+section Registers). The base layers are fixed at that point, so nothing of the release 1.1
+database moves except what the change needs.
+
+The RTL, bench and model changes are patches that make applies to copies of ``rtl/`` and
+``tb/`` in the build folder, so that release 1.1 stays buildable from the same commit. The base
+is the final database that make builds from the release 1.1 sources, and its DEF must equal
+r34's section by section (digest in ``runs/r34_final_def_digest.txt``).
+
+The cell patch is derived from the release 1.1 synthesized netlist and the netlist synthesized
+from the patched RTL with the same settings. Both are simulated on the same random values at
+ports, pads, macros and registers (registers matched by output net or name), a new net takes the
+released net whose values it repeats, and the registers and pins whose driving net has no such
+match get their fan-in cone from the new netlist as far as matched nets. Released gates left
+with no load are removed. The sign-off's equivalence check proves the result against the new
+netlist.
+
+Release 1.1 has no spare cells, so the ECO uses all layers: new cells go into free sites beside
+their fan-in and fan-out with every start cell locked, and the nets they touch are routed again.
+Spare cells for metal-only changes are planned for the next base build.
+
+The new ``STATUS`` bit 7 register is a scan flop on the leaf clock net of the nearest register
+of the same clock gate and reset, in that tree's shift group. It is stitched into the shortest
+chain, after that chain's flop of the same group, clock tree and edge nearest to it, so that the
+order of the shift groups along each chain stays as it was. With 9,391 flops, seven chains hold
+1,174 flops and one holds 1,173.
+
+The patch itself is 40 gates and one register. Cells added also count the buffers that isolate a
+new load on a start net more than 100 um from its driver and that break a new wire every
+400 um, and any antenna diodes of the repair stage; cells removed count the start gates and
+buffers left with no load. The sign-off's ``frozen`` check reports each of these figures, and
+its ``except`` list names every removed start cell and the new clock-tree sink.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+
+   * - item
+     - target
+   * - cells added (new gates, the new register, buffers on new long loads, diodes)
+     - at most 100
+   * - start cells removed (gates and buffers left with no load)
+     - at most 60
+   * - start cells resized
+     - 0
+   * - start cells moved
+     - 0
+   * - nets routed again
+     - at most 400
+   * - setup and hold in ``func``, ``shift`` and ``capture`` at every corner of the sign-off
+     - met, and reported beside release 1.1's worst slack of the same mode and corner
+   * - scan
+     - chains F mod 8 at ceil(F/8) flops, shift groups within 2% of each other

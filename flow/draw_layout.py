@@ -18,6 +18,7 @@ parser.add_argument("--layer-properties",
                     default=os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"))
 parser.add_argument("--size", type=int, default=1600)
 parser.add_argument("--levels", type=int, default=0, help="hierarchy levels to draw, 0 for all")
+parser.add_argument("--marks", help="cells to mark, a line each: name and box in um")
 arguments = parser.parse_args()
 
 if not os.path.isfile(arguments.gds) or os.path.getsize(arguments.gds) == 0:
@@ -83,6 +84,29 @@ node.source = f"1000/0@{index + 1}"
 node.fill_color = node.frame_color = 0x000000
 node.dither_pattern = 0
 view.insert_layer(view.end_layers(), node)
+
+# marked cells in red frames, each at least 16 pixels wide
+if arguments.marks:
+    marks = layout.layer(1010, 0)
+    count = 0
+    for line in open(arguments.marks):
+        words = line.split()
+        if len(words) != 5:
+            sys.exit(f"draw_layout: {arguments.marks}: unread line {line.strip()}")
+        x0, y0, x1, y1 = (float(word) / layout.dbu for word in words[1:])
+        grow = max(0.0, 16 * pixel - (x1 - x0)) / 2
+        top.shapes(marks).insert(db.Box(int(x0 - grow), int(y0 - grow), int(x1 + grow), int(y1 + grow)))
+        count += 1
+    if count == 0:
+        sys.exit(f"draw_layout: {arguments.marks} names no cell")
+    node = lay.LayerPropertiesNode()
+    node.source = f"1010/0@{index + 1}"
+    node.frame_color = 0xff0000
+    node.fill_color = 0xff0000
+    node.dither_pattern = 1
+    node.width = 3
+    view.insert_layer(view.end_layers(), node)
+    print(f"draw_layout: {count} cells marked")
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

@@ -33,7 +33,7 @@ define eco_stage
 	echo "$(4) $$(($$(date +%s) - start)) s" >> $(ECO_LOGS)/times.txt
 endef
 
-.PHONY: eco-synth eco-patch eco-edit eco-route eco-base-check eco-base-check-bad eco-split-nets-final eco-views eco-hold-share eco-final-targets eco-signoff
+.PHONY: eco-synth eco-patch eco-edit eco-route eco-base-check eco-base-check-bad eco-frozen-list eco-frozen-list-bad eco-slack-table eco-slack-table-bad eco-layout-picture eco-split-nets-final eco-views eco-hold-share eco-final-targets eco-signoff
 
 # the patched RTL synthesized with the release's own settings
 $(ECO_FLOW)/1_synth.v: $(ECO_BUILD)/src.stamp flow/config.mk $(SDC_FUNC)
@@ -74,7 +74,7 @@ endef
 $(ECO_REPORTS)/route_timing.txt: $(ECO_FLOW)/eco_route.odb flow/eco_timing.tcl flow/extract.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 	$(call ECO_EXTRACT,$<,$(ECO_FLOW)/route_timing,slow fast)
 	$(call eco_timing,$<,$(ECO_FLOW)/route_timing)
-	cat $(ECO_REPORTS)/route_timing_*.txt > $@
+	cat $(foreach mode,$(ECO_TIMING_MODES),$(foreach corner,slow fast,$(ECO_REPORTS)/route_timing_$(mode)_$(corner).txt)) > $@
 	rm -f $(ECO_FLOW)/route_timing_*.spef
 
 eco-synth: $(ECO_FLOW)/1_synth.v
@@ -151,8 +151,38 @@ eco-final-targets: $(ECO_FINAL)
 	openroad -python -exit -no_init flow/check_targets.py --odb $< --halo $(MACRO_HALO) \
 	  --config flow/config.mk --report $(ECO_REPORTS)/final_targets.txt
 
+# the [frozen] except list of the ECO configuration equals the start cells that the edit removed
+# and the registers it added
+ECO_TOML = signoff/halesia_uhs2_eco.toml
+eco-frozen-list: $(ECO_FLOW)/eco_edit.odb
+	python3 flow/eco_frozen_list.py --toml $(ECO_TOML) --edit-report $(ECO_REPORTS)/eco_edit.txt
+
+# bad case, the edit report with its first removed cell taken out
+eco-frozen-list-bad: $(ECO_FLOW)/eco_edit.odb
+	@mkdir -p $(ECO_LOGS)
+	@sed -f tests/cases/eco_edit_unlisted.sed $(ECO_REPORTS)/eco_edit.txt > $(ECO_LOGS)/eco_edit_bad.txt
+	@python3 flow/eco_frozen_list.py --toml $(ECO_TOML) --edit-report $(ECO_LOGS)/eco_edit_bad.txt > $(ECO_LOGS)/frozen_list_bad.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "under \[frozen\] except and not changed" $(ECO_LOGS)/frozen_list_bad.txt; then \
+	  echo "flow/eco_frozen_list.py failed tests/cases/eco_edit_unlisted.sed, as it must"; \
+	else cat $(ECO_LOGS)/frozen_list_bad.txt; echo "flow/eco_frozen_list.py did not fail tests/cases/eco_edit_unlisted.sed (exit $$status)"; exit 1; fi
+
+# slack of each mode and corner on the ECO views beside release 1.1's (r34's views)
+eco-slack-table: eco-views
+	cat $(foreach mode,func shift capture,$(foreach corner,slow typ fast,$(ECO_FLOW)/views/reports/timing_$(mode)_$(corner).txt)) \
+	  > $(ECO_REPORTS)/views_timing.txt
+	python3 flow/eco_slack_table.py runs/r34_views_timing.txt $(ECO_REPORTS)/views_timing.txt | tee $(ECO_REPORTS)/slack_table.txt
+
+# bad case, r34's summary against one with a hold miss
+eco-slack-table-bad:
+	@mkdir -p $(ECO_LOGS)
+	@sed -f tests/cases/views_hold_miss.sed runs/r34_views_timing.txt > $(ECO_LOGS)/views_hold_miss.txt
+	@python3 flow/eco_slack_table.py runs/r34_views_timing.txt $(ECO_LOGS)/views_hold_miss.txt > $(ECO_LOGS)/slack_table_bad.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL" $(ECO_LOGS)/slack_table_bad.txt; then \
+	  echo "flow/eco_slack_table.py failed tests/cases/views_hold_miss.sed, as it must"; \
+	else echo "flow/eco_slack_table.py did not fail tests/cases/views_hold_miss.sed (exit $$status)"; exit 1; fi
+
 ECO_SIGNOFF = taskset -c $(SIGNOFF_CPUS) signoff run signoff/halesia_uhs2_eco.toml -j $(NUM_CORES)
-ECO_STEPS = eco-base-check eco-base-check-bad clock-report clock-report-bad shift-sim shift-sim-sdf hold-share-bad \
+ECO_STEPS = eco-base-check eco-base-check-bad eco-frozen-list eco-frozen-list-bad eco-slack-table eco-slack-table-bad clock-report clock-report-bad shift-sim shift-sim-sdf hold-share-bad \
   eco-hold-share chain-report chain-report-bad eco-split-nets-final split-nets-bad views-check views-check-bad \
   test-control test-control-bad eco-final-targets
 ECO_LATE_STEPS = ir-drop ir-drop-bad
@@ -180,3 +210,9 @@ eco-signoff: $(ECO_FINAL) eco-views
 	if [ $$open -eq 1 ]; then echo "$$passed passed, $$open open, $$failed failed"; \
 	else echo "$$passed passed, $$failed failed"; fi; \
 	[ $$failed -eq 0 ] && [ $$open -eq 0 ]
+
+# the ECO layout with its new cells marked
+eco-layout-picture: $(ECO_FINAL)
+	$(PIN) openroad -python -exit -no_init flow/eco_marks.py $(ECO_FINAL) $(ECO_FLOW)/eco_cells.txt \
+	  $(ECO_REPORTS)/eco_marks.txt > $(ECO_LOGS)/eco_marks.log 2>&1 || { cat $(ECO_LOGS)/eco_marks.log; exit 1; }
+	$(PIN) $(PYTHON_EXE) flow/draw_layout.py $(ECO_FLOW)/eco_final.gds $(ECO_REPORTS)/layout.png --marks $(ECO_REPORTS)/eco_marks.txt

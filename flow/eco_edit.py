@@ -31,6 +31,7 @@ class Edit:
         self.touched = set()
         self.created = set()
         self.loads = []
+        self.lost = set()
         self.new_insts = []
 
     def fail(self, text):
@@ -81,6 +82,7 @@ class Edit:
         if old is not None:
             iterm.disconnect()
             self.touched.add(old.getName())
+            self.lost.add(old.getName())
         iterm.connect(net)
         self.touched.add(net.getName())
         if iterm.isInputSignal():
@@ -119,6 +121,18 @@ def trace_root(iterm):
         else:
             return source, inverted
     return None, inverted
+
+
+def pin_distance(net, x, y, skip):
+    best = None
+    for iterm in net.getITerms():
+        if iterm.getInst() == skip or iterm.getInst().getPlacementStatus() == "NONE":
+            continue
+        cx, cy = center(iterm.getInst())
+        distance = abs(cx - x) + abs(cy - y)
+        if best is None or distance < best:
+            best = distance
+    return float("inf") if best is None else best
 
 
 def center(inst):
@@ -218,6 +232,7 @@ def main():
             if iterm.isInputSignal() and iterm.getNet() is not None:
                 disconnected.append(iterm.getNet())
                 edit.touched.add(iterm.getNet().getName())
+                edit.lost.add(iterm.getNet().getName())
         removed.append((plain(inst.getName()), master, net.getName()))
         odb.dbInst_destroy(inst)
         edit.touched.discard(net.getName())
@@ -260,6 +275,40 @@ def main():
             if near:
                 points[inst.getName()] = (sum(p[0] for p in near) / len(near), sum(p[1] for p in near) / len(near))
 
+    # a new gate's input from a start net takes the piece of that net's buffer tree nearest its
+    # target, so that the new load sits on a short wire and not on the start driver's own wire,
+    # which a long buffered net can have on a critical path (trial t38: a start nand2_2 on such a
+    # path lost 0.14 ns to the load of a new gate 600 um away)
+    for inst in edit.new_insts:
+        if inst.getMaster().getName() == SCAN_FLOP:
+            continue
+        x, y = points[inst.getName()]
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if not iterm.isInputSignal() or net is None or net.getName() in edit.created:
+                continue
+            best = (pin_distance(net, x, y, inst), net)
+            stack = [net]
+            seen = {net.getName()}
+            while stack:
+                current = stack.pop()
+                for other in current.getITerms():
+                    cell = other.getInst()
+                    if not other.isInputSignal() or not cell.getMaster().getName().startswith("sg13g2_buf_"):
+                        continue
+                    output = cell.findITerm("X").getNet()
+                    if output is None or output.getName() in seen:
+                        continue
+                    seen.add(output.getName())
+                    stack.append(output)
+                    distance = pin_distance(output, x, y, inst)
+                    if distance < best[0]:
+                        best = (distance, output)
+            if best[1] != net:
+                edit.connect(iterm, best[1])
+                report.write(f"tapped {inst.getName()}/{iterm.getMTerm().getName()} on {best[1].getName()} "
+                             f"of the buffer tree of {net.getName()}, {best[0] / block.getDefUnits():.1f} um away\n")
+
     for register in patch["registers"]:
         inst = registers[register["name"]]
         x, y = points[inst.getName()]
@@ -289,8 +338,9 @@ def main():
         report.write(f"register {plain(inst.getName())}: clock, reset and scan enable of {plain(near.getName())}, "
                      f"{best[0] / block.getDefUnits():.1f} um from the target\n")
 
-        # the shortest chain takes it at its head, since its group (that of the clock gate) fires
-        # ahead of the groups it holds
+        # a shortest chain takes it beside its nearest flop of the same group, clock tree and edge
+        # (after that flop, so that the classes along the chain stay in their order), or at its
+        # head where the chain's first group fires after the new flop's group
         group = None
         for line in chains_text:
             fields = line.split()
@@ -303,35 +353,56 @@ def main():
         for index, line in enumerate(chains_text):
             fields = line.split()
             if fields and fields[0] == "chain":
-                chains.append((int(fields[3]), index, fields))
-        shortest = min(length for length, index, fields in chains)
+                members = []
+                for position in range(index + 1, len(chains_text)):
+                    words = chains_text[position].split()
+                    if len(words) != 4 or not chains_text[position].startswith("  "):
+                        break
+                    members.append((position, words))
+                chains.append((int(fields[3]), index, fields, members))
+        shortest = min(length for length, index, fields, members in chains)
         candidates = []
-        for length, index, fields in chains:
-            groups = fields[fields.index("groups") + 1].split(",")
-            if length != shortest or int(groups[0][1:]) >= int(group[1:]):
+        for length, index, fields, members in chains:
+            if length != shortest:
                 continue
-            first = edit.inst(chains_text[index + 1].split()[3])
-            fx, fy = center(first)
-            candidates.append((abs(fx - x) + abs(fy - y), index, fields, first))
+            groups = fields[fields.index("groups") + 1].split(",")
+            if int(groups[0][1:]) < int(group[1:]):
+                head = edit.inst(members[0][1][3])
+                hx, hy = center(head)
+                candidates.append((abs(hx - x) + abs(hy - y), index, fields, None, head))
+            for k, (position, words) in enumerate(members[:-1]):
+                if words[:3] != [group, tree, edge]:
+                    continue
+                flop = edit.inst(words[3])
+                fx, fy = center(flop)
+                candidates.append((abs(fx - x) + abs(fy - y), index, fields, k, edit.inst(members[k + 1][1][3])))
         if not candidates:
-            edit.fail(f"no shortest chain can take a {group} flop at its head")
-        distance, index, fields, first = min(candidates, key=lambda item: item[0])
-        scan_in = first.findITerm("SCD").getNet()
+            edit.fail(f"no shortest chain can take a {group} flop")
+        distance, index, fields, k, successor = min(candidates, key=lambda item: (item[0], item[1]))
+        scan_in = successor.findITerm("SCD").getNet()
         edit.connect(edit.iterm(inst, "SCD"), scan_in)
-        edit.connect(first.findITerm("SCD"), edit.iterm(inst, "Q").getNet())
-        groups = fields[fields.index("groups") + 1]
+        edit.connect(successor.findITerm("SCD"), edit.iterm(inst, "Q").getNet())
         fields[3] = str(int(fields[3]) + 1)
-        fields[fields.index("groups") + 1] = f"{group},{groups}"
+        if k is None:
+            groups = fields[fields.index("groups") + 1]
+            fields[fields.index("groups") + 1] = f"{group},{groups}"
+            where = f"head of chain {fields[1]} ahead of {plain(successor.getName())}"
+            line_at = index + 1
+        else:
+            members = [m for m in chains if m[1] == index][0][3]
+            where = (f"chain {fields[1]} after {plain(members[k][1][3])} (place {k + 1}) and ahead of "
+                     f"{plain(successor.getName())}")
+            line_at = members[k][0] + 1
         chains_text[index] = " ".join(fields)
-        chains_text.insert(index + 1, f"  {group} {tree} {edge} {inst.getName()}")
+        chains_text.insert(line_at, f"  {group} {tree} {edge} {inst.getName()}")
         for position, line in enumerate(chains_text):
             words = line.split()
             if words[:1] == ["flops"]:
                 chains_text[position] = f"flops {int(words[1]) + 1}"
             if words[:2] == ["group", group]:
                 chains_text[position] = f"group {group} {int(words[2]) + 1}"
-        report.write(f"register {plain(inst.getName())}: group {group}, head of chain {fields[1]} "
-                     f"ahead of {plain(first.getName())}, {distance / block.getDefUnits():.1f} um from it\n")
+        report.write(f"register {plain(inst.getName())}: group {group}, {where}, "
+                     f"{distance / block.getDefUnits():.1f} um from its neighbour\n")
 
     # placement targets; the router's stage legalizes them
     site_height = block.getRows()[0].getSite().getHeight()
@@ -342,8 +413,10 @@ def main():
         report.write(f"added {inst.getName()} {inst.getMaster().getName()} target "
                      f"{x / block.getDefUnits():.2f} {y / block.getDefUnits():.2f}\n")
 
-    # every touched net is routed again
-    for name in sorted(edit.touched):
+    # a net that lost a pin is routed again whole. one that only gained pins keeps its wire, and
+    # the router adds their branches: on trial t38 a start net on a critical path, routed again
+    # whole, came out 10 um longer on other layers with 21 fF more
+    for name in sorted(edit.lost):
         net = block.findNet(name)
         if net is None:
             continue

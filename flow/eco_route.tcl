@@ -40,11 +40,13 @@ foreach line $lines {
     $iterm connect $net
   }
 }
-# a rewired pin can take a long net unbuffered: on trial t38 the write-enable register's output
-# reached both flash ports' synchronizers over 1 mm of one wire, and the router ended with 143
-# shorts of it to the Metal5 supply straps. repair_design cannot serve here, since it also sizes
-# and buffers start cells, so each load of an ECO net beyond 400 um of its driver gets a chain of
-# buffers on the straight line between them, one every 400 um
+# a new load on a start net more than 100 um from the net's driver is isolated by an
+# sg13g2_buf_4 beside the driver, since on trial t38 a new gate 324 um from a start nand2_2 on a
+# critical path added 31 fF to it and cost the path 0.18 ns. a load more than 400 um away gets a chain of buffers on the
+# straight line, one every 400 um: on trial t38 the write-enable register's output reached both
+# flash ports' synchronizers over 1 mm of one wire, and the router ended with 143 shorts of it to
+# the Metal5 supply straps. repair_design cannot serve here, since it also sizes and buffers start
+# cells
 set in [open $::env(ECO_LOADS)]
 set new_loads [dict create]
 foreach line [split [string trim [read $in]] "\n"] {
@@ -52,7 +54,13 @@ foreach line [split [string trim [read $in]] "\n"] {
   dict set new_loads $inst/$pin 1
 }
 close $in
+set origins [dict create]
+foreach line $lines {
+  lassign [split $line " "] name origin
+  dict set origins $name $origin
+}
 set step [expr {400 * $dbu}]
+set near [expr {100 * $dbu}]
 set buffer_count 0
 proc pin_point {iterm} {
   lassign [$iterm getAvgXY] ok x y
@@ -66,34 +74,57 @@ foreach name $names {
   if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
     continue
   }
-  set driver {}
+  set start_net [expr {[dict get $origins $name] == "start"}]
+  set anchors {}
   foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[$iterm isOutputSignal]} {
-      set driver $iterm
+      lappend anchors [pin_point $iterm]
     }
   }
-  if {$driver == {}} {
+  if {$anchors == {}} {
     continue
   }
-  lassign [pin_point $driver] x0 y0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
     set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {![dict exists $new_loads $load]} {
+    if {![$iterm isInputSignal] || ![dict exists $new_loads $load]} {
       continue
     }
     lassign [pin_point $iterm] x1 y1
-    set pieces [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($step)))}]
-    set load_net $name
-    for {set k [expr {$pieces - 1}]} {$k >= 1} {incr k -1} {
+    set distance {}
+    foreach point $anchors {
+      lassign $point x y
+      set d [expr {abs($x1 - $x) + abs($y1 - $y)}]
+      if {$distance == {} || $d < $distance} {
+        set distance $d
+        set x0 $x
+        set y0 $y
+      }
+    }
+    set pieces [expr {int(ceil($distance / double($step)))}]
+    set first [expr {$start_net && $distance > $near ? 0 : 1}]
+    for {set k [expr {$pieces - 1}]} {$k >= $first} {incr k -1} {
       set x [expr {($x0 + ($x1 - $x0) * $k / double($pieces)) / $dbu}]
       set y [expr {($y0 + ($y1 - $y0) * $k / double($pieces)) / $dbu}]
       incr buffer_count
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $load_net] -load_pins [get_pins $load] \
+      set cell [expr {$k == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $load] \
         -location [list $x $y] -buffer_name eco_buffer_$buffer_count -net_name eco_buffer_net_$buffer_count
-      set load eco_buffer_$buffer_count/A
+      # insert_buffer appends a number to the name it is given: the next piece takes the input of
+      # whatever now drives the load
+      set slash [string last / $load]
+      set load_iterm [[$block findInst [string range $load 0 [expr {$slash - 1}]]] findITerm [string range $load [expr {$slash + 1}] end]]
+      set inserted {}
+      foreach iterm [[$load_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inserted [[$iterm getInst] getName]
+        }
+      }
+      if {![string match eco_buffer_${buffer_count}* $inserted]} {
+        puts "eco_route.tcl: no buffer eco_buffer_$buffer_count ahead of $load"
+        exit 1
+      }
+      set load $inserted/A
     }
   }
 }

@@ -59,9 +59,29 @@ proc figures {label} {
 }
 puts $report "# $mode, $corner, extracted wires"
 figures before
+report_checks -path_delay max -digits 3 -fields {cap slew fanout net} -format full_clock_expanded \
+  > [file rootname $::env(ECO_REPORT)]_paths.txt
+report_checks -path_delay min -digits 3 -fields {cap slew fanout net} -format full_clock_expanded \
+  >> [file rootname $::env(ECO_REPORT)]_paths.txt
+# an optional endpoint (ECO_TO, a pin) whose worst setup path is reported too, to compare runs
+if {[info exists ::env(ECO_TO)] && $::env(ECO_TO) != ""} {
+  report_checks -path_delay max -to [get_pins $::env(ECO_TO)] -digits 3 -fields {cap slew fanout net} \
+    -format full_clock_expanded >> [file rootname $::env(ECO_REPORT)]_paths.txt
+}
 
 if {![info exists ::env(ECO_REPAIR)] || !$::env(ECO_REPAIR)} {
   close $report
+  exit 0
+}
+
+# repair stands down where the kind it repairs (setup at the slow corner, hold at the fast one)
+# is met, so that a met layout is not routed again
+set kind [expr {$corner == "slow" ? "max" : "min"}]
+if {[sta::worst_slack -$kind] >= 0} {
+  puts $report "repair_skipped_met 1"
+  puts $report "repair_cells_added 0"
+  close $report
+  write_db $::env(STAGE_OUTPUT)
   exit 0
 }
 
@@ -99,13 +119,21 @@ repair_design {*}$::repair_design_args
 if {$corner == "slow"} {
   repair_timing -setup -skip_pin_swap -verbose
 } else {
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_hold_counted -hold_margin 0.05 -verbose
 }
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $::env(REPORTS_DIR)/eco_repair_congestion_$mode$corner.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc_$mode$corner.rpt -verbose 1
+set drc [open $::env(REPORTS_DIR)/eco_repair_drc_$mode$corner.rpt]
+set violations [regexp -all {violation type} [read $drc]]
+close $drc
+puts $report "repair_routing_violations $violations"
+if {$violations > 0} {
+  puts "eco_timing.tcl: $violations routing violations after repair"
+  exit 1
+}
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
