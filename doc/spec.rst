@@ -1388,9 +1388,10 @@ Spare cells for metal-only changes are planned for the next base build.
 
 The new ``STATUS`` bit 7 register is a scan flop on the leaf clock net of the nearest register
 of the same clock gate and reset, in that tree's shift group. It is stitched into the shortest
-chain, after that chain's flop of the same group, clock tree and edge nearest to it, so that the
-order of the shift groups along each chain stays as it was. With 9,391 flops, seven chains hold
-1,174 flops and one holds 1,173.
+chain beside its nearest flop: after the chain's nearest flop of the same group, clock tree and
+edge, or at the chain's head where the chain's first group fires after the new flop's and that
+head is nearer, so that the order of the shift groups along each chain stays as it was. With
+9,391 flops, seven chains hold 1,174 flops and one holds 1,173.
 
 The patch itself is 40 gates and one register. Cells added also count the buffers that isolate a
 new load on a start net more than 100 um from its driver and that break a new wire every

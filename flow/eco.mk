@@ -33,7 +33,7 @@ define eco_stage
 	echo "$(4) $$(($$(date +%s) - start)) s" >> $(ECO_LOGS)/times.txt
 endef
 
-.PHONY: eco-synth eco-patch eco-edit eco-route eco-base-check eco-base-check-bad eco-frozen-list eco-frozen-list-bad eco-slack-table eco-slack-table-bad eco-layout-picture eco-split-nets-final eco-views eco-hold-share eco-final-targets eco-signoff
+.PHONY: eco-synth eco-patch eco-edit eco-route eco-base-check eco-base-check-bad eco-frozen-list eco-frozen-list-bad eco-cell-list eco-cell-list-bad eco-slack-table eco-slack-table-bad eco-layout-picture eco-split-nets-final eco-views eco-hold-share eco-final-targets eco-signoff
 
 # the patched RTL synthesized with the release's own settings
 $(ECO_FLOW)/1_synth.v: $(ECO_BUILD)/src.stamp flow/config.mk $(SDC_FUNC)
@@ -181,8 +181,24 @@ eco-slack-table-bad:
 	  echo "flow/eco_slack_table.py failed tests/cases/views_hold_miss.sed, as it must"; \
 	else echo "flow/eco_slack_table.py did not fail tests/cases/views_hold_miss.sed (exit $$status)"; exit 1; fi
 
+# the ECO record's cell list: every cell added or removed, with its reason
+eco-cell-list: $(ECO_FINAL)
+	$(PIN) openroad -python -exit -no_init flow/eco_cell_list.py $(ECO_FINAL) $(BASE_BUILD)/final.odb $(ECO_REPORTS)/patch.txt \
+	  $(ECO_REPORTS)/eco_edit.txt $(ECO_REPORTS)/eco_cell_list.txt > $(ECO_LOGS)/eco_cell_list.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/eco_cell_list.log; exit 1; }
+	tail -1 $(ECO_LOGS)/eco_cell_list.log
+
+# bad case, the edit report without the new register's line
+eco-cell-list-bad: $(ECO_FINAL)
+	@sed -f tests/cases/eco_edit_no_register.sed $(ECO_REPORTS)/eco_edit.txt > $(ECO_LOGS)/eco_edit_no_register.txt
+	@$(PIN) openroad -python -exit -no_init flow/eco_cell_list.py $(ECO_FINAL) $(BASE_BUILD)/final.odb $(ECO_REPORTS)/patch.txt \
+	  $(ECO_LOGS)/eco_edit_no_register.txt $(ECO_LOGS)/eco_cell_list_bad.txt > $(ECO_LOGS)/eco_cell_list_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^MISS new cell .*status" $(ECO_LOGS)/eco_cell_list_bad.log; then \
+	  echo "flow/eco_cell_list.py failed tests/cases/eco_edit_no_register.sed, as it must"; \
+	else tail -5 $(ECO_LOGS)/eco_cell_list_bad.log; echo "flow/eco_cell_list.py did not fail tests/cases/eco_edit_no_register.sed"; exit 1; fi
+
 ECO_SIGNOFF = taskset -c $(SIGNOFF_CPUS) signoff run signoff/halesia_uhs2_eco.toml -j $(NUM_CORES)
-ECO_STEPS = eco-base-check eco-base-check-bad eco-frozen-list eco-frozen-list-bad eco-slack-table eco-slack-table-bad clock-report clock-report-bad shift-sim shift-sim-sdf hold-share-bad \
+ECO_STEPS = eco-base-check eco-base-check-bad eco-frozen-list eco-frozen-list-bad eco-cell-list eco-cell-list-bad eco-slack-table eco-slack-table-bad clock-report clock-report-bad shift-sim shift-sim-sdf hold-share-bad \
   eco-hold-share chain-report chain-report-bad eco-split-nets-final split-nets-bad views-check views-check-bad \
   test-control test-control-bad eco-final-targets
 ECO_LATE_STEPS = ir-drop ir-drop-bad

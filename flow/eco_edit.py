@@ -123,6 +123,13 @@ def trace_root(iterm):
     return None, inverted
 
 
+MAX_FANOUT = 8
+
+
+def load_count(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+
+
 def pin_distance(net, x, y, skip):
     best = None
     for iterm in net.getITerms():
@@ -287,7 +294,9 @@ def main():
             net = iterm.getNet()
             if not iterm.isInputSignal() or net is None or net.getName() in edit.created:
                 continue
-            best = (pin_distance(net, x, y, inst), net)
+            # a piece with no room under the fanout limit is passed over (r35: taps took repair
+            # buffers' outputs from 8 loads to 9 to 11)
+            best = (pin_distance(net, x, y, inst) if load_count(net) <= MAX_FANOUT else float("inf"), net)
             stack = [net]
             seen = {net.getName()}
             while stack:
@@ -302,7 +311,7 @@ def main():
                     seen.add(output.getName())
                     stack.append(output)
                     distance = pin_distance(output, x, y, inst)
-                    if distance < best[0]:
+                    if distance < best[0] and load_count(output) < MAX_FANOUT:
                         best = (distance, output)
             if best[1] != net:
                 edit.connect(iterm, best[1])
@@ -314,7 +323,7 @@ def main():
         x, y = points[inst.getName()]
         clock_ref = register["pins"]["CLK"]
         reset_ref = register["pins"]["RESET_B"]
-        best = None
+        candidates = []
         for other in block.getInsts():
             if other.getMaster().getName() != SCAN_FLOP or other in edit.new_insts:
                 continue
@@ -327,16 +336,26 @@ def main():
                     or root.getMTerm().getName() != reset_ref["pin"]:
                 continue
             ox, oy = center(other)
-            distance = abs(ox - x) + abs(oy - y)
-            if best is None or distance < best[0]:
-                best = (distance, other)
-        if best is None:
+            candidates.append((abs(ox - x) + abs(oy - y), other.getName(), other))
+        if not candidates:
             edit.fail(f"no register on the clock and reset of {register['name']}")
-        near = best[1]
+        candidates.sort(key=lambda item: (item[0], item[1]))
+        near = candidates[0][2]
+        # each of the clock, reset and scan enable pins takes the net of the nearest such register
+        # whose net has room under the Liberty fanout limit (r35: the nearest register's leaf clock,
+        # reset and scan enable nets were at 8, and the new flop took each to 9)
         for pin in ("CLK", "RESET_B", "SCE"):
-            edit.connect(edit.iterm(inst, pin), near.findITerm(pin).getNet())
-        report.write(f"register {plain(inst.getName())}: clock, reset and scan enable of {plain(near.getName())}, "
-                     f"{best[0] / block.getDefUnits():.1f} um from the target\n")
+            for distance, name, other in candidates:
+                net = other.findITerm(pin).getNet()
+                if load_count(net) < MAX_FANOUT:
+                    edit.connect(edit.iterm(inst, pin), net)
+                    report.write(f"register {plain(inst.getName())}: {pin} on {net.getName()} of "
+                                 f"{plain(other.getName())}, {distance / block.getDefUnits():.1f} um from the target\n")
+                    break
+            else:
+                edit.fail(f"no {pin} net with room for {register['name']}")
+        report.write(f"register {plain(inst.getName())}: clock, reset and scan enable of {plain(near.getName())}'s tree, "
+                     f"{candidates[0][0] / block.getDefUnits():.1f} um from the target\n")
 
         # a shortest chain takes it beside its nearest flop of the same group, clock tree and edge
         # (after that flop, so that the classes along the chain stay in their order), or at its

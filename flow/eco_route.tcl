@@ -61,6 +61,7 @@ foreach line $lines {
 }
 set step [expr {400 * $dbu}]
 set near [expr {100 * $dbu}]
+set max_fanout 8
 set buffer_count 0
 proc pin_point {iterm} {
   lassign [$iterm getAvgXY] ok x y
@@ -84,6 +85,49 @@ foreach name $names {
   }
   if {$anchors == {}} {
     continue
+  }
+  # a start net that the new loads take over the Liberty fanout limit of 8 gives all its new
+  # loads one sg13g2_buf_4 beside its driver (r35: eight start nets, most of them repair
+  # buffers' outputs at 8, went to 9 to 11 and failed the sign-off's fanout check). clock nets
+  # are left to the edit, which picks a leaf with room
+  set load_count 0
+  set grouped {}
+  set clock_net 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr load_count
+      set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $new_loads $load]} {
+        lappend grouped $load
+      }
+      if {[[$iterm getMTerm] getName] == "CLK"} {
+        set clock_net 1
+      }
+    }
+  }
+  if {$start_net && !$clock_net && $load_count > $max_fanout && $grouped != {}} {
+    lassign [lindex $anchors 0] x0 y0
+    incr buffer_count
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $grouped] \
+      -location [list [expr {$x0 / $dbu}] [expr {$y0 / $dbu}]] -buffer_name eco_buffer_$buffer_count \
+      -net_name eco_buffer_net_$buffer_count
+    set load [lindex $grouped 0]
+    set slash [string last / $load]
+    set load_iterm [[$block findInst [string range $load 0 [expr {$slash - 1}]]] findITerm [string range $load [expr {$slash + 1}] end]]
+    set net [$load_iterm getNet]
+    set start_net 0
+    set anchors {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {![string match eco_buffer_${buffer_count}* [[$iterm getInst] getName]]} {
+          puts "eco_route.tcl: no buffer eco_buffer_$buffer_count ahead of $load"
+          exit 1
+        }
+        lappend anchors [pin_point $iterm]
+        set group_buffer [[$iterm getInst] getName]
+      }
+    }
+    puts "eco_route.tcl: $name at $load_count loads, its [llength $grouped] new loads behind $group_buffer"
   }
   foreach iterm [$net getITerms] {
     set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
