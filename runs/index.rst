@@ -352,6 +352,15 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 gcells; 0 after repair
      - clean (sign-off drc)
      - 58,526 synthesized cells, 1,284,194 um2 of cells
+   * - r35
+     - a63c2d0
+     - release 1.2 ECO on r34's base, make eco-signoff stopped in drc: electrical failed (fanout, 8 pins over 8), every other finished group passed (``runs/r35_release_1_2_attempt.rst``)
+     - +0.025 (views)
+     - 0.000 (views)
+     - +0.133 / +0.055 (views, func)
+     - 
+     - not run
+     - 41 patch cells and 33 buffers added, 40 start cells removed
 
 History of the figures
 ----------------------

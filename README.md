@@ -4,10 +4,9 @@ halesia-uhs2 is the packet transport and tasking engine of a microSD UHS-II card
 chip on IHP SG13G2 with a 115 MHz core, ten SRAMs and an 89-pad ring, and it has full scan with
 four staggered shift groups.
 
-![release 1.1 layout, r34 (GDS of the finish stage, metal fill hidden)](runs/r34_layout.png)
+![release 1.2 ECO layout, r35 (GDS of the ECO's finish stage, metal fill hidden, the 74 new cells framed in red)](runs/r35_layout.png)
 
-The picture shows the release 1.1 layout. Release 1.2's layout, with the ECO cells marked, will
-take its place once run r35 has made it.
+The picture shows the release 1.2 ECO layout of run r35, which is not signed off.
 
 ## Releases
 
@@ -15,17 +14,16 @@ Release 1.1 is signed off. It is commit 9b68a24, layout run r34 (`runs/r34_relea
 One `make signoff` from a clean clone of 9b68a24 (build/ empty, empty HOME, 8 threads) printed
 `SIGNOFF PASS halesia_uhs2: 29 passed` in func, shift and capture at every corner, and "24
 passed, 0 failed" for the project's checks. `signoff run signoff/halesia_uhs2.toml --release`
-then passed on the same build (`SIGNOFF PASS halesia_uhs2: 30 passed`, the record check among
-them). `signoff/pending` is empty.
+then passed on the same build. `signoff/pending` is empty.
 
-Release 1.2 is in progress and is not signed off. It is a functional ECO on the release 1.1
-layout. CONTROL resets to 0x0000, so writes are disabled until the host enables them, and
-STATUS bit 7 records a write rejected as write protected (the interface document, section
-Registers). The RTL change is `eco/rtl.patch`, and `make eco-src` applies the patches in `eco/`
-to copies under build/eco/src.
-
-**Release 1.2 sign-off.** Command: `make eco-signoff` (the ECO flow's targets are being written).
-State: not yet run.
+**Release 1.2 is not signed off.** It is a functional ECO on the release 1.1 layout: CONTROL
+resets to 0x0000, so writes are disabled until the host enables them, and STATUS bit 7 records
+a write rejected as write protected (the interface document, section Registers; the
+specification, section Release 1.2 ECO). The RTL, bench and model changes are patches in `eco/`.
+`make eco-signoff` builds the release 1.1 base, applies the ECO to its final database, and runs
+the sign-off of `signoff/halesia_uhs2_eco.toml` and the project's checks on the ECO layout.
+Its first run, r35 (a63c2d0), failed the sign-off's electrical fanout check on eight pins; every
+other group that finished passed (`runs/r35_release_1_2_attempt.rst`). The fix is ff6aff4.
 
 ## Tools and tests
 
@@ -50,6 +48,7 @@ Makefile and the sign-off configuration. `make signoff` runs outside CI.
 | `make model` | Murphi models |
 | `make x-check`, `shift-sim`, `chain-report`, `clock-report`, `test-control` | the project's netlist checks |
 | `make eco-src` | release 1.2 sources under build/eco/src |
+| `make eco-signoff` | release 1.2: base, ECO, views, sign-off and checks on the ECO layout |
 
 | folder | contents |
 |---|---|
