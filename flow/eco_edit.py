@@ -130,16 +130,12 @@ def load_count(net):
     return sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
 
 
-def pin_distance(net, x, y, skip):
-    best = None
+def driver_distance(net, x, y):
     for iterm in net.getITerms():
-        if iterm.getInst() == skip or iterm.getInst().getPlacementStatus() == "NONE":
-            continue
-        cx, cy = center(iterm.getInst())
-        distance = abs(cx - x) + abs(cy - y)
-        if best is None or distance < best:
-            best = distance
-    return float("inf") if best is None else best
+        if iterm.isOutputSignal():
+            cx, cy = center(iterm.getInst())
+            return abs(cx - x) + abs(cy - y)
+    return float("inf")
 
 
 def center(inst):
@@ -178,6 +174,13 @@ def main():
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             inst.setPlacementStatus("LOCKED")
     report.write(f"fillers removed {len(fillers)}, start cells locked {len(start)}\n")
+
+    # each net's pins before the edit, so that a net is taken as touched or as having lost a pin
+    # by what it holds at the end (a tap moves a new gate's pin off the start net that the patch
+    # gave it, which leaves that net as it was)
+    def pins_of(net):
+        return frozenset((iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms())
+    before = {net.getName(): pins_of(net) for net in block.getNets() if not net.isSpecial()}
 
     # new registers are scan flops
     registers = {}
@@ -282,10 +285,12 @@ def main():
             if near:
                 points[inst.getName()] = (sum(p[0] for p in near) / len(near), sum(p[1] for p in near) / len(near))
 
-    # a new gate's input from a start net takes the piece of that net's buffer tree nearest its
-    # target, so that the new load sits on a short wire and not on the start driver's own wire,
-    # which a long buffered net can have on a critical path (trial t38: a start nand2_2 on such a
-    # path lost 0.14 ns to the load of a new gate 600 um away)
+    # a new gate's input from a start net takes the piece of that net's buffer tree whose driver
+    # is nearest its target, so that the new load hangs on a short wire behind a near driver and
+    # the start net's upstream pieces keep their load (trial t38: a start nand2_2 on a critical
+    # path lost 0.14 ns to the load of a new gate 600 um away; r35: measured to the nearest pin of
+    # a piece, the tap took the nand2_2's own net, whose load pin lay near the new gate, and its
+    # isolation buffer cost the path 0.09 ns, where the piece behind that load's buffer was 53 um away)
     for inst in edit.new_insts:
         if inst.getMaster().getName() == SCAN_FLOP:
             continue
@@ -296,7 +301,7 @@ def main():
                 continue
             # a piece with no room under the fanout limit is passed over (r35: taps took repair
             # buffers' outputs from 8 loads to 9 to 11)
-            best = (pin_distance(net, x, y, inst) if load_count(net) <= MAX_FANOUT else float("inf"), net)
+            best = (driver_distance(net, x, y) if load_count(net) <= MAX_FANOUT else float("inf"), net)
             stack = [net]
             seen = {net.getName()}
             while stack:
@@ -310,13 +315,13 @@ def main():
                         continue
                     seen.add(output.getName())
                     stack.append(output)
-                    distance = pin_distance(output, x, y, inst)
+                    distance = driver_distance(output, x, y)
                     if distance < best[0] and load_count(output) < MAX_FANOUT:
                         best = (distance, output)
             if best[1] != net:
                 edit.connect(iterm, best[1])
                 report.write(f"tapped {inst.getName()}/{iterm.getMTerm().getName()} on {best[1].getName()} "
-                             f"of the buffer tree of {net.getName()}, {best[0] / block.getDefUnits():.1f} um away\n")
+                             f"of the buffer tree of {net.getName()}, its driver {best[0] / block.getDefUnits():.1f} um away\n")
 
     for register in patch["registers"]:
         inst = registers[register["name"]]
@@ -432,6 +437,18 @@ def main():
         report.write(f"added {inst.getName()} {inst.getMaster().getName()} target "
                      f"{x / block.getDefUnits():.2f} {y / block.getDefUnits():.2f}\n")
 
+    for name in sorted(edit.touched | edit.lost):
+        net = block.findNet(name)
+        if net is None or name not in before:
+            continue
+        now = pins_of(net)
+        if now == before[name]:
+            edit.touched.discard(name)
+            edit.lost.discard(name)
+        elif before[name] <= now:
+            edit.lost.discard(name)
+        else:
+            edit.lost.add(name)
     # a net that lost a pin is routed again whole. one that only gained pins keeps its wire, and
     # the router adds their branches: on trial t38 a start net on a critical path, routed again
     # whole, came out 10 um longer on other layers with 21 fF more
