@@ -219,11 +219,14 @@ comma = ,
 signoff-ci:
 	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff-ci)
 
-# release 1.2: the sources' checks on the ECO configuration, the patched bench's bad cases, and
-# the cell patch from the placed flow's synthesis
+# release 1.2: the design, bench and coverage checks on the ECO configuration, the patched bench's
+# bad cases, and the cell patch from the placed flow's synthesis. the ECO's mutants run in
+# make eco-signoff only: in CI they took 356 s after the release 1.1 groups (on a machine that a
+# layout run loaded), against the
+# 20 minutes that CI may take
 eco-signoff-ci: SIGNOFF = taskset -c $(SIGNOFF_CPUS) signoff run signoff/halesia_uhs2_eco.toml -j $(NUM_CORES)
 eco-signoff-ci: eco-src
-	$(call signoff_partial,--only design$(comma)bench$(comma)coverage$(comma)mutants,build/eco-signoff-ci)
+	$(call signoff_partial,--only design$(comma)bench$(comma)coverage,build/eco-signoff-ci)
 
 CI_STEPS = x-check-rtl link-stop-test split-nets-bad place flow-ci eco-bench-bad eco-patch
 
