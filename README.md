@@ -32,11 +32,13 @@ with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout, Python 3, an
 `make model`.
 
 CI runs `.ci/run`, which checks the tools and runs `make ci`: the sign-off's source groups
-(lock, design, bench, coverage, mutants), the four-state reset check, the link-stop test, the
-split-net check's bad case, the flow through stitched global placement with its checks, and
-`signoff run --early` on the placed database. Its last recorded result is a pass on an export
-of 0f4f9ad ("7 passed, 0 failed", 12 minutes). No run is recorded since 092339c changed the
-Makefile and the sign-off configuration. `make signoff` runs outside CI.
+(lock, design, bench, coverage, mutants) of release 1.1 and the design, bench and coverage
+groups of release 1.2, the four-state reset check, the link-stop test, the split-net check's bad
+case, the flow through stitched global placement with its checks, `signoff run --early` on the
+placed database, the release 1.2 bench's bad cases and the ECO cell patch. `.ci/run` passed
+("10 passed, 0 failed") on a clean export of ff6aff4 with an empty HOME in 32 minutes, on a
+machine that a layout run loaded; its time alone is not measured, and 71708c8 took the ECO's
+mutants (356 s of that run) out of CI. `make signoff` and `make eco-signoff` run outside CI.
 
 | target | what it does |
 |---|---|
@@ -94,7 +96,13 @@ and what was closed are in `runs/index.rst`.
 
 ## Open
 
-None of these is a sign-off or project check miss.
+Release 1.2:
+
+- Release 1.2 is not signed off: r35 failed the electrical fanout check (`runs/r35_release_1_2_attempt.rst`); r36 (ff6aff4) was stopped at its repair stage on -0.004 ns of func setup at slow; r37 (8f59286) is the next run.
+- Release 1.1 has no spare cells, so the ECO uses all layers; spare cells for metal-only ECOs are open for the next base build (specification, section Release 1.2 ECO).
+- The release 1.2 runs build the base by `make finish` and the ECO by `make eco-signoff` in one clean clone, two make commands (`runs/r35_release_1_2_attempt.rst`).
+
+Release 1.1, none of them a sign-off or project check miss:
 
 - Four clock nets (a trunk tap net beside bank0, three of the flash B strobe) have an SRAM across them on c904f2b's tree database (`runs/r33_release_1_1.rst`).
 - The ECO stage repairs no clock net (`runs/index.rst`).
