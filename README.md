@@ -6,14 +6,12 @@ four staggered shift groups.
 
 ![release 1.2 ECO layout, r35 (GDS of the ECO's finish stage, metal fill hidden, the 74 new cells framed in red)](runs/r35_layout.png)
 
-The picture shows the release 1.2 ECO layout of run r35, which is not signed off.
-
 ## Releases
 
 Release 1.1 is signed off. It is commit 9b68a24, layout run r34 (`runs/r34_release_1_1.rst`).
-One `make signoff` from a clean clone of 9b68a24 (build/ empty, empty HOME, 8 threads) printed
-`SIGNOFF PASS halesia_uhs2: 29 passed` in func, shift and capture at every corner, and "24
-passed, 0 failed" for the project's checks. `signoff run signoff/halesia_uhs2.toml --release`
+One `make signoff` from a clean clone of 9b68a24 (build/ empty, 8 threads) printed `SIGNOFF
+PASS halesia_uhs2: 29 passed` (func, shift and capture at every corner) and "24 passed, 0
+failed" for the project's checks. `signoff run signoff/halesia_uhs2.toml --release`
 then passed on the same build. `signoff/pending` is empty.
 
 **Release 1.2 is not signed off.** It is a functional ECO on the release 1.1 layout: CONTROL
@@ -54,14 +52,14 @@ mutants (356 s of that run) out of CI. `make signoff` and `make eco-signoff` run
 
 | folder | contents |
 |---|---|
-| `rtl/` | Verilog, one module per file |
+| `rtl/` | Verilog |
 | `tb/` | self-checking testbench and reference model |
-| `model/` | Murphi models of the link messages and the dispatch pipeline |
-| `flow/` | synthesis settings, constraints by mode, and the Tcl stages |
-| `tests/` | the project's own checks and their bad cases |
+| `model/` | Murphi models |
+| `flow/` | synthesis settings, constraints, stages |
+| `tests/` | own checks and bad cases |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, units, models, design review, integration notes |
-| `eco/` | release 1.2 patches to the RTL, bench and models |
+| `doc/` | specification, interface and other documents |
+| `eco/` | release 1.2 patches |
 | `runs/` | run table, run records and pictures |
 
 ## Targets
