@@ -361,6 +361,24 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 
      - not run
      - 41 patch cells and 33 buffers added, 40 start cells removed
+   * - r36
+     - ff6aff4
+     - release 1.2 ECO with the fanout rules, stopped at its repair stage: func setup at slow -0.004 ns on the route stage's extraction, on the r35 path through start net ``_12560_``; no net over eight loads
+     - -0.004 (route extraction)
+     - -0.004
+     - +0.133 / +0.055 (route extraction)
+     - 
+     - not run
+     - 
+   * - trial of 8f59286
+     - 8f59286
+     - release 1.2 ECO to the route stage in a working folder on r35's base: taps by driver distance; func setup at slow +0.098 ns, 126 nets touched, no net over eight loads, 0 routing violations
+     - +0.098 (route extraction)
+     - 0.000
+     - +0.133 / +0.055 (route extraction)
+     - 
+     - 0 routing violations
+     - 
 
 History of the figures
 ----------------------
