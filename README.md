@@ -34,9 +34,9 @@ CI runs `.ci/run`, which checks the tools and runs `make ci`: the sign-off's sou
 groups of release 1.2, the four-state reset check, the link-stop test, the split-net check's bad
 case, the flow through stitched global placement with its checks, `signoff run --early` on the
 placed database, the release 1.2 bench's bad cases and the ECO cell patch. `.ci/run` passed
-("10 passed, 0 failed") on a clean export of ff6aff4 with an empty HOME in 32 minutes, on a
-machine that a layout run loaded; its time alone is not measured, and 71708c8 took the ECO's
-mutants (356 s of that run) out of CI. `make signoff` and `make eco-signoff` run outside CI.
+("10 passed, 0 failed") on a clean export of 0394cf6 with an empty HOME in 21 minutes, all of it
+pinned to seven cores beside a layout run on the other eight; its time on the whole machine
+alone is not measured. `make signoff` and `make eco-signoff` run outside CI.
 
 | target | what it does |
 |---|---|
