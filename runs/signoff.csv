@@ -19,3 +19,23 @@ halesia_uhs2,setup_slack_ns,0.11489
 halesia_uhs2,synth_cells,58526
 halesia_uhs2,timed_endpoints,52150
 halesia_uhs2,wire_length_um,4.60922e+06
+halesia_uhs2-eco,bench_fc_reply_cycles,4
+halesia_uhs2-eco,bench_read_cycles_per_block,256
+halesia_uhs2-eco,bench_read_pad_cycles_per_block,261
+halesia_uhs2-eco,bench_replay_start_cycles,4
+halesia_uhs2-eco,bench_write_cycles_per_block,256
+halesia_uhs2-eco,bench_write_pad_cycles_per_block,261
+halesia_uhs2-eco,cell_area_um2,1.28456e+06
+halesia_uhs2-eco,core_area_um2,3.60415e+06
+halesia_uhs2-eco,die_area_um2,6.76e+06
+halesia_uhs2-eco,die_side_difference_um,0
+halesia_uhs2-eco,excepted_endpoints,31491
+halesia_uhs2-eco,exceptions,29
+halesia_uhs2-eco,hold_slack_ns,0.054516
+halesia_uhs2-eco,max_delays_ns,41.195
+halesia_uhs2-eco,period_ns,8.695
+halesia_uhs2-eco,power_mw,130.129
+halesia_uhs2-eco,setup_slack_ns,0.098131
+halesia_uhs2-eco,synth_cells,58885
+halesia_uhs2-eco,timed_endpoints,52156
+halesia_uhs2-eco,wire_length_um,4.61718e+06

@@ -4,7 +4,7 @@ halesia-uhs2 is the packet transport and tasking engine of a microSD UHS-II card
 chip on IHP SG13G2 with a 115 MHz core, ten SRAMs and an 89-pad ring, and it has full scan with
 four staggered shift groups.
 
-![release 1.2 ECO layout, r35 (GDS of the ECO's finish stage, metal fill hidden, the 74 new cells framed in red)](runs/r35_layout.png)
+![release 1.2 ECO layout, r37 (GDS of the ECO's finish stage, metal fill hidden, new cells framed in red)](runs/r37_layout.png)
 
 ## Releases
 
@@ -16,12 +16,14 @@ then passed on the same build. `signoff/pending` is empty.
 
 **Release 1.2 is not signed off.** It is a functional ECO on the release 1.1 layout: CONTROL
 resets to 0x0000, so writes are disabled until the host enables them, and STATUS bit 7 records
-a write rejected as write protected (the interface document, section Registers; the
-specification, section Release 1.2 ECO). The RTL, bench and model changes are patches in `eco/`.
+a write rejected as write protected (interface document, section Registers; specification,
+section Release 1.2 ECO).
 `make eco-signoff` builds the release 1.1 base, applies the ECO to its final database, and runs
 the sign-off of `signoff/halesia_uhs2_eco.toml` and the project's checks on the ECO layout.
-Its first run, r35 (a63c2d0), failed the sign-off's electrical fanout check on eight pins; every
-other group that finished passed (`runs/r35_release_1_2_attempt.rst`). The fix is ff6aff4.
+Run r37 (`make eco-signoff ... SIGNOFF_ARGS=--record` at 8f59286, `runs/r37_release_1_2.rst`)
+gave `SIGNOFF PASS halesia_uhs2-eco: 30 passed`, with frozen, equiv and rtl among them, and
+wrote its figures to `runs/signoff.csv`. Release 1.2 stays unsigned until the project's checks
+of that run and `--release` pass: see Open.
 
 ## Tools and tests
 
@@ -96,7 +98,7 @@ and what was closed are in `runs/index.rst`.
 
 Release 1.2:
 
-- Release 1.2 is not signed off: r35 failed the electrical fanout check (`runs/r35_release_1_2_attempt.rst`); r36 (ff6aff4) was stopped at its repair stage on -0.004 ns of func setup at slow; r37 (8f59286) is the next run.
+- Release 1.2 is not signed off: r37's project checks were still running when this was written, and `signoff run signoff/halesia_uhs2_eco.toml --release` has not run on r37's build (`runs/r37_release_1_2.rst`).
 - Release 1.1 has no spare cells, so the ECO uses all layers; spare cells for metal-only ECOs are open for the next base build (specification, section Release 1.2 ECO).
 - The release 1.2 runs build the base by `make finish` and the ECO by `make eco-signoff` in one clean clone, two make commands (`runs/r35_release_1_2_attempt.rst`).
 
