@@ -379,6 +379,15 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 
      - 0 routing violations
      - 
+   * - r37
+     - 8f59286
+     - release 1.2 ECO, make eco-signoff on r35's base: SIGNOFF PASS halesia_uhs2-eco (30 passed), project checks 26 passed, 0 failed; --release not run (``runs/r37_release_1_2.rst``)
+     - +0.098 (sign-off)
+     - 0.000 (views)
+     - +0.133 / +0.055 (views, func)
+     - 
+     - clean (sign-off drc)
+     - 69 cells added, 40 removed, 0 resized, 0 moved, 270 nets routed again (sign-off frozen)
 
 History of the figures
 ----------------------

@@ -94,4 +94,17 @@ lvs (25 of 25), drc and goals (the ECO targets among them). The record check wro
 figures to ``runs/signoff.csv`` (``SIGNOFF_ARGS=--record``): setup +0.098 ns, hold +0.055 ns,
 52,156 timed endpoints, 31,491 under an exception, 130.13 mW, 58,885 synthesized cells.
 
-PROJECT_RESULT
+The project's checks on the ECO layout, beside and after the sign-off, printed
+``eco-signoff: failed: none`` and ``26 passed, 0 failed`` (the sign-off counted as one), each
+bad case failing as it must: the base check against r34, the frozen except list, the cell
+list, the slack table, the clock report, the shift simulation through all eight chains with
+zero delay (0 errors, 205 s) and with SDF (0 errors, 1,731 s), the hold share (2.26%, 1,780
+hold buffers, all from the base), the chain description (0 misses), split nets (0 on the last
+extraction), the views, test control, the final targets (utilization 51.5%, groups 2,344 to
+2,352) and the drop at 1.25 times the heavier load (func: 0.617% VDD, 0.514% VSS; shift:
+0.403% VDD, 0.333% VSS; typical corner).
+
+Not done in this run: ``signoff run signoff/halesia_uhs2_eco.toml --release`` on r37's build
+(its drc group alone took 3,965 s of this run, more than the session had left), and the base and
+the ECO come from two make commands in one clean clone, not from one make of a clean checkout.
+Release 1.2 is therefore not signed off as a release.

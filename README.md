@@ -21,9 +21,9 @@ section Release 1.2 ECO).
 `make eco-signoff` builds the release 1.1 base, applies the ECO to its final database, and runs
 the sign-off of `signoff/halesia_uhs2_eco.toml` and the project's checks on the ECO layout.
 Run r37 (`make eco-signoff ... SIGNOFF_ARGS=--record` at 8f59286, `runs/r37_release_1_2.rst`)
-gave `SIGNOFF PASS halesia_uhs2-eco: 30 passed`, with frozen, equiv and rtl among them, and
-wrote its figures to `runs/signoff.csv`. Release 1.2 stays unsigned until the project's checks
-of that run and `--release` pass: see Open.
+gave `SIGNOFF PASS halesia_uhs2-eco: 30 passed` (frozen, equiv and rtl among them) and "26
+passed, 0 failed" for the project's checks on the ECO layout, and wrote its figures to
+`runs/signoff.csv`. `--release` has not run on that build: see Open.
 
 ## Tools and tests
 
@@ -98,7 +98,7 @@ and what was closed are in `runs/index.rst`.
 
 Release 1.2:
 
-- Release 1.2 is not signed off: r37's project checks were still running when this was written, and `signoff run signoff/halesia_uhs2_eco.toml --release` has not run on r37's build (`runs/r37_release_1_2.rst`).
+- Release 1.2 is not signed off: `signoff run signoff/halesia_uhs2_eco.toml --release` has not run on r37's build (`runs/r37_release_1_2.rst`).
 - Release 1.1 has no spare cells, so the ECO uses all layers; spare cells for metal-only ECOs are open for the next base build (specification, section Release 1.2 ECO).
 - The release 1.2 runs build the base by `make finish` and the ECO by `make eco-signoff` in one clean clone, two make commands (`runs/r35_release_1_2_attempt.rst`).
 
