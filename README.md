@@ -117,4 +117,4 @@ Release 1.1, none of them a sign-off or project check miss:
 - The hand column of the drop budget is not corrected (Design review, rows 20 and 21).
 
 Figures in this file come from r34, `make signoff` of 9b68a24, except where a row names another
-run. The CI result is that of 0f4f9ad.
+run; release 1.2's come from r37 (8f59286). The CI result is that of 0394cf6.
