@@ -45,7 +45,7 @@ define stage
 	echo "$(or $(4),$(1)) $$(($$(date +%s) - start)) s" >> $(LOGS)/times.txt
 endef
 
-.PHONY: eco-signoff-ci signoff final-targets cts io-hold route eco antenna split-nets split-nets-final split-nets-bad finish clock-report clock-report-bad synth floorplan place check-targets check-targets-bad report-placed flow-checks-bad flow-ci clean-flow FORCE \
+.PHONY: signoff final-targets cts io-hold route eco antenna split-nets split-nets-final split-nets-bad finish clock-report clock-report-bad synth floorplan place check-targets check-targets-bad report-placed flow-checks-bad flow-ci clean-flow FORCE \
   model x-check x-check-rtl shift-sim shift-sim-sdf early signoff-ci ci
 
 PYTHON_EXE ?= python3
@@ -219,26 +219,14 @@ comma = ,
 signoff-ci:
 	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff-ci)
 
-# release 1.2: the design, bench and coverage checks on the ECO configuration, the patched bench's
-# bad cases, and the cell patch from the placed flow's synthesis. the ECO's mutants run in
-# make eco-signoff only: in CI they took 356 s after the release 1.1 groups (on a machine that a
-# layout run loaded), against the
-# 20 minutes that CI may take
-eco-signoff-ci: SIGNOFF = taskset -c $(SIGNOFF_CPUS) signoff run signoff/halesia_uhs2_eco.toml -j $(NUM_CORES)
-eco-signoff-ci: eco-src
-	$(call signoff_partial,--only design$(comma)bench$(comma)coverage,build/eco-signoff-ci)
-
-CI_STEPS = x-check-rtl link-stop-test split-nets-bad place flow-ci eco-bench-bad eco-patch
+CI_STEPS = x-check-rtl link-stop-test split-nets-bad place flow-ci
 
 # the sign-off checks of the sources run beside the flow, on the cores that the flow leaves free,
 # and the early sign-off of the placement beside the flow's own checks of it
 ci:
 	@mkdir -p build; start=$$(date +%s); passed=0; failed=0; missed=""; \
-	$(MAKE) --no-print-directory eco-src || exit 1; \
 	( $(MAKE) --no-print-directory signoff-ci SIGNOFF_CPUS=8-14 NUM_CORES=7 > build/ci-signoff.out 2>&1; \
-	  echo $$? > build/ci-signoff.status; \
-	  $(MAKE) --no-print-directory eco-signoff-ci SIGNOFF_CPUS=8-14 NUM_CORES=7 > build/ci-eco-signoff.out 2>&1; \
-	  echo $$? > build/ci-eco-signoff.status ) & \
+	  echo $$? > build/ci-signoff.status ) & \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
 	  if [ $$step = flow-ci ]; then \
@@ -248,7 +236,7 @@ ci:
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	wait; \
-	for step in early signoff eco-signoff; do \
+	for step in early signoff; do \
 	  echo "ci: $$step"; cat build/ci-$$step.out; \
 	  if [ "$$(cat build/ci-$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \

@@ -86,6 +86,7 @@ class host_request;
   bit answered = 0;
   bit refusable = 0;
   bit refused = 0;
+  int answer_number = 0;
 endclass
 
 class task_entry extends host_request;
@@ -98,6 +99,8 @@ class task_entry extends host_request;
   int state = 0;
   int answer_code = 0;
   int answer_value = 0;
+  int code_seen = 0;
+  int value_seen = 0;
   int next_index = 0;
   int blocks_sent = 0;
   bit reset_may_end = 0;
@@ -168,7 +171,7 @@ class reference_model;
   endfunction
 
   function void reset_core();
-    control = 16'h0001;
+    control = 16'h0000;
     scratch = 0;
     status_required = 0;
     status_allowed = 0;
@@ -466,6 +469,7 @@ class reference_model;
         request = register_requests.pop_front();
         request.answered = 1;
         request.answer = value;
+        request.answer_number = responses;
         if (code != (request.write ? RSP_REG_WRITTEN : RSP_REG_DATA) || tag != request.address)
           fail($sformatf("register response code %0d address 0x%02x, expected code %0d address 0x%02x",
                          code, tag, request.write ? RSP_REG_WRITTEN : RSP_REG_DATA, request.address));
@@ -494,9 +498,18 @@ class reference_model;
           return null;
         end
         entry.answered = 1;
+        entry.answer_number = responses;
+        entry.code_seen = code;
+        entry.value_seen = value;
         if (code != entry.answer_code || value != entry.answer_value)
           fail($sformatf("command tag %0d answered code %0d value %0d, expected code %0d value %0d", tag, code, value,
                          entry.answer_code, entry.answer_value));
+        // a clearing write still on its way may have acted before or after this rejection was loaded
+        if (code == RSP_REJECTED && value == 4) begin
+          status_allowed |= 16'h0080;
+          if (!status_clear_waiting(16'h0080))
+            status_required |= 16'h0080;
+        end
         entry.state = (code == RSP_ACCEPTED) ? TASK_QUEUED : TASK_REJECTED;
         if (code == RSP_REJECTED && by_tag[tag] == entry)
           by_tag[tag] = null;
@@ -587,6 +600,14 @@ class reference_model;
       default: fail($sformatf("response with code %0d", code));
     endcase
     return null;
+  endfunction
+
+  function bit status_clear_waiting(input int bits);
+    foreach (register_requests[i])
+      if (register_requests[i].write && register_requests[i].address == REG_STATUS &&
+          (register_requests[i].value & bits) != 0)
+        return 1;
+    return 0;
   endfunction
 
   // data for a task that a reset ended may still be in flight
