@@ -117,10 +117,15 @@ in bits 11:0. A word with the flag clear is a packet word. An idle lane carries 
 
 Codes 7 to 15 are reserved. Argument bits that are not listed are sent as 0 and ignored on
 receipt. A packet is ``SOP``, its packet words, a CRC word and ``EOP``. Control symbols are
-sent only between packets. The CRC word is CRC-16 with the polynomial
+sent only between packets. The card ignores packet words and ``EOP`` that arrive outside a packet. The CRC word is CRC-16 with the polynomial
 x^16 + x^12 + x^5 + 1 (0x1021), initial value 0xFFFF, no reflection and no final inversion,
 computed over the packet words in order, each word taken from bit 15 to bit 0. The check value
 of the single word 0x0000 is 0x1D0F.
+
+Latencies at the pins are counted in link cycles, from the cycle in which the request is on the
+``rx_`` pins to the cycle in which the first word of the answer is on the ``tx_`` pins. A word is
+on the ``rx_`` pins in the cycle that ends with the rising edge of ``rx_clk`` that takes it, and
+on the ``tx_`` pins in the cycle that begins with the rising edge of ``tx_clk`` that launches it.
 
 Packets
 -------
@@ -236,7 +241,7 @@ Packets
      - 0
    * - 2
      - ``REJECTED``, the command is dropped
-     - reason: 1 tag in use, 2 bad opcode, 3 count 0 or range past address 0xFFFFFFFF, 4 write protected
+     - reason: 1 tag in use, 2 bad opcode, 3 count 0 or range past address 0xFFFFFFFF, 4 write protected. Where several apply, the first of 2, 1, 3 and 4 is given.
    * - 3
      - ``WRITE_READY``, the write task is dispatched and its data may be sent
      - block count
@@ -254,8 +259,10 @@ Packets
      - 1 bad packet, 2 data for a tag that is not ready, 3 block index out of order, 4 task ended by a reset, 5 die failure
 
 A packet that fails its CRC, has the wrong number of words or holds an unknown type is
-dropped. A dropped data packet gets a ``NAK`` (see Sequence numbers and retry). Any other
-dropped packet, and a ``REG`` with an unknown opcode, gets ``ERROR`` with value 1 and tag 0. A
+dropped. A packet of type 4 from the host is of an unknown type. A dropped data packet gets a
+``NAK`` (see Sequence numbers and retry). Any other dropped packet, and a ``REG`` with an
+unknown opcode, gets ``ERROR`` with value 1 and tag 0. A ``REG`` with an unknown opcode
+counts as a malformed packet (``BAD_PACKETS``, ``STATUS`` bit 5). A
 good ``CMD`` with an unknown opcode gets ``REJECTED`` with value 2. A ``CMD`` or ``REG`` that
 arrives while at least four earlier ones are still waiting for their answers may be dropped
 the same way. A host that keeps four or fewer outstanding does not see this. A ``SOP`` inside a
@@ -275,10 +282,12 @@ packets are unacknowledged. ``ACK(n)`` from the host acknowledges packet n and a
 before it in the window. ``NAK(n)`` acknowledges the packets before n and asks for n and all
 later packets again. The card finishes the packet that it is sending, then sends packet n and
 the later unacknowledged packets again, unchanged, and then goes on with new packets. An
-``ACK`` or ``NAK`` whose number is not in the window is ignored. A ``NAK`` on an idle
-transmit lane starts the replay within 9 link cycles, counted from the link cycle in which the
-``NAK`` is on the ``rx_`` pins to the cycle in which the replayed ``SOP`` is on the ``tx_``
-pins.
+``ACK`` or ``NAK`` whose number is not in the window is ignored. An ``ACK`` that arrives after
+``NAK(n)`` and before the card has resent the packets that it covers takes them out of the
+replay. Answers to requests wait behind a card data packet that waits for the window, so the
+host acknowledges data packets without waiting for any answer. A ``NAK`` on an idle
+transmit lane starts the replay within 9 link cycles (the replayed ``SOP``, counted as under
+Link words).
 
 Host to card (writes). The card acknowledges each good data packet in sequence with
 ``ACK(n)``. On the first bad data packet, or a data packet whose number is not the next
@@ -297,9 +306,13 @@ credit limit. The host may send new data packet number k (counted from 0 after t
 modulo 256, a resent packet counted once) only if k is before the limit, that is
 ``(limit - k) mod 256`` is between 1 and 128.
 
-``FCG(limit)`` is sent in reply to each ``FCR``, and unprompted whenever the limit rises. On an
+``FCG(limit)`` is sent in reply to ``FCR``, and unprompted whenever the limit rises. The card
+keeps one grant pending, so one ``FCG`` answers every ``FCR`` taken before it is sent. On an
 idle transmit lane the reply to ``FCR`` is on the ``tx_`` pins within 6 link cycles. The limit
-falls only by a reset. While the core domain is in reset the card reserves nothing. The limit
+falls only by a reset. A write task that ends early (``ERROR`` with value 4 or 5) leaves the
+slots reserved for the blocks that it never received reserved, and later write data fills
+them. The limit therefore stays above the count of accepted packets until a reset (``SLOTS``
+reads 0x0420 at rest while four such slots stay reserved). While the core domain is in reset the card reserves nothing. The limit
 then stays at the count of accepted packets, and the host can send nothing. A data packet that
 arrives with no reserved slot behind it (one sent on credit granted before a core reset) is
 answered with ``NAK`` each time it arrives, until the card has reserved a slot again. The host
@@ -337,7 +350,8 @@ Reads and writes each sustain one block per 256 link cycles at the pins, not cou
 five framing words of each data packet (``SOP``, two header words, CRC, ``EOP``), as long as
 the die answers within 1 us of each program or read command.
 
-Register accesses are answered in the order in which they arrive. Apart from that and the
+Requests take effect in the order in which they arrive, so a ``CMD`` sees every register write
+sent before it, and register accesses are answered in that order. Apart from that and the
 rules above, answers to different requests have no fixed order. An ``ACCEPTED``, a
 ``WRITE_READY``, a ``COMPLETE`` or ``ERROR`` and a register answer that are ready at the same
 time may leave in any order, and a host must not depend on that order.
@@ -366,27 +380,27 @@ response. Unlisted addresses read 0 and ignore writes.
      - ``CONTROL``
      - read, write
      - 0x0000
-     - bit 0 writes enabled, which drives ``fa_wp_n`` and ``fb_wp_n``
+     - bit 0 writes enabled, which drives ``fa_wp_n`` and ``fb_wp_n``. Bits 15:1 read 0.
    * - 0x02
      - ``STATUS``
      - read, write 1 to clear
      - 0x0000
-     - bit 0 link reset seen, bit 1 flash reset seen, bit 2 a packet was dropped by a reset, bit 3 a task was ended by a reset, bit 4 CRC error seen, bit 5 malformed packet seen, bit 6 die failure seen, bit 7 a write command was rejected as write protected
+     - bit 0 link reset seen, bit 1 flash reset seen, bit 2 a packet was dropped by a reset, bit 3 a task was ended by a reset, bit 4 CRC error seen, bit 5 malformed packet or reserved symbol seen, bit 6 die failure seen, bit 7 a write command was rejected as write protected
    * - 0x03
      - ``RESET``
      - write
      - 
-     - bit 0 link domain, bit 1 core domain, bit 2 flash domain. Each bit written as 1 resets that domain once.
+     - bit 0 link domain, bit 1 core domain, bit 2 flash domain. Each bit written as 1 resets that domain once. Reads 0.
    * - 0x04
      - ``CRC_ERRORS``
      - read
      - 0
-     - packets with a bad CRC, saturating
+     - packets with a bad CRC, saturating. Events close together may be counted once.
    * - 0x05
      - ``BAD_PACKETS``
      - read
      - 0
-     - malformed packets and reserved symbols, saturating
+     - malformed packets and reserved symbols, saturating. Events close together may be counted once.
    * - 0x06
      - ``TASKS``
      - read
@@ -396,12 +410,12 @@ response. Unlisted addresses read 0 and ignore writes.
      - ``SLOTS``
      - read
      - 0x0020 once reserved slots are counted
-     - bits 5:0 free slots, bits 13:8 slots reserved for writes
+     - bits 5:0 free slots, the reserved ones included, bits 13:8 slots reserved for writes
    * - 0x08
      - ``DROPPED``
      - read
      - 0
-     - packets and blocks dropped by resets, saturating
+     - packets, blocks and tasks dropped or ended by resets, saturating. The increase for one reset is not specified.
    * - 0x09
      - ``SCRATCH``
      - read, write
@@ -521,7 +535,7 @@ cycle is bound by the read inputs of port B, whose half-cycle setup slack at the
    * - program
      - command 0x80, four address cycles (block address bits 7:0 first), 256 write data cycles (bytes 0 to 511), command 0x10
    * - read
-     - command 0x00, four address cycles, command 0x30, then, once ready, 256 read data cycles
+     - command 0x00, four address cycles, command 0x30, idle cycles (``ce_n`` high) until ready, then 256 read data cycles
 
 After the 0x10 or 0x30 command the die pulls ``rb_n`` low within 4 strobe cycles and releases it
 when done. The card waits at least 6 strobe cycles before it looks at ``rb_n``. A program is
@@ -537,7 +551,7 @@ alone through ``RESET``. Before the reset of a domain is asserted, the card stop
 each clock-domain crossing that touches the domain, and the domains that stay up drop the packet
 or block in flight on it. No port accepts a transfer while the logic behind it is in reset. A
 domain reset by a write to ``RESET`` is back within 64 link cycles after the ``EOP`` of the
-write.
+write, counted in rising edges of ``rx_clk`` after the one that takes the ``EOP``.
 
 .. list-table::
    :header-rows: 1
@@ -555,9 +569,13 @@ write.
      - both flash ports
      - Each task with a block on a flash port at the time ends with ``ERROR(tag, 4)``, and other tasks go on. ``STATUS`` bit 1 is set.
 
-After ``rst_n`` rises, the card ignores the lanes for the first 3 link cycles and handles all
-words from the 8th link cycle on. Between the two, a word may be ignored or handled. The host
-must send ``FCR`` before its first data packet.
+A link or flash reset is recorded in ``STATUS`` once every domain runs again. When one
+``RESET`` write also resets the core, the bit is therefore set after the registers have been
+reset, and it reads 1.
+
+After ``rst_n`` rises, the card ignores the words taken at the first two rising edges of
+``rx_clk`` and handles every word from the 8th rising edge on. A word taken between the two may
+be ignored or handled. The host must send ``FCR`` before its first data packet.
 
 While a domain is in reset, its outputs hold their idle levels. The transmit lane carries
 ``IDL`` with ``tx_clk`` running. Each flash port holds the levels of an idle cycle (see Flash

@@ -117,9 +117,10 @@ flash port. Any free slot can therefore take any block. The burst engine prefers
 with more free slots, and on a tie takes the group not used last. A sustained transfer thus uses
 both ports, and a slow die on one port only moves traffic to the other.
 
-Write credit is a reservation. The core moves free slots into a write reserve while dispatched
-write tasks still have blocks to receive, and read prefetch does not take a reserved slot. The
-link keeps a copy of the reserve count. The copy rises with the steps of a Gray-coded running
+Write credit is a reservation. The core keeps a write reserve, a count of free slots held for
+the blocks that dispatched write tasks still have to receive, and read prefetch uses only the
+free slots that the reserve leaves. Reserved slots stay free slots, so ``SLOTS`` counts them
+among the free ones (0x2020 with 32 reserved). The link keeps a copy of the reserve count. The copy rises with the steps of a Gray-coded running
 count from the core and falls as data packets are accepted. A flow-control reply therefore does
 not wait for the core. The credit limit sent to the host is the count of accepted data packets
 plus the reserve, modulo 256.
@@ -150,10 +151,10 @@ limit at the time it is sent.
 Latency paths
 -------------
 
-Both fixed latencies stay inside the link domain. Each is counted from the link cycle in which
-the last word of the request is on the ``rx_`` pads to the cycle in which the first word of
-the answer is on the ``tx_`` pads, on an idle transmit lane. Their bounds are given under
-Targets.
+Both fixed latencies stay inside the link domain. Each is counted as the interface document
+defines it under Sequence numbers and retry, on an idle transmit lane, and each cycle of the
+table is one register stage. Their bounds are given under Targets. The replay SRAM is read after
+the replayed ``SOP`` has been chosen, so its address and read registers do not delay the ``SOP``.
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +163,11 @@ Targets.
      - stages
      - cycles
    * - ``FCR`` to ``FCG``
-     - input register, decode, reply request, arbitration, output register
+     - input register, decode, grant request, arbitration, output register
      - 5
    * - ``NAK`` to replayed ``SOP``
-     - input register, decode, retry match, replay SRAM address, SRAM read register, arbitration, output register
-     - 7 to 8
+     - input register, decode, replay pointer, arbitration, output register
+     - 5
 
 Task ordering
 -------------
