@@ -4,7 +4,8 @@ Units and their ports
 ``uhs2_core`` is built of the units in the Hierarchy table. Their ports and the format of each
 word that crosses between clock domains are fixed. The implementation inside a unit is free.
 Each port table lists the clock that times the port. In each unit ``clk`` and ``rst_n`` are the
-group clock and reset of its domain. All resets are asynchronous and active low.
+group clock and reset of its domain, and ``chip_rst_n``, where a unit has it, is the chip reset of
+its domain (see clock_reset). All resets are asynchronous and active low.
 
 Hierarchy
 ---------
@@ -114,10 +115,18 @@ clock_reset
      - out
      - of its domain
      - domain resets with asynchronous assertion and release synchronized to the domain, ``rst_n_pad`` directly in test mode
+   * - ``core_chip_rst_n``, ``link_chip_rst_n``, ``flash_chip_rst_n``
+     - out
+     - of its domain
+     - chip resets, asserted by ``rst_n_pad`` alone and never by a soft reset, released in the same way, ``rst_n_pad`` directly in test mode
    * - ``link_stop``
      - out
      - link
      - link side of the link-core crossings is stopped
+   * - ``link_stop_done``
+     - in
+     - link
+     - from ``link_tx``, high while ``link_stop`` is high and the lane is between packets
    * - ``core_link_stop``
      - out
      - core
@@ -134,6 +143,14 @@ clock_reset
      - out
      - flash
      - flash side of the core-flash crossings is stopped
+   * - ``link_fifo_stopped[2:0]``
+     - in
+     - core
+     - far stop flags of the link FIFOs as their core sides see them (bit 0 request, 1 payload, 2 transmit)
+   * - ``flash_fifo_stopped[3:0]``
+     - in
+     - core
+     - far stop flags of the flash FIFOs as their core sides see them, in the bit order of ``core_flash_fifo_stop``, registered once inside
    * - ``soft_reset_request[2:0]``
      - in
      - core
@@ -151,24 +168,40 @@ clock_reset
      - 
      - test pins buffered for the units
 
-A sequencer on the core tree, reset only by ``rst_n``, runs a soft reset of domain X in this
-order.
+A sequencer on the core tree, reset only by ``rst_n``, starts a sequence only while no stop is
+seen back and every FIFO stop flag is down. It runs a soft reset of domain X in this order.
 
 1. Stop both sides of each crossing that touches X (``link_stop`` and ``core_link_stop`` for
    the link, all four for the core, ``core_flash_stop`` and ``flash_stop`` for the flash domain).
-2. Wait until each stop has been seen back through a synchronizer.
+2. Wait until each stop has been seen back through a synchronizer (``link_stop_done`` for the
+   link-core crossings, ``flash_stop`` for the core-flash crossings) and every FIFO of the
+   stopped crossings shows its far stop flag.
 3. Assert the reset of X for 16 core clocks and release it.
-4. Wait until X is out of reset, then drop the stops.
+4. Wait until X is out of reset while those FIFO flags are still up, then drop the stops and
+   pulse ``link_reset_done`` after a link reset or ``flash_reset_done`` after a flash reset.
 
 While its stop is high, a unit synchronously clears its side of each crossing under that stop
-and drops the packet or block in flight. Both sides of a crossing are then at zero when the
-stops drop, in whatever order the stops arrive.
+and drops the packet or block in flight. ``link_tx`` is the exception for a packet on the lane
+(see Link units). A FIFO raises its far flag only with both sides at zero (see Cross-domain
+FIFOs), so both sides of every crossing are at zero when the stops drop, in whatever order the
+stops arrive. The FIFO stop flags and their synchronizers, the stop synchronizers and the
+sequencer of ``clock_reset``, the lane output register of ``link_tx`` and the control launch
+registers of ``flash_phy`` take the chip resets. A side that is reset therefore goes on
+showing its stop.
 
 Cross-domain FIFOs
 ------------------
 
-``cdc_fifo #(WIDTH, DEPTH_LOG2)`` has Gray pointers through ``synchronizer`` wrappers and flop
-storage written on the write clock and read through a multiplexer on the read clock.
+``cdc_fifo #(WIDTH, DEPTH_LOG2, STOP_LEADER)`` has Gray pointers through ``synchronizer``
+wrappers and flop storage written on the write clock and read through a multiplexer on the read
+clock.
+
+Each side has a stop flag, which reaches the other side through a synchronizer on the chip
+reset. ``STOP_LEADER`` (``"write"``, the default, or ``"read"``) names the leading side, whose
+flag follows its clear. The other side raises its flag only while its own clear is high and it
+sees the leading flag, which is also when it returns to zero. The leading side therefore sees
+that flag only with both sides at zero. A side neither pushes nor pops while its clear or the
+far flag is up, and it returns to zero while both are up.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +213,11 @@ storage written on the write clock and read through a multiplexer on the read cl
    * - ``write_clk``, ``write_rst_n``, ``write_clear``
      - in
      - write
-     - clear holds the write side at zero
+     - clear is the stop of the write side
+   * - ``write_chip_rst_n``
+     - in
+     - write
+     - chip reset of the write domain, for the write flag and the synchronizer of the read flag
    * - ``write_valid``, ``write_data[WIDTH-1:0]``
      - in
      - write
@@ -189,10 +226,18 @@ storage written on the write clock and read through a multiplexer on the read cl
      - out
      - write
      - not full
+   * - ``read_stopped_seen``
+     - out
+     - write
+     - read flag, synchronized
    * - ``read_clk``, ``read_rst_n``, ``read_clear``
      - in
      - read
-     - clear holds the read side at zero
+     - clear is the stop of the read side
+   * - ``read_chip_rst_n``
+     - in
+     - read
+     - chip reset of the read domain, for the read flag and the synchronizer of the write flag
    * - ``read_valid``, ``read_data[WIDTH-1:0]``
      - out
      - read
@@ -205,6 +250,10 @@ storage written on the write clock and read through a multiplexer on the read cl
      - out
      - read
      - entries seen on the read side
+   * - ``write_stopped_seen``
+     - out
+     - read
+     - write flag, synchronized
 
 .. list-table:: Instances
    :header-rows: 1
@@ -228,16 +277,21 @@ storage written on the write clock and read through a multiplexer on the read cl
    * - ``u_fifo_flash_a_out``, ``u_fifo_flash_b_out``
      - ``flash_engine`` to ``flash_phy``
      - 18, 16
-     - ``{op[1:0], data[15:0]}``. Op 0 is a command byte, 1 an address byte, 2 two write bytes (bits 7:0 first) and 3 a control word with data 0 end of operation (``ce_n`` high one cycle), 1 read 256 cycles, 2 wait for ready
+     - ``{op[1:0], data[15:0]}``. Op 0 is a command byte, 1 an address byte, 2 two write bytes (bits 7:0 first) and 3 a control word with data 0 end of operation (``ce_n`` high one cycle), 1 read 256 cycles, 2 wait for ready, 6 wait for ready ahead of a program, which also waits for the synchronized ``writes_enabled`` of the port
    * - ``u_fifo_flash_a_in``, ``u_fifo_flash_b_in``
      - ``flash_phy`` to ``flash_engine``
      - 17, 16
      - ``{status, data[15:0]}``. Status 0 is two read bytes (first in bits 7:0), 1 ready seen after a wait
 
-``link_tx`` starts a data packet only once ``read_count`` shows 12 entries or the last word of
-the packet, and ``burst_engine`` writes the words of a data packet with no gap. The packet
+The core side leads in every instance. ``STOP_LEADER`` is ``"read"`` on ``u_fifo_request``,
+``u_fifo_payload``, ``u_fifo_flash_a_in`` and ``u_fifo_flash_b_in``, and keeps its default on the
+other three. The far flag as the core side sees it goes to ``clock_reset``.
+
+``link_tx`` starts a data packet only once ``read_count`` shows 12 entries and the replay window
+is open, and ``burst_engine`` writes the words of a data packet with no gap. The packet
 therefore does not run dry on the lane. A testbench assertion checks that no ``IDL`` appears
-inside a packet.
+inside a packet. ``link_tx`` takes both words of a response from the FIFO, starting once
+``read_count`` shows two entries, and sends its ``SOP`` only then.
 
 The reserve count crosses separately. ``burst_engine`` keeps a 6-bit running count of slots that
 it has reserved for writes and sends it Gray coded from a register (``reserve_gray[5:0]``).
@@ -280,6 +334,24 @@ The four link units are one cluster. The table lists its outside ports.
      - in
      - all
      - ``link_stop``, test mode
+   * - ``chip_rst_n``
+     - in
+     - ``link_tx``
+     - ``link_chip_rst_n``, for the lane output register, ``stop_done`` and ``response_started``
+   * - ``stop_done``
+     - out
+     - ``link_tx``
+     - to ``link_stop_done``, registered, high while ``stop`` is high and the lane is between packets
+   * - ``response_started``
+     - out
+     - ``link_tx``
+     - toggles at the ``SOP`` of each response, to ``burst_engine`` (synchronized there)
+
+Under a stop ``link_tx`` starts nothing. A response that has started is finished, because
+``link_tx`` already holds both of its words. A data packet in progress, new or replayed, ends at
+once with the complement of its running CRC and ``EOP``, so the host drops it. A cut replay
+raises ``replay_cut`` to ``link_replay`` for one cycle, and ``link_replay`` then sets its replay
+pointer back to that packet unless an acknowledge has covered it.
 
 Core units
 ----------
@@ -300,8 +372,20 @@ and builds all responses. Responses come to it as requests, each a ``valid``/``r
    * - ``burst_engine``
      - ``COMPLETE``, ``ERROR``
 
+``reg_access`` keeps the responses of ``task_queue`` and its own answers to requests in one queue
+of four entries, in the order in which they are made. A request waits only for room for its own
+answer, and a ``RESET`` write needs none. While an ``ACCEPTED`` is in the queue the requests of
+``task_dispatch`` and ``burst_engine`` wait, so no other response of its task passes it. A
+``COMPLETE`` that is in the response register while ``core_link_stop`` is high is changed there
+to ``ERROR`` 4.
+
 ``reg_access`` hands finished response words to ``burst_engine``. ``burst_engine`` writes the
-transmit FIFO and puts responses only between data packets.
+transmit FIFO and puts responses only between data packets. It keeps the tag of each response
+that it writes, in FIFO order, until ``response_started`` shows that the response has started on
+the lane. When a link stop ends, the task-ending responses (``COMPLETE``, or ``ERROR`` with value
+4 or 5) that are still kept have been dropped, and ``burst_engine`` requests ``ERROR`` 4 for
+each of their tasks, or 5 where the dropped response was 5. A ``COMPLETE`` still in the
+engine's own request when the link stops is changed there to ``ERROR`` 4.
 
 .. list-table:: Signals between the core units
    :header-rows: 1
@@ -313,8 +397,14 @@ transmit FIFO and puts responses only between data packets.
      - ``reg_access`` to ``task_queue``
      - a good ``CMD`` with opcode 1 or 2
    * - ``writes_enabled``
-     - ``reg_access`` to ``task_queue`` and both ``flash_phy`` (synchronized there)
+     - ``reg_access`` to ``task_queue`` and both ``flash_engine``
      - ``CONTROL`` bit 0
+   * - ``writes_held``
+     - ``task_queue`` to both ``flash_engine``
+     - a write task has been accepted and has not retired
+   * - ``port_writes_enabled``
+     - each ``flash_engine`` to ``writes_enabled`` of its ``flash_phy`` (synchronized there)
+     - ``writes_enabled`` or ``writes_held``, registered, so that every write accepted before ``CONTROL`` bit 0 is cleared is programmed
    * - ``dispatch_valid``, ``dispatch_ready``, ``dispatch_tag[4:0]``, ``dispatch_write``, ``dispatch_address[31:0]``, ``dispatch_count[15:0]``
      - ``task_dispatch`` to ``burst_engine``
      - a task starts, and ``burst_engine`` takes at most ``SCOREBOARD_DEPTH`` tasks
@@ -370,7 +460,12 @@ Flash units
 
 ``flash_phy`` runs one port. It takes operations from its out FIFO and drives the pins. It
 captures read bytes on the returned strobe (``strobe_in``, from the input of the strobe pad),
-retimes them into ``flash_clk`` and writes them to its in FIFO. It also synchronizes ``rb_n``.
+retimes them into ``flash_clk`` and writes them to its in FIFO. It also synchronizes ``rb_n``
+and ``writes_enabled``. ``wp_n`` follows the synchronized ``writes_enabled``, falls with the
+first idle cycle of a stop and stays low until the first cycle after it. A wait ahead of a
+program ends only once the synchronized ``writes_enabled`` is high. The launch registers of the
+controls, ``wp_n`` and the ``dq`` drive enable take ``chip_rst_n``, and the ``dq`` byte registers
+take ``rst_n``.
 In test mode it holds the controls at their idle levels after the output registers, and sets
 ``dq[3:0]`` as inputs and ``dq[7:4]`` as outputs. It carries the ends of the scan chains,
 ``scan_in[3:0]`` from ``dq[3:0]`` to the chains and ``scan_out[3:0]`` from the chain ends to
@@ -392,6 +487,12 @@ connects the chain ends.
    * - ``rb_n_pad``, ``strobe_in``
      - in
      - from the pads
+   * - ``chip_rst_n``
+     - in
+     - ``flash_chip_rst_n``, for the stop register and the launch registers of the controls, ``wp_n`` and the drive enable
+   * - ``writes_enabled``
+     - in
+     - ``port_writes_enabled`` of its ``flash_engine``, synchronized inside
    * - ``dqs_output_enable``
      - out
      - strobe pad output enable, 1 in operation

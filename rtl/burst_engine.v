@@ -25,6 +25,7 @@ module burst_engine #(
     output            response_ready,
     input      [15:0] response_word0,
     input      [15:0] response_word1,
+    input             response_started,
 
     input             payload_valid,
     output            payload_ready,
@@ -335,6 +336,26 @@ module burst_engine #(
     wire          retire_now;
     wire          account_now;
     reg  [31:0]   busy_vector;
+
+    // task-ending responses between the response register and the lane
+    wire          started_seen;
+    reg           started_last;
+    wire          sent_pop;
+    wire          sent_push;
+    wire          sent_tracked;
+    reg  [79:0]   sent_tags;
+    reg  [15:0]   sent_marks;
+    reg  [3:0]    sent_head;
+    reg  [3:0]    sent_tail;
+    reg  [4:0]    sent_count;
+    reg  [31:0]   ending_pending;
+    reg  [31:0]   ending_failed;
+    reg  [31:0]   owed;
+    reg  [31:0]   owed_failed;
+    reg  [4:0]    owed_tag;
+    reg           owed_load;
+    wire          stop_end;
+    wire          complete_held;
 
     // stops and events
     reg           link_stop_seen;
@@ -878,7 +899,8 @@ module burst_engine #(
 
     // data packets and responses to the transmit fifo
     assign buffer_word = fetch_buffer[buffer_head*32 +: 32];
-    assign response_take = send_state == SEND_IDLE & response_valid & ~core_link_stop;
+    // the cycle after a link stop belongs to the flush of the responses that the stop dropped
+    assign response_take = send_state == SEND_IDLE & response_valid & ~core_link_stop & ~link_stop_seen;
     assign response_ready = response_take;
     assign send_skip = send_state == SEND_TASK & send_slot_state == SLOT_CANCELLED;
     assign send_begin = send_state == SEND_TASK & send_slot_state == SLOT_READY & ~task_abort[send_task] & ~core_link_stop;
@@ -986,6 +1008,84 @@ module burst_engine #(
                 end
             endcase
         end
+    end
+
+    // task-ending responses in flight
+    // a COMPLETE or an ERROR 4 or 5 leaves the tag free for the host only once it is on the lane,
+    // so its tag is kept here, in the order of the transmit fifo, until link_tx reports its start.
+    // what is still kept when a link stop ends was dropped, and the task is ended with ERROR 4
+    synchronizer u_response_started_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (response_started),
+        .q     (started_seen)
+    );
+
+    assign sent_tracked = response_word0[15:12] == RESPONSE_COMPLETE
+        | (response_word0[15:12] == RESPONSE_ERROR & (response_word1 == 16'd4 | response_word1 == 16'd5));
+    assign sent_push = response_take;
+    // after a core reset the synchronizer may show a step that belongs to no entry
+    assign sent_pop = (started_seen ^ started_last) & sent_count != 5'd0;
+    assign stop_end = link_stop_seen & ~core_link_stop;
+
+    always @(posedge clk or negedge rst_n) begin : sent_order
+        integer k;
+        integer t;
+        if (!rst_n) begin
+            started_last <= 1'b0;
+            sent_tags <= 80'd0;
+            sent_marks <= 16'd0;
+            sent_head <= 4'd0;
+            sent_tail <= 4'd0;
+            sent_count <= 5'd0;
+            ending_pending <= 32'd0;
+            ending_failed <= 32'd0;
+            owed <= 32'd0;
+            owed_failed <= 32'd0;
+        end else begin
+            started_last <= started_seen;
+            for (k = 0; k < 16; k = k + 1)
+                if (sent_push & sent_tail == k[3:0]) begin
+                    sent_tags[k*5 +: 5] <= response_word0[4:0];
+                    sent_marks[k] <= sent_tracked;
+                end
+            if (stop_end) begin
+                sent_head <= sent_tail;
+                sent_count <= 5'd0;
+                ending_pending <= 32'd0;
+                ending_failed <= 32'd0;
+                owed <= owed | ending_pending;
+                owed_failed <= owed_failed | ending_failed;
+            end else begin
+                if (sent_push)
+                    sent_tail <= sent_tail + 4'd1;
+                if (sent_pop)
+                    sent_head <= sent_head + 4'd1;
+                sent_count <= sent_count + {4'd0, sent_push} - {4'd0, sent_pop};
+                for (t = 0; t < 32; t = t + 1) begin
+                    if (sent_pop & sent_marks[sent_head] & sent_tags[sent_head*5 +: 5] == t[4:0]) begin
+                        ending_pending[t] <= 1'b0;
+                        ending_failed[t] <= 1'b0;
+                    end
+                    if (sent_push & sent_tracked & response_word0[4:0] == t[4:0]) begin
+                        ending_pending[t] <= 1'b1;
+                        ending_failed[t] <= response_word1 == 16'd5;
+                    end
+                    if (owed_load & owed_tag == t[4:0]) begin
+                        owed[t] <= 1'b0;
+                        owed_failed[t] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    always @* begin : owed_pick
+        integer t;
+        owed_tag = 5'd0;
+        for (t = 31; t >= 0; t = t - 1)
+            if (owed[t])
+                owed_tag = t[4:0];
     end
 
     // slot reads for the packet, four words ahead
@@ -1108,8 +1208,24 @@ module burst_engine #(
                 engine_response_code <= RESPONSE_ERROR;
                 engine_response_tag <= {3'd0, packet_tag};
                 engine_response_value <= {14'd0, drop_code};
+            end else if (owed_load) begin
+                engine_response_valid <= 1'b1;
+                engine_response_code <= RESPONSE_ERROR;
+                engine_response_tag <= {3'd0, owed_tag};
+                engine_response_value <= owed_failed[owed_tag] ? 16'd5 : 16'd4;
+            end else if (complete_held) begin
+                engine_response_code <= RESPONSE_ERROR;
+                engine_response_value <= 16'd4;
             end
         end
+    end
+
+    // a COMPLETE not yet handed on when the link stops is not sent, and its task ends with ERROR 4
+    assign complete_held = core_link_stop & engine_response_valid & ~engine_response_ready & engine_response_code == RESPONSE_COMPLETE;
+
+    always @* begin
+        owed_load = ~retire_now & ~engine_response_valid & ~core_link_stop & ~link_stop_seen & owed != 32'd0
+            & ~(payload_state == PAYLOAD_RESPOND & ~drop_response);
     end
 
     // slot events
@@ -1317,6 +1433,8 @@ module burst_engine #(
                 failure_new = failure_new + 2'd1;
         end
         if (retire_now & task_abort[check_entry] & ~task_failed[check_entry])
+            dropped_new = dropped_new + 3'd1;
+        if ((owed_load & ~owed_failed[owed_tag]) | complete_held)
             dropped_new = dropped_new + 3'd1;
         if (core_link_stop & ~link_stop_seen & (payload_state == PAYLOAD_BODY | payload_state == PAYLOAD_END))
             dropped_new = dropped_new + 3'd1;

@@ -1,20 +1,25 @@
 module cdc_fifo #(
-    parameter WIDTH      = 16,
-    parameter DEPTH_LOG2 = 4
+    parameter WIDTH       = 16,
+    parameter DEPTH_LOG2  = 4,
+    parameter STOP_LEADER = "write"
 ) (
     input                   write_clk,
     input                   write_rst_n,
+    input                   write_chip_rst_n,
     input                   write_clear,
     input                   write_valid,
     input  [WIDTH-1:0]      write_data,
     output                  write_ready,
+    output                  read_stopped_seen,
     input                   read_clk,
     input                   read_rst_n,
+    input                   read_chip_rst_n,
     input                   read_clear,
     output                  read_valid,
     output [WIDTH-1:0]      read_data,
     input                   read_ready,
-    output [DEPTH_LOG2:0]   read_count
+    output [DEPTH_LOG2:0]   read_count,
+    output                  write_stopped_seen
 );
 
     localparam DEPTH = 1 << DEPTH_LOG2;
@@ -27,9 +32,7 @@ module cdc_fifo #(
     reg  [DEPTH_LOG2:0]   read_gray;
     reg                   read_stopped;
     wire [DEPTH_LOG2:0]   read_gray_seen;
-    wire                  read_stopped_seen;
     wire [DEPTH_LOG2:0]   write_gray_seen;
-    wire                  write_stopped_seen;
     reg  [DEPTH_LOG2:0]   write_pointer_seen;
     wire [DEPTH_LOG2:0]   write_pointer_next;
     wire [DEPTH_LOG2:0]   read_pointer_next;
@@ -50,7 +53,7 @@ module cdc_fifo #(
 
     synchronizer u_read_stopped_sync (
         .clk   (write_clk),
-        .rst_n (write_rst_n),
+        .rst_n (write_chip_rst_n),
         .d     (read_stopped),
         .q     (read_stopped_seen)
     );
@@ -77,14 +80,20 @@ module cdc_fifo #(
         end
     end
 
-    // each stop flag launches into the far side's synchronizer. keep holds it as a flop of its
-    // own, which synthesis would otherwise merge with the equal flags of other FIFOs
+    // stop flags
+    // the leader's flag follows its clear. the other side's rises only once it has seen the
+    // leader's and zeroed, so the leader sees it only with both sides at zero. the flags and their
+    // synchronizers take the chip resets, which keeps a side that is reset showing its stop. keep
+    // holds each flag as a flop of its own, which synthesis would otherwise merge with the equal
+    // flags of other FIFOs
     (* keep *)
-    always @(posedge write_clk or negedge write_rst_n) begin
-        if (!write_rst_n)
+    always @(posedge write_clk or negedge write_chip_rst_n) begin
+        if (!write_chip_rst_n)
             write_stopped <= 1'b0;
-        else
+        else if (STOP_LEADER == "write")
             write_stopped <= write_clear;
+        else
+            write_stopped <= write_clear & read_stopped_seen;
     end
 
     always @(posedge write_clk) begin
@@ -102,7 +111,7 @@ module cdc_fifo #(
 
     synchronizer u_write_stopped_sync (
         .clk   (read_clk),
-        .rst_n (read_rst_n),
+        .rst_n (read_chip_rst_n),
         .d     (write_stopped),
         .q     (write_stopped_seen)
     );
@@ -135,11 +144,13 @@ module cdc_fifo #(
     end
 
     (* keep *)
-    always @(posedge read_clk or negedge read_rst_n) begin
-        if (!read_rst_n)
+    always @(posedge read_clk or negedge read_chip_rst_n) begin
+        if (!read_chip_rst_n)
             read_stopped <= 1'b0;
-        else
+        else if (STOP_LEADER == "read")
             read_stopped <= read_clear;
+        else
+            read_stopped <= read_clear & write_stopped_seen;
     end
 
 endmodule

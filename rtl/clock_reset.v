@@ -11,11 +11,17 @@ module clock_reset (
     output       core_rst_n,
     output       link_rst_n,
     output       flash_rst_n,
+    output       core_chip_rst_n,
+    output       link_chip_rst_n,
+    output       flash_chip_rst_n,
     output       link_stop,
+    input        link_stop_done,
     output       core_link_stop,
     output       core_flash_stop,
     output [3:0] core_flash_fifo_stop,
     output       flash_stop,
+    input  [2:0] link_fifo_stopped,
+    input  [3:0] flash_fifo_stopped,
     input  [2:0] soft_reset_request,
     output reg   link_reset_done,
     output reg   flash_reset_done,
@@ -52,13 +58,10 @@ module clock_reset (
     wire       link_reset_source;
     wire       flash_reset_source;
     wire       core_chip_sync;
-    wire       core_chip_rst_n;
     wire       core_reset_sync;
     wire       link_chip_sync;
-    wire       link_chip_rst_n;
     wire       link_reset_sync;
     wire       flash_chip_sync;
-    wire       flash_chip_rst_n;
     wire       flash_reset_sync;
     wire       link_stop_seen;
     wire       flash_stop_seen;
@@ -72,10 +75,13 @@ module clock_reset (
     reg        link_crossing_stop;
     reg        flash_crossing_stop;
     reg  [3:0] flash_fifo_stop;
+    reg  [2:0] link_fifo_flags;
+    reg  [3:0] flash_fifo_flags;
     reg        link_soft_reset;
     reg        core_soft_reset;
     reg        flash_soft_reset;
     wire       start;
+    wire       fifos_stopped;
     wire       stops_seen;
     wire       domains_running;
 
@@ -316,10 +322,11 @@ module clock_reset (
         .q     (flash_stop)
     );
 
+    // the link returns its stop once the lane is between packets
     synchronizer u_link_stop_return (
         .clk   (core_clock),
         .rst_n (core_chip_rst_n),
-        .d     (link_stop),
+        .d     (link_stop_done),
         .q     (link_stop_seen)
     );
 
@@ -338,9 +345,27 @@ module clock_reset (
         .q     ({flash_running, core_running, link_running})
     );
 
+    // far stop flags of the FIFOs
+    // the flash FIFOs stand by the pads, so their flags are registered here before they reach
+    // the flash stop copies by the same FIFOs
+    always @(posedge core_clock or negedge core_chip_rst_n) begin
+        if (!core_chip_rst_n) begin
+            link_fifo_flags <= 3'd0;
+            flash_fifo_flags <= 4'd0;
+        end else begin
+            link_fifo_flags <= link_fifo_stopped;
+            flash_fifo_flags <= flash_fifo_stopped;
+        end
+    end
+
     // soft reset sequencer
-    assign start = (sequence_state == IDLE) & (pending != 3'd0) & ~link_stop_seen & ~flash_stop_seen;
-    assign stops_seen = (~link_crossing_stop | link_stop_seen) & (~flash_crossing_stop | flash_stop_seen);
+    // a FIFO's far side raises its stop flag only once both sides are at zero, and the flags
+    // stay up through the reset. the reset and the drop of the stops therefore wait for every
+    // flag, and a new sequence for every flag to fall
+    assign start = (sequence_state == IDLE) & (pending != 3'd0) & ~link_stop_seen & ~flash_stop_seen
+        & (link_fifo_flags == 3'd0) & (flash_fifo_flags == 4'd0);
+    assign fifos_stopped = (~link_crossing_stop | (&link_fifo_flags)) & (~flash_crossing_stop | (&flash_fifo_flags));
+    assign stops_seen = (~link_crossing_stop | link_stop_seen) & (~flash_crossing_stop | flash_stop_seen) & fifos_stopped;
     assign domains_running = (~active[0] | link_running) & (~active[1] | core_running) & (~active[2] | flash_running);
 
     always @(posedge core_clock or negedge core_chip_rst_n) begin
@@ -396,7 +421,7 @@ module clock_reset (
                 end
 
                 default: begin
-                    if (domains_running) begin
+                    if (domains_running & fifos_stopped) begin
                         link_crossing_stop <= 1'b0;
                         flash_crossing_stop <= 1'b0;
                         link_reset_done <= active[0];
@@ -424,7 +449,7 @@ module clock_reset (
             flash_fifo_stop <= 4'd0;
         else if (start)
             flash_fifo_stop <= {4{pending[1] | pending[2]}};
-        else if ((sequence_state == RELEASING) & domains_running)
+        else if ((sequence_state == RELEASING) & domains_running & fifos_stopped)
             flash_fifo_stop <= 4'd0;
     end
 

@@ -2,6 +2,9 @@ module flash_engine (
     input             clk,
     input             rst_n,
     input             stop,
+    input             writes_enabled,
+    input             writes_held,
+    output reg        port_writes_enabled,
     input             job_valid,
     output            job_ready,
     input             job_write,
@@ -91,9 +94,10 @@ module flash_engine (
     assign accept = job_valid & job_ready;
 
     // operation entries for the out fifo
+    // bit 2 marks the wait ahead of a program, which the port also holds until wp_n is high
     always @* begin
         case (step)
-            STEP_WAIT_IDLE,
+            STEP_WAIT_IDLE: out_entry = {2'd3, 13'd0, issue_write, 2'd2};
             STEP_WAIT_BUSY: out_entry = {2'd3, 16'd2};
             STEP_COMMAND:   out_entry = {2'd0, 8'd0, issue_write ? 8'h80 : 8'h00};
             STEP_ADDRESS:   out_entry = {2'd1, 8'd0, issue_block[address_count*8 +: 8]};
@@ -275,6 +279,18 @@ module flash_engine (
                     ready_count <= 2'd0;
             end
         end
+    end
+
+    // write protect of the port
+    // wp_n stays high while a write task is held, so that every write accepted before CONTROL
+    // bit 0 is cleared is programmed. keep holds the flop of each port apart as the source of
+    // its own crossing
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            port_writes_enabled <= 1'b0;
+        else
+            port_writes_enabled <= writes_enabled | writes_held;
     end
 
     // bit 0 of done_status is the registered stop, equal to the FIFOs' stop flags. keep holds it

@@ -1,6 +1,7 @@
 module flash_phy (
     input         clk,
     input         rst_n,
+    input         chip_rst_n,
     input         stop,
     input         test_mode,
     input         writes_enabled,
@@ -40,10 +41,13 @@ module flash_phy (
     localparam CONTROL_READ = 2'd1;
     localparam CONTROL_WAIT = 2'd2;
 
+    localparam WAIT_PROGRAM = 2;
+
     reg  [1:0]  state;
     reg  [7:0]  read_remaining;
     reg  [15:0] wait_cycles;
     reg  [3:0]  command_age;
+    reg         wait_program;
 
     reg         cycle_ce_n;
     reg         cycle_cle;
@@ -60,6 +64,7 @@ module flash_phy (
     reg         we_n_launch;
     reg         re_n_launch;
     reg         wp_n_launch;
+    reg         stopped;
     reg         drive_falling;
     reg  [7:0]  dq_falling;
     reg  [7:0]  dq_rising;
@@ -102,8 +107,9 @@ module flash_phy (
     assign out_ready = fetch;
 
     // the synchronized ready is two edges old, so nine cycles after a command it shows the pin at least six cycles after
+    // a wait ahead of a program also waits for wp_n, which the launch register took from writes_seen half a cycle before
     assign command_settled = command_age >= 4'd9;
-    assign wait_done = state == STATE_WAIT & command_settled & ready_seen & read_pipe == 3'd0 & cycle_re_n & in_ready;
+    assign wait_done = state == STATE_WAIT & command_settled & ready_seen & (writes_seen | ~wait_program) & read_pipe == 3'd0 & cycle_re_n & in_ready;
     assign wait_expired = state == STATE_WAIT & wait_cycles == 16'hffff & read_pipe == 3'd0 & cycle_re_n & in_ready;
 
     always @(posedge clk or negedge rst_n) begin
@@ -112,6 +118,7 @@ module flash_phy (
             read_remaining <= 8'd0;
             wait_cycles <= 16'd0;
             command_age <= 4'd0;
+            wait_program <= 1'b0;
             cycle_ce_n <= 1'b1;
             cycle_cle <= 1'b0;
             cycle_ale <= 1'b0;
@@ -177,6 +184,7 @@ module flash_phy (
                                     end else if (out_data[1:0] == CONTROL_WAIT) begin
                                         state <= STATE_WAIT;
                                         wait_cycles <= 16'd0;
+                                        wait_program <= out_data[WAIT_PROGRAM];
                                     end
                                 end
                             endcase
@@ -213,10 +221,22 @@ module flash_phy (
         end
     end
 
+    // stop as the cycle registers took it, so that wp_n falls with the first idle cycle of a
+    // stop and stays low until the first cycle after it
+    always @(posedge clk or negedge chip_rst_n) begin
+        if (!chip_rst_n)
+            stopped <= 1'b0;
+        else
+            stopped <= stop;
+    end
+
     // launch registers
     // controls and the byte for a rising edge leave on the falling edge before it
-    always @(negedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // the controls are reset by rst_n alone and follow the cycle registers, which the stop has
+    // held idle for a cycle before a flash reset asserts, so the pins change only at falling
+    // edges through the reset. stopped holds wp_n low across the reset's clear of writes_seen
+    always @(negedge clk or negedge chip_rst_n) begin
+        if (!chip_rst_n) begin
             ce_n_launch <= 1'b1;
             cle_launch <= 1'b0;
             ale_launch <= 1'b0;
@@ -224,17 +244,23 @@ module flash_phy (
             re_n_launch <= 1'b1;
             wp_n_launch <= 1'b0;
             drive_falling <= 1'b0;
-            dq_falling <= 8'd0;
         end else begin
             ce_n_launch <= cycle_ce_n;
             cle_launch <= cycle_cle;
             ale_launch <= cycle_ale;
             we_n_launch <= cycle_we_n;
             re_n_launch <= cycle_re_n;
-            wp_n_launch <= writes_seen;
+            wp_n_launch <= writes_seen & ~stopped;
             drive_falling <= cycle_drive;
-            dq_falling <= cycle_rise_byte ^ dq_rising;
         end
+    end
+
+    // dq is released before a flash reset asserts, so its bytes keep the domain's reset
+    always @(negedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dq_falling <= 8'd0;
+        else
+            dq_falling <= cycle_rise_byte ^ dq_rising;
     end
 
     // the byte for a falling edge leaves on the rising edge before it

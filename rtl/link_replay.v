@@ -12,6 +12,7 @@ module link_replay (
     output wire        replay_last,
     input  wire        replay_start,
     input  wire        replay_advance,
+    input  wire        replay_cut,
     input  wire        record_valid,
     input  wire        record_first,
     input  wire        record_last,
@@ -38,6 +39,8 @@ module link_replay (
     reg  [8:0]   write_address;
     reg  [31:0]  write_data;
 
+    reg  [2:0]   replay_sequence;
+    reg  [2:0]   cut_offset;
     reg  [1:0]   replay_slot;
     reg  [8:0]   replay_index;
     reg          replay_busy;
@@ -58,6 +61,7 @@ module link_replay (
     always @(*) begin
         base_next = window_base;
         pointer_next = replay_pointer;
+        cut_offset = 3'd0;
 
         if (replay_start)
             pointer_next = replay_pointer + 3'd1;
@@ -74,6 +78,11 @@ module link_replay (
             base_next = remote_sequence;
             pointer_next = remote_sequence;
         end
+
+        // a replay cut by a stop is sent again, unless an acknowledge has covered it meanwhile
+        cut_offset = replay_sequence - base_next;
+        if (replay_cut && cut_offset < send_sequence - base_next && cut_offset < pointer_next - base_next)
+            pointer_next = replay_sequence;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -146,10 +155,14 @@ module link_replay (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            replay_sequence <= 3'd0;
             replay_slot <= 2'd0;
             replay_index <= 9'd0;
             replay_busy <= 1'b0;
+        end else if (replay_cut) begin
+            replay_busy <= 1'b0;
         end else if (replay_start) begin
+            replay_sequence <= replay_pointer;
             replay_slot <= replay_pointer[1:0];
             replay_index <= 9'd0;
             replay_busy <= 1'b1;

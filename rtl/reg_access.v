@@ -67,7 +67,9 @@ module reg_access (
     localparam ADDRESS_DROPPED = 8'h08;
     localparam ADDRESS_SCRATCH = 8'h09;
 
+    localparam RESPONSE_ACCEPTED = 4'd1;
     localparam RESPONSE_REJECTED = 4'd2;
+    localparam RESPONSE_COMPLETE = 4'd4;
     localparam RESPONSE_REG_DATA = 4'd5;
     localparam RESPONSE_REG_WRITTEN = 4'd6;
     localparam RESPONSE_ERROR = 4'd7;
@@ -82,10 +84,26 @@ module reg_access (
     reg [15:0] held_word2;
     reg [15:0] held_word3;
 
-    reg local_valid;
     reg [3:0] local_code;
     reg [7:0] local_tag;
     reg [15:0] local_value;
+
+    reg [111:0] answers;
+    reg [1:0] answer_head;
+    reg [1:0] answer_tail;
+    reg [2:0] answer_count;
+    reg [2:0] accepted_waiting;
+    wire [27:0] answer_head_entry;
+    wire answer_valid;
+    wire answer_needed;
+    wire local_room;
+    wire local_push;
+    wire queue_push;
+    wire answer_pop;
+    wire [27:0] queue_entry;
+    wire [27:0] local_entry;
+    wire tasks_blocked;
+    wire complete_stopped;
 
     reg control_write_enable;
     reg [7:0] status;
@@ -97,6 +115,7 @@ module reg_access (
 
     reg [1:0] last_grant;
     reg [1:0] grant_index;
+    reg [1:0] rotation;
     reg grant_found;
     reg [3:0] grant_code;
     reg [7:0] grant_tag;
@@ -120,15 +139,12 @@ module reg_access (
     wire write_status;
     wire write_reset;
     wire malformed;
-    wire [3:0] requests;
-    wire [1:0] rotation1;
-    wire [1:0] rotation2;
-    wire [1:0] rotation3;
+    wire [2:0] requests;
     wire load;
-    wire local_ready;
     wire error_task_ended;
     wire error_die_failure;
     wire [1:0] dropped_increment;
+    wire [1:0] dropped_extra;
     wire [16:0] dropped_sum;
     wire error_write_protected;
     wire [7:0] status_set;
@@ -173,8 +189,12 @@ module reg_access (
     assign command_address = {held_word1, held_word2};
     assign command_count = held_word3;
 
-    // everything but a good command waits for the local response register
-    assign consume_other = held_valid & ~command_valid & ~local_valid;
+    // a request waits only for room for its own answer, so a RESET write behind answers that
+    // cannot leave yet is still reached. four answers cover the requests a host may keep outstanding
+    assign answer_needed = held_event ? held_low_byte[3] : ~(held_register & (held_opcode == OPCODE_WRITE) & (register_address == ADDRESS_RESET));
+    assign queue_push = queue_response_valid & (answer_count != 3'd4);
+    assign local_room = answer_count < (queue_push ? 3'd3 : 3'd4);
+    assign consume_other = held_valid & ~command_valid & (~answer_needed | local_room);
     assign consume = (command_valid & command_ready) | consume_other;
 
     assign event_crc = consume_other & held_event & held_low_byte[0];
@@ -204,34 +224,56 @@ module reg_access (
         endcase
     end
 
-    // local responses
-    always @(posedge clk or negedge rst_n) begin
+    // local answers
+    always @(*) begin
+        if (command_bad) begin
+            local_code = RESPONSE_REJECTED;
+            local_tag = {3'd0, held_low_byte[4:0]};
+            local_value = 16'd2;
+        end else if (held_register & (held_opcode == OPCODE_READ)) begin
+            local_code = RESPONSE_REG_DATA;
+            local_tag = register_address;
+            local_value = read_value;
+        end else if (held_register & (held_opcode == OPCODE_WRITE)) begin
+            local_code = RESPONSE_REG_WRITTEN;
+            local_tag = register_address;
+            local_value = held_word1;
+        end else begin
+            local_code = RESPONSE_ERROR;
+            local_tag = 8'd0;
+            local_value = 16'd1;
+        end
+    end
+
+    // answers to requests, in the order in which they are made
+    assign queue_response_ready = queue_push;
+    assign local_push = consume_other & answer_needed;
+    assign queue_entry = {queue_response_code, queue_response_tag, queue_response_value};
+    assign local_entry = {local_code, local_tag, local_value};
+    assign answer_valid = answer_count != 3'd0;
+    assign answer_head_entry = answers[answer_head*28 +: 28];
+
+    always @(posedge clk or negedge rst_n) begin : answer_queue
+        integer k;
         if (!rst_n) begin
-            local_valid <= 1'b0;
-            local_code <= 4'd0;
-            local_tag <= 8'd0;
-            local_value <= 16'd0;
-        end else if (consume_other) begin
-            local_valid <= event_error | command_bad | register_read | register_bad | (register_write & ~write_reset);
-            if (command_bad) begin
-                local_code <= RESPONSE_REJECTED;
-                local_tag <= {3'd0, held_low_byte[4:0]};
-                local_value <= 16'd2;
-            end else if (register_read) begin
-                local_code <= RESPONSE_REG_DATA;
-                local_tag <= register_address;
-                local_value <= read_value;
-            end else if (register_write) begin
-                local_code <= RESPONSE_REG_WRITTEN;
-                local_tag <= register_address;
-                local_value <= held_word1;
-            end else begin
-                local_code <= RESPONSE_ERROR;
-                local_tag <= 8'd0;
-                local_value <= 16'd1;
+            answers <= 112'd0;
+            answer_head <= 2'd0;
+            answer_tail <= 2'd0;
+            answer_count <= 3'd0;
+            accepted_waiting <= 3'd0;
+        end else begin
+            for (k = 0; k < 4; k = k + 1) begin
+                if (answer_tail == k[1:0] & (queue_push | local_push))
+                    answers[k*28 +: 28] <= queue_push ? queue_entry : local_entry;
+                if (answer_tail + 2'd1 == k[1:0] & queue_push & local_push)
+                    answers[k*28 +: 28] <= local_entry;
             end
-        end else if (local_ready) begin
-            local_valid <= 1'b0;
+            answer_tail <= answer_tail + {1'b0, queue_push} + {1'b0, local_push};
+            if (answer_pop)
+                answer_head <= answer_head + 2'd1;
+            answer_count <= answer_count + {2'd0, queue_push} + {2'd0, local_push} - {2'd0, answer_pop};
+            accepted_waiting <= accepted_waiting + {2'd0, queue_push & queue_response_code == RESPONSE_ACCEPTED}
+                - {2'd0, answer_pop & answer_head_entry[27:24] == RESPONSE_ACCEPTED};
         end
     end
 
@@ -260,7 +302,8 @@ module reg_access (
 
     // error counters
     assign dropped_increment = {1'b0, event_dropped} + {1'b0, dropped_event};
-    assign dropped_sum = {1'b0, dropped} + {15'd0, dropped_increment};
+    assign dropped_extra = dropped_increment + {1'b0, complete_stopped};
+    assign dropped_sum = {1'b0, dropped} + {15'd0, dropped_extra};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -287,7 +330,7 @@ module reg_access (
     assign error_die_failure = load & (grant_code == RESPONSE_ERROR) & (grant_value == 16'd5);
     // bit 7, a write command answered REJECTED with reason 4 (write protected); only the task queue gives reason 4
     assign error_write_protected = load & (grant_code == RESPONSE_REJECTED) & (grant_value == 16'd4);
-    assign status_set = {error_write_protected, error_die_failure | die_failure_event, malformed, event_crc, error_task_ended, event_dropped | dropped_event, flash_reset_done, link_reset_done};
+    assign status_set = {error_write_protected, error_die_failure | die_failure_event, malformed, event_crc, error_task_ended | complete_stopped, event_dropped | dropped_event, flash_reset_done, link_reset_done};
     assign status_clear = write_status ? held_word1[7:0] : 8'd0;
 
     always @(posedge clk or negedge rst_n) begin
@@ -298,20 +341,18 @@ module reg_access (
         end
     end
 
-    // response arbiter, round robin over engine, dispatch, queue and local
-    assign requests = {local_valid, queue_response_valid, dispatch_response_valid, engine_response_valid};
-    assign rotation1 = last_grant + 2'd1;
-    assign rotation2 = last_grant + 2'd2;
-    assign rotation3 = last_grant + 2'd3;
+    // response arbiter, round robin over engine, dispatch and answers
+    // while an ACCEPTED waits among the answers only answers are granted, so that nothing of its task passes it
+    assign tasks_blocked = accepted_waiting != 3'd0;
+    assign requests = {answer_valid, dispatch_response_valid & ~tasks_blocked, engine_response_valid & ~tasks_blocked};
 
     always @(*) begin
         grant_found = 1'b1;
-        if (requests[rotation1]) begin
-            grant_index = rotation1;
-        end else if (requests[rotation2]) begin
-            grant_index = rotation2;
-        end else if (requests[rotation3]) begin
-            grant_index = rotation3;
+        rotation = last_grant == 2'd2 ? 2'd0 : last_grant + 2'd1;
+        if (requests[rotation]) begin
+            grant_index = rotation;
+        end else if (requests[rotation == 2'd2 ? 2'd0 : rotation + 2'd1]) begin
+            grant_index = rotation == 2'd2 ? 2'd0 : rotation + 2'd1;
         end else begin
             grant_index = last_grant;
             grant_found = requests[last_grant];
@@ -330,15 +371,10 @@ module reg_access (
                 grant_tag = dispatch_response_tag;
                 grant_value = dispatch_response_value;
             end
-            2'd2: begin
-                grant_code = queue_response_code;
-                grant_tag = queue_response_tag;
-                grant_value = queue_response_value;
-            end
             default: begin
-                grant_code = local_code;
-                grant_tag = local_tag;
-                grant_value = local_value;
+                grant_code = answer_head_entry[27:24];
+                grant_tag = answer_head_entry[23:16];
+                grant_value = answer_head_entry[15:0];
             end
         endcase
     end
@@ -347,15 +383,17 @@ module reg_access (
     assign load = ~response_valid & grant_found;
     assign engine_response_ready = load & (grant_index == 2'd0);
     assign dispatch_response_ready = load & (grant_index == 2'd1);
-    assign queue_response_ready = load & (grant_index == 2'd2);
-    assign local_ready = load & (grant_index == 2'd3);
+    assign answer_pop = load & (grant_index == 2'd2);
+
+    // a COMPLETE that has not left when the link stops is not sent, and its task ends with ERROR 4
+    assign complete_stopped = core_link_stop & response_valid & ~response_ready & (response_word0[15:12] == RESPONSE_COMPLETE);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             response_valid <= 1'b0;
             response_word0 <= 16'd0;
             response_word1 <= 16'd0;
-            last_grant <= 2'd3;
+            last_grant <= 2'd2;
         end else if (load) begin
             response_valid <= 1'b1;
             response_word0 <= {grant_code, 4'd0, grant_tag};
@@ -363,6 +401,9 @@ module reg_access (
             last_grant <= grant_index;
         end else if (response_ready) begin
             response_valid <= 1'b0;
+        end else if (complete_stopped) begin
+            response_word0[15:12] <= RESPONSE_ERROR;
+            response_word1 <= 16'd4;
         end
     end
 

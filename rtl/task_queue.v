@@ -34,7 +34,8 @@ module task_queue (
 
     input wire retire_valid,
     input wire [4:0] retire_tag,
-    output reg [5:0] tasks_held
+    output reg [5:0] tasks_held,
+    output wire writes_held
 );
 
     localparam COMMAND_IDLE = 3'd0;
@@ -63,6 +64,7 @@ module task_queue (
     reg task_accepted;
 
     reg [31:0] in_use;
+    reg [31:0] write_in_use;
     reg [159:0] order_tags;
 
     reg store_pending;
@@ -195,13 +197,16 @@ module task_queue (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_use <= 32'd0;
+            write_in_use <= 32'd0;
             tasks_held <= 6'd0;
         end else begin
             if (retire_effective) begin
                 in_use[retire_tag] <= 1'b0;
+                write_in_use[retire_tag] <= 1'b0;
             end
             if (accept) begin
                 in_use[task_tag] <= 1'b1;
+                write_in_use[task_tag] <= task_write;
             end
             if (accept && !retire_effective) begin
                 tasks_held <= tasks_held + 6'd1;
@@ -210,6 +215,9 @@ module task_queue (
             end
         end
     end
+
+    // a write task queued or dispatched
+    assign writes_held = |write_in_use;
 
     // age order, oldest at position 0
     assign count_after_dequeue = queued_count[4:0] - {4'd0, dequeue_valid};

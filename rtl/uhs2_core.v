@@ -46,8 +46,14 @@ module uhs2_core #(
     wire [3:0]  flash_clk_group;
     wire        core_rst_n;
     wire        link_rst_n;
+    wire        link_chip_rst_n;
     wire        flash_rst_n;
+    wire        core_chip_rst_n;
+    wire        flash_chip_rst_n;
+    wire [2:0]  link_fifo_stopped;
+    wire [3:0]  flash_fifo_stopped;
     wire        link_stop;
+    wire        link_stop_done;
     wire        core_link_stop;
     wire        core_flash_stop;
     wire [3:0]  core_flash_fifo_stop;
@@ -89,6 +95,8 @@ module uhs2_core #(
     wire        replay_last;
     wire        replay_start;
     wire        replay_advance;
+    wire        replay_cut;
+    wire        response_started;
     wire        record_valid;
     wire        record_first;
     wire        record_last;
@@ -114,6 +122,9 @@ module uhs2_core #(
     wire [31:0] command_address;
     wire [15:0] command_count;
     wire        writes_enabled;
+    wire        writes_held;
+    wire        port_a_writes_enabled;
+    wire        port_b_writes_enabled;
     wire        queue_response_valid;
     wire        queue_response_ready;
     wire [3:0]  queue_response_code;
@@ -250,12 +261,18 @@ module uhs2_core #(
         .flash_clk_group    (flash_clk_group),
         .core_rst_n         (core_rst_n),
         .link_rst_n         (link_rst_n),
+        .link_chip_rst_n    (link_chip_rst_n),
         .flash_rst_n        (flash_rst_n),
+        .core_chip_rst_n    (core_chip_rst_n),
+        .flash_chip_rst_n   (flash_chip_rst_n),
         .link_stop          (link_stop),
+        .link_stop_done     (link_stop_done),
         .core_link_stop     (core_link_stop),
         .core_flash_stop    (core_flash_stop),
         .core_flash_fifo_stop (core_flash_fifo_stop),
         .flash_stop         (flash_stop),
+        .link_fifo_stopped  (link_fifo_stopped),
+        .flash_fifo_stopped (flash_fifo_stopped),
         .soft_reset_request (soft_reset_request),
         .link_reset_done    (link_reset_done),
         .flash_reset_done   (flash_reset_done),
@@ -295,7 +312,10 @@ module uhs2_core #(
     link_tx u_link_tx (
         .clk            (link_clk_group[1]),
         .rst_n          (link_rst_n),
+        .chip_rst_n     (link_chip_rst_n),
         .stop           (link_stop),
+        .stop_done      (link_stop_done),
+        .response_started (response_started),
         .test_mode      (test_mode_link),
         .tx_data_pad    (tx_data_pad),
         .tx_ctl_pad     (tx_ctl_pad),
@@ -316,6 +336,7 @@ module uhs2_core #(
         .replay_last    (replay_last),
         .replay_start   (replay_start),
         .replay_advance (replay_advance),
+        .replay_cut     (replay_cut),
         .record_valid   (record_valid),
         .record_first   (record_first),
         .record_last    (record_last),
@@ -336,6 +357,7 @@ module uhs2_core #(
         .replay_last     (replay_last),
         .replay_start    (replay_start),
         .replay_advance  (replay_advance),
+        .replay_cut      (replay_cut),
         .record_valid    (record_valid),
         .record_first    (record_first),
         .record_last     (record_last),
@@ -356,51 +378,63 @@ module uhs2_core #(
     );
 
     // link and core crossings
-    cdc_fifo #(.WIDTH(66), .DEPTH_LOG2(2)) u_fifo_request (
+    cdc_fifo #(.WIDTH(66), .DEPTH_LOG2(2), .STOP_LEADER("read")) u_fifo_request (
         .write_clk   (link_clk_group[2]),
         .write_rst_n (link_rst_n),
+        .write_chip_rst_n (link_chip_rst_n),
         .write_clear (link_stop),
         .write_valid (rx_request_valid),
         .write_data  (rx_request_data),
+        .read_stopped_seen (),
         .write_ready (rx_request_ready),
         .read_clk    (core_clk_group[2]),
         .read_rst_n  (core_rst_n),
+        .read_chip_rst_n  (core_chip_rst_n),
         .read_clear  (core_link_stop),
         .read_valid  (request_valid),
         .read_data   (request_data),
         .read_ready  (request_ready),
+        .write_stopped_seen (link_fifo_stopped[0]),
         .read_count  ()
     );
 
-    cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(4)) u_fifo_payload (
+    cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(4), .STOP_LEADER("read")) u_fifo_payload (
         .write_clk   (link_clk_group[3]),
         .write_rst_n (link_rst_n),
+        .write_chip_rst_n (link_chip_rst_n),
         .write_clear (link_stop),
         .write_valid (rx_payload_valid),
         .write_data  (rx_payload_data),
+        .read_stopped_seen (),
         .write_ready (rx_payload_ready),
         .read_clk    (core_clk_group[1]),
         .read_rst_n  (core_rst_n),
+        .read_chip_rst_n  (core_chip_rst_n),
         .read_clear  (core_link_stop),
         .read_valid  (payload_valid),
         .read_data   (payload_data),
         .read_ready  (payload_ready),
+        .write_stopped_seen (link_fifo_stopped[1]),
         .read_count  ()
     );
 
     cdc_fifo #(.WIDTH(19), .DEPTH_LOG2(4)) u_fifo_transmit (
         .write_clk   (core_clk_group[2]),
         .write_rst_n (core_rst_n),
+        .write_chip_rst_n (core_chip_rst_n),
         .write_clear (core_link_stop),
         .write_valid (transmit_valid),
         .write_data  (transmit_data),
+        .read_stopped_seen (link_fifo_stopped[2]),
         .write_ready (transmit_ready),
         .read_clk    (link_clk_group[0]),
         .read_rst_n  (link_rst_n),
+        .read_chip_rst_n  (link_chip_rst_n),
         .read_clear  (link_stop),
         .read_valid  (tx_transmit_valid),
         .read_data   (tx_transmit_data),
         .read_ready  (tx_transmit_ready),
+        .write_stopped_seen (),
         .read_count  (tx_transmit_count)
     );
 
@@ -481,7 +515,8 @@ module uhs2_core #(
         .dequeue_position         (dequeue_position),
         .retire_valid             (retire_valid),
         .retire_tag               (retire_tag),
-        .tasks_held               (tasks_held)
+        .tasks_held               (tasks_held),
+        .writes_held              (writes_held)
     );
 
     task_scoreboard #(.SCOREBOARD_DEPTH(SCOREBOARD_DEPTH)) u_task_scoreboard (
@@ -569,6 +604,7 @@ module uhs2_core #(
         .response_ready        (response_ready),
         .response_word0        (response_word0),
         .response_word1        (response_word1),
+        .response_started      (response_started),
         .payload_valid         (payload_valid),
         .payload_ready         (payload_ready),
         .payload_data          (payload_data),
@@ -632,6 +668,9 @@ module uhs2_core #(
         .clk               (core_clk_group[3]),
         .rst_n             (core_rst_n),
         .stop              (core_flash_stop),
+        .writes_enabled    (writes_enabled),
+        .writes_held       (writes_held),
+        .port_writes_enabled (port_a_writes_enabled),
         .job_valid         (job_a_valid),
         .job_ready         (job_a_ready),
         .job_write         (job_a_write),
@@ -658,6 +697,9 @@ module uhs2_core #(
         .clk               (core_clk_group[3]),
         .rst_n             (core_rst_n),
         .stop              (core_flash_stop),
+        .writes_enabled    (writes_enabled),
+        .writes_held       (writes_held),
+        .port_writes_enabled (port_b_writes_enabled),
         .job_valid         (job_b_valid),
         .job_ready         (job_b_ready),
         .job_write         (job_b_write),
@@ -684,64 +726,80 @@ module uhs2_core #(
     cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(4)) u_fifo_flash_a_out (
         .write_clk   (core_clk_group[3]),
         .write_rst_n (core_rst_n),
+        .write_chip_rst_n (core_chip_rst_n),
         .write_clear (core_flash_fifo_stop[0]),
         .write_valid (engine_a_out_valid),
         .write_data  (engine_a_out_data),
+        .read_stopped_seen (flash_fifo_stopped[0]),
         .write_ready (engine_a_out_ready),
         .read_clk    (flash_clk_group[0]),
         .read_rst_n  (flash_rst_n),
+        .read_chip_rst_n  (flash_chip_rst_n),
         .read_clear  (flash_stop),
         .read_valid  (phy_a_out_valid),
         .read_data   (phy_a_out_data),
         .read_ready  (phy_a_out_ready),
+        .write_stopped_seen (),
         .read_count  ()
     );
 
-    cdc_fifo #(.WIDTH(17), .DEPTH_LOG2(4)) u_fifo_flash_a_in (
+    cdc_fifo #(.WIDTH(17), .DEPTH_LOG2(4), .STOP_LEADER("read")) u_fifo_flash_a_in (
         .write_clk   (flash_clk_group[2]),
         .write_rst_n (flash_rst_n),
+        .write_chip_rst_n (flash_chip_rst_n),
         .write_clear (flash_stop),
         .write_valid (phy_a_in_valid),
         .write_data  (phy_a_in_data),
+        .read_stopped_seen (),
         .write_ready (phy_a_in_ready),
         .read_clk    (core_clk_group[3]),
         .read_rst_n  (core_rst_n),
+        .read_chip_rst_n  (core_chip_rst_n),
         .read_clear  (core_flash_fifo_stop[1]),
         .read_valid  (engine_a_in_valid),
         .read_data   (engine_a_in_data),
         .read_ready  (engine_a_in_ready),
+        .write_stopped_seen (flash_fifo_stopped[1]),
         .read_count  ()
     );
 
     cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(4)) u_fifo_flash_b_out (
         .write_clk   (core_clk_group[3]),
         .write_rst_n (core_rst_n),
+        .write_chip_rst_n (core_chip_rst_n),
         .write_clear (core_flash_fifo_stop[2]),
         .write_valid (engine_b_out_valid),
         .write_data  (engine_b_out_data),
+        .read_stopped_seen (flash_fifo_stopped[2]),
         .write_ready (engine_b_out_ready),
         .read_clk    (flash_clk_group[1]),
         .read_rst_n  (flash_rst_n),
+        .read_chip_rst_n  (flash_chip_rst_n),
         .read_clear  (flash_stop),
         .read_valid  (phy_b_out_valid),
         .read_data   (phy_b_out_data),
         .read_ready  (phy_b_out_ready),
+        .write_stopped_seen (),
         .read_count  ()
     );
 
-    cdc_fifo #(.WIDTH(17), .DEPTH_LOG2(4)) u_fifo_flash_b_in (
+    cdc_fifo #(.WIDTH(17), .DEPTH_LOG2(4), .STOP_LEADER("read")) u_fifo_flash_b_in (
         .write_clk   (flash_clk_group[3]),
         .write_rst_n (flash_rst_n),
+        .write_chip_rst_n (flash_chip_rst_n),
         .write_clear (flash_stop),
         .write_valid (phy_b_in_valid),
         .write_data  (phy_b_in_data),
+        .read_stopped_seen (),
         .write_ready (phy_b_in_ready),
         .read_clk    (core_clk_group[3]),
         .read_rst_n  (core_rst_n),
+        .read_chip_rst_n  (core_chip_rst_n),
         .read_clear  (core_flash_fifo_stop[3]),
         .read_valid  (engine_b_in_valid),
         .read_data   (engine_b_in_data),
         .read_ready  (engine_b_in_ready),
+        .write_stopped_seen (flash_fifo_stopped[3]),
         .read_count  ()
     );
 
@@ -750,9 +808,10 @@ module uhs2_core #(
     flash_phy u_flash_phy_a (
         .clk               (flash_clk_group[0]),
         .rst_n             (flash_rst_n),
+        .chip_rst_n        (flash_chip_rst_n),
         .stop              (flash_stop),
         .test_mode         (test_mode_flash),
-        .writes_enabled    (writes_enabled),
+        .writes_enabled    (port_a_writes_enabled),
         .out_valid         (phy_a_out_valid),
         .out_ready         (phy_a_out_ready),
         .out_data          (phy_a_out_data),
@@ -778,9 +837,10 @@ module uhs2_core #(
     flash_phy u_flash_phy_b (
         .clk               (flash_clk_group[1]),
         .rst_n             (flash_rst_n),
+        .chip_rst_n        (flash_chip_rst_n),
         .stop              (flash_stop),
         .test_mode         (test_mode_flash),
-        .writes_enabled    (writes_enabled),
+        .writes_enabled    (port_b_writes_enabled),
         .out_valid         (phy_b_out_valid),
         .out_ready         (phy_b_out_ready),
         .out_data          (phy_b_out_data),

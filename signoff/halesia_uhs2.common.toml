@@ -102,16 +102,22 @@ reason = "stop requests from the soft reset sequencer into the link and flash do
 # core to flash
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_reg_access/control_write_enable"]
+from = ["u_core/u_flash_engine_a/port_writes_enabled", "u_core/u_flash_engine_b/port_writes_enabled"]
 modes = ["func"]
-reason = "writes_enabled, CONTROL bit 0, synchronized in each flash_phy for wp_n"
+reason = "writes_enabled, CONTROL bit 0 or a write task held, synchronized in each flash_phy for wp_n"
 
 # link and flash back to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_clock_reset/u_link_stop_sync/stage2", "u_core/u_clock_reset/u_flash_stop_sync/stage2"]
+from = ["u_core/u_link_tx/stop_done", "u_core/u_clock_reset/u_flash_stop_sync/stage2"]
 modes = ["func"]
-reason = "each stop is seen back in the core domain before a reset asserts"
+reason = "each stop is seen back in the core domain before a reset asserts, the link's once its lane is between packets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_link_tx/response_started"]
+modes = ["func"]
+reason = "a toggle at each response that starts on the lane, at least five link cycles apart, synchronized in burst_engine to end the tasks whose responses a link stop drops"
 
 [[crossing]]
 scheme = "synchroniser"
