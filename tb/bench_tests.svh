@@ -87,10 +87,13 @@ task automatic reset_write(input int bits, input int silent_after, output int eo
   marked_eop_cycle = 0;
   wait_mid_data();
   packet_queue.push_back(packet);
+  reset_run_from = link_cycle;
+  reset_run_until = 32'h7fff_ffff;
   limit = link_cycle + 2000;
   while (marked_eop_cycle == 0 && link_cycle < limit)
     @(posedge rx_clk);
   eop_cycle = marked_eop_cycle;
+  reset_run_until = eop_cycle + 70;
 endtask
 
 // the RESET write goes out at once, ahead of any data packet
@@ -103,10 +106,13 @@ task automatic reset_now(input int bits, input int silent_after, output int eop_
   packet.silent_after = silent_after;
   marked_eop_cycle = 0;
   packet_queue.push_back(packet);
+  reset_run_from = link_cycle;
+  reset_run_until = 32'h7fff_ffff;
   limit = link_cycle + 2000;
   while (marked_eop_cycle == 0 && link_cycle < limit)
     @(posedge rx_clk);
   eop_cycle = marked_eop_cycle;
+  reset_run_until = eop_cycle + 70;
 endtask
 
 task automatic wait_limit(input int limit_value, input string what);
@@ -940,6 +946,7 @@ task automatic run_reset_link();
   wait_finished(entry, 20000);
   wait_tx_quiet(50);
   run_link_reset_filled();
+  run_link_reset_lane();
 endtask
 
 // a link reset while one of two reserved slots holds a block that the busy die cannot take
@@ -1050,6 +1057,7 @@ task automatic run_reset_core();
   abort_allowed = 0;
   wait_tx_quiet(50);
   run_core_reset_credit();
+  run_core_reset_lane();
 endtask
 
 // a core reset while the host holds credit for a slot that the reset frees
@@ -1164,6 +1172,7 @@ task automatic run_reset_flash();
   wait_finished(entry, 20000);
   command(1, 5, 32'h0000_8000, 16, entry);
   wait_finished(entry, 40000);
+  run_flash_reset_phases();
 endtask
 
 // wp_n low while the flash domain is in reset, and back at CONTROL bit 0 with the ports
@@ -1361,6 +1370,8 @@ task automatic run_power();
   wait_cycles(100);
   if (fa_wp_n !== 1 || fb_wp_n !== 1)
     bench_fail($sformatf("wp_n A %b B %b with writes enabled", fa_wp_n, fb_wp_n));
+  run_write_disable();
+  enable_writes();
 
   // rst_n in mid-traffic
   command(1, 3, 32'h0000_9100, 8, entry);
@@ -1572,6 +1583,10 @@ task automatic finish_run();
     if (p == 0 ? die[0].idle_drives : die[1].idle_drives)
       $display("flash port %s: dq driven by the card in %0d idle cycles", p == 0 ? "A" : "B",
                p == 0 ? die[0].idle_drives : die[1].idle_drives);
+  for (int p = 0; p < 2; p++)
+    if (p == 0 ? die[0].protected_cut_cycles : die[1].protected_cut_cycles)
+      $display("flash port %s: %0d address or data cycles with wp_n low in programs cut short", p == 0 ? "A" : "B",
+               p == 0 ? die[0].protected_cut_cycles : die[1].protected_cut_cycles);
   total = failures + model.failures;
   $display("%s: %0d responses, %0d programs (A %0d, B %0d), %0d reads (A %0d, B %0d), %0d die operations cut by resets",
            test_name, model.responses, store.programs[0] + store.programs[1], store.programs[0], store.programs[1],
@@ -1616,8 +1631,10 @@ initial begin : main
   finish_run();
 end
 
+// a test may raise watchdog_ns once it has started
 initial begin : watchdog
-  #(watchdog_ns);
+  while ($realtime < watchdog_ns)
+    #(watchdog_ns - $realtime);
   bench_fail($sformatf("watchdog: %s still running at %0.1f ns", test_name, $realtime));
   finish_run();
 end

@@ -72,16 +72,24 @@ for (genvar p = 0; p < 2; p++) begin : die
     bench_fail($sformatf("flash port %s: %s", p == 0 ? "A" : "B", reason));
   endfunction
 
+  // times at which the die or the probe moved dq, for the launch edge monitor
+  realtime drive_time = -1.0;
+  realtime probe_time = -1.0;
+
   task automatic launch(input bit valid, input logic [7:0] byte_value);
     #(0.5);
+    if (drive)
+      drive_time = $realtime;
     drive = 0;
     #(0.5);
+    probe_time = $realtime;
     probe = ~probe;
     if (valid) begin
       #(1.0);
       if (dq_seen(p) !== probe)
         die_fail($sformatf("card drives dq (0x%02x) while the die owns it", dq_seen(p)));
       #(die_delay_ns - 2.0);
+      drive_time = $realtime;
       value = byte_value;
       drive = 1;
     end
@@ -111,6 +119,18 @@ for (genvar p = 0; p < 2; p++) begin : die
     fall_pending = 0;
   endfunction
 
+  // the card must neither start nor confirm a program while its own wp_n is low. a program that a flash reset cuts
+  // may see wp_n fall before ce_n rises, which the die ignores as it never gets the confirm
+  int protected_cycles = 0;
+  int protected_cut_cycles = 0;
+  function automatic void program_cycle_protected(input logic wp_n, input string what);
+    if (wp_n !== 0)
+      return;
+    if (protected_cycles == 0)
+      die_fail($sformatf("program %s taken while wp_n is low", what));
+    protected_cycles++;
+  endfunction
+
   function automatic void command_cycle(input logic [7:0] code, input logic wp_n);
     if (code == 8'h80 || code == 8'h00) begin
       if (!ready || hold_busy[p])
@@ -128,7 +148,12 @@ for (genvar p = 0; p < 2; p++) begin : die
       address_count = 0;
       address = 0;
       state = code == 8'h80 ? DIE_PROGRAM_ADDRESS : DIE_READ_ADDRESS;
+      protected_cycles = 0;
+      if (code == 8'h80)
+        program_cycle_protected(wp_n, "command 0x80");
     end else if (code == 8'h10) begin
+      if (state == DIE_PROGRAM_CONFIRM)
+        program_cycle_protected(wp_n, "command 0x10");
       if (state != DIE_PROGRAM_CONFIRM)
         die_fail($sformatf("command 0x10 in state %0d", state));
       else if (!wp_n)
@@ -199,6 +224,8 @@ for (genvar p = 0; p < 2; p++) begin : die
             if (state != DIE_PROGRAM_ADDRESS && state != DIE_READ_ADDRESS)
               die_fail($sformatf("address cycle in state %0d", state));
             else begin
+              if (state == DIE_PROGRAM_ADDRESS && !wp_n)
+                protected_cut_cycles++;
               address[address_count*8 +: 8] = dq;
               address_count++;
               if (address_count == 4)
@@ -210,6 +237,8 @@ for (genvar p = 0; p < 2; p++) begin : die
             if (state != DIE_PROGRAM_DATA)
               die_fail($sformatf("write data cycle in state %0d", state));
             else begin
+              if (!wp_n)
+                protected_cut_cycles++;
               data[data_count*16 +: 8] = dq;
               fall_pending = 1;
             end

@@ -97,6 +97,8 @@ module halesia_uhs2_tb;
 
   `include "link_host.svh"
   `include "flash_die.svh"
+  `include "pin_monitors.svh"
   `include "bench_tests.svh"
+  `include "reset_tests.svh"
 
 endmodule

@@ -159,6 +159,30 @@ int replay_worst = -1;
 int replays_seen = 0;
 int responses_seen = 0;
 
+// link cycles in which a RESET write is being run, set by the tests that send one
+int reset_run_from = 0;
+int reset_run_until = -1;
+
+function automatic bit reset_running(input int cycle);
+  return cycle >= reset_run_from && cycle <= reset_run_until;
+endfunction
+
+// blocks of a read that leave whole under the numbering from before a link reset
+int prior_expected_seq = 0;
+bit prior_valid = 0;
+
+function automatic bit prior_block(input int cycle);
+  int seq = receive_words[0][15:13];
+  logic [4095:0] payload;
+  if (!prior_valid || !reset_running(cycle) || seq != prior_expected_seq)
+    return 0;
+  for (int k = 0; k < 256; k++)
+    payload[k*16 +: 16] = receive_words[k + 2];
+  model.read_block(receive_words[0], receive_words[1], payload);
+  prior_expected_seq = (seq + 1) % 8;
+  return 1;
+endfunction
+
 function automatic bit credit_ok();
   int distance;
   distance = (credit_limit - new_count) & 255;
@@ -455,8 +479,9 @@ function automatic void card_grant(input int argument, input int cycle);
   if (argument[11:8] != 0)
     bench_fail($sformatf("FCG argument 0x%03x has bits 11:8 set", argument));
   // every pending request older than one cycle is answered
+  // latencies count from the cycle that ends with the edge taking the request, as the interface does
   while (fcr_cycles.size() != 0 && fcr_cycles[0] + 1 < cycle) begin
-    int latency = cycle - fcr_cycles.pop_front();
+    int latency = cycle - fcr_cycles.pop_front() + 1;
     if (fcr_measured.pop_front() && latency > fc_worst)
       fc_worst = latency;
   end
@@ -486,7 +511,7 @@ function automatic void card_data(input int cycle);
   card_packets++;
   if (replay_watch && receive_sop_cycle >= replay_nak_cycle) begin
     if (seq == replay_seq) begin
-      int latency = receive_sop_cycle - replay_nak_cycle;
+      int latency = receive_sop_cycle - replay_nak_cycle + 1;
       replay_watch = 0;
       replays_seen++;
       if (replay_measured && latency > replay_worst)
@@ -537,6 +562,9 @@ function automatic void card_packet(input int cycle);
       bench_fail($sformatf("card sent packet type %0d", receive_type));
     return;
   end
+  // a data packet cut by a reset is judged by the lane monitor and dropped here
+  if (receive_type == TYPE_DATA && reset_running(cycle) && size != expected_size)
+    return;
   if (size != expected_size) begin
     if (!tolerant)
       bench_fail($sformatf("card sent packet type %0d with %0d words before EOP", receive_type, size));
@@ -545,7 +573,7 @@ function automatic void card_packet(input int cycle);
   for (int i = 0; i < size - 1; i++)
     crc = crc16(crc, receive_words[i]);
   if (crc != receive_words[size - 1]) begin
-    if (!tolerant)
+    if (!tolerant && !(receive_type == TYPE_DATA && reset_running(cycle)))
       bench_fail($sformatf("card packet type %0d has CRC 0x%04x, expected 0x%04x", receive_type,
                            receive_words[size - 1], crc));
     return;
@@ -575,6 +603,8 @@ function automatic void card_packet(input int cycle);
       drop_pending(1);
     return;
   end
+  if (prior_block(cycle))
+    return;
   if (tolerant)
     return;
   model.cycle = cycle;

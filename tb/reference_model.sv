@@ -129,6 +129,8 @@ class register_request extends host_request;
   int expected = 0;
   int required_mask = 0;
   int allowed_mask = 0;
+  bit droppable = 0;
+  bit forgotten = 0;
 endclass
 
 class reference_model;
@@ -197,10 +199,21 @@ class reference_model;
         tasks[i].answered = 1;
       end
     foreach (register_requests[i])
-      if (!register_requests[i].answered)
+      if (!register_requests[i].answered && !register_requests[i].droppable)
         fail($sformatf("register request to 0x%02x unanswered at a core reset", register_requests[i].address));
-    register_requests.delete();
+    for (int i = register_requests.size() - 1; i >= 0; i--)
+      if (register_requests[i].answered || !register_requests[i].droppable)
+        register_requests.delete(i);
     requests.delete();
+  endfunction
+
+  // answers to requests ahead of a RESET write may be lost, so once the domain is back they are no longer awaited
+  function void forget_droppable();
+    foreach (register_requests[i])
+      if (register_requests[i].droppable && !register_requests[i].answered) begin
+        register_requests[i].answered = 1;
+        register_requests[i].forgotten = 1;
+      end
   endfunction
 
   // a queued task that nothing older blocks may have been dispatched unseen
@@ -441,8 +454,8 @@ class reference_model;
     task_entry entry;
     responses++;
     // responses already on their way when a core reset struck
-    if (code >= RSP_WRITE_READY && code != RSP_REG_DATA && code != RSP_REG_WRITTEN && tag < 32 &&
-        by_tag[tag] == null && lost_tag(tag) && cycle < lost_grace_until)
+    if (code != RSP_REG_DATA && code != RSP_REG_WRITTEN && tag < 32 && by_tag[tag] == null && lost_tag(tag) &&
+        cycle < lost_grace_until)
       return null;
     if (word0[11:8] != 0)
       fail($sformatf("response word 0x%04x has reserved bits 11:8 set", word0));
@@ -450,6 +463,13 @@ class reference_model;
       RSP_REG_DATA, RSP_REG_WRITTEN: begin
         register_request request;
         int position = 0;
+        // lost answers to requests ahead of a RESET write
+        while (register_requests.size() != 0 && register_requests[0].droppable &&
+               (code != (register_requests[0].write ? RSP_REG_WRITTEN : RSP_REG_DATA) ||
+                tag != register_requests[0].address)) begin
+          register_requests[0].answered = 1;
+          void'(register_requests.pop_front());
+        end
         if (register_requests.size() == 0) begin
           fail($sformatf("register response code %0d address 0x%02x value 0x%04x with no request", code, tag, value));
           return null;
@@ -625,6 +645,8 @@ class reference_model;
     int unsigned content;
     if (header0[11:5] != 0)
       fail($sformatf("data packet header 0x%04x has reserved bits set", header0));
+    if (entry == null && lost_tag(tag) && cycle < lost_grace_until)
+      return;
     if (entry == null || entry.write || (entry.state != TASK_QUEUED && entry.state != TASK_ACTIVE)) begin
       fail($sformatf("data packet for tag %0d, which holds no read task", tag));
       return;
@@ -670,7 +692,8 @@ class reference_model;
       if (tasks[i].state == TASK_ANSWER || tasks[i].state == TASK_QUEUED || tasks[i].state == TASK_ACTIVE)
         fail($sformatf("tag %0d (command %0d) never finished, state %0d", tasks[i].tag, tasks[i].serial, tasks[i].state));
     foreach (register_requests[i])
-      fail($sformatf("register request to 0x%02x never answered", register_requests[i].address));
+      if (!register_requests[i].forgotten)
+        fail($sformatf("register request to 0x%02x never answered", register_requests[i].address));
     if (error1_expected != 0)
       fail($sformatf("%0d ERROR 1 responses missing", error1_expected));
     foreach (error2_expected[t])
