@@ -111,8 +111,8 @@ in ``design.json``.
    * - 19
      - Clearing a live FIFO side asynchronously during a one-domain reset can make its state flops metastable. Clearing it through a synchronizer lets the reset side's zero pointer arrive before the clear and shows stale data.
      - serious
-     - The sequencer stops both sides synchronously, waits for the stops to come back, then resets, and keeps itself outside the reset it generates.
-     - testbench runs ``reset_link``, ``reset_core`` and ``reset_flash``. The structure is the fix, because zero-delay simulation cannot show metastability.
+     - The sequencer stops both sides synchronously, waits until the far side of every stopped FIFO shows itself stopped and at zero, then resets, and keeps itself outside the reset it generates. The stop flags and their synchronizers take only ``rst_n``, so a side that is reset goes on showing its stop.
+     - testbench runs ``reset_link``, ``reset_core`` and ``reset_flash`` (``reset_flash`` resets at drifting clock phases, at rest and in program and read data cycles). The structure is the fix for metastability, which zero-delay simulation cannot show, and for the link and core crossings, whose old handshake failed only on timing.
    * - 20
      - The hand column of the Drop budget in the specification treats the core as a sheet held on all four edges, although only the east and west pad cells are joined to the ring, and leaves out the ring and the pad cells' supply bus along those edges. Fed from two edges, the straps drop J R a\ :sup:`2`/8 = 2.7 mV (0.26 ohm a square), and the ring with the bus (0.57 mohm per um together) drops 2.6 to 4.8 mV between supply pads. The hand sum is then 6 to 8 mV against the 7.3 mV of the r11 estimate. The rail current of 88 nA per um is half that of a rail serving two rows, and the stacks of VDD, half the count given under Power in the specification, carry about 21 uA each (0.19 mV, not 0.06 mV). The stub figure of the hand column left out the two TopVia2 arrays of each stub, which the stub row of the Drop budget in the specification includes. The 12 mV allowance still holds the estimate.
      - minor

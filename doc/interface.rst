@@ -426,6 +426,11 @@ Writes are disabled after ``rst_n`` and after every core reset, because ``CONTRO
 0x0000. Until the host writes ``CONTROL`` bit 0 as 1, ``fa_wp_n`` and ``fb_wp_n`` stay low and
 every write ``CMD`` is answered ``REJECTED`` with value 4. A read ``CMD`` is not affected.
 
+Writing ``CONTROL`` bit 0 as 0 makes every later write ``CMD`` answered ``REJECTED`` with value 4
+at once. ``fa_wp_n`` and ``fb_wp_n`` stay high while a write task is queued or dispatched, so
+every write task accepted before that write is programmed in full and ends with ``COMPLETE``.
+They fall at a falling strobe edge once no write task is queued or dispatched.
+
 ``STATUS`` bit 7 is set in the cycle in which a ``REJECTED`` with value 4 is loaded into the
 response register, and cleared by a ``STATUS`` write with bit 7 as 1. As for the other bits, a
 new event wins over a clear. A rejection loaded in the same cycle as a clearing write leaves
@@ -539,8 +544,8 @@ cycle is bound by the read inputs of port B, whose half-cycle setup slack at the
 
 After the 0x10 or 0x30 command the die pulls ``rb_n`` low within 4 strobe cycles and releases it
 when done. The card waits at least 6 strobe cycles before it looks at ``rb_n``. A program is
-committed to the store when ``rb_n`` rises. While ``wp_n`` is low the die ignores programs. The
-card keeps ``ce_n`` high for at least one cycle between operations, and does not start an
+committed to the store when ``rb_n`` rises. While ``wp_n`` is low the die ignores programs, and
+the card starts a program only while the port's ``wp_n`` is high. The card keeps ``ce_n`` high for at least one cycle between operations, and does not start an
 operation on a port whose ``rb_n`` is low.
 
 Resets
@@ -551,7 +556,10 @@ alone through ``RESET``. Before the reset of a domain is asserted, the card stop
 each clock-domain crossing that touches the domain, and the domains that stay up drop the packet
 or block in flight on it. No port accepts a transfer while the logic behind it is in reset. A
 domain reset by a write to ``RESET`` is back within 64 link cycles after the ``EOP`` of the
-write, counted in rising edges of ``rx_clk`` after the one that takes the ``EOP``.
+write, counted in rising edges of ``rx_clk`` after the one that takes the ``EOP``, whatever
+waits ahead of the write. Requests that arrive ahead of it take effect before it, in arrival
+order. Their answers are sent unless the reset drops them, so a host must not rely on them.
+Requests sent after the domain is back are answered.
 
 .. list-table::
    :header-rows: 1
@@ -561,13 +569,25 @@ write, counted in rising edges of ``rx_clk`` after the one that takes the ``EOP`
      - seen by the host
    * - link
      - sequence numbers, replay window, credit count, lane state
-     - Sequence numbers and the accepted-packet count start again from 0, and the credit limit is rebuilt from the reserved slots and announced by ``FCG``. Each dispatched task is ended with ``ERROR(tag, 4)``, and queued tasks stay queued. ``STATUS`` bit 0 is set.
+     - Sequence numbers and the accepted-packet count start again from 0, and the credit limit is rebuilt from the reserved slots and announced by ``FCG``. Each dispatched task, and each task whose ``COMPLETE`` has not been sent whole on the lane, is ended with ``ERROR(tag, 4)``. Queued tasks stay queued. ``STATUS`` bit 0 is set.
    * - core
      - task queue, scoreboard, slots, registers
      - All tasks are lost with no response. The card grants no credit until the core is back. The link keeps its sequence numbers.
    * - flash
      - both flash ports
      - Each task with a block on a flash port at the time ends with ``ERROR(tag, 4)``, and other tasks go on. ``STATUS`` bit 1 is set.
+
+Every task gets exactly one of ``COMPLETE`` or ``ERROR(tag, 4)``. A read whose ``COMPLETE`` was
+sent before a link reset is not sent again, because the reset clears the replay window, so a
+host that lacks one of its blocks reads it again.
+
+The lane carries only whole packets through a reset of the link or the core. While the link is
+stopped no packet starts, and a response that has started is sent whole. A data packet that is
+on the lane when the link stops is ended at once with a CRC word that does not match its words,
+followed by ``EOP``, so the host drops it as a bad packet. After a core reset the next new data
+packet carries the sequence number of the dropped one, and a replayed packet that was cut is
+sent again. After a link reset the numbers start again from 0. ``tx_data`` and ``tx_ctl``
+change only at rising edges of ``tx_clk``, also while a reset asserts and releases.
 
 A link or flash reset is recorded in ``STATUS`` once every domain runs again. When one
 ``RESET`` write also resets the core, the bit is therefore set after the registers have been
@@ -579,10 +599,14 @@ be ignored or handled. The host must send ``FCR`` before its first data packet.
 
 While a domain is in reset, its outputs hold their idle levels. The transmit lane carries
 ``IDL`` with ``tx_clk`` running. Each flash port holds the levels of an idle cycle (see Flash
-ports) with ``wp_n`` low and the strobe running. ``wp_n`` is low from the moment the flash
-domain enters reset, by ``rst_n`` or by a flash reset, and the die therefore ignores programs
-while the ports restart. After a flash reset ``wp_n`` follows ``CONTROL`` bit 0 again by the
-time the ports are back.
+ports) with ``wp_n`` low, ``dq`` undriven and the strobe running. ``rst_n`` sets these levels at
+once. For a flash or core reset the card first stops both ports. At the first falling strobe
+edge after the stop reaches a port, the port launches an idle cycle with ``wp_n`` low, which
+ends an operation in progress after its last launched cycle, and it holds the idle levels
+through the reset until the ports are back. Its pins change only at falling strobe edges, also
+while the reset asserts and releases. From the first falling strobe edge after the ports are
+back, ``wp_n`` is high again if ``CONTROL`` bit 0 is 1 or a write task is queued or
+dispatched.
 
 Test mode
 ---------

@@ -137,8 +137,15 @@ merged while the request FIFO is busy. The card keeps one pending acknowledge or
 data packets of the host, and a newer one replaces it.
 
 ``link_tx`` sends the grant first, then an acknowledge or retry, then packets, with replayed
-packets ahead of new ones. A response starts once both of its words are in the transmit FIFO,
-and a data packet once 12 of its words are there and the replay window is open.
+packets ahead of new ones. A response starts once both of its words have been taken from the
+transmit FIFO into ``link_tx``, so a stop that blocks the FIFO cannot cut it. A data packet
+starts once 12 of its words are in the FIFO and the replay window is open. Under a link stop
+nothing starts, and a data packet in progress, new or replayed, ends at once with the
+complement of its running CRC and ``EOP``. A cut new packet is never committed, so its number
+goes to the next new packet, and a cut replay is sent again unless an ``ACK`` has covered it.
+``link_tx`` reports the stop done once the lane is between packets and the frame register holds
+``IDL``. The lane registers take only the chip reset, and the link reset asserts only after
+that report, so the lane does not change when it asserts.
 ``link_replay`` writes the payload of each new data packet into the replay SRAM at
 ``{sequence[1:0], entry[6:0]}``, two words an entry, keeps its header words in flops, and
 commits the packet at its last payload word. A retry that arrives while a packet goes out
@@ -188,8 +195,9 @@ skip takes about 8 core clocks and a dispatch about 10.
 
 When a candidate overlaps and the list is full, the pass ends. The next pass starts from the
 oldest task with the list cleared, once a task is added or retired. Holding at that candidate
-instead would deadlock (Protocol models, section Decisions). A task is not dispatched before
-its ``ACCEPTED`` has left the queue, and ``WRITE_READY`` therefore always follows
+instead would deadlock (Protocol models, section Decisions). A task can be dispatched once
+``reg_access`` holds its ``ACCEPTED``, and ``reg_access`` holds back engine and dispatch
+responses while an ``ACCEPTED`` is among its answers, so ``WRITE_READY`` always follows
 ``ACCEPTED``. Reads that overlap reads are ordered too.
 
 The scoreboard holds ``SCOREBOARD_DEPTH`` active tasks, each with its start and end block
@@ -210,7 +218,13 @@ one job queue and up to four jobs in its engine. Blocks are sent to the link in 
 which they were allocated.
 
 A write task retires once all its blocks have been programmed and the die has returned ready.
-A read task retires when its last packet is in the transmit FIFO. A block whose die does not
+A read task retires when its last packet is in the transmit FIFO. A task-ending response
+(``COMPLETE``, or ``ERROR`` with value 4 or 5) keeps its tag in an ordered list of the
+responses in the transmit path until ``link_tx`` reports that it has started on the lane. The
+report is a toggle, synchronized into the core. A link stop drops what the list still holds,
+and once the stop ends each of those tags gets ``ERROR`` 4 (5 if the dropped response was 5). A
+``COMPLETE`` still held in the engine or in ``reg_access`` when the link stops is turned into
+``ERROR`` 4 in place. A block whose die does not
 return ready within 65,535 flash cycles (1.31 ms) fails, and its task ends with ``ERROR``
 value 5. A task ended for more than one reason reports the first.
 
@@ -251,7 +265,12 @@ their capture.
 The retiming leaves 10 ns less the round trip for setup and 10 ns plus the round trip for
 hold, for any round trip between 0 and 10 ns. In test mode the capture registers take
 ``flash_clk`` through their clock muxes and shift like the other scan flops. ``rb_n`` and
-``writes_enabled`` pass through two-flop synchronizers. A wait acts on ready only 9 flash
+``writes_enabled`` pass through two-flop synchronizers. ``writes_enabled`` comes from a flop in
+each ``flash_engine``, set while ``CONTROL`` bit 0 is 1 or a write task is held in
+``task_queue``, and a wait marked as ahead of a program also waits until the synchronized level
+is high. The control, ``wp_n`` and drive launch registers take the chip reset, and a stop sends
+an idle cycle with ``wp_n`` low from the next falling edge, so the port pins change only at
+falling strobe edges through a flash reset. A wait acts on ready only 9 flash
 cycles after the command, a count set in the RTL (``command_settled``). The synchronized ready
 is then two edges old, so the ``rb_n`` level it shows was sampled 7 cycles after the strobe
 edge that took the command. For any round trip under one period this covers the card's wait
@@ -514,20 +533,36 @@ Resets
 Each domain has its own reset, asserted by ``rst_n`` or by its own soft reset from
 ``reg_access``, with asynchronous assertion and synchronous release. A soft reset is run by a
 sequencer in ``clock_reset`` on the core tree that only ``rst_n`` resets. It stops both sides of
-every crossing that touches the domain before the reset and drops the stops after the release,
-in the order given under ``clock_reset`` in Units and their ports. A side that is stopped holds its
-FIFO pointers and synchronizer copies at zero and drops the packet or block in flight, so both
-sides of every crossing are empty and at zero when the stops drop, in whatever order they
-arrive. Clearing a live side asynchronously, or through a synchronizer that races the other
-side's pointer, would corrupt the running domain.
+every crossing that touches the domain, waits until every FIFO of those crossings shows both
+sides stopped and at zero, asserts the reset, and drops the stops after the release, in the
+order given under ``clock_reset`` in Units and their ports. A stopped side drops the packet or
+block in flight, and it holds its pointers at zero once it sees the far side stopped.
+
+The core side of each ``cdc_fifo`` leads. Its stop flag follows its stop. The far side raises its
+flag only once its own stop is high, it has seen the leading flag and it has zeroed, so the core
+side sees that flag only with both sides at zero. The sequencer takes the far flags of all seven
+FIFOs as the core sides see them. It asserts a reset only when every flag of the stopped
+crossings is up, drops the stops only while they are still up and the domains are out of reset,
+and starts a sequence only when every flag is down. Both sides of every crossing are therefore
+empty and at zero when the stops drop, in whatever order the stops arrive and whatever the
+phases of the clocks. Clearing a live side asynchronously, or through a synchronizer that races
+the other side's pointer, would corrupt the running domain.
 
 Each domain has two release synchronizers, one for ``rst_n`` alone and one for ``rst_n`` or its
-soft reset. The stop synchronizers and the sequencer use the first, so stops stay up through a
-soft reset. Soft resets are masked in test mode. Requests that arrive together are run as one
-sequence, and a request during a sequence waits. Each ``cdc_fifo`` side also tells the other,
-through a synchronizer, that it has stopped, and a side zeroes its pointer only once its own
-clear is high and the far side has stopped, so a side that sees its stop first never acts on a
-pointer that has jumped.
+soft reset. The stop synchronizers, the FIFO stop flags and their synchronizers, the sequencer and its
+flag registers, the lane registers, the stop report and the response toggle of ``link_tx``,
+and the control, ``wp_n`` and drive launch registers of the flash ports use the first. The
+``dq`` byte registers of the flash ports take the domain reset, since ``dq`` is undriven
+whenever a flash reset asserts. A
+side that is reset therefore goes on showing its stop, and the lane and the flash pins change
+only at their launch edges through a soft reset. Soft resets are masked in test mode. Requests
+that arrive together are run as one sequence, and a request during a sequence waits.
+
+``reg_access`` holds up to four answers, and a request waits only for room for its own answer.
+A ``RESET`` write needs none, so it takes effect a few core cycles after the requests ahead of
+it, which are carried out in order. Engine and dispatch responses wait while an ``ACCEPTED``
+is among the held answers, which keeps the ``ACCEPTED`` ahead of every other response of its
+task.
 
 The core side of the four flash FIFOs reads its stop from a copy of the sequencer's flash stop
 register of its own, ``core_flash_fifo_stop`` (flash A out, flash A in, flash B out, flash B in).
@@ -1351,7 +1386,7 @@ RTL freeze
 
 The RTL is frozen at commit 6e6176a, the source of the first full layout pass. The commit
 message of a later change to ``rtl/`` names its reason, which is a timing or sign-off report, a
-design review finding or a failing test. Five such changes have been made. Synthesis
+design review finding or a failing test. Six such changes have been made. Synthesis
 attributes at af9739d keep six equal registers apart, and 2a62022 adds the copies of the flash
 stop register for the flash FIFOs (see Resets), for the setup miss of run r19. Neither changes
 behaviour. Commit da8b639 fixes the burst engine's hand-over of a waiting write payload (see
@@ -1359,7 +1394,11 @@ Burst engine), found by the directed run of a surviving mutant and reproduced at
 Commit 8080b1e gives each strobe edge its own capture mux (see Read capture window), for the
 clock report's 5.20 ns on the capture registers of r20, and 64af05e takes the reset off the
 capture registers, for the recovery miss at global route of the r21 trial. Neither changes
-behaviour at the pins in operation.
+behaviour at the pins in operation. The sixth change repairs the soft reset sequence, the lane
+and the flash ports at a reset, the end of retired tasks at a link reset, the deadline of a
+``RESET`` write and the fall of ``wp_n`` after ``CONTROL`` bit 0 is cleared (see Resets, Link
+layer, Burst engine and Flash PHY), for five faults seen in simulation at the pins, each with
+a testbench run that fails before the change.
 
 Release 1.2 ECO
 ---------------
