@@ -371,15 +371,24 @@ CLOCK_REPORT = RCX_RULES=$(RCX_RULES) $(PIN) tclsh flow/clock_report.tcl --odb $
 clock-report: $(CLOCK_DB)
 	$(CLOCK_REPORT) --report $(REPORTS)/clock_report.txt
 
-# bad case, a limit tighter than any tree
+# bad cases, a limit tighter than any tree, and SRAM clock pins moved late together, which leaves
+# every class within the limits but not the group
 clock-report-bad: $(CLOCK_DB)
 	@$(CLOCK_REPORT) $$(grep -v '^#' tests/cases/clock_tight_limit.args) --report $(REPORTS)/clock_report_bad.txt \
 	  > /dev/null 2>&1; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "^MISS func slow core " $(REPORTS)/clock_report_bad.txt; then \
 	  echo "clock_report failed tests/cases/clock_tight_limit.args, as it must"; \
 	else echo "clock_report did not fail tests/cases/clock_tight_limit.args (exit $$status)"; exit 1; fi
+	@mkdir -p $(LOGS)
+	@STAGE_INPUT=$(CLOCK_DB) STAGE_OUTPUT=$(LOGS)/clock_late_sram.odb $(PIN) openroad -exit -no_init tests/cases/clock_late_sram.tcl \
+	  > $(LOGS)/clock_late_sram.log 2>&1 || { tail -5 $(LOGS)/clock_late_sram.log; exit 1; }
+	@RCX_RULES=$(RCX_RULES) $(PIN) tclsh flow/clock_report.tcl --odb $(LOGS)/clock_late_sram.odb $$(grep -v '^#' tests/cases/clock_late_sram.args) \
+	  --report $(REPORTS)/clock_report_late_sram.txt > /dev/null 2>&1; status=$$?; rm -f $(LOGS)/clock_late_sram.odb; \
+	if [ $$status -eq 1 ] && grep -q "^MISS shift slow g[0-3] " $(REPORTS)/clock_report_late_sram.txt; then \
+	  echo "clock_report failed tests/cases/clock_late_sram.tcl, as it must"; \
+	else echo "clock_report did not fail tests/cases/clock_late_sram.tcl (exit $$status)"; exit 1; fi
 
-include flow/eco.mk flow/eco_bench.mk flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk tests/mutant_proofs/proofs.mk tests/defects/defects.mk flow/test_control.mk flow/exceptions.mk
+include flow/eco.mk flow/eco_bench.mk flow/views.mk flow/pictures.mk flow/project_checks.mk flow/calibration.mk flow/scan.mk flow/fill.mk tests/mutant_proofs/proofs.mk tests/defects/defects.mk flow/test_control.mk flow/exceptions.mk tests/bench_bad.mk
 
 # the whole sign-off outside CI. the layout is built from the committed sources, then the sign-off
 # command and the project checks run on the final database, each check beside the bad input it

@@ -974,60 +974,50 @@ leaf buffer, and the test input of each falling capture mux hangs on the falling
 group through the inverted port clock, so the mux and the cell behind it stand where a leaf
 stands for any other flop.
 
-The clock report (``flow/clock_report.tcl``) measures each group and, apart from it, each class
-of register that the tree builds differently: SRAM clock pins, the read capture registers,
-falling-edge flops and the ``shift_phase`` ring on the ungated test clock. Each is held to
-insertion under 3.5 ns and skew under 0.6 ns at the slow, typical and fast corners.
+Once the taps and leaves are balanced, every clock pin of a shift group is brought into one
+window. The falling-edge flops take the pad's slower falling edge and the read capture registers
+sit behind their mux and its buffer, so both end up to 0.3 ns after the balance target, while
+rising leaves lie up to 0.2 ns before it. The tree stage times each group as in shift, from the
+core clock pad with the tree and capture muxes held on their test inputs. A leaf buffer or
+inverter that drives only clock pins gets a ``sg13g2_buf_4`` ahead of it, one a round for up to
+three rounds, when its earliest pin is more than 0.3 ns before the group's latest pin and its
+latest pin stays inside the group. SRAM clock pins count like any other. Nothing behind a
+capture mux is padded, since the strobe takes that path in ``func``. The window is half the skew
+limit because a group spreads further once routed (g1 of the release 1.1 layout went from 0.552 ns
+at the tree stage to 0.633 ns extracted after routing).
 
-The skew between the rising and falling flops of one group is not held to 0.6 ns. It is taken
-from the half-cycle paths between them, which the sign-off times in every mode and corner. In
-shift a group pulse is 6.25 ns wide, so a chain hop from a falling-edge flop to the next rising
-flop of its group has 6.25 ns of hold margin less that skew, and a hop from a rising flop to a
-falling-edge flop has 6.25 ns for setup. In ``func`` the flash clock's half-cycle paths have
-9.8 ns at the accepted duty cycle (halesia-uhs2 interface, Flash ports), less 0.8 ns of setup
-uncertainty and the skew. The skew is at most 0.76 ns at the slow corner (g1, tree stage of
-r21), so neither budget binds.
+The clock report (``flow/clock_report.tcl``) measures insertion from the pad and skew over every
+clock pin of the core tree in ``func`` and over every clock pin of each shift group in ``shift``,
+across all three trees. Each must be under 3.5 ns and 0.6 ns at the slow, typical and fast
+corners. The ``shift_phase`` ring on the ungated test clock is held to the same limits as a clock
+of its own. Within each group the report lists the rising-edge flops, falling-edge flops, SRAM
+clock pins and read capture registers, and names the earliest and latest pin, but only the whole
+group is judged.
 
-.. list-table:: Clock insertion / skew at the slow corner (``flow/clock_report.tcl``)
+.. list-table:: Clock insertion / skew over all pins of a group, slow corner (``flow/clock_report.tcl``)
    :header-rows: 1
 
    * - clock pins
-     - r20 (final layout, extracted)
-     - r21 (tree stage, placement estimates)
-     - r22 (final layout, extracted)
+     - release 1.1 layout, tree stage (placement estimates)
+     - release 1.1 layout, final (extracted)
+     - window step on the same placement, tree stage (estimates)
    * - core tree in ``func``
-     - 2.81 / 0.40 ns (r19)
-     - 2.94 / 0.42 ns
-     - 2.92 / 0.41 ns
-   * - shift groups, worst
-     - 2.92 / 0.44 ns (r19)
-     - 3.10 / 0.42 ns
-     - 3.07 / 0.46 ns
-   * - falling-edge flops of g0 in shift
-     - 4.05 / 0.96 ns (g0 and g1)
-     - 3.26 / 0.07 ns
-     - 3.90 / 0.72 ns (miss)
-   * - falling-edge flops of g1 in shift
-     - 
-     - 3.44 / 0.18 ns
-     - 3.32 / 0.13 ns
-   * - read capture registers in shift
-     - 5.20 ns
-     - 3.42 / 0.09 ns
-     - 3.15 / 0.05 ns
+     - 0.268 ns
+     - 2.494 to 2.985 / 0.491 ns
+     - 0.350 ns
+   * - g0 in shift
+     - 2.880 to 3.380 / 0.500 ns
+     - 2.490 to 2.932 / 0.441 ns
+     - 0.392 ns
+   * - g1 in shift
+     - 2.823 to 3.375 / 0.552 ns
+     - 2.421 to 3.051 / 0.629 ns (miss)
+     - 0.298 ns
 
-On r22 the falling-edge flops of g0 also miss at the typical corner (2.70 ns, 0.61 ns of skew),
-and every other group and class meets both limits at all three corners. The g0 falling branch
-ends in one inverter that drives seven leaves over 790 um of the east band. The router took that
-net 3,063 um long across the east mouth of channel A, and its two southern leaves switch about
-0.55 ns after the others on extracted wires (r22 record).
-
-On r20 the capture registers missed because the three delay cells of the rising strobe branch
-sat after the shared capture mux, in the test clock's path. The falling-edge class then held the
-falling capture registers too. On a trial tree of r21 with a mux for each edge but the falling
-capture registers still on the falling edge in test mode, the falling-edge output registers
-reached 3.19 to 3.43 ns and the falling capture registers 4.13 to 4.33 ns at the slow corner,
-so those registers set the r20 figure.
+On the release 1.1 layout g1 spans from the link tree's rising flops and the replay SRAM's clock
+pin (2.421 and 2.443 ns) to the flash B falling-edge flops (3.051 ns). The window step is not yet
+shown on a routed layout. Projected on the release 1.1 routing with its new buffers' nets left
+unrouted, it gives g1 0.538 ns and the core tree 0.529 ns (estimates).
 
 Wire estimates and repair
 -------------------------

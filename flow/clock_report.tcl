@@ -126,23 +126,23 @@ if {[info commands read_db] != ""} {
       set arrival [get_property [get_pins $name] arrival_max_rise]
       set clocked [expr {$arrival != "" && abs($arrival) < 1e9}]
 
-      # clocked pins outside every group are a class of their own where the core clock pad drives
+      # clocked pins outside every group are a clock of their own where the core clock pad drives
       # them with no group gate (the shift phase ring), and are listed apart where another pad does
       # (the read capture registers on the returned strobes in func)
       set group [group_of $iterm]
       if {[lindex $group 0] == "pad"} {
         if {$clocked} {
           if {[string match *core_clk* [lindex $group 1]]} {
-            lappend latencies([expr {$mode == "func" ? "core,root" : "root"}]) $arrival
+            lappend latencies(root) [list $arrival $name root]
           } else {
-            lappend latencies(other) $arrival
+            lappend latencies(other) [list $arrival $name other]
           }
         }
         continue
       }
       if {$group == {}} {
         if {$clocked} {
-          lappend latencies(other) $arrival
+          lappend latencies(other) [list $arrival $name other]
         }
         continue
       }
@@ -157,20 +157,23 @@ if {[info commands read_db] != ""} {
         set latency [expr {$arrival - 2 * $g * $test_half - $inverted * $test_half}]
         set key g$g
       }
-      # SRAM clock pins, read capture registers behind their strobe muxes and falling-edge flops
-      # are classes of their own, each held to both limits. SRAM clock pins may be early to help
-      # the read path, the capture registers have the mux and its buffer where other flops have
-      # a leaf buffer, and falling-edge flops take the pad's slower falling edge. skew between
-      # the rising and falling flops of one group is left to the half-cycle paths' timing
+
+      # a group counts every clock pin below its gates. the classes that the tree builds apart
+      # are listed too, to show which of them sets the spread
       if {[$master isBlock]} {
-        lappend latencies($key,sram) $latency
+        set class sram
       } elseif {$muxed} {
-        lappend latencies($key,capture) $latency
+        set class capture
       } elseif {$inverted} {
-        lappend latencies($key,fall) $latency
+        set class fall
       } else {
-        lappend latencies($key) $latency
-        lappend latencies($key,$tree) $latency
+        set class rise
+      }
+      set pin [list $latency $name $class]
+      lappend latencies($key) $pin
+      lappend latencies($key,$class) $pin
+      if {$mode == "shift"} {
+        lappend latencies($key,$tree) $pin
       }
       incr count
     }
@@ -178,14 +181,31 @@ if {[info commands read_db] != ""} {
   if {$count == 0} {
     fail "no clock pin below a group gate"
   }
+
+  # one line a set of pins with its earliest and latest pin, and every pin in a list of its own
   set out [open $::env(CLOCK_REPORT_OUT) w]
   foreach key [lsort [array names latencies]] {
-    set values $latencies($key)
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
+    set pins [lsort -real -index 0 $latencies($key)]
+    set values {}
+    foreach pin $pins {
+      lappend values [lindex $pin 0]
+    }
+    lassign [lindex $pins 0] low first first_class
+    lassign [lindex $pins end] high last last_class
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts $out [format "%s %s %s pins %d min %.3f mean %.3f max %.3f skew %.3f" \
-      $mode $corner $key [llength $values] $low $mean $high [expr {$high - $low}]]
+    puts $out [format "%s %s %s pins %d min %.3f mean %.3f max %.3f skew %.3f first %s %s last %s %s" \
+      $mode $corner $key [llength $values] $low $mean $high [expr {$high - $low}] $first_class $first $last_class $last]
+  }
+  close $out
+  set out [open [file rootname $::env(CLOCK_REPORT_OUT)]_pins.txt w]
+  foreach key [lsort [array names latencies]] {
+    if {[string first , $key] >= 0} {
+      continue
+    }
+    foreach pin [lsort -real -index 0 $latencies($key)] {
+      lassign $pin latency name class
+      puts $out [format "%s %.3f %s %s" $key $latency $class $name]
+    }
   }
   close $out
   exit 0
@@ -228,7 +248,8 @@ if {![info exists ::env(NUM_CORES)]} {
   set ::env(NUM_CORES) 4
 }
 
-# the core clock in func, and each shift group across all three trees, against both limits
+# the core tree in func and each shift group across all three trees, every clock pin below their
+# gates, against both limits
 set lines {}
 set misses 0
 set script [file normalize [info script]]
@@ -240,7 +261,7 @@ if {$report != {}} {
 foreach corner {slow typ fast} {
   foreach mode {func shift} {
     set out ${stem}_${mode}_$corner.txt
-    file delete $out
+    file delete $out [file rootname $out]_pins.txt
     set ::env(CLOCK_REPORT_MODE) $mode
     set ::env(CLOCK_REPORT_CORNER) $corner
     set ::env(CLOCK_REPORT_ODB) $odb
@@ -257,20 +278,15 @@ foreach corner {slow typ fast} {
     set file [open $out]
     set figures [split [string trim [read $file]] "\n"]
     close $file
+    set held [expr {$mode == "func" ? {core root} : {g0 g1 g2 g3 root}}]
     set bound {}
+    set counts [dict create]
     foreach line $figures {
-      if {![regexp {^(\S+) (\S+) (\S+) pins (\d+) min (\S+) mean (\S+) max (\S+) skew (\S+)$} $line -> - - key pins low mean high skew]} {
+      if {![regexp {^(\S+) (\S+) (\S+) pins (\d+) min (\S+) mean (\S+) max (\S+) skew (\S+) first \S+ \S+ last \S+ \S+$} $line -> - - key pins low mean high skew]} {
         fail "unparsed line: $line"
       }
-      if {[regexp {^(core|g[0-3]),(sram|fall|capture|root)$} $key -> owner] && ($mode == "shift" || $owner == "core")
-          || ($mode == "shift" && $key == "root")} {
-        set verdict ok
-        if {$high >= $insertion_limit || $skew >= $skew_limit} {
-          set verdict MISS
-          incr misses
-        }
-        lappend lines "$verdict $line"
-      } elseif {($mode == "func" && $key == "core") || ($mode == "shift" && [regexp {^g[0-3]$} $key])} {
+      dict set counts $key $pins
+      if {$key in $held} {
         lappend bound $key
         set verdict ok
         if {$high >= $insertion_limit || $skew >= $skew_limit} {
@@ -282,15 +298,28 @@ foreach corner {slow typ fast} {
         lappend lines "   $line"
       }
     }
-    set expected [expr {$mode == "func" ? "core" : "g0 g1 g2 g3"}]
-    if {[lsort $bound] != $expected} {
-      fail "$mode at $corner measured [join $bound] instead of $expected"
+    if {[lsort $bound] != [lsort $held]} {
+      fail "$mode at $corner measured [join [lsort $bound]] instead of [join [lsort $held]]"
+    }
+
+    # a held group is the sum of its classes
+    foreach key [lsearch -all -inline -not $held root] {
+      set sum 0
+      foreach class {rise fall sram capture} {
+        if {[dict exists $counts $key,$class]} {
+          incr sum [dict get $counts $key,$class]
+        }
+      }
+      if {$sum != [dict get $counts $key]} {
+        fail "$mode at $corner: $key has [dict get $counts $key] pins but its classes $sum"
+      }
     }
   }
 }
-set text "limits: insertion under $insertion_limit ns, skew under $skew_limit ns, for each group (core in func, g0 to g3 in shift) and for each class apart
-classes apart: sram (SRAM clock pins), capture (read capture registers behind the strobe muxes), fall (falling-edge flops), root (the shift phase ring on the ungated core clock)
+set text "limits: insertion under $insertion_limit ns, skew under $skew_limit ns over every clock pin of the core tree in func, of each group g0 to g3 in shift and of the shift phase ring (root)
+listed within each group, and in shift for each tree too: rise (rising-edge flops), fall (falling-edge flops), sram (SRAM clock pins), capture (read capture registers behind the strobe muxes)
 other: registers on the returned strobes in func, judged by the sign-off's port skew
+first and last: the class and name of the earliest and the latest pin
 [join $lines \n]"
 puts $text
 if {$report != {}} {

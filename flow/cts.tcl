@@ -826,6 +826,103 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# clock pins below a group gate, with the inverters above each and whether a mux is on the way
+proc group_pins {gate} {
+  set pins {}
+  set nets [list [list [[$gate findITerm GCLK] getNet] 0 0]]
+  while {$nets != {}} {
+    set nets [lassign $nets item]
+    lassign $item net inverted muxed
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* $master]} {
+        if {[string match *CLK $pin]} {
+          lappend pins [list $iterm $inverted $muxed]
+        }
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend nets [list [[$inst findITerm X] getNet] $inverted $muxed]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}] $muxed]
+      } elseif {[string match sg13g2_mux2_* $master]} {
+        set select [sta::pin_sim_logic_value [get_pins "[string map {\\/ /} [$inst getName]]/S"]]
+        if {$pin == "A$select"} {
+          lappend nets [list [[$inst findITerm X] getNet] $inverted 1]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# every clock pin of a shift group within one window. the falling-edge flops carry the pad's
+# slower falling edge and the read capture registers sit behind their mux and its buffer, so
+# both come up to 0.3 ns after the balance target, and the earliest leaves of their group are
+# raised towards them by a buf_4 ahead of each, one a round, while the leaf's latest pin stays
+# at or below the group's. nothing behind a capture mux is padded, because the strobe takes
+# that path in func. the window is half the skew limit because a group spreads further once
+# routed, where the large upper nets of a tap run faster than the estimates give
+#
+# the shift latencies are timed here in func, from the core clock pad, with the tree muxes and
+# the capture muxes held on their test inputs, which gives the figures of the shift constraints
+# within 1 ps at this stage. the case is lifted again before repair
+set core_half [expr {[get_property [get_clocks core_clk] period] / 2}]
+set test_inputs [get_pins -of_objects [get_cells {u_core/u_clock_reset/link_mux/u_cell u_core/u_clock_reset/flash_mux/u_cell u_core/*/u_capture_*_mux/u_cell}] -filter "name == S"]
+set_case_analysis 1 $test_inputs
+set group_window 0.3
+
+# a buf_4 ahead of a leaf adds 0.13 to 0.28 ns, and the larger bounds the step
+set leaf_step 0.3
+for {set round 0} {$round < 4} {incr round} {
+  set padded 0
+  foreach g {0 1 2 3} {
+    set leaf_latencies [dict create]
+    set fixed [dict create]
+    set latencies {}
+    foreach tree {core link flash} {
+      foreach item [group_pins [clock_cell ${tree}_gate_g$g]] {
+        lassign $item iterm inverted muxed
+        set latency [expr {[pin_latency $iterm] - $inverted * $core_half}]
+        lappend latencies $latency
+        set leaf [[driver_of [$iterm getNet]] getInst]
+        dict lappend leaf_latencies $leaf $latency
+        if {$muxed} {
+          dict set fixed $leaf 1
+        }
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}$latencies]
+    set latest [tcl::mathfunc::max {*}$latencies]
+    puts $report [format "window round %d g%d pins %d %.3f to %.3f skew %.3f" $round $g [llength $latencies] $earliest $latest [expr {$latest - $earliest}]]
+    if {$round == 3} {
+      continue
+    }
+    dict for {inst values} $leaf_latencies {
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+      if {[dict exists $fixed $inst] || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])
+          || [llength [loads_of [$output getNet]]] != [llength $values]} {
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      if {$low < $latest - $group_window && $high + $leaf_step <= $latest} {
+        puts $report [format "window round %d %s %.3f to %.3f" $round [$inst getName] $low $high]
+        pad_input $inst 1 sg13g2_buf_4
+        incr padded
+      }
+    }
+  }
+  puts $report "window round $round padded $padded"
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+unset_case_analysis $test_inputs
 close $report
 global_connect
 
