@@ -219,7 +219,7 @@ comma = ,
 signoff-ci:
 	$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff-ci)
 
-CI_STEPS = x-check-rtl link-stop-test split-nets-bad place flow-ci
+CI_STEPS = x-check-rtl link-stop-test bench-bad split-nets-bad place flow-ci
 
 # the sign-off checks of the sources run beside the flow, on the cores that the flow leaves free,
 # and the early sign-off of the placement beside the flow's own checks of it
