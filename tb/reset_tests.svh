@@ -242,6 +242,32 @@ task automatic core_reset_behind_requests();
   $display("%0d data packets cut by resets so far", cut_data_packets);
 endtask
 
+// link reset as a one-block read ends on the lane, so that its COMPLETE is dropped behind the
+// cut packet. the tag steps through all 32, because the card keeps the task's end for each tag
+task automatic dropped_complete_every_tag();
+  int outcomes [string];
+  for (int tag = 0; tag < 32; tag++) begin
+    task_entry entry;
+    int sop;
+    int eop;
+    int limit = link_cycle + 20000;
+    command(2, tag, 32'h000a_0000 + tag * 16, 1, entry);
+    while (!(receiving && receive_type == TYPE_DATA) && link_cycle < limit)
+      @(posedge rx_clk);
+    sop = receive_sop_cycle;
+    wait_until_cycle(sop + 261 - 12 - 7);
+    reset_now(1, 0, eop);
+    link_reset_sent(eop);
+    wait_domain_back(eop);
+    link_start();
+    check_ended(entry, 3000, $sformatf("one-block read of tag %0d, link reset EOP %0d link cycles from its end", tag,
+                                       eop - sop - 261));
+    outcomes[task_outcome(entry)]++;
+  end
+  foreach (outcomes[outcome])
+    $display("one-block reads cut by a link reset at their end: %0d %s", outcomes[outcome], outcome);
+endtask
+
 // link reset during a replay
 task automatic link_reset_in_replay();
   int delays [$] = '{26, 60, 140};
@@ -327,6 +353,7 @@ task automatic run_link_reset_lane();
   complete_against_link_reset();
   read_end_against_link_reset();
   link_reset_in_replay();
+  dropped_complete_every_tag();
   reset_deadline(1, 0, "link reset behind a data packet");
   reset_deadline(1, 1, "link reset with the window closed");
   wait_tx_quiet(50);

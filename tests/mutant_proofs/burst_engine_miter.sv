@@ -13,6 +13,7 @@ module burst_engine_miter (
     input wire response_valid,
     input wire [15:0] response_word0,
     input wire [15:0] response_word1,
+    input wire response_started,
     input wire payload_valid,
     input wire [17:0] payload_data,
     input wire transmit_ready,
@@ -74,6 +75,7 @@ module burst_engine_miter (
         .response_valid(response_valid),
         .response_word0(response_word0),
         .response_word1(response_word1),
+        .response_started(response_started),
         .payload_valid(payload_valid),
         .payload_data(payload_data),
         .transmit_ready(transmit_ready),
@@ -131,6 +133,7 @@ module burst_engine_miter (
         .response_valid(response_valid),
         .response_word0(response_word0),
         .response_word1(response_word1),
+        .response_started(response_started),
         .payload_valid(payload_valid),
         .payload_data(payload_data),
         .transmit_ready(transmit_ready),
@@ -230,6 +233,8 @@ module burst_engine_miter (
             assert (gold.drop_response == gate.drop_response);
             assert (gold.dropped_pending == gate.dropped_pending);
             assert (gold.end_good == gate.end_good);
+            assert (gold.ending_failed == gate.ending_failed);
+            assert (gold.ending_pending == gate.ending_pending);
             assert (gold.failure_pending == gate.failure_pending);
             assert (gold.fetch_arrive == gate.fetch_arrive);
             assert (gold.fetch_buffer == gate.fetch_buffer);
@@ -281,6 +286,8 @@ module burst_engine_miter (
             assert (gold.need_small == gate.need_small);
             assert (gold.need_small_delayed == gate.need_small_delayed);
             assert (gold.need_subtract == gate.need_subtract);
+            assert (gold.owed == gate.owed);
+            assert (gold.owed_failed == gate.owed_failed);
             assert (gold.packet_bad == gate.packet_bad);
             assert (gold.packet_index == gate.packet_index);
             assert (gold.packet_tag == gate.packet_tag);
@@ -322,6 +329,11 @@ module burst_engine_miter (
             assert (gold.send_task == gate.send_task);
             assert (gold.send_task_count == gate.send_task_count);
             assert (gold.send_word == gate.send_word);
+            assert (gold.sent_count == gate.sent_count);
+            assert (gold.sent_head == gate.sent_head);
+            assert (gold.sent_marks == gate.sent_marks);
+            assert (gold.sent_tags == gate.sent_tags);
+            assert (gold.sent_tail == gate.sent_tail);
             assert (gold.slot_in_port == gate.slot_in_port);
             assert (gold.slot_in_send == gate.slot_in_send);
             assert (gold.slot_index == gate.slot_index);
@@ -329,6 +341,8 @@ module burst_engine_miter (
             assert (gold.slot_task == gate.slot_task);
             assert (gold.slot_write == gate.slot_write);
             assert (gold.spare_available == gate.spare_available);
+            assert (gold.started_last == gate.started_last);
+            assert (gold.started_seen == gate.started_seen);
             assert (gold.task_abort == gate.task_abort);
             assert (gold.task_abort_settled == gate.task_abort_settled);
             assert (gold.task_accounted == gate.task_accounted);
@@ -342,6 +356,9 @@ module burst_engine_miter (
             assert (gold.task_write == gate.task_write);
             assert (gold.tie_prefer_b == gate.tie_prefer_b);
             assert (gold.turn_count == gate.turn_count);
+            assert (gold.u_response_started_sync.q == gate.u_response_started_sync.q);
+            assert (gold.u_response_started_sync.stage1 == gate.u_response_started_sync.stage1);
+            assert (gold.u_response_started_sync.stage2 == gate.u_response_started_sync.stage2);
             assert (gold.word_count == gate.word_count);
             assert (gold.write_address == gate.write_address);
             assert (gold.write_bank == gate.write_bank);
@@ -366,6 +383,7 @@ module burst_engine_equiv_gold (
     input wire response_valid,
     input wire [15:0] response_word0,
     input wire [15:0] response_word1,
+    input wire response_started,
     input wire payload_valid,
     input wire [17:0] payload_data,
     input wire transmit_ready,
@@ -432,6 +450,7 @@ module burst_engine_equiv_gate (
     input wire response_valid,
     input wire [15:0] response_word0,
     input wire [15:0] response_word1,
+    input wire response_started,
     input wire payload_valid,
     input wire [17:0] payload_data,
     input wire transmit_ready,

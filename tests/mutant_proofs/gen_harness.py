@@ -15,10 +15,11 @@ DEPTH = 8   # SCOREBOARD_DEPTH in uhs2_core
 
 
 def module_json(path, top):
+    # flattened, so that the registers of a synchronizer inside the module are compared too
     with tempfile.TemporaryDirectory() as tmp:
         out = os.path.join(tmp, 'm.json')
-        subprocess.run(['yosys', '-q', '-p', 'read_slang -G SCOREBOARD_DEPTH=%d --top %s %s; proc; opt_clean; write_json %s'
-                        % (DEPTH, top, path, out)], check=True)
+        subprocess.run(['yosys', '-q', '-p', 'read_slang -G SCOREBOARD_DEPTH=%d --top %s %s %s; flatten; proc; opt_clean; write_json %s'
+                        % (DEPTH, top, os.path.join(rtl, 'synchronizer.v'), path, out)], check=True)
         return json.load(open(out))['modules'][top]
 
 
@@ -34,7 +35,7 @@ def registers(m):
     outs = {n for n, p in m['ports'].items() if p['direction'] == 'output'}
     regs = []
     for n, w in m['netnames'].items():
-        if w.get('hide_name') or n in outs or '.' in n:
+        if w.get('hide_name') or n in outs or ('.' in n and not n.startswith('u_')):
             continue
         if all(isinstance(b, int) and b in ff for b in w['bits']):
             regs.append(n)

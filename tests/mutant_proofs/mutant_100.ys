@@ -11,7 +11,7 @@
 # ISSUE_LOOKUP read, and the job of that slot left on flash port a with block 0x4000 from the
 # original and 0x4004 from the mutant. That run needs the fill into a retired and reused entry,
 # which the engine now denies, and the lemma is open on the current engine (mutant_100_lemma.sby).
-read_slang -G SCOREBOARD_DEPTH=8 --top burst_engine_equiv_gold --top burst_engine_equiv_gate burst_engine_gold.v burst_engine.v burst_engine_miter.sv
+read_slang -G SCOREBOARD_DEPTH=8 --top burst_engine_equiv_gold --top burst_engine_equiv_gate synchronizer.v burst_engine_gold.v burst_engine.v burst_engine_miter.sv
 proc
 opt_expr -mux_undef
 techmap t:$shiftx

@@ -46,6 +46,7 @@ module mutant_100_run;
     reg [31:0] dispatch_address = 0; reg [15:0] dispatch_count = 0;
     reg engine_response_ready = 1;
     reg response_valid = 0; reg [15:0] response_word0 = 16'h1111, response_word1 = 16'h2222;
+    reg response_started = 0;
     reg payload_valid = 0; reg [17:0] payload_data = 0;
     reg transmit_ready = 1;
     reg [31:0] link_read_data = 32'h0;
@@ -76,7 +77,7 @@ module mutant_100_run;
         .engine_response_ready(engine_response_ready), .engine_response_code(p``engine_response_code), \
         .engine_response_tag(p``engine_response_tag), .engine_response_value(p``engine_response_value), \
         .response_valid(response_valid), .response_ready(p``response_ready), .response_word0(response_word0), \
-        .response_word1(response_word1), .payload_valid(payload_valid), .payload_ready(p``payload_ready), \
+        .response_word1(response_word1), .response_started(response_started), .payload_valid(payload_valid), .payload_ready(p``payload_ready), \
         .payload_data(payload_data), .transmit_valid(p``transmit_valid), .transmit_ready(transmit_ready), \
         .transmit_data(p``transmit_data), .reserve_gray(p``reserve_gray), .slots_free(p``slots_free), \
         .slots_reserved(p``slots_reserved), .dropped_event(p``dropped_event), .die_failure_event(p``die_failure_event), \

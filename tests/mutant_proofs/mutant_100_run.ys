@@ -3,7 +3,7 @@
 # the run of mutant_100_run.v (mutant_100_run.fst, written by that run). -assert stops at the
 # first output that differs; run.sh 100_run expects that to be gold_job_a_block == gate_job_a_block.
 read_verilog -formal first_step.v
-read_slang --top burst_engine_miter burst_engine_gold.v burst_engine.v burst_engine_miter.sv
+read_slang --top burst_engine_miter synchronizer.v burst_engine_gold.v burst_engine.v burst_engine_miter.sv
 hierarchy -top burst_engine_miter
 proc
 opt_expr -mux_undef

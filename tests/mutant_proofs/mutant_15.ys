@@ -9,7 +9,7 @@
 # given on the original side the lemma of mutant_15_lemma.sby (burst_engine is not ready while
 # tasks_dispatched is at the limit). slice_base.sby is the base case. The slice's outputs are the
 # paired signals, so they are equal in every cycle.
-read_slang --top slice_equiv_gold --top slice_equiv_gate task_dispatch_gold.v task_dispatch.v task_scoreboard.v burst_engine.v slice.sv
+read_slang --top slice_equiv_gold --top slice_equiv_gate synchronizer.v task_dispatch_gold.v task_dispatch.v task_scoreboard.v burst_engine.v slice.sv
 proc
 opt_expr -mux_undef
 techmap t:$shiftx

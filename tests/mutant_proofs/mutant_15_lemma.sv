@@ -32,6 +32,7 @@ module mutant_15_lemma (
     input wire response_valid,
     input wire [15:0] response_word0,
     input wire [15:0] response_word1,
+    input wire response_started,
     input wire payload_valid,
     input wire [17:0] payload_data,
     input wire transmit_ready,

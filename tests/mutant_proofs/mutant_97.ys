@@ -8,7 +8,7 @@
 # synchronous by async2sync). burst_engine_base.sby proves the pairs equal after the first clock
 # edge from reset, so together the outputs are equal in every cycle. equiv_status -assert stops
 # with an error if any pair is left unproved.
-read_slang -G SCOREBOARD_DEPTH=8 --top burst_engine_gold --top burst_engine burst_engine_gold.v burst_engine.v
+read_slang -G SCOREBOARD_DEPTH=8 --top burst_engine_gold --top burst_engine synchronizer.v burst_engine_gold.v burst_engine.v
 proc
 opt_expr -mux_undef
 techmap t:$shiftx

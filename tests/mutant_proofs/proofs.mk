@@ -15,7 +15,7 @@ mutant-proofs: mutant-proofs-bad
 	  PIN="$(MUTANT_PROOF_PIN)" tests/mutant_proofs/run.sh $(MUTANT_PROOFS) $$m || exit 1; \
 	done
 
-# sign-off mutant 96, which the bench catches: its induction step must fail with equiv_status's error
+# mutant 96 of the release RTL's draw, which the bench catches: its induction step must fail with equiv_status's error
 mutant-proofs-bad:
 	@mkdir -p $(MUTANT_PROOFS)
 	@PIN="$(MUTANT_PROOF_PIN)" tests/mutant_proofs/run.sh $(MUTANT_PROOFS) 96_bad

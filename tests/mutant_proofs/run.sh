@@ -16,7 +16,7 @@ sed 's/^module burst_engine /module burst_engine_gold /' rtl/burst_engine.v > "$
 sed 's/^module task_dispatch /module task_dispatch_gold /' rtl/task_dispatch.v > "$dir/task_dispatch_gold.v"
 cp "$here/first_step.v" "$here"/*.sv "$here"/*.sby "$here"/*.ys "$dir"/
 cp "$here"/mutant_$name.blacklist "$dir"/ 2>/dev/null
-cp "$dir/rtl/burst_engine.v" "$dir/rtl/task_dispatch.v" "$dir/rtl/task_scoreboard.v" "$dir"/
+cp "$dir/rtl/burst_engine.v" "$dir/rtl/task_dispatch.v" "$dir/rtl/task_scoreboard.v" "$dir/rtl/synchronizer.v" "$dir"/
 
 # step KIND FILE runs sby or yosys on FILE in the run folder, with its log beside it
 step() {
@@ -60,7 +60,7 @@ case $name in
         # fails on the fixed engine, which drops the payload that the run fills into the reused entry
         cp "$here/mutant_100_run.v" "$dir"/
         start=$(date +%s)
-        (cd "$dir" && timeout "$limit" ${PIN:-} iverilog -g2012 -o mutant_100_run.vvp mutant_100_run.v burst_engine_gold.v burst_engine.v \
+        (cd "$dir" && timeout "$limit" ${PIN:-} iverilog -g2012 -o mutant_100_run.vvp mutant_100_run.v synchronizer.v burst_engine_gold.v burst_engine.v \
             && timeout "$limit" ${PIN:-} vvp -n mutant_100_run.vvp -fst +dump=mutant_100_run.fst) > "$dir/mutant_100_run.sim.log" 2>&1
         status=$?
         echo "  mutant_100_run.v: exit $status, $(( $(date +%s) - start )) s"
@@ -80,7 +80,7 @@ case $name in
         cp "$here/mutant_0_run.v" "$dir"/
         [ -z "${MUTANT_RUN_UNPATCHED:-}" ] || cp rtl/burst_engine.v "$dir/burst_engine.v" || exit 2
         start=$(date +%s)
-        (cd "$dir" && timeout "$limit" ${PIN:-} iverilog -g2012 -o mutant_0_run.vvp mutant_0_run.v burst_engine_gold.v burst_engine.v \
+        (cd "$dir" && timeout "$limit" ${PIN:-} iverilog -g2012 -o mutant_0_run.vvp mutant_0_run.v synchronizer.v burst_engine_gold.v burst_engine.v \
             && timeout "$limit" ${PIN:-} vvp -n mutant_0_run.vvp) > "$dir/mutant_0_run.sim.log" 2>&1
         status=$?
         echo "  mutant_0_run.v: exit $status, $(( $(date +%s) - start )) s"

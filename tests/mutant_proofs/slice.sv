@@ -22,6 +22,7 @@ module core_slice_gold (
     input wire response_valid,
     input wire [15:0] response_word0,
     input wire [15:0] response_word1,
+    input wire response_started,
     input wire payload_valid,
     input wire [17:0] payload_data,
     input wire transmit_ready,
@@ -176,6 +177,7 @@ module core_slice_gold (
         .response_ready(response_ready),
         .response_word0(response_word0),
         .response_word1(response_word1),
+        .response_started(response_started),
         .payload_valid(payload_valid),
         .payload_ready(payload_ready),
         .payload_data(payload_data),
@@ -233,6 +235,7 @@ module core_slice (
     input wire response_valid,
     input wire [15:0] response_word0,
     input wire [15:0] response_word1,
+    input wire response_started,
     input wire payload_valid,
     input wire [17:0] payload_data,
     input wire transmit_ready,
@@ -387,6 +390,7 @@ module core_slice (
         .response_ready(response_ready),
         .response_word0(response_word0),
         .response_word1(response_word1),
+        .response_started(response_started),
         .payload_valid(payload_valid),
         .payload_ready(payload_ready),
         .payload_data(payload_data),
@@ -445,6 +449,7 @@ module slice_miter (
     input wire response_valid,
     input wire [15:0] response_word0,
     input wire [15:0] response_word1,
+    input wire response_started,
     input wire payload_valid,
     input wire [17:0] payload_data,
     input wire transmit_ready,
@@ -520,6 +525,7 @@ module slice_miter (
         .response_valid(response_valid),
         .response_word0(response_word0),
         .response_word1(response_word1),
+        .response_started(response_started),
         .payload_valid(payload_valid),
         .payload_data(payload_data),
         .transmit_ready(transmit_ready),
@@ -591,6 +597,7 @@ module slice_miter (
         .response_valid(response_valid),
         .response_word0(response_word0),
         .response_word1(response_word1),
+        .response_started(response_started),
         .payload_valid(payload_valid),
         .payload_data(payload_data),
         .transmit_ready(transmit_ready),
@@ -725,6 +732,8 @@ module slice_miter (
             assert (gold.u_burst_engine.drop_response == gate.u_burst_engine.drop_response);
             assert (gold.u_burst_engine.dropped_pending == gate.u_burst_engine.dropped_pending);
             assert (gold.u_burst_engine.end_good == gate.u_burst_engine.end_good);
+            assert (gold.u_burst_engine.ending_failed == gate.u_burst_engine.ending_failed);
+            assert (gold.u_burst_engine.ending_pending == gate.u_burst_engine.ending_pending);
             assert (gold.u_burst_engine.failure_pending == gate.u_burst_engine.failure_pending);
             assert (gold.u_burst_engine.fetch_arrive == gate.u_burst_engine.fetch_arrive);
             assert (gold.u_burst_engine.fetch_buffer == gate.u_burst_engine.fetch_buffer);
@@ -776,6 +785,8 @@ module slice_miter (
             assert (gold.u_burst_engine.need_small == gate.u_burst_engine.need_small);
             assert (gold.u_burst_engine.need_small_delayed == gate.u_burst_engine.need_small_delayed);
             assert (gold.u_burst_engine.need_subtract == gate.u_burst_engine.need_subtract);
+            assert (gold.u_burst_engine.owed == gate.u_burst_engine.owed);
+            assert (gold.u_burst_engine.owed_failed == gate.u_burst_engine.owed_failed);
             assert (gold.u_burst_engine.packet_bad == gate.u_burst_engine.packet_bad);
             assert (gold.u_burst_engine.packet_index == gate.u_burst_engine.packet_index);
             assert (gold.u_burst_engine.packet_tag == gate.u_burst_engine.packet_tag);
@@ -817,6 +828,11 @@ module slice_miter (
             assert (gold.u_burst_engine.send_task == gate.u_burst_engine.send_task);
             assert (gold.u_burst_engine.send_task_count == gate.u_burst_engine.send_task_count);
             assert (gold.u_burst_engine.send_word == gate.u_burst_engine.send_word);
+            assert (gold.u_burst_engine.sent_count == gate.u_burst_engine.sent_count);
+            assert (gold.u_burst_engine.sent_head == gate.u_burst_engine.sent_head);
+            assert (gold.u_burst_engine.sent_marks == gate.u_burst_engine.sent_marks);
+            assert (gold.u_burst_engine.sent_tags == gate.u_burst_engine.sent_tags);
+            assert (gold.u_burst_engine.sent_tail == gate.u_burst_engine.sent_tail);
             assert (gold.u_burst_engine.slot_in_port == gate.u_burst_engine.slot_in_port);
             assert (gold.u_burst_engine.slot_in_send == gate.u_burst_engine.slot_in_send);
             assert (gold.u_burst_engine.slot_index == gate.u_burst_engine.slot_index);
@@ -824,6 +840,8 @@ module slice_miter (
             assert (gold.u_burst_engine.slot_task == gate.u_burst_engine.slot_task);
             assert (gold.u_burst_engine.slot_write == gate.u_burst_engine.slot_write);
             assert (gold.u_burst_engine.spare_available == gate.u_burst_engine.spare_available);
+            assert (gold.u_burst_engine.started_last == gate.u_burst_engine.started_last);
+            assert (gold.u_burst_engine.started_seen == gate.u_burst_engine.started_seen);
             assert (gold.u_burst_engine.task_abort == gate.u_burst_engine.task_abort);
             assert (gold.u_burst_engine.task_abort_settled == gate.u_burst_engine.task_abort_settled);
             assert (gold.u_burst_engine.task_accounted == gate.u_burst_engine.task_accounted);
@@ -837,6 +855,9 @@ module slice_miter (
             assert (gold.u_burst_engine.task_write == gate.u_burst_engine.task_write);
             assert (gold.u_burst_engine.tie_prefer_b == gate.u_burst_engine.tie_prefer_b);
             assert (gold.u_burst_engine.turn_count == gate.u_burst_engine.turn_count);
+            assert (gold.u_burst_engine.u_response_started_sync.q == gate.u_burst_engine.u_response_started_sync.q);
+            assert (gold.u_burst_engine.u_response_started_sync.stage1 == gate.u_burst_engine.u_response_started_sync.stage1);
+            assert (gold.u_burst_engine.u_response_started_sync.stage2 == gate.u_burst_engine.u_response_started_sync.stage2);
             assert (gold.u_burst_engine.word_count == gate.u_burst_engine.word_count);
             assert (gold.u_burst_engine.write_address == gate.u_burst_engine.write_address);
             assert (gold.u_burst_engine.write_bank == gate.u_burst_engine.write_bank);
@@ -869,6 +890,7 @@ module slice_equiv_gold (
     input wire response_valid,
     input wire [15:0] response_word0,
     input wire [15:0] response_word1,
+    input wire response_started,
     input wire payload_valid,
     input wire [17:0] payload_data,
     input wire transmit_ready,
@@ -949,6 +971,7 @@ module slice_equiv_gate (
     input wire response_valid,
     input wire [15:0] response_word0,
     input wire [15:0] response_word1,
+    input wire response_started,
     input wire payload_valid,
     input wire [17:0] payload_data,
     input wire transmit_ready,
