@@ -388,6 +388,15 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 
      - clean (sign-off drc)
      - 69 cells added, 40 removed, 0 resized, 0 moved, 270 nets routed again (sign-off frozen)
+   * - r38
+     - f814ae9
+     - release 1.2 from one make eco-signoff of a clean clone: base equal to r34, SIGNOFF PASS halesia_uhs2-eco (30 passed), project checks 26 passed, 0 failed, RELEASE_CELL; over whole groups (clock report of 4f31e06) g1 skew 0.629 ns at slow, a miss (``runs/r38_release_1_2.rst``)
+     - +0.098 (sign-off)
+     - 0.000 (views)
+     - +0.133 / +0.055 (views, func)
+     - 
+     - clean (sign-off drc)
+     - as r37
 
 History of the figures
 ----------------------
@@ -569,7 +578,8 @@ Checks of make ci and make signoff
 ``.ci/run`` installs ``make`` where it is missing, checks the tools and runs ``make ci``, which
 runs ``signoff run signoff/halesia_uhs2.toml --only lock,design,bench,coverage,mutants``, the
 four-state reset check on the RTL with its bad case, the link-stop test of the burst engine with
-its three bad inputs (``make link-stop-test``, fill and read grants), the split-net check's bad
+its three bad inputs (``make link-stop-test``, fill and read grants), the bench on RTL with each
+repaired reset or write-protect fault put back (``make bench-bad``), the split-net check's bad
 case (``make split-nets-bad``), the flow through stitched global placement (it fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), ``signoff run --early`` on the placed database, and the floorplan and scan target script
@@ -581,8 +591,8 @@ structures, tree, interface hold, route, ECO, antenna, split-net and finish stag
 hand-off views with their timing reports (``make views``). It then runs ``signoff run
 signoff/halesia_uhs2.toml`` (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``) on cores 0 to
 7 and, beside it on cores 8 to 14, the project's own checks on the final database, each with the
-bad input it must fail on: the clock report (insertion and skew of each group and each class of
-register on extracted wires at three corners), the shift simulation through all eight chains
+bad input it must fail on: the clock report (insertion and skew over every clock pin of the core tree in func and
+of each shift group in shift, on extracted wires at three corners), the shift simulation through all eight chains
 with zero delay and with the fast corner's SDF, the four-state reset check, the hold-buffer
 share, the scan chain description, the pad-side structures, the front-end fill against the kit's
 density deck, the floorplan targets, the split-net check on the last extraction of the split-net
