@@ -390,13 +390,22 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 69 cells added, 40 removed, 0 resized, 0 moved, 270 nets routed again (sign-off frozen)
    * - r38
      - f814ae9
-     - release 1.2 from one make eco-signoff of a clean clone: base equal to r34, SIGNOFF PASS halesia_uhs2-eco (30 passed), project checks 26 passed, 0 failed, RELEASE_CELL; over whole groups (clock report of 4f31e06) g1 skew 0.629 ns at slow, a miss (``runs/r38_release_1_2.rst``)
+     - release 1.2 from one make eco-signoff of a clean clone: base equal to r34, SIGNOFF PASS halesia_uhs2-eco (30 passed), project checks 26 passed, 0 failed, --release SIGNOFF PASS (31 passed); over whole groups (clock report of 4f31e06) g1 skew 0.629 ns at slow, a miss (``runs/r38_release_1_2.rst``)
      - +0.098 (sign-off)
      - 0.000 (views)
      - +0.133 / +0.055 (views, func)
      - 
      - clean (sign-off drc)
      - as r37
+   * - trial of 4f31e06
+     - 4f31e06
+     - main's repaired RTL (d8e37fb) with the group window of the tree stage, to the routed ECO stage at 4 threads, no sign-off: every shift group met at three corners (g1 0.511 ns at slow), the core tree in func missed at 0.611 ns (``runs/trial_4f31e06.rst``)
+     - +0.017 (ECO stage extraction)
+     - 
+     - +0.080 / +0.011 (ECO stage extraction)
+     - 0 (global route)
+     - not run
+     - 47,322 logic cells, 9,808 flops
 
 History of the figures
 ----------------------

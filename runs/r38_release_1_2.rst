@@ -30,7 +30,7 @@ Results
    * - project checks
      - "26 passed, 0 failed" (base check, frozen and cell lists, slack table, clock report, shift simulation with zero delay and with SDF, hold share, chain description, split nets, views, test control, final targets, drop 0.617% VDD at 1.25 times the heavier load, each with its bad input)
    * - ``--release``
-     - RELEASE_LINE
+     - ``SIGNOFF PASS halesia_uhs2-eco: 31 passed; not applicable: rebuilt, levels, faults`` (record compared with ``runs/signoff.csv``: 22 of 22), in 26 minutes (06:39 to 07:05) on cores 0 to 7
 
 Every figure of r38 equals r37's, as the flow repeats at a fixed thread count.
 

@@ -9,36 +9,43 @@ four staggered shift groups.
 ## Releases
 
 Release 1.1 is signed off. It is commit 9b68a24, layout run r34 (`runs/r34_release_1_1.rst`).
-One `make signoff` from a clean clone of 9b68a24 (build/ empty, 8 threads) printed `SIGNOFF
-PASS halesia_uhs2: 29 passed` (func, shift and capture at every corner) and "24 passed, 0
-failed" for the project's checks. `signoff run signoff/halesia_uhs2.toml --release`
-then passed on the same build. `signoff/pending` is empty.
+One `make signoff` from a clean clone printed `SIGNOFF PASS
+halesia_uhs2: 29 passed` and "24 passed, 0 failed" for the project's checks, and
+`signoff run signoff/halesia_uhs2.toml --release` passed on the same build.
 
-**Release 1.2 is not signed off.** It is a functional ECO on the release 1.1 layout: CONTROL
-resets to 0x0000, so writes are disabled until the host enables them, and STATUS bit 7 records
-a write rejected as write protected (interface document, section Registers; specification,
-section Release 1.2 ECO).
-`make eco-signoff` builds the release 1.1 base, applies the ECO to its final database, and runs
-the sign-off of `signoff/halesia_uhs2_eco.toml` and the project's checks on the ECO layout.
-Run r37 (`make eco-signoff ... SIGNOFF_ARGS=--record` at 8f59286, `runs/r37_release_1_2.rst`)
-gave `SIGNOFF PASS halesia_uhs2-eco: 30 passed` (frozen, equiv and rtl among them) and "26
-passed, 0 failed" for the project's checks on the ECO layout, and wrote its figures to
-`runs/signoff.csv`. `--release` has not run on that build: see Open.
+Release 1.2 is signed off. It is commit f814ae9, run r38 (`runs/r38_release_1_2.rst`), a
+functional ECO on the release 1.1 layout: `CONTROL` resets to 0x0000, so writes are disabled
+until the host enables them, and `STATUS` bit 7 records a write rejected as write protected.
+One `make eco-signoff NUM_CORES=8 CPUS=0-7 SIGNOFF_CPUS=0-7 CHECK_CPUS=8-14 CHECK_CORES=7
+SIGNOFF_ARGS=--record` from a clean clone of f814ae9 (build/ empty) built the base, equal to
+r34's, and the ECO, and printed `SIGNOFF PASS halesia_uhs2-eco: 30 passed` and "26 passed, 0 failed" for the project's checks on the ECO layout. Its
+figures are those of `runs/signoff.csv`. `signoff run signoff/halesia_uhs2_eco.toml --release` then passed on the same build (31 passed). The ECO's scripts and patches (`eco/`,
+`flow/eco*`, `signoff/halesia_uhs2_eco.toml`) run at f814ae9 and stay outside main's build and CI,
+since main's RTL holds the change.
+
+Both releases share one layout. Measured over every clock pin of a shift group, as the
+requirements set the limit, that layout misses the skew limit in g1: 2.421 to 3.051 ns, 0.629
+ns against 0.6 ns at the slow corner (r38's base and its ECO layout alike, read by the clock report
+of 4f31e06). The releases' own clock report held each register class apart and
+passed every class.
+
+**Main is not a release.** Its RTL holds the release 1.2 change and the repairs of five reset
+and write-protect faults (interface document, sections Registers, Flash ports and Resets), and
+its clock report and tree stage hold each group as a whole. No layout of this RTL is signed
+off. A trial of it (`runs/trial_4f31e06.rst`, no sign-off) reached the routed ECO stage with
+func setup +0.017 ns on extracted wires. Every shift group met the skew limit at three corners
+(g1 0.511 ns at slow), and the core tree in func missed it at 0.611 ns.
 
 ## Tools and tests
 
 The project needs `signoff` (the project's sign-off tool), OpenROAD and OpenROAD-flow-scripts
-with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and rumur for
-`make model`.
+with the IHP SG13G2 kit, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and rumur.
 
 CI runs `.ci/run`, which checks the tools and runs `make ci`: the sign-off's source groups
-(lock, design, bench, coverage, mutants) of release 1.1 and the design, bench and coverage
-groups of release 1.2, the four-state reset check, the link-stop test, the split-net check's bad
-case, the flow through stitched global placement with its checks, `signoff run --early` on the
-placed database, the release 1.2 bench's bad cases and the ECO cell patch. `.ci/run` passed
-("10 passed, 0 failed") on a clean export of 0394cf6 with an empty HOME in 21 minutes, all of it
-pinned to seven cores beside a layout run on the other eight; its time on the whole machine
-alone is not measured. `make signoff` and `make eco-signoff` run outside CI.
+(lock, design, bench, coverage, mutants), the four-state reset check, the link-stop test, the
+bench's fault cases (`make bench-bad`), the split-net check's bad case, the flow through
+stitched global placement with its checks, and `signoff run --early` on the placed database.
+`.ci/run` passed ("8 passed, 0 failed") on a clean export of a85f7e0 with an empty HOME in 29 minutes beside a release run; alone on the machine CI took 19 minutes at f814ae9. `make signoff` runs outside CI.
 
 | target | what it does |
 |---|---|
@@ -48,73 +55,55 @@ alone is not measured. `make signoff` and `make eco-signoff` run outside CI.
 | `make cts`, `io-hold`, `route`, `eco`, `antenna`, `split-nets`, `finish` | the layout stages after placement |
 | `make views` | hand-off views with their timing reports |
 | `make model` | Murphi models |
-| `make x-check`, `shift-sim`, `chain-report`, `clock-report`, `test-control` | the project's netlist checks |
-| `make eco-src` | release 1.2 sources under build/eco/src |
-| `make eco-signoff` | release 1.2: base, ECO, views, sign-off and checks on the ECO layout |
+| `make x-check`, `shift-sim`, `chain-report`, `clock-report`, `test-control` | netlist checks |
+| `make bench-bad` | the bench on RTL with one repaired fault put back |
 
-| folder | contents |
-|---|---|
-| `rtl/` | Verilog |
-| `tb/` | self-checking testbench and reference model |
-| `model/` | Murphi models |
-| `flow/` | synthesis settings, constraints, stages |
-| `tests/` | own checks and bad cases |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface and other documents |
-| `eco/` | release 1.2 patches |
-| `runs/` | run table, run records and pictures |
+Folders: `rtl/` Verilog, `tb/` testbench and reference model, `model/` Murphi models, `flow/`
+flow and constraints, `tests/` own checks and bad cases, `signoff/` sign-off configuration and
+locked limits, `doc/` documents, `eco/` release 1.2 patches (run at f814ae9 only), `runs/` run
+records.
 
 ## Targets
 
+Bench figures are those of main (sign-off bench at 79302aa). Layout figures are those of the
+release layout (r34, and r38 where named); main's RTL has no routed layout yet.
+
 | target | specification | current figure | run |
 |---|---|---|---|
-| write cycles per block | 256 | 256 (261 with framing) | r34, sign-off bench |
-| read cycles per block | 256 | 256 (261 with framing) | r34, sign-off bench |
-| flow-control reply | 6 link cycles | 4 | r34, sign-off bench |
-| replay start | 9 link cycles | 4 | r34, sign-off bench |
-| logic cells | about 45,000 | 45,108 and 9,390 flops at a scoreboard depth of 8 | r14 synthesis |
-| setup, func, slow corner | met | +0.115 ns | r34, sign-off |
+| write, read cycles per block | 256 | 256 (261 with framing) each | bench at 79302aa |
+| flow-control reply, replay start | 6, 9 link cycles | 5, 5 | bench at 79302aa |
+| logic cells | about 45,000 | 47,322 and 9,808 flops | synthesis of d8e37fb |
+| setup, func, slow corner | met | +0.115 ns, +0.098 ns with the ECO | r34, r38 sign-off |
 | hold, func | met at every corner | met at every corner, +0.055 ns at fast | r34, sign-off |
-| setup / hold, shift | met at every corner | +6.477 / +0.057 ns (worst setup at slow / worst hold over three corners) | r34, `make views` |
-| setup / hold, capture | met at every corner | +3.478 / +0.072 ns (as above) | r34, `make views` |
-| clock insertion, skew | 3.5 ns, 0.6 ns | every group and class met at slow, typical and fast (core in func 2.985 / 0.491 ns at slow) | r34, clock report |
-| clock port skew | 0.6 ns | met | r34, sign-off clocks |
-| `scan_enable` and `rst_n` after the pins | 12.5 ns | 8.91 and 8.16 ns at slow (passed on r34, figures not recorded) | r22, `make test-control` |
+| setup / hold, shift | met at every corner | +6.477 / +0.057 ns | r34, `make views` |
+| setup / hold, capture | met at every corner | +3.478 / +0.072 ns | r34, `make views` |
+| clock insertion, skew over all pins of a group | 3.5 ns, 0.6 ns | insertion met; skew 0.629 ns in g1 at slow (miss), 0.491 ns on the core tree in func | r38's base, clock report of 4f31e06 |
 | utilization | 53% of the free core | 51.5%, 63.6% with repair buffers | r34, `make final-targets` |
 | hold buffers | under 8% of cell area | 2.26% | r34, `make hold-share` |
 | static IR drop, functional workload | 1.6% | 0.49% VDD, 0.41% VSS at 130.1 mW | r34, sign-off ir |
-| static IR drop, 1.25 times the heavier load | 2% | 0.616% VDD, 0.514% VSS (functional load) | r34, `make ir-drop` |
+| static IR drop, 1.25 times the heavier load | 2% | 0.616% VDD, 0.514% VSS | r34, `make ir-drop` |
 | DRC, LVS, antenna | clean, clean, none | clean, 25 of 25, none | r34, sign-off |
-| shift groups | a quarter each, within 2% | 2,343 to 2,350 of 9,386 | r14 |
-| chains | F mod 8 at ceil(F/8) | 1,174 x 6 and 1,173 x 2 of 9,390 | r22, `make chain-report` |
-| longest scan hop | as short as placement allows | 1,642.9 um (chain 6) | r34, `make chain-report` |
-| RTL coverage | 90% lines and branches | met, 3 of 3 items | r22, sign-off coverage |
-| mutants | 85% all, 70% control | 27 of 30, 18 of 20 | r22 draw, sign-off mutants |
+| RTL coverage | 90% lines and branches | met, 3 of 3 items | bench at 79302aa |
+| mutants | 85% all, 70% control | group passed, 7 survivors, 96 since caught (see Open) | sign-off mutants on d8e37fb |
 
-The figures of earlier runs and releases, the checks of `make ci` and `make signoff` in full,
-and what was closed are in `runs/index.rst`.
+Earlier figures and what was closed are in `runs/index.rst`.
 
 ## Open
 
-Release 1.2:
+Main:
 
-- Release 1.2 is not signed off: `signoff run signoff/halesia_uhs2_eco.toml --release` has not run on r37's build (`runs/r37_release_1_2.rst`).
-- Release 1.1 has no spare cells, so the ECO uses all layers; spare cells for metal-only ECOs are open for the next base build (specification, section Release 1.2 ECO).
-- The release 1.2 runs build the base by `make finish` and the ECO by `make eco-signoff` in one clean clone, two make commands (`runs/r35_release_1_2_attempt.rst`).
+- No layout of main's RTL is signed off. On the trial the core tree in func misses skew by 11 ps, because the window raised only the early leaves of g0 and g1; the next tree stage must hold the core tree in the same window.
+- The flash FIFOs' stop flags reach the sequencer over about 3 mm in one core cycle; not among the trial's worst paths, to be read again at sign-off.
+- The link and core parts of the crossing repair rest on the handshake argument; zero-delay simulation could not fail the old handshake there (design review, row 19).
+- Mutants on main's RTL: 25 (the owed-ERROR load term) survives with no test; 8 changes only an order the interface leaves free; 101 (the old 100) is undecided; 15 is proved only under an unproved fact of the task queue; 96 is caught by `reset_link` since 79302aa, which the mutants group has not scored again.
+- A read whose `COMPLETE` was sent before a link reset is not resent; the bench does not test it.
+- The bench does not check that a cut data packet carries its CRC's complement, that no packet starts under a stop, or `dq` at the die model's own edges.
+- The fault 1 test catches the old flash handshake by clock-phase drift over 16 resets, not by a forced phase.
 
-Release 1.1, none of them a sign-off or project check miss:
+Release layout (1.1 and 1.2):
 
-- Four clock nets (a trunk tap net beside bank0, three of the flash B strobe) have an SRAM across them on c904f2b's tree database (`runs/r33_release_1_1.rst`).
-- The ECO stage repairs no clock net (`runs/index.rst`).
-- The split-net stage's second round has run only on trial t37 (`runs/r34_release_1_1.rst`).
-- The detailed-routing floor of -3.0 ns rests on the ECO stage (`runs/r23_falling_branches.rst`).
-- Mutant 100 of the bench's draw is undecided, and mutant 15 is proved only under an unproved fact of the task queue (`runs/index.rst`).
-- The defect test reaches its window in even entries only (`runs/index.rst`).
-- A read grant has no link-stop term (`runs/r31_release_1_1.rst`).
-- The read window rests on the port model of the specification's limits (interface document, section Flash ports).
-- The longest scan hop is set by the class order (`runs/index.rst`).
-- The timed shift simulation checks no setup or hold time, and on r34 its capture took 611 unknowns (integration notes, section Checks).
-- The hand column of the drop budget is not corrected (Design review, rows 20 and 21).
+- Shift-group skew over a whole group misses in g1 (0.629 ns), as above.
+- Release 1.1 has no spare cells, so the release 1.2 ECO uses all layers.
+- The clock nets with an SRAM across them, the ECO stage's untouched clock nets, the split-net second round, the routing floor, the defect test's window, the read grant's link-stop term, the read window's port model, the longest scan hop, the untimed checks of the timed shift simulation and the uncorrected hand drop budget stay as listed in `runs/index.rst` (Open items at release 1.1); none is a sign-off or project check miss.
 
-Figures in this file come from r34, `make signoff` of 9b68a24, except where a row names another
-run; release 1.2's come from r37 (8f59286). The CI result is that of 0394cf6.
+Each figure names the run or commit it comes from.
