@@ -86,7 +86,7 @@ release layout (r34, and r38 where named); main's RTL has no routed layout yet.
 | RTL coverage | 90% lines and branches | met, 3 of 3 items | bench at 79302aa |
 | mutants | 85% all, 70% control | group passed, 7 survivors, 96 since caught (see Open) | sign-off mutants on d8e37fb |
 
-Earlier figures and what was closed are in `runs/index.rst`.
+Earlier figures and closed items are in `runs/index.rst`.
 
 ## Open
 
