@@ -399,7 +399,7 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - as r37
    * - trial of 4f31e06
      - 4f31e06
-     - main's repaired RTL (d8e37fb) with the group window of the tree stage, to the routed ECO stage at 4 threads, no sign-off: every shift group met at three corners (g1 0.511 ns at slow), the core tree in func missed at 0.611 ns (``runs/trial_4f31e06.rst``)
+     - main's repaired RTL (d8e37fb) with the group window of the tree stage, to GDS at 4 threads, no sign-off; at the ECO stage: every shift group met at three corners (g1 0.511 ns at slow), the core tree in func missed at 0.611 ns (``runs/trial_4f31e06.rst``)
      - +0.017 (ECO stage extraction)
      - 
      - +0.080 / +0.011 (ECO stage extraction)

@@ -1,5 +1,5 @@
-Trial of 4f31e06: the repaired RTL to the routed ECO stage
-==========================================================
+Trial of 4f31e06: the repaired RTL to GDS, without sign-off
+===========================================================
 
 The trial is ``make place``, ``make cts`` and ``make finish`` at 4 threads (``NUM_CORES=4
 CPUS=8-11``, at low priority beside r38) in a working build of main: the RTL of d8e37fb, and the
@@ -58,5 +58,8 @@ over all groups as the reference for the core leaves of every group.
 Not run
 -------
 
-The finish stage, the sign-off and the project's checks did not run on the trial within this
-work's time, so its DRC, LVS and final slack are not known.
+The antenna stage ended with 0 violations after one round, the split-net stage with ``nets 70941
+split 0``, and the finish stage wrote the GDS. The sign-off and the project's checks did not run
+on the trial, so its DRC, LVS and final slack are not known, and the clock report did not run on
+its final database. ``runs/trial_4f31e06_layout.png`` is its GDS (``make layout-picture``, metal fill
+hidden).

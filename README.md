@@ -32,8 +32,8 @@ passed every class.
 **Main is not a release.** Its RTL holds the release 1.2 change and the repairs of five reset
 and write-protect faults (interface document, sections Registers, Flash ports and Resets), and
 its clock report and tree stage hold each group as a whole. No layout of this RTL is signed
-off. A trial of it (`runs/trial_4f31e06.rst`, no sign-off) reached the routed ECO stage with
-func setup +0.017 ns on extracted wires. Every shift group met the skew limit at three corners
+off. A trial of it (`runs/trial_4f31e06.rst`, no sign-off) reached GDS with func setup
++0.017 ns at its ECO stage on extracted wires. Every shift group met the skew limit at three corners
 (g1 0.511 ns at slow), and the core tree in func missed it at 0.611 ns.
 
 ## Tools and tests
@@ -45,7 +45,7 @@ CI runs `.ci/run`, which checks the tools and runs `make ci`: the sign-off's sou
 (lock, design, bench, coverage, mutants), the four-state reset check, the link-stop test, the
 bench's fault cases (`make bench-bad`), the split-net check's bad case, the flow through
 stitched global placement with its checks, and `signoff run --early` on the placed database.
-`.ci/run` passed ("8 passed, 0 failed") on a clean export of a85f7e0 with an empty HOME in 29 minutes beside a release run; alone on the machine CI took 19 minutes at f814ae9. `make signoff` runs outside CI.
+`.ci/run` passed ("8 passed, 0 failed") on a clean export of c3ef64f with an empty HOME in 24 minutes alone on the machine (19 minutes at f814ae9). `make signoff` runs outside CI.
 
 | target | what it does |
 |---|---|
