@@ -857,35 +857,50 @@ proc group_pins {gate} {
   return $pins
 }
 
-# every clock pin of a shift group within one window. the falling-edge flops carry the pad's
-# slower falling edge and the read capture registers sit behind their mux and its buffer, so
-# both come up to 0.3 ns after the balance target, and the earliest leaves of their group are
-# raised towards them by a buf_4 ahead of each, one a round, while the leaf's latest pin stays
-# at or below the group's. nothing behind a capture mux is padded, because the strobe takes
-# that path in func. the window is half the skew limit because a group spreads further once
-# routed, where the large upper nets of a tap run faster than the estimates give
+# every clock pin of every shift group within one window below the latest pin of all four. in
+# shift each group is timed on its own, but in func the core pins of all four hang on one tree,
+# so a window per group, as on the trial of 4f31e06, left g2's and g3's core pins 0.611 ns below
+# g0's at slow (extracted) while each group met. the falling-edge flops carry the pad's slower
+# falling edge and the read capture registers sit behind their mux and its buffer, so both come
+# up to 0.3 ns after the balance target, and the earliest leaves are raised towards them by a
+# buf_4 ahead of each, one a round, while the leaf's latest pin stays at or below the latest of
+# all. nothing behind a capture mux is padded, because the strobe takes that path in func. the
+# window is half the skew limit, because the estimates, fitted to the extracted tree (rc.tcl),
+# still read single groups up to 0.145 ns narrower than their extraction
 #
 # the shift latencies are timed here in func, from the core clock pad, with the tree muxes and
 # the capture muxes held on their test inputs, which gives the figures of the shift constraints
-# within 1 ps at this stage. the case is lifted again before repair
+# within 1 ps at this stage, and for the core pins the figures of func. the case is lifted again
+# before repair
 set core_half [expr {[get_property [get_clocks core_clk] period] / 2}]
 set test_inputs [get_pins -of_objects [get_cells {u_core/u_clock_reset/link_mux/u_cell u_core/u_clock_reset/flash_mux/u_cell u_core/*/u_capture_*_mux/u_cell}] -filter "name == S"]
 set_case_analysis 1 $test_inputs
 set group_window 0.3
 
+proc window_line {round name latencies} {
+  set earliest [tcl::mathfunc::min {*}$latencies]
+  set latest [tcl::mathfunc::max {*}$latencies]
+  return [format "window round %d %s pins %d %.3f to %.3f skew %.3f" $round $name [llength $latencies] $earliest $latest [expr {$latest - $earliest}]]
+}
+
 # a buf_4 ahead of a leaf adds 0.13 to 0.28 ns, and the larger bounds the step
 set leaf_step 0.3
-for {set round 0} {$round < 4} {incr round} {
-  set padded 0
+set window_rounds 6
+for {set round 0} {$round < $window_rounds} {incr round} {
+  set leaf_latencies [dict create]
+  set fixed [dict create]
+  set all_latencies {}
+  set core_latencies {}
   foreach g {0 1 2 3} {
-    set leaf_latencies [dict create]
-    set fixed [dict create]
     set latencies {}
     foreach tree {core link flash} {
       foreach item [group_pins [clock_cell ${tree}_gate_g$g]] {
         lassign $item iterm inverted muxed
         set latency [expr {[pin_latency $iterm] - $inverted * $core_half}]
         lappend latencies $latency
+        if {$tree == "core"} {
+          lappend core_latencies $latency
+        }
         set leaf [[driver_of [$iterm getNet]] getInst]
         dict lappend leaf_latencies $leaf $latency
         if {$muxed} {
@@ -893,26 +908,29 @@ for {set round 0} {$round < 4} {incr round} {
         }
       }
     }
-    set earliest [tcl::mathfunc::min {*}$latencies]
-    set latest [tcl::mathfunc::max {*}$latencies]
-    puts $report [format "window round %d g%d pins %d %.3f to %.3f skew %.3f" $round $g [llength $latencies] $earliest $latest [expr {$latest - $earliest}]]
-    if {$round == 3} {
+    puts $report [window_line $round g$g $latencies]
+    lappend all_latencies {*}$latencies
+  }
+  puts $report [window_line $round "core tree" $core_latencies]
+  puts $report [window_line $round "all groups" $all_latencies]
+  if {$round == $window_rounds - 1} {
+    break
+  }
+  set latest [tcl::mathfunc::max {*}$all_latencies]
+  set padded 0
+  dict for {inst values} $leaf_latencies {
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+    if {[dict exists $fixed $inst] || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])
+        || [llength [loads_of [$output getNet]]] != [llength $values]} {
       continue
     }
-    dict for {inst values} $leaf_latencies {
-      set master [[$inst getMaster] getName]
-      set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
-      if {[dict exists $fixed $inst] || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])
-          || [llength [loads_of [$output getNet]]] != [llength $values]} {
-        continue
-      }
-      set low [tcl::mathfunc::min {*}$values]
-      set high [tcl::mathfunc::max {*}$values]
-      if {$low < $latest - $group_window && $high + $leaf_step <= $latest} {
-        puts $report [format "window round %d %s %.3f to %.3f" $round [$inst getName] $low $high]
-        pad_input $inst 1 sg13g2_buf_4
-        incr padded
-      }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    if {$low < $latest - $group_window && $high + $leaf_step <= $latest} {
+      puts $report [format "window round %d %s %.3f to %.3f" $round [$inst getName] $low $high]
+      pad_input $inst 1 sg13g2_buf_4
+      incr padded
     }
   }
   puts $report "window round $round padded $padded"

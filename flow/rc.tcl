@@ -19,5 +19,12 @@ foreach corner [sta::scenes] {
 
   # placement, per um of Steiner tree with vias and detours
   set_wire_rc -corner $corner -signal -resistance 1.2e-3 -capacitance [expr {2.35e-4 * $scale}]
-  set_wire_rc -corner $corner -clock -resistance 1.2e-3 -capacitance [expr {2.35e-4 * $scale}]
+
+  # clock nets are long and run straight with few vias, so the signal values above read them slow
+  # and compress the tree's spread: on the trial of 4f31e06 (runs/trial_4f31e06.rst) the shift
+  # groups' pins read 0.27 to 0.34 ns late against the extraction of the routed tree, with a
+  # deviation of 0.08 to 0.11 ns, and g1 read 0.302 ns of skew where it had 0.511. these values,
+  # fitted on the same tree, read the groups 0.023 ns early to 0.027 ns late, with a deviation
+  # of 0.04 to 0.06 ns, and the core tree in func 0.636 ns against an extracted 0.610
+  set_wire_rc -corner $corner -clock -resistance 0.5e-3 -capacitance [expr {1.9e-4 * $scale}]
 }
