@@ -48,31 +48,64 @@ int lane_type = 0;
 int lane_sop_cycle = 0;
 logic [15:0] lane_words [$];
 
+int whole_responses = 0;
+int whole_data_packets = 0;
+
+// first words and the CRC word, for the messages
+function automatic string lane_words_text();
+  int size = lane_words.size();
+  string text = "";
+  for (int i = 0; i < size && i < 2; i++)
+    text = {text, $sformatf(" 0x%04x", lane_words[i])};
+  if (size > 3)
+    text = {text, " ..."};
+  if (size > 2)
+    text = {text, $sformatf(" 0x%04x", lane_words[size - 1])};
+  return size == 0 ? "no words" : text.substr(1, text.len() - 1);
+endfunction
+
+// the CRC is taken as the host takes it, so that the RTL generator is not checked against itself
 function automatic void lane_packet_end(input int cycle);
   int size = lane_words.size();
   logic [15:0] crc = 16'hFFFF;
   bit crc_good;
+  string packet;
   for (int i = 0; i < size - 1; i++)
     crc = crc16(crc, lane_words[i]);
   crc_good = size != 0 && crc == lane_words[size - 1];
+  packet = $sformatf("of link cycle %0d, %0d words before EOP (%s)", lane_sop_cycle, size, lane_words_text());
+
   if (lane_type == TYPE_RSP) begin
-    if (size != 3 || !crc_good)
-      bench_fail($sformatf("transmit lane: response packet of link cycle %0d cut short, %0d words before EOP%s",
-                           lane_sop_cycle, size, size == 3 ? " with a failing CRC" : ", not 2 words and a CRC"));
+    if (size != 3)
+      bench_fail($sformatf("transmit lane: response %s, not 2 words and a CRC", packet));
+    else if (!crc_good)
+      bench_fail($sformatf("transmit lane: response %s, CRC word 0x%04x where its words give 0x%04x", packet,
+                           lane_words[size - 1], crc));
+    else
+      whole_responses++;
   end else if (lane_type == TYPE_DATA) begin
-    if (size == 259 && crc_good)
-      return;
-    if (size == 0 || size > 259 || crc_good)
-      bench_fail($sformatf("transmit lane: data packet of link cycle %0d has %0d words before EOP and a %s CRC",
-                           lane_sop_cycle, size, crc_good ? "matching" : "failing"));
+    // a full data packet must match, a cut one must not, whatever the reason for the cut
+    if (size == 259 && !crc_good)
+      bench_fail($sformatf("transmit lane: data packet %s, CRC word 0x%04x where its words give 0x%04x", packet,
+                           lane_words[size - 1], crc));
+    else if (size == 259)
+      whole_data_packets++;
+    else if (size == 0 || size > 259)
+      bench_fail($sformatf("transmit lane: data packet %s, not 258 words and a CRC", packet));
+    else if (crc_good)
+      bench_fail($sformatf("transmit lane: data packet %s, cut short with a matching CRC word 0x%04x", packet,
+                           lane_words[size - 1]));
     else if (!reset_running(cycle))
-      bench_fail($sformatf("transmit lane: data packet of link cycle %0d cut to %0d words with no reset being run",
-                           lane_sop_cycle, size));
+      bench_fail($sformatf("transmit lane: data packet %s, cut short with no reset being run", packet));
     else
       cut_data_packets++;
   end else
-    bench_fail($sformatf("transmit lane: packet type %0d in link cycle %0d", lane_type, lane_sop_cycle));
+    bench_fail($sformatf("transmit lane: packet type %0d %s", lane_type, packet));
 endfunction
+
+final
+  $display("transmit lane: %0d responses and %0d full data packets with a matching CRC, %0d data packets cut with a failing CRC",
+           whole_responses, whole_data_packets, cut_data_packets);
 
 always @(negedge tx_clk) begin
   logic [16:0] word;
@@ -109,6 +142,35 @@ always @(negedge tx_clk) begin
   else
     bench_fail($sformatf("transmit lane: packet word 0x%04x outside a packet", word[15:0]));
 end
+
+// no packet start under a link stop
+// this check reads the stop of link_tx inside the design, which the signed-off bench must not do and a
+// netlist does not have, so it is built only with -DLANE_STOP_PROBE
+`ifdef LANE_STOP_PROBE
+int stop_checked_starts = 0;
+int stop_edge_starts = 0;
+logic [1:0] stop_history = 2'b00;
+
+// a SOP at the pins was framed two link clock edges earlier, from the stop as it was before the first of them,
+// so a start framed at the edge where the stop rises is legal
+always @(negedge tx_clk) begin
+  logic [16:0] word;
+  word = {tx_ctl, tx_data};
+  if (rst_n === 1 && test_mode === 0 && word[16] && word[15:12] == CODE_SOP) begin
+    stop_checked_starts++;
+    if (stop_history[1] !== 1'b0)
+      bench_fail($sformatf("transmit lane: packet type %0d started in link cycle %0d while the link was stopped",
+                           word[3:0], link_cycle));
+    else if (stop_history[0] === 1'b1)
+      stop_edge_starts++;
+  end
+  stop_history = {stop_history[0], dut.u_core.u_link_tx.stop};
+end
+
+final
+  $display("transmit lane: %0d packet starts checked against the link stop, %0d framed at the edge where it rose",
+           stop_checked_starts, stop_edge_starts);
+`endif
 
 // flash port launch edges: controls and wp_n at falling strobe edges, dq at either edge
 for (genvar p = 0; p < 2; p++) begin : port_watch

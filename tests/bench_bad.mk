@@ -19,6 +19,10 @@ BENCH_BAD_RUN_fault_reset_deadline = reset_link
 BENCH_BAD_TEXT_fault_reset_deadline = RESET deadline
 BENCH_BAD_RUN_fault_write_protect = power
 BENCH_BAD_TEXT_fault_write_protect = wp_n fell on port
+BENCH_BAD_RUN_fault_reset_lane_crc = reset_link
+BENCH_BAD_TEXT_fault_reset_lane_crc = cut short with a matching CRC
+BENCH_BAD_RUN_fault_reset_lane_start = reset_link
+BENCH_BAD_TEXT_fault_reset_lane_start = while the link was stopped
 
 BENCH_BAD_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_BAD_MODELS = $(BENCH_BAD_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -45,7 +49,7 @@ $(BENCH_BAD)/%.caught: $(BENCH_BAD_DIR)/%_unfixed.patch $(BENCH_BAD)/sg13g2_io.v
 	cp -r rtl $(BENCH_BAD)/$*/
 	patch -s -p1 -N -d $(BENCH_BAD)/$* -i $(abspath $<) < /dev/null
 	$(BENCH_BAD_PIN) verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_BAD)/$*/obj --cc --main --exe --prefix Vbench \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DLANE_STOP_PROBE --Mdir $(BENCH_BAD)/$*/obj --cc --main --exe --prefix Vbench \
 	  --top-module halesia_uhs2_tb -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 	  -Itb -I$(BENCH_BAD)/$*/rtl $(BENCH_BAD)/sg13g2_io.v $(BENCH_BAD_MODELS) $(addprefix $(BENCH_BAD)/$*/,$(BENCH_BAD_FILES)) \
 	  tb/halesia_uhs2_tb.sv > $(BENCH_BAD)/$*/build.log 2>&1 || { tail -20 $(BENCH_BAD)/$*/build.log; exit 1; }
