@@ -70,9 +70,10 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # cross-domain FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_fifo_*/write_gray", "u_core/u_fifo_*/read_gray", "u_core/u_fifo_*/read_pointer"]
+from = ["u_core/u_fifo_*/write_gray", "u_core/u_fifo_*/read_gray", "u_core/u_fifo_*/read_pointer",
+  "u_core/u_fifo_payload/write_pointer[4]", "u_core/u_fifo_request/write_pointer[2]"]
 modes = ["func"]
-reason = "Gray pointers of the seven cdc_fifo instances, two flops a bit on the far clock. Synthesis merges a pointer's top Gray bit with the equal top bit of its binary count, and keeps the name of the read side's count"
+reason = "Gray pointers of the seven cdc_fifo instances, two flops a bit on the far clock. Synthesis merges a pointer's top Gray bit with the equal top bit of its binary count, and keeps the name of the read side's count and, in the payload and request FIFOs, of the write side's"
 
 [[crossing]]
 scheme = "synchroniser"
