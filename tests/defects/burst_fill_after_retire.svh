@@ -149,6 +149,9 @@ initial begin : main
   flow_request();
   wait_credit();
 
+  // writes are refused until the host sets CONTROL bit 0
+  reg_write(REG_CONTROL, 16'h0001);
+
   // failing write in entry failed_entry, one-block writes in the other seven, dispatched in entry order
   for (int position = 0; position < 8; position++) begin
     task_entry entry;

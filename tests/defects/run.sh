@@ -16,10 +16,10 @@ root=$(cd "$here/../.." && pwd)
 out=$(mkdir -p "${1:-$root/build/defects}" && cd "${1:-$root/build/defects}" && pwd) || fail "cannot make the output folder"
 rtl_root=${RTL_ROOT:-$root}
 # the window needs turn_count 1 and retire_entry one below the failing entry at the abort. both count every cycle from
-# reset, so their parities are equal and only an even entry can be in the window. for each even entry the leads are
-# those of 0 to 59 with that phase (+trace), and each odd entry takes the leads of the even entry below it, whose
-# abort finds its payload waiting too
-leads=${LEADS:-"0:16 0:17 0:18 2:45 2:46 4:25 4:26 6:37 6:38 1:16 1:17 3:45 3:46 5:25 5:26 7:37 7:38"}
+# reset, so their parities are equal and only an even entry can be in the window. the leads of each even entry are those
+# that reached the window on the unfixed engine in a sweep of 0 to 59 (60 to 130 for entry 4, which had none below),
+# and each odd entry takes the leads of the even entry below it, whose abort finds its payload waiting too
+leads=${LEADS:-"0:1 0:2 0:3 2:30 2:31 4:91 4:92 6:22 6:23 1:1 1:2 1:3 3:30 3:31 5:91 5:92 7:22 7:23"}
 offsets=${OFFSETS:-"-1 0 1"}
 jobs=${JOBS:-3}
 build_limit=${BUILD_TIMEOUT:-900}
