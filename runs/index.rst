@@ -406,6 +406,15 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 (global route)
      - not run
      - 47,322 logic cells, 9,808 flops
+   * - r39
+     - 39479cb
+     - main's RTL from one make signoff of a clean clone: SIGNOFF FAIL (28 passed, crossings 17 of 18 on two unlisted top write-pointer bits), project checks 22 passed, 2 failed (defect test: its bench never enabled writes); every shift group and the core tree met the skew limit over all pins at three corners (g0 0.504 ns at slow); clock power 48.9 mW for 30.1 on r38 (``runs/r39_main_layout.rst``)
+     - +0.108 (sign-off)
+     - 0.000 (sign-off)
+     - +0.086 / +0.055 (sign-off, func)
+     - 0 (global route)
+     - clean (sign-off drc)
+     - 47,340 logic cells, 9,808 flops
 
 History of the figures
 ----------------------

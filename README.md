@@ -4,7 +4,7 @@ halesia-uhs2 is the packet transport and tasking engine of a microSD UHS-II card
 chip on IHP SG13G2 with a 115 MHz core, ten SRAMs and an 89-pad ring, and it has full scan with
 four staggered shift groups.
 
-![release 1.2 ECO layout, r37 (GDS of the ECO's finish stage, metal fill hidden, new cells framed in red)](runs/r37_layout.png)
+![main's layout, r39 (GDS, metal fill hidden), not signed off](runs/r39_layout.png)
 
 ## Releases
 
@@ -16,25 +16,27 @@ halesia_uhs2: 29 passed` and "24 passed, 0 failed" for the project's checks, and
 Release 1.2 is signed off. It is commit f814ae9, run r38 (`runs/r38_release_1_2.rst`), a
 functional ECO on the release 1.1 layout: `CONTROL` resets to 0x0000, so writes are disabled
 until the host enables them, and `STATUS` bit 7 records a write rejected as write protected.
-One `make eco-signoff NUM_CORES=8 CPUS=0-7 SIGNOFF_CPUS=0-7 CHECK_CPUS=8-14 CHECK_CORES=7
-SIGNOFF_ARGS=--record` from a clean clone of f814ae9 (build/ empty) built the base, equal to
-r34's, and the ECO, and printed `SIGNOFF PASS halesia_uhs2-eco: 30 passed` and "26 passed, 0 failed" for the project's checks on the ECO layout. Its
-figures are those of `runs/signoff.csv`. `signoff run signoff/halesia_uhs2_eco.toml --release` then passed on the same build (31 passed). The ECO's scripts and patches (`eco/`,
-`flow/eco*`, `signoff/halesia_uhs2_eco.toml`) run at f814ae9 and stay outside main's build and CI,
-since main's RTL holds the change.
+One `make eco-signoff` from a clean clone of f814ae9 built the base, equal to r34's, and the
+ECO, and printed `SIGNOFF PASS halesia_uhs2-eco: 30 passed` and "26 passed, 0 failed" for the
+project's checks; `--release` then passed on the same build. The ECO's scripts and patches
+(`eco/`, `flow/eco*`, `signoff/halesia_uhs2_eco.toml`) run at f814ae9 only, since main's RTL
+holds the change.
 
 Both releases share one layout. Measured over every clock pin of a shift group, as the
-requirements set the limit, that layout misses the skew limit in g1: 2.421 to 3.051 ns, 0.629
-ns against 0.6 ns at the slow corner (r38's base and its ECO layout alike, read by the clock report
-of 4f31e06). The releases' own clock report held each register class apart and
-passed every class.
+requirements set the limit, it misses the skew limit in g1 (0.629 ns at slow, clock report of
+4f31e06 on r38); the releases' own report held each register class apart.
 
-**Main is not a release.** Its RTL holds the release 1.2 change and the repairs of five reset
-and write-protect faults (interface document, sections Registers, Flash ports and Resets), and
-its clock report and tree stage hold each group as a whole. No layout of this RTL is signed
-off. A trial of it (`runs/trial_4f31e06.rst`, no sign-off) reached GDS with func setup
-+0.017 ns at its ECO stage on extracted wires. Every shift group met the skew limit at three corners
-(g1 0.511 ns at slow), and the core tree in func missed it at 0.611 ns.
+**Main is not signed off.** Its RTL holds the release 1.2 change and the repairs of five reset
+and write-protect faults (interface document, sections Registers, Flash ports and Resets). One
+`make signoff NUM_CORES=8 CPUS=0-7 SIGNOFF_CPUS=0-7 CHECK_CPUS=8-14 CHECK_CORES=7
+SIGNOFF_ARGS=--record` from a clean clone of 39479cb built its first layout, r39
+(`runs/r39_main_layout.rst`), and printed `SIGNOFF FAIL halesia_uhs2: 28 passed; failed:
+crossings` and "22 passed, 2 failed" for the project's checks. The crossings group found two
+Gray pointer bits that synthesis had named after the binary count, and the defect test's bench
+never enabled writes. 6468e67 lists the two bits and 953d8d9 mends the bench; each passes on
+its own (`signoff run --only crossings` on r39's build, `make defect-tests`), but no full
+`make signoff` of either commit has run. Every shift group and the core tree meet the clock
+skew limit over all their pins on r39.
 
 ## Tools and tests
 
@@ -45,7 +47,7 @@ CI runs `.ci/run`, which checks the tools and runs `make ci`: the sign-off's sou
 (lock, design, bench, coverage, mutants), the four-state reset check, the link-stop test, the
 bench's fault cases (`make bench-bad`), the split-net check's bad case, the flow through
 stitched global placement with its checks, and `signoff run --early` on the placed database.
-`.ci/run` passed ("8 passed, 0 failed") on a clean export of c3ef64f with an empty HOME in 24 minutes alone on the machine (19 minutes at f814ae9). `make signoff` runs outside CI.
+`.ci/run` passed ("8 passed, 0 failed") on a clean export of 6468e67 with an empty HOME in 31 minutes, beside r39's project checks (24 minutes alone at c3ef64f). `make signoff` runs outside CI.
 
 | target | what it does |
 |---|---|
@@ -65,26 +67,26 @@ records.
 
 ## Targets
 
-Bench figures are those of main (sign-off bench at 79302aa). Layout figures are those of the
-release layout (r34, and r38 where named); main's RTL has no routed layout yet.
+Figures are those of r39, main's layout at 39479cb, which is not signed off (see above). The
+bench and RTL are those of 39479cb too.
 
 | target | specification | current figure | run |
 |---|---|---|---|
-| write, read cycles per block | 256 | 256 (261 with framing) each | bench at 79302aa |
-| flow-control reply, replay start | 6, 9 link cycles | 5, 5 | bench at 79302aa |
-| logic cells | about 45,000 | 47,322 and 9,808 flops | synthesis of d8e37fb |
-| setup, func, slow corner | met | +0.115 ns, +0.098 ns with the ECO | r34, r38 sign-off |
-| hold, func | met at every corner | met at every corner, +0.055 ns at fast | r34, sign-off |
-| setup / hold, shift | met at every corner | +6.477 / +0.057 ns | r34, `make views` |
-| setup / hold, capture | met at every corner | +3.478 / +0.072 ns | r34, `make views` |
-| clock insertion, skew over all pins of a group | 3.5 ns, 0.6 ns | insertion met; skew 0.629 ns in g1 at slow (miss), 0.491 ns on the core tree in func | r38's base, clock report of 4f31e06 |
-| utilization | 53% of the free core | 51.5%, 63.6% with repair buffers | r34, `make final-targets` |
-| hold buffers | under 8% of cell area | 2.26% | r34, `make hold-share` |
-| static IR drop, functional workload | 1.6% | 0.49% VDD, 0.41% VSS at 130.1 mW | r34, sign-off ir |
-| static IR drop, 1.25 times the heavier load | 2% | 0.616% VDD, 0.514% VSS | r34, `make ir-drop` |
-| DRC, LVS, antenna | clean, clean, none | clean, 25 of 25, none | r34, sign-off |
-| RTL coverage | 90% lines and branches | met, 3 of 3 items | bench at 79302aa |
-| mutants | 85% all, 70% control | group passed, 7 survivors, 96 since caught (see Open) | sign-off mutants on d8e37fb |
+| write, read cycles per block | 256 | 256 (261 with framing) each | r39 sign-off bench |
+| flow-control reply, replay start | 6, 9 link cycles | 5, 5 | r39 sign-off bench |
+| logic cells | about 45,000 | 47,340 and 9,808 flops | r39 sign-off |
+| setup, func, slow corner | met | +0.108 ns | r39 sign-off |
+| hold, func | met at every corner | +0.055 ns at fast | r39 sign-off |
+| setup / hold, shift | met at every corner | +6.122 / +0.040 ns | r39 sign-off |
+| setup / hold, capture | met at every corner | +3.799 / +0.055 ns | r39 sign-off |
+| clock insertion, skew over all pins of a group | 3.5 ns, 0.6 ns | 3.084 ns; 0.504 ns (g0), 0.370 ns on the core tree in func, at slow | r39 `make clock-report` |
+| utilization | 53% of the free core | 53.6%, 68.8% with repair buffers | r39 `make final-targets` |
+| hold buffers | under 8% of cell area | 2.10% | r39 `make hold-share` |
+| static IR drop, functional workload | 1.6% | 0.787% VDD, 0.508% VSS at 151.0 mW | r39 sign-off ir |
+| static IR drop, 1.25 times the heavier load | 2% | 0.983% VDD, 0.634% VSS | r39 `make ir-drop` |
+| DRC, LVS, antenna | clean, clean, none | clean, 25 of 25, none | r39 sign-off |
+| RTL coverage | 90% lines and branches | 97.7% lines, 96.6% branches | r39 sign-off |
+| mutants | 85% all, 70% control | 86.7%, 90%; 6 survivors (see Open) | r39 sign-off |
 
 Earlier figures and closed items are in `runs/index.rst`.
 
@@ -92,18 +94,18 @@ Earlier figures and closed items are in `runs/index.rst`.
 
 Main:
 
-- No layout of main's RTL is signed off. On the trial the core tree in func misses skew by 11 ps, because the window raised only the early leaves of g0 and g1; the next tree stage must hold the core tree in the same window.
-- The flash FIFOs' stop flags reach the sequencer over about 3 mm in one core cycle; not among the trial's worst paths, to be read again at sign-off.
+- No layout of main's RTL is signed off. The next step is one `make signoff` of a clean clone of main (r39's two misses are mended, each checked on its own).
+- Clock power is 48.9 mW on r39 against 30.1 mW on release 1.2. The flash ports' falling-edge flops sit about 0.5 ns after the rest of the tree, and the tree stage lifts every other leaf towards them with 3,995 buffers. Making those branches earlier is the remedy, not yet tried.
+- Mutant survivors: 25 (the owed-ERROR load term), which no legal input is known to reach (an argument, not a proof, in `tests/cases/mutant_owed_respond.patch`); 8 changes only an order the interface leaves free; 101 is undecided; 15 is proved only under an unproved fact of the task queue; 98 (`spare_available` not reset) is proved equivalent; 0 differs from the original in a directed run of the burst engine (`make mutant-proofs`) but no bench test catches it.
 - The link and core parts of the crossing repair rest on the handshake argument; zero-delay simulation could not fail the old handshake there (design review, row 19).
-- Mutants on main's RTL: 25 (the owed-ERROR load term) survives with no test; 8 changes only an order the interface leaves free; 101 (the old 100) is undecided; 15 is proved only under an unproved fact of the task queue; 96 is caught by `reset_link` since 79302aa, which the mutants group has not scored again.
-- A read whose `COMPLETE` was sent before a link reset is not resent; the bench does not test it.
-- The bench does not check that a cut data packet carries its CRC's complement, that no packet starts under a stop, or `dq` at the die model's own edges.
+- A read whose `COMPLETE` was sent before a link reset is not sent again; the bench does not test it.
+- The bench does not check `dq` at the die model's own edges. The check that no packet starts under a link stop reads an internal signal, so only `make bench-bad` builds it, not the sign-off bench.
 - The fault 1 test catches the old flash handshake by clock-phase drift over 16 resets, not by a forced phase.
 
 Release layout (1.1 and 1.2):
 
 - Shift-group skew over a whole group misses in g1 (0.629 ns), as above.
 - Release 1.1 has no spare cells, so the release 1.2 ECO uses all layers.
-- The clock nets with an SRAM across them, the ECO stage's untouched clock nets, the split-net second round, the routing floor, the defect test's window, the read grant's link-stop term, the read window's port model, the longest scan hop, the untimed checks of the timed shift simulation and the uncorrected hand drop budget stay as listed in `runs/index.rst` (Open items at release 1.1); none is a sign-off or project check miss.
+- The smaller items listed under Open items at release 1.1 in `runs/index.rst` stay as listed there; none is a sign-off or project check miss.
 
 Each figure names the run or commit it comes from.
