@@ -96,7 +96,7 @@ Main:
 
 - No layout of main's RTL is signed off. The next step is one `make signoff` of a clean clone of main (r39's two misses are mended, each checked on its own).
 - Clock power is 48.9 mW on r39 against 30.1 mW on release 1.2. The flash ports' falling-edge flops sit about 0.5 ns after the rest of the tree, and the tree stage lifts every other leaf towards them with 3,995 buffers. Making those branches earlier is the remedy, not yet tried.
-- Mutant survivors: 25 (the owed-ERROR load term), which no legal input is known to reach (an argument, not a proof, in `tests/cases/mutant_owed_respond.patch`); 8 changes only an order the interface leaves free; 101 is undecided; 15 is proved only under an unproved fact of the task queue; 98 (`spare_available` not reset) is proved equivalent; 0 differs from the original in a directed run of the burst engine (`make mutant-proofs`) but no bench test catches it.
+- Mutant survivors: 25 (the owed-ERROR load term), which no legal input is known to reach (an argument, not a proof, in `tests/cases/mutant_owed_respond.patch`); 8 changes only an order the interface leaves free; 101 is undecided; 15 is proved only under an unproved fact of the task queue; 98 (`spare_available` not reset) is proved equivalent; 0 delays the retire of an aborted task, which a directed run of the burst engine shows (`make mutant-proofs`) and no bench test catches; by an argument in `tests/cases/mutant_check_busy.patch` the delay is bounded except in an untried race.
 - The link and core parts of the crossing repair rest on the handshake argument; zero-delay simulation could not fail the old handshake there (design review, row 19).
 - A read whose `COMPLETE` was sent before a link reset is not sent again; the bench does not test it.
 - The bench does not check `dq` at the die model's own edges. The check that no packet starts under a link stop reads an internal signal, so only `make bench-bad` builds it, not the sign-off bench.
