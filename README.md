@@ -47,7 +47,7 @@ CI runs `.ci/run`, which checks the tools and runs `make ci`: the sign-off's sou
 (lock, design, bench, coverage, mutants), the four-state reset check, the link-stop test, the
 bench's fault cases (`make bench-bad`), the split-net check's bad case, the flow through
 stitched global placement with its checks, and `signoff run --early` on the placed database.
-`.ci/run` passed ("8 passed, 0 failed") on a clean export of 6468e67 with an empty HOME in 31 minutes, beside r39's project checks (24 minutes alone at c3ef64f). `make signoff` runs outside CI.
+`.ci/run` passed ("8 passed, 0 failed") on a clean export of 06920ea with an empty HOME in 31 minutes alone on the machine. `make signoff` runs outside CI.
 
 | target | what it does |
 |---|---|
