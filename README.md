@@ -35,12 +35,12 @@ clean clone of d4e4280 built r40 (`runs/r40_main_layout.rst`) and printed `SIGNO
 halesia_uhs2 (not signed off): 27 passed; failed: slack, clocks` and "23 passed, 1 failed" for
 the project's checks, the failure being the sign-off. Setup in func at the slow corner misses by
 0.098 ns on three endpoints, and one clock pin has 167.6 ps of slew at the typical corner (150
-allowed). Both stand in `signoff/pending` with their causes. 5957bf0 mends the three causes in the
+allowed). 5957bf0 mends the three causes in the
 ECO, pad-side and tree stages, each tried on r40's databases only. A trial of the first two from
 r40's placement (4 threads to the ECO stage) passed the sign-off's placement, slack, electrical
 and clocks groups on its final database (+0.050 ns setup at slow); the other groups were not run
 on it. No full `make
-signoff` has run on 5957bf0. Every shift group and the core tree meet the clock skew limit over all their pins on r40.
+signoff` has run on 5957bf0 yet. `signoff/pending` is empty, so that the next clean run of main judges these mends; r40's two misses and their causes are in its record. Every shift group and the core tree meet the clock skew limit over all their pins on r40.
 
 ## Tools and tests
 
@@ -99,7 +99,7 @@ Earlier figures and closed items are in `runs/index.rst`.
 
 Main:
 
-- No layout of main's RTL is signed off. r40 misses func setup at slow (-0.098 ns) and clock slew at typical (167.6 ps), both in `signoff/pending`. The next step is one `make signoff` of a clean clone of main, which runs the mends of 5957bf0 for the first time; its pending rows must then go where nothing fails under them.
+- No layout of main's RTL is signed off. r40 misses func setup at slow (-0.098 ns) and clock slew at typical (167.6 ps), both mended at their causes in 5957bf0. `signoff/pending` is empty until the next clean `make signoff` of main, the first to run those mends, shows what still fails.
 - Clock power is 39.8 mW on r40 (48.9 mW on r39) against 30.1 mW on release 1.2. The flash ports' falling-edge flops sit about 0.5 ns after the rest of the tree, and the tree stage lifts every other leaf towards them with buffers. Making those branches earlier is the remedy, not yet tried.
 - Mutant survivors of r40's draw: 25 (the owed-ERROR load term), which no legal input is known to reach (an argument, not a proof, in `tests/cases/mutant_owed_respond.patch`); 8 changes only an order the interface leaves free; 102 (101 on r39) is undecided; 15 is proved only under an unproved fact of the task queue; 99 (98 on r39, `spare_available` not reset) is proved equivalent; 0 delays the retire of an aborted task, which a directed run of the burst engine shows (`make mutant-proofs`) and no bench test catches; by an argument in `tests/cases/mutant_check_busy.patch` the delay is bounded except in an untried race.
 - The bench's test of the `RESET` write behind bad packets prints how many `ERROR` 1 answers the three bad packets got (2 for the link reset, 0 for the core reset), and does not check the count, since they may be merged or lost at the reset. For core resets, its die model accepts an abort from the start of each call, because the core reset of the call before can leave a die read waiting.
