@@ -424,6 +424,15 @@ unless a record says otherwise. Stages that a run did not reach are left empty.
      - 0 (global route)
      - clean (sign-off drc)
      - 47,749 logic cells, 9,809 flops
+   * - r41
+     - 2213f2c
+     - release 1.3, main's RTL with the mends of 5957bf0, from one make signoff of a clean clone: SIGNOFF PASS (29 passed), project checks 24 passed, 0 failed, --release passed (30 passed); clock report met over all pins at three corners (g0 0.432 ns at slow); clock slew at most 115 ps; clock power 39.7 mW (``runs/r41_release_1_3.rst``)
+     - +0.080 (sign-off)
+     - 0.000 (sign-off)
+     - +0.196 / +0.054 (sign-off, func)
+     - 0 (global route)
+     - clean (sign-off drc)
+     - 47,749 logic cells, 9,809 flops
 
 History of the figures
 ----------------------
