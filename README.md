@@ -102,6 +102,8 @@ Release 1.3 and main:
 - A read whose `COMPLETE` was sent before a link reset is not sent again; the bench does not test it.
 - The bench does not check `dq` at the die model's own edges. The check that no packet starts under a link stop reads an internal signal, so only `make bench-bad` builds it, not the sign-off bench.
 - The fault 1 test catches the old flash handshake by clock-phase drift over 16 resets, not by a forced phase.
+- `make bench-bad` runs only the core-reset call of the test of the `RESET` write behind bad packets on the old answer queue; the link-reset call's failure there was seen by a run by hand, not by a committed check.
+- The flash read capture window was not recomputed on r41's layout beyond the sign-off's timing of the capture registers.
 
 Release layout (1.1 and 1.2):
 
