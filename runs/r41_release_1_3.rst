@@ -54,7 +54,7 @@ Slack at the sign-off (worst endpoint of each check):
      - +3.359
      - +0.054 (``rx_data[4]`` to ``u_link_rx/lane_data[4]``)
    * - shift, slow / typical / fast
-     - +7.607 / +9.411 / +10.416
+     - +7.607 / +9.411 / +10.416 (recovery at slow +5.190, ``rst_n`` to flash A ``read_remaining[6]``, the figure that the sign-off report gives as setup in shift)
      - +0.248 / +0.137 / +0.051
    * - capture, slow / typical / fast
      - +3.745 / +4.561 / +5.010
