@@ -48,7 +48,7 @@ CI runs `.ci/run`, which checks the tools and runs `make ci`: the sign-off's sou
 (lock, design, bench, coverage, mutants), the four-state reset check, the link-stop test, the
 bench's fault cases (`make bench-bad`), the split-net check's bad case, the flow through
 stitched global placement with its checks, and `signoff run --early` on the placed database.
-`.ci/run` passed ("8 passed, 0 failed") on a clean export of 2213f2c with an empty HOME in 38 minutes, beside r41's layout stages. `make signoff` runs outside CI.
+`.ci/run` passed ("8 passed, 0 failed") on a clean export of 0941534 with an empty HOME in 32 minutes (and on 2213f2c in 38 minutes, beside r41's layout stages); the commits after it change only the README and the run records. `make signoff` runs outside CI.
 
 | target | what it does |
 |---|---|
